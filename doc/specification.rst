@@ -1,0 +1,273 @@
+Meltwater-VSR specification
+===========================
+
+Meltwater-VSR is one of the two spread-spectrum burst receivers of a LEO
+IoT payload's baseband ASIC, one for each uplink carrier. The uplink is
+asynchronous spread-spectrum Aloha at 3.84 Mchip/s with QPSK and spreading
+factors 16, 64 and 256. The receiver keeps the samples of the last 8,192
+chips in a window, despreads the bursts that the preamble detector
+announces, hands soft symbols to the FEC decoder, and subtracts the
+replicas of decoded bursts from the window. Short low-factor bursts are
+despread and cancelled first, which clears the long high-factor bursts
+beneath them.
+
+The design is built in IHP SG13G2 at 120 MHz as a top level, ``vsr_top``,
+holding four copies of one hardened partition, ``vsr_despreader``
+(instances ``u_part0`` to ``u_part3``), and 17 SRAMs. Ports, packets and
+registers are in the interface description; this page gives the
+function, the arithmetic, the structure and the physical plan.
+
+Data flow
+---------
+
+#. The sample writer packs the down-converter's samples, two per chip, four
+   to a 64-bit word, and writes them into the window, eight single-port
+   512x64 banks at the top.
+#. ``BURST`` packets on the descriptor link enter the 256-entry descriptor
+   table. The scheduler hands bursts to the partitions' correlators, low
+   factors first.
+#. Each partition sweeps the window one word per cycle through the bank
+   crossbar, interpolates a quarter-chip grid, and runs ``NUM_CORR``
+   correlators, each with its own Gold-code generator.
+#. Soft symbols enter the partition's 256-entry ring, a 256x32 two-port
+   SRAM that the decoder reads on ``clk_dec``.
+#. The decoder writes the re-encoded symbols of a decoded burst into the
+   partition's 256x16 two-port SRAM and sends ``CANCEL`` with the complex
+   gain that it estimated. The partition's replica generator rebuilds the
+   chip waveform through a root-raised-cosine filter, and the top's
+   canceller subtracts the sum of the partitions' replicas from the window
+   by read-modify-write.
+
+Window and bank schedule
+------------------------
+
+The window holds 16,384 samples as 4,096 words. Sample ``j`` (0 to 3) of
+word ``w`` is stream sample ``4w + j`` and lies in bits
+``[16j+15:16j]``, with I in the upper byte and Q in the lower byte.
+Samples ``4w`` and ``4w + 2`` are on time for chips ``2w`` and ``2w + 1``;
+samples ``4w + 1`` and ``4w + 3`` are half a chip later. Word ``w`` lies in
+bank ``w[2:0]`` at row ``w[11:3]``.
+
+A free-running 3-bit slot counter ``t`` gives bank ``b`` to slot
+``(b - t) mod 8`` at each SRAM edge, so a requester in slot ``s`` reaches
+bank ``(s + t) mod 8`` and a sequential reader gets one word per cycle
+after waiting at most seven cycles.
+
+==== ==================== =========
+Slot Requester            Access
+==== ==================== =========
+0-3  partitions 0 to 3    read
+4    canceller            read
+5    sample writer        write
+6    none                 none
+7    canceller            write
+==== ==================== =========
+
+Bank read data is registered at the bank, then in the crossbar's
+register for the consumer slot. The canceller's pipeline is SRAM read at
+edge ``t``, bank register, crossbar register, subtract and saturate, write
+register, and SRAM write at edge ``t + 5``, which is slot 7 of the same
+bank. The schedule reserves the slot, so a read-modify-write takes exactly
+five cycles and never stalls. Every write is a whole word.
+
+Signal processing
+-----------------
+
+This section is exact: the reference model and the RTL compute the same
+bits. ``sat_n(x)`` clamps ``x`` to a signed ``n``-bit range, ``>>>`` is an
+arithmetic shift right (rounding towards minus infinity), and I and Q are
+computed alike and separately.
+
+Interpolator
+~~~~~~~~~~~~
+
+With ``x[n]`` the window samples, the half-sample point after ``x[n]`` is
+
+.. code-block:: text
+
+   mid(n) = sat_8((9 * (x[n] + x[n+1]) - (x[n-1] + x[n+2]) + 8) >>> 4)
+
+The grid of word ``N`` has eight points, one every quarter chip from chip
+time ``2N``: ``g[2j] = x[4N + j]`` and ``g[2j + 1] = mid(4N + j)`` for
+``j`` = 0 to 3. ``g[1]`` needs the last sample of word ``N - 1`` and
+``g[7]`` the first two samples of word ``N + 1``, so a sweep reads one
+word before and one word after the words whose grid it uses.
+
+Chip selection
+~~~~~~~~~~~~~~
+
+A burst with extended start chip ``C`` and phase ``f`` takes its chip
+``k`` from chip time ``T = C + k``: word ``N = T >> 1``, grid point
+``4 * (T & 1) + f[3:2]``. A word gives each burst at most two chips.
+
+Gold codes
+~~~~~~~~~~
+
+Each burst has two 18-bit shift registers. ``x`` starts at the seed (seed
+bit ``i`` in ``x[i]``) and ``y`` at all ones. For each chip, starting at
+chip 0:
+
+.. code-block:: text
+
+   c_i = x[0] ^ y[0]
+   c_q = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10]
+         ^ y[11] ^ y[12] ^ y[13] ^ y[14] ^ y[15]
+   x   = {x[0] ^ x[7], x[17:1]}
+   y   = {y[0] ^ y[5] ^ y[7] ^ y[10], y[17:1]}
+
+The chip's code value is ``s_i + j s_q`` with ``s_i = 1 - 2 c_i`` and
+``s_q = 1 - 2 c_q``. The code runs on across symbols.
+
+Correlation and soft symbols
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each chip with grid sample ``r`` the correlator adds ``r`` times the
+conjugate code:
+
+.. code-block:: text
+
+   acc_i += r_i * s_i + r_q * s_q
+   acc_q += r_q * s_i - r_i * s_q
+
+After the last chip of symbol ``m`` (chip ``m * SF + SF - 1``) it writes
+one soft symbol and clears both accumulators:
+
+.. code-block:: text
+
+   e      = floor(log2(amplitude)), or 0 for amplitude 0
+   s      = max(0, log2(SF) + e - 6)
+   soft_i = sat_11((acc_i + (s > 0 ? 2^(s-1) : 0)) >>> s)
+
+The accumulators are 18 bits wide, enough for 256 chips of full-scale
+samples.
+
+Replica
+~~~~~~~
+
+The filter is a root-raised-cosine pulse with roll-off 0.22, sampled every
+1/16 chip over less than four chips on each side:
+
+.. code-block:: text
+
+   h[j] = round(127 * rrc(j / 16) / rrc(0)),   j = -63 .. 63
+
+with the root-raised-cosine pulse of roll-off ``b`` = 0.22, ``t`` in chips:
+
+.. code-block:: text
+
+   rrc(t) = (sin(pi t (1 - b)) + 4 b t cos(pi t (1 + b)))
+            / (pi t (1 - (4 b t)^2))
+   rrc(0) = 1 - b + 4 b / pi
+
+Rounding is half away from zero. No tap falls on the pole at
+``|t| = 1 / (4 b)``. The generated table ``vsr_rrc_rom`` holds the 127
+values.
+
+Chip ``k`` of a segment carries QPSK symbol ``d`` of its symbol ``m = k /
+SF`` (``d = (1 - 2 b1) + j (1 - 2 b0)`` from the re-encoded bits) and code
+``s_i + j s_q``. Their product is ``2 * rot`` with ``rot`` one of 1, j, -1
+and -j. The gain ``G = gain_i + j gain_q`` multiplies each tap once, at
+segment start: ``P[j] = (gain_i * h[j], gain_q * h[j])``. Sample ``n`` of
+the window (chip time ``n / 2``) receives from chip ``k`` of the burst the
+tap ``j = 8n - 16 (C + k) - f``, if ``|j| <= 63``:
+
+.. code-block:: text
+
+   rot = 1:  (P_i[j],  P_q[j])      rot = j:  (-P_q[j],  P_i[j])
+   rot = -1: (-P_i[j], -P_q[j])     rot = -j: ( P_q[j], -P_i[j])
+
+   S_i(n)   = sum over the segment's chips of the rotated tap, real part
+   rep_i(n) = sat_8((S_i(n) + 64) >>> 7)
+
+So a chip at its peak gives a replica of about ``G`` sample units. Only
+the segment's own chips count, so adjacent segments add up to the whole
+burst. ``rot`` follows from ``d * (s_i + j s_q) / 2``:
+``rot = ((d_i s_i - d_q s_q) + j (d_i s_q + d_q s_i)) / 2``.
+
+Cancellation
+~~~~~~~~~~~~
+
+A segment of symbols ``first`` to ``first + count - 1`` covers chips
+``c0 = C + first * SF`` up to ``c1 = c0 + count * SF`` (exclusive), and
+words ``(c0 - 4) >> 1`` to ``(c1 + 3) >> 1``. The canceller runs one sweep
+over the words of every partition that shows a ready segment, and for each
+window sample ``x`` it writes
+
+.. code-block:: text
+
+   x' = sat_8(x - (rep_0 + rep_1 + rep_2 + rep_3))
+
+where a partition outside its segment gives 0.
+
+Despreader partition
+--------------------
+
+A partition works in sweeps. A sweep reads consecutive window words from
+one before the oldest word that any of its correlators still needs, up to
+one after the newest word that any of them may use. The newest usable
+word is the newest written word less one, and each correlator may use
+words only up to that less the lag of its factor (``LAG16``, ``LAG64``,
+``LAG256``), so high-factor bursts wait while low-factor bursts in the
+same span are decoded and cancelled. Every word feeds the interpolator,
+whose grid is broadcast to all correlators. A correlator uses a word only
+when it is the next word its burst needs; it keeps its code state,
+accumulators and chip position between sweeps and idles outside its
+burst.
+
+Each correlator has a one-entry output register. A symbol collector moves
+one entry per cycle from these registers into the ring. A correlator that
+must write a symbol while its register is still full declines the word,
+and the sweep ends early and restarts from the oldest needed word, so a
+full ring or a burst of factor-16 symbols slows despreading but never
+loses a symbol.
+
+A correlator stops its burst with an abort entry and ``FINISH`` status 1
+when its next word is 4,032 or more words older than the newest written
+word, because that word could be overwritten before it is read.
+
+One factor-256 symbol is 128 words, so with all correlators active a
+partition despreads one symbol of each of its bursts every 128 cycles.
+In real time a partition waits for samples most of the time, since the
+writer adds one word every 62.5 cycles, so the rate is measured on a
+full window: the testbench's workload starts ``NUM_CORR`` factor-256
+bursts in each partition near the oldest end of a full window and reports
+``FIGURE sf256_symbol_cycles``, the ``clk_core`` cycles between successive
+complete sets of symbols while all correlators are active. The limit is
+128.
+
+The replica generator takes one cancel at a time. It checks the written
+flags of the segment's re-encoded entries through a handshake with the
+``clk_dec`` side, moves the segment's Gold code forward to chip ``c0`` by
+repeated jumps of 256 chips and steps of two chips, and multiplies the 16
+taps that the burst's phase selects by the gain. It then shows ready, and
+on ``GO`` produces one replica word per cycle with no stall.
+
+Scheduler
+---------
+
+Accepted bursts wait for a correlator. Bursts of factor 16 are started
+before those of factor 64, and those before factor 256; within a factor
+the order is free, as is the choice among partitions with a free
+correlator. Cancels wait in a queue of eight and are served in any order,
+each by the partition that despread its burst. The canceller starts a
+sweep when at least one partition is ready and no sweep runs.
+
+Reset, restart and clocking
+---------------------------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain; its assertion and release are also
+synchronized into the other domains, which clear their crossing
+registers synchronously. In ``test_mode`` a mux after each synchronizer
+takes the reset from its pin. The interface description gives the effect
+of each reset alone and the minimum length of 200 ns.
+
+The time base lives in ``clk_smp``: the sample writer counts words there,
+the count crosses with each word, and only ``rst_smp_n`` restarts it. A
+core reset therefore leaves chip time intact, and the ``RESTART`` packet
+names the first valid chip.
+
+Five root clock gates (``sg13g2_slgcp_1``, test enable tied to
+``test_mode``) stop the four partitions and the canceller when they have
+no work. The writer, the banks, the scheduler and the link stay on, with
+their wide registers gated by their enables.
