@@ -271,3 +271,82 @@ Five root clock gates (``sg13g2_slgcp_1``, test enable tied to
 ``test_mode``) stop the four partitions and the canceller when they have
 no work. The writer, the banks, the scheduler and the link stay on, with
 their wide registers gated by their enables.
+
+Clock plan
+----------
+
+======================================= ==================== ==========
+Budget                                  Target               Limit
+======================================= ==================== ==========
+``clk_core`` port to each partition's   1.1 ns, within
+``clk_core`` pin, through its root gate 0.1 ns of the others
+partition internal insertion            1.6 to 2.0 ns        3.0 ns
+top register insertion                  2.6 to 3.0 ns        3.0 ns
+flat insertion of any core register     2.6 to 3.1 ns        5.1 ns
+skew                                    0.6 ns in a          0.7 ns,
+                                        partition, 0.7 flat  0.8 ns
+SRAM clock pins                         0.8 ns before the
+                                        registers around them
+top registers on partition paths        no earlier than the
+                                        partitions' mean
+======================================= ==================== ==========
+
+The SRAM clocks run early so that the 6.4 ns bank access at the slow
+corner keeps its margin and most of the SRAMs' input hold (up to 1.05 ns
+on data at the slow corner) is covered without delay cells. In ``shift``
+a clock mux at the root of each of ``clk_core``, ``clk_smp`` and
+``clk_dec`` selects ``clk_scan``. Eight scan chains run from
+``scan_in[k]`` through the top's registers, through chain ``k mod 2`` of
+partition ``k / 2``, and back through the top to ``scan_out[k]``, with a
+lockup latch (``sg13g2_dllrq_1``) wherever a chain changes level or clock
+domain. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The four partitions sit in a row along the
+south edge, 40 um apart and all in orientation R0, so each partition's
+decoder ports lie just above the top's ``decP_*`` pins. The banks, the
+table and the canceller fill the band above them.
+
+=========================== ===============================================
+Region                      Contents
+=========================== ===============================================
+partition                   256x32 ring buffer at the south edge turned MX
+                            (pins up), 256x16 re-encoded buffer above it at
+                            the west (pins down), decoder-side registers in
+                            the channel between them; job control and
+                            interpolator at the north edge; correlators in
+                            the middle; symbol output and replica generator
+                            beside the buffer channel
+top, lower bank row         banks 0 to 3, MX (pins up), above the partitions
+top, bank channel           bank registers, crossbar, canceller; the sample
+                            writer at the west end beside the sample pins
+top, upper bank row         banks 4 to 7, R0 (pins down) into the channel
+top, north band             descriptor table, scheduler, descriptor link
+=========================== ===============================================
+
+Every SRAM pin is on the macro's bottom edge on Metal2, and each pin edge
+faces the logic that uses it. Partitions route signals up to Metal5, which
+runs horizontally, and carry their grid on Metal5 and TopMetal1 with
+supply pins on TopMetal1; Metal5 stripes over their SRAMs reach the
+macros' Metal4 supply pins. The top routes signals up to TopMetal1 and
+carries power on TopMetal2, joining each partition from TopMetal2. The
+static drop of 3% per rail is shared as 2.0% at the top and 1.0% in a
+partition, since the drops add.
+
+Pins by interface:
+
+=================== ======================================= =============
+Interface           Ports                                   Edge
+=================== ======================================= =============
+samples             ``smp_valid``, ``smp_i``, ``smp_q``,    west
+                    ``clk_smp``, ``rst_smp_n``
+descriptor link     ``desc_*``, ``clk_core``,               north
+                    ``rst_core_n`` (centre)
+decoder ``P``       ``decP_*``                              south, below
+                                                            partition P
+decoder clock       ``clk_dec``, ``rst_dec_n``              south centre
+test                ``test_mode``, ``scan_en``,             east
+                    ``scan_in``, ``scan_out``, ``clk_scan``
+=================== ======================================= =============
