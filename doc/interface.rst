@@ -192,7 +192,10 @@ holds:
 * the segment's first word is more than 3,584 words older than the
   newest written word, so it could be overwritten before its sweep ends;
 * the segment spans more than 2,048 words;
-* eight accepted cancels are already waiting.
+* eight accepted cancels are outstanding. A cancel holds its place from
+  its acceptance until its ``CANCEL_DONE`` packet has been sent, so the
+  one being served counts, and while ``desc_out_ready`` is held low
+  further cancels can be refused.
 
 An accepted ``CANCEL`` waits until the partition that despread the burst
 has no other cancel, and the partition then checks that every re-encoded
@@ -407,10 +410,14 @@ Reset alone     Effect
 =============== ===========================================================
 
 While a domain is in reset its ports take nothing: ``desc_in_ready`` is
-low, samples are dropped and decoder writes are ignored. An access in the
-first cycle after a reset ends is handled as in normal operation, except
-that ``desc_in_ready`` rises only three ``clk_core`` cycles after
-``rst_core_n`` is released.
+low, samples are dropped and decoder writes are ignored. A domain leaves
+reset at the second rising edge of its clock after its reset pin rises,
+when its synchronizer releases. ``desc_in_ready`` rises three ``clk_core``
+cycles after ``rst_core_n`` is released. Decoder reads and writes sampled
+at the first two rising edges of ``clk_dec`` after ``rst_dec_n`` rises are
+ignored (a read returns 0); from the third edge the decoder ports work
+normally. The sample input register is not reset, so the sample offered
+in the first ``clk_smp`` cycle after ``rst_smp_n`` rises is kept as chip 0.
 
 Time base
 ---------

@@ -3,7 +3,7 @@
 package vsr_pkg;
 
     // Correlators per partition, set from the trial synthesis
-    localparam int NUM_CORR = 16;
+    localparam int NUM_CORR = 12;
 
     // Window
     localparam int WINDOW_WORDS = 4096;

@@ -1,0 +1,248 @@
+// Cancel queue and issue
+
+module vsr_cancel_queue (
+    input  logic                          clk,
+    input  logic                          rst_n,
+    input  logic                          flush,
+
+    // Accepted cancels
+    input  logic                          enqueue_valid,
+    input  vsr_control_pkg::cancel_t      enqueue_cancel,
+    output logic                          queue_full,
+
+    // Queries by table index
+    input  logic [7:0]                    ingress_query_index,
+    output logic                          ingress_query_hit,
+    input  logic [7:0]                    report_query_index,
+    output logic                          report_query_hit,
+    input  logic [7:0]                    scan_query_index,
+    output logic                          scan_query_hit,
+
+    // Table SRAM port
+    output logic                          sram_request,
+    output logic [7:0]                    sram_address,
+    input  logic                          sram_grant,
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [63:0]                   sram_read_data,
+    // verilator lint_on UNUSEDSIGNAL
+
+    // Partition jobs
+    input  logic [3:0]                    partition_blank,
+    output logic                          issue_active,
+    output logic                          job_request,
+    output logic [1:0]                    job_partition,
+    output logic [63:0]                   job_data_a,
+    input  logic                          job_grant,
+    output logic                          job_second,
+    output logic [63:0]                   job_data_b,
+
+    // Partition status
+    input  logic [3:0]                    sts_cancel_done,
+    input  logic [3:0]                    sts_cancel_error,
+    output logic [3:0]                    cancel_busy,
+    output logic [3:0]                    seg_valid,
+    output logic [3:0][16:0]              seg_lo,
+    output logic [3:0][16:0]              seg_hi,
+
+    // Completed cancels
+    output logic                          done_valid,
+    output logic [7:0]                    done_index,
+    output logic [3:0]                    done_generation,
+    output logic [7:0]                    done_first,
+    output logic                          done_error,
+    input  logic                          done_taken,
+    output logic                          done_other
+);
+
+    import vsr_control_pkg::*;
+
+    typedef enum logic [1:0] {
+        SLOT_FREE,
+        SLOT_WAIT,
+        SLOT_RUN,
+        SLOT_DONE
+    } slot_state_t;
+
+    typedef enum logic [2:0] {
+        I_IDLE,
+        I_READ,
+        I_WAIT,
+        I_DATA,
+        I_REQUEST,
+        I_SECOND
+    } issue_state_t;
+
+    slot_state_t [7:0]    slot_state;
+    cancel_t [7:0]        slot;
+    logic [7:0]           slot_error;
+    logic [3:0][2:0]      running_slot;
+    issue_state_t         issue_state;
+    logic [2:0]           issue_slot;
+
+    // Find free, issuable and completed slots
+    logic [7:0] free_slots;
+    logic [7:0] issuable_slots;
+    logic [7:0] done_slots;
+    logic [2:0] free_pick;
+    logic [2:0] issue_pick;
+    logic [2:0] done_pick;
+
+    function automatic logic [2:0] lowest8(input logic [7:0] bits);
+        logic [2:0] position;
+        position = 3'd0;
+        for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+            if (bits[bit_index]) begin
+                position = 3'(bit_index);
+            end
+        end
+        return position;
+    endfunction
+
+    always_comb begin
+        for (int index = 0; index < 8; index++) begin
+            free_slots[index] = slot_state[index] == SLOT_FREE;
+            issuable_slots[index] = slot_state[index] == SLOT_WAIT
+                && !cancel_busy[slot[index].partition]
+                && !partition_blank[slot[index].partition];
+            done_slots[index] = slot_state[index] == SLOT_DONE;
+        end
+    end
+
+    assign free_pick = lowest8(free_slots);
+    assign issue_pick = lowest8(issuable_slots);
+    assign done_pick = lowest8(done_slots);
+    assign queue_full = free_slots == 8'd0;
+
+    // Answer index queries
+    always_comb begin
+        ingress_query_hit = 1'b0;
+        report_query_hit = 1'b0;
+        scan_query_hit = 1'b0;
+        done_other = 1'b0;
+        for (int index = 0; index < 8; index++) begin
+            if (slot_state[index] != SLOT_FREE) begin
+                if (slot[index].index == ingress_query_index) begin
+                    ingress_query_hit = 1'b1;
+                end
+                if (slot[index].index == report_query_index) begin
+                    report_query_hit = 1'b1;
+                end
+                if (slot[index].index == scan_query_index) begin
+                    scan_query_hit = 1'b1;
+                end
+                if (slot[index].index == done_index && 3'(index) != done_pick) begin
+                    done_other = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Report the lowest completed slot
+    assign done_valid = done_slots != 8'd0;
+    assign done_index = slot[done_pick].index;
+    assign done_generation = slot[done_pick].generation;
+    assign done_first = slot[done_pick].first;
+    assign done_error = slot_error[done_pick];
+
+    // Issue one cancel at a time
+    logic [1:0] issue_partition;
+    logic       issue_start;
+
+    assign issue_partition = slot[issue_slot].partition;
+    assign issue_start = issue_state == I_REQUEST && job_grant;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_state <= I_IDLE;
+            issue_slot <= 3'd0;
+            job_data_a <= '0;
+            job_data_b <= '0;
+        end else begin
+            case (issue_state)
+                I_IDLE: begin
+                    if (!flush && issuable_slots != 8'd0) begin
+                        issue_slot <= issue_pick;
+                        issue_state <= I_READ;
+                    end
+                end
+                I_READ: begin
+                    if (sram_grant) begin
+                        issue_state <= I_WAIT;
+                    end
+                end
+                I_WAIT: issue_state <= I_DATA;
+                I_DATA: begin
+                    job_data_a <= {sram_read_data[63:22], slot[issue_slot].first, 6'd0, slot[issue_slot].index};
+                    job_data_b <= {slot[issue_slot].count, slot[issue_slot].entry,
+                                   slot[issue_slot].gain_i, slot[issue_slot].gain_q, 28'd0};
+                    issue_state <= I_REQUEST;
+                end
+                I_REQUEST: begin
+                    if (job_grant) begin
+                        issue_state <= I_SECOND;
+                    end
+                end
+                I_SECOND: issue_state <= I_IDLE;
+                default: issue_state <= I_IDLE;
+            endcase
+
+            // Drop an issue in progress on a restart, but always follow CANCEL_A with CANCEL_B
+            if (flush && issue_state != I_SECOND && !issue_start) begin
+                issue_state <= I_IDLE;
+            end
+        end
+    end
+
+    assign sram_request = issue_state == I_READ && !flush;
+    assign sram_address = slot[issue_slot].index;
+    assign issue_active = issue_state != I_IDLE;
+    assign job_request = issue_state == I_REQUEST && !flush;
+    assign job_partition = issue_partition;
+    assign job_second = issue_state == I_SECOND;
+
+    // Track slots, running cancels and segments
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_state <= {8{SLOT_FREE}};
+            slot <= '0;
+            slot_error <= '0;
+            running_slot <= '0;
+            cancel_busy <= '0;
+            seg_valid <= '0;
+            seg_lo <= '0;
+            seg_hi <= '0;
+        end else if (flush) begin
+            slot_state <= {8{SLOT_FREE}};
+            cancel_busy <= '0;
+            seg_valid <= '0;
+        end else begin
+            if (enqueue_valid) begin
+                slot_state[free_pick] <= SLOT_WAIT;
+                slot[free_pick] <= enqueue_cancel;
+            end
+
+            if (issue_start) begin
+                slot_state[issue_slot] <= SLOT_RUN;
+                running_slot[issue_partition] <= issue_slot;
+                cancel_busy[issue_partition] <= 1'b1;
+                seg_valid[issue_partition] <= 1'b1;
+                seg_lo[issue_partition] <= slot[issue_slot].word_lo;
+                seg_hi[issue_partition] <= slot[issue_slot].word_hi;
+            end
+
+            for (int part = 0; part < 4; part++) begin
+                if (sts_cancel_done[part] && cancel_busy[part] && !partition_blank[part]) begin
+                    slot_state[running_slot[part]] <= SLOT_DONE;
+                    slot_error[running_slot[part]] <= sts_cancel_error[part];
+                    cancel_busy[part] <= 1'b0;
+                    seg_valid[part] <= 1'b0;
+                end
+            end
+
+            if (done_taken) begin
+                slot_state[done_pick] <= SLOT_FREE;
+            end
+        end
+    end
+
+endmodule

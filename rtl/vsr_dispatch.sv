@@ -1,0 +1,201 @@
+// Burst dispatch to correlators
+
+module vsr_dispatch (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                flush,
+    input  logic                enable,
+
+    // Waiting entries by factor
+    input  logic [2:0][255:0]   wait_mask,
+    input  logic                wait_removed,
+
+    // Exclusion against ingress
+    input  logic                hold_valid,
+    input  logic                hold_active,
+    input  logic [7:0]          hold_index,
+    output logic                lock_valid,
+    output logic [7:0]          lock_index,
+
+    // Table SRAM port
+    output logic                sram_request,
+    output logic                sram_write,
+    output logic [7:0]          sram_address,
+    output logic [63:0]         sram_write_data,
+    input  logic                sram_grant,
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [63:0]         sram_read_data,
+    // verilator lint_on UNUSEDSIGNAL
+
+    // Partition jobs
+    input  logic [3:0]          partition_blank,
+    input  logic [3:0]          flush_sent,
+    input  logic [3:0]          sts_fin_valid,
+    output logic                job_request,
+    output logic [1:0]          job_partition,
+    output logic [63:0]         job_data,
+    input  logic                job_grant,
+    output logic [3:0]          correlator_busy,
+
+    // Entry update
+    output logic                commit_valid,
+    output logic [7:0]          commit_index
+);
+
+    import vsr_control_pkg::*;
+
+    localparam int NUM_CORR = vsr_pkg::NUM_CORR;
+
+    typedef enum logic [2:0] {
+        D_IDLE,
+        D_READ,
+        D_WAIT,
+        D_DATA,
+        D_COMMIT
+    } dispatch_state_t;
+
+    dispatch_state_t dispatch_state;
+
+    // Search the lowest factor that has a waiting burst
+    logic [1:0]   factor_any;
+    logic [255:0] search_mask;
+    logic         search_found;
+    logic [7:0]   search_index;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            factor_any <= '0;
+        end else begin
+            for (int factor = 0; factor < 2; factor++) begin
+                factor_any[factor] <= |wait_mask[factor];
+            end
+        end
+    end
+
+    assign search_mask = factor_any[0] ? wait_mask[0] : (factor_any[1] ? wait_mask[1] : wait_mask[2]);
+
+    vsr_find_first u_search (
+        .clk(clk),
+        .rst_n(rst_n),
+        .request(search_mask),
+        .found(search_found),
+        .index(search_index)
+    );
+
+    // Count free correlators
+    logic [3:0][5:0] credit;
+    logic [3:0]      credit_available;
+    logic [1:0]      partition_pick;
+    logic            partition_found;
+
+    always_comb begin
+        partition_found = 1'b0;
+        partition_pick = 2'd0;
+        for (int part = 3; part >= 0; part--) begin
+            credit_available[part] = credit[part] != 6'd0 && !partition_blank[part];
+            if (credit_available[part]) begin
+                partition_found = 1'b1;
+                partition_pick = 2'(part);
+            end
+        end
+    end
+
+    // Step through one dispatch
+    logic [1:0]  settle;
+    logic [7:0]  entry_index;
+    logic [1:0]  entry_partition;
+    logic [63:2] entry_word;
+    logic        start;
+    logic        commit;
+
+    assign start = dispatch_state == D_IDLE && enable && !flush && settle == 2'd0 && search_found
+        && partition_found && !(hold_valid && hold_index == search_index);
+    assign commit = job_request && job_grant;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dispatch_state <= D_IDLE;
+            settle <= 2'd0;
+            entry_index <= 8'd0;
+            entry_partition <= 2'd0;
+            entry_word <= '0;
+        end else begin
+            if (settle != 2'd0) begin
+                settle <= settle - 2'd1;
+            end
+            case (dispatch_state)
+                D_IDLE: begin
+                    if (start) begin
+                        entry_index <= search_index;
+                        entry_partition <= partition_pick;
+                        dispatch_state <= D_READ;
+                    end
+                end
+                D_READ: begin
+                    if (sram_grant) begin
+                        dispatch_state <= D_WAIT;
+                    end
+                end
+                D_WAIT: dispatch_state <= D_DATA;
+                D_DATA: begin
+                    entry_word <= sram_read_data[63:2];
+                    dispatch_state <= D_COMMIT;
+                end
+                D_COMMIT: begin
+                    if (commit) begin
+                        dispatch_state <= D_IDLE;
+                        settle <= 2'd2;
+                    end
+                end
+                default: dispatch_state <= D_IDLE;
+            endcase
+
+            // Let the search catch up after a waiting entry leaves
+            if (wait_removed || flush) begin
+                settle <= 2'd2;
+            end
+            if (flush) begin
+                dispatch_state <= D_IDLE;
+            end
+        end
+    end
+
+    // Keep credits per partition
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credit <= {4{6'(NUM_CORR)}};
+        end else begin
+            for (int part = 0; part < 4; part++) begin
+                if (flush_sent[part]) begin
+                    credit[part] <= 6'(NUM_CORR);
+                end else begin
+                    credit[part] <= credit[part]
+                        - 6'(commit && entry_partition == 2'(part))
+                        + 6'(sts_fin_valid[part] && !partition_blank[part] && credit[part] != 6'(NUM_CORR));
+                end
+            end
+        end
+    end
+
+    for (genvar part = 0; part < 4; part++) begin : g_busy
+        assign correlator_busy[part] = credit[part] != 6'(NUM_CORR);
+    end
+
+    // Read the entry, then write its partition back in the cycle that asks for the job
+    assign sram_request = (dispatch_state == D_READ || dispatch_state == D_COMMIT) && !flush;
+    assign sram_write = dispatch_state == D_COMMIT;
+    assign sram_address = entry_index;
+    assign sram_write_data = {entry_word, entry_partition};
+
+    // Ask for the job only once the write-back has the SRAM, so that both happen together
+    assign job_request = dispatch_state == D_COMMIT && !flush && sram_grant
+        && !(hold_active && hold_index == entry_index);
+    assign job_partition = entry_partition;
+    assign job_data = {entry_word[63:24], entry_word[WORD_AMPLITUDE +: 8], entry_word[WORD_LENGTH +: 8], entry_index};
+
+    assign lock_valid = dispatch_state != D_IDLE;
+    assign lock_index = entry_index;
+    assign commit_valid = commit;
+    assign commit_index = entry_index;
+
+endmodule

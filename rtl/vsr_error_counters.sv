@@ -1,0 +1,29 @@
+// Saturating error counters
+
+module vsr_error_counters (
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic [6:0]      increment,
+    input  logic            taken,
+    output logic [6:0][6:0] count,
+    output logic            pending
+);
+
+    // Count, less what the ERROR packet took
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= '0;
+        end else begin
+            for (int counter = 0; counter < 7; counter++) begin
+                if (taken) begin
+                    count[counter] <= {6'd0, increment[counter]};
+                end else if (increment[counter] && count[counter] != 7'd127) begin
+                    count[counter] <= count[counter] + 7'd1;
+                end
+            end
+        end
+    end
+
+    assign pending = count != '0;
+
+endmodule

@@ -1,0 +1,358 @@
+// Descriptor link egress
+
+module vsr_link_egress (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                time_restart,
+
+    // Link
+    output logic                desc_out_valid,
+    input  logic                desc_out_ready,
+    output logic [63:0]         desc_out_data,
+
+    // Time base
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [16:0]         oldest_word,
+    // verilator lint_on UNUSEDSIGNAL
+    input  logic                window_started,
+    input  logic                restart_smp,
+
+    // Register reads
+    input  logic                config_read,
+    input  logic [7:0]          config_address,
+    input  logic [31:0]         config_read_data,
+    output logic                read_busy,
+
+    // Error counts
+    input  logic [6:0][6:0]     error_count,
+    input  logic                error_pending,
+    output logic                error_taken,
+
+    // Ring write pointers
+    input  logic [3:0][8:0]     ring_write,
+
+    // Completed cancels
+    input  logic                done_valid,
+    input  logic [7:0]          done_index,
+    input  logic [3:0]          done_generation,
+    input  logic [7:0]          done_first,
+    input  logic                done_error,
+    input  logic                done_other,
+    output logic                done_taken,
+    output logic [7:0]          done_read_index,
+    input  logic                done_closed,
+
+    // Pending EXPIRED report
+    input  logic                expire_valid,
+    input  logic [7:0]          expire_index,
+    input  logic [3:0]          expire_generation,
+    output logic                expire_taken,
+
+    // Entry reports
+    input  logic [255:0]        report_mask,
+    output logic [7:0]          report_read_index,
+    input  logic                report_accept,
+    input  logic [1:0]          report_aux,
+    input  logic                report_closing,
+    input  logic                report_query_hit,
+    input  logic                hold_valid,
+    input  logic [7:0]          hold_index,
+
+    // Table SRAM port
+    output logic                sram_request,
+    output logic [7:0]          sram_address,
+    input  logic                sram_grant,
+    input  logic [63:0]         sram_read_data,
+
+    // Entry update
+    output logic                report_valid,
+    output logic [1:0]          report_op,
+    output logic [7:0]          report_index,
+    output logic                report_free
+);
+
+    import vsr_control_pkg::*;
+
+    localparam int CLASS_ERROR = 0;
+    localparam int CLASS_DONE = 1;
+    localparam int CLASS_RING = 2;
+    localparam int CLASS_ENTRY = 3;
+    localparam int CLASS_EXPIRED = 4;
+
+    typedef enum logic [2:0] {
+        R_IDLE,
+        R_READ,
+        R_WAIT,
+        R_DATA,
+        R_HOLD
+    } report_state_t;
+
+    // Search entries with a report pending
+    logic       search_found;
+    logic [7:0] search_index;
+
+    vsr_find_first u_search (
+        .clk(clk),
+        .rst_n(rst_n),
+        .request(report_mask),
+        .found(search_found),
+        .index(search_index)
+    );
+
+    // Read the entry and build its ACCEPT or FINISH
+    report_state_t report_state;
+    logic [7:0]    entry_index;
+    logic [63:0]   entry_packet;
+    logic          entry_is_accept;
+    logic [1:0]    settle;
+    logic          entry_staged;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [63:0]   word;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign word = sram_read_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            report_state <= R_IDLE;
+            entry_index <= 8'd0;
+            entry_packet <= '0;
+            entry_is_accept <= 1'b0;
+            settle <= 2'd0;
+        end else if (time_restart) begin
+            report_state <= R_IDLE;
+            settle <= 2'd2;
+        end else begin
+            if (settle != 2'd0) begin
+                settle <= settle - 2'd1;
+            end
+            case (report_state)
+                R_IDLE: begin
+                    if (settle == 2'd0 && search_found && !(hold_valid && hold_index == search_index)) begin
+                        entry_index <= search_index;
+                        report_state <= R_READ;
+                    end
+                end
+                R_READ: begin
+                    if (sram_grant) begin
+                        report_state <= R_WAIT;
+                    end
+                end
+                R_WAIT: report_state <= R_DATA;
+                R_DATA: begin
+                    entry_is_accept <= report_accept;
+                    if (report_accept) begin
+                        entry_packet <= {vsr_pkg::OUT_ACCEPT, entry_index, word[WORD_GENERATION +: 4],
+                                         word[WORD_SEED +: 18], word[WORD_START +: 16],
+                                         word[WORD_FACTOR +: 2], 12'd0};
+                    end else begin
+                        entry_packet <= {vsr_pkg::OUT_FINISH, entry_index, word[WORD_GENERATION +: 4],
+                                         word[WORD_PARTITION +: 2], report_aux, 44'd0};
+                    end
+                    report_state <= R_HOLD;
+                end
+                R_HOLD: begin
+                    if (entry_staged) begin
+                        report_state <= R_IDLE;
+                        settle <= 2'd2;
+                    end
+                end
+                default: report_state <= R_IDLE;
+            endcase
+        end
+    end
+
+    assign sram_request = report_state == R_READ && !time_restart;
+    assign sram_address = entry_index;
+    assign report_read_index = entry_index;
+
+    // Find a ring that moved since its last RING packet
+    logic [3:0][8:0] ring_reported;
+    logic [3:0]      ring_moved;
+    logic [1:0]      ring_pick;
+
+    always_comb begin
+        ring_pick = 2'd0;
+        for (int part = 3; part >= 0; part--) begin
+            ring_moved[part] = ring_write[part] != ring_reported[part];
+            if (ring_moved[part]) begin
+                ring_pick = 2'(part);
+            end
+        end
+    end
+
+    // Output register and its sources
+    logic        read_valid;
+    logic [63:0] read_data;
+    logic        restart_pending;
+    logic        restart_core;
+    logic        restart_sample;
+    logic        out_is_read;
+    logic        out_open;
+    logic        load_restart;
+    logic        load_read;
+    logic        load_next;
+
+    // Choose the next class in turn
+    logic        next_valid;
+    logic [63:0] next_data;
+    logic        next_is_entry;
+    logic [4:0]  class_ready;
+    logic [2:0]  class_last;
+    logic [2:0]  class_pick;
+    logic        class_found;
+    logic        next_open;
+
+    assign next_open = !next_valid;
+    assign class_ready[CLASS_ERROR] = error_pending;
+    assign class_ready[CLASS_DONE] = done_valid && !time_restart && !(hold_valid && hold_index == done_index);
+    assign class_ready[CLASS_RING] = ring_moved != 4'd0;
+    assign class_ready[CLASS_ENTRY] = report_state == R_HOLD && !time_restart
+        && !(hold_valid && hold_index == entry_index);
+    assign class_ready[CLASS_EXPIRED] = expire_valid && !time_restart
+        && !(hold_valid && hold_index == expire_index);
+
+    always_comb begin
+        logic [3:0] candidate;
+        class_found = 1'b0;
+        class_pick = 3'd0;
+        for (int step = 5; step >= 1; step--) begin
+            candidate = {1'b0, class_last} + 4'(step);
+            if (candidate >= 4'd5) begin
+                candidate = candidate - 4'd5;
+            end
+            if (class_ready[candidate[2:0]]) begin
+                class_found = 1'b1;
+                class_pick = candidate[2:0];
+            end
+        end
+    end
+
+    logic stage_packet;
+
+    assign stage_packet = next_open && class_found;
+    assign error_taken = stage_packet && class_pick == 3'(CLASS_ERROR);
+    assign done_taken = stage_packet && class_pick == 3'(CLASS_DONE);
+    assign entry_staged = stage_packet && class_pick == 3'(CLASS_ENTRY);
+    assign expire_taken = stage_packet && class_pick == 3'(CLASS_EXPIRED);
+    assign done_read_index = done_index;
+
+    // Update the entry that a staged report concerns
+    always_comb begin
+        report_valid = 1'b0;
+        report_op = REPORT_FREE;
+        report_index = entry_index;
+        report_free = 1'b0;
+        if (entry_staged) begin
+            report_valid = 1'b1;
+            report_op = entry_is_accept ? REPORT_ACCEPT_SENT : REPORT_FINISH_SENT;
+            report_free = !entry_is_accept && report_closing && !report_query_hit;
+        end
+        if (done_taken) begin
+            report_valid = done_closed && !done_other;
+            report_index = done_index;
+            report_free = 1'b1;
+        end
+        if (expire_taken) begin
+            report_valid = 1'b1;
+            report_index = expire_index;
+            report_free = 1'b1;
+        end
+    end
+
+    // Stage one packet behind the output register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_valid <= 1'b0;
+            next_data <= '0;
+            next_is_entry <= 1'b0;
+            class_last <= 3'd0;
+            ring_reported <= '0;
+        end else begin
+            if (stage_packet) begin
+                next_valid <= 1'b1;
+                class_last <= class_pick;
+                next_is_entry <= class_pick != 3'(CLASS_ERROR) && class_pick != 3'(CLASS_RING);
+                case (class_pick)
+                    3'(CLASS_ERROR): next_data <= {vsr_pkg::OUT_ERROR, 4'd0, error_count, 7'd0};
+                    3'(CLASS_DONE): next_data <= {vsr_pkg::OUT_CANCEL_DONE, done_index, done_generation,
+                                                  done_first, 1'b0, done_error, 38'd0};
+                    3'(CLASS_RING): next_data <= {vsr_pkg::OUT_RING, ring_pick, 1'b0, ring_write[ring_pick], 48'd0};
+                    3'(CLASS_ENTRY): next_data <= entry_packet;
+                    default: next_data <= {vsr_pkg::OUT_EXPIRED, expire_index, expire_generation, 48'd0};
+                endcase
+                if (class_pick == 3'(CLASS_RING)) begin
+                    ring_reported[ring_pick] <= ring_write[ring_pick];
+                end
+            end else if (load_next) begin
+                next_valid <= 1'b0;
+            end
+
+            // Drop staged reports of entries that a restart emptied
+            if (time_restart && next_is_entry) begin
+                next_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Load the output register, RESTART first
+    assign out_open = !desc_out_valid || desc_out_ready;
+    assign load_restart = out_open && restart_pending && window_started && !time_restart;
+    assign load_read = out_open && !restart_pending && read_valid;
+    assign load_next = out_open && !restart_pending && !read_valid && next_valid;
+
+    // Hold the answer to the one outstanding register read
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+            read_data <= '0;
+        end else begin
+            if (config_read) begin
+                read_valid <= 1'b1;
+                read_data <= {vsr_pkg::OUT_READ_DATA, 4'd0, config_address, 16'd0, config_read_data};
+            end else if (load_read) begin
+                read_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_out_valid <= 1'b0;
+            desc_out_data <= '0;
+            out_is_read <= 1'b0;
+            restart_pending <= 1'b1;
+            restart_core <= 1'b1;
+            restart_sample <= 1'b0;
+        end else begin
+            if (load_restart) begin
+                desc_out_valid <= 1'b1;
+                desc_out_data <= {vsr_pkg::OUT_RESTART, restart_sample || restart_smp, restart_core,
+                                  42'd0, oldest_word[14:0], 1'b0};
+                out_is_read <= 1'b0;
+                restart_pending <= 1'b0;
+                restart_core <= 1'b0;
+                restart_sample <= 1'b0;
+            end else if (load_read) begin
+                desc_out_valid <= 1'b1;
+                desc_out_data <= read_data;
+                out_is_read <= 1'b1;
+            end else if (load_next) begin
+                desc_out_valid <= 1'b1;
+                desc_out_data <= next_data;
+                out_is_read <= 1'b0;
+            end else if (out_open) begin
+                desc_out_valid <= 1'b0;
+                out_is_read <= 1'b0;
+            end
+
+            if (time_restart) begin
+                restart_pending <= 1'b1;
+                restart_sample <= 1'b1;
+            end
+        end
+    end
+
+    assign read_busy = read_valid || (desc_out_valid && out_is_read);
+
+endmodule

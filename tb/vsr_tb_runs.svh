@@ -1,0 +1,1064 @@
+// Testbench runs
+
+    // Shared steps
+    task automatic wait_word_boundary();
+        int words = words_sent();
+        while (words_sent() == words) begin
+            @(negedge clk_smp);
+        end
+    endtask
+
+    task automatic wait_until_free(int b, int cycles);
+        longint limit = core_cycle + cycles;
+        while (b_in_use[b]) begin
+            if (core_cycle > limit) begin
+                abort_run($sformatf("entry of burst %0d (index %0d) never freed", b, b_index[b]));
+            end
+            @(negedge clk_core);
+        end
+    endtask
+
+    task automatic check_record_count(int bursts, int cancels);
+        if (burst_total != bursts || cancel_total != cancels) begin
+            abort_run($sformatf("vectors hold %0d bursts and %0d cancels, the run needs %0d and %0d", burst_total,
+                                cancel_total, bursts, cancels));
+        end
+    endtask
+
+    function automatic int cancel_word_low(int b, int first, int count);
+        int sf = factor_of(b_def[b]);
+        int c0 = burst_field(b_def[b], F_START) + first * sf;
+        return (c0 - 4) >>> 1;
+    endfunction
+
+    // Sustained workload
+    task automatic run_workload();
+        int bursts [$];
+        int heads [4];
+        int per_partition [4];
+        int fill = param_value(0);
+        int sets;
+        int next_cancel = 0;
+        int overlapped = 0;
+        bit canceller_idle = 1'b0;
+        longint longest = 0;
+        longint span;
+        longint limit;
+        int figure;
+
+        check_record_count(4 * NUM_CORR + 4, 16);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+        apply_lags();
+
+        // Decode the bursts whose cancels run during the measurement
+        progress($sformatf("filling the window to word %0d", fill));
+        wait_words(fill - 200);
+        for (int k = 0; k < 4; k++) begin
+            heads[k] = send_burst(4 * NUM_CORR + k, 1'b1);
+        end
+        for (int k = 0; k < 4; k++) begin
+            wait_done(heads[k], 20000);
+        end
+        for (int c = 0; c < cancel_total; c++) begin
+            int b = heads[cancel_field(c, C_BURST) - 4 * NUM_CORR];
+            for (int e = 0; e < cancel_field(c, C_ENCODED_COUNT); e++) begin
+                write_encoded(b_part[b], (cancel_field(c, C_ENTRY) + e) % 256,
+                              16'(vector[encoded_base + cancel_field(c, C_ENCODED) + e]));
+            end
+        end
+        wait_writes();
+        write_register(int'(REG_CONTROL), 0);
+        wait_words(fill);
+        smp_half = SMP_PERIOD / 2.0;
+        progress("window full, clk_smp at 32.552 ns");
+
+        // Enter every burst with dispatch held
+        for (int d = 0; d < 4 * NUM_CORR; d++) begin
+            bursts.push_back(send_burst(d, 1'b1));
+        end
+        foreach (bursts[k]) begin
+            wait_accepted(bursts[k]);
+        end
+        check_table_used("bursts entered");
+
+        // Start all correlators together
+        for (int p = 0; p < 4; p++) begin
+            measure_base[p] = ring_wr[p];
+        end
+        measure_step = burst_field(0, F_LENGTH);
+        measure_on = 1'b1;
+        write_register(int'(REG_CONTROL), 1);
+        progress("dispatch enabled");
+
+        // Keep up to four cancels outstanding until every burst is read
+        limit = core_cycle + 60000;
+        while (1) begin
+            int outstanding = 0;
+            bit done = 1'b1;
+            for (int k = 0; k < cancel_count; k++) begin
+                if (k_open[k]) begin
+                    outstanding++;
+                end
+            end
+            if (outstanding == 0 && measure_sets >= 1 && measure_sets < measure_step) begin
+                canceller_idle = 1'b1;
+            end
+            if (outstanding < 4 && next_cancel < cancel_total) begin
+                int b = heads[cancel_field(next_cancel, C_BURST) - 4 * NUM_CORR];
+                send_cancel_record(next_cancel, b, 0, 1'b0);
+                next_cancel++;
+            end
+            foreach (bursts[k]) begin
+                if (!(b_closed[bursts[k]] && b_finished[bursts[k]])) begin
+                    done = 1'b0;
+                end
+            end
+            if (done && next_cancel == cancel_total && outstanding == 0) begin
+                break;
+            end
+            if (core_cycle > limit) begin
+                abort_run("workload did not complete");
+            end
+            @(negedge clk_core);
+        end
+        measure_on = 1'b0;
+        for (int k = 0; k < cancel_count; k++) begin
+            if (k_done_time[k] >= measure_time[0] && k_done_time[k] <= measure_time[measure_step - 1]) begin
+                overlapped++;
+            end
+        end
+        progress($sformatf("%0d of %0d cancels completed inside the measured part, %s", overlapped, cancel_count,
+                           canceller_idle ? "with gaps between them" : "with one outstanding throughout"));
+        if (canceller_idle) begin
+            fail("the canceller went idle during the measured part of the workload");
+        end
+        progress($sformatf("%0d bursts despread and read", bursts.size()));
+
+        // Check the spread over partitions
+        for (int p = 0; p < 4; p++) begin
+            per_partition[p] = 0;
+        end
+        foreach (bursts[k]) begin
+            per_partition[b_part[bursts[k]]]++;
+        end
+        for (int p = 0; p < 4; p++) begin
+            if (per_partition[p] != NUM_CORR) begin
+                fail($sformatf("partition %0d despread %0d bursts, expected %0d", p, per_partition[p], NUM_CORR));
+            end
+        end
+
+        // Symbol-set rate from the RING reports
+        sets = measure_step;
+        if (measure_sets < sets) begin
+            fail($sformatf("only %0d of %0d complete symbol sets seen in RING reports", measure_sets, sets));
+        end else begin
+            for (int m = 1; m < sets; m++) begin
+                longint step = measure_cycle[m] - measure_cycle[m - 1];
+                progress($sformatf("symbol set %0d complete %0d cycles after set %0d", m, step, m - 1));
+                if (step > longest) begin
+                    longest = step;
+                end
+            end
+            span = measure_cycle[sets - 1] - measure_cycle[0];
+
+            // Take the mean over the measured sets, rounded up: a single step also carries the wait of its RING report for the link
+            figure = int'((span + sets - 2) / (sets - 1));
+            progress($sformatf("longest step %0d cycles, mean %0d", longest, (span + sets - 2) / (sets - 1)));
+            $display("FIGURE sf256_symbol_cycles %0d", figure);
+            $display("FIGURE workload_start_ns %0d", longint'(measure_time[0]));
+            $display("FIGURE workload_end_ns %0d", longint'(measure_time[sets - 1]));
+        end
+        check_errors("workload");
+    endtask
+
+    // Real-time traffic with cancellation
+    task automatic run_realtime();
+        int heads [4];
+        int stage [4];
+        int final_burst;
+        int dropped_burst;
+        int fillers [NUM_CORR];
+        int reuse = -1;
+        bit drop_sent = 1'b0;
+        longint limit;
+
+        check_record_count(7 + NUM_CORR - 1, 7);
+        power_up(SMP_PERIOD);
+        check_defaults();
+        apply_lags();
+        lag_words = param_value(3);
+
+        // The burst to be dropped enters first, so that it holds the lowest index
+        dropped_burst = send_burst(5, 1'b1);
+        b_expect_status[dropped_burst] = 2;
+        wait_accepted(dropped_burst);
+
+        // Short bursts occupy the dropped burst's partition while the factor-256 burst is placed
+        wait_words(30);
+        for (int k = 0; k < NUM_CORR - 1; k++) begin
+            fillers[k] = send_burst(7 + k, 1'b1);
+        end
+        for (int k = 0; k < NUM_CORR - 1; k++) begin
+            wait_accepted(fillers[k]);
+        end
+        final_burst = send_burst(4, 1'b1);
+        wait_accepted(final_burst);
+        for (int k = 0; k < NUM_CORR - 1; k++) begin
+            wait_done(fillers[k], 20000);
+        end
+        for (int k = 0; k < 4; k++) begin
+            stage[k] = 0;
+        end
+
+        limit = core_cycle + 80000;
+        while (1) begin
+            bit finished = 1'b1;
+            @(negedge clk_core);
+            if (core_cycle > limit) begin
+                abort_run("real-time traffic did not complete");
+            end
+
+            // Announce each head burst ahead of its samples
+            for (int k = 0; k < 4; k++) begin
+                if (stage[k] == 0 && smp_count >= burst_field(k, F_ANNOUNCE)) begin
+                    heads[k] = send_burst(k, 1'b1);
+                    stage[k] = 1;
+                    progress($sformatf("head burst %0d announced", k));
+                end else if (stage[k] == 1 && b_closed[heads[k]] && b_finished[heads[k]]) begin
+                    stage[k] = 2;
+                end else if (stage[k] == 2) begin
+                    int ready = 1;
+                    for (int c = 0; c < cancel_total; c++) begin
+                        if (cancel_field(c, C_BURST) == k && words_sent() < cancel_field(c, C_WORD_HIGH) + 4) begin
+                            ready = 0;
+                        end
+                    end
+                    if (ready) begin
+                        for (int c = 0; c < cancel_total; c++) begin
+                            if (cancel_field(c, C_BURST) == k) begin
+                                lag_word_high[cancel_count] = cancel_field(c, C_WORD_HIGH);
+                                send_cancel_record(c, heads[k], 0, 1'b1);
+                            end
+                        end
+                        stage[k] = 3;
+                        progress($sformatf("head burst %0d decoded, cancels sent", k));
+                    end
+                end
+                if (stage[k] != 3) begin
+                    finished = 1'b0;
+                end
+            end
+
+            // Drop once two symbols are read, then reuse the index
+            if (!drop_sent && b_next[dropped_burst] >= 2) begin
+                send_drop(dropped_burst);
+                drop_sent = 1'b1;
+                progress("DROP sent");
+            end
+            if (drop_sent && reuse < 0 && !b_in_use[dropped_burst]) begin
+                reuse = send_burst(6, 1'b1);
+                progress("burst sent to reuse the dropped index");
+            end
+            if (reuse < 0 || !(b_closed[reuse] && b_finished[reuse])) begin
+                finished = 1'b0;
+            end
+            if (!(b_closed[final_burst] && b_finished[final_burst])) begin
+                finished = 1'b0;
+            end
+            if (!(b_closed[dropped_burst] && b_finished[dropped_burst])) begin
+                finished = 1'b0;
+            end
+            for (int c = 0; c < cancel_count; c++) begin
+                if (k_open[c]) begin
+                    finished = 1'b0;
+                end
+            end
+            if (finished) begin
+                break;
+            end
+        end
+
+        // Index reuse and attribution
+        if (b_index[reuse] != b_index[dropped_burst]) begin
+            fail($sformatf("the burst after the DROP took index %0d, not the freed %0d", b_index[reuse],
+                           b_index[dropped_burst]));
+        end
+        progress($sformatf("factor-256 burst in partition %0d, head bursts in %0d %0d %0d %0d", b_part[final_burst],
+                           b_part[heads[0]], b_part[heads[1]], b_part[heads[2]], b_part[heads[3]]));
+        for (int k = 0; k < 4; k++) begin
+            if (b_part[heads[k]] == b_part[final_burst]) begin
+                progress($sformatf("note: head burst %0d shares the factor-256 burst's partition", k));
+            end
+        end
+        check_errors("real time");
+    endtask
+
+    // Idle with samples arriving
+    task automatic run_idle();
+        longint packets_before;
+
+        check_record_count(0, 0);
+        power_up(SMP_PERIOD);
+        check_defaults();
+        check_chip_time("after reset", 0);
+        wait_words(24);
+        wait_quiet(40);
+        packets_before = out_packets;
+        $display("FIGURE idle_start_ns %0d", longint'($realtime));
+        wait_words(24 + 96);
+        $display("FIGURE idle_end_ns %0d", longint'($realtime));
+        if (out_packets != packets_before) begin
+            fail($sformatf("%0d outbound packets while idle", out_packets - packets_before));
+        end
+        check_chip_time("idle", 0);
+        check_table_used("idle");
+        check_errors("idle");
+    endtask
+
+    // Core reset alone
+    task automatic run_reset_core();
+        int early [5];
+        int stale_cancel_index;
+        int stale_cancel_generation;
+        int stale_drop_index;
+        int stale_drop_generation;
+
+        check_record_count(22, 2);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+        for (int k = 0; k < 5; k++) begin
+            early[k] = send_burst(k, 1'b1);
+        end
+        for (int k = 0; k < 5; k++) begin
+            wait_accepted(early[k]);
+        end
+        wait_done(early[0], 20000);
+        stale_cancel_index = b_index[early[4]];
+        stale_cancel_generation = b_gen[early[4]];
+        stale_drop_index = b_index[early[3]];
+        stale_drop_generation = b_gen[early[3]];
+
+        // Loop the assertion over the core cycles of one sample word
+        for (int k = 0; k < 12; k++) begin
+            int d = 10 + k;
+            int start = burst_field(d, F_START);
+            int released_word;
+            int fresh;
+
+            wait_words(start / 2 - 24);
+            wait_word_boundary();
+            wait_core(k);
+            progress($sformatf("rst_core_n asserted %0d cycles after a sample word, %0d bursts in flight", k,
+                               table_used()));
+            assert_core();
+            dec_hold = 1'b1;
+            abandon_all(1'b0);
+            clear_table(1'b0);
+            epoch++;
+            in_queue.delete();
+            in_tag.delete();
+            read_outstanding = 1'b1;
+            read_done = 1'b0;
+            read_address = int'(REG_ID);
+            send_packet(config_packet(1'b0, int'(REG_ID), 0), -1);
+            #(RESET_MIN);
+            released_word = words_sent();
+            expect_restart(1, 2 * (released_word - 1), 2 * (released_word + 3), 0);
+            clear_rings();
+            dec_hold = 1'b0;
+            release_core_checked();
+            wait_restart(3000);
+            while (!read_done) begin
+                @(negedge clk_core);
+            end
+            if (read_value !== ID_VALUE) begin
+                fail($sformatf("register read in the first cycle after rst_core_n returns %h", read_value));
+            end
+            fresh = send_burst(d, 1'b1);
+            wait_accepted(fresh);
+
+            // Stale references after the reset
+            if (k == 0) begin
+                send_refused_cancel(stale_cancel_index, stale_cancel_generation, 1'b0, 0, 1, 0, ERR_STALE);
+                expected_errors[ERR_STALE]++;
+                send_packet(drop_packet(stale_drop_index, stale_drop_generation), -1);
+                expected_errors[ERR_RELEASE]++;
+                send_packet(release_packet(0, 300), -1);
+            end
+            wait_done(fresh, 20000);
+            check_chip_time($sformatf("after core reset %0d", k), restart_chip_seen);
+        end
+        check_errors("after the core resets");
+        check_table_used("after the core resets");
+    endtask
+
+    // Sample reset alone
+    task automatic run_reset_smp();
+        int bursts [5];
+        int old_index;
+        int old_generation;
+
+        check_record_count(22, 2);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+
+        // Loop the assertion over the core cycles of one sample word
+        for (int k = 0; k < 8; k++) begin
+            int cancel;
+            for (int j = 0; j < 5; j++) begin
+                bursts[j] = send_burst(j, 1'b1);
+            end
+            for (int j = 0; j < 5; j++) begin
+                wait_accepted(bursts[j]);
+            end
+            wait_done(bursts[0], 20000);
+
+            // A cancel in flight at the reset
+            write_encoded(b_part[bursts[0]], 200, 16'h0000);
+            wait_writes();
+            cancel = new_cancel(bursts[0], 0, -1);
+            send_packet(cancel_packet(b_index[bursts[0]], b_gen[bursts[0]], 1'b0, 0, 1, 200, 0, 0), -1);
+
+            wait_words(70);
+            wait_word_boundary();
+            wait_core(k);
+            old_index = b_index[bursts[4]];
+            old_generation = b_gen[bursts[4]];
+            progress($sformatf("rst_smp_n asserted %0d cycles after a sample word", k));
+            assert_smp();
+            epoch++;
+            abandon_all(1'b1);
+            clear_table(1'b1);
+            expect_restart(2, 0, 0, 16);
+            #(RESET_MIN);
+            release_smp(0.3 + 0.4 * (k % 5));
+            wait_restart(3000);
+
+            // Let the last entries of the old bursts reach the rings
+            wait_core(200);
+            mark_ring_epoch();
+            send_refused_cancel(old_index, old_generation, 1'b0, 0, 1, 0, ERR_STALE);
+            expected_errors[ERR_STALE]++;
+            send_packet(drop_packet(old_index, old_generation), -1);
+            wait_words(8);
+            check_chip_time($sformatf("after sample reset %0d", k), 0);
+        end
+
+        // A burst after the last reset
+        for (int j = 0; j < 5; j++) begin
+            bursts[j] = send_burst(j, 1'b1);
+        end
+        for (int j = 0; j < 5; j++) begin
+            wait_done(bursts[j], 20000);
+        end
+        check_errors("after the sample resets");
+    endtask
+
+    // Decoder reset alone
+    task automatic run_reset_dec();
+        int early [5];
+        int probe_first;
+        int target_first;
+        int probe_second;
+        int target_second;
+        int keeper;
+        int moving [3];
+        int keeper_partition;
+        int target_partition;
+        int check_address;
+        logic [31:0] check_data;
+        int cancel;
+
+        check_record_count(22, 2);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+        write_register(int'(REG_LAG64), 0);
+
+        // Keep every ring entry until the first reset is over
+        for (int p = 0; p < 4; p++) begin
+            dec_release_enable[p] = 1'b0;
+        end
+        for (int k = 0; k < 5; k++) begin
+            early[k] = send_burst(k, 1'b1);
+        end
+        target_first = send_burst(6, 1'b1);
+        target_second = send_burst(8, 1'b1);
+        keeper = send_burst(9, 1'b1);
+        wait_done(target_first, 30000);
+        wait_done(target_second, 30000);
+        wait_done(keeper, 30000);
+        for (int k = 0; k < 3; k++) begin
+            moving[k] = send_burst(10 + k, 1'b1);
+        end
+        keeper_partition = b_part[keeper];
+        target_partition = b_part[target_first];
+        check_address = int'((ring_rd[keeper_partition] - 1 - ring_base[keeper_partition]) % 256);
+        check_data = last_entry[keeper_partition];
+
+        // Reset with bursts still despreading
+        progress("rst_dec_n asserted with bursts in flight");
+        dec_hold = 1'b1;
+        wait_dec(4);
+        @(negedge clk_dec);
+        #(1.0);
+        rst_dec_n = 1'b0;
+        @(negedge clk_dec);
+        #(1.0);
+        force_read(keeper_partition, check_address);
+        wait_forced(keeper_partition);
+        if (forced_data[keeper_partition] !== 32'd0) begin
+            fail($sformatf("ring read during rst_dec_n returns %h", forced_data[keeper_partition]));
+        end
+        @(negedge clk_dec);
+        #(1.0);
+        force_write(keeper_partition, 200, 16'hA5A5);
+        #(RESET_MIN);
+
+        // Write and read in the first cycle after the release are ignored
+        @(negedge clk_dec);
+        #(2.0);
+        rst_dec_n = 1'b1;
+        force_write(target_partition, cancel_field(0, C_ENTRY), 16'(vector[encoded_base + cancel_field(0, C_ENCODED)]));
+        force_read(keeper_partition, check_address);
+        wait_forced(keeper_partition);
+        if (forced_data[keeper_partition] !== 32'd0) begin
+            fail($sformatf("ring read in the first cycle after rst_dec_n returns %h, expected 0",
+                           forced_data[keeper_partition]));
+        end
+
+        // From the third edge after the release the ports work again
+        @(negedge clk_dec);
+        #(1.0);
+        force_read(keeper_partition, check_address);
+        wait_forced(keeper_partition);
+        if (forced_data[keeper_partition] !== check_data) begin
+            fail($sformatf("ring read after rst_dec_n returns %h, expected %h", forced_data[keeper_partition],
+                           check_data));
+        end
+        dec_hold = 1'b0;
+        for (int p = 0; p < 4; p++) begin
+            dec_release_enable[p] = 1'b1;
+        end
+
+        // The writes during the reset and in the first cycle after it were ignored
+        cancel = new_cancel(keeper, 0, 1);
+        send_packet(cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 0, 1, 200, 0, 0), -1);
+        wait_cancel(cancel, 6000);
+        send_cancel_record(0, target_first, 1, 1'b0);
+        wait_cancel(cancel_count - 1, 6000);
+
+        // A cancel that ended with status 1 must have changed nothing
+        probe_first = new_instance(5);
+        b_state[probe_first] = B_SENT;
+        b_variant[probe_first] = k_status[cancel_count - 1] != 0;
+        send_packet(burst_packet(5, burst_field(5, F_START)), probe_first);
+        wait_done(probe_first, 30000);
+
+        // Loop the release over the cycles of a decoder write
+        for (int j = 0; j < 8; j++) begin
+            int earlier;
+            int later;
+            dec_hold = 1'b1;
+            wait_dec(3);
+            @(negedge clk_dec);
+            #(1.0);
+            force_write(keeper_partition, 220 + j, 16'(j));
+            repeat (j) @(negedge clk_dec);
+            #(1.5);
+            rst_dec_n = 1'b0;
+            #(RESET_MIN);
+            @(negedge clk_dec);
+            #(0.5 + 0.5 * j);
+            rst_dec_n = 1'b1;
+            repeat (j) begin
+                @(negedge clk_dec);
+                #(1.0);
+            end
+            force_write(keeper_partition, 210 + j, 16'(j));
+            @(negedge clk_dec);
+            @(negedge clk_dec);
+            dec_hold = 1'b0;
+            earlier = new_cancel(keeper, 1, 1);
+            send_packet(cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 1, 1, 220 + j, 0, 0), -1);
+            later = new_cancel(keeper, 2, (j < 2) ? 1 : 0);
+            send_packet(cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 2, 1, 210 + j, 0, 0), -1);
+            wait_cancel(earlier, 6000);
+            wait_cancel(later, 6000);
+        end
+        progress("written flags checked across eight release positions");
+
+        // Reset during the written check of a cancel
+        send_cancel_record(1, target_second, -1, 1'b1);
+        wait_inbound_empty();
+        wait_core(3);
+        dec_hold = 1'b1;
+        rst_dec_n = 1'b0;
+        #(RESET_MIN);
+        @(negedge clk_dec);
+        #(2.0);
+        rst_dec_n = 1'b1;
+        dec_hold = 1'b0;
+        wait_cancel(cancel_count - 1, 6000);
+        progress($sformatf("cancel checked across rst_dec_n ended with status %0d", k_status[cancel_count - 1]));
+        probe_second = new_instance(7);
+        b_state[probe_second] = B_SENT;
+        b_variant[probe_second] = k_status[cancel_count - 1] != 0;
+        send_packet(burst_packet(7, burst_field(7, F_START)), probe_second);
+        wait_done(probe_second, 30000);
+
+        for (int k = 0; k < 3; k++) begin
+            wait_done(moving[k], 30000);
+        end
+        check_errors("after the decoder resets");
+    endtask
+
+    // All resets together at their minimum length
+    task automatic run_reset_all();
+        int bursts [5];
+        int order [3];
+
+        check_record_count(22, 2);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+        for (int k = 0; k < 6; k++) begin
+            int count = 1 + int'($urandom % 5);
+            int core_word;
+            bit core_first;
+            realtime hold;
+
+            // Random traffic
+            for (int j = 0; j < count; j++) begin
+                bursts[j] = send_burst(j, 1'b1);
+            end
+            for (int j = 0; j < count; j++) begin
+                wait_accepted(bursts[j]);
+            end
+            dec_read_enable[$urandom % 4] = 1'b0;
+            out_ready_mode = 2;
+            wait_words(20 + int'($urandom % 60));
+            wait_core(int'($urandom % 12));
+            progress($sformatf("all resets asserted with %0d bursts in flight", count));
+
+            // Assert in a random order within 60 ns
+            dec_hold = 1'b1;
+            assert_core();
+            in_queue.delete();
+            in_tag.delete();
+            abandon_all(1'b0);
+            clear_table(1'b0);
+            epoch++;
+            expect_restart(3, 0, 0, 0);
+            if (k > 0) #($urandom % 60);
+            assert_smp();
+            if (k > 0) #($urandom % 60);
+            rst_dec_n = 1'b0;
+            hold = RESET_MIN + ((k > 0) ? real'($urandom % 40) : 0.0);
+            #(hold);
+            clear_rings();
+            out_ready_mode = 0;
+            for (int p = 0; p < 4; p++) begin
+                dec_read_enable[p] = 1'b1;
+            end
+
+            // Release together, or in a random order
+            core_first = (k == 0) || ($urandom % 2 == 0);
+            if (k == 0) begin
+                @(posedge clk_smp);
+                #(0.5);
+                rst_core_n = 1'b1;
+                rst_smp_n = 1'b1;
+                smp_wait = 0;
+                rst_dec_n = 1'b1;
+                core_word = 0;
+            end else if (core_first) begin
+                rst_dec_n = 1'b1;
+                rst_core_n = 1'b1;
+                #(real'($urandom % 50));
+                release_smp(0.5);
+                smp_wait = 0;
+                core_word = 0;
+            end else begin
+                release_smp(1.0);
+                smp_wait = 0;
+                #(real'($urandom % 50));
+                core_word = words_sent();
+                rst_core_n = 1'b1;
+                rst_dec_n = 1'b1;
+            end
+            restart_chip_low = 0;
+            restart_chip_high = 2 * (core_word + 3);
+            dec_hold = 1'b0;
+            wait_restart(3000);
+            mark_ring_epoch();
+
+            // A burst decoded after the resets
+            if (!core_first) begin
+                wait_words(core_word + 2);
+            end
+            bursts[0] = send_burst(0, 1'b1);
+            if (core_word * 2 > burst_field(0, F_START) - 8) begin
+                b_state[bursts[0]] = B_REJECTED;
+                expected_errors[ERR_LATE]++;
+            end else begin
+                wait_done(bursts[0], 20000);
+            end
+            check_chip_time($sformatf("after reset set %0d", k), restart_chip_seen);
+        end
+        check_errors("after the reset sets");
+    endtask
+
+    // Table limits, late and overwritten bursts, expiry
+    task automatic run_errors_table();
+        int long_burst;
+        int overwritten;
+        int shorts [254];
+        int again [256];
+        int chosen [$];
+        int partition;
+        int cancel;
+        logic [63:0] packet;
+
+        check_record_count(513, 2);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+        write_register(int'(REG_LAG64), 4095);
+
+        // A burst longer than the window, then one that will be overwritten
+        long_burst = send_burst(0, 1'b1);
+        wait_accepted(long_burst);
+        b_expect_status[long_burst] = 2;
+        overwritten = send_burst(1, 1'b1);
+        b_expect_status[overwritten] = 1;
+        wait_accepted(overwritten);
+
+        // Fill the table
+        wait_words(150);
+        for (int k = 0; k < 254; k++) begin
+            shorts[k] = send_burst(2 + k, 1'b1);
+        end
+        for (int k = 0; k < 254; k++) begin
+            wait_accepted(shorts[k]);
+        end
+        progress("table full");
+        send_bad_burst(burst_packet(512, 2 * words_sent()), ERR_FULL);
+
+        // Late descriptors
+        packet = burst_packet(256, (2 * words_sent() + 5000) & 16'hFFFF);
+        send_bad_burst(packet, ERR_LATE);
+        packet = burst_packet(256, 16'hFFFF - 199);
+        send_bad_burst(packet, ERR_LATE);
+
+        // Malformed packets
+        packet = burst_packet(257, burst_field(257, F_START));
+        packet[43:42] = 2'd3;
+        send_bad_burst(packet, ERR_BAD);
+        packet = burst_packet(257, burst_field(257, F_START));
+        packet[13:6] = 8'd0;
+        send_bad_burst(packet, ERR_BAD);
+        send_bad_burst({2'd3, 62'd0}, ERR_BAD);
+        packet = 64'd0;
+        packet[63:62] = IN_COMMAND;
+        packet[61:60] = 2'd3;
+        send_bad_burst(packet, ERR_BAD);
+        check_errors("refused descriptors");
+        check_table_used("full table");
+        for (int k = 0; k < 254; k++) begin
+            wait_done(shorts[k], 20000);
+        end
+
+        // Cancel spans once the long burst has shown its partition
+        wait_words(2400);
+        partition = b_part[long_burst];
+        if (partition < 0) begin
+            abort_run("the long burst has given no symbol by word 2400");
+        end
+        send_refused_cancel(b_index[long_burst], b_gen[long_burst], 1'b0, 0, 16, 0, ERR_CANCEL);
+        send_cancel_record(1, long_burst, 0, 1'b1);
+        wait_core(100);
+
+        // Seven cancels wait behind it, so eight are outstanding and the next is refused
+        for (int k = 0; k < 254 && chosen.size() < 8; k++) begin
+            if (b_part[shorts[k]] == partition) begin
+                chosen.push_back(shorts[k]);
+            end
+        end
+        if (chosen.size() < 8) begin
+            abort_run("fewer than eight short bursts share the long burst's partition");
+        end
+        for (int k = 0; k < 8; k++) begin
+            write_encoded(partition, 4 + k, 16'(k));
+        end
+        wait_writes();
+        for (int k = 0; k < 7; k++) begin
+            cancel = new_cancel(chosen[k], 0, 0);
+            send_packet(cancel_packet(b_index[chosen[k]], b_gen[chosen[k]], 1'b0, 0, 1, 4 + k, 0, 0), -1);
+        end
+        send_refused_cancel(b_index[chosen[7]], b_gen[chosen[7]], 1'b0, 0, 1, 11, ERR_CANCEL);
+        for (int k = 0; k < cancel_count; k++) begin
+            wait_cancel(k, 8000);
+        end
+        progress("cancel queue limit checked");
+
+        // A cancel too old to finish before the writer reaches it
+        wait_words(cancel_word_low(shorts[253], 0, 1) + 3584 + 4);
+        send_refused_cancel(b_index[shorts[253]], b_gen[shorts[253]], 1'b0, 0, 1, 30, ERR_CANCEL);
+        check_errors("refused cancels");
+
+        // Never-decoded bursts expire
+        progress("waiting for the short bursts to expire");
+        for (int k = 0; k < 254; k++) begin
+            wait_until_free(shorts[k], 40000);
+        end
+        wait_until_free(overwritten, 40000);
+        if (!b_in_use[long_burst]) begin
+            fail("the long burst lost its entry");
+        end
+        check_table_used("after expiry");
+
+        // 255 more bursts fill the table again, the long burst keeps its index
+        for (int k = 0; k < 255; k++) begin
+            again[k] = send_burst(256 + k, 1'b1);
+        end
+        for (int k = 0; k < 255; k++) begin
+            wait_accepted(again[k]);
+        end
+        void'(send_burst(511, 1'b0));
+        expected_errors[ERR_FULL]++;
+        send_drop(long_burst);
+        wait_until_free(long_burst, 20000);
+        again[255] = send_burst(511, 1'b1);
+        wait_accepted(again[255]);
+        if (b_index[again[255]] != b_index[long_burst]) begin
+            fail($sformatf("the burst after the DROP took index %0d, expected %0d", b_index[again[255]],
+                           b_index[long_burst]));
+        end
+        for (int k = 0; k < 256; k++) begin
+            wait_done(again[k], 20000);
+        end
+        check_errors("after expiry");
+        check_table_used("end");
+    endtask
+
+    // Cancel checks, stale references and malformed packets
+    task automatic run_errors_cancel();
+        int segmented;
+        int probes [2];
+        int dropped;
+        int plain_first;
+        int plain_second;
+        int head;
+        int cancel;
+        logic [63:0] packet;
+
+        check_record_count(7, 3);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+        apply_lags();
+        segmented = send_burst(0, 1'b1);
+        dropped = send_burst(3, 1'b1);
+        plain_first = send_burst(4, 1'b1);
+        plain_second = send_burst(5, 1'b1);
+        head = send_burst(6, 1'b1);
+        wait_accepted(head);
+
+        // A second register read while one is outstanding
+        out_ready_mode = 1;
+        wait_core(4);
+        read_outstanding = 1'b1;
+        read_done = 1'b0;
+        read_address = int'(REG_ID);
+        send_packet(config_packet(1'b0, int'(REG_ID), 0), -1);
+        send_packet(config_packet(1'b0, int'(REG_LAG16), 0), -1);
+        expected_errors[ERR_READ]++;
+        wait_inbound_empty();
+        wait_core(40);
+        out_ready_mode = 0;
+        while (!read_done) begin
+            @(negedge clk_core);
+        end
+        if (read_value !== ID_VALUE) begin
+            fail($sformatf("register read under a held link returns %h", read_value));
+        end
+
+        // Malformed packets and references to unused entries
+        send_bad_burst({2'd3, 62'd0}, ERR_BAD);
+        packet = 64'd0;
+        packet[63:62] = IN_COMMAND;
+        packet[61:60] = 2'd3;
+        send_bad_burst(packet, ERR_BAD);
+        send_refused_cancel(200, 0, 1'b0, 0, 1, 0, ERR_STALE);
+        expected_errors[ERR_STALE]++;
+        send_packet(drop_packet(201, 0), -1);
+
+        // Refused cancels once the segmented burst is despread
+        wait_done(segmented, 30000);
+        if (words_sent() + 8 > cancel_word_low(head, 0, 4) + 64) begin
+            abort_run("the head burst's samples arrived before its cancel could be refused");
+        end
+        send_refused_cancel(b_index[segmented], b_gen[segmented], 1'b0, 0, 0, 0, ERR_CANCEL);
+        send_refused_cancel(b_index[segmented], b_gen[segmented], 1'b0, 10, 5, 0, ERR_CANCEL);
+        send_refused_cancel(b_index[segmented], (b_gen[segmented] + 1) % 16, 1'b0, 0, 1, 0, ERR_STALE);
+        send_refused_cancel(b_index[head], b_gen[head], 1'b0, 0, 4, 0, ERR_CANCEL);
+        check_errors("refused packets");
+
+        // Two segments, the last one possibly served after the other
+        send_cancel_record(0, segmented, 0, 1'b1);
+        send_cancel_record(1, segmented, 0, 1'b1);
+        wait_cancel(cancel_count - 2, 20000);
+        wait_cancel(cancel_count - 1, 20000);
+        wait_quiet(50);
+        send_refused_cancel(b_index[segmented], b_gen[segmented], 1'b0, 0, 3, 100, ERR_STALE);
+
+        // Probes over the cancelled span
+        probes[0] = send_burst(1, 1'b1);
+        probes[1] = send_burst(2, 1'b1);
+        wait_done(probes[0], 30000);
+        wait_done(probes[1], 30000);
+        progress("segmented cancel checked by two probes");
+
+        // DROP while a cancel of the burst is pending
+        wait_done(dropped, 30000);
+        send_cancel_record(2, dropped, 0, 1'b1);
+        send_drop(dropped);
+        wait_cancel(cancel_count - 1, 20000);
+        wait_until_free(dropped, 2000);
+        wait_quiet(50);
+        send_refused_cancel(b_index[dropped], b_gen[dropped], 1'b0, 0, 1, 120, ERR_STALE);
+
+        // References after a DROP and after a last segment
+        wait_done(plain_first, 30000);
+        send_drop(plain_first);
+        wait_quiet(50);
+        send_refused_cancel(b_index[plain_first], b_gen[plain_first], 1'b0, 0, 1, 0, ERR_STALE);
+        expected_errors[ERR_STALE]++;
+        send_packet(drop_packet(b_index[plain_first], b_gen[plain_first]), -1);
+        wait_done(plain_second, 30000);
+        write_encoded(b_part[plain_second], 130, 16'h0000);
+        wait_writes();
+        cancel = new_cancel(plain_second, 0, 0);
+        b_last[plain_second] = 1'b1;
+        send_packet(cancel_packet(b_index[plain_second], b_gen[plain_second], 1'b1, 0, 2, 130, 0, 0), -1);
+        wait_cancel(cancel, 20000);
+        wait_quiet(50);
+        send_refused_cancel(b_index[plain_second], b_gen[plain_second], 1'b0, 0, 1, 130, ERR_STALE);
+        wait_done(head, 30000);
+        check_errors("stale references");
+        check_table_used("end");
+    endtask
+
+    // Full ring, held egress and a full table
+    task automatic run_errors_link();
+        int first [96];
+        int second [208];
+        longint limit;
+        longint start_cycle;
+        longint offered;
+        longint taken;
+        int waiting;
+
+        check_record_count(256, 0);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+        wait_words(300);
+
+        // Partition 0 reads its ring but frees nothing
+        dec_release_enable[0] = 1'b0;
+        for (int k = 0; k < 4 * NUM_CORR; k++) begin
+            first[k] = send_burst(k, 1'b1);
+        end
+        for (int k = 0; k < 4 * NUM_CORR; k++) begin
+            wait_accepted(first[k]);
+        end
+        limit = core_cycle + 30000;
+        while (ring_wr[0] - ring_rel[0] < RING_ENTRIES || ring_rd[0] < ring_wr[0]) begin
+            if (core_cycle > limit) begin
+                abort_run($sformatf("ring 0 holds %0d entries and does not fill", ring_wr[0] - ring_rel[0]));
+            end
+            @(negedge clk_core);
+        end
+        progress("ring 0 full");
+
+        // The other partitions go on
+        for (int k = 0; k < 4 * NUM_CORR; k++) begin
+            if (b_part[first[k]] != 0) begin
+                wait_done(first[k], 30000);
+            end
+        end
+        waiting = 0;
+        for (int k = 0; k < 4 * NUM_CORR; k++) begin
+            if (b_part[first[k]] == 0) begin
+                waiting++;
+                if (b_finished[first[k]]) begin
+                    fail($sformatf("burst index %0d finished in partition 0 with its ring full", b_index[first[k]]));
+                end
+            end
+        end
+        if (waiting != NUM_CORR) begin
+            fail($sformatf("%0d bursts wait in partition 0, expected %0d", waiting, NUM_CORR));
+        end
+
+        // Fill the table, partition 1 holds its ring entries
+        dec_release_enable[1] = 1'b0;
+        for (int k = 0; k < 256 - 4 * NUM_CORR; k++) begin
+            second[k] = send_burst(4 * NUM_CORR + k, 1'b1);
+        end
+        for (int k = 0; k < 256 - 4 * NUM_CORR; k++) begin
+            wait_done(second[k], 30000);
+        end
+        check_table_used("table full");
+        void'(send_burst(64, 1'b0));
+        expected_errors[ERR_FULL]++;
+        check_errors("table full");
+
+        // Egress held for 10,000 cycles while RELEASE packets free ring 0
+        progress("desc_out_ready held low");
+        out_ready_mode = 1;
+        start_cycle = core_cycle;
+        offered = in_offered_cycles;
+        taken = in_taken;
+        for (int r = 0; r < 200; r++) begin
+            ring_rel[0]++;
+            send_packet(release_packet(0, (ring_rel[0] - ring_base[0]) % 512), -1);
+            if (r % 40 == 0) begin
+                void'(send_burst(64 + r / 40, 1'b0));
+                expected_errors[ERR_FULL]++;
+            end
+            wait_core(45);
+        end
+        read_outstanding = 1'b1;
+        read_done = 1'b0;
+        read_address = int'(REG_TABLE_USED);
+        send_packet(config_packet(1'b0, int'(REG_TABLE_USED), 0), -1);
+        while (core_cycle - start_cycle < 10000) begin
+            @(negedge clk_core);
+        end
+        if (4 * (in_taken - taken) + 8 < in_offered_cycles - offered) begin
+            fail($sformatf("inbound link took %0d packets in %0d offered cycles while egress was held",
+                           in_taken - taken, in_offered_cycles - offered));
+        end
+        out_ready_mode = 0;
+        progress("desc_out_ready high again");
+        while (!read_done) begin
+            @(negedge clk_core);
+        end
+        if (int'(read_value[8:0]) != 256) begin
+            fail($sformatf("TABLE_USED read under a held link is %0d", read_value[8:0]));
+        end
+
+        // Ring 0 drains and its bursts complete
+        dec_release_enable[0] = 1'b1;
+        for (int k = 0; k < 4 * NUM_CORR; k++) begin
+            wait_done(first[k], 40000);
+        end
+
+        // RELEASE after the bursts' entries were freed
+        for (int k = 0; k < 256 - 4 * NUM_CORR; k++) begin
+            if (b_part[second[k]] == 1) begin
+                send_drop(second[k]);
+            end
+        end
+        check_table_used("partition 1 bursts dropped");
+        dec_release_enable[1] = 1'b1;
+        check_errors("end");
+    endtask

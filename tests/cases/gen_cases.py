@@ -1,0 +1,493 @@
+#!/usr/bin/env python3
+# Testbench vector generator
+
+import cmath
+import math
+import random
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import vsr_model as model
+
+OUT_DIR = Path(__file__).resolve().parent
+
+
+def read_num_corr():
+    # Take the correlator count from the shared package
+    text = (ROOT / "rtl" / "vsr_pkg.sv").read_text()
+    match = re.search(r"NUM_CORR\s*=\s*(\d+)", text)
+    if match is None:
+        raise RuntimeError("NUM_CORR not found in the package")
+    return int(match.group(1))
+
+
+NUM_CORR = read_num_corr()
+MAGIC = 0x56535254
+HEADER_WORDS = 32
+RECORD_WORDS = 16
+FACTORS = {16: 0, 64: 1, 256: 2}
+
+
+class Burst:
+    def __init__(self, name, seed, sf, start, phase, amplitude, length, gain, symbols, announce=0, tag=0):
+        self.name = name
+        self.seed = seed
+        self.sf = sf
+        self.start = start
+        self.phase = phase
+        self.amplitude = amplitude
+        self.length = length
+        self.gain = gain
+        self.symbols = symbols
+        self.announce = announce
+        self.tag = tag
+        self.ramp = None
+        self.soft = []
+        self.variant = None
+
+    def sample_span(self):
+        return 2 * self.start - 16, 2 * (self.start + self.length * self.sf) + 16
+
+    def last_word(self):
+        return (self.start + self.length * self.sf + 3) >> 1
+
+
+class Cancel:
+    def __init__(self, burst, first, count, entry, gain, last, tag=0):
+        self.burst = burst
+        self.first = first
+        self.count = count
+        self.entry = entry
+        self.gain_i = int(round(gain.real))
+        self.gain_q = int(round(gain.imag))
+        self.last = last
+        self.tag = tag
+        self.entries = []
+        self.words = (0, 0)
+
+
+class Case:
+    def __init__(self, name, words, noise_rms, seed):
+        self.name = name
+        self.words = words
+        self.noise_rms = noise_rms
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.bursts = []
+        self.cancels = []
+        self.params = {}
+        self.samples = {}
+
+    # Burst and cancel definitions
+    def add_burst(self, name, sf, start, phase, amplitude, length, gain, announce=0, tag=0):
+        seed = self.rng.randrange(1, 1 << 18)
+        symbols = [self.rng.randrange(4) for _ in range(length)]
+        burst = Burst(name, seed, sf, start, phase, amplitude, length, gain, symbols, announce, tag)
+        self.bursts.append(burst)
+        return burst
+
+    def add_cancel(self, burst, first, count, entry, gain, last, tag=0):
+        cancel = Cancel(burst, first, count, entry, gain, last, tag)
+        self.cancels.append(cancel)
+        return cancel
+
+    def burst_index(self, name):
+        for index, burst in enumerate(self.bursts):
+            if burst.name == name:
+                return index
+        raise KeyError(name)
+
+    # Sample stream
+    def build_samples(self):
+        total = 4 * self.words
+        waveform = {n: 0j for n in range(total)}
+        for burst in self.bursts:
+            if burst.gain == 0 and burst.ramp is None:
+                continue
+            low, high = burst.sample_span()
+            low = max(low, 0)
+            high = min(high, total - 1)
+            if low > high:
+                continue
+            gain = burst.gain if burst.ramp is None else 1.0
+            wave = model.burst_waveform(burst.start, burst.phase, burst.seed, burst.sf,
+                                        burst.symbols, gain, low, high)
+            for n, value in wave.items():
+                if 0 <= n < total:
+                    if burst.ramp is not None:
+                        value *= burst.ramp(n)
+                    waveform[n] += value
+        self.samples = model.quantize(waveform, self.noise_rms, self.seed)
+        for n in range(total):
+            if n not in self.samples:
+                raise RuntimeError(f"{self.name}: model left sample {n} out")
+
+    def symbols_in_stream(self, burst, samples_total):
+        # Count the symbols whose grid words lie wholly inside the stream
+        count = 0
+        for symbol in range(burst.length):
+            last_chip = burst.start + (symbol + 1) * burst.sf - 1
+            word = last_chip >> 1
+            if 4 * (word + 2) + 3 >= samples_total:
+                break
+            count += 1
+        return count
+
+    def despread(self, burst, samples):
+        count = self.symbols_in_stream(burst, 4 * self.words)
+        if count == 0:
+            return []
+        return model.despread(samples, burst.start, burst.phase, burst.seed, burst.sf,
+                              burst.amplitude, count)
+
+    def replica(self, cancel):
+        burst = cancel.burst
+        segment = burst.symbols[cancel.first:cancel.first + cancel.count]
+        cancel.entries = model.encode_entries(segment)
+        cancel.words = model.segment_words(burst.start, burst.phase, burst.sf, cancel.first, cancel.count)
+        return model.replica(burst.start, burst.phase, burst.seed, burst.sf, cancel.first, cancel.count,
+                             segment, cancel.gain_i, cancel.gain_q)
+
+    # File output
+    def write(self):
+        soft = []
+        encoded = []
+        burst_words = []
+        for burst in self.bursts:
+            variant_offset = 0xFFFFFFFF
+            offset = len(soft)
+            soft.extend(burst.soft)
+            if burst.variant is not None:
+                variant_offset = len(soft)
+                soft.extend(burst.variant)
+            record = [burst.seed, FACTORS[burst.sf], burst.start & 0xFFFFFFFF, burst.phase,
+                      burst.amplitude, burst.length, offset, len(burst.soft), burst.tag,
+                      burst.last_word(), burst.announce, variant_offset, 0, 0, 0, 0]
+            burst_words.extend(record)
+        cancel_words = []
+        for cancel in self.cancels:
+            if not cancel.entries:
+                self.replica(cancel)
+            offset = len(encoded)
+            encoded.extend(cancel.entries)
+            record = [self.bursts.index(cancel.burst), cancel.first, cancel.count, cancel.entry,
+                      cancel.gain_i & 0x3FF, cancel.gain_q & 0x3FF, int(cancel.last), offset,
+                      len(cancel.entries), cancel.words[0], cancel.words[1], cancel.tag, 0, 0, 0, 0]
+            cancel_words.extend(record)
+
+        total = 4 * self.words
+        sample_words = []
+        for n in range(0, total, 2):
+            sample_words.append(pack_sample(self.samples[n]) | (pack_sample(self.samples[n + 1]) << 16))
+        soft_words = [((si & 0x7FF) << 11) | (sq & 0x7FF) for si, sq in soft]
+
+        sections = [sample_words, burst_words, cancel_words, soft_words, encoded]
+        header = [0] * HEADER_WORDS
+        header[0] = MAGIC
+        header[1] = total
+        header[3] = len(self.bursts)
+        header[5] = len(self.cancels)
+        header[8] = len(soft_words)
+        header[10] = len(encoded)
+        position = HEADER_WORDS
+        offsets = []
+        for section in sections:
+            offsets.append(position)
+            position += len(section)
+        header[2], header[4], header[6], header[7], header[9] = offsets
+        # Mark each given parameter in bit 31
+        for key, value in self.params.items():
+            header[16 + PARAM_SLOTS[key]] = 0x80000000 | (value & 0x7FFFFFFF)
+
+        path = OUT_DIR / f"{self.name}.hex"
+        with path.open("w") as handle:
+            handle.write("// Generated by tests/cases/gen_cases.py, do not edit\n")
+            for word in header:
+                handle.write(f"{word:08x}\n")
+            for section in sections:
+                for word in section:
+                    handle.write(f"{word & 0xFFFFFFFF:08x}\n")
+        print(f"{self.name}: {total} samples, {len(self.bursts)} bursts, {len(self.cancels)} cancels, "
+              f"{len(soft_words)} soft symbols, {position} words written to {path.name}")
+
+
+PARAM_SLOTS = {
+    "fill_words": 0,
+    "lag16": 1,
+    "lag64": 2,
+    "lag256": 3,
+    "first": 4,
+    "count": 5,
+    "spacing": 6,
+}
+
+
+def pack_sample(sample):
+    i, q = sample
+    if not (-128 <= i <= 127 and -128 <= q <= 127):
+        raise ValueError(f"sample out of range: {sample}")
+    return ((i & 0xFF) << 8) | (q & 0xFF)
+
+
+def polar(magnitude, degrees):
+    return cmath.rect(magnitude, math.radians(degrees))
+
+
+def finish_plain(case):
+    # Expect every burst on the uncancelled stream
+    for burst in case.bursts:
+        burst.soft = case.despread(burst, case.samples)
+        if any(abs(si) > 1023 or abs(sq) > 1023 for si, sq in burst.soft):
+            print(f"  note: {burst.name} reaches the soft-symbol limit")
+
+
+def check_no_saturation(samples, replicas):
+    # Refuse overlapping replicas whose order could change a saturated result
+    touched = {}
+    for rep in replicas:
+        for n, value in rep.items():
+            if value != (0, 0):
+                touched.setdefault(n, []).append(value)
+    for n, values in touched.items():
+        x_i, x_q = samples[n]
+        for mask in range(1, 1 << len(values)):
+            sum_i = sum(v[0] for k, v in enumerate(values) if mask >> k & 1)
+            sum_q = sum(v[1] for k, v in enumerate(values) if mask >> k & 1)
+            if not (-128 <= x_i - sum_i <= 127 and -128 <= x_q - sum_q <= 127):
+                raise RuntimeError(f"cancel result at sample {n} depends on order")
+
+
+def residual_power(before, after, clean, low, high):
+    # Compare the power left by a cancel with the burst's own
+    signal = 0.0
+    residual = 0.0
+    for n in range(low, high):
+        signal += (before[n][0] - clean[n][0]) ** 2 + (before[n][1] - clean[n][1]) ** 2
+        residual += (after[n][0] - clean[n][0]) ** 2 + (after[n][1] - clean[n][1]) ** 2
+    return signal, residual
+
+
+def gen_workload():
+    fill = 4200
+    case = Case("workload", fill + 240, 6.0, 101)
+    case.params["fill_words"] = fill
+    case.params["lag256"] = 0
+    base = 2 * fill - 7500
+    for k in range(4 * NUM_CORR):
+        case.add_burst(f"W{k}", 256, base + case.rng.randrange(16), case.rng.randrange(16), 4, 6,
+                       polar(2.0 + case.rng.random() * 3.0, case.rng.random() * 360.0))
+
+    # Bursts near the head whose cancels keep the canceller busy while the others are measured
+    heads = []
+    for k in range(4):
+        heads.append(case.add_burst(f"C{k}", 16, 2 * fill - 600 + 150 * k, 4 * k + 1, 24, 16,
+                                    polar(24.0, 80.0 * k)))
+    case.build_samples()
+    finish_plain(case)
+    for k, burst in enumerate(heads):
+        for segment in range(4):
+            case.add_cancel(burst, 4 * segment, 4, 4 * k + segment, burst.gain, segment == 3)
+    check_no_saturation(case.samples, [case.replica(cancel) for cancel in case.cancels])
+    return case
+
+
+def gen_realtime():
+    case = Case("realtime", 620, 3.0, 202)
+    case.params["lag64"] = 8
+    case.params["lag256"] = 96
+    heads = []
+    carrier = [0.0, 90.0, 180.0, None]
+    phases = [0, 6, 11, 12]
+    for k in range(4):
+        start = 140 + 140 * k
+        gain = polar(40.0, carrier[k]) if carrier[k] is not None else 0
+        burst = case.add_burst(f"A{k}", 16, start, phases[k], 40, 8, gain,
+                               announce=max(0, 2 * start - 200), tag=1)
+        heads.append(burst)
+    ramp = heads[3]
+    low, high = ramp.sample_span()
+
+    def ramp_gain(n, low=low, high=high):
+        return polar(40.0, 30.0 + 90.0 * (n - low) / (high - low))
+
+    ramp.ramp = ramp_gain
+    case.add_burst("F", 256, 100, 5, 10, 3, polar(10.0, 37.0), announce=0, tag=2)
+    case.add_burst("D", 64, 720, 9, 12, 6, polar(12.0, -50.0), announce=0, tag=3)
+    case.add_burst("E", 64, 1000, 3, 12, 2, polar(12.0, 140.0), announce=0, tag=4)
+
+    # Short bursts that hold the first partition while the factor-256 burst is placed
+    for k in range(NUM_CORR - 1):
+        case.add_burst(f"L{k}", 16, 4 + 2 * k, k % 16, 8, 1, polar(6.0, 23.0 * k), tag=5)
+    case.build_samples()
+    original = dict(case.samples)
+
+    # Cancels, one entry pair per segment
+    entry = 0
+    for burst in heads[:3]:
+        case.add_cancel(burst, 0, 8, entry, burst.gain, True)
+        entry += 2
+    for segment in range(4):
+        first = 2 * segment
+        c0 = ramp.start + first * 16
+        centre = 2 * c0 + 32
+        case.add_cancel(ramp, first, 2, entry, ramp.ramp(centre), segment == 3)
+        entry += 2
+
+    # Burst soft symbols on the stream as each is despread
+    for burst in case.bursts:
+        burst.soft = case.despread(burst, original)
+
+    # Window after every cancel
+    replicas = [case.replica(cancel) for cancel in case.cancels]
+    check_no_saturation(original, replicas)
+    cancelled = dict(original)
+    model.cancel(cancelled, replicas)
+
+    # Residual of each head burst against the stream without it
+    for burst in heads:
+        saved_gain, saved_ramp = burst.gain, burst.ramp
+        burst.gain, burst.ramp = 0, None
+        case.build_samples()
+        clean = case.samples
+        burst.gain, burst.ramp = saved_gain, saved_ramp
+        low, high = burst.sample_span()
+        signal, residual = residual_power(original, cancelled, clean, low, high)
+        print(f"  {burst.name}: burst power {signal:.0f}, residual after cancel {residual:.0f}")
+        if not residual < signal / 4:
+            raise RuntimeError(f"{burst.name}: cancel leaves {residual:.0f} of {signal:.0f}")
+    case.samples = original
+
+    # Factor-256 burst after the cancels
+    final = case.bursts[case.burst_index("F")]
+    final.soft = case.despread(final, cancelled)
+    plain = case.despread(final, original)
+    changed = sum(1 for a, b in zip(final.soft, plain) if a != b)
+    print(f"  F: {changed} of {len(plain)} soft symbols differ from the uncancelled window")
+    if changed == 0:
+        raise RuntimeError("cancels leave the factor-256 burst unchanged")
+    return case
+
+
+def gen_idle():
+    case = Case("idle", 160, 8.0, 303)
+    case.build_samples()
+    return case
+
+
+def gen_resets():
+    case = Case("resets", 1260, 4.0, 404)
+    for k in range(4):
+        case.add_burst(f"T{k}", 16, 40 + 20 * k, 3 * k + 1, 20, 4, polar(20.0, 70.0 * k), tag=1)
+    case.add_burst("T4", 64, 120, 7, 16, 2, polar(16.0, 200.0), tag=1)
+    pairs = []
+    for k, base in enumerate((320, 520)):
+        probe = case.add_burst(f"P{k + 1}", 64, base, 2 + 5 * k, 12, 2, polar(12.0, 15.0 + 40 * k), tag=2)
+        target = case.add_burst(f"Q{k + 1}", 16, base + 20, 9 - 4 * k, 30, 4, polar(30.0, 110.0 + 90 * k), tag=3)
+        pairs.append((probe, target))
+    case.add_burst("Z", 16, 700, 4, 20, 8, polar(20.0, 10.0), tag=4)
+    for k in range(12):
+        case.add_burst(f"R{k}", 16, 900 + 120 * k, (5 * k) % 16, 20, 2, polar(20.0, 30.0 * k), tag=5)
+    case.build_samples()
+    finish_plain(case)
+
+    # Probes with and without their pair's cancel
+    entry = 16
+    for probe, target in pairs:
+        cancel = case.add_cancel(target, 0, 4, entry, target.gain, True, tag=1)
+        entry += 4
+        rep = case.replica(cancel)
+        check_no_saturation(case.samples, [rep])
+        cancelled = dict(case.samples)
+        model.cancel(cancelled, [rep])
+        probe.variant = probe.soft
+        probe.soft = case.despread(probe, cancelled)
+        if probe.soft == probe.variant:
+            raise RuntimeError(f"{probe.name}: cancel does not reach the probe")
+    return case
+
+
+def gen_errors_table():
+    words = 4620
+    case = Case("errors_table", words, 5.0, 505)
+    case.add_burst("X", 256, 40, 6, 6, 255, polar(6.0, 20.0), tag=1)
+    case.add_burst("Y", 64, 300, 10, 10, 1, polar(10.0, 80.0), tag=2)
+    for k in range(254):
+        case.add_burst(f"S{k}", 16, 320 + 2 * k, k % 16, 16, 1, polar(8.0, 7.0 * k), tag=3)
+    for k in range(257):
+        case.add_burst(f"U{k}", 16, 8600 + 2 * k, (3 * k) % 16, 16, 1, polar(8.0, 11.0 * k), tag=4)
+    case.build_samples()
+    finish_plain(case)
+    x = case.bursts[0]
+    case.add_cancel(x, 0, 16, 0, 0, False, tag=1)
+    case.add_cancel(x, 0, 15, 0, 0, False, tag=2)
+    for cancel in case.cancels:
+        case.replica(cancel)
+    return case
+
+
+def gen_errors_cancel():
+    case = Case("errors_cancel", 820, 4.0, 606)
+    case.params["lag64"] = 0
+    case.params["lag256"] = 0
+    h = case.add_burst("H", 64, 200, 5, 30, 12, polar(30.0, -120.0), tag=1)
+    case.add_burst("PH1", 64, 190, 12, 12, 2, polar(12.0, 45.0), tag=2)
+    case.add_burst("PH2", 16, 600, 1, 12, 8, polar(12.0, 200.0), tag=2)
+    case.add_burst("J", 16, 1000, 8, 20, 4, polar(20.0, 0.0), tag=3)
+    case.add_burst("K1", 16, 1100, 2, 20, 2, polar(20.0, 90.0), tag=3)
+    case.add_burst("K2", 16, 1140, 14, 20, 2, polar(20.0, 160.0), tag=3)
+    case.add_burst("G", 64, 1300, 0, 20, 4, polar(20.0, 60.0), tag=4)
+    case.build_samples()
+    finish_plain(case)
+    first = case.add_cancel(h, 0, 3, 100, h.gain, False, tag=1)
+    second = case.add_cancel(h, 3, 9, 255, h.gain * cmath.rect(1.0, 0.05), True, tag=1)
+    case.add_cancel(case.bursts[case.burst_index("J")], 0, 4, 120, 0, False, tag=2)
+    replicas = [case.replica(first), case.replica(second)]
+    check_no_saturation(case.samples, replicas)
+    cancelled = dict(case.samples)
+    model.cancel(cancelled, replicas)
+    for name in ("PH1", "PH2"):
+        probe = case.bursts[case.burst_index(name)]
+        plain = probe.soft
+        probe.soft = case.despread(probe, cancelled)
+        if probe.soft == plain:
+            raise RuntimeError(f"{name}: the cancels do not reach the probe")
+    return case
+
+
+def gen_errors_link():
+    case = Case("errors_link", 640, 5.0, 707)
+    # Give each partition's correlators more symbols together than its ring holds
+    length = -(-320 // NUM_CORR)
+    for k in range(4 * NUM_CORR):
+        case.add_burst(f"M{k}", 16, 100 + 2 * k, k % 16, 16, length, polar(5.0, 13.0 * k), tag=1)
+    for k in range(256 - 4 * NUM_CORR):
+        case.add_burst(f"N{k}", 16, 600 + 2 * k, (7 * k) % 16, 16, 1, polar(6.0, 17.0 * k), tag=2)
+    case.build_samples()
+    finish_plain(case)
+    return case
+
+
+CASES = {
+    "workload": gen_workload,
+    "realtime": gen_realtime,
+    "idle": gen_idle,
+    "resets": gen_resets,
+    "errors_table": gen_errors_table,
+    "errors_cancel": gen_errors_cancel,
+    "errors_link": gen_errors_link,
+}
+
+
+def main(names):
+    for name in names or CASES:
+        print(f"generating {name}")
+        case = CASES[name]()
+        case.write()
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
