@@ -72,11 +72,18 @@ module vsr_sample_writer (
     end
 
     // Collect the first three samples
+    // Each lane is written by a constant select, because a variable part-select on the left was
+    // read with the upper lanes lost by the synthesis front end.
     always_ff @(posedge smp_clk or negedge rst_smp_n) begin
         if (!rst_smp_n) begin
             lanes <= '0;
-        end else if (packer_valid && phase != 2'd3) begin
-            lanes[16*phase +: 16] <= packer_sample;
+        end else if (packer_valid) begin
+            case (phase)
+                2'd0: lanes[15:0] <= packer_sample;
+                2'd1: lanes[31:16] <= packer_sample;
+                2'd2: lanes[47:32] <= packer_sample;
+                default: ;
+            endcase
         end
     end
 
