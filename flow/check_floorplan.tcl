@@ -1,0 +1,267 @@
+# Floorplan and scan check
+
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+set level $::env(LEVEL)
+set part $::env(CHECK_PART)
+set failures {}
+set checked 0
+
+proc expect {condition message} {
+    global failures checked
+    incr checked
+    if {![uplevel 1 [list expr $condition]]} {
+        lappend failures $message
+    }
+}
+
+# Targets of the plan
+set targets [dict create \
+    vsr_despreader [dict create utilization 53 top_layer Metal5 supply_layer TopMetal1 chains 2 \
+        top {clk_core rst_core_n test_mode scan_en scan_in* scan_out* win_rd_* rep_* job_* sts_*} \
+        bottom {clk_dec rst_dec_n dec_*} right {} left {}] \
+    vsr_top [dict create utilization 52 top_layer TopMetal1 supply_layer TopMetal2 chains 8 \
+        top {desc_* clk_core rst_core_n} bottom {dec0_* dec1_* dec2_* dec3_* clk_dec rst_dec_n} \
+        right {test_mode scan_en scan_in* scan_out* clk_scan} left {smp_* clk_smp rst_smp_n}]]
+set target [dict get $targets $level]
+set layers [ord::get_db_tech]
+
+if {$part eq "floorplan"} {
+
+    # Check the flow's settings
+    expect {$::env(CORE_UTILIZATION) == [dict get $target utilization]} \
+        "starting utilization is set to $::env(CORE_UTILIZATION)%, not [dict get $target utilization]%"
+    expect {$::env(MAX_ROUTING_LAYER) eq [dict get $target top_layer]} \
+        "signals route up to $::env(MAX_ROUTING_LAYER), not [dict get $target top_layer]"
+    puts "check: settings held to the plan"
+
+    # Measure the starting utilization, outside the partitions at the top
+    read_db $::env(CHECK_FLOORPLAN)
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set used 0.0
+    set partitions 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master getName] eq "vsr_despreader"} {
+            set partitions [expr {$partitions + $area}]
+        } else {
+            set used [expr {$used + $area}]
+        }
+    }
+    set utilization [expr {100.0 * $used / ($core_area - $partitions)}]
+    puts [format "check: starting utilization %.1f%%" $utilization]
+    expect {abs($utilization - [dict get $target utilization]) <= 1.0} \
+        [format "starting utilization is %.1f%%, not %d%%" $utilization [dict get $target utilization]]
+
+} else {
+
+    read_db $::env(CHECK_PLACED)
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+
+    # Hold each port to its interface's edge and to the routing layers
+    set top_level [[$layers findLayer [dict get $target top_layer]] getRoutingLevel]
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            foreach pin [$bterm getBPins] {
+                foreach box [$pin getBoxes] {
+                    expect {[[$box getTechLayer] getName] eq [dict get $target supply_layer]} \
+                        "supply pin $name is on [[$box getTechLayer] getName]"
+                }
+            }
+            continue
+        }
+        set box [$bterm getBBox]
+        set edge ""
+        if {[$box yMax] >= [$die yMax]} { set edge top }
+        if {[$box yMin] <= [$die yMin]} { set edge bottom }
+        if {[$box xMax] >= [$die xMax]} { set edge right }
+        if {[$box xMin] <= [$die xMin]} { set edge left }
+        set wanted ""
+        foreach side {top bottom right left} {
+            foreach pattern [dict get $target $side] {
+                if {[string match $pattern $name] && $wanted eq ""} {
+                    set wanted $side
+                }
+            }
+        }
+        expect {$wanted ne "" && $edge eq $wanted} "port $name is on the '$edge' edge, not the '$wanted' edge"
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                expect {[[$shape getTechLayer] getRoutingLevel] <= $top_level} \
+                    "port $name is on [[$shape getTechLayer] getName], above [dict get $target top_layer]"
+            }
+        }
+        incr ports
+    }
+    puts "check: $ports ports on their edges"
+
+    # Hold the macros to their places and orientations
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set macros [[$inst getMaster] getName] [$inst getName] $inst
+        }
+    }
+    proc orient_of {macros master} {
+        set found {}
+        if {[dict exists $macros $master]} {
+            dict for {name inst} [dict get $macros $master] {
+                lappend found $name [$inst getOrient]
+            }
+        }
+        return $found
+    }
+    if {$level eq "vsr_despreader"} {
+        set ring [lindex [dict values [dict get $macros RM_IHPSG13_2P_256x32_c2_bm_bist]] 0]
+        set encoded [lindex [dict values [dict get $macros RM_IHPSG13_2P_256x16_c2_bm_bist]] 0]
+        expect {[$ring getOrient] eq "MX"} "the symbol ring is [$ring getOrient], not MX with its pins up"
+        expect {[[$ring getBBox] yMin] == [$core yMin]} "the symbol ring is not on the south edge"
+        expect {[$encoded getOrient] eq "R0"} "the re-encoded buffer is [$encoded getOrient], not R0 with its pins down"
+        expect {[[$encoded getBBox] yMin] > [[$ring getBBox] yMax]} "the re-encoded buffer is not above the symbol ring"
+        expect {[[$encoded getBBox] xMin] == [$core xMin]} "the re-encoded buffer is not at the west edge"
+    } else {
+        set row {}
+        dict for {name inst} [dict get $macros vsr_despreader] {
+            expect {[$inst getOrient] eq "R0"} "partition $name is [$inst getOrient], not R0"
+            expect {[[$inst getBBox] yMin] == [$core yMin]} "partition $name is not on the south edge"
+            lappend row [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+        set row [lsort -integer -index 0 $row]
+        for {set index 1} {$index < [llength $row]} {incr index} {
+            set gap [microns [expr {[lindex $row $index 0] - [lindex $row [expr {$index - 1}] 1]}]]
+            expect {$gap <= 40.0} [format "partitions are %.1f um apart, more than 40 um" $gap]
+        }
+        dict for {name inst} [dict get $macros RM_IHPSG13_1P_512x64_c2_bm_bist] {
+            regexp {u_bank([0-9])} $name -> index
+            set wanted [expr {$index < 4 ? "MX" : "R0"}]
+            expect {[$inst getOrient] eq $wanted} "bank $name is [$inst getOrient], not $wanted"
+        }
+    }
+    puts "check: [llength [dict keys $macros]] macro kinds placed as planned"
+
+    # Keep cells out of the macro halos and pin keep-outs
+    set halo [dbu $::env(MACRO_HALO)]
+    set keepout [dbu $::env(PIN_KEEPOUT)]
+    set zones {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        set y0 [expr {[$box yMin] - $halo}]
+        set y1 [expr {[$box yMax] + $halo}]
+        if {[string match RM_* [$master getName]]} {
+            if {[$inst getOrient] eq "MX"} {
+                set y1 [expr {[$box yMax] + $keepout}]
+            } else {
+                set y0 [expr {[$box yMin] - $keepout}]
+            }
+        }
+        lappend zones [list $x0 $y0 $x1 $y1 [$inst getName]]
+    }
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach zone $zones {
+            lassign $zone x0 y0 x1 y1 name
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                incr intruders
+                if {$intruders <= 5} {
+                    lappend failures "cell [$inst getName] lies in the keep-out of $name"
+                }
+            }
+        }
+    }
+    expect {$intruders == 0} "$intruders cells lie in macro keep-outs"
+    puts "check: keep-outs clear of cells"
+
+    # Follow every scan chain from its input port to its output port, through repair buffers
+    set scan_flops {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL"} {
+            dict set scan_flops [$inst getName] 0
+        }
+    }
+    proc buffered_loads {net depth} {
+        set found {}
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set master [[$iterm getInst] getMaster]
+            if {$pin eq "SCD"} {
+                lappend found [list flop [$iterm getInst]]
+            } elseif {$depth < 20 && [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|dllrq)} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        set found [concat $found [buffered_loads [$output getNet] [expr {$depth + 1}]]]
+                    }
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend found [list port $bterm]
+        }
+        return $found
+    }
+    set chains 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+        set net [$bterm getNet]
+        set length 0
+        set last ""
+        set end ""
+        set clocks {}
+        while {$length <= 100000} {
+            set next ""
+            set end ""
+            foreach load [buffered_loads $net 0] {
+                lassign $load kind object
+                if {$kind eq "flop"} {
+                    set next $object
+                } elseif {$kind eq "port" && [$object getName] eq "scan_out\[$index\]"} {
+                    set end $object
+                }
+            }
+            if {$next eq ""} break
+            incr length
+            set last $next
+            dict incr scan_flops [$next getName]
+            dict set clocks [[[$next findITerm CLK] getNet] getName] 1
+            set net [[$next findITerm Q] getNet]
+        }
+        if {$length == 0} continue
+        incr chains
+        expect {$end ne ""} "chain $index does not end at scan_out\[$index\]"
+        expect {![string match *stage1* [$last getName]]} "chain $index ends on synchronizer stage [$last getName]"
+        puts "check: chain $index has $length flops on [dict size $clocks] clock nets"
+    }
+    if {$chains > 0} {
+        expect {$chains == [dict get $target chains]} "$chains scan chains, not [dict get $target chains]"
+        set loose 0
+        dict for {name count} $scan_flops {
+            if {$count != 1} {
+                incr loose
+            }
+        }
+        expect {$loose == 0} "$loose scan flops are on no chain or on several"
+    } else {
+        puts "check: no scan chain stitched yet"
+    }
+}
+
+# Report
+foreach failure $failures {
+    puts "check: FAIL $failure"
+}
+puts "check: $checked checks, [llength $failures] failures"
+if {[llength $failures] > 0} {
+    error "check: floorplan and scan targets missed"
+}
+puts "check: PASS"

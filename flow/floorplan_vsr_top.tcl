@@ -1,0 +1,166 @@
+# Top floorplan
+
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+
+# Read the netlist
+read_verilog $::env(LEVEL_DIR)/1_synth.v
+link_design vsr_top
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Remove the synthesis buffers
+remove_buffers
+
+# Sum the top's own cell and SRAM area
+set block [ord::get_db_block]
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getName] eq "vsr_despreader"} {
+        continue
+    } elseif {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "floorplan: %.0f um2 of cells, %.0f um2 of SRAM" $cell_area $sram_area]
+
+# Find the partitions and SRAMs by master, in the order of their names
+proc sorted_insts {master_name} {
+    set named {}
+    foreach inst [insts_of $master_name] {
+        lappend named [list [$inst getName] $inst]
+    }
+    set sorted {}
+    foreach pair [lsort -dictionary -index 0 $named] {
+        lappend sorted [lindex $pair 1]
+    }
+    return $sorted
+}
+set partitions [sorted_insts vsr_despreader]
+set banks [sorted_insts RM_IHPSG13_1P_512x64_c2_bm_bist]
+set table [lindex [sorted_insts RM_IHPSG13_1P_256x64_c2_bm_bist] 0]
+if {[llength $partitions] != 4 || [llength $banks] != 8 || $table eq ""} {
+    error "floorplan: expected four partitions, eight banks and a table"
+}
+set part_width [microns [[[lindex $partitions 0] getMaster] getWidth]]
+set part_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
+set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+set table_height [microns [[$table getMaster] getHeight]]
+
+# Size the core
+# The die is a 2:1 rectangle. Its core must hold the partition row and the bank rows, and the rest of it, less the
+# partitions' footprints, is sized for the starting utilization.
+set part_gap $::env(PARTITION_GAP)
+set bank_gap $::env(BANK_GAP)
+set bus_band $::env(BUS_BAND)
+set channel $::env(BANK_CHANNEL)
+set halo $::env(MACRO_HALO)
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set part_area [expr {4 * $part_width * $part_height}]
+set core_area [expr {$part_area + ($cell_area + $sram_area) / $utilization}]
+set min_width [expr {max(4 * $part_width + 3 * $part_gap, 4 * $bank_width + 3 * $bank_gap)}]
+set min_height [expr {$part_height + $bus_band + 2 * $bank_height + $channel + $halo + $table_height + $::env(NORTH_BAND)}]
+set margin_x $::env(CORE_MARGIN_X)
+set margin_y $::env(CORE_MARGIN_Y)
+set height [expr {max($min_height, sqrt($core_area / 2.0), ($min_width + 2 * $margin_x) / 2.0 - 2 * $margin_y)}]
+set height [snap $height 3.78]
+set width [snap [expr {2 * ($height + 2 * $margin_y) - 2 * $margin_x}] 0.48]
+set die_width [expr {$width + 2 * $margin_x}]
+set die_height [expr {$height + 2 * $margin_y}]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $width $height $die_width $die_height]
+puts [format "floorplan: %.1f%% of the core outside the partitions is used" \
+    [expr {100.0 * ($cell_area + $sram_area) / ($width * $height - $part_area)}]]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+source $::env(PROJECT_ROOT)/flow/tracks.tcl
+
+# Place the partitions in a row along the south edge
+set row_width [expr {4 * $part_width + 3 * $part_gap}]
+set x0 [snap [expr {$margin_x + ($width - $row_width) / 2.0}] 0.48]
+set part_x {}
+foreach part $partitions {
+    set x [expr {$x0 + [llength $part_x] * ($part_width + $part_gap)}]
+    place_macro -macro_name [$part getName] -location [list $x $margin_y] -orientation R0 -exact
+    $part setPlacementStatus FIRM
+    lappend part_x $x
+}
+
+# Place banks 0 to 3 above the partitions with their pins up, and banks 4 to 7 above the channel with their pins down
+set bank_row [expr {4 * $bank_width + 3 * $bank_gap}]
+set bank_x0 [expr {$margin_x + ($width - $bank_row) / 2.0}]
+set lower_y [expr {$margin_y + $part_height + $bus_band}]
+set upper_y [expr {$lower_y + $bank_height + $channel}]
+foreach bank $banks {
+    set index [lsearch $banks $bank]
+    set x [expr {$bank_x0 + ($index % 4) * ($bank_width + $bank_gap)}]
+    if {$index < 4} {
+        place_macro -macro_name [$bank getName] -location [list $x $lower_y] -orientation MX -exact
+    } else {
+        place_macro -macro_name [$bank getName] -location [list $x $upper_y] -orientation R0 -exact
+    }
+    $bank setPlacementStatus FIRM
+}
+
+# Place the descriptor table at the north edge, centred, with its pins down into the north band
+set table_x [expr {$margin_x + ($width - [microns [[$table getMaster] getWidth]]) / 2.0}]
+set table_y [expr {$margin_y + $height - $table_height}]
+place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation R0 -exact
+$table setPlacementStatus FIRM
+
+# Cut rows under the macros and their halos
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Keep cells off the SRAM pin edges
+set keepout $::env(PIN_KEEPOUT)
+foreach inst [concat $banks [list $table]] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set y0 [$box yMax]
+        set y1 [expr {$y0 + [dbu $keepout]}]
+    } else {
+        set y1 [$box yMin]
+        set y0 [expr {$y1 - [dbu $keepout]}]
+    }
+    odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $halo]}] $y0 [expr {[$box xMax] + [dbu $halo]}] $y1
+}
+
+# Tie off constants locally
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 5 $library/$cell/$port
+}
+
+# Pins by interface edge
+set center [expr {$die_width / 2.0}]
+set_io_pin_constraint -pin_names [get_ports {smp_* clk_smp rst_smp_n}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {desc_*}] -region top:*
+set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] \
+    -region [format "top:%.2f-%.2f" [expr {$center - 50}] [expr {$center + 50}]]
+set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*] clk_scan}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {clk_dec rst_dec_n}] \
+    -region [format "bottom:%.2f-%.2f" [expr {$center - 20}] [expr {$center + 20}]]
+
+# Decoder pins below their own partition's decoder pins
+set low ""
+set high ""
+foreach mterm [[[lindex $partitions 0] getMaster] getMTerms] {
+    if {[string match dec_* [$mterm getName]]} {
+        set box [$mterm getBBox]
+        set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+        set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+    }
+}
+foreach x $part_x index {0 1 2 3} {
+    set_io_pin_constraint -pin_names [get_ports "dec${index}_*"] \
+        -region [format "bottom:%.2f-%.2f" [expr {$x + [microns $low]}] [expr {$x + [microns $high]}]]
+}
+place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+
+write_stage 2_floorplan

@@ -1,0 +1,127 @@
+# Flow stages of one level
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include $(PROJECT_ROOT)/flow/$(LEVEL).mk
+include $(PROJECT_ROOT)/flow/$(LEVEL).layout.mk
+ifneq ($(BAD_SETTINGS),)
+include $(BAD_SETTINGS)
+endif
+
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export LEVEL
+export LEVEL_DIR := $(PROJECT_ROOT)/$(BUILD_ROOT)/$(LEVEL)
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL).func.sdc
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL).shift.sdc
+
+# Sources as the design description lists them
+RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))'))
+export RTL_FILES
+
+D := $(BUILD_ROOT)/$(LEVEL)
+ORFS_WORK := $(LEVEL_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(LEVEL)/base
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+STAMP := flow/stamp.sh
+FLOW := flow/setup.tcl flow/tracks.tcl flow/$(LEVEL).layout.mk flow/stages.mk
+
+.PHONY: synth floorplan scan pdn place views image gate floorplan-check floorplan-check-bad check-part FORCE
+synth: $(D)/1_synth.v
+floorplan: $(D)/2_floorplan.odb
+scan: $(D)/3_scan.odb
+pdn: $(D)/4_pdn.odb
+place: $(D)/5_place.odb
+views: $(D)/views/$(LEVEL).lef
+image: $(D)/5_place.png
+
+# Each stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content, not new dates.
+$(D)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) flow/kit.mk flow/$(LEVEL).mk
+
+$(D)/floorplan.stamp: $(D)/synth.stamp FORCE
+	@$(STAMP) $@ $< $(FLOW) $(FUNC_SDC) flow/floorplan_$(LEVEL).tcl $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+
+$(D)/scan.stamp: $(D)/floorplan.stamp FORCE
+	@$(STAMP) $@ $< flow/scan.tcl
+
+$(D)/pdn.stamp: $(D)/scan.stamp FORCE
+	@$(STAMP) $@ $< flow/pdn_$(LEVEL).tcl
+
+$(D)/place.stamp: $(D)/pdn.stamp FORCE
+	@$(STAMP) $@ $< flow/place.tcl flow/stitch.tcl flow/chains_$(LEVEL).tcl flow/report.tcl
+
+$(D)/views.stamp: $(D)/place.stamp FORCE
+	@$(STAMP) $@ $< flow/views.tcl
+
+# Synthesis
+$(D)/1_synth.v: $(D)/synth.stamp
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(D)/logs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL).mk WORK_HOME=$(ORFS_WORK) \
+	    NUM_CORES=$(NUM_CORES) $(ORFS_RESULTS)/1_2_yosys.v 2>&1 | tee $(D)/logs/1_synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@.tmp
+	# Drop the parameter values that synthesis writes on black-box instances. OpenSTA can't read them, and the
+	# hardened partition is built with its defaults, which are the values written.
+	for box in $(SYNTH_BLACKBOXES); do \
+	    perl -0pi -e "s/\\b$$box #\\(\\n.*?\\n  \\) /$$box /gs" $@.tmp; \
+	done
+	mv $@.tmp $@
+
+# Own stages
+$(D)/2_floorplan.odb: $(D)/floorplan.stamp $(D)/1_synth.v
+	$(OPENROAD) flow/floorplan_$(LEVEL).tcl 2>&1 | tee $(D)/logs/2_floorplan.log
+
+$(D)/3_scan.odb: $(D)/scan.stamp $(D)/2_floorplan.odb
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(D)/logs/3_scan.log
+
+$(D)/4_pdn.odb: $(D)/pdn.stamp $(D)/3_scan.odb
+	$(OPENROAD) flow/pdn_$(LEVEL).tcl 2>&1 | tee $(D)/logs/4_pdn.log
+
+$(D)/5_place.odb: $(D)/place.stamp $(D)/4_pdn.odb
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(D)/logs/5_place.log
+
+# Abstract and timing views, one session for each corner
+$(D)/views/$(LEVEL).lef: $(D)/views.stamp $(D)/5_place.odb
+	mkdir -p $(D)/views
+	for corner in slow typ fast; do \
+	    CORNERS=$$corner VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(D)/logs/views_$$corner.log; \
+	done
+
+$(D)/5_place.png: $(D)/5_place.odb flow/image.py
+	klayout -zz -r flow/image.py 2>&1 | tee $(D)/logs/image.log
+
+# Flow gate in both modes
+gate: $(D)/5_place.odb
+	for mode in func shift; do \
+	    GATE_MODE=$$mode $(OPENROAD) flow/gate.tcl 2>&1 | tee $(D)/logs/gate_$$mode.log; \
+	done
+
+# Floorplan and scan targets, on the floorplan and placed databases
+CHECK_FLOORPLAN ?= $(LEVEL_DIR)/2_floorplan.odb
+CHECK_PLACED ?= $(LEVEL_DIR)/5_place.odb
+export CHECK_FLOORPLAN CHECK_PLACED
+floorplan-check: $(D)/5_place.odb
+	for part in floorplan placed; do \
+	    CHECK_PART=$$part $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(D)/logs/check_$$part.log; \
+	done
+
+# The same check on the bad settings and layout of tests/cases, which it must reject
+floorplan-check-bad: $(D)/5_place.odb
+	$(OPENROAD) tests/cases/floorplan_bad_layout.tcl 2>&1 | tee $(D)/logs/check_bad_case.log
+	for part in floorplan placed; do \
+	    if $(MAKE) -f flow/stages.mk --no-print-directory CHECK_PART=$$part \
+	        CHECK_PLACED=$(LEVEL_DIR)/bad_case.odb BAD_SETTINGS=tests/cases/floorplan_bad_settings.mk \
+	        check-part 2>&1 | tee $(D)/logs/check_bad_$$part.log; then \
+	        echo "check: the bad $$part case passed"; exit 1; \
+	    fi; \
+	    echo "check: the bad $$part case was rejected, as it must be"; \
+	done
+
+check-part:
+	$(OPENROAD) flow/check_floorplan.tcl
+
+FORCE:

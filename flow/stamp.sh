@@ -1,0 +1,20 @@
+#!/bin/sh
+# Rewrite a stamp file only when the hash of its inputs changes
+
+set -e
+stamp=$1
+shift
+for file in "$@"; do
+    if [ ! -f "$file" ]; then
+        echo "stamp: missing input $file" >&2
+        exit 1
+    fi
+done
+
+# Hash names and contents together
+hash=$(for file in "$@"; do printf '%s\n' "$file"; cat "$file"; done | sha256sum | cut -d' ' -f1)
+if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$hash" ]; then
+    mkdir -p "$(dirname "$stamp")"
+    echo "$hash" > "$stamp"
+    echo "stamp: inputs of $stamp changed"
+fi

@@ -1,0 +1,7 @@
+run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+despreader-place-1,2026-12-22,placement,0.068,0.000,-0.247,not run,not run,777060
+despreader-place-2,2026-12-22,placement,0.822,0.000,-0.247,not run,not run,822703
+despreader-place-3,2026-12-22,placement,0.508,0.000,-0.251,not run,not run,704760
+despreader-place-4,2026-12-22,placement,0.508,0.000,-0.251,not run,not run,704825
+top-place-1,2026-12-22,placement,-5.783,-8020.910,0.307,not run,not run,1041770
+top-place-2,2026-12-22,placement,-4.383,-6763.368,0.291,not run,not run,1054798

@@ -1,0 +1,74 @@
+include = "signoff/vsr_top.limits.toml"
+design = "designs/vsr_top.json"
+
+[files]
+synth = "build/vsr_top/1_synth.v"
+odb = "build/vsr_top/final.odb"
+gds = "build/vsr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vsr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vsr_top.shift.sdc"]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 14.0]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["dec0_*", "dec1_*", "dec2_*", "dec3_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "vsr_despreader"
+lef = "build/vsr_despreader/views/vsr_despreader.lef"
+gds = "build/vsr_despreader/final.gds"
+lib = { slow = "build/vsr_despreader/views/vsr_despreader_slow.lib", typical = "build/vsr_despreader/views/vsr_despreader_typ.lib", fast = "build/vsr_despreader/views/vsr_despreader_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n", "rst_dec_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_smp_n", "rst_dec_n"]
+modes = ["shift"]
+reason = "the tester holds the resets high while shifting, and test mode takes them straight from the pins"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before the power grid and the chains are stitched after global placement"
