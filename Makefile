@@ -42,3 +42,5 @@ ci-early: ci-flow
 # CI: the placed partition and the flow's settings against the floorplan and scan targets
 ci-floorplan: ci-flow
 	$(STAGES) LEVEL=vsr_despreader floorplan-check
+
+include verify.mk
