@@ -20,8 +20,23 @@ bench-top:
 bench-part:
 	$(SIGNOFF_RUN) signoff/vsr_despreader.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/ci/vsr_despreader
 
-# Everything that CI runs
+# The partition's flow, its early sign-off and the floorplan check, in that order
+ci-chain-flow:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-early-part ci-floorplan
+
+ci-early-part:
+	$(SIGNOFF_RUN) signoff/vsr_despreader.toml --early $(BUILD_ROOT)/vsr_despreader/5_place.odb
+
+# The partition's bench, then the top's synthesis and early sign-off
+ci-chain-top:
+	$(MAKE) --no-print-directory bench-part
+	$(STAGES) LEVEL=vsr_top synth
+	$(SIGNOFF_RUN) signoff/vsr_top.toml --early $(BUILD_ROOT)/vsr_top/1_synth.v
+
+# Everything that CI runs, in three chains side by side
 ci:
 	$(MAKE) --no-print-directory model-check cases-check
-	$(MAKE) --no-print-directory -j 4 bench-top bench-part ci-flow
-	$(MAKE) --no-print-directory ci-early ci-floorplan
+	$(MAKE) --no-print-directory -j 3 -k ci-chain-flow ci-chain-top bench-top
+
+.PHONY: ci-chain-flow ci-chain-top ci-early-part

@@ -41,9 +41,10 @@ proc stitch_chain {index flops band} {
     set ordered [serpentine $flops [dbu $band]]
 
     # Keep a synchronizer's first stage off the chain's end, where the tester would capture a metastable value.
-    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
-        if {![string match *stage1* [[lindex $ordered $index] getName]]} {
-            set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+    for {set position [expr {[llength $ordered] - 1}]} {$position >= 0} {incr position -1} {
+        set inst [lindex $ordered $position]
+        if {![string match *stage1* [$inst getName]]} {
+            set ordered [concat [lreplace $ordered $position $position] [list $inst]]
             break
         }
     }

@@ -86,6 +86,7 @@ module vsr_cancel_queue (
     logic [2:0] free_pick;
     logic [2:0] issue_pick;
     logic [2:0] done_pick;
+    logic [2:0] done_slot;
 
     function automatic logic [2:0] lowest8(input logic [7:0] bits);
         logic [2:0] position;
@@ -130,19 +131,33 @@ module vsr_cancel_queue (
                 if (slot[index].index == scan_query_index) begin
                     scan_query_hit = 1'b1;
                 end
-                if (slot[index].index == done_index && 3'(index) != done_pick) begin
+                if (slot[index].index == done_index && 3'(index) != done_slot) begin
                     done_other = 1'b1;
                 end
             end
         end
     end
 
-    // Report the lowest completed slot
-    assign done_valid = done_slots != 8'd0;
-    assign done_index = slot[done_pick].index;
-    assign done_generation = slot[done_pick].generation;
-    assign done_first = slot[done_pick].first;
-    assign done_error = slot_error[done_pick];
+    // Hold the lowest completed slot in a register for the report
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_valid <= 1'b0;
+            done_slot <= 3'd0;
+            done_index <= 8'd0;
+            done_generation <= 4'd0;
+            done_first <= 8'd0;
+            done_error <= 1'b0;
+        end else if (flush || done_taken) begin
+            done_valid <= 1'b0;
+        end else if (!done_valid && done_slots != 8'd0) begin
+            done_valid <= 1'b1;
+            done_slot <= done_pick;
+            done_index <= slot[done_pick].index;
+            done_generation <= slot[done_pick].generation;
+            done_first <= slot[done_pick].first;
+            done_error <= slot_error[done_pick];
+        end
+    end
 
     // Issue one cancel at a time
     logic [1:0] issue_partition;
@@ -200,47 +215,106 @@ module vsr_cancel_queue (
     assign job_partition = issue_partition;
     assign job_second = issue_state == I_SECOND;
 
-    // Track slots, running cancels and segments
+    // Find the words of the issued segment from its table word
+    logic [8:0]  issue_end;
+    logic [17:0] issue_chip;
+    logic [17:0] issue_first_shifted;
+    logic [17:0] issue_end_shifted;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [17:0] issue_low;
+    logic [17:0] issue_high;
+    // verilator lint_on UNUSEDSIGNAL
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_end <= 9'd0;
+        end else if (issue_state == I_DATA) begin
+            issue_end <= {1'b0, slot[issue_slot].first} + {1'b0, slot[issue_slot].count};
+        end
+    end
+
+    assign issue_chip = job_data_a[43:26];
+
+    always_comb begin
+        case (job_data_a[45:44])
+            2'd0: begin
+                issue_first_shifted = {6'd0, job_data_a[21:14], 4'd0};
+                issue_end_shifted = {5'd0, issue_end, 4'd0};
+            end
+            2'd1: begin
+                issue_first_shifted = {4'd0, job_data_a[21:14], 6'd0};
+                issue_end_shifted = {3'd0, issue_end, 6'd0};
+            end
+            default: begin
+                issue_first_shifted = {2'd0, job_data_a[21:14], 8'd0};
+                issue_end_shifted = {1'b0, issue_end, 8'd0};
+            end
+        endcase
+    end
+
+    assign issue_low = issue_chip - 18'd4 + issue_first_shifted;
+    assign issue_high = issue_chip + 18'd3 + issue_end_shifted;
+
+    // Track slots
+    logic [3:0] partition_done;
+
+    for (genvar part = 0; part < 4; part++) begin : g_done
+        assign partition_done[part] = sts_cancel_done[part] && cancel_busy[part] && !partition_blank[part];
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_state <= {8{SLOT_FREE}};
             slot <= '0;
             slot_error <= '0;
+        end else if (flush) begin
+            slot_state <= {8{SLOT_FREE}};
+        end else begin
+            for (int index = 0; index < 8; index++) begin
+                if (enqueue_valid && free_pick == 3'(index)) begin
+                    slot_state[index] <= SLOT_WAIT;
+                    slot[index] <= enqueue_cancel;
+                end
+                if (issue_start && issue_slot == 3'(index)) begin
+                    slot_state[index] <= SLOT_RUN;
+                end
+                for (int part = 0; part < 4; part++) begin
+                    if (partition_done[part] && running_slot[part] == 3'(index)) begin
+                        slot_state[index] <= SLOT_DONE;
+                        slot_error[index] <= sts_cancel_error[part];
+                    end
+                end
+                if (done_taken && done_slot == 3'(index)) begin
+                    slot_state[index] <= SLOT_FREE;
+                end
+            end
+        end
+    end
+
+    // Track running cancels and their segments
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             running_slot <= '0;
             cancel_busy <= '0;
             seg_valid <= '0;
             seg_lo <= '0;
             seg_hi <= '0;
         end else if (flush) begin
-            slot_state <= {8{SLOT_FREE}};
             cancel_busy <= '0;
             seg_valid <= '0;
         end else begin
-            if (enqueue_valid) begin
-                slot_state[free_pick] <= SLOT_WAIT;
-                slot[free_pick] <= enqueue_cancel;
-            end
-
-            if (issue_start) begin
-                slot_state[issue_slot] <= SLOT_RUN;
-                running_slot[issue_partition] <= issue_slot;
-                cancel_busy[issue_partition] <= 1'b1;
-                seg_valid[issue_partition] <= 1'b1;
-                seg_lo[issue_partition] <= slot[issue_slot].word_lo;
-                seg_hi[issue_partition] <= slot[issue_slot].word_hi;
-            end
-
             for (int part = 0; part < 4; part++) begin
-                if (sts_cancel_done[part] && cancel_busy[part] && !partition_blank[part]) begin
-                    slot_state[running_slot[part]] <= SLOT_DONE;
-                    slot_error[running_slot[part]] <= sts_cancel_error[part];
+                if (issue_start && issue_partition == 2'(part)) begin
+                    running_slot[part] <= issue_slot;
+                    cancel_busy[part] <= 1'b1;
+                    seg_valid[part] <= 1'b1;
+                    seg_lo[part] <= issue_low[17:1];
+                    seg_hi[part] <= issue_high[17:1];
+                end
+                if (partition_done[part]) begin
                     cancel_busy[part] <= 1'b0;
                     seg_valid[part] <= 1'b0;
                 end
-            end
-
-            if (done_taken) begin
-                slot_state[done_pick] <= SLOT_FREE;
             end
         end
     end

@@ -47,8 +47,6 @@ package vsr_control_pkg;
         logic [9:0]  gain_i;
         logic [9:0]  gain_q;
         logic [1:0]  partition;
-        logic [16:0] word_lo;
-        logic [16:0] word_hi;
     } cancel_t;
 
     // Cycles a partition clock stays on after its last job or status

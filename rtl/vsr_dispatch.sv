@@ -144,7 +144,7 @@ module vsr_dispatch (
                 D_COMMIT: begin
                     if (commit) begin
                         dispatch_state <= D_IDLE;
-                        settle <= 2'd2;
+                        settle <= 2'd3;
                     end
                 end
                 default: dispatch_state <= D_IDLE;
@@ -160,7 +160,21 @@ module vsr_dispatch (
         end
     end
 
-    // Keep credits per partition
+    // Keep credits per partition. A dispatch takes its credit a cycle after
+    // the grant, which the settle time after a dispatch covers.
+    logic       credit_taken;
+    logic [1:0] credit_partition;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credit_taken <= 1'b0;
+            credit_partition <= 2'd0;
+        end else begin
+            credit_taken <= commit;
+            credit_partition <= entry_partition;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             credit <= {4{6'(NUM_CORR)}};
@@ -170,7 +184,7 @@ module vsr_dispatch (
                     credit[part] <= 6'(NUM_CORR);
                 end else begin
                     credit[part] <= credit[part]
-                        - 6'(commit && entry_partition == 2'(part))
+                        - 6'(credit_taken && credit_partition == 2'(part))
                         + 6'(sts_fin_valid[part] && !partition_blank[part] && credit[part] != 6'(NUM_CORR));
                 end
             end
@@ -191,7 +205,8 @@ module vsr_dispatch (
     assign job_request = dispatch_state == D_COMMIT && !flush && sram_grant
         && !(hold_active && hold_index == entry_index);
     assign job_partition = entry_partition;
-    assign job_data = {entry_word[63:24], entry_word[WORD_AMPLITUDE +: 8], entry_word[WORD_LENGTH +: 8], entry_index};
+    assign job_data = {entry_word[WORD_SEED +: 18], entry_word[WORD_FACTOR +: 2], entry_word[WORD_START +: 18],
+        entry_word[WORD_PHASE + 2 +: 2], entry_word[WORD_AMPLITUDE +: 8], entry_word[WORD_LENGTH +: 8], entry_index};
 
     assign lock_valid = dispatch_state != D_IDLE;
     assign lock_index = entry_index;

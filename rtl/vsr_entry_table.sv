@@ -83,10 +83,45 @@ module vsr_entry_table (
         return lines;
     endfunction
 
+    // Apply report updates a cycle after the report is staged. Reports are
+    // staged at most every other cycle, so the next one sees the update.
+    logic       report_update_valid;
+    logic [1:0] report_update_op;
+    logic [7:0] report_update_index;
+    logic       report_update_free;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            report_update_valid <= 1'b0;
+            report_update_op <= REPORT_FREE;
+            report_update_index <= 8'd0;
+            report_update_free <= 1'b0;
+        end else begin
+            report_update_valid <= report_valid && !flush;
+            report_update_op <= report_op;
+            report_update_index <= report_index;
+            report_update_free <= report_free;
+        end
+    end
+
+    // Apply a dispatch a cycle after its job is granted
+    logic       dispatch_update_valid;
+    logic [7:0] dispatch_update_index;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dispatch_update_valid <= 1'b0;
+            dispatch_update_index <= 8'd0;
+        end else begin
+            dispatch_update_valid <= dispatch_valid && !flush;
+            dispatch_update_index <= dispatch_index;
+        end
+    end
+
     // Decode update indices
     assign ingress_hit = decode(ingress_valid, ingress_index);
-    assign dispatch_hit = decode(dispatch_valid, dispatch_index);
-    assign report_hit = decode(report_valid, report_index);
+    assign dispatch_hit = decode(dispatch_update_valid, dispatch_update_index);
+    assign report_hit = decode(report_update_valid, report_update_index);
 
     for (genvar part = 0; part < 4; part++) begin : g_fin
         assign fin_hit[part] = decode(fin_valid[part], fin_index[part]);
@@ -102,8 +137,8 @@ module vsr_entry_table (
     assign ingress_alloc = ingress_op == ENTRY_ALLOC;
     assign ingress_mark = ingress_op != ENTRY_ALLOC;
     assign ingress_drop = ingress_op == ENTRY_DROP;
-    assign report_accept_sent = report_op == REPORT_ACCEPT_SENT;
-    assign report_finish_sent = report_op == REPORT_FINISH_SENT;
+    assign report_accept_sent = report_update_op == REPORT_ACCEPT_SENT;
+    assign report_finish_sent = report_update_op == REPORT_FINISH_SENT;
 
     // Update every entry
     for (genvar entry = 0; entry < 256; entry++) begin : g_entry
@@ -132,7 +167,7 @@ module vsr_entry_table (
                 aux[entry] <= 2'd0;
             end else begin
                 used[entry] <= !flush && (allocated || (used[entry]
-                    && !(ingress_hit[entry] && ingress_free) && !(report_hit[entry] && report_free)));
+                    && !(ingress_hit[entry] && ingress_free) && !(report_hit[entry] && report_update_free)));
                 accept[entry] <= !flush && (allocated || (accept[entry]
                     && !(report_hit[entry] && report_accept_sent)));
                 closing[entry] <= (ingress_hit[entry] && ingress_mark) || (closing[entry] && !allocated);
@@ -191,7 +226,7 @@ module vsr_entry_table (
             used_count <= used_count
                 + 9'(ingress_valid && ingress_op == ENTRY_ALLOC)
                 - 9'(ingress_valid && ingress_free)
-                - 9'(report_valid && report_free);
+                - 9'(report_update_valid && report_update_free);
         end
     end
 

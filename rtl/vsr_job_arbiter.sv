@@ -87,35 +87,47 @@ module vsr_job_arbiter (
             && dispatch_request && settled[dispatch_partition];
     end
 
-    // Drive the job outputs
+    // Select the one job word of this cycle, then route it to its partition
+    logic        data_valid;
+    logic [1:0]  data_partition;
+    logic [2:0]  data_kind;
+    logic [63:0] data_word;
+
+    always_comb begin
+        data_valid = 1'b1;
+        data_partition = dispatch_partition;
+        data_kind = vsr_pkg::JOB_BURST;
+        data_word = dispatch_data;
+        if (cancel_second) begin
+            data_partition = cancel_partition;
+            data_kind = vsr_pkg::JOB_CANCEL_B;
+            data_word = cancel_data_b;
+        end else if (ingress_grant) begin
+            data_partition = ingress_partition;
+            data_kind = ingress_kind;
+            data_word = ingress_data;
+        end else if (cancel_grant) begin
+            data_partition = cancel_partition;
+            data_kind = vsr_pkg::JOB_CANCEL_A;
+            data_word = cancel_data_a;
+        end else if (!dispatch_grant) begin
+            data_valid = 1'b0;
+        end
+    end
+
     always_comb begin
         for (int part = 0; part < 4; part++) begin
             job_valid[part] = 1'b0;
             job_kind[part] = vsr_pkg::JOB_BURST;
             job_data[part] = '0;
-            if (cancel_second && cancel_partition == 2'(part)) begin
-                job_valid[part] = 1'b1;
-                job_kind[part] = vsr_pkg::JOB_CANCEL_B;
-                job_data[part] = cancel_data_b;
-            end
             if (flush_go[part]) begin
                 job_valid[part] = 1'b1;
                 job_kind[part] = vsr_pkg::JOB_FLUSH;
             end
-            if (ingress_grant && ingress_partition == 2'(part)) begin
+            if (data_valid && data_partition == 2'(part)) begin
                 job_valid[part] = 1'b1;
-                job_kind[part] = ingress_kind;
-                job_data[part] = ingress_data;
-            end
-            if (cancel_grant && cancel_partition == 2'(part)) begin
-                job_valid[part] = 1'b1;
-                job_kind[part] = vsr_pkg::JOB_CANCEL_A;
-                job_data[part] = cancel_data_a;
-            end
-            if (dispatch_grant && dispatch_partition == 2'(part)) begin
-                job_valid[part] = 1'b1;
-                job_kind[part] = vsr_pkg::JOB_BURST;
-                job_data[part] = dispatch_data;
+                job_kind[part] = data_kind;
+                job_data[part] = data_word;
             end
         end
     end

@@ -154,7 +154,7 @@ module vsr_link_egress (
                 R_HOLD: begin
                     if (entry_staged) begin
                         report_state <= R_IDLE;
-                        settle <= 2'd2;
+                        settle <= 2'd3;
                     end
                 end
                 default: report_state <= R_IDLE;
@@ -281,8 +281,10 @@ module vsr_link_egress (
                     3'(CLASS_ENTRY): next_data <= entry_packet;
                     default: next_data <= {vsr_pkg::OUT_EXPIRED, expire_index, expire_generation, 48'd0};
                 endcase
-                if (class_pick == 3'(CLASS_RING)) begin
-                    ring_reported[ring_pick] <= ring_write[ring_pick];
+                for (int part = 0; part < 4; part++) begin
+                    if (class_pick == 3'(CLASS_RING) && ring_pick == 2'(part)) begin
+                        ring_reported[part] <= ring_write[part];
+                    end
                 end
             end else if (load_next) begin
                 next_valid <= 1'b0;

@@ -232,116 +232,130 @@ module vsr_link_ingress (
         end
     end
 
-    // Check a CANCEL, first step
+    // Register the entry state of the packet's index. The state is used two
+    // cycles after the packet is taken, and only a FINISH can change it in
+    // between, because every other table user is held off this index.
+    logic        entry_used;
+    logic [1:0]  entry_stage;
+    logic        entry_closing;
+    logic        entry_cancel_hit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_used <= 1'b0;
+            entry_stage <= STAGE_REPORTED;
+            entry_closing <= 1'b0;
+            entry_cancel_hit <= 1'b0;
+        end else begin
+            entry_used <= read_used;
+            entry_stage <= read_stage;
+            entry_closing <= read_closing;
+            entry_cancel_hit <= cancel_query_hit;
+        end
+    end
+
+    // Add the segment's first symbol and count ahead of the table read
+    logic [8:0]  cancel_end;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cancel_end <= '0;
+        end else begin
+            cancel_end <= {1'b0, packet[46:39]} + {1'b0, packet[38:31]};
+        end
+    end
+
+    // Check a CANCEL against its table word
     // verilator lint_off UNUSEDSIGNAL
     logic [63:0] table_word;
+    logic [17:0] usable_margin;
+    logic [17:0] age_margin;
     // verilator lint_on UNUSEDSIGNAL
     logic [1:0]  table_factor;
     logic [17:0] table_start;
-    logic [8:0]  cancel_end_now;
     logic [15:0] cancel_half_span;
+    logic [17:0] shifted_first;
+    logic [17:0] shifted_end;
     logic        cancel_stale;
-    logic        cancel_length_bad;
-    logic        cancel_span_bad;
-    logic        cancel_undispatched;
-    logic [17:0] cancel_usable;
-    logic [17:0] cancel_age;
-    logic [17:0] cancel_low_base;
-    logic [17:0] cancel_high_base;
-    logic [8:0]  cancel_end;
-    logic [1:0]  cancel_factor;
+    logic        cancel_rejected;
     logic [1:0]  cancel_partition;
 
     assign table_word = sram_read_data;
     assign table_factor = table_word[WORD_FACTOR +: 2];
     assign table_start = table_word[WORD_START +: 18];
-    assign cancel_end_now = {1'b0, packet[46:39]} + {1'b0, packet[38:31]};
 
     always_comb begin
         case (table_factor)
-            2'd0: cancel_half_span = {5'd0, packet[38:31], 3'd0};
-            2'd1: cancel_half_span = {3'd0, packet[38:31], 5'd0};
-            default: cancel_half_span = {1'b0, packet[38:31], 7'd0};
-        endcase
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cancel_stale <= 1'b0;
-            cancel_length_bad <= 1'b0;
-            cancel_span_bad <= 1'b0;
-            cancel_undispatched <= 1'b0;
-            cancel_usable <= '0;
-            cancel_age <= '0;
-            cancel_low_base <= '0;
-            cancel_high_base <= '0;
-            cancel_end <= '0;
-            cancel_factor <= '0;
-            cancel_partition <= '0;
-        end else if (state == S_C2 && is_cancel) begin
-            cancel_stale <= !read_used || read_closing
-                || table_word[WORD_GENERATION +: 4] != packet_generation;
-            cancel_length_bad <= packet[38:31] == 8'd0 || cancel_end_now > {1'b0, table_word[WORD_LENGTH +: 8]};
-            cancel_span_bad <= {1'b0, cancel_half_span} + {16'd0, table_start[0]} > 17'd2044;
-            cancel_undispatched <= read_stage == STAGE_WAIT;
-            cancel_usable <= usable_bound - table_start;
-            cancel_age <= age_bound + table_start;
-            cancel_low_base <= table_start - 18'd4;
-            cancel_high_base <= table_start + 18'd3;
-            cancel_end <= cancel_end_now;
-            cancel_factor <= table_factor;
-            cancel_partition <= table_word[WORD_PARTITION +: 2];
-        end
-    end
-
-    // Check a CANCEL, second step
-    logic [17:0] shifted_first;
-    logic [17:0] shifted_end;
-    // verilator lint_off UNUSEDSIGNAL
-    logic [17:0] usable_margin;
-    // verilator lint_on UNUSEDSIGNAL
-    // verilator lint_off UNUSEDSIGNAL
-    logic [17:0] age_margin;
-    // verilator lint_on UNUSEDSIGNAL
-    // verilator lint_off UNUSEDSIGNAL
-    logic [17:0] low_chip;
-    // verilator lint_on UNUSEDSIGNAL
-    // verilator lint_off UNUSEDSIGNAL
-    logic [17:0] high_chip;
-    // verilator lint_on UNUSEDSIGNAL
-    logic        cancel_reject;
-
-    always_comb begin
-        case (cancel_factor)
             2'd0: begin
+                cancel_half_span = {5'd0, packet[38:31], 3'd0};
                 shifted_first = {6'd0, packet[46:39], 4'd0};
                 shifted_end = {5'd0, cancel_end, 4'd0};
             end
             2'd1: begin
+                cancel_half_span = {3'd0, packet[38:31], 5'd0};
                 shifted_first = {4'd0, packet[46:39], 6'd0};
                 shifted_end = {3'd0, cancel_end, 6'd0};
             end
             default: begin
+                cancel_half_span = {1'b0, packet[38:31], 7'd0};
                 shifted_first = {2'd0, packet[46:39], 8'd0};
                 shifted_end = {1'b0, cancel_end, 8'd0};
             end
         endcase
     end
 
-    assign usable_margin = cancel_usable - shifted_end;
-    assign age_margin = cancel_age + shifted_first;
-    assign low_chip = cancel_low_base + shifted_first;
-    assign high_chip = cancel_high_base + shifted_end;
-    assign cancel_reject = cancel_undispatched || cancel_length_bad || cancel_span_bad
-        || usable_margin[17] || age_margin[17] || queue_full;
+    assign usable_margin = usable_bound - table_start - shifted_end;
+    assign age_margin = age_bound + table_start + shifted_first;
 
-    // Decide a DROP
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cancel_stale <= 1'b0;
+            cancel_rejected <= 1'b0;
+            cancel_partition <= '0;
+        end else if (state == S_C2 && is_cancel) begin
+            cancel_stale <= !entry_used || entry_closing
+                || table_word[WORD_GENERATION +: 4] != packet_generation;
+            cancel_rejected <= entry_stage == STAGE_WAIT
+                || packet[38:31] == 8'd0
+                || cancel_end > {1'b0, table_word[WORD_LENGTH +: 8]}
+                || {1'b0, cancel_half_span} + {16'd0, table_start[0]} > 17'd2044
+                || usable_margin[17] || age_margin[17];
+            cancel_partition <= table_word[WORD_PARTITION +: 2];
+        end
+    end
+
+    // Decide a CANCEL
+    logic cancel_reject;
+
+    assign cancel_reject = cancel_rejected || queue_full;
+
+    // Check a DROP against its table word. The decision is registered and
+    // taken a cycle later, while the index is still held.
+    logic drop_stale_now;
     logic drop_stale;
     logic drop_free;
+    logic drop_running;
+    logic drop_waiting;
+    logic [1:0] drop_partition;
 
-    assign drop_stale = !read_used || table_word[WORD_GENERATION +: 4] != packet_generation;
-    assign drop_free = read_stage == STAGE_REPORTED && !cancel_query_hit
-        && !(expire_valid && expire_index == packet_index);
+    assign drop_stale_now = !entry_used || table_word[WORD_GENERATION +: 4] != packet_generation;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_stale <= 1'b0;
+            drop_free <= 1'b0;
+            drop_running <= 1'b0;
+            drop_waiting <= 1'b0;
+            drop_partition <= 2'd0;
+        end else if (state == S_C2 && is_drop) begin
+            drop_stale <= drop_stale_now;
+            drop_free <= entry_stage == STAGE_REPORTED && !entry_cancel_hit
+                && !(expire_valid && expire_index == packet_index);
+            drop_running <= entry_stage == STAGE_RUNNING;
+            drop_waiting <= entry_stage == STAGE_WAIT;
+            drop_partition <= table_word[WORD_PARTITION +: 2];
+        end
+    end
 
     // Check a RELEASE against its ring
     logic [1:0]      release_partition;
@@ -369,7 +383,7 @@ module vsr_link_ingress (
     assign abort_now = abort || time_restart;
     assign decide_burst = state == S_C1 && is_burst;
     assign decide_cancel = state == S_C3 && is_cancel;
-    assign decide_drop = state == S_C2 && is_drop;
+    assign decide_drop = state == S_C3 && is_drop;
     assign decide_release = state == S_C0 && is_release;
     assign fsm_sram_request = (state == S_C0 && (is_cancel || is_drop) && !dispatch_conflict)
         || (decide_burst && !burst_bad && !burst_late && !burst_full && !abort_now);
@@ -395,16 +409,14 @@ module vsr_link_ingress (
                 end
             end
             S_C1: state_next = is_burst ? S_IDLE : S_C2;
-            S_C2: begin
-                if (is_cancel) begin
-                    state_next = S_C3;
-                end else if (!abort_now && !drop_stale && read_stage == STAGE_RUNNING) begin
+            S_C2: state_next = S_C3;
+            S_C3: begin
+                if (decide_drop && !abort_now && !drop_stale && drop_running) begin
                     state_next = S_JOB;
                 end else begin
                     state_next = S_IDLE;
                 end
             end
-            S_C3: state_next = S_IDLE;
             S_JOB: state_next = job_grant ? S_IDLE : S_JOB;
             default: state_next = S_IDLE;
         endcase
@@ -425,7 +437,8 @@ module vsr_link_ingress (
             end else begin
                 state <= state_next;
                 // Raise ready a cycle early where the last step always takes one cycle
-                ready <= state_next == S_IDLE || state_next == S_C3 || (state_next == S_C1 && is_burst);
+                ready <= state_next == S_IDLE || (state_next == S_C1 && is_burst) || (state_next == S_C3
+                    && !(is_drop && !drop_stale_now && entry_stage == STAGE_RUNNING));
                 if (time_restart && state != S_IDLE) begin
                     abort <= 1'b1;
                 end
@@ -487,7 +500,7 @@ module vsr_link_ingress (
             entry_valid = 1'b1;
             entry_op = ENTRY_DROP;
             entry_free = drop_free;
-            wait_removed = read_stage == STAGE_WAIT;
+            wait_removed = drop_waiting;
         end
         if (decide_cancel && !abort_now && !cancel_stale && !cancel_reject && packet[47]) begin
             entry_valid = 1'b1;
@@ -511,9 +524,7 @@ module vsr_link_ingress (
         entry: packet[30:23],
         gain_i: packet[21:12],
         gain_q: packet[11:2],
-        partition: cancel_partition,
-        word_lo: low_chip[17:1],
-        word_hi: high_chip[17:1]
+        partition: cancel_partition
     };
 
     // Count dropped packets
@@ -566,13 +577,17 @@ module vsr_link_ingress (
             job_data <= '0;
         end else begin
             if (decide_release && release_ok) begin
-                ring_read[release_partition] <= release_pointer;
+                for (int part = 0; part < 4; part++) begin
+                    if (release_partition == 2'(part)) begin
+                        ring_read[part] <= release_pointer;
+                    end
+                end
                 job_partition <= release_partition;
                 job_kind <= vsr_pkg::JOB_RELEASE;
                 job_data <= {55'd0, release_pointer};
             end
             if (decide_drop) begin
-                job_partition <= table_word[WORD_PARTITION +: 2];
+                job_partition <= drop_partition;
                 job_kind <= vsr_pkg::JOB_DROP;
                 job_data <= {56'd0, packet_index};
             end

@@ -5,3 +5,6 @@ despreader-place-3,2026-12-22,placement,0.508,0.000,-0.251,not run,not run,70476
 despreader-place-4,2026-12-22,placement,0.508,0.000,-0.251,not run,not run,704825
 top-place-1,2026-12-22,placement,-5.783,-8020.910,0.307,not run,not run,1041770
 top-place-2,2026-12-22,placement,-4.383,-6763.368,0.291,not run,not run,1054798
+top-place-3,2026-12-22,placement,-3.552,-6326.293,0.285,not run,not run,1045408
+top-place-4,2026-12-22,placement,-2.153,-1588.200,0.280,not run,not run,1007028
+top-place-5,2026-12-22,placement,0.043,0.000,0.292,not run,not run,976445
