@@ -82,9 +82,11 @@
       "tests/cases/idle.hex",
       "tests/cases/realtime.hex",
       "tests/cases/resets.hex",
-      "tests/cases/workload.hex"
+      "tests/cases/workload.hex",
+      "tests/cases/cancels.hex",
+      "tests/cases/aging.hex"
     ],
-    "seconds": 12,
+    "seconds": 20,
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
@@ -96,7 +98,9 @@
       "+test=reset_all",
       "+test=errors_table",
       "+test=errors_cancel",
-      "+test=errors_link"
+      "+test=errors_link",
+      "+test=cancels",
+      "+test=aging"
     ],
     "timescale": "1ns/1ps"
   },

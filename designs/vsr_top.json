@@ -97,9 +97,11 @@
       "tests/cases/idle.hex",
       "tests/cases/realtime.hex",
       "tests/cases/resets.hex",
-      "tests/cases/workload.hex"
+      "tests/cases/workload.hex",
+      "tests/cases/cancels.hex",
+      "tests/cases/aging.hex"
     ],
-    "seconds": 12,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=realtime",
@@ -110,7 +112,9 @@
       "+test=reset_all",
       "+test=errors_table",
       "+test=errors_cancel",
-      "+test=errors_link"
+      "+test=errors_link",
+      "+test=cancels",
+      "+test=aging"
     ],
     "timescale": "1ns/1ps"
   },

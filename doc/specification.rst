@@ -350,3 +350,29 @@ decoder clock       ``clk_dec``, ``rst_dec_n``              south centre
 test                ``test_mode``, ``scan_en``,             east
                     ``scan_in``, ``scan_out``, ``clk_scan``
 =================== ======================================= =============
+
+Sizes
+-----
+
+Cells are counted on the first synthesis of each level, buffers and ties
+aside. ``NUM_CORR`` is the only sizing parameter. A correlator with its
+Gold-code generator and output register maps to about 1,240 cells, and the
+replica generator alone to about 11,500, so even the smallest allowed
+setting leaves the partition above the estimate of 17,000 cells.
+``NUM_CORR`` is therefore set to 12, the value nearest the estimate, and the
+receiver holds 48 bursts at once.
+
+========= ========== ============ =====================================
+Level     Estimate   Synthesized  Synthesis
+========= ========== ============ =====================================
+partition 17,000     41,399       first synthesis, ``NUM_CORR`` = 12
+top       14,000     50,699       synthesis of run top-place-5
+========= ========== ============ =====================================
+
+The partition's standard cells take 587,882 um2 after synthesis against
+about 336,000 um2 in the plan, so at 53% starting utilization its core is
+1,083.36 x 1,292.76 um and its die 1,103.52 x 1,315.44 um. Four partitions
+with 40 um channels make the top 4,559.04 x 2,279.34 um (10.39 mm2). The
+top's largest unit is the scheduler, whose per-entry flags and their
+parallel updates take about 29,000 cells against the 5,500 planned for the
+scheduler and the link together.

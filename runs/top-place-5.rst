@@ -42,10 +42,16 @@ Still open
 ----------
 
 The starting utilization outside the partitions is 46.5% against 52%,
-and the floorplan check fails on it. The die width is set by the row of
-four partitions (1,103.52 um each with 40 um channels), and the 2:1 outline
-then leaves the top more room than its cells and SRAMs fill. A narrower,
-taller partition outline brings the die down; that change waits for the
-partition's final cell area. The control unit is still 29,000 cells against
+and the floorplan check fails on it. The floorplan step reports 725,533 um2
+of cells and 1,294,000 um2 of SRAM, which at 52% need 3.88 mm2 outside the
+partitions; with the partitions' 5.81 mm2 the 2:1 core would be about
+4,430 x 2,200 um. Two bounds stop it. The partition row needs each
+partition at most 1,077 um wide, and the height above the row (bus band
+40 um, two bank rows of 191 um, channel 200 um, halo 10 um, table 119 um,
+north band 120 um) leaves at most 1,330 um for the partition, while the
+partition's 1.45 mm2 at 1,077 um width needs 1,349 um. A taller partition
+therefore reaches about 49%, not 52%. The target needs smaller partitions
+or a smaller top, that is the cell-area reductions listed below, and the
+outline is to be recomputed with them before RTL freeze. The control unit is still 29,000 cells against
 5,500 in the plan, most of them per-entry flags of the descriptor table.
 Clock tree, routing, hold repair, overflow and DRC were not run.

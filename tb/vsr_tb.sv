@@ -365,6 +365,7 @@ module vsr_tb;
     bit b_expired [MAX_BURSTS];
     bit b_variant [MAX_BURSTS];
     bit b_lenient [MAX_BURSTS];
+    bit b_unstarted [MAX_BURSTS];
     realtime b_sent_time [MAX_BURSTS];
     int epoch = 0;
 
@@ -551,6 +552,7 @@ module vsr_tb;
         b_expired[b] = 1'b0;
         b_variant[b] = 1'b0;
         b_lenient[b] = 1'b0;
+        b_unstarted[b] = 1'b0;
         return b;
     endfunction
 
@@ -1391,7 +1393,7 @@ module vsr_tb;
                     fail($sformatf("%s: burst index %0d (record %0d) gave %0d of %0d symbols", where, b_index[b], d,
                                    b_next[b], burst_field(d, F_LENGTH)));
                 end
-                if (b_finished[b] && b_status[b] != 0 && !b_aborted[b]) begin
+                if (b_finished[b] && b_status[b] != 0 && !b_aborted[b] && !b_unstarted[b]) begin
                     fail($sformatf("%s: burst index %0d (record %0d) finished with status %0d but no abort entry",
                                    where, b_index[b], d, b_status[b]));
                 end
@@ -1520,6 +1522,8 @@ module vsr_tb;
             "errors_table": run_errors_table();
             "errors_cancel": run_errors_cancel();
             "errors_link": run_errors_link();
+            "cancels": run_cancels();
+            "aging": run_aging();
             default: begin
                 $display("BENCH FAIL unknown test %s", test_name);
                 $finish;

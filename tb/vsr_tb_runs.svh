@@ -1062,3 +1062,454 @@
         dec_release_enable[1] = 1'b1;
         check_errors("end");
     endtask
+
+    // Cancels in every partition, checked through later despreading
+    task automatic run_cancels();
+        int total = 4 * NUM_CORR;
+        int victims [$];
+        int targets [$];
+        int probes [$];
+        int refused [4];
+        int reset_cancels [4];
+        int next_cancel = 0;
+        int latest = 0;
+        longint limit;
+
+        check_record_count(2 * total + 4, total);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+        apply_lags();
+
+        // Fill every correlator with bursts ahead of their samples, then drop them all
+        write_register(int'(REG_CONTROL), 0);
+        for (int k = 0; k < total; k++) begin
+            victims.push_back(send_burst(k, 1'b1));
+            b_expect_status[victims[k]] = 2;
+        end
+        foreach (victims[k]) begin
+            wait_accepted(victims[k]);
+        end
+        write_register(int'(REG_CONTROL), 1);
+        wait_core(1000);
+        foreach (victims[k]) begin
+            send_drop(victims[k]);
+        end
+        foreach (victims[k]) begin
+            wait_done(victims[k], 20000);
+        end
+        count_partitions(victims, "dropped bursts");
+        progress("every correlator stopped by DROP");
+
+        // DROP of a waiting burst, then at each cycle offset from the dispatch enable
+        for (int gap = -1; gap < 4; gap++) begin
+            int b;
+            write_register(int'(REG_CONTROL), 0);
+            b = send_burst(gap + 1, 1'b1);
+            b_expect_status[b] = 2;
+            wait_accepted(b);
+            if (gap < 0) begin
+                send_drop(b);
+            end
+            send_packet(config_packet(1'b1, int'(REG_CONTROL), 1), -1);
+            while (in_queue.size() > 0) begin
+                @(negedge clk_core);
+            end
+            if (gap >= 0) begin
+                repeat (gap) @(negedge clk_core);
+                send_drop(b);
+            end
+            wait_until_free(b, 4000);
+
+            // A burst that never reached a correlator leaves no ring entry
+            wait_core(200);
+            if (!b_closed[b]) begin
+                b_closed[b] = 1'b1;
+                b_unstarted[b] = 1'b1;
+            end
+            progress($sformatf("DROP %0d cycles after the dispatch enable: FINISH status %0d, %0s abort entry", gap,
+                               b_status[b], b_aborted[b] ? "with" : "no"));
+        end
+
+        // DROP right behind its BURST, before the ACCEPT, at each cycle offset
+        for (int gap = 0; gap < 12; gap++) begin
+            int b = new_instance(10 + gap);
+            int index = 0;
+            while (table_inst[index] >= 0) begin
+                index++;
+            end
+            if (table_gen_next[index] < 0) begin
+                abort_run($sformatf("generation of free index %0d is not known", index));
+            end
+            b_state[b] = B_SENT;
+            b_expect_status[b] = 2;
+            send_packet(burst_packet(10 + gap, burst_field(10 + gap, F_START)), b);
+            while (in_queue.size() > 0) begin
+                @(negedge clk_core);
+            end
+            repeat (gap) @(negedge clk_core);
+            b_drop[b] = 1'b1;
+            send_packet(drop_packet(index, table_gen_next[index]), -1);
+            wait_accepted(b);
+            if (b_index[b] != index) begin
+                fail($sformatf("burst took index %0d, not the lowest free index %0d", b_index[b], index));
+            end
+            try_free(b);
+            wait_until_free(b, 4000);
+            wait_core(200);
+            if (!b_closed[b]) begin
+                b_closed[b] = 1'b1;
+                b_unstarted[b] = 1'b1;
+            end
+            progress($sformatf("DROP %0d cycles after its BURST: FINISH status %0d, %0s abort entry", gap,
+                               b_status[b], b_aborted[b] ? "with" : "no"));
+        end
+
+        // Targets take every correlator again, once the latest start lies inside the window. Send them one at a
+        // time, so that the factor order of the scheduler does not group them by partition.
+        for (int k = 0; k < total; k++) begin
+            latest = (burst_field(total + k, F_START) > latest) ? burst_field(total + k, F_START) : latest;
+        end
+        wait_words((latest - 4000) / 2);
+        for (int k = 0; k < total; k++) begin
+            targets.push_back(send_burst(total + k, 1'b1));
+            wait_accepted(targets[k]);
+            wait_core(40);
+        end
+        foreach (targets[k]) begin
+            wait_done(targets[k], 80000);
+        end
+        count_partitions(targets, "targets");
+        for (int p = 0; p < 4; p++) begin
+            string factors = "";
+            foreach (targets[k]) begin
+                if (b_part[targets[k]] == p) begin
+                    factors = {factors, $sformatf(" %0d", factor_of(b_def[targets[k]]))};
+                end
+            end
+            progress($sformatf("partition %0d despread targets of factor%s", p, factors));
+        end
+
+        // Write each target's entries in its own partition
+        for (int c = 0; c < cancel_total; c++) begin
+            int b = targets[cancel_field(c, C_BURST) - total];
+            for (int e = 0; e < cancel_field(c, C_ENCODED_COUNT); e++) begin
+                write_encoded(b_part[b], (cancel_field(c, C_ENTRY) + e) % 256,
+                              16'(vector[encoded_base + cancel_field(c, C_ENCODED) + e]));
+            end
+        end
+        wait_writes();
+
+        // One cancel per partition whose last entry was never written
+        for (int p = 0; p < 4; p++) begin
+            refused[p] = -1;
+        end
+        for (int c = 0; c < cancel_total; c++) begin
+            int b = targets[cancel_field(c, C_BURST) - total];
+            int entries = cancel_field(c, C_ENCODED_COUNT);
+            int first = cancel_field(c, C_FIRST) + 1;
+            int count = 8 * entries + 1;
+            if (refused[b_part[b]] < 0 && first + count <= burst_field(b_def[b], F_LENGTH)) begin
+                refused[b_part[b]] = c;
+                void'(new_cancel(b, first, 1));
+                send_packet(cancel_packet(b_index[b], b_gen[b], 1'b0, first, count, cancel_field(c, C_ENTRY), 0, 0),
+                            -1);
+            end
+        end
+        for (int p = 0; p < 4; p++) begin
+            if (refused[p] < 0) begin
+                abort_run($sformatf("no target in partition %0d can take a cancel with an unwritten entry", p));
+            end
+        end
+        for (int k = 0; k < cancel_count; k++) begin
+            wait_cancel(k, 6000);
+        end
+
+        // Cancels taken while rst_dec_n is low find every entry unwritten and end within the reset
+        dec_hold = 1'b1;
+        wait_dec(4);
+        @(negedge clk_dec);
+        #(1.0);
+        rst_dec_n = 1'b0;
+        progress("rst_dec_n asserted, one cancel per partition");
+        for (int p = 0; p < 4; p++) begin
+            int c = refused[p];
+            int b = targets[cancel_field(c, C_BURST) - total];
+            int first = cancel_field(c, C_FIRST) + 1;
+            reset_cancels[p] = new_cancel(b, first, 1);
+            send_packet(cancel_packet(b_index[b], b_gen[b], 1'b0, first, 1, cancel_field(c, C_ENTRY), 0, 0), -1);
+        end
+        for (int p = 0; p < 4; p++) begin
+            wait_cancel(reset_cancels[p], 3000);
+        end
+        #(RESET_MIN);
+        @(negedge clk_dec);
+        #(2.0);
+        rst_dec_n = 1'b1;
+        wait_dec(3);
+        dec_hold = 1'b0;
+
+        // Write every entry again, since the reset cleared the written flags
+        for (int c = 0; c < cancel_total; c++) begin
+            int b = targets[cancel_field(c, C_BURST) - total];
+            for (int e = 0; e < cancel_field(c, C_ENCODED_COUNT); e++) begin
+                write_encoded(b_part[b], (cancel_field(c, C_ENTRY) + e) % 256,
+                              16'(vector[encoded_base + cancel_field(c, C_ENCODED) + e]));
+            end
+        end
+        wait_writes();
+
+        // Keep up to six cancels outstanding
+        limit = core_cycle + 60000;
+        while (next_cancel < cancel_total) begin
+            int outstanding = 0;
+            for (int k = 0; k < cancel_count; k++) begin
+                if (k_open[k]) begin
+                    outstanding++;
+                end
+            end
+            if (outstanding < 6) begin
+                send_cancel_record(next_cancel, targets[cancel_field(next_cancel, C_BURST) - total], 0, 1'b0);
+                next_cancel++;
+            end
+            if (core_cycle > limit) begin
+                abort_run("cancels did not complete");
+            end
+            @(negedge clk_core);
+        end
+        for (int k = 0; k < cancel_count; k++) begin
+            wait_cancel(k, 20000);
+        end
+        progress($sformatf("%0d cancels completed", cancel_count));
+
+        // Probes read the window after every cancel
+        for (int k = 0; k < 4; k++) begin
+            probes.push_back(send_burst(2 * total + k, 1'b1));
+        end
+        foreach (probes[k]) begin
+            wait_done(probes[k], 40000);
+        end
+        progress("probes despread");
+        check_errors("cancels");
+        check_table_used("end");
+    endtask
+
+    function automatic void count_partitions(int bursts [$], string what);
+        int per_partition [4] = '{0, 0, 0, 0};
+        foreach (bursts[k]) begin
+            if (b_part[bursts[k]] >= 0) begin
+                per_partition[b_part[bursts[k]]]++;
+            end
+        end
+        for (int p = 0; p < 4; p++) begin
+            if (per_partition[p] != NUM_CORR) begin
+                fail($sformatf("partition %0d holds %0d %s, expected %0d", p, per_partition[p], what, NUM_CORR));
+            end
+        end
+    endfunction
+
+    // Lag boundaries of every factor in every partition, overwritten bursts and expiry
+    task automatic run_aging();
+        int total = 4 * NUM_CORR;
+        int stop = param_value(0);
+        int held [$];
+        int first_word [$];
+        int lag_bursts [$];
+        int hold_from;
+        int expired_in_hold = 0;
+        int race [$];
+        int completed = 0;
+        bit reported [$];
+        longint limit;
+
+        if (burst_total <= 4 * total) begin
+            abort_run($sformatf("vectors hold %0d bursts, the run needs more than %0d", burst_total, 4 * total));
+        end
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+
+        // Hold the window still while the lags step down
+        wait_words(stop);
+        smp_enable = 1'b0;
+        if (smp_count != 4 * stop) begin
+            abort_run($sformatf("sample stream stopped at sample %0d, expected %0d", smp_count, 4 * stop));
+        end
+        wait_core(100);
+        for (int code = 0; code < 3; code++) begin
+            step_lag(code, stop, lag_bursts);
+        end
+
+        // DROP at each cycle offset around the end of one-symbol bursts. In the last eight trials an ERROR and a
+        // RING packet fill the held link, so the FINISH report waits while the DROP is checked.
+        write_register(int'(REG_LAG16), 0);
+        smp_enable = 1'b1;
+        for (int k = 0; k < burst_total - 4 * total; k++) begin
+            int d = 4 * total + k;
+            int last = (burst_field(d, F_START) + 15) >>> 1;
+            bit link_held = k >= burst_total - 4 * total - 8;
+            wait_words(last - 6);
+            race.push_back(send_burst(d, 1'b1));
+            b_expect_status[race[k]] = -1;
+            wait_accepted(race[k]);
+            out_ready_mode = link_held ? 1 : 2;
+            wait_words(last + 2);
+            if (link_held) begin
+                send_bad_burst({2'd3, 62'd0}, ERR_BAD);
+                wait_core(150);
+                send_drop(race[k]);
+                while (in_queue.size() > 0) begin
+                    @(negedge clk_core);
+                end
+                repeat (k % 8) @(negedge clk_core);
+                out_ready_mode = 2;
+            end else begin
+                repeat (20 + k) @(negedge clk_core);
+                send_drop(race[k]);
+            end
+        end
+        out_ready_mode = 0;
+        foreach (race[k]) begin
+            wait_until_free(race[k], 4000);
+            if (b_status[race[k]] == 0) begin
+                completed++;
+            end
+        end
+        progress($sformatf("%0d of %0d dropped bursts completed first", completed, race.size()));
+        wait_words(burst_field(3 * total, F_START) / 2 - 100);
+        smp_enable = 1'b0;
+        wait_core(100);
+
+        // Fill every correlator with bursts that LAG256 holds back
+        write_register(int'(REG_LAG256), 4095);
+        write_register(int'(REG_CONTROL), 0);
+        for (int k = 0; k < total; k++) begin
+            held.push_back(send_burst(3 * total + k, 1'b1));
+            b_expect_status[held[k]] = 1;
+            first_word.push_back(burst_field(3 * total + k, F_START) >>> 1);
+            reported.push_back(1'b0);
+        end
+        foreach (held[k]) begin
+            wait_accepted(held[k]);
+        end
+        write_register(int'(REG_CONTROL), 1);
+        wait_core(1000);
+        smp_enable = 1'b1;
+        progress("bursts held by LAG256, samples running again");
+
+        // Each stops when its next word is 4,032 words old, before the writer reaches it
+        hold_from = 1 << 30;
+        foreach (lag_bursts[k]) begin
+            int last = burst_field(b_def[lag_bursts[k]], F_LAST_WORD);
+            hold_from = (last < hold_from) ? last : hold_from;
+        end
+        hold_from += WINDOW_WORDS - 8;
+        limit = core_cycle + 600000;
+        while (1) begin
+            bit waiting = 1'b0;
+
+            // Hold desc_out_ready low while the first entries expire, so that reports wait as flags
+            out_ready_mode = (words_sent() >= hold_from && words_sent() < hold_from + 48) ? 1 : 0;
+            foreach (held[k]) begin
+                if (b_finished[held[k]] && !reported[k]) begin
+                    int age = words_sent() - 1 - first_word[k];
+                    reported[k] = 1'b1;
+                    if (age < 4032 || age >= 4096) begin
+                        fail($sformatf("burst index %0d stopped when its next word %0d was %0d words old",
+                                       b_index[held[k]], first_word[k], age));
+                    end
+                end
+                if (!(b_finished[held[k]] && b_closed[held[k]])) begin
+                    waiting = 1'b1;
+                end
+            end
+            if (!waiting) begin
+                break;
+            end
+            if (core_cycle > limit) begin
+                abort_run("held bursts were not stopped");
+            end
+            @(negedge clk_core);
+        end
+        foreach (lag_bursts[k]) begin
+            if (burst_field(b_def[lag_bursts[k]], F_LAST_WORD) + WINDOW_WORDS + 1 < hold_from + 48) begin
+                expired_in_hold++;
+            end
+        end
+        progress($sformatf("%0d entries were due to expire while desc_out_ready was low", expired_in_hold));
+        count_partitions(held, "overwritten bursts");
+        progress("every correlator stopped by overwrite");
+
+        // Free every entry by EXPIRED or DROP
+        foreach (lag_bursts[k]) begin
+            wait_until_free(lag_bursts[k], 20000);
+        end
+        foreach (race[k]) begin
+            wait_until_free(race[k], 20000);
+        end
+        foreach (held[k]) begin
+            wait_until_free(held[k], 60000);
+        end
+        progress($sformatf("%0d entries expired", expired_count));
+        if (expired_count != 4 * total) begin
+            fail($sformatf("%0d EXPIRED packets, expected %0d", expired_count, 4 * total));
+        end
+        check_table_used("end");
+        check_errors("aging");
+    endtask
+
+    // Step one factor's lag down across the last words of a full set of correlators
+    task automatic step_lag(int code, int stop, ref int lag_bursts [$]);
+        int total = 4 * NUM_CORR;
+        int sf = (code == 0) ? 16 : (code == 1) ? 64 : 256;
+        int address = int'(REG_LAG16) + code;
+        int bursts [$];
+        int last_word [$];
+        int lowest = 1 << 30;
+        int highest = 0;
+        int lag;
+
+        write_register(int'(REG_CONTROL), 0);
+        for (int k = 0; k < total; k++) begin
+            int d = code * total + k;
+            int word = (burst_field(d, F_START) + sf - 1) >>> 1;
+            bursts.push_back(send_burst(d, 1'b1));
+            lag_bursts.push_back(bursts[k]);
+            last_word.push_back(word);
+            lowest = (word < lowest) ? word : lowest;
+            highest = (word > highest) ? word : highest;
+        end
+
+        // Start with every last word one past the limit
+        lag = stop - 2 - (lowest - 1);
+        write_register(address, lag);
+        foreach (bursts[k]) begin
+            wait_accepted(bursts[k]);
+        end
+        write_register(int'(REG_CONTROL), 1);
+        wait_core(400);
+        check_lag_limit(bursts, last_word, stop - 2 - lag, sf);
+        while (stop - 2 - lag < highest) begin
+            lag -= 3;
+            write_register(address, lag);
+            wait_core(150);
+            wait_quiet(50);
+            check_lag_limit(bursts, last_word, stop - 2 - lag, sf);
+        end
+        foreach (bursts[k]) begin
+            wait_done(bursts[k], 2000);
+        end
+        count_partitions(bursts, $sformatf("factor-%0d bursts", sf));
+        progress($sformatf("factor-%0d lag stepped to %0d words across all correlators", sf, lag));
+    endtask
+
+    function automatic void check_lag_limit(int bursts [$], int last_word [$], int usable, int sf);
+        foreach (bursts[k]) begin
+            if (b_closed[bursts[k]] && last_word[k] > usable) begin
+                fail($sformatf("factor-%0d burst index %0d in partition %0d used word %0d beyond the lag limit %0d", sf,
+                               b_index[bursts[k]], b_part[bursts[k]], last_word[k], usable));
+            end
+            if (!b_closed[bursts[k]] && last_word[k] <= usable) begin
+                fail($sformatf("factor-%0d burst index %0d (partition %0d) has not used word %0d under the lag limit %0d",
+                               sf, b_index[bursts[k]], b_part[bursts[k]], last_word[k], usable));
+            end
+        end
+    endfunction

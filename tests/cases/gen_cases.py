@@ -471,6 +471,127 @@ def gen_errors_link():
     return case
 
 
+def check_saturation_bound(samples, replicas):
+    # Bound every partial sum of the replicas, so that no order of sweeps can saturate
+    positive = {}
+    negative = {}
+    for rep in replicas:
+        for n, value in rep.items():
+            low = negative.setdefault(n, [0, 0])
+            high = positive.setdefault(n, [0, 0])
+            for part in range(2):
+                if value[part] > 0:
+                    high[part] += value[part]
+                else:
+                    low[part] += value[part]
+    for n in positive:
+        for part in range(2):
+            x = samples[n][part]
+            if x - positive[n][part] < -128 or x - negative[n][part] > 127:
+                raise RuntimeError(f"cancel result at sample {n} may depend on order")
+
+
+def gen_cancels():
+    case = Case("cancels", 0, 3.0, 808)
+    case.params["lag64"] = 0
+    case.params["lag256"] = 0
+
+    # Long bursts that fill every correlator and are then dropped
+    victims = []
+    for k in range(4 * NUM_CORR):
+        victims.append(case.add_burst(f"V{k}", 256, 3000 + 2 * k, k % 16, 8, 4, 0, tag=1))
+
+    # Targets with segments that need code jumps and span several re-encoded entries
+    targets = []
+    segments = []
+    for k in range(4 * NUM_CORR):
+        kind = k % 6
+        if kind in (0, 3, 5):
+            sf = 16
+            first = 3 if k % 12 == 0 else 16 + k % 3
+            count = 9 + (7 * k) % 16
+            length = first + count + 9
+        elif kind in (1, 4):
+            sf = 64
+            first = 4 + k % 4
+            count = 9 + k % 4
+            length = first + count + 9
+        else:
+            sf = 256
+            first = 1 + k % 2
+            count = 2
+            length = first + 3
+        c0 = 2200 + 55 * k + (k % 2)
+        start = c0 - first * sf
+        gain = polar(6.0 + 2.0 * (k % 4), 37.0 * k)
+        burst = case.add_burst(f"T{k}", sf, start, (5 * k) % 16, 12 + 9 * (k % 3), length, gain, tag=2)
+        targets.append(burst)
+        segments.append((first, count, (250 + 5 * k) % 256))
+
+    # Probes over the cancelled span on the on-time, late and mid grid points
+    low = min(burst.start + first * burst.sf for burst, (first, _, _) in zip(targets, segments)) - 8
+    high = max(burst.start + (first + count) * burst.sf for burst, (first, count, _) in zip(targets, segments)) + 8
+    probe_length = -(-(high - low) // 16)
+    if probe_length > 255:
+        raise RuntimeError(f"probes need {probe_length} symbols")
+    probes = []
+    for k, phase in enumerate((0, 8, 4, 13)):
+        probes.append(case.add_burst(f"P{k}", 16, low, phase, 1, probe_length, 0, tag=3))
+
+    # End the stream a few words after the last target and probe word
+    case.words = max(burst.last_word() for burst in targets + probes) + 4
+    case.build_samples()
+    for burst in victims + targets:
+        burst.soft = case.despread(burst, case.samples)
+
+    # Window after every target's cancel
+    for burst, (first, count, entry) in zip(targets, segments):
+        case.add_cancel(burst, first, count, entry, burst.gain, True)
+    replicas = [case.replica(cancel) for cancel in case.cancels]
+    check_saturation_bound(case.samples, replicas)
+    cancelled = dict(case.samples)
+    model.cancel(cancelled, replicas)
+    for probe in probes:
+        plain = case.despread(probe, case.samples)
+        probe.soft = case.despread(probe, cancelled)
+        changed = sum(1 for a, b in zip(probe.soft, plain) if a != b)
+        print(f"  {probe.name}: {changed} of {len(plain)} soft symbols changed by the cancels")
+        if changed < len(plain) // 2:
+            raise RuntimeError(f"{probe.name}: the cancels barely reach the probe")
+    return case
+
+
+RACE_TRIALS = 48
+
+
+def gen_aging():
+    stop = 220
+    case = Case("aging", 0, 3.0, 909)
+    case.params["fill_words"] = stop
+
+    # One-symbol bursts whose last words are consecutive, the same span for every factor
+    for code, sf in enumerate((16, 64, 256)):
+        for k in range(4 * NUM_CORR):
+            start = 302 - sf + 2 * k
+            case.add_burst(f"L{sf}_{k}", sf, start, (3 * k + code) % 16, 10, 1, polar(8.0, 29.0 * k + 50 * code),
+                           tag=1)
+
+    # Bursts that a lag of 4095 words holds until the writer passes them
+    race_words = 40 + 10 * RACE_TRIALS
+    held = []
+    for k in range(4 * NUM_CORR):
+        held.append(case.add_burst(f"O{k}", 256, 2 * (stop + race_words) + 200 + 2 * k, k % 16, 8, 1, 0, tag=2))
+
+    # One-symbol bursts ten words apart, each dropped close to its end
+    for k in range(RACE_TRIALS):
+        last_word = stop + 20 + 10 * k
+        case.add_burst(f"R{k}", 16, 2 * last_word - 14, (7 * k) % 16, 10, 1, polar(10.0, 41.0 * k), tag=3)
+    case.words = max(burst.last_word() for burst in held) + 4096 + 24
+    case.build_samples()
+    finish_plain(case)
+    return case
+
+
 CASES = {
     "workload": gen_workload,
     "realtime": gen_realtime,
@@ -479,6 +600,8 @@ CASES = {
     "errors_table": gen_errors_table,
     "errors_cancel": gen_errors_cancel,
     "errors_link": gen_errors_link,
+    "cancels": gen_cancels,
+    "aging": gen_aging,
 }
 
 
