@@ -298,19 +298,19 @@ overwritten, so its index is never reused while it is received.
 Registers
 ---------
 
-======= ============== ==== ========= ========================================
-Address Name           Type Reset     Description
-======= ============== ==== ========= ========================================
+======= ============== ==== ========== ========================================
+Address Name           Type Reset      Description
+======= ============== ==== ========== ========================================
 0x00    ``ID``         RO   0x56535201 design identifier
-0x01    ``LAG16``      RW   0         ``[11:0]`` lag of factor-16 bursts, words
-0x02    ``LAG64``      RW   512       ``[11:0]`` lag of factor-64 bursts, words
-0x03    ``LAG256``     RW   2048      ``[11:0]`` lag of factor-256 bursts, words
-0x04    ``CHIP_TIME``  RO   0         ``[15:0]`` chip of the newest written
-                                      sample word, ``[31:16]`` oldest valid chip
-0x05    ``TABLE_USED`` RO   0         ``[8:0]`` table entries in use
-0x06    ``CONTROL``    RW   1         ``[0]`` dispatch enable. At 0 accepted
-                                      bursts wait and no correlator is started
-======= ============== ==== ========= ========================================
+0x01    ``LAG16``      RW   0          ``[11:0]`` lag of factor-16 bursts, words
+0x02    ``LAG64``      RW   512        ``[11:0]`` lag of factor-64 bursts, words
+0x03    ``LAG256``     RW   2048       ``[11:0]`` lag of factor-256 bursts, words
+0x04    ``CHIP_TIME``  RO   0          ``[15:0]`` chip of the newest written
+                                       sample word, ``[31:16]`` oldest valid chip
+0x05    ``TABLE_USED`` RO   0          ``[8:0]`` table entries in use
+0x06    ``CONTROL``    RW   1          ``[0]`` dispatch enable. At 0 accepted
+                                       bursts wait and no correlator is started
+======= ============== ==== ========== ========================================
 
 A correlator of factor ``SF`` uses word ``N`` only when ``N`` is at most
 the newest written word less one less the lag of ``SF``. A lag takes
@@ -438,31 +438,31 @@ Every signal between the top and a partition on ``clk_core`` is registered
 on both sides. Edge numbers below are rising edges of ``clk_core`` at
 which the partition's port is sampled.
 
-=================== ===== ====== ==========================================
-Port                Dir   Width  Description
-=================== ===== ====== ==========================================
-``win_rd_valid``    out   1      window read request
-``win_rd_addr``     out   12     window word address
-``win_rd_bank``     in    3      bank that a request two edges later reads
-``win_rd_data``     in    64     window word
-``rep_valid``       out   1      replica word valid
-``rep_data``        out   64     replica word, same layout as a window word
-``job_valid``       in    1      job word
-``job_kind``        in    3      job kind
-``job_data``        in    64     job fields
-``job_wr_ptr``      in    17     words written (newest written word plus one)
-``job_lag16``       in    12     ``LAG16``
-``job_lag64``       in    12     ``LAG64``
-``job_lag256``      in    12     ``LAG256``
-``sts_fin_valid``   out   1      a burst's despreading ended
-``sts_fin_status``  out   2      0 complete, 1 overwritten, 2 dropped
-``sts_fin_index``   out   8      its table index
-``sts_cancel_ready`` out  1      the replica generator holds a checked
-                                 segment and can run a sweep
-``sts_cancel_done`` out   1      the cancel has ended
-``sts_cancel_error`` out  1      with ``sts_cancel_done``: entries unwritten
-``sts_ring_wr``     out   9      ring write pointer
-=================== ===== ====== ==========================================
+==================== ===== ====== ==========================================
+Port                 Dir   Width  Description
+==================== ===== ====== ==========================================
+``win_rd_valid``     out   1      window read request
+``win_rd_addr``      out   12     window word address
+``win_rd_bank``      in    3      bank that a request two edges later reads
+``win_rd_data``      in    64     window word
+``rep_valid``        out   1      replica word valid
+``rep_data``         out   64     replica word, same layout as a window word
+``job_valid``        in    1      job word
+``job_kind``         in    3      job kind
+``job_data``         in    64     job fields
+``job_wr_ptr``       in    17     words written (newest written word plus one)
+``job_lag16``        in    12     ``LAG16``
+``job_lag64``        in    12     ``LAG64``
+``job_lag256``       in    12     ``LAG256``
+``sts_fin_valid``    out   1      a burst's despreading ended
+``sts_fin_status``   out   2      0 complete, 1 overwritten, 2 dropped
+``sts_fin_index``    out   8      its table index
+``sts_cancel_ready`` out   1      the replica generator holds a checked
+                                  segment and can run a sweep
+``sts_cancel_done``  out   1      the cancel has ended
+``sts_cancel_error`` out   1      with ``sts_cancel_done``: entries unwritten
+``sts_ring_wr``      out   9      ring write pointer
+==================== ===== ====== ==========================================
 
 The partition's decoder ports are ``dec_sym_rd_en``, ``dec_sym_rd_addr``,
 ``dec_sym_rd_data``, ``dec_enc_wr_en``, ``dec_enc_wr_addr`` and

@@ -275,21 +275,21 @@ their wide registers gated by their enables.
 Clock plan
 ----------
 
-======================================= ==================== ==========
-Budget                                  Target               Limit
-======================================= ==================== ==========
-``clk_core`` port to each partition's   1.1 ns, within
-``clk_core`` pin, through its root gate 0.1 ns of the others
-partition internal insertion            1.6 to 2.0 ns        3.0 ns
-top register insertion                  2.6 to 3.0 ns        3.0 ns
-flat insertion of any core register     2.6 to 3.1 ns        5.1 ns
-skew                                    0.6 ns in a          0.7 ns,
-                                        partition, 0.7 flat  0.8 ns
-SRAM clock pins                         0.8 ns before the
-                                        registers around them
-top registers on partition paths        no earlier than the
-                                        partitions' mean
-======================================= ==================== ==========
+=========================================== ======================== ==========
+Budget                                      Target                   Limit
+=========================================== ======================== ==========
+``clk_core`` port to each partition's pin,  1.1 ns, within 0.1 ns
+through its root gate                       of the others
+partition internal insertion                1.6 to 2.0 ns            3.0 ns
+top register insertion                      2.6 to 3.0 ns            3.0 ns
+flat insertion of any core register         2.6 to 3.1 ns            5.1 ns
+skew                                        0.6 ns in a partition,   0.7 ns,
+                                            0.7 ns flat              0.8 ns
+SRAM clock pins                             0.8 ns before the
+                                            registers around them
+top registers on partition paths            no earlier than the
+                                            partitions' mean
+=========================================== ======================== ==========
 
 The SRAM clocks run early so that the 6.4 ns bank access at the slow
 corner keeps its margin and most of the SRAMs' input hold (up to 1.05 ns

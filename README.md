@@ -32,6 +32,8 @@ Figures name the run that made them; run records are in `runs/`.
 | Channels between partitions | at most 40 um | 40 um | top-place-5 |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | not run | |
 | Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) | `signoff run --only bench`, 748173e |
+| Bench on the RTL | every run passes | 12 of 12 runs at both levels | `signoff run --only bench`, 34cb02f |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 20 of 20; partition 26 of 30 and 18 of 20 | `signoff run --only mutants`, 34cb02f |
 | Partition size | about 17,000 cells; `NUM_CORR` 12 to 24 | 41,399 cells at `NUM_CORR` = 12 (buffers and ties aside) | first synthesis, 6689f9d |
 | Top size | about 14,000 cells | 50,699 cells (buffers and ties aside) | synthesis of top-place-5 |
 
@@ -42,9 +44,8 @@ self-checking testbench (all runs pass on the RTL at both levels), the
 constraints of both modes, and the flow through placement with scan flops,
 clock gates and the power grid.
 
-Open, each listed in `signoff/pending` where the sign-off command judges it:
+Open (the items that a run has measured stand in `signoff/pending`):
 
-- mutant scores below the bars at both levels (stronger runs are being added);
 - the top's starting utilization of 46.5% against 52%;
 - both levels are two to three times the cell estimates; the scheduler's
   per-entry state is the largest single cost;
