@@ -355,10 +355,12 @@ Sizes
 -----
 
 Cells are counted on the first synthesis of each level, buffers and ties
-aside. ``NUM_CORR`` is the only sizing parameter. A correlator with its
-Gold-code generator and output register maps to about 1,240 cells, and the
-replica generator alone to about 11,500, so even the smallest allowed
-setting leaves the partition above the estimate of 17,000 cells.
+aside. ``NUM_CORR`` is the only sizing parameter. A trial mapping of the
+partition to the slow library, before the flow existed, gave 31,526 cells
+at 12 correlators, 36,663 at 16 and 46,626 at 24: a correlator with its
+Gold-code generator and output register costs about 1,240 cells, and the
+replica generator alone about 11,500. Even the smallest allowed setting
+therefore leaves the partition above the estimate of 17,000 cells.
 ``NUM_CORR`` is therefore set to 12, the value nearest the estimate, and the
 receiver holds 48 bursts at once.
 

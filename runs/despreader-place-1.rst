@@ -1,5 +1,5 @@
 despreader-place-1: clock gates lost their test enable
-=====================================================
+======================================================
 
 The first placement of the despreader partition with all its units, run
 through ``make vsr_despreader.place`` on the RTL with ``NUM_CORR`` = 12.

@@ -44,5 +44,5 @@ mutants, control (14 of 20)       not drawn        11 of 20
 The mutant check then ran in 582 s and failed on its bars; its survivors
 (replica generators and written checks of partitions 1 to 3, correlators of
 high index, dispatch and egress hold comparisons, the expiry scan) call for
-stronger runs. The figures are from ``build/lead/mut_top`` on the commit
+stronger runs. The figures are from the mutant check run on the commit
 that added the constant selects.
