@@ -13,12 +13,12 @@ cases-check:
 	python3 tests/cases/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# Bench and mutants of each level, each with its own output folder
+# Bench, coverage and mutants of each level, each with its own output folder
 bench-top:
-	$(SIGNOFF_RUN) signoff/vsr_top.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/ci/vsr_top
+	$(SIGNOFF_RUN) signoff/vsr_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/ci/vsr_top
 
 bench-part:
-	$(SIGNOFF_RUN) signoff/vsr_despreader.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/ci/vsr_despreader
+	$(SIGNOFF_RUN) signoff/vsr_despreader.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/ci/vsr_despreader
 
 # The partition's flow, its early sign-off and the floorplan check, in that order
 ci-chain-flow:

@@ -300,6 +300,12 @@
 
         check_record_count(0, 0);
         power_up(SMP_PERIOD);
+
+        // Write every read-only register and an unused address, then read them back
+        write_register(int'(REG_ID), 0);
+        write_register(int'(REG_CHIP_TIME), 32'hFFFFFFFF);
+        write_register(int'(REG_TABLE_USED), 32'h1FF);
+        write_register(8'h3F, 32'hFFFFFFFF);
         check_defaults();
         check_chip_time("after reset", 0);
         wait_words(24);
@@ -426,6 +432,12 @@
             old_index = b_index[bursts[4]];
             old_generation = b_gen[bursts[4]];
             progress($sformatf("rst_smp_n asserted %0d cycles after a sample word", k));
+
+            // Queue stale DROPs that cross the restart, each counted once as a stale reference
+            for (int j = 0; j < 8; j++) begin
+                expected_errors[ERR_STALE]++;
+                send_packet(drop_packet(250, 0), -1);
+            end
             assert_smp();
             epoch++;
             abandon_all(1'b1);
@@ -469,6 +481,8 @@
         int check_address;
         logic [31:0] check_data;
         int cancel;
+        int statuses [$];
+        int crossing = -1;
 
         check_record_count(22, 2);
         power_up(SMP_FAST_PERIOD);
@@ -606,6 +620,55 @@
         b_variant[probe_second] = k_status[cancel_count - 1] != 0;
         send_packet(burst_packet(7, burst_field(7, F_START)), probe_second);
         wait_done(probe_second, 30000);
+
+        // Step the assertion across the written check of a zero-gain cancel, three core cycles at a time
+        for (int j = 0; j < 16; j++) begin
+            int trial;
+            int after;
+            write_encoded(keeper_partition, 240, 16'h0F0F);
+            wait_writes();
+            dec_hold = 1'b1;
+            wait_dec(4);
+            trial = new_cancel(keeper, 3, -1);
+            send_packet(cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 3, 1, 240, 0, 0), -1);
+            wait_inbound_empty();
+            wait_core(3 * j);
+            rst_dec_n = 1'b0;
+            #(RESET_MIN);
+            @(negedge clk_dec);
+            #(2.0);
+            rst_dec_n = 1'b1;
+            wait_dec(3);
+            dec_hold = 1'b0;
+            wait_cancel(trial, 6000);
+            statuses.push_back(k_status[trial]);
+
+            // The first check after the release finds its entry written
+            write_encoded(keeper_partition, 241, 16'hF0F0);
+            wait_writes();
+            after = new_cancel(keeper, 4, 0);
+            send_packet(cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 4, 1, 241, 0, 0), -1);
+            wait_cancel(after, 6000);
+        end
+
+        // A reset before the check ends it with status 1, one after it has passed leaves status 0
+        if (statuses[0] != 1) begin
+            fail($sformatf("cancel with rst_dec_n asserted right behind it ended with status %0d", statuses[0]));
+        end
+        foreach (statuses[j]) begin
+            if (statuses[j] == 0 && crossing < 0) begin
+                crossing = j;
+            end
+            if (statuses[j] != 0 && crossing >= 0) begin
+                fail($sformatf("status %0d with rst_dec_n %0d cycles after the cancel, status 0 at %0d cycles",
+                               statuses[j], 3 * j, 3 * crossing));
+            end
+        end
+        if (crossing < 0) begin
+            progress("every cancel in the sweep ended with status 1");
+        end else begin
+            progress($sformatf("rst_dec_n from %0d cycles after the cancel leaves its check passed", 3 * crossing));
+        end
 
         for (int k = 0; k < 3; k++) begin
             wait_done(moving[k], 30000);
@@ -844,6 +907,7 @@
     task automatic run_errors_cancel();
         int segmented;
         int probes [2];
+        int saturation_probes [2];
         int dropped;
         int plain_first;
         int plain_second;
@@ -851,7 +915,7 @@
         int cancel;
         logic [63:0] packet;
 
-        check_record_count(7, 3);
+        check_record_count(9, 3);
         power_up(SMP_FAST_PERIOD);
         check_defaults();
         apply_lags();
@@ -925,6 +989,15 @@
         wait_until_free(dropped, 2000);
         wait_quiet(50);
         send_refused_cancel(b_index[dropped], b_gen[dropped], 1'b0, 0, 1, 120, ERR_STALE);
+
+        // Probes over the dropped burst, whose cancel saturates the replica and the window
+        for (int k = 0; k < 2; k++) begin
+            saturation_probes[k] = send_burst(7 + k, 1'b1);
+        end
+        for (int k = 0; k < 2; k++) begin
+            wait_done(saturation_probes[k], 30000);
+        end
+        progress("saturated cancel checked by two probes");
 
         // References after a DROP and after a last segment
         wait_done(plain_first, 30000);
@@ -1071,6 +1144,7 @@
         int probes [$];
         int refused [4];
         int reset_cancels [4];
+        int order [$];
         int next_cancel = 0;
         int latest = 0;
         longint limit;
@@ -1258,6 +1332,24 @@
         end
         wait_writes();
 
+        // Take the cancels from each partition in turn, so that sweeps serve several partitions together
+        for (int round = 0; round < cancel_total; round++) begin
+            for (int p = 0; p < 4; p++) begin
+                int seen = 0;
+                for (int c = 0; c < cancel_total; c++) begin
+                    if (b_part[targets[cancel_field(c, C_BURST) - total]] == p) begin
+                        if (seen == round) begin
+                            order.push_back(c);
+                        end
+                        seen++;
+                    end
+                end
+            end
+        end
+        if (order.size() != cancel_total) begin
+            abort_run($sformatf("%0d of %0d cancels have a known partition", order.size(), cancel_total));
+        end
+
         // Keep up to six cancels outstanding
         limit = core_cycle + 60000;
         while (next_cancel < cancel_total) begin
@@ -1268,7 +1360,8 @@
                 end
             end
             if (outstanding < 6) begin
-                send_cancel_record(next_cancel, targets[cancel_field(next_cancel, C_BURST) - total], 0, 1'b0);
+                int c = order[next_cancel];
+                send_cancel_record(c, targets[cancel_field(c, C_BURST) - total], 0, 1'b0);
                 next_cancel++;
             end
             if (core_cycle > limit) begin

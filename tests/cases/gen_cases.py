@@ -429,6 +429,19 @@ def gen_errors_table():
     return case
 
 
+def limit_counts(samples, replica):
+    # Count replica values and cancel results at each end of the 8-bit range
+    counts = {"replica high": 0, "replica low": 0, "window high": 0, "window low": 0}
+    for n, value in replica.items():
+        x = samples.get(n, (0, 0))
+        for part in range(2):
+            counts["replica high"] += value[part] == 127
+            counts["replica low"] += value[part] == -128
+            counts["window high"] += x[part] - value[part] > 127
+            counts["window low"] += x[part] - value[part] < -128
+    return counts
+
+
 def gen_errors_cancel():
     case = Case("errors_cancel", 820, 4.0, 606)
     case.params["lag64"] = 0
@@ -440,16 +453,30 @@ def gen_errors_cancel():
     case.add_burst("K1", 16, 1100, 2, 20, 2, polar(20.0, 90.0), tag=3)
     case.add_burst("K2", 16, 1140, 14, 20, 2, polar(20.0, 160.0), tag=3)
     case.add_burst("G", 64, 1300, 0, 20, 4, polar(20.0, 60.0), tag=4)
+
+    # Probes over J's span, on the on-time and the late samples
+    for k, phase in enumerate((0, 8)):
+        case.add_burst(f"PJ{k}", 16, 992, phase, 1, 6, 0, tag=5)
     case.build_samples()
     finish_plain(case)
     first = case.add_cancel(h, 0, 3, 100, h.gain, False, tag=1)
     second = case.add_cancel(h, 3, 9, 255, h.gain * cmath.rect(1.0, 0.05), True, tag=1)
-    case.add_cancel(case.bursts[case.burst_index("J")], 0, 4, 120, 0, False, tag=2)
+    j = case.bursts[case.burst_index("J")]
+
+    # Give J's cancel 24 times its own gain, turned by 200 degrees, so that the replica and the window write saturate
+    third = case.add_cancel(j, 0, 4, 120, polar(480.0, 200.0), False, tag=2)
     replicas = [case.replica(first), case.replica(second)]
     check_no_saturation(case.samples, replicas)
+    saturated = case.replica(third)
+    if any(n in rep for rep in replicas for n in saturated):
+        raise RuntimeError("J's cancel overlaps the segments of H")
+    counts = limit_counts(case.samples, saturated)
+    print("  J: " + ", ".join(f"{value} {name}" for name, value in counts.items()))
+    if min(counts.values()) == 0:
+        raise RuntimeError("J's cancel misses an end of the range")
     cancelled = dict(case.samples)
-    model.cancel(cancelled, replicas)
-    for name in ("PH1", "PH2"):
+    model.cancel(cancelled, replicas + [saturated])
+    for name in ("PH1", "PH2", "PJ0", "PJ1"):
         probe = case.bursts[case.burst_index(name)]
         plain = probe.soft
         probe.soft = case.despread(probe, cancelled)
@@ -501,7 +528,7 @@ def gen_cancels():
     for k in range(4 * NUM_CORR):
         victims.append(case.add_burst(f"V{k}", 256, 3000 + 2 * k, k % 16, 8, 4, 0, tag=1))
 
-    # Targets with segments that need code jumps and span several re-encoded entries
+    # Targets with odd and even first chips, whose segments need code jumps and span several re-encoded entries
     targets = []
     segments = []
     for k in range(4 * NUM_CORR):
@@ -521,7 +548,7 @@ def gen_cancels():
             first = 1 + k % 2
             count = 2
             length = first + 3
-        c0 = 2200 + 55 * k + (k % 2)
+        c0 = 2200 + 56 * k + (k % 2)
         start = c0 - first * sf
         gain = polar(6.0 + 2.0 * (k % 4), 37.0 * k)
         burst = case.add_burst(f"T{k}", sf, start, (5 * k) % 16, 12 + 9 * (k % 3), length, gain, tag=2)
