@@ -9,16 +9,49 @@ export NUM_CORES ?= 8
 
 STAGES := $(MAKE) --no-print-directory -f flow/stages.mk
 
-.PHONY: all vsr_despreader vsr_top ci-flow ci-early ci-floorplan
+.PHONY: all vsr_despreader vsr_top signoff signoff-vsr_despreader signoff-vsr_top checks checks-bad handoff \
+	ci-flow ci-early ci-floorplan
 
 all: vsr_despreader vsr_top
 
-# Levels through placement
+# Levels to GDS, the partition with its abstract and timing views first
 vsr_despreader:
-	$(STAGES) LEVEL=vsr_despreader place views image
+	$(STAGES) LEVEL=vsr_despreader gds views image
 
 vsr_top: vsr_despreader
-	$(STAGES) LEVEL=vsr_top place image
+	$(STAGES) LEVEL=vsr_top gds image
+
+# Sign-off of each level in every mode, the partition first, since the top's run needs its verdict
+SIGNOFF_JOBS ?= $(NUM_CORES)
+signoff-vsr_despreader: vsr_despreader
+	signoff run signoff/vsr_despreader.toml -j $(SIGNOFF_JOBS)
+
+signoff-vsr_top: vsr_top signoff-vsr_despreader
+	signoff run signoff/vsr_top.toml -j $(SIGNOFF_JOBS)
+
+# Hand-off views of both levels: GDS, abstract, Liberty per corner, netlist, parasitics and constraints
+HANDOFF := $(BUILD_ROOT)/handoff
+handoff: vsr_top
+	$(STAGES) LEVEL=vsr_top views
+	for level in vsr_despreader vsr_top; do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    cp $(BUILD_ROOT)/$$level/final.gds $(BUILD_ROOT)/$$level/final.v $(BUILD_ROOT)/$$level/final.spef \
+	        $(BUILD_ROOT)/$$level/views/$$level.lef $(BUILD_ROOT)/$$level/views/$${level}_*.lib \
+	        constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*
+
+# The project's own checks on the routed levels, after sign-off has written its netlists and parasitics
+CHECK_TARGETS := scan-sim reset-sim idle-power flat-timing hold-area level-clocks level-floorplan
+checks:
+	$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
+
+# Each of those checks on its bad input, which it must reject
+checks-bad:
+	$(MAKE) --no-print-directory -k scan-sim-bad reset-sim-bad idle-power-bad layout-checks-bad
+
+signoff: signoff-vsr_despreader signoff-vsr_top
+	$(MAKE) --no-print-directory checks
 
 # Single stages, for example 'make vsr_despreader.floorplan'
 vsr_despreader.%:
@@ -44,3 +77,5 @@ ci-floorplan: ci-flow
 	$(STAGES) LEVEL=vsr_despreader floorplan-check
 
 include verify.mk
+include scripts/checks.mk
+include scripts/layout_checks.mk

@@ -45,23 +45,31 @@ set_input_delay {*}$dec_clock -min 0.0 $dec_inputs
 set_output_delay {*}$dec_clock -max 4.5 $dec_outputs
 set_output_delay {*}$dec_clock -min 0.0 $dec_outputs
 
-# Scan ports
-set_input_delay {*}$core_clock -max 4.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 4.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+# Scan ports, chain 0 on the core clock and chain 1 on the decoder clock
+set_input_delay {*}$core_clock -max 4.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core_clock -max 4.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay {*}$dec_clock -max 4.0 [get_ports {scan_in[1]}]
+set_input_delay {*}$dec_clock -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay {*}$dec_clock -max 4.0 [get_ports {scan_out[1]}]
+set_output_delay {*}$dec_clock -min 0.0 [get_ports {scan_out[1]}]
 
 # Resets
-set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
-set_input_delay {*}$dec_clock 0.0 [get_ports rst_dec_n]
-# Resets are asserted asynchronously and released through synchronizers inside the partition.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 8.333
-# The reset bound replaces hold, which has no meaning for an asynchronous input.
-set_false_path -hold -from [get_ports rst_core_n]
-# Decoder reset, released through its own synchronizer.
-set_max_delay -ignore_clock_latency -from [get_ports rst_dec_n] 10.000
-# Decoder reset hold has no meaning for an asynchronous input.
-set_false_path -hold -from [get_ports rst_dec_n]
+# The top releases each reset through its own synchronizer next to the partitions, so both are timed as inputs
+# of their clocks. Their budgets leave most of the cycle to the buffer trees that spread them.
+set_input_delay {*}$core_clock -max 2.0 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$dec_clock -max 2.0 [get_ports rst_dec_n]
+set_input_delay {*}$dec_clock -min 0.0 [get_ports rst_dec_n]
+# Each reset also reaches the other domain's written-check synchronizer, bounded by one core period.
+set_max_delay -ignore_clock_latency -from [get_ports rst_dec_n] -to [get_clocks clk_core] 8.333
+# That crossing's hold is covered by the synchronizer.
+set_false_path -hold -from [get_ports rst_dec_n] -to [get_clocks clk_core]
+# The core reset's crossing into the decoder domain, bounded likewise.
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_dec] 8.333
+# Its hold is covered by the synchronizer too.
+set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_dec]
 
 # clk_core and clk_dec are asynchronous. Crossings go through synchronizers, so their skew is bounded by one core period instead.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dec] 8.333

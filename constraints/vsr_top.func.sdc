@@ -59,9 +59,11 @@ set_output_delay {*}$dec_clock -max 4.5 $dec_outputs
 set_output_delay {*}$dec_clock -min 0.0 $dec_outputs
 
 # Scan ports, east edge
-set_input_delay {*}$core_clock -max 3.7 [get_ports {scan_in[*]}]
+# The tester holds the scan ports still in functional operation, so they get a short budget. It leaves the chains'
+# long wires from the east edge to the partitions most of the cycle.
+set_input_delay {*}$core_clock -max 1.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 3.7 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets

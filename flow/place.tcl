@@ -14,6 +14,9 @@ connect_scan_enable
 source $::env(PROJECT_ROOT)/flow/chains_$::env(LEVEL).tcl
 check_stitched
 
+# Buffer every signal port, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # Repair electrical rules and setup
 estimate_parasitics -placement
 # Free test_mode while repairing, so that its net to the clock gates and bypass muxes is buffered too.

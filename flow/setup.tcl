@@ -17,12 +17,35 @@ foreach corner $::env(CORNERS) {
     }
 }
 
-proc read_stage {stage} {
+# With built set, the clock tree is taken as built: the SDC's port budgets then count from the registers' mean
+# arrival, and clocks are propagated.
+proc read_stage {stage {built 0}} {
     read_db $::env(LEVEL_DIR)/$stage.odb
+    if {$built} {
+        set ::clock_tree_built 1
+    }
     read_sdc $::env(FUNC_SDC)
+    if {$built} {
+        set_propagated_clock [all_clocks]
+    } else {
+        ideal_block_latency
+    }
     # Free the scan enable, so that repair buffers its net. The resizer leaves nets under case analysis alone.
     unset_case_analysis [get_ports scan_en]
     source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Before the tree, a partition's timing view still carries its own clock tree's latency, while the top's registers
+# are ideal. Take that latency off the partitions' clock pins, so that the top is placed and repaired as the tree will
+# balance it.
+proc ideal_block_latency {} {
+    if {![info exists ::env(BLOCK_CLOCK_LATENCY)]} return
+    foreach {pin latency} $::env(BLOCK_CLOCK_LATENCY) {
+        set pins [get_pins -quiet u_part*/$pin]
+        if {[llength $pins] > 0} {
+            set_clock_latency -[expr {$latency}] $pins
+        }
+    }
 }
 
 proc write_stage {stage} {

@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include $(PROJECT_ROOT)/flow/$(LEVEL).mk
 include $(PROJECT_ROOT)/flow/$(LEVEL).layout.mk
+include $(PROJECT_ROOT)/flow/$(LEVEL).cts.mk
 ifneq ($(BAD_SETTINGS),)
 include $(BAD_SETTINGS)
 endif
@@ -27,23 +28,28 @@ ORFS_WORK := $(LEVEL_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(LEVEL)/base
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAMP := flow/stamp.sh
-FLOW := flow/setup.tcl flow/tracks.tcl flow/$(LEVEL).layout.mk flow/stages.mk
+FLOW := flow/setup.tcl flow/tracks.tcl flow/$(LEVEL).layout.mk
 
-.PHONY: synth floorplan scan pdn place views image gate floorplan-check floorplan-check-bad check-part FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final gds views image gate floorplan-check floorplan-check-bad check-part FORCE
 synth: $(D)/1_synth.v
 floorplan: $(D)/2_floorplan.odb
 scan: $(D)/3_scan.odb
 pdn: $(D)/4_pdn.odb
 place: $(D)/5_place.odb
+cts: $(D)/6_cts.odb
+grt: $(D)/7_grt.odb
+route: $(D)/8_route.odb
+final: $(D)/final.odb
+gds: $(D)/final.gds
 views: $(D)/views/$(LEVEL).lef
-image: $(D)/5_place.png
+image: $(D)/final.png
 
 # Each stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content, not new dates.
 $(D)/synth.stamp: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) flow/kit.mk flow/$(LEVEL).mk
 
 $(D)/floorplan.stamp: $(D)/synth.stamp FORCE
-	@$(STAMP) $@ $< $(FLOW) $(FUNC_SDC) flow/floorplan_$(LEVEL).tcl $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+	@$(STAMP) $@ $< $(FLOW) $(FUNC_SDC) flow/floorplan_$(LEVEL).tcl $(BLOCK_LEFS)
 
 $(D)/scan.stamp: $(D)/floorplan.stamp FORCE
 	@$(STAMP) $@ $< flow/scan.tcl
@@ -54,7 +60,22 @@ $(D)/pdn.stamp: $(D)/scan.stamp FORCE
 $(D)/place.stamp: $(D)/pdn.stamp FORCE
 	@$(STAMP) $@ $< flow/place.tcl flow/stitch.tcl flow/chains_$(LEVEL).tcl flow/report.tcl
 
-$(D)/views.stamp: $(D)/place.stamp FORCE
+$(D)/cts.stamp: $(D)/place.stamp FORCE
+	@$(STAMP) $@ $< flow/cts.tcl flow/clocks.tcl flow/$(LEVEL).cts.mk $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+
+$(D)/grt.stamp: $(D)/cts.stamp FORCE
+	@$(STAMP) $@ $< flow/grt.tcl flow/grt_layers.tcl
+
+$(D)/route.stamp: $(D)/grt.stamp FORCE
+	@$(STAMP) $@ $< flow/drt.tcl
+
+$(D)/final.stamp: $(D)/route.stamp FORCE
+	@$(STAMP) $@ $< flow/final.tcl
+
+$(D)/gds.stamp: $(D)/final.stamp FORCE
+	@$(STAMP) $@ $< flow/gds.sh $(BLOCK_GDS)
+
+$(D)/views.stamp: $(D)/final.stamp FORCE
 	@$(STAMP) $@ $< flow/views.tcl
 
 # Synthesis
@@ -84,14 +105,31 @@ $(D)/4_pdn.odb: $(D)/pdn.stamp $(D)/3_scan.odb
 $(D)/5_place.odb: $(D)/place.stamp $(D)/4_pdn.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(D)/logs/5_place.log
 
+$(D)/6_cts.odb: $(D)/cts.stamp $(D)/5_place.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(D)/logs/6_cts.log
+
+$(D)/7_grt.odb: $(D)/grt.stamp $(D)/6_cts.odb
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(D)/logs/7_grt.log
+
+$(D)/8_route.odb: $(D)/route.stamp $(D)/7_grt.odb
+	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(D)/logs/8_route.log
+
+FINAL_SOURCE ?= 8_route
+export FINAL_SOURCE
+$(D)/final.odb: $(D)/final.stamp $(D)/$(FINAL_SOURCE).odb
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(D)/logs/final.log
+
+$(D)/final.gds: $(D)/gds.stamp $(D)/final.odb
+	flow/gds.sh 2>&1 | tee $(D)/logs/gds.log
+
 # Abstract and timing views, one session for each corner
-$(D)/views/$(LEVEL).lef: $(D)/views.stamp $(D)/5_place.odb
+$(D)/views/$(LEVEL).lef: $(D)/views.stamp $(D)/final.odb
 	mkdir -p $(D)/views
 	for corner in slow typ fast; do \
 	    CORNERS=$$corner VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(D)/logs/views_$$corner.log; \
 	done
 
-$(D)/5_place.png: $(D)/5_place.odb flow/image.py
+$(D)/final.png: $(D)/final.odb flow/image.py
 	klayout -zz -r flow/image.py 2>&1 | tee $(D)/logs/image.log
 
 # Flow gate in both modes

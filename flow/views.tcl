@@ -1,9 +1,10 @@
-# Abstract and timing views of a placed level
+# Abstract and timing views of a routed level
 
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(LEVEL_DIR)/views
-read_db $::env(LEVEL_DIR)/5_place.odb
+read_db $::env(LEVEL_DIR)/final.odb
+set ::clock_tree_built 1
 
 # Drop the port driver and the derates from the constraints
 # write_timing_model would count the driver into every arc, so the top would see slower inputs than the partition has.
@@ -19,8 +20,9 @@ foreach line [split $text "\n"] {
 }
 close $filtered
 read_sdc $views/$::env(LEVEL).view.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Leave source latency to the top
 set_clock_latency -source 0 [all_clocks]

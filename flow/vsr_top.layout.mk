@@ -15,3 +15,7 @@ export PIN_KEEPOUT = 40
 # Placement
 export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.65
+
+# Partition clock latency at the slow corner, the registers' mean insertion from the partition's own tree report,
+# which the placement stages take off the partitions' clock pins
+export BLOCK_CLOCK_LATENCY = clk_core 1.54 clk_dec 0.56

@@ -18,3 +18,7 @@ BLOCK_FAST_LIBS = $(PARTITION_VIEWS)/vsr_despreader_fast.lib
 BLOCK_TYP_LIBS = $(PARTITION_VIEWS)/vsr_despreader_typ.lib
 
 include $(PROJECT_ROOT)/flow/kit.mk
+
+# Layouts merged into the GDS: the top's own SRAMs and the routed partition, which holds its SRAMs
+export GDS_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export BLOCK_GDS = $(PROJECT_ROOT)/$(BUILD_ROOT)/vsr_despreader/final.gds

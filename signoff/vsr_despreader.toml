@@ -21,6 +21,16 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rst_dec_n"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
 name = "dec_*"
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 4.5]
@@ -56,16 +66,26 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_dec_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+scheme = "synchroniser"
+from = ["u_replica.u_check.request", "u_replica.u_check.answer"]
+reason = "the replica generator's written check asks the decoder side through a two-stage synchronizer, and the one-hot answer returns through another"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_dec_n"]
-modes = ["shift"]
-reason = "the tester holds the resets high while shifting, and test mode takes them straight from the pins"
+scheme = "qualified"
+from = ["u_replica.u_check.request_entry", "u_replica.u_check.request_entries"]
+reason = "the entry range holds still while the request is high, and the decoder side takes it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dec_n"]
+to = ["u_replica.u_check.u_dec_reset_sync.stage1"]
+reason = "the decoder reset reaches the core side of the written check only through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_replica.u_check.u_core_reset_sync.stage1"]
+reason = "the core reset reaches the decoder side of the written check only through its two-stage synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0 }

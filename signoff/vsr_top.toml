@@ -34,8 +34,8 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 3.7]
-output_ns = [0.0, 3.7]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -61,11 +61,10 @@ from = ["rst_core_n", "rst_smp_n", "rst_dec_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_smp_n", "rst_dec_n"]
-modes = ["shift"]
-reason = "the tester holds the resets high while shifting, and test mode takes them straight from the pins"
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes level or clock domain, transparent while the launching clock is low"
 
 [[inserted]]
 hold = { scan_en = 0 }

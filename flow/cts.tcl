@@ -1,0 +1,61 @@
+# Clock tree synthesis and the repairs that follow it
+
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+source $::env(PROJECT_ROOT)/flow/report.tcl
+source $::env(PROJECT_ROOT)/flow/clocks.tcl
+read_stage 5_place
+set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER)
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
+
+# Take the SRAM and partition clock pins off their nets, so that the builder balances the registers alone. They
+# are hung back at their own budgets below.
+set macro_pins [detach_macro_clock_pins]
+
+# Build the trees
+# Liberty's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks at most.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+    -repair_clock_nets
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# Delay whole trees at their roots to their register budgets. A target that names a clock is that clock's mean, so
+# that the trees, which all carry clk_scan in shift mode, stay balanced.
+estimate_parasitics -placement
+foreach {clock target} $::env(CLOCK_TREE_TARGETS) {
+    if {![string is double $target]} {
+        set target [register_mean $target]
+    }
+    pad_tree $clock $target
+}
+
+# Hang the SRAM and partition clock pins at their budgets
+set chains [attach_macro_clock_pins $macro_pins]
+
+# Propagated clocks and port budgets from the built tree
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# Shorten the chains whose pins came out late once their buffers were legalized
+trim_hung $chains
+detailed_placement
+estimate_parasitics -placement
+report_macro_clocks
+
+# Repair setup, then hold at the fast corner
+repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 30 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 6_cts
+report_tree 6_cts
+
+write_stage 6_cts
