@@ -378,3 +378,14 @@ with 40 um channels make the top 4,559.04 x 2,279.34 um (10.39 mm2). The
 top's largest unit is the scheduler, whose per-entry flags and their
 parallel updates take about 29,000 cells against the 5,500 planned for the
 scheduler and the link together.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. The partition at the current RTL signs off in
+run despreader-route-3, but the top's 50,699 logic cells exceed the size
+check's 42,000, and the control unit's entry table, read ports and
+cancel queue are to be restructured first. The outline then follows from
+the top's starting utilization. Until then the die stays at
+4,559.04 x 2,279.34 um (10.39 mm2), set by the four partitions of
+1,103.52 x 1,315.44 um in a row with 40 um channels.

@@ -12,13 +12,24 @@ set reports $::env(LEVEL_DIR)/reports
 file mkdir $reports
 
 # Route globally
+# For a diagnosis, GRT_DIAGNOSE routes with a short congestion search, lets overflow stand, reports it and stops
+# without writing the stage.
 pin_access
+if {[info exists ::env(GRT_DIAGNOSE)]} {
+    global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/7_grt_congestion.rpt \
+        -verbose
+    estimate_parasitics -global_routing
+    report_stage 7_grt_diagnose
+    write_db $::env(LEVEL_DIR)/7_grt_diagnose.odb
+    exit
+}
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 7_grt_before_repair
 
 # Repair on global-route parasitics, then legalize and route the touched nets again
-repair_design -slew_margin 20 -cap_margin 20
+# The SRAM data outputs allow 64 fF and came out 10 to 20% over it once routed, so capacitance keeps 40% margin.
+repair_design -slew_margin 20 -cap_margin 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_design.rpt

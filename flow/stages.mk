@@ -30,7 +30,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAMP := flow/stamp.sh
 FLOW := flow/setup.tcl flow/tracks.tcl flow/$(LEVEL).layout.mk
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds views image gate floorplan-check floorplan-check-bad check-part FORCE
+.PHONY: synth floorplan scan pdn place cts grt grt-diagnose route final gds views image gate floorplan-check floorplan-check-bad check-part FORCE
 synth: $(D)/1_synth.v
 floorplan: $(D)/2_floorplan.odb
 scan: $(D)/3_scan.odb
@@ -121,6 +121,10 @@ $(D)/final.odb: $(D)/final.stamp $(D)/$(FINAL_SOURCE).odb
 
 $(D)/final.gds: $(D)/gds.stamp $(D)/final.odb
 	flow/gds.sh 2>&1 | tee $(D)/logs/gds.log
+
+# Global route that lets overflow stand, to map the congestion of a level that does not route
+grt-diagnose: $(D)/6_cts.odb
+	GRT_DIAGNOSE=1 $(OPENROAD) flow/grt.tcl 2>&1 | tee $(D)/logs/7_grt_diagnose.log
 
 # Abstract and timing views, one session for each corner
 $(D)/views/$(LEVEL).lef: $(D)/views.stamp $(D)/final.odb

@@ -8,3 +8,8 @@ top-place-2,2026-12-22,placement,-4.383,-6763.368,0.291,not run,not run,1054798
 top-place-3,2026-12-22,placement,-3.552,-6326.293,0.285,not run,not run,1045408
 top-place-4,2026-12-22,placement,-2.153,-1588.200,0.280,not run,not run,1007028
 top-place-5,2026-12-22,placement,0.043,0.000,0.292,not run,not run,976445
+despreader-route-1,2026-12-23,sign-off,-0.067,-0.089,-1.174,0,47492,752613
+despreader-route-2,2026-12-23,routing,2.516,0.000,0.071,0,not run,764138
+despreader-route-3,2026-12-23,sign-off,0.426,0.000,0.048,0,0,759829
+top-place-6,2026-12-23,placement,-0.742,-69.165,0.459,not run,not run,991811
+top-cts-1,2026-12-23,clock tree,-1.055,-158.820,0.375,not cleared,not run,1127430

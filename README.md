@@ -10,11 +10,12 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `doc/specification.rst`, the ports, packets and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![Placed top level, run top-place-5](runs/vsr_top_place.png)
+![Top level after its clock tree, run top-cts-1: control unit (blue) in the north band, window crossbar (orange) and canceller (teal) between the bank rows, boundary registers (red), sample writer (green), SRAMs and the four partitions in grey](runs/vsr_top_cts.png)
 
-The design is not signed off. Both levels are synthesized at full size and
-placed on the designed floorplan at 8.333 ns; clock trees, routing, GDS and
-the sign-off run are the next step.
+The partition is routed and signs off (`SIGNOFF PASS`); the top does not
+yet. The top has its clock tree and misses setup by 1.06 ns, and its
+global route has not yet come out without overflow. The top also exceeds its size limit, and
+the RTL is therefore not frozen yet.
 
 ## Targets and results
 
@@ -22,37 +23,46 @@ Figures name the run that made them; run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.508 ns, top +0.043 ns WNS at placement, ideal clocks | despreader-place-4 (87b7a22), top-place-5 (748173e) |
-| `clk_dec`, `clk_smp` setup | met | partition `clk_dec` +2.899 ns; top `clk_dec` +4.293, `clk_smp` +16.796 ns at placement | same runs |
-| Hold at slow, typical and fast, both modes, flat | met | not run (no clock tree); fast-corner hold before the tree: partition -0.251 ns, top +0.292 ns | same runs |
-| Hold buffers under 10% of standard-cell area | per level and total | not run | |
-| Core insertion delay, skew | 3.0 ns per level, 5.1 ns flat; 0.7 / 0.8 ns | not run | |
-| Idle power | at most 15% of full load | not run | |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | despreader-route-3 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.426 ns (sign-off, worst of both modes and all corners); top -1.055 ns after the clock tree | despreader-route-3, top-cts-1 |
+| `clk_dec`, `clk_smp` setup | met | partition within the figure above; top `clk_dec` +0.723 ns, `clk_smp` +14.557 ns after the clock tree | same runs |
+| Hold at slow, typical and fast, both modes, flat | met | partition +0.048 ns (sign-off, every mode and corner); scan shift through all chains passes without delays; top and flat timing not run | despreader-route-3, checks-1 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12% (523 cells, 8,540 um2); top 7.83% (5,409 cells) after its clock tree; 2.94% in total | despreader-route-3, top-cts-1, `make hold-area` |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 1.529 ns mean, 1.675 ns latest at slow; top 3.371 ns mean, 4.269 ns latest (placement estimate, missed); flat not run | despreader-route-3, top-cts-1, `make level-clocks` |
+| Skew | 0.7 ns in a partition, 0.8 ns flat | partition 0.403 ns; top 1.384 ns spread (placement estimate, missed) | same runs |
+| Idle power | at most 15% of full load | 24.8% in total (missed): partition 6.4%, top 64.8% with its clock tree, whose control unit runs free | checks-1, `make idle-power` |
 | Starting utilization | 53% partition, 52% top | 53.2% partition, 46.5% top (missed) | despreader-place-3, top-place-5 |
-| Channels between partitions | at most 40 um | 40 um | top-place-5 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | not run | |
-| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) | `signoff run --only bench`, 748173e |
-| Bench on the RTL | every run passes | 12 of 12 runs at both levels | `signoff run --only bench`, 34cb02f |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 20 of 20; partition 26 of 30 and 18 of 20 | `signoff run --only mutants`, 34cb02f |
-| Partition size | about 17,000 cells; `NUM_CORR` 12 to 24 | 41,399 cells at `NUM_CORR` = 12 (buffers and ties aside) | first synthesis, 6689f9d |
-| Top size | about 14,000 cells | 50,699 cells (buffers and ties aside) | synthesis of top-place-5 |
+| Channels between partitions | at most 40 um | 40 um | top-place-6 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top not run | despreader-route-3 |
+| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) | despreader-route-3 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | all 12 runs pass at both levels; lines 99.6% and branches 99.1% at the top, 99.8% and 99.5% in the partition; mutants pass at both levels | `make ci`, 0007220 |
+| Partition size | about 17,000 cells; `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12, buffers and ties included; the size check (51,000 logic cells) passes | despreader-route-3 |
+| Top size | about 14,000 cells; size check 42,000 logic cells | 50,699 logic cells (missed) | synthesis of top-place-6 |
 
 ## Status
 
 Closed: the RTL of both levels at full size, the reference model, the
-self-checking testbench (all runs pass on the RTL at both levels), the
-constraints of both modes, and the flow through placement with scan flops,
-clock gates and the power grid.
+self-checking testbench with 99% line coverage, the constraints of both
+modes, and the flow from synthesis to GDS with its own stages for scan,
+floorplan, power grid, placement, clock trees, routing, final database and
+views. The partition signs off.
 
 Open (the items that a run has measured stand in `signoff/pending`):
 
+- the top's global route does not clear its overflow, and the top is not
+  yet routed (DR-11);
+- the top misses setup by 1.06 ns after its clock tree, mostly through
+  1.44 ns of spread between the partitions' gated branches and the rest;
+- the top's size (50,699 logic cells against 42,000) calls for one more
+  RTL change in the control unit, so the RTL is not frozen;
 - the top's starting utilization of 46.5% against 52%;
-- both levels are two to three times the cell estimates; the scheduler's
-  per-entry state is the largest single cost;
-- scan chains do not yet pass through the partitions, and no lockup latch is
-  placed;
-- clock trees, routing, GDS, sign-off, flat timing, hold-buffer area, idle
-  power and IR drop have not been run.
+- idle power is 24.8% of full load against 15%, because the top's control
+  unit has no clock gate yet;
+- the four-state reset simulation cannot run, because Icarus cannot parse
+  parts of the RTL;
+- the SRAM clock pins' leads differ from the planned 0.8 ns, and the
+  partition's `clk_dec` tree is 0.54 ns later than `clk_core` after
+  extraction.
 
 ## Using the repository
 
@@ -61,18 +71,27 @@ The test command is
     make ci
 
 which runs the model's self-check, regenerates the test vectors and requires
-them unchanged, runs `signoff run --only lock,design,bench,mutants` at both
-levels, takes the partition through global placement with its flow gate,
-runs `signoff run --early` on both levels and the floorplan check. `make`
-builds both levels through placement; `make vsr_despreader.<stage>` and
-`make vsr_top.<stage>` run single stages (`synth`, `floorplan`, `scan`,
-`pdn`, `place`, `views`, `image`). Results go to `build/`.
+them unchanged, runs `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, takes the partition through global placement with its flow
+gate, runs `signoff run --early` on both levels and the floorplan check.
+
+`make` builds both levels to GDS, the partition first with its abstract and
+timing views. `make vsr_despreader.<stage>` and `make vsr_top.<stage>` run
+single stages (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`,
+`route`, `final`, `gds`, `views`, `image`); a stage reruns when the content of
+its inputs changes. `make signoff` rebuilds both levels, runs the sign-off of
+each and then `make checks`: the scan shift simulation, the four-state reset
+simulation, idle against full-load power, flat timing, hold-buffer area,
+clock-tree figures and floorplan figures. `make checks-bad` runs each of
+those checks on a bad input that it must reject. `make handoff` collects the
+GDS, abstract, Liberty, netlist, SPEF and constraints of both levels in
+`build/handoff/`. Results go to `build/`.
 
 Tools the project needs, all installed on the build machine:
 
 - `signoff`, the project's sign-off command, configured in `signoff/`;
 - OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`;
-- Verilator 5 and KLayout;
+- Verilator 5, Icarus Verilog and KLayout;
 - the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`);
 - Python 3 with NumPy for the model and the vector generator.
 
@@ -82,7 +101,8 @@ Tools the project needs, all installed on the build machine:
 | `tb/`, `tests/cases/` | testbench and its generated vectors, with the generator |
 | `model/` | reference model and its self-check |
 | `constraints/` | SDC per level and mode |
-| `flow/` | synthesis settings and the Tcl stages |
+| `flow/` | synthesis, layout and clock-tree settings, and the Tcl stages |
+| `scripts/` | the project's own checks on the routed levels, and the ROM generator |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | run table, run records and layout pictures |
 | `doc/` | specification, interface, design review |
