@@ -65,7 +65,7 @@ First review
      - In shift, a flush pattern reaching a reset synchronizer's second stage resets every chain.
      - medium
      - In ``test_mode`` a mux after each synchronizer takes the reset from its pin.
-     - scan shift simulation (first full pass)
+     - scan shift simulation (``make scan-sim``): every chain at both levels shifts 0011 with the resets held, checks-1
    * - DR-10
      - With ``desc_out_ready`` low and the egress full, a ``BURST`` to a full table stalls ingress and a ``RELEASE`` waits behind it.
      - medium
@@ -75,17 +75,17 @@ First review
      - The bank channel's 7,300 cells do not fit 120 um between 40 um halos (108% before scan and tree).
      - high
      - The channel is sized from its cells, about 200 um, with 10 um halos on the pinless edges.
-     - top global route with no overflow (first full pass)
+     - top global route with no overflow: not met yet, overflow not cleared in top-cts-1
    * - DR-12
      - SRAM hold at the slow corner (0.85 ns address, 1.05 ns data) with clocks only 0.5 ns early needs delay cells on up to 1,100 pins.
      - medium
      - SRAM clocks 0.8 ns early, bit masks tied high, top boundary registers no earlier than the partitions' mean.
-     - hold-buffer area per level (first full pass)
+     - hold-buffer area per level (``make hold-area``): partition 1.12%, top 7.83% after its tree, 2.94% in total, checks-1
    * - DR-13
      - The always-on units are 14% of the cells, so idle power sits near the 15% limit.
      - medium
      - Enable gates on the crossbar read pipeline, link FIFOs and scheduler storage; plan 10%.
-     - ``idle`` with the idle-power script (first full pass)
+     - ``idle`` with the idle-power script (``make idle-power``): 24.8% in total, missed, since the control unit has no clock gate yet, checks-1
 
 Second review
 -------------
