@@ -780,6 +780,8 @@
         int chosen [$];
         int partition;
         int cancel;
+        int long_cancel;
+        logic [31:0] used;
         logic [63:0] packet;
 
         check_record_count(513, 2);
@@ -838,6 +840,7 @@
         end
         send_refused_cancel(b_index[long_burst], b_gen[long_burst], 1'b0, 0, 16, 0, ERR_CANCEL);
         send_cancel_record(1, long_burst, 0, 1'b1);
+        long_cancel = cancel_count - 1;
         wait_core(100);
 
         // Seven cancels wait behind it, so eight are outstanding and the next is refused
@@ -858,9 +861,31 @@
             send_packet(cancel_packet(b_index[chosen[k]], b_gen[chosen[k]], 1'b0, 0, 1, 4 + k, 0, 0), -1);
         end
         send_refused_cancel(b_index[chosen[7]], b_gen[chosen[7]], 1'b0, 0, 1, 11, ERR_CANCEL);
+
+        // Drop two bursts whose cancels wait and release their ring. Their entries stay in use, so the table
+        // stays full and the queued cancels still count against the limit of eight.
+        progress("DROP of two bursts whose cancels wait behind the long cancel");
+        send_drop(chosen[0]);
+        send_drop(chosen[1]);
+        send_packet(release_packet(partition, (ring_rel[partition] - ring_base[partition]) % 512), -1);
+        send_bad_burst(burst_packet(512, 2 * words_sent()), ERR_FULL);
+        send_refused_cancel(b_index[chosen[7]], b_gen[chosen[7]], 1'b0, 0, 1, 11, ERR_CANCEL);
+        read_register(int'(REG_TABLE_USED), used);
+        if (!k_open[long_cancel]) begin
+            fail("the long cancel ended before the DROPs behind it were checked");
+        end
+        if (int'(used[8:0]) != 256) begin
+            fail($sformatf("TABLE_USED %0d after DROPs of bursts with waiting cancels, expected 256", used[8:0]));
+        end
         for (int k = 0; k < cancel_count; k++) begin
             wait_cancel(k, 8000);
         end
+        for (int k = 0; k < 2; k++) begin
+            if (b_in_use[chosen[k]]) begin
+                fail($sformatf("dropped index %0d still in use after its cancel ended", b_index[chosen[k]]));
+            end
+        end
+        check_table_used("dropped bursts freed by their cancels");
         progress("cancel queue limit checked");
 
         // A cancel too old to finish before the writer reaches it
@@ -913,9 +938,12 @@
         int plain_second;
         int head;
         int cancel;
+        int held;
+        int held_partition;
+        logic [31:0] used;
         logic [63:0] packet;
 
-        check_record_count(9, 3);
+        check_record_count(10, 4);
         power_up(SMP_FAST_PERIOD);
         check_defaults();
         apply_lags();
@@ -1016,6 +1044,46 @@
         wait_quiet(50);
         send_refused_cancel(b_index[plain_second], b_gen[plain_second], 1'b0, 0, 1, 130, ERR_STALE);
         wait_done(head, 30000);
+
+        // Keep the ring entries of the next burst unreleased until its cancel runs
+        for (int p = 0; p < 4; p++) begin
+            dec_release_enable[p] = 1'b0;
+        end
+        held = send_burst(9, 1'b1);
+        wait_done(held, 30000);
+        held_partition = b_part[held];
+
+        // Send a DROP, a RELEASE and a stale CANCEL while the burst's own 516-word cancel runs
+        send_cancel_record(3, held, 0, 1'b1);
+        cancel = cancel_count - 1;
+        wait_inbound_empty();
+        wait_core(300);
+        if (!k_open[cancel]) begin
+            abort_run("the long cancel ended within 300 cycles, so its DROP could not be checked");
+        end
+        progress($sformatf("DROP of index %0d with its cancel in progress", b_index[held]));
+        send_drop(held);
+        ring_rel[held_partition] = ring_rd[held_partition];
+        send_packet(release_packet(held_partition, (ring_rel[held_partition] - ring_base[held_partition]) % 512), -1);
+        send_refused_cancel(b_index[held], b_gen[held], 1'b0, 0, 1, 160, ERR_STALE);
+        read_register(int'(REG_TABLE_USED), used);
+        if (!k_open[cancel]) begin
+            fail("the long cancel ended before TABLE_USED was read behind its DROP");
+        end
+        if (int'(used[8:0]) != table_used()) begin
+            fail($sformatf("TABLE_USED %0d with a dropped burst's cancel in progress, expected %0d", used[8:0],
+                           table_used()));
+        end
+        for (int p = 0; p < 4; p++) begin
+            dec_release_enable[p] = 1'b1;
+        end
+
+        // Expect the entry freed by the CANCEL_DONE, not by the DROP
+        wait_cancel(cancel, 20000);
+        if (b_in_use[held]) begin
+            fail("the dropped burst still holds its entry after its cancel ended");
+        end
+        check_table_used("dropped burst's cancel ended");
         check_errors("stale references");
         check_table_used("end");
     endtask

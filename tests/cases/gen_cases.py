@@ -457,6 +457,9 @@ def gen_errors_cancel():
     # Probes over J's span, on the on-time and the late samples
     for k, phase in enumerate((0, 8)):
         case.add_burst(f"PJ{k}", 16, 992, phase, 1, 6, 0, tag=5)
+
+    # Add a burst with no signal of its own, whose long cancel is still running when it is dropped
+    held = case.add_burst("M", 256, 100, 3, 12, 4, 0, tag=6)
     case.build_samples()
     finish_plain(case)
     first = case.add_cancel(h, 0, 3, 100, h.gain, False, tag=1)
@@ -482,6 +485,12 @@ def gen_errors_cancel():
         probe.soft = case.despread(probe, cancelled)
         if probe.soft == plain:
             raise RuntimeError(f"{name}: the cancels do not reach the probe")
+
+    # Despread M after every other cancel, then cancel all of it at zero gain
+    held.soft = case.despread(held, cancelled)
+    long_cancel = case.add_cancel(held, 0, held.length, 160, 0, False, tag=3)
+    case.replica(long_cancel)
+    print(f"  M: cancel sweeps words {long_cancel.words[0]} to {long_cancel.words[1]}")
     return case
 
 
