@@ -103,14 +103,24 @@ reset-sim-bad:
 	    { echo "reset-sim-bad: the run failed, but not on desc_out_valid"; exit 1; }
 	@echo "reset-sim-bad: the missing reset was found"
 
-# The kit's cell models draw 'sorry' notes for their specify blocks, which the compile step counts and leaves out.
+# Icarus can't parse some of the RTL's SystemVerilog (a named struct literal, packed-array parameters, element
+# writes indexed by a loop variable), so the RTL is first elaborated by the synthesis front end and written as plain
+# Verilog with its processes kept as registers and muxes. The muxes make an unknown select pessimistic, where an
+# if statement in the RTL would take its else branch. The kit's cell models draw 'sorry' notes for their specify
+# blocks, which the compile step counts and leaves out.
+SRAM_LIB_FILES := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
 reset-run:
 	mkdir -p $(RUN)
-	@echo "reset: compiling $(words $(TOP_RTL)) RTL files from $(RTL_DIR) with $$(iverilog -V 2>&1 | head -1)"
+	@echo "reset: elaborating $(words $(TOP_RTL)) RTL files from $(RTL_DIR) with $$(yosys -V)"
+	yosys -q -l $(RUN)/elaborate.log -p "read_liberty -lib $(CELL_LIB) $(SRAM_LIB_FILES); \
+	    read_slang -D FUNCTIONAL $(patsubst rtl/%,$(RTL_DIR)/%,$(TOP_RTL)) --top vsr_top; \
+	    proc; bwmuxmap; opt_clean; write_verilog -noattr $(RUN)/vsr_top_elaborated.v"
+	@echo "reset: compiling the elaborated RTL with $$(iverilog -V 2>&1 | head -1)"
 	@if ! iverilog -g2012 -DFUNCTIONAL -o $(RUN)/reset.vvp -s reset_xcheck_tb scripts/reset_xcheck_tb.sv \
-	    $(patsubst rtl/%,$(RTL_DIR)/%,$(TOP_RTL)) $(SRAM_MODELS) $(CELL_MODELS) > $(RUN)/compile.log 2>&1; then \
+	    $(RUN)/vsr_top_elaborated.v $(SRAM_MODELS) $(CELL_MODELS) > $(RUN)/compile.log 2>&1; then \
 	    grep -v "ifnone with an edge-sensitive path" $(RUN)/compile.log; \
-	    echo "RESET FAIL Icarus cannot read the RTL: $$(grep -v 'ifnone with an edge' $(RUN)/compile.log | \
+	    echo "RESET FAIL Icarus cannot read the elaborated RTL: $$(grep -v 'ifnone with an edge' $(RUN)/compile.log | \
 	        grep -c 'error\|sorry') error and unsupported-construct lines above"; \
 	    exit 1; \
 	fi
