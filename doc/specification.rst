@@ -291,6 +291,18 @@ top registers on partition paths            no earlier than the
                                             partitions' mean
 =========================================== ======================== ==========
 
+At the top, the tree builder balances only the free-running registers,
+and the root clock gates are hung from the root afterwards by buffer
+chains, repeated every 400 um. A partition's gate stands above the
+partition's clock pin and drives it through one buffer. Its boundary
+registers are delayed behind the gate by the partition's own insertion, so
+they clock no earlier than the partition's registers, and the four pins
+are brought to the latest of them. The other gates are hung so that their
+registers meet the free registers' mean. The outer partitions' pins lie
+2 mm of wire from the north-centre clock port, which the 1.1 ns port-to-pin
+target does not allow for: run top-cts-2 puts the four pins at 1.81 to
+1.95 ns at the slow corner.
+
 The SRAM clocks run early so that the 6.4 ns bank access at the slow
 corner keeps its margin and most of the SRAMs' input hold (up to 1.05 ns
 on data at the slow corner) is covered without delay cells. In ``shift``
@@ -307,7 +319,11 @@ Floorplan
 The die is a 2:1 rectangle. The four partitions sit in a row along the
 south edge, 40 um apart and all in orientation R0, so each partition's
 decoder ports lie just above the top's ``decP_*`` pins. The banks, the
-table and the canceller fill the band above them.
+table and the canceller fill the band above them. Each partition's origin
+is on the 0.48 um track pitch, so that its pins lie on the top's tracks.
+The decoder ports connect straight to the partition's pins, with no top
+cell between them, because any such cell could only be placed in a
+partition gap.
 
 =========================== ===============================================
 Region                      Contents
@@ -319,12 +335,28 @@ partition                   256x32 ring buffer at the south edge turned MX
                             interpolator at the north edge; correlators in
                             the middle; symbol output and replica generator
                             beside the buffer channel
-top, lower bank row         banks 0 to 3, MX (pins up), above the partitions
+top, partition band         boundary registers and the partitions' root
+                            clock gates, each gate above its partition's
+                            clock pin (100 um high)
+top, lower bank row         banks 0 to 3, MX (pins up), above the partitions,
+                            160 um apart
 top, bank channel           bank registers, crossbar, canceller; the sample
                             writer at the west end beside the sample pins
 top, upper bank row         banks 4 to 7, R0 (pins down) into the channel
-top, north band             descriptor table, scheduler, descriptor link
+top, north band             descriptor table 100 um west of the centre,
+                            scheduler, descriptor link
 =========================== ===============================================
+
+Each partition brings its buses out over 280 um of its north edge (365
+pins), and they reach the bank channel through the gaps between the lower
+banks and over the banks. The partition band and the bank gaps are
+therefore wider than first planned (100 and 160 um, against 40 and 80 um).
+The table stands west of the centre so that no port lies above it. Runs
+top-place-7 and top-cts-2 give the congestion figures. Banks 1 and 2 still
+cover the bus pins of partitions 1 and 2, where the global route keeps its
+overflow. A lower row of three banks between the pin spans, with five banks
+above, was tried in top-place-8 and came out worse, because it walls off
+the die's centre.
 
 Every SRAM pin is on the macro's bottom edge on Metal2, and each pin edge
 faces the logic that uses it. Partitions route signals up to Metal5, which
@@ -382,10 +414,20 @@ scheduler and the link together.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The partition at the current RTL signs off in
-run despreader-route-3, but the top's 50,699 logic cells exceed the size
-check's 42,000, and the control unit's entry table, read ports and
-cancel queue are to be restructured first. The outline then follows from
-the top's starting utilization. Until then the die stays at
-4,559.04 x 2,279.34 um (10.39 mm2), set by the four partitions of
-1,103.52 x 1,315.44 um in a row with 40 um channels.
+The RTL is frozen as it stands in commit 748173e, the last commit that
+changed ``rtl/``. The outline is 4,559.04 x 2,279.34 um (10.39 mm2): the
+row of four partitions of 1,103.52 x 1,315.44 um with 40 um channels sets
+the width, and the 2:1 aspect the height. At this outline the top's
+starting utilization outside the partitions is 45.5%, against the 52%
+target, since the partitions' row sets the outline and not the top's
+cells. A smaller top would leave the outline as it is.
+
+From the freeze on, an RTL change needs a reason from a report, a review
+or a failing test, and names it. Two reasons stand at the freeze, each in
+``signoff/pending``: the top's size (50,699 logic cells against the size
+check's 42,000) and idle power (24.8% of full load against 15%, run
+checks-1), both from the control unit. A restructured control unit with
+write-enabled clock gates on its storage is the change that they call for.
+It was built and simulated outside the frozen RTL, and is not yet taken in
+because its mutant figures fall short of the bar and its new paths are
+not yet timed.

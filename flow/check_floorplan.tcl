@@ -137,9 +137,13 @@ if {$part eq "floorplan"} {
             set gap [microns [expr {[lindex $row $index 0] - [lindex $row [expr {$index - 1}] 1]}]]
             expect {$gap <= 40.0} [format "partitions are %.1f um apart, more than 40 um" $gap]
         }
+        set lowest ""
         dict for {name inst} [dict get $macros RM_IHPSG13_1P_512x64_c2_bm_bist] {
-            regexp {u_bank([0-9])} $name -> index
-            set wanted [expr {$index < 4 ? "MX" : "R0"}]
+            set bottom [[$inst getBBox] yMin]
+            set lowest [expr {$lowest eq "" ? $bottom : min($lowest, $bottom)}]
+        }
+        dict for {name inst} [dict get $macros RM_IHPSG13_1P_512x64_c2_bm_bist] {
+            set wanted [expr {[[$inst getBBox] yMin] == $lowest ? "MX" : "R0"}]
             expect {[$inst getOrient] eq $wanted} "bank $name is [$inst getOrient], not $wanted"
         }
     }

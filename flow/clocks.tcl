@@ -70,9 +70,9 @@ proc driver_location {net} {
 
 # Put a buffer right behind a net's driver, which then drives only the buffer. The net keeps its loads and its
 # estimated wire, and the new net between driver and buffer is short. Returns the net the driver now drives.
-proc pad_net {net name} {
+proc pad_net {net name {master_name sg13g2_buf_4}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set master [[ord::get_db] findMaster $master_name]
     lassign [driver_location $net] x y
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
@@ -235,6 +235,52 @@ proc hang_pin {inst_name pin net target early name {measured ""}} {
     return [list $count $latency $target [$net getName]]
 }
 
+# Add delay cells at the root end of a hung chain until the measured pin reaches the target. The chain's cells are
+# named NAME_1 (the root buffer) and NAME_2 up to NAME_{count-1} (delay cells, the last at the root).
+proc delay_chain {name count measured target root_name} {
+    set block [ord::get_db_block]
+    set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set net [$block findNet $root_name]
+    set first [$block findInst [expr {$count > 2 ? "${name}_[expr {$count - 1}]" : "${name}_1"}]]
+    lassign [driver_location $net] x y
+    set latency [slow_latency $measured]
+    set start $latency
+    set added_total 0
+    while {$latency < $target - 0.05 && $count < 60} {
+        set step 1
+        if {$added_total >= 2} {
+            set each [expr {max(0.05, ($latency - $start) / $added_total)}]
+            set step [expr {min(8, max(1, int(0.7 * ($target - $latency) / $each)))}]
+        }
+        # Finish with buffers, a tenth of a delay cell each, within 0.4 ns of the target
+        set master $delay_master
+        if {$target - $latency < 0.4} {
+            set master $buffer_master
+            set step 1
+        }
+        for {set added 0} {$added < $step} {incr added} {
+            set cell [odb::dbInst_create $block $master "${name}_$count"]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            set link [odb::dbNet_create $block "${name}_${count}_net"]
+            $link setSigType CLOCK
+            [$first findITerm A] disconnect
+            [$first findITerm A] connect $link
+            [$cell findITerm A] connect $net
+            [$cell findITerm X] connect $link
+            set first $cell
+            incr count
+            if {$master eq $delay_master} {
+                incr added_total
+            }
+        }
+        estimate_parasitics -placement
+        set latency [slow_latency $measured]
+    }
+    return [list $count $latency]
+}
+
 # The net ahead of a tree's pad buffers, where a pin can hang before the padding
 proc pad_head {net} {
     while {1} {
@@ -288,6 +334,11 @@ proc attach_macro_clock_pins {pins} {
         set net [$block findNet $net_name]
         set inst [$block findInst $inst_name]
         if {[[$inst getMaster] getName] ne "vsr_despreader"} continue
+        if {[[$inst findITerm $pin] getNet] ne "NULL"} {
+            estimate_parasitics -placement
+            dict set block_latency $inst_name [slow_latency $inst_name/$pin]
+            continue
+        }
         set gated 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] && [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
@@ -382,4 +433,186 @@ proc report_tree {stage} {
         }
     }
     close $out
+}
+
+# Take every root clock gate off the builder's tree, and remove the buffers that then drive nothing. The builder
+# puts the gates on a tree of their own and balances the trees by delay, which left gated registers up to 2 ns
+# late. Returns the gates' names.
+proc detach_clock_gates {} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] eq "NULL"} continue
+        $clock_pin disconnect
+        lappend gates [$inst getName]
+    }
+    # Take out the delay the builder put ahead of the register tree to meet the gates' tree
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set in [[$inst findITerm A] getNet]
+        set out [[$inst findITerm X] getNet]
+        foreach iterm [$out getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $in
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr removed
+    }
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm X] getNet]
+            if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+            if {[llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $out
+                incr removed
+                set found 1
+            }
+        }
+    }
+    puts "clocks: took [llength $gates] clock gates off the tree and removed $removed buffers"
+    return $gates
+}
+
+# Register clock pins below a gate, through the buffers of its tree
+proc gated_sinks {gate_name} {
+    set block [ord::get_db_block]
+    set nets [list [[[$block findInst $gate_name] findITerm GCLK] getNet]]
+    set sinks {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+# Mean slow latency of a list of pins
+proc mean_latency {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [slow_latency $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# The pin of a list whose slow latency is nearest the list's mean
+proc median_pin {pins} {
+    set mean [mean_latency $pins]
+    set best ""
+    foreach pin $pins {
+        set gap [expr {abs([slow_latency $pin] - $mean)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $pin
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
+# Hang the clock gates back on their clock's root. A partition's gate drives the partition's clock pin through one
+# buffer, and its boundary registers through delay cells worth the partition's own insertion, so that they clock no
+# earlier than the partition's registers. The four partition pins are then brought to the latest of them.
+# Every other gate is hung so that its registers meet the free-running registers' mean. Returns the chains, as
+# attach_macro_clock_pins does.
+proc attach_clock_gates {gates macro_pins clock} {
+    set block [ord::get_db_block]
+    set root [clock_root $clock]
+    estimate_parasitics -placement
+    set target [register_mean $clock]
+
+    # Drive the chains from a strong buffer of their own, since the clock mux ahead of the root is a small cell
+    lassign [driver_location $root] x y
+    set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] gate_clk_root]
+    $branch_buffer setLocation $x $y
+    $branch_buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block gate_clk_root_net]
+    $branch setSigType CLOCK
+    [$branch_buffer findITerm A] connect $root
+    [$branch_buffer findITerm X] connect $branch
+    set internal [dict get $::env(BLOCK_CLOCK_LATENCY) $clock]
+    set chains {}
+    set partition_chains {}
+    foreach gate_name $gates {
+        set gate [$block findInst $gate_name]
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set partition_pin ""
+        foreach item $macro_pins {
+            lassign $item inst_name pin net_name
+            if {$net_name eq [$gated_net getName] && $pin eq $clock} {
+                set partition_pin $inst_name/$pin
+            }
+        }
+        set sinks [gated_sinks $gate_name]
+        set name "gate_clk_[lsearch $gates $gate_name]"
+        lassign [hang_pin $gate_name CLK $branch 0.0 "" $name $gate_name/CLK] count latency unused root_name
+        estimate_parasitics -placement
+        if {$partition_pin eq ""} {
+            set measured [median_pin $sinks]
+            lassign [delay_chain $name $count $measured $target $root_name] count latency
+            puts [format "clocks: %s registers at %.3f ns through %d cells (target %.3f)" $gate_name $latency $count $target]
+            lappend chains [list $measured $name $count $target $root_name]
+            continue
+        }
+
+        # Delay the partition gate's boundary registers, then put the partition's pin on the gate's output
+        set pads 0
+        # The pin buffer below adds about 0.15 ns ahead of the partition's pin, which the boundary registers match
+        set wanted [expr {$internal + 0.15}]
+        set lag [expr {[mean_latency $sinks] - [slow_latency $gate_name/GCLK]}]
+        while {$lag < $wanted && $pads < 30} {
+            set master [expr {$wanted - $lag > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
+            pad_net [[$gate findITerm GCLK] getNet] "${name}_boundary_$pads" $master
+            incr pads
+            estimate_parasitics -placement
+            set lag [expr {[mean_latency $sinks] - [slow_latency $gate_name/GCLK]}]
+        }
+        # Drive the partition's pin through a strong buffer, since its 0.27 pF gave the gate 1.4 ns of slew
+        lassign [split $partition_pin /] part_name pin
+        set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "${name}_pin"]
+        set gate_box [$gate getBBox]
+        $pin_buffer setLocation [$gate_box xMin] [$gate_box yMin]
+        $pin_buffer setPlacementStatus PLACED
+        set pin_net [odb::dbNet_create $block "${name}_pin_net"]
+        $pin_net setSigType CLOCK
+        [$pin_buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+        [$pin_buffer findITerm X] connect $pin_net
+        [[$block findInst $part_name] findITerm $pin] connect $pin_net
+        estimate_parasitics -placement
+        set latency [slow_latency $partition_pin]
+        puts [format "clocks: %s at %.3f ns, its boundary registers %.3f ns later through %d cells" \
+            $partition_pin $latency [expr {[mean_latency $sinks] - $latency}] $pads]
+        lappend partition_chains [list $partition_pin $name $count $latency $root_name]
+    }
+
+    # Bring the partitions' pins to the latest of them
+    set latest 0.0
+    foreach chain $partition_chains {
+        set latest [expr {max($latest, [lindex $chain 3])}]
+    }
+    foreach chain $partition_chains {
+        lassign $chain measured name count latency root_name
+        lassign [delay_chain $name $count $measured $latest $root_name] count latency
+        puts [format "clocks: %s at %.3f ns through %d cells (target %.3f)" $measured $latency $count $latest]
+        lappend chains [list $measured $name $count $latest $root_name]
+    }
+    return $chains
 }

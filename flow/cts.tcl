@@ -5,6 +5,14 @@ source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/clocks.tcl
 read_stage 5_place
 set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER)
+
+# Estimate clock wires on the layer that global routing keeps them on
+proc clock_wire_rc {} {
+    if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+        set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    }
+}
+clock_wire_rc
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 
 # Take the SRAM and partition clock pins off their nets, so that the builder balances the registers alone. They
@@ -12,12 +20,30 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 *
 set macro_pins [detach_macro_clock_pins]
 
 # Build the trees
-# Liberty's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks at most.
+# Liberty's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks at most. With CLOCK_GATE_CHAINS, the
+# builder adds no delay to balance the gates' trees, since the gates are hung by hand below.
+set gate_chains [expr {[info exists ::env(CLOCK_GATE_CHAINS)] && $::env(CLOCK_GATE_CHAINS)}]
+set tree_options {}
+if {$gate_chains} {
+    set tree_options {-delay_buffer_derate 0 -no_insertion_delay}
+}
+
+# The global router drops a clock net's spacing rule where it meets congestion and then starts its iterations
+# again, which kept the top's route from ending. With CLOCK_NDR = none the tree is built without the rule.
+if {[info exists ::env(CLOCK_NDR)]} {
+    lappend tree_options -apply_ndr $::env(CLOCK_NDR)
+}
+set distance [expr {[info exists ::env(CLOCK_BUFFER_DISTANCE)] ? $::env(CLOCK_BUFFER_DISTANCE) : 100}]
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-    -repair_clock_nets
+    -distance_between_buffers $distance -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+    -repair_clock_nets {*}$tree_options
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# Take the clock gates off the tree until the free-running registers are padded
+if {$gate_chains} {
+    set gates [detach_clock_gates]
+}
 
 # Delay whole trees at their roots to their register budgets. A target that names a clock is that clock's mean, so
 # that the trees, which all carry clk_scan in shift mode, stay balanced.
@@ -29,13 +55,18 @@ foreach {clock target} $::env(CLOCK_TREE_TARGETS) {
     pad_tree $clock $target
 }
 
-# Hang the SRAM and partition clock pins at their budgets
-set chains [attach_macro_clock_pins $macro_pins]
+# Hang the gates, then the SRAM and partition clock pins, at their budgets
+set chains {}
+if {$gate_chains} {
+    set chains [attach_clock_gates $gates $macro_pins clk_core]
+}
+lappend chains {*}[attach_macro_clock_pins $macro_pins]
 
 # Propagated clocks and port budgets from the built tree
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
+clock_wire_rc
 set_propagated_clock [all_clocks]
 detailed_placement
 

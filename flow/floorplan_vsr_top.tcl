@@ -85,8 +85,10 @@ source $::env(PROJECT_ROOT)/flow/tracks.tcl
 set row_width [expr {4 * $part_width + 3 * $part_gap}]
 set x0 [snap [expr {$margin_x + ($width - $row_width) / 2.0}] 0.48]
 set part_x {}
+# Snap each origin to the 0.48 um track pitch: the 40 um gap is not a multiple of it, and a partition off the grid
+# has every pin between two top tracks.
 foreach part $partitions {
-    set x [expr {$x0 + [llength $part_x] * ($part_width + $part_gap)}]
+    set x [snap [expr {$x0 + [llength $part_x] * ($part_width + $part_gap)}] 0.48]
     place_macro -macro_name [$part getName] -location [list $x $margin_y] -orientation R0 -exact
     $part setPlacementStatus FIRM
     lappend part_x $x
@@ -108,14 +110,51 @@ foreach bank $banks {
     $bank setPlacementStatus FIRM
 }
 
-# Place the descriptor table at the north edge, centred, with its pins down into the north band
-set table_x [expr {$margin_x + ($width - [microns [[$table getMaster] getWidth]]) / 2.0}]
+# Place the descriptor table at the north edge, west of the clock port, with its pins down into the north band
+# The core clock and reset ports sit at the north centre, and the descriptor ports east of them. No port may lie above
+# the table, since its buffer would then be placed beyond the table's ends.
+set table_width [microns [[$table getMaster] getWidth]]
+set table_x [snap [expr {$margin_x + $width / 2.0 - $::env(TABLE_OFFSET) - $table_width}] 0.48]
 set table_y [expr {$margin_y + $height - $table_height}]
 place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation R0 -exact
 $table setPlacementStatus FIRM
 
 # Cut rows under the macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Place each partition's root clock gate in the first row above the partition's clock pin
+# The gate drives the partition's clock pin and its boundary registers, so the gated branch starts at the pin. Placed
+# freely, the five gates gathered beside the control unit, and the gated nets ran up to 2 mm to the partitions.
+set pin_x ""
+foreach mterm [[[lindex $partitions 0] getMaster] getMTerms] {
+    if {[$mterm getName] eq "clk_core"} {
+        set pin_x [expr {([[$mterm getBBox] xMin] + [[$mterm getBBox] xMax]) / 2}]
+    }
+}
+foreach part $partitions index {0 1 2 3} {
+    set gate [$block findInst u_clock_reset/u_gate_part${index}/u_cell]
+    set target_x [expr {[[$part getBBox] xMin] + $pin_x}]
+    set target_y [expr {[[$part getBBox] yMax] + [dbu $halo]}]
+    set row_found ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $target_y && [$box xMin] <= $target_x && [$box xMax] > $target_x} {
+            if {$row_found eq "" || [$box yMin] < [[$row_found getBBox] yMin]} {
+                set row_found $row
+            }
+        }
+    }
+    if {$gate eq "NULL" || $row_found eq ""} {
+        error "floorplan: no gate or row for partition $index"
+    }
+    set site_width [[$row_found getSite] getWidth]
+    set origin_x [[$row_found getBBox] xMin]
+    set x [expr {$origin_x + (($target_x - $origin_x) / $site_width) * $site_width}]
+    $gate setOrient [$row_found getOrient]
+    $gate setLocation $x [[$row_found getBBox] yMin]
+    $gate setPlacementStatus FIRM
+    puts [format "floorplan: u_gate_part%d at %.2f %.2f" $index [microns $x] [microns [[$row_found getBBox] yMin]]]
+}
 
 # Keep cells off the SRAM pin edges
 set keepout $::env(PIN_KEEPOUT)
@@ -140,7 +179,8 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # Pins by interface edge
 set center [expr {$die_width / 2.0}]
 set_io_pin_constraint -pin_names [get_ports {smp_* clk_smp rst_smp_n}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {desc_*}] -region top:*
+set_io_pin_constraint -pin_names [get_ports {desc_*}] \
+    -region [format "top:%.2f-%.2f" [expr {$center + 60}] [expr {$center + $::env(TABLE_OFFSET) + $table_width}]]
 set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] \
     -region [format "top:%.2f-%.2f" [expr {$center - 50}] [expr {$center + 50}]]
 set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*] clk_scan}] -region right:*

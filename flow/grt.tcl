@@ -4,26 +4,81 @@ source $::env(PROJECT_ROOT)/flow/setup.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/clocks.tcl
 read_stage 6_cts 1
-set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER)
+set clock_layers {}
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
+    set clock_layers [list -clock $::env(CLOCK_ROUTING_LAYERS)]
+}
+set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) {*}$clock_layers
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 source $::env(PROJECT_ROOT)/flow/grt_layers.tcl
 
 set reports $::env(LEVEL_DIR)/reports
 file mkdir $reports
 
+# Put a diode beside each hardened partition input and beside each top gate that a partition output drives
+# The partition's abstract carries no antenna figures, so the router and check_antennas can't see the gates that a
+# top wire reaches inside it, nor the partition's long wire ahead of a top gate.
+if {[llength [insts_of vsr_despreader]] > 0} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes 0
+    foreach part [insts_of vsr_despreader] {
+        foreach iterm [$part getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+            set places {}
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                lappend places [list [$box xMin] [$box yMax]]
+            } else {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                        lappend places [[$load getInst] getLocation]
+                    }
+                }
+            }
+            foreach place $places {
+                set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
+                $diode setLocation {*}$place
+                $diode setPlacementStatus PLACED
+                [$diode findITerm A] connect $net
+                incr diodes
+            }
+        }
+    }
+    puts "grt: $diodes diodes at the partitions' pins and loads"
+    global_connect
+    detailed_placement
+}
+
 # Route globally
-# For a diagnosis, GRT_DIAGNOSE routes with a short congestion search, lets overflow stand, reports it and stops
-# without writing the stage.
+# For a diagnosis, GRT_DIAGNOSE routes with a short congestion search and lets overflow stand, without the clock
+# nets' spacing rules, whose removal would restart the search. It writes the report and the macro outlines for
+# flow/congestion_map.py and stops without writing the stage.
 pin_access
 if {[info exists ::env(GRT_DIAGNOSE)]} {
-    global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/7_grt_congestion.rpt \
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+    global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $reports/7_grt_congestion.rpt \
         -verbose
-    estimate_parasitics -global_routing
-    report_stage 7_grt_diagnose
-    write_db $::env(LEVEL_DIR)/7_grt_diagnose.odb
+    set outlines [open $reports/7_grt_outlines.txt w]
+    set die [[ord::get_db_block] getDieArea]
+    puts $outlines "die 0 0 [microns [$die xMax]] [microns [$die yMax]]"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            puts $outlines [format "%s %.2f %.2f %.2f %.2f" [$inst getName] [microns [$box xMin]] [microns [$box yMin]] \
+                [microns [$box xMax]] [microns [$box yMax]]]
+        }
+    }
+    close $outlines
     exit
 }
-global_route -congestion_iterations 50 -congestion_report_file $reports/7_grt_congestion.rpt -verbose
+global_route -congestion_iterations $::grt_iterations {*}$::grt_allow_congestion \
+    -congestion_report_file $reports/7_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 7_grt_before_repair
 
@@ -32,13 +87,13 @@ report_stage 7_grt_before_repair
 repair_design -slew_margin 20 -cap_margin 40
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_design.rpt
+global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/7_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 30 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_timing.rpt
+global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/7_grt_congestion_timing.rpt
 
 # Antennas, with margin, since the detailed router's wires differ from the guides
 repair_antennas -iterations 5 -ratio_margin 30

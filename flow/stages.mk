@@ -125,6 +125,8 @@ $(D)/final.gds: $(D)/gds.stamp $(D)/final.odb
 # Global route that lets overflow stand, to map the congestion of a level that does not route
 grt-diagnose: $(D)/6_cts.odb
 	GRT_DIAGNOSE=1 $(OPENROAD) flow/grt.tcl 2>&1 | tee $(D)/logs/7_grt_diagnose.log
+	python3 flow/congestion_map.py $(D)/reports/7_grt_congestion.rpt $(D)/reports/7_grt_outlines.txt \
+	    $(D)/7_grt_congestion.png
 
 # Abstract and timing views, one session for each corner
 $(D)/views/$(LEVEL).lef: $(D)/views.stamp $(D)/final.odb

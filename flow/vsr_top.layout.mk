@@ -5,10 +5,11 @@ export CORE_UTILIZATION = 52
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 export PARTITION_GAP = 40
-export BANK_GAP = 80
-export BUS_BAND = 40
+export BANK_GAP = 160
+export BUS_BAND = 100
 export BANK_CHANNEL = 200
 export NORTH_BAND = 120
+export TABLE_OFFSET = 100
 export MACRO_HALO = 10
 export PIN_KEEPOUT = 40
 

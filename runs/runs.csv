@@ -13,3 +13,6 @@ despreader-route-2,2026-12-23,routing,2.516,0.000,0.071,0,not run,764138
 despreader-route-3,2026-12-23,sign-off,0.426,0.000,0.048,0,0,759829
 top-place-6,2026-12-23,placement,-0.742,-69.165,0.459,not run,not run,991811
 top-cts-1,2026-12-23,clock tree,-1.055,-158.820,0.375,not cleared,not run,1127430
+top-place-7,2026-12-23,placement,-0.724,-10.647,0.321,1796 after 3 iterations,not run,969750
+top-cts-2,2026-12-23,clock tree,-1.807,-24.906,0.200,9723 after 3 iterations,not run,1087390
+top-place-8,2026-12-23,placement,0.062,0.000,0.296,7690 after 3 iterations,not run,979745
