@@ -16,3 +16,4 @@ top-cts-1,2026-12-23,clock tree,-1.055,-158.820,0.375,not cleared,not run,112743
 top-place-7,2026-12-23,placement,-0.724,-10.647,0.321,1796 after 3 iterations,not run,969750
 top-cts-2,2026-12-23,clock tree,-1.807,-24.906,0.200,9723 after 3 iterations,not run,1087390
 top-place-8,2026-12-23,placement,0.062,0.000,0.296,7690 after 3 iterations,not run,979745
+checks-2,2026-12-23,own checks,not run,not run,not run,not run,not run,1087390

@@ -1,6 +1,9 @@
 # Layout checks of the routed levels
 
 SHELL := /bin/bash
+BUILD_ROOT ?= build
+NUM_CORES ?= 4
+PROJECT_ROOT ?= $(CURDIR)
 
 LAYOUT_CHECKS_DIR ?= $(BUILD_ROOT)/layout_checks
 LAYOUT_THREADS ?= $(NUM_CORES)

@@ -10,12 +10,14 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `doc/specification.rst`, the ports, packets and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![Top level after its clock tree, run top-cts-1: control unit (blue) in the north band, window crossbar (orange) and canceller (teal) between the bank rows, boundary registers (red), sample writer (green), SRAMs and the four partitions in grey](runs/vsr_top_cts.png)
+![Top level after its clock tree, run top-cts-2: control unit (blue) in the north band, window crossbar (orange) and canceller (teal) between the bank rows, boundary registers (red) in the band above the partitions, sample writer (green), SRAMs and the four partitions in grey](runs/vsr_top_cts.png)
 
 The partition is routed and signs off (`SIGNOFF PASS`); the top does not
-yet. The top has its clock tree and misses setup by 1.06 ns, and its
-global route has not yet come out without overflow. The top also exceeds its size limit, and
-the RTL is therefore not frozen yet.
+yet. The top has its clock tree and misses setup by 1.81 ns on one path
+group, and its global route still ends with overflow over the lower bank
+that covers partition 1's bus pins. The RTL is frozen (see below), with
+the top's size and idle power standing as the reasons for the first change
+after the freeze.
 
 ## Targets and results
 
@@ -24,44 +26,54 @@ Figures name the run that made them; run records are in `runs/`.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | despreader-route-3 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.426 ns (sign-off, worst of both modes and all corners); top -1.055 ns after the clock tree | despreader-route-3, top-cts-1 |
-| `clk_dec`, `clk_smp` setup | met | partition within the figure above; top `clk_dec` +0.723 ns, `clk_smp` +14.557 ns after the clock tree | same runs |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.426 ns (sign-off, worst of both modes and all corners); top -1.807 ns after the clock tree, on the job path from the free-entry search to partition 2's boundary registers | despreader-route-3, top-cts-2 |
+| `clk_dec`, `clk_smp` setup | met | partition within the figure above; top `clk_dec` +1.260 ns, `clk_smp` +14.376 ns after the clock tree | same runs |
 | Hold at slow, typical and fast, both modes, flat | met | partition +0.048 ns (sign-off, every mode and corner); scan shift through all chains passes without delays; top and flat timing not run | despreader-route-3, checks-1 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12% (523 cells, 8,540 um2); top 7.83% (5,409 cells) after its clock tree; 2.94% in total | despreader-route-3, top-cts-1, `make hold-area` |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 1.529 ns mean, 1.675 ns latest at slow; top 3.371 ns mean, 4.269 ns latest (placement estimate, missed); flat not run | despreader-route-3, top-cts-1, `make level-clocks` |
-| Skew | 0.7 ns in a partition, 0.8 ns flat | partition 0.403 ns; top 1.384 ns spread (placement estimate, missed) | same runs |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12% (523 cells, 8,540 um2); top 6.93% (4,615 cells) after its clock tree, 4,249 of them on paths into the boundary registers; 2.65% in total | despreader-route-3, checks-2 on top-cts-2, `make hold-area` |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 1.529 ns mean, 1.675 ns latest at slow; top 3.122 ns mean at slow with the partitions' pins at 1.81 to 1.95 ns (placement estimate); flat not run | despreader-route-3, top-cts-2, `make level-clocks` |
+| Skew | 0.7 ns in a partition, 0.8 ns flat | partition 0.403 ns; top 2.060 ns spread at slow, from 2.380 to 4.440 ns (placement estimate, missed) | despreader-route-3, top-cts-2 |
 | Idle power | at most 15% of full load | 24.8% in total (missed): partition 6.4%, top 64.8% with its clock tree, whose control unit runs free | checks-1, `make idle-power` |
-| Starting utilization | 53% partition, 52% top | 53.2% partition, 46.5% top (missed) | despreader-place-3, top-place-5 |
-| Channels between partitions | at most 40 um | 40 um | top-place-6 |
+| Starting utilization | 53% partition, 52% top | 53.2% partition, 45.5% top (missed: the partition row sets the outline) | despreader-place-3, top-place-7 |
+| Channels between partitions | at most 40 um | 40.32 um between partitions 0 and 1, 39.84 um between the others (missed by 0.32 um, from snapping the origins up to the track pitch) | top-place-7 |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top not run | despreader-route-3 |
 | Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) | despreader-route-3 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | all 12 runs pass at both levels; lines 99.6% and branches 99.1% at the top, 99.8% and 99.5% in the partition; mutants pass at both levels | `make ci`, 0007220 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | all 12 runs pass at both levels; lines 99.6% and branches 99.1% at the top, 99.8% and 99.5% in the partition; mutants pass at both levels | `make ci`, fc3d372 |
 | Partition size | about 17,000 cells; `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12, buffers and ties included; the size check (51,000 logic cells) passes | despreader-route-3 |
 | Top size | about 14,000 cells; size check 42,000 logic cells | 50,699 logic cells (missed) | synthesis of top-place-6 |
 
 ## Status
 
-Closed: the RTL of both levels at full size, the reference model, the
-self-checking testbench with 99% line coverage, the constraints of both
-modes, and the flow from synthesis to GDS with its own stages for scan,
-floorplan, power grid, placement, clock trees, routing, final database and
-views. The partition signs off.
+Closed: the RTL of both levels at full size, frozen at commit 748173e
+with the outline 4,559.04 x 2,279.34 um (see the specification's RTL
+freeze section), the reference model, the self-checking testbench with
+99% line coverage, the constraints of both modes, and the flow from
+synthesis to GDS with its own stages for scan, floorplan, power grid,
+placement, clock trees, routing, final database and views. The partition
+signs off. The four-state reset simulation passes on the top.
 
 Open (the items that a run has measured stand in `signoff/pending`):
 
-- the top's global route does not clear its overflow, and the top is not
-  yet routed (DR-11);
-- the top misses setup by 1.06 ns after its clock tree, mostly through
-  1.44 ns of spread between the partitions' gated branches and the rest;
-- the top's size (50,699 logic cells against 42,000) calls for one more
-  RTL change in the control unit, so the RTL is not frozen;
-- the top's starting utilization of 46.5% against 52%;
-- idle power is 24.8% of full load against 15%, because the top's control
-  unit has no clock gate yet;
-- the four-state reset simulation cannot run, because Icarus cannot parse
-  parts of the RTL;
-- the SRAM clock pins' leads differ from the planned 0.8 ns, and the
-  partition's `clk_dec` tree is 0.54 ns later than `clk_core` after
+- the top's global route ends with overflow over lower bank 1, which
+  covers partition 1's bus pins, and the top is not yet routed in detail,
+  so it has no sign-off run and no flat timing (DR-11);
+- the top misses setup by 1.81 ns after its clock tree on the job path
+  from the free-entry search through ingress, dispatch and the job arbiter
+  to partition 2's boundary registers, and by 0.80 ns in the expiry scan;
+- in the `func` mode, the partitions' views keep their scan-in setup
+  checks, which showed as a 1.34 ns miss from `scan_in[0]` in top-cts-2.
+  A setup false path from the scan inputs matches no path in the
+  synthesized netlist, whose scan ports are not yet connected, so the
+  sign-off's early run in CI fails on it; the constraint is not in, and
+  the miss stands;
+- the top's size (50,699 logic cells against 42,000) and idle power
+  (24.8% of full load against 15%, since the control unit has no clock
+  gate yet) are the reasons for the first RTL change after the freeze;
+- the top's starting utilization of 45.5% against 52%, and a 40.32 um
+  channel between partitions 0 and 1 against 40 um;
+- the partitions' clock pins stand 1.81 to 1.95 ns from the core clock
+  port, against 1.1 ns, and the SRAM clock pins lead their registers by
+  0.70 to 1.25 ns against 0.8 ns;
+- the partition's `clk_dec` tree is 0.54 ns later than `clk_core` after
   extraction.
 
 ## Using the repository
