@@ -75,7 +75,7 @@ First review
      - The bank channel's 7,300 cells do not fit 120 um between 40 um halos (108% before scan and tree).
      - high
      - The channel is sized from its cells, about 200 um, with 10 um halos on the pinless edges.
-     - top global route with no overflow: not met yet. The short diagnosis route gives 1,796 of overflow at placement (top-place-7) and 9,723 after the tree (top-cts-2), over lower bank 1, which covers partition 1's bus pins, rather than in the channel
+     - top global route with no overflow: not met yet. The short diagnosis route gives 1,796 of overflow at placement (top-place-7) and 9,723 after the tree (top-cts-2), over lower bank 1, which covers partition 1's bus pins, rather than in the channel. The full route ends with 27,081 (top-grt-1)
    * - DR-12
      - SRAM hold at the slow corner (0.85 ns address, 1.05 ns data) with clocks only 0.5 ns early needs delay cells on up to 1,100 pins.
      - medium

@@ -428,6 +428,6 @@ or a failing test, and names it. Two reasons stand at the freeze, each in
 check's 42,000) and idle power (24.8% of full load against 15%, run
 checks-1), both from the control unit. A restructured control unit with
 write-enabled clock gates on its storage is the change that they call for.
-It was built and simulated outside the frozen RTL, and is not yet taken in
-because its mutant figures fall short of the bar and its new paths are
-not yet timed.
+It stands on the branch ``control-rework``, where its bench passes, and
+is not yet taken in, because its mutant figures fall short of the bar
+and its new paths are not yet timed.

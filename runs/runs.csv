@@ -17,3 +17,4 @@ top-place-7,2026-12-23,placement,-0.724,-10.647,0.321,1796 after 3 iterations,no
 top-cts-2,2026-12-23,clock tree,-1.807,-24.906,0.200,9723 after 3 iterations,not run,1087390
 top-place-8,2026-12-23,placement,0.062,0.000,0.296,7690 after 3 iterations,not run,979745
 checks-2,2026-12-23,own checks,not run,not run,not run,not run,not run,1087390
+top-grt-1,2026-12-23,global route,-20.366,-8260.920,-3.648,27081 after 30 iterations,not run,1093856

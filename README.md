@@ -15,7 +15,7 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 The partition is routed and signs off (`SIGNOFF PASS`); the top does not
 yet. The top has its clock tree and misses setup by 1.81 ns on one path
 group, and its global route still ends with overflow over the lower bank
-that covers partition 1's bus pins. The RTL is frozen (see below), with
+that covers partition 1's bus pins (top-grt-1). The RTL is frozen (see below), with
 the top's size and idle power standing as the reasons for the first change
 after the freeze.
 
@@ -53,9 +53,11 @@ signs off. The four-state reset simulation passes on the top.
 
 Open (the items that a run has measured stand in `signoff/pending`):
 
-- the top's global route ends with overflow over lower bank 1, which
-  covers partition 1's bus pins, and the top is not yet routed in detail,
-  so it has no sign-off run and no flat timing (DR-11);
+- the top's global route ends with 27,081 of overflow (top-grt-1), over
+  lower bank 1, which covers partition 1's bus pins, and over the east end
+  of bank 2, so the top is not routed in detail and has no sign-off run
+  and no flat timing (DR-11). The partition's bus pins, now within 280 um
+  of its north edge, are to be spread along the whole edge;
 - the top misses setup by 1.81 ns after its clock tree on the job path
   from the free-entry search through ingress, dispatch and the job arbiter
   to partition 2's boundary registers, and by 0.80 ns in the expiry scan;
@@ -91,7 +93,9 @@ gate, runs `signoff run --early` on both levels and the floorplan check.
 timing views. `make vsr_despreader.<stage>` and `make vsr_top.<stage>` run
 single stages (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`,
 `route`, `final`, `gds`, `views`, `image`); a stage reruns when the content of
-its inputs changes. `make signoff` rebuilds both levels, runs the sign-off of
+its inputs changes. `make vsr_top.grt-diagnose` routes the clock-tree
+database globally with a short congestion search, lets overflow stand and
+draws `build/vsr_top/7_grt_congestion.png` from the router's report. `make signoff` rebuilds both levels, runs the sign-off of
 each and then `make checks`: the scan shift simulation, the four-state reset
 simulation, idle against full-load power, flat timing, hold-buffer area,
 clock-tree figures and floorplan figures. `make checks-bad` runs each of
