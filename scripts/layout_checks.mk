@@ -52,6 +52,7 @@ flat-timing:
 	        echo "flat: session $$mode $$corner"; \
 	        env $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/vsr_top.$$mode.sdc \
 	            $(FLAT_STA) 2>&1 | tee $(FLAT_DIR)/$$mode.$$corner.log || failed=1; \
+	        grep -q ": PASS$$" $(FLAT_DIR)/$$mode.$$corner.log || failed=1; \
 	    done; \
 	done; \
 	grep -h '^flat: ' $(FLAT_DIR)/*.*.log > $(FLAT_DIR)/summary.txt || true; \
@@ -88,6 +89,7 @@ hold-area:
 	mkdir -p $(HOLD_DIR)
 	set -o pipefail; env $(HOLD_ENV) HOLD_PART_DB=$(HOLD_PART_DB) HOLD_TOP_DB=$(HOLD_TOP_DB) \
 	    $(LAYOUT_OPENROAD) scripts/hold_area.tcl 2>&1 | tee $(HOLD_DIR)/hold_area.log
+	@grep -qx 'hold: PASS' $(HOLD_DIR)/hold_area.log || { echo "hold: no PASS verdict in the log"; exit 1; }
 
 # A partition with hold buffers over the budget must fail
 hold-area-bad:
@@ -130,6 +132,9 @@ level-clocks:
 	    tee $(CLOCKS_DIR)/vsr_despreader.log || failed=1; \
 	env $(CLOCKS_TOP_ENV) CLOCKS_DB=$(CLOCKS_TOP_DB) $(LAYOUT_OPENROAD) scripts/level_clocks.tcl 2>&1 | \
 	    tee $(CLOCKS_DIR)/vsr_top.log || failed=1; \
+	for level in vsr_despreader vsr_top; do \
+	    grep -qx "clocks: $$level: PASS" $(CLOCKS_DIR)/$$level.log || { echo "clocks: $$level has no PASS verdict"; failed=1; }; \
+	done; \
 	exit $$failed
 
 # A partition register hung behind a chain of buffers must fail on skew
@@ -161,6 +166,10 @@ level-floorplan:
 	    tee $(FLOORPLAN_DIR)/vsr_despreader.log || failed=1; \
 	env $(FLOORPLAN_TOP_ENV) FLOORPLAN_DB=$(FLOORPLAN_TOP_DB) $(LAYOUT_OPENROAD) scripts/level_floorplan.tcl 2>&1 | \
 	    tee $(FLOORPLAN_DIR)/vsr_top.log || failed=1; \
+	for level in vsr_despreader vsr_top; do \
+	    grep -qx "floorplan: $$level: PASS" $(FLOORPLAN_DIR)/$$level.log || \
+	        { echo "floorplan: $$level has no PASS verdict"; failed=1; }; \
+	done; \
 	exit $$failed
 
 # A partition channel wider than the limit must fail
