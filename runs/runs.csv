@@ -18,3 +18,4 @@ top-cts-2,2026-12-23,clock tree,-1.807,-24.906,0.200,9723 after 3 iterations,not
 top-place-8,2026-12-23,placement,0.062,0.000,0.296,7690 after 3 iterations,not run,979745
 checks-2,2026-12-23,own checks,not run,not run,not run,not run,not run,1087390
 top-grt-1,2026-12-23,global route,-20.366,-8260.920,-3.648,27081 after 30 iterations,not run,1093856
+top-place-9,2026-12-23,placement,-0.027,-0.073,0.397,2998 after 3 iterations,not run,963452

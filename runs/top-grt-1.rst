@@ -49,10 +49,7 @@ partition 2's.
 Next
 ----
 
-The buses leave each partition over 280 um of its north edge, 365 pins at
-about 1 um, and no row of four banks leaves the inner partitions' spans
-free (top-place-8). Spreading the partition's bus pins along its whole
-north edge, so that the buses rise over all the banks on TopMetal1 and
-through every gap, changes the partition's floorplan and needs its layout
-and sign-off run again. The diodes then need room of their own in the
-partition band, or a place inside the partition at its pins.
+Spreading the partitions' bus pins along their whole edge was tried next
+(top-place-9) and did not move the overflow. The diodes need room of
+their own in the partition band, or a place inside the partition at its
+pins.

@@ -32,5 +32,4 @@ little timing but much routing.
 The floorplan of top-place-7 was kept, and the three-bank row is not in
 the flow. A floorplan that frees the inner partitions' pin spans needs a
 bank row with room for four banks between them, which these partition and
-bank sizes do not give (the spaces are 863 um, one bank each), or narrower
-pin spans, which would change the partition's pin placement.
+bank sizes do not give (the spaces are 863 um, one bank each).

@@ -56,8 +56,10 @@ Open (the items that a run has measured stand in `signoff/pending`):
 - the top's global route ends with 27,081 of overflow (top-grt-1), over
   lower bank 1, which covers partition 1's bus pins, and over the east end
   of bank 2, so the top is not routed in detail and has no sign-off run
-  and no flat timing (DR-11). The partition's bus pins, now within 280 um
-  of its north edge, are to be spread along the whole edge;
+  and no flat timing (DR-11). Spreading the partition's bus pins along its
+  whole edge did not move that overflow (top-place-9): it comes from the
+  crossbar, job, boundary and configuration traffic that meets near the
+  die's centre;
 - the top misses setup by 1.81 ns after its clock tree on the job path
   from the free-entry search through ingress, dispatch and the job arbiter
   to partition 2's boundary registers, and by 0.80 ns in the expiry scan;
