@@ -59,10 +59,12 @@ set_output_delay {*}$dec_clock -max 4.5 $dec_outputs
 set_output_delay {*}$dec_clock -min 0.0 $dec_outputs
 
 # Scan ports, east edge
-# The tester holds the scan ports still in functional operation, so they get a short budget. It leaves the chains'
-# long wires from the east edge to the partitions most of the cycle.
-set_input_delay {*}$core_clock -max 1.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+# The tester holds the scan inputs low in functional operation. With scan_en low they reach only scan-mux inputs that
+# are not selected, but a partition's timing view keeps its scan-in setup check whatever its scan enable, so a timed
+# scan input would be checked against a partition's scan flop across the die in this mode.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+# The chains' last registers capture functional data in this mode, so the scan outputs toggle: a short budget leaves
+# the long wires from the partitions to the east edge most of the cycle.
 set_output_delay {*}$core_clock -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 

@@ -144,6 +144,64 @@ proc slow_latency {pin_name} {
     error "clocks: $pin_name has no clock arrival"
 }
 
+# The corners of a chain's wire from its root to a pin, in dbu. A straight line serves, except to a pin on a
+# partition's south edge: no wire crosses a partition (its abstract blocks every routing layer up to TopMetal1),
+# so the chain runs along the band to the channel between partitions nearest the pin, down that channel, and along
+# the die's south edge to the pin. The pin's buffer goes at the channel's foot, since the last wire can have no
+# repeater. In top-cts-3 the clk_dec chains ran straight from the band to the partitions' south pins, and their
+# repeaters, legalized into different channels, left wires across the partitions that the global router could only
+# overflow.
+proc chain_path {x y sink_x sink_y inst} {
+    set straight [list [list $x $y] [list $sink_x $sink_y]]
+    if {[[$inst getMaster] getName] ne "vsr_despreader" || $sink_y > [[$inst getBBox] yMin] + [dbu 1.0]} {
+        return $straight
+    }
+    set edges {}
+    foreach part [insts_of [[$inst getMaster] getName]] {
+        set box [$part getBBox]
+        lappend edges [list [$box xMin] [$box xMax]]
+    }
+    set edges [lsort -integer -index 0 $edges]
+    set best ""
+    for {set index 1} {$index < [llength $edges]} {incr index} {
+        set channel [expr {([lindex $edges $index-1 1] + [lindex $edges $index 0]) / 2}]
+        set distance [expr {abs($channel - $sink_x)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $channel $distance]
+        }
+    }
+    if {$best eq ""} {
+        return $straight
+    }
+    set channel [lindex $best 0]
+    return [list [list $x $y] [list $channel $y] [list $channel $sink_y]]
+}
+
+proc path_length {path} {
+    set length 0
+    for {set index 1} {$index < [llength $path]} {incr index} {
+        lassign [lindex $path $index-1] x0 y0
+        lassign [lindex $path $index] x1 y1
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# The point at a distance along a path, in dbu
+proc path_point {path distance} {
+    for {set index 1} {$index < [llength $path]} {incr index} {
+        lassign [lindex $path $index-1] x0 y0
+        lassign [lindex $path $index] x1 y1
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $step || $index == [llength $path] - 1} {
+            set fraction [expr {$step > 0 ? min(1.0, double($distance) / $step) : 0.0}]
+            return [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+        }
+        set distance [expr {$distance - $step}]
+    }
+    return [lindex $path end]
+}
+
 # Hang a pin on a net through a chain: a buffer at the pin, a buffer at the root that drives the wire between them,
 # and delay cells ahead of that, added until the measured pin's latency reaches the target. With early set, the
 # target is that much ahead of the mean register latency of the pin's clock.
@@ -165,10 +223,12 @@ proc hang_pin {inst_name pin net target early name {measured ""}} {
         set sink_x [$pin_box xMin]
         set sink_y [$pin_box yMin]
     }
+    set path [chain_path $x $y $sink_x $sink_y [$block findInst $inst_name]]
+    lassign [lindex $path end] end_x end_y
 
     # Drive the pin from a buffer beside it, and that buffer from one at the root
     set last [odb::dbInst_create $block $buffer_master "${name}_0"]
-    $last setLocation $sink_x $sink_y
+    $last setLocation $end_x $end_y
     $last setPlacementStatus PLACED
     set out [odb::dbNet_create $block "${name}_0_net"]
     $out setSigType CLOCK
@@ -184,14 +244,14 @@ proc hang_pin {inst_name pin net target early name {measured ""}} {
     [$last findITerm A] connect $wire
     [$first findITerm A] connect $net
 
-    # Repeat the wire between them every 400 um
-    set length [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    # Repeat the wire between them every 400 um along the path
+    set length [path_length $path]
     set repeaters [expr {int($length / [dbu 400.0])}]
     set driver $first
     for {set index 1} {$index <= $repeaters} {incr index} {
         set repeater [odb::dbInst_create $block $buffer_master "${name}_repeater_$index"]
         set fraction [expr {double($index) / ($repeaters + 1)}]
-        $repeater setLocation [expr {round($x + $fraction * ($sink_x - $x))}] [expr {round($y + $fraction * ($sink_y - $y))}]
+        $repeater setLocation {*}[path_point $path [expr {$fraction * $length}]]
         $repeater setPlacementStatus PLACED
         set segment [odb::dbNet_create $block "${name}_repeater_${index}_net"]
         $segment setSigType CLOCK

@@ -6,6 +6,19 @@ source $::env(PROJECT_ROOT)/flow/clocks.tcl
 read_stage 5_place
 set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER)
 
+# The placement stages take the partitions' own tree latency off their clock pins (ideal_block_latency). That
+# latency stands in for the tree and overrides the propagated arrival at the pin, so it goes before the tree is built:
+# left on, the repairs below saw each partition launch at -1.54 ns instead of about +1.4 ns, and hold repair put ten
+# delay cells on every partition output into a boundary register (top-cts-2).
+if {[info exists ::env(BLOCK_CLOCK_LATENCY)]} {
+    foreach {pin latency} $::env(BLOCK_CLOCK_LATENCY) {
+        set pins [get_pins -quiet u_part*/$pin]
+        if {[llength $pins] > 0} {
+            unset_clock_latency $pins
+        }
+    }
+}
+
 # Estimate clock wires on the layer that global routing keeps them on
 proc clock_wire_rc {} {
     if {[info exists ::env(CLOCK_WIRE_LAYER)]} {

@@ -82,13 +82,15 @@ initialize_floorplan -site CoreSite \
 source $::env(PROJECT_ROOT)/flow/tracks.tcl
 
 # Place the partitions in a row along the south edge
-set row_width [expr {4 * $part_width + 3 * $part_gap}]
+# Each origin stands on the 0.48 um track pitch, since a partition off the grid has every pin between two top tracks.
+# The 40 um gap is not a multiple of the pitch, so it is taken down to one (39.84 um), which keeps every channel within
+# the specification's 40 um; the partition's width is a multiple of the pitch.
+set track_gap [expr {floor($part_gap / 0.48 + 1e-9) * 0.48}]
+set row_width [expr {4 * $part_width + 3 * $track_gap}]
 set x0 [snap [expr {$margin_x + ($width - $row_width) / 2.0}] 0.48]
 set part_x {}
-# Snap each origin to the 0.48 um track pitch: the 40 um gap is not a multiple of it, and a partition off the grid
-# has every pin between two top tracks.
 foreach part $partitions {
-    set x [snap [expr {$x0 + [llength $part_x] * ($part_width + $part_gap)}] 0.48]
+    set x [snap [expr {$x0 + [llength $part_x] * ($part_width + $track_gap)}] 0.48]
     place_macro -macro_name [$part getName] -location [list $x $margin_y] -orientation R0 -exact
     $part setPlacementStatus FIRM
     lappend part_x $x

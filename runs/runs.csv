@@ -19,3 +19,6 @@ top-place-8,2026-12-23,placement,0.062,0.000,0.296,7690 after 3 iterations,not r
 checks-2,2026-12-23,own checks,not run,not run,not run,not run,not run,1087390
 top-grt-1,2026-12-23,global route,-20.366,-8260.920,-3.648,27081 after 30 iterations,not run,1093856
 top-place-9,2026-12-23,placement,-0.027,-0.073,0.397,2998 after 3 iterations,not run,963452
+top-cts-3,2026-12-23,clock tree,-0.977,-17.651,0.304,1974 after 30 iterations,not run,1020542
+top-cts-4,2026-12-23,clock tree,-0.977,-17.651,0.304,1708 after 30 iterations (466 with lower upper-layer adjustments),not run,1020518
+top-cts-5,2026-12-23,clock tree,-0.583,-10.354,0.427,959 after 30 iterations (390 with lower upper-layer adjustments),not run,1019671

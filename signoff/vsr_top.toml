@@ -31,10 +31,10 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 4.5]
 
+# In func mode the scan inputs are held low by case analysis, and the chains' last registers drive the scan outputs.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = "scan_out*"
 modes = ["func"]
-input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 [[macro]]
