@@ -75,12 +75,12 @@ First review
      - The bank channel's 7,300 cells do not fit 120 um between 40 um halos (108% before scan and tree).
      - high
      - The channel is sized from its cells, about 200 um, with 10 um halos on the pinless edges.
-     - top global route with no overflow: not met yet. The short diagnosis route gives 1,796 of overflow at placement (top-place-7) and 9,723 after the tree (top-cts-2), over lower bank 1, which covers partition 1's bus pins, rather than in the channel. The full route ends with 27,081 (top-grt-1)
+     - top global route with no overflow: not met yet. With 160 um bank gaps the full route ended with 27,081 of overflow over lower bank 1 (top-grt-1), and 1,974 once the tree stage's needless hold buffers were gone (top-cts-3). With 300 um gaps and smaller upper-layer route margins it ends with 390, in the partition band at the gaps' mouths (top-cts-5, top-grt-2)
    * - DR-12
      - SRAM hold at the slow corner (0.85 ns address, 1.05 ns data) with clocks only 0.5 ns early needs delay cells on up to 1,100 pins.
      - medium
      - SRAM clocks 0.8 ns early, bit masks tied high, top boundary registers no earlier than the partitions' mean.
-     - hold-buffer area per level (``make hold-area``): partition 1.12%, top 6.93% after its tree, 2.65% in total, checks-2
+     - hold-buffer area per level (``make hold-area``): partition 1.12%, top 1.09% after its tree, 1.12% in total, checks-3
    * - DR-13
      - The always-on units are 14% of the cells, so idle power sits near the 15% limit.
      - medium

@@ -50,9 +50,10 @@ scan (``scan_in*``,             clk_scan    10.0 ns       10.0 ns
 ``scan_out*``)
 =============================== =========== ============= ==============
 
-In the functional mode the scan ports are not used, and the block takes
-only 1.0 ns of ``clk_core`` for them in each direction. Hold them still
-outside scan test.
+In the functional mode the scan ports are not used: hold ``scan_in`` low
+outside scan test, as the block's functional timing assumes. The
+``scan_out`` pins toggle with functional data in that mode and are timed
+with 1.0 ns of ``clk_core``.
 
 Inputs are characterized with an ``sg13g2_buf_2`` driver and outputs with a
 20 fF load. Decoder read data changes only after the second ``clk_dec``

@@ -300,8 +300,11 @@ they clock no earlier than the partition's registers, and the four pins
 are brought to the latest of them. The other gates are hung so that their
 registers meet the free registers' mean. The outer partitions' pins lie
 2 mm of wire from the north-centre clock port, which the 1.1 ns port-to-pin
-target does not allow for: run top-cts-2 puts the four pins at 1.81 to
-1.95 ns at the slow corner.
+target does not allow for: run top-cts-5 puts the four pins at 1.45 to
+1.99 ns at the slow corner. The ``clk_dec`` pins lie on the partitions'
+south edges, and no wire can cross a partition, so their chains run along
+the band, down the channel between partitions nearest each pin and along
+the die's south edge.
 
 The SRAM clocks run early so that the 6.4 ns bank access at the slow
 corner keeps its margin and most of the SRAMs' input hold (up to 1.05 ns
@@ -317,7 +320,8 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle. The four partitions sit in a row along the
-south edge, 40 um apart and all in orientation R0, so each partition's
+south edge, 39.84 um apart (the 40 um of the plan taken down to the
+0.48 um track pitch) and all in orientation R0, so each partition's
 decoder ports lie just above the top's ``decP_*`` pins. The banks, the
 table and the canceller fill the band above them. Each partition's origin
 is on the 0.48 um track pitch, so that its pins lie on the top's tracks.
@@ -339,7 +343,7 @@ top, partition band         boundary registers and the partitions' root
                             clock gates, each gate above its partition's
                             clock pin (100 um high)
 top, lower bank row         banks 0 to 3, MX (pins up), above the partitions,
-                            160 um apart
+                            300 um apart
 top, bank channel           bank registers, crossbar, canceller; the sample
                             writer at the west end beside the sample pins
 top, upper bank row         banks 4 to 7, R0 (pins down) into the channel
@@ -349,14 +353,15 @@ top, north band             descriptor table 100 um west of the centre,
 
 Each partition brings its buses out over 280 um of its north edge (365
 pins), and they reach the bank channel through the gaps between the lower
-banks and over the banks. The partition band and the bank gaps are
-therefore wider than first planned (100 and 160 um, against 40 and 80 um).
-The table stands west of the centre so that no port lies above it. Runs
-top-place-7 and top-cts-2 give the congestion figures. Banks 1 and 2 still
-cover the bus pins of partitions 1 and 2, where the global route keeps its
-overflow. A lower row of three banks between the pin spans, with five banks
-above, was tried in top-place-8 and came out worse, because it walls off
-the die's centre.
+banks and over the banks, where only TopMetal1 runs upright. The partition
+band and the bank gaps are therefore wider than first planned (100 and
+300 um, against 40 and 80 um). The table stands west of the centre so that
+no port lies above it. Runs top-place-7, top-cts-2 and top-cts-3 to
+top-cts-5 give the congestion figures: with 160 um gaps the global route
+kept overflow over lower bank 1, which covers partition 1's bus pins; with
+300 um gaps what is left lies in the band at the gaps' mouths. A lower row
+of three banks between the pin spans, with five banks above, was tried in
+top-place-8 and came out worse, because it walls off the die's centre.
 
 Every SRAM pin is on the macro's bottom edge on Metal2, and each pin edge
 faces the logic that uses it. Partitions route signals up to Metal5, which
@@ -406,7 +411,9 @@ top       14,000     50,699       synthesis of run top-place-5
 The partition's standard cells take 587,882 um2 after synthesis against
 about 336,000 um2 in the plan, so at 53% starting utilization its core is
 1,083.36 x 1,292.76 um and its die 1,103.52 x 1,315.44 um. Four partitions
-with 40 um channels make the top 4,559.04 x 2,279.34 um (10.39 mm2). The
+with 40 um channels make the top 4,559.04 x 2,279.34 um (10.39 mm2); the
+channels were later taken down to 39.84 um on the track pitch, inside the
+same outline. The
 top's largest unit is the scheduler, whose per-entry flags and their
 parallel updates take about 29,000 cells against the 5,500 planned for the
 scheduler and the link together.

@@ -22,3 +22,5 @@ top-place-9,2026-12-23,placement,-0.027,-0.073,0.397,2998 after 3 iterations,not
 top-cts-3,2026-12-23,clock tree,-0.977,-17.651,0.304,1974 after 30 iterations,not run,1020542
 top-cts-4,2026-12-23,clock tree,-0.977,-17.651,0.304,1708 after 30 iterations (466 with lower upper-layer adjustments),not run,1020518
 top-cts-5,2026-12-23,clock tree,-0.583,-10.354,0.427,959 after 30 iterations (390 with lower upper-layer adjustments),not run,1019671
+top-grt-2,2026-12-23,global route,-0.336,-3.6,-0.700,390 after 30 iterations,not run,not recorded
+checks-3,2026-12-23,own checks,not run,not run,not run,not run,not run,1019671

@@ -10,14 +10,14 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `doc/specification.rst`, the ports, packets and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![Top level after its clock tree, run top-cts-2: control unit (blue) in the north band, window crossbar (orange) and canceller (teal) between the bank rows, boundary registers (red) in the band above the partitions, sample writer (green), SRAMs and the four partitions in grey](runs/vsr_top_cts.png)
+![Top level after its clock tree, run top-cts-2 (before the 300 um bank gaps of top-cts-5): control unit (blue) in the north band, window crossbar (orange) and canceller (teal) between the bank rows, boundary registers (red) in the band above the partitions, sample writer (green), SRAMs and the four partitions in grey](runs/vsr_top_cts.png)
 
 The partition is routed and signs off (`SIGNOFF PASS`); the top does not
-yet. The top has its clock tree and misses setup by 1.81 ns on one path
-group, and its global route still ends with overflow over the lower bank
-that covers partition 1's bus pins (top-grt-1). The RTL is frozen (see below), with
-the top's size and idle power standing as the reasons for the first change
-after the freeze.
+yet. After its clock tree the top misses setup by 0.58 ns in the control
+unit's expiry scan (top-cts-5), and its 30-iteration global route leaves
+390 of overflow at the mouths of the bank gaps, against 27,081 in
+top-grt-1. The RTL is frozen (see below), with the top's size and idle
+power standing as the reasons for the first change after the freeze.
 
 ## Targets and results
 
@@ -26,15 +26,15 @@ Figures name the run that made them; run records are in `runs/`.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | despreader-route-3 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.426 ns (sign-off, worst of both modes and all corners); top -1.807 ns after the clock tree, on the job path from the free-entry search to partition 2's boundary registers | despreader-route-3, top-cts-2 |
-| `clk_dec`, `clk_smp` setup | met | partition within the figure above; top `clk_dec` +1.260 ns, `clk_smp` +14.376 ns after the clock tree | same runs |
-| Hold at slow, typical and fast, both modes, flat | met | partition +0.048 ns (sign-off, every mode and corner); scan shift through all chains passes without delays; top and flat timing not run | despreader-route-3, checks-1 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12% (523 cells, 8,540 um2); top 6.93% (4,615 cells) after its clock tree, 4,249 of them on paths into the boundary registers; 2.65% in total | despreader-route-3, checks-2 on top-cts-2, `make hold-area` |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 1.529 ns mean, 1.675 ns latest at slow; top 3.122 ns mean at slow with the partitions' pins at 1.81 to 1.95 ns (placement estimate); flat not run | despreader-route-3, top-cts-2, `make level-clocks` |
-| Skew | 0.7 ns in a partition, 0.8 ns flat | partition 0.403 ns; top 2.060 ns spread at slow, from 2.380 to 4.440 ns (placement estimate, missed) | despreader-route-3, top-cts-2 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.426 ns (sign-off, worst of both modes and all corners); top -0.583 ns after the clock tree, in the control unit's expiry scan, and -0.336 ns after the global route's repairs, in the canceller | despreader-route-3, top-cts-5, top-grt-2 |
+| `clk_dec`, `clk_smp` setup | met | partition within the figure above; top `clk_dec` +2.717 ns, `clk_smp` +14.559 ns after the clock tree | same runs |
+| Hold at slow, typical and fast, both modes, flat | met | partition +0.048 ns (sign-off, every mode and corner); scan shift through all chains passes without delays; top -0.700 ns at fast after the global route's repairs, on partition outputs into boundary registers; flat timing not run | despreader-route-3, checks-1, top-grt-2 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12% (523 cells, 8,540 um2); top 1.09% (681 cells) after its clock tree, against 6.93% in top-cts-2, whose repairs saw the partitions launch 3 ns early; 1.12% in total | despreader-route-3, checks-3 on top-cts-5, `make hold-area` |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 1.529 ns mean, 1.675 ns latest at slow; top 3.735 ns mean, 5.567 ns latest at slow with the partitions' pins at 1.45 to 1.99 ns (placement estimate with the kit's clock-wire figures, missed); flat not run | despreader-route-3, checks-3 on top-cts-5, `make level-clocks` |
+| Skew | 0.7 ns in a partition, 0.8 ns flat | partition 0.403 ns; top 2.671 ns spread at slow (same estimate, missed) | despreader-route-3, checks-3 |
 | Idle power | at most 15% of full load | 24.8% in total (missed): partition 6.4%, top 64.8% with its clock tree, whose control unit runs free | checks-1, `make idle-power` |
 | Starting utilization | 53% partition, 52% top | 53.2% partition, 45.5% top (missed: the partition row sets the outline) | despreader-place-3, top-place-7 |
-| Channels between partitions | at most 40 um | 40.32 um between partitions 0 and 1, 39.84 um between the others (missed by 0.32 um, from snapping the origins up to the track pitch) | top-place-7 |
+| Channels between partitions | at most 40 um | 39.84 um, all three (origins on the track pitch) | checks-3 on top-cts-5 |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top not run | despreader-route-3 |
 | Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) | despreader-route-3 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | all 12 runs pass at both levels; lines 99.6% and branches 99.1% at the top, 99.8% and 99.5% in the partition; mutants pass at both levels | `make ci`, fc3d372 |
@@ -53,30 +53,28 @@ signs off. The four-state reset simulation passes on the top.
 
 Open (the items that a run has measured stand in `signoff/pending`):
 
-- the top's global route ends with 27,081 of overflow (top-grt-1), over
-  lower bank 1, which covers partition 1's bus pins, and over the east end
-  of bank 2, so the top is not routed in detail and has no sign-off run
-  and no flat timing (DR-11). Spreading the partition's bus pins along its
-  whole edge did not move that overflow (top-place-9): it comes from the
-  crossbar, job, boundary and configuration traffic that meets near the
-  die's centre;
-- the top misses setup by 1.81 ns after its clock tree on the job path
-  from the free-entry search through ingress, dispatch and the job arbiter
-  to partition 2's boundary registers, and by 0.80 ns in the expiry scan;
-- in the `func` mode, the partitions' views keep their scan-in setup
-  checks, which showed as a 1.34 ns miss from `scan_in[0]` in top-cts-2.
-  A setup false path from the scan inputs matches no path in the
-  synthesized netlist, whose scan ports are not yet connected, so the
-  sign-off's early run in CI fails on it; the constraint is not in, and
-  the miss stands;
+- the top's global route (top-grt-2) ends with 390 of overflow, 338 of it
+  on Metal5, in the partition band at the mouths of the bank gaps, where
+  the traffic that rises through the gaps turns along the band (DR-11).
+  With 160 um gaps it sat over lower bank 1 (27,081 in top-grt-1, 1,974 in
+  top-cts-3 once the tree stage's hold buffers were gone); 300 um gaps and
+  smaller route margins on the upper layers brought it to 390
+  (top-cts-4, top-cts-5). The top has no detailed route yet, so no
+  sign-off run, no flat timing and no scan or idle-power simulation;
+- setup after the global route's repairs is -0.336 ns on 7 endpoints in the
+  canceller (top-grt-2), and -0.583 ns after the tree in the control unit's
+  expiry scan (top-cts-5);
+- the top's clock tree: insertion 5.567 ns latest and 2.671 ns of spread
+  at the slow corner in the clock check with the kit's clock-wire figures
+  (checks-3; 4.362 ns and 1.870 ns with the flow's Metal5 estimate), and
+  the partitions' `clk_core` pins 1.45 to 1.99 ns from the port against
+  1.1 ns, since 2 mm of wire lies between the north-centre port and the
+  outer partitions;
 - the top's size (50,699 logic cells against 42,000) and idle power
   (24.8% of full load against 15%, since the control unit has no clock
   gate yet) are the reasons for the first RTL change after the freeze;
-- the top's starting utilization of 45.5% against 52%, and a 40.32 um
-  channel between partitions 0 and 1 against 40 um;
-- the partitions' clock pins stand 1.81 to 1.95 ns from the core clock
-  port, against 1.1 ns, and the SRAM clock pins lead their registers by
-  0.70 to 1.25 ns against 0.8 ns;
+- the top's starting utilization of 45.5% against 52%: the partitions'
+  row sets the outline;
 - the partition's `clk_dec` tree is 0.54 ns later than `clk_core` after
   extraction.
 
