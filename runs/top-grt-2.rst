@@ -50,4 +50,6 @@ Hold repair ran for more than 50 minutes and inserted only 5 cells, leaving -0.7
 global routing the boundary registers' clocks come later than the tree
 stage estimated, against the partition pins, which each have a buffer of
 their own. The hold misses at the boundary and the band's overflow are the
-next causes to remove; the detailed route was not reached in this run.
+next causes to remove. The stage was stopped in its steps after antenna
+repair, before it wrote ``7_grt.odb``, so the detailed route was not
+reached in this run.
