@@ -172,6 +172,26 @@ foreach inst [concat $banks [list $table]] {
     odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $halo]}] $y0 [expr {[$box xMax] + [dbu $halo]}] $y1
 }
 
+# Keep the global placer's cells out of the partition band at the mouth of each gap between lower banks
+# The partitions' bus pins lie under the middle of the lower banks, so their wires run along the band to the gaps and
+# turn up there. The band's horizontal tracks are fewest at those mouths, and the cells placed there added their own
+# wires: every overflow left in the route of top-cts-5 with the lower margins (top-grt-2) sat within 60 um of a
+# lower bank's corner. The blockages are soft, so the repairs' buffers may still be legalized into them.
+set mouth $::env(MOUTH_BLOCKAGE)
+if {$mouth > 0} {
+    set lower [lrange $banks 0 3]
+    set band_y0 [expr {[dbu $margin_y] + [dbu $part_height]}]
+    for {set index 1} {$index < 4} {incr index} {
+        set left [[lindex $lower $index-1] getBBox]
+        set right [[lindex $lower $index] getBBox]
+        set blockage [odb::dbBlockage_create $block [expr {[$left xMax] - [dbu $mouth]}] $band_y0 \
+            [expr {[$right xMin] + [dbu $mouth]}] [$left yMin]]
+        $blockage setSoft
+        puts [format "floorplan: soft blockage at the band's mouth %.2f to %.2f um" \
+            [microns [expr {[$left xMax] - [dbu $mouth]}]] [microns [expr {[$right xMin] + [dbu $mouth]}]]]
+    }
+}
+
 # Tie off constants locally
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]

@@ -90,10 +90,35 @@ detailed_placement
 global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/7_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
+# A decoder input reaches its partition's pin on a net without a cell, which place.tcl keeps untouched, so no hold
+# buffer can go on it. When such an endpoint is the worst, the resizer makes no repair at all: in top-grt-3 it stopped
+# at u_part3/dec_enc_wr_addr[5] with 343 endpoints failing and no buffer inserted. This session's hold repair therefore
+# leaves the top's decoder inputs out. The exception is not in the constraints: the stages after this one, and sign-off,
+# time those paths in full.
+if {$::env(LEVEL) eq "vsr_top"} {
+    set_false_path -hold -from [get_ports -filter "direction == input" dec*]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 30 -allow_setup_violations
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/7_grt_congestion_timing.rpt
+if {$::env(LEVEL) eq "vsr_top"} {
+    # At the top the incremental route after the repairs left two gcells one track over (top-grt-3), and the detailed
+    # router refuses congested guides (DRT-0352). The whole design is routed again with the congestion search.
+    detailed_placement
+    global_route -congestion_iterations $::grt_iterations {*}$::grt_allow_congestion \
+        -congestion_report_file $reports/7_grt_congestion_timing.rpt -verbose
+} else {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/7_grt_congestion_timing.rpt
+}
+
+# Report on the global route's parasitics before the antenna repair
+# Once repair_antennas has put jumpers on the routes, the router's routes can no longer be read for parasitics
+# (EST-0005 at the top in top-grt-3), so the stage's figures come from here, without the diodes.
+estimate_parasitics -global_routing
+report_stage 7_grt
+report_tree 7_grt
+report_macro_clocks
+write_guides $::env(LEVEL_DIR)/7_grt.guide
 
 # Antennas, with margin, since the detailed router's wires differ from the guides
 repair_antennas -iterations 5 -ratio_margin 30
@@ -103,10 +128,4 @@ check_placement -verbose
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_stage 7_grt
-report_tree 7_grt
-report_macro_clocks
-write_guides $::env(LEVEL_DIR)/7_grt.guide
 write_stage 7_grt

@@ -10,7 +10,7 @@ if {$::env(LEVEL) eq "vsr_top"} {
     set ::grt_iterations 30
     set ::grt_allow_congestion -allow_congestion
     set_global_routing_layer_adjustment Metal2 0.3
-    set_global_routing_layer_adjustment Metal3 0.2
+    set_global_routing_layer_adjustment Metal3 0.1
     set_global_routing_layer_adjustment Metal4 0.05
     set_global_routing_layer_adjustment Metal5 0.05
     set_global_routing_layer_adjustment TopMetal1 0.05

@@ -6,12 +6,14 @@ export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 export PARTITION_GAP = 40
 export BANK_GAP = 300
-export BUS_BAND = 100
+export BUS_BAND = 140
 export BANK_CHANNEL = 200
-export NORTH_BAND = 120
+export NORTH_BAND = 80
 export TABLE_OFFSET = 100
 export MACRO_HALO = 10
 export PIN_KEEPOUT = 40
+# Soft placement blockage in the partition band at each bank gap's mouth, reaching this far under the banks, in um
+export MOUTH_BLOCKAGE = 60
 
 # Placement
 export MAX_ROUTING_LAYER = TopMetal1

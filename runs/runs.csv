@@ -24,3 +24,5 @@ top-cts-4,2026-12-23,clock tree,-0.977,-17.651,0.304,1708 after 30 iterations (4
 top-cts-5,2026-12-23,clock tree,-0.583,-10.354,0.427,959 after 30 iterations (390 with lower upper-layer adjustments),not run,1019671
 top-grt-2,2026-12-23,global route,-0.336,-3.6,-0.700,390 after 30 iterations,not run,not recorded
 checks-3,2026-12-23,own checks,not run,not run,not run,not run,not run,1019671
+top-cts-6,2026-12-23,clock tree,-0.121,-0.239,-0.290,0 after 30 iterations (186 without the mouth blockages),not run,1029725
+top-grt-3,2026-12-23,global route,-0.518,-6.864,-0.370,0 in the first route; 2 after the repairs' incremental route,not run,1046470
