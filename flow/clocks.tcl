@@ -608,6 +608,23 @@ proc attach_clock_gates {gates macro_pins clock} {
     $branch setSigType CLOCK
     [$branch_buffer findITerm A] connect $root
     [$branch_buffer findITerm X] connect $branch
+    # The library's fanout limit is 8, so with more gates the buffer drives a buffer at the same place for each
+    # group of up to 8 chains. With 18 gates on one buffer the top broke the limit (top-grt-3).
+    set groups [expr {int(ceil([llength $gates] / 8.0))}]
+    set branches [list $branch]
+    if {$groups > 1} {
+        set branches {}
+        for {set group 0} {$group < $groups} {incr group} {
+            set group_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] gate_clk_root_$group]
+            $group_buffer setLocation $x $y
+            $group_buffer setPlacementStatus PLACED
+            set group_net [odb::dbNet_create $block gate_clk_root_${group}_net]
+            $group_net setSigType CLOCK
+            [$group_buffer findITerm A] connect $branch
+            [$group_buffer findITerm X] connect $group_net
+            lappend branches $group_net
+        }
+    }
     set internal [dict get $::env(BLOCK_CLOCK_LATENCY) $clock]
     set chains {}
     set partition_chains {}
@@ -623,7 +640,8 @@ proc attach_clock_gates {gates macro_pins clock} {
         }
         set sinks [gated_sinks $gate_name]
         set name "gate_clk_[lsearch $gates $gate_name]"
-        lassign [hang_pin $gate_name CLK $branch 0.0 "" $name $gate_name/CLK] count latency unused root_name
+        set group_net [lindex $branches [expr {[lsearch $gates $gate_name] % [llength $branches]}]]
+        lassign [hang_pin $gate_name CLK $group_net 0.0 "" $name $gate_name/CLK] count latency unused root_name
         estimate_parasitics -placement
         if {$partition_pin eq ""} {
             set measured [median_pin $sinks]

@@ -31,6 +31,9 @@ puts "$::env(LEVEL): wrote final.odb"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/final.spef
+# Read the parasitics back for every corner: the session's own extraction reached only some of the corners, and the
+# fast corner's hold then read -0.146 ns on the partition where the written parasitics give +0.057 ns.
+read_spef $::env(LEVEL_DIR)/final.spef
 report_stage final
 report_tree final
 report_macro_clocks

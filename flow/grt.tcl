@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/clocks.tcl
+source $::env(PROJECT_ROOT)/flow/hold.tcl
 read_stage 6_cts 1
 set clock_layers {}
 if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
@@ -100,6 +101,8 @@ if {$::env(LEVEL) eq "vsr_top"} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 30 -allow_setup_violations
 if {$::env(LEVEL) eq "vsr_top"} {
+    # The resizer made no hold repair here in top-grt-3, so what it leaves gets delay cells by script
+    insert_hold_delays grt_hold $::env(HOLD_MARGIN) sg13g2_dlygate4sd3_1 4 1.5
     # At the top the incremental route after the repairs left two gcells one track over (top-grt-3), and the detailed
     # router refuses congested guides (DRT-0352). The whole design is routed again with the congestion search.
     detailed_placement

@@ -15,6 +15,12 @@ source $::env(PROJECT_ROOT)/flow/chains_$::env(LEVEL).tcl
 check_stitched
 
 # Buffer every signal port, so that no port meets logic directly
+# The scan clock is held low by case analysis in func, and buffer_ports and repair_design leave such a net alone:
+# unbuffered, it reached the top's three clock muxes at 5.6 to 6.0 ns of slew (top-grt-3). It is freed for both.
+set scan_clock [get_ports -quiet clk_scan]
+if {[llength $scan_clock] > 0} {
+    unset_case_analysis $scan_clock
+}
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # Take the buffers off the decoder ports, which are wired straight to a partition pin, and keep repair off them
@@ -55,6 +61,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
+if {[llength $scan_clock] > 0} {
+    set_case_analysis 0 $scan_clock
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp

@@ -32,8 +32,17 @@ proc report_stage {stage} {
         puts $summary $line
     }
 
-    # Hold at the fast corner, before any hold repair
-    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes fast -group_path_count 1] 0] slack]
+    # Hold at the fast corner: the worst of every path group's worst path
+    set hold ""
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$hold eq "" || $slack < $hold} {
+            set hold $slack
+        }
+    }
+    if {$hold eq ""} {
+        error "report: no hold path at the fast corner"
+    }
     puts $summary [format "%s hold_fast %.3f" $stage $hold]
     puts "report: $stage hold at fast [format %.3f $hold]"
 

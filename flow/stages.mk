@@ -30,7 +30,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAMP := flow/stamp.sh
 FLOW := flow/setup.tcl flow/tracks.tcl flow/$(LEVEL).layout.mk
 
-.PHONY: synth floorplan scan pdn place cts grt grt-diagnose route final gds views image gate floorplan-check floorplan-check-bad check-part FORCE
+.PHONY: synth floorplan scan pdn place cts grt grt-diagnose route eco final gds views image gate floorplan-check floorplan-check-bad check-part FORCE
 synth: $(D)/1_synth.v
 floorplan: $(D)/2_floorplan.odb
 scan: $(D)/3_scan.odb
@@ -39,6 +39,7 @@ place: $(D)/5_place.odb
 cts: $(D)/6_cts.odb
 grt: $(D)/7_grt.odb
 route: $(D)/8_route.odb
+eco: $(D)/9_eco.odb
 final: $(D)/final.odb
 gds: $(D)/final.gds
 views: $(D)/views/$(LEVEL).lef
@@ -64,12 +65,20 @@ $(D)/cts.stamp: $(D)/place.stamp FORCE
 	@$(STAMP) $@ $< flow/cts.tcl flow/clocks.tcl flow/$(LEVEL).cts.mk $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 
 $(D)/grt.stamp: $(D)/cts.stamp FORCE
-	@$(STAMP) $@ $< flow/grt.tcl flow/grt_layers.tcl
+	@$(STAMP) $@ $< flow/grt.tcl flow/grt_layers.tcl flow/hold.tcl
 
 $(D)/route.stamp: $(D)/grt.stamp FORCE
 	@$(STAMP) $@ $< flow/drt.tcl
 
-$(D)/final.stamp: $(D)/route.stamp FORCE
+$(D)/eco.stamp: $(D)/route.stamp FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/grt_layers.tcl
+
+# The final database comes from the route stage, or with FINAL_SOURCE = 9_eco from the timing ECO on the routed
+# database. A level whose final database comes from the ECO stage counts that stage's inputs too.
+FINAL_SOURCE ?= 8_route
+export FINAL_SOURCE
+FINAL_STAMP := $(if $(filter 9_eco,$(FINAL_SOURCE)),eco,route)
+$(D)/final.stamp: $(D)/$(FINAL_STAMP).stamp FORCE
 	@$(STAMP) $@ $< flow/final.tcl
 
 $(D)/gds.stamp: $(D)/final.stamp FORCE
@@ -114,8 +123,10 @@ $(D)/7_grt.odb: $(D)/grt.stamp $(D)/6_cts.odb
 $(D)/8_route.odb: $(D)/route.stamp $(D)/7_grt.odb
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(D)/logs/8_route.log
 
-FINAL_SOURCE ?= 8_route
-export FINAL_SOURCE
+$(D)/9_eco.odb: $(D)/eco.stamp $(D)/8_route.odb
+	EXTRACT_STAGE=8_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(D)/logs/9_eco_extract.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(D)/logs/9_eco.log
+
 $(D)/final.odb: $(D)/final.stamp $(D)/$(FINAL_SOURCE).odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(D)/logs/final.log
 

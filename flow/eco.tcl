@@ -1,0 +1,129 @@
+# Timing ECO on the routed database
+#
+# Repairs setup, electrical rules and hold on parasitics extracted from the routed wires, puts delay cells in front
+# of the hold endpoints that the resizer leaves, and routes only the nets whose pins changed. Unchanged cells are
+# locked while the new cells are legalized, so the rest of the routing stands.
+
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+source $::env(PROJECT_ROOT)/flow/report.tcl
+source $::env(PROJECT_ROOT)/flow/clocks.tcl
+source $::env(PROJECT_ROOT)/flow/hold.tcl
+read_stage 8_route 1
+set clock_layers {}
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
+    set clock_layers [list -clock $::env(CLOCK_ROUTING_LAYERS)]
+}
+set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) {*}$clock_layers
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
+source $::env(PROJECT_ROOT)/flow/grt_layers.tcl
+set block [ord::get_db_block]
+set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
+
+set hold_margin $::env(HOLD_MARGIN)
+# The longest delay cell, and at most this many of them in front of one endpoint
+set delay_cell sg13g2_dlygate4sd3_1
+set max_delay_cells 4
+
+# Each net's pins and their cells' places, to find the nets that the ECO touches
+proc net_signature {net} {
+    set items {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend items "[$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend items "port/[$bterm getName]"
+    }
+    return [lsort $items]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_signature $net]
+}
+proc cell_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isFiller]} {
+            incr count
+        }
+    }
+    return $count
+}
+set cells_before [cell_count]
+
+# Timing on the routed wires, extracted by flow/extract.tcl in a session of its own, since extraction here would
+# change the wires that the router goes on from (DRT-1010 on untouched nets)
+read_spef $::env(LEVEL_DIR)/8_route.spef
+report_stage 9_eco_before
+
+# Repairs
+# The fillers come out first, so that new cells find room.
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
+# The resizer stops with RSZ-0060 once it reaches its buffer limit: what it leaves goes to the delay cells below.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -max_buffer_percent 10 \
+    -allow_setup_violations} message]} {
+    puts "eco: hold repair stopped: $message"
+}
+
+# Delay cells in front of the hold endpoints that the resizer left
+insert_hold_delays eco_hold $hold_margin $delay_cell $max_delay_cells 1.5
+
+# Legalize the new and resized cells only: the others are locked meanwhile
+set locked 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        incr locked
+    }
+}
+puts "eco: locked $locked unchanged cells"
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Route the touched nets again
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+}
+set cells_after [cell_count]
+puts "eco: $touched nets to route again; cells $cells_before -> $cells_after"
+global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/9_eco_congestion.rpt
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas the router left, each round repaired and routed again
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    remove_fillers
+    repair_antennas
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    incr rounds
+}
+check_antennas -report_file $reports/9_eco_antennas.txt
+write_stage 9_eco
