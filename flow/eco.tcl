@@ -67,7 +67,16 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# The test ports are held by case analysis in func, and repair_design leaves such nets alone: the scan inputs reached
+# their first flops at up to 3.1 ns of slew after the route stage. They are freed while it runs.
+set held [get_ports -quiet {test_mode clk_scan scan_in[*]}]
+foreach port $held {
+    unset_case_analysis $port
+}
 repair_design -slew_margin 20 -cap_margin 20
+foreach port $held {
+    set_case_analysis 0 $port
+}
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
 # The resizer stops with RSZ-0060 once it reaches its buffer limit: what it leaves goes to the delay cells below.
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -max_buffer_percent 10 \

@@ -1,5 +1,7 @@
 include = "signoff/vsr_top.limits.toml"
 design = "designs/vsr_top.json"
+# The top is 10.4 mm2 with four partitions and 17 SRAMs in its GDS: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/vsr_top/1_synth.v"
