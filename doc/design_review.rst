@@ -65,7 +65,7 @@ First review
      - In shift, a flush pattern reaching a reset synchronizer's second stage resets every chain.
      - medium
      - In ``test_mode`` a mux after each synchronizer takes the reset from its pin.
-     - scan shift simulation (``make scan-sim``): every chain at both levels shifts 0011 with the resets held, checks-1
+     - scan shift simulation (``make scan-sim``): every chain at both levels shifts 0011 with the resets held, checks-1; on the routed netlists, all eight top chains through the partitions, checks-4
    * - DR-10
      - With ``desc_out_ready`` low and the egress full, a ``BURST`` to a full table stalls ingress and a ``RELEASE`` waits behind it.
      - medium
@@ -75,17 +75,17 @@ First review
      - The bank channel's 7,300 cells do not fit 120 um between 40 um halos (108% before scan and tree).
      - high
      - The channel is sized from its cells, about 200 um, with 10 um halos on the pinless edges.
-     - top global route with no overflow: not met yet. With 160 um bank gaps the full route ended with 27,081 of overflow over lower bank 1 (top-grt-1), and 1,974 once the tree stage's needless hold buffers were gone (top-cts-3). With 300 um gaps and smaller upper-layer route margins it ends with 390, in the partition band at the gaps' mouths (top-cts-5, top-grt-2)
+     - top global route with no overflow: met by the route stage's first route in top-grt-3 (0 on every layer after 17 of 30 congestion iterations), on top-cts-6 with soft placement blockages at the bank gaps' mouths. Before that: 27,081 over lower bank 1 with 160 um gaps (top-grt-1), 1,974 without the tree stage's needless hold buffers (top-cts-3), and 390 with 300 um gaps at the gaps' mouths (top-cts-5, top-grt-2). Met again in top-route-1, first and second route alike, and the top then routed in detail with no violation
    * - DR-12
      - SRAM hold at the slow corner (0.85 ns address, 1.05 ns data) with clocks only 0.5 ns early needs delay cells on up to 1,100 pins.
      - medium
      - SRAM clocks 0.8 ns early, bit masks tied high, top boundary registers no earlier than the partitions' mean.
-     - hold-buffer area per level (``make hold-area``): partition 1.12%, top 1.09% after its tree, 1.12% in total, checks-3
+     - hold-buffer area per level (``make hold-area``): on the routed levels partition 1.12%, top 1.36%, 1.18% in total, checks-4
    * - DR-13
      - The always-on units are 14% of the cells, so idle power sits near the 15% limit.
      - medium
      - Enable gates on the crossbar read pipeline, link FIFOs and scheduler storage; plan 10%.
-     - ``idle`` with the idle-power script (``make idle-power``): 24.8% in total, missed, since the control unit has no clock gate yet, checks-1
+     - ``idle`` with the idle-power script (``make idle-power``): 23.5% in total on the routed levels, missed, since the control unit has no clock gate yet, checks-4 (24.8% in checks-1)
 
 Second review
 -------------

@@ -297,11 +297,19 @@ chains, repeated every 400 um. A partition's gate stands above the
 partition's clock pin and drives it through one buffer. Its boundary
 registers are delayed behind the gate by the partition's own insertion, so
 they clock no earlier than the partition's registers, and the four pins
-are brought to the latest of them. The other gates are hung so that their
+are brought to the latest of them. In top-route-1 that delay came out at
+1.67 to 2.03 ns at the slow corner after the tree, against the 1.69 ns
+asked, since the padding steps by whole delay cells, and it grew to
+2.48 ns for partition 3 once the route stage had buffered the padded net.
+That makes the boundary registers the latest launch into the canceller and
+the latest capture of the partitions' outputs (top-route-1). The other gates are hung so that their
 registers meet the free registers' mean. The outer partitions' pins lie
 2 mm of wire from the north-centre clock port, which the 1.1 ns port-to-pin
-target does not allow for: run top-cts-5 puts the four pins at 1.45 to
-1.99 ns at the slow corner. The ``clk_dec`` pins lie on the partitions'
+target does not allow for: run top-route-1 puts the four pins at 1.82 to
+2.07 ns at the slow corner after its tree. The partitions' own insertion,
+read from their routed parasitics, is 2.237 ns for ``clk_core`` and
+2.351 ns for ``clk_dec`` at the slow corner (despreader-route-4), within
+the 3.0 ns limit but over the 1.6 to 2.0 ns target. The ``clk_dec`` pins lie on the partitions'
 south edges, and no wire can cross a partition, so their chains run along
 the band, down the channel between partitions nearest each pin and along
 the die's south edge.
@@ -341,7 +349,8 @@ partition                   256x32 ring buffer at the south edge turned MX
                             beside the buffer channel
 top, partition band         boundary registers and the partitions' root
                             clock gates, each gate above its partition's
-                            clock pin (100 um high)
+                            clock pin (140 um high); no cell placed by the
+                            global placer at the mouths of the bank gaps
 top, lower bank row         banks 0 to 3, MX (pins up), above the partitions,
                             300 um apart
 top, bank channel           bank registers, crossbar, canceller; the sample
@@ -354,12 +363,18 @@ top, north band             descriptor table 100 um west of the centre,
 Each partition brings its buses out over 280 um of its north edge (365
 pins), and they reach the bank channel through the gaps between the lower
 banks and over the banks, where only TopMetal1 runs upright. The partition
-band and the bank gaps are therefore wider than first planned (100 and
-300 um, against 40 and 80 um). The table stands west of the centre so that
-no port lies above it. Runs top-place-7, top-cts-2 and top-cts-3 to
-top-cts-5 give the congestion figures: with 160 um gaps the global route
-kept overflow over lower bank 1, which covers partition 1's bus pins; with
-300 um gaps what is left lies in the band at the gaps' mouths. A lower row
+band and the bank gaps are therefore wider than first planned (140 and
+300 um, against 40 and 80 um), and the north band is 80 um. The table
+stands west of the centre so that no port lies above it. Runs top-place-7,
+top-cts-2 and top-cts-3 to top-cts-6 give the congestion figures: with
+160 um gaps the global route kept overflow over lower bank 1, which covers
+partition 1's bus pins; with 300 um gaps what was left lay in the band at
+the gaps' mouths, where the buses turn up into the gaps. Soft placement
+blockages over the band at each mouth, reaching 60 um under the banks on
+either side, keep the placer's cells out of those crossings, and the route
+then ends with no overflow (top-cts-6, top-grt-3); the taller band alone
+did not change it. On this floorplan the top's detailed route ends with
+no violation (top-route-1). A lower row
 of three banks between the pin spans, with five banks above, was tried in
 top-place-8 and came out worse, because it walls off the die's centre.
 
@@ -432,8 +447,8 @@ cells. A smaller top would leave the outline as it is.
 From the freeze on, an RTL change needs a reason from a report, a review
 or a failing test, and names it. Two reasons stand at the freeze, each in
 ``signoff/pending``: the top's size (50,699 logic cells against the size
-check's 42,000) and idle power (24.8% of full load against 15%, run
-checks-1), both from the control unit. A restructured control unit with
+check's 42,000) and idle power (23.5% of full load against 15% on the
+routed levels, run checks-4), both from the control unit. A restructured control unit with
 write-enabled clock gates on its storage is the change that they call for.
 It stands on the branch ``control-rework``, where its bench passes, and
 is not yet taken in, because its mutant figures fall short of the bar

@@ -79,8 +79,14 @@ foreach port $held {
 }
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
 # The resizer stops with RSZ-0060 once it reaches its buffer limit: what it leaves goes to the delay cells below.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -max_buffer_percent 10 \
-    -allow_setup_violations} message]} {
+# A decoder input's net to its partition pin carries no cell (flow/place.tcl), so hold repair leaves the top's decoder
+# inputs out in this session, as the route stage does, and it may not break setup: in a trial on the routed top that
+# allowed it, setup read -0.668 ns after the setup repair and -1.229 ns once 708 hold buffers were in and legalized
+# (top-route-1).
+if {$::env(LEVEL) eq "vsr_top"} {
+    set_false_path -hold -from [get_ports -filter "direction == input" dec*]
+}
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -max_buffer_percent 10} message]} {
     puts "eco: hold repair stopped: $message"
 }
 
@@ -105,6 +111,13 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
+
+# With ECO_REPORT_ONLY set, report the repaired design on the routed parasitics and stop before routing: a quick
+# reading of what the ECO can reach, which writes no stage
+if {[info exists ::env(ECO_REPORT_ONLY)]} {
+    report_stage 9_eco_placed
+    exit
+}
 
 # Route the touched nets again
 set touched 0

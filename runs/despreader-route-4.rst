@@ -31,9 +31,11 @@ Clock figures read again
 ------------------------
 
 ``flow/final.tcl`` extracted the routed wires in its own session with
-several corners loaded and reported from there. That extraction did not
-reach every corner, and the figures it gave were optimistic in setup and
-wrong for the clock trees. The stage now writes the SPEF and reads it back
+several corners loaded and reported from there. Timing on that extraction
+differs from timing on the same parasitics written out and read back, and
+the read-back figures are the ones near sign-off's (setup +0.685 ns
+against sign-off's +0.426 ns, where the session read +2.547 ns). Why the
+two differ was not found; the stage now writes the SPEF and reads it back
 before it reports. On the same layout:
 
 ======================================== ================ ================

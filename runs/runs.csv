@@ -25,4 +25,9 @@ top-cts-5,2026-12-23,clock tree,-0.583,-10.354,0.427,959 after 30 iterations (39
 top-grt-2,2026-12-23,global route,-0.336,-3.6,-0.700,390 after 30 iterations,not run,not recorded
 checks-3,2026-12-23,own checks,not run,not run,not run,not run,not run,1019671
 top-cts-6,2026-12-23,clock tree,-0.121,-0.239,-0.290,0 after 30 iterations (186 without the mouth blockages),not run,1029725
-top-grt-3,2026-12-23,global route,-0.518,-6.864,-0.370,0 in the first route; 2 after the repairs' incremental route,not run,1046470
+top-grt-3,2026-12-23,global route,-2.246,-17.514,-0.363,0 in both whole routes (2 after an incremental route in an earlier attempt),not run,1046470
+despreader-route-4,2026-12-23,sign-off,0.426,0.000,0.048,0,0,759829
+despreader-eco-1,2026-12-23,ECO trial,0.685,0.000,0.057,not run,0,not recorded
+top-route-1,2026-12-24,routing,-2.711,-779.428,-0.700,0 in both whole routes,0 router violations; 1 antenna net,1050460
+top-signoff-1,2026-12-24,sign-off,-3.646,-1879,-1.091,0,DRC_CSV,1050460
+checks-4,2026-12-24,own checks,-3.646,not run,-0.691,not run,not run,1050460

@@ -52,18 +52,42 @@ flow/grt.tcl:
    (EST-0005), and the stage stopped before writing its database. The
    stage's report now comes before the antenna repair.
 
-After the repairs, on the global-route parasitics:
+After the repairs and the incremental route of the second attempt, on the
+global-route parasitics:
 
 ::
 
     report: 7_grt clk_core wns -0.518 tns -6.864 endpoints 14527
-    report: 7_grt clk_smp wns 14.474 tns 0.000 endpoints 893
     report: 7_grt clk_dec wns 1.494 tns 0.000 endpoints 275
     report: 7_grt 70939 cells, 1046470 um2
     tree: 7_grt clk_core slow registers 6509 insertion_mean 3.546 min 2.721 max 4.537 spread 1.815
 
-The worst setup paths run from the dispatcher's state register to the job
-queue's tail pointer (-0.518 ns). The electrical report lists the scan
+The third attempt, with the stage as committed, is the one whose database
+went on. Its second whole route also ended with no overflow, after 14
+congestion iterations:
+
+::
+
+    Metal5         1122272        326839           29.12%             0 /  0 /  0
+    Total          3679357       1118917           30.41%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 9631101 um
+    report: 7_grt clk_core wns -2.246 tns -17.514 endpoints 14527
+    report: 7_grt clk_smp wns 14.471 tns 0.000 endpoints 893
+    report: 7_grt clk_dec wns 1.792 tns 0.000 endpoints 275
+    report: 7_grt 70939 cells, 1046470 um2
+    tree: 7_grt clk_core slow registers 6509 insertion_mean 3.543 min 2.712 max 4.599 spread 1.887
+    [INFO GRT-0302] Inserted 697 jumpers for 443 nets.
+    [INFO GRT-0015] Inserted 173 diodes.
+    [INFO GRT-0012] Found 0 antenna violations.
+
+Routing everything again after the repairs cost setup: the worst path,
+from a boundary register of partition 0 into the canceller's
+``replica_sum``, now has a 0.27 pF net behind ``u_canceller/_6590_`` (an
+xnor2_1 with 3.4 ns of slew), which the repairs, made on the first route,
+never saw, and it misses by 2.246 ns. The launching boundary register is
+clocked 1.42 ns after the capturing canceller register. The next worst
+paths run from the ingress packet register to the job queue's tail pointer
+(-0.70 ns). These are left to a repair on the routed database. The electrical report lists the scan
 clock's net into the three clock muxes at 5.6 to 6.0 ns of slew: it is held
 at 0 by case analysis in ``func``, and so it was never buffered; in
 ``shift`` it is the clock. The chains' root buffer drives 18 chains against

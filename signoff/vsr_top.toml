@@ -16,6 +16,11 @@ sdc = ["constraints/vsr_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/vsr_top.shift.sdc"]
 
+# Power comes from the real-time run, which keeps every partition busy with cancellation at the signed-off sample
+# period; the workload run clocks the samples at 5 ns to fill the window quickly, faster than func signs off.
+[power]
+workload = "test=realtime"
+
 [[timing.port]]
 name = "smp_*"
 modes = ["shift"]
@@ -62,6 +67,40 @@ scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "rst_dec_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_smp_reset.stage2", "u_clock_reset.u_core_reset.stage2"]
+to = ["u_clock_reset.u_smp_reset_core.stage1", "u_clock_reset.u_core_reset_smp.stage1"]
+modes = ["func"]
+reason = "each domain's synchronized reset reaches the other domain only through a two-stage synchronizer there, which clears that side's crossing registers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_core_reset.stage2", "u_clock_reset.u_dec_reset.stage2"]
+to = ["u_part*.rst_core_n", "u_part*.rst_dec_n"]
+modes = ["func"]
+reason = "a partition takes each synchronized reset on its own pin and carries it into its other domain only through its written check's two-stage synchronizers, which the partition's own sign-off checks as reset crossings"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_writer.u_fifo.wr_gray", "u_writer.u_fifo.rd_gray", "u_writer.u_fifo.wr_binary[2]", "u_writer.u_fifo.rd_binary[2]"]
+modes = ["func"]
+reason = "the sample FIFO's Gray pointers cross through two-stage synchronizers; a pointer's top bit is equal in Gray and binary, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_writer.u_fifo.memory"]
+to = ["u_writer.pending_count", "u_writer.pending_fresh", "u_writer.wr_data"]
+modes = ["func"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written, and it stays unchanged until the synchronized read pointer frees it"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_lockup_*"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan path: in func the scan enable is held low, so no partition flop takes its scan input, and the lockup latches' outputs are never captured"
 
 [[allow]]
 what = "latch"

@@ -10,14 +10,17 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `doc/specification.rst`, the ports, packets and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![Top level after its clock tree, run top-cts-2 (before the 300 um bank gaps of top-cts-5): control unit (blue) in the north band, window crossbar (orange) and canceller (teal) between the bank rows, boundary registers (red) in the band above the partitions, sample writer (green), SRAMs and the four partitions in grey](runs/vsr_top_cts.png)
+![Top level routed, run top-route-1: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) in the channel between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route1.png)
 
-The partition is routed and signs off (`SIGNOFF PASS`); the top does not
-yet. After its clock tree the top misses setup by 0.58 ns in the control
-unit's expiry scan (top-cts-5), and its 30-iteration global route leaves
-390 of overflow at the mouths of the bank gaps, against 27,081 in
-top-grt-1. The RTL is frozen (see below), with the top's size and idle
-power standing as the reasons for the first change after the freeze.
+The partition is routed and signs off (`SIGNOFF PASS`, 29 checks), rebuilt
+from a clean tree with the same figures (despreader-route-4). The top is
+routed for the first time, with no routing violation and its GDS
+(top-route-1), and has had its first sign-off run (top-signoff-1): it does
+not sign off. It misses setup by 3.6 ns, chiefly because its boundary
+registers clock 2 ns after the registers they feed and because no repair
+has yet seen its routed nets, and it misses hold on the decoder inputs.
+The RTL is frozen (see below), with the top's size and idle power standing
+as the reasons for the first change after the freeze.
 
 ## Targets and results
 
@@ -25,21 +28,23 @@ Figures name the run that made them; run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | despreader-route-3 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.426 ns (sign-off, worst of both modes and all corners); top -0.583 ns after the clock tree, in the control unit's expiry scan, and -0.336 ns after the global route's repairs, in the canceller | despreader-route-3, top-cts-5, top-grt-2 |
-| `clk_dec`, `clk_smp` setup | met | partition within the figure above; top `clk_dec` +2.717 ns, `clk_smp` +14.559 ns after the clock tree | same runs |
-| Hold at slow, typical and fast, both modes, flat | met | partition +0.048 ns (sign-off, every mode and corner); scan shift through all chains passes without delays; top -0.700 ns at fast after the global route's repairs, on partition outputs into boundary registers; flat timing not run | despreader-route-3, checks-1, top-grt-2 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12% (523 cells, 8,540 um2); top 1.09% (681 cells) after its clock tree, against 6.93% in top-cts-2, whose repairs saw the partitions launch 3 ns early; 1.12% in total | despreader-route-3, checks-3 on top-cts-5, `make hold-area` |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 1.529 ns mean, 1.675 ns latest at slow; top 3.735 ns mean, 5.567 ns latest at slow with the partitions' pins at 1.45 to 1.99 ns (placement estimate with the kit's clock-wire figures, missed); flat not run | despreader-route-3, checks-3 on top-cts-5, `make level-clocks` |
-| Skew | 0.7 ns in a partition, 0.8 ns flat | partition 0.403 ns; top 2.671 ns spread at slow (same estimate, missed) | despreader-route-3, checks-3 |
-| Idle power | at most 15% of full load | 24.8% in total (missed): partition 6.4%, top 64.8% with its clock tree, whose control unit runs free | checks-1, `make idle-power` |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | despreader-route-4, 0eae498 |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`; what failed is listed in `signoff/pending` | top-signoff-1 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.426 ns (sign-off, worst of both modes and all corners); top -3.646 ns (sign-off, func slow, 2,520 endpoints), from partition 3's boundary registers into the control unit's entry table | despreader-route-4, top-signoff-1 |
+| `clk_dec`, `clk_smp` setup | met | partition within the figure above; top `clk_dec` +1.823 ns, `clk_smp` +14.506 ns (flow's extraction) | despreader-route-4, top-route-1 |
+| Hold at slow, typical and fast, both modes, flat | met | partition +0.048 ns (sign-off, every mode and corner); top -1.091 ns at func slow on the decoder inputs at the partitions' pins, -0.855 ns in shift on partition outputs into boundary registers (sign-off); flat, -0.691 ns at func slow and -1.058 ns in shift, both at the top's boundary or along a chain into a partition, and -0.083 ns on the decoder side inside a partition | despreader-route-4, top-signoff-1, checks-4 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12% (523 cells); top 1.36% (871 cells); 1.18% in total with four partitions | checks-4, `make hold-area` |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.237 ns mean, 2.390 ns latest at slow; top 3.954 ns mean, 5.848 ns latest at slow with the partitions' pins at 1.91 to 2.53 ns (missed); flat 6.175 ns latest at slow (missed) | despreader-route-4, top-route-1, checks-4 |
+| Skew | 0.7 ns in a partition, 0.8 ns flat | partition 0.381 ns; top 2.848 ns spread at slow (missed); flat 3.067 ns at slow (missed) | despreader-route-4, top-route-1, checks-4 |
+| Idle power | at most 15% of full load | 23.5% in total (missed): partition 6.4%, top 71.8%, whose control unit (4,050 registers) and sample writer run free | checks-4, `make idle-power` |
 | Starting utilization | 53% partition, 52% top | 53.2% partition, 45.5% top (missed: the partition row sets the outline) | despreader-place-3, top-place-7 |
-| Channels between partitions | at most 40 um | 39.84 um, all three (origins on the track pitch) | checks-3 on top-cts-5 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top not run | despreader-route-3 |
-| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) | despreader-route-3 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | all 12 runs pass at both levels; lines 99.6% and branches 99.1% at the top, 99.8% and 99.5% in the partition; mutants pass at both levels | `make ci`, fc3d372 |
-| Partition size | about 17,000 cells; `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12, buffers and ties included; the size check (51,000 logic cells) passes | despreader-route-3 |
-| Top size | about 14,000 cells; size check 42,000 logic cells | 50,699 logic cells (missed) | synthesis of top-place-6 |
+| Channels between partitions | at most 40 um | 39.84 um, all three | checks-4 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top 0.20% on VDD and 0.19% on VSS, fed over all its TopMetal2 pins | despreader-route-4, top-signoff-1 |
+| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-4, top-signoff-1 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | all 12 runs pass at both levels, on RTL and on both netlists (gatesim); lines 99.6% and branches 99.1% at the top, 99.8% and 99.5% in the partition; mutants pass at both levels | `make ci`, top-signoff-1 |
+| Scan shift, 0011 flush | every chain | all 8 top chains through the partitions, and both partition chains, shift the pattern out unchanged | checks-4, `make scan-sim` |
+| Partition size | about 17,000 cells; `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12, buffers and ties included; the size check (51,000 logic cells) passes | despreader-route-4 |
+| Top size | about 14,000 cells; size check 42,000 logic cells | 50,699 logic cells (missed) | top-signoff-1 |
 
 ## Status
 
@@ -49,34 +54,32 @@ freeze section), the reference model, the self-checking testbench with
 99% line coverage, the constraints of both modes, and the flow from
 synthesis to GDS with its own stages for scan, floorplan, power grid,
 placement, clock trees, routing, final database and views. The partition
-signs off. The four-state reset simulation passes on the top.
+signs off. The top is routed with no routing violation and its global
+route has no overflow (DR-11). The scan shift and four-state reset
+simulations pass on both levels.
 
-Open (the items that a run has measured stand in `signoff/pending`):
+Open (every miss that a run has measured stands in `signoff/pending`):
 
-- the top's global route (top-grt-2) ends with 390 of overflow, 338 of it
-  on Metal5, in the partition band at the mouths of the bank gaps, where
-  the traffic that rises through the gaps turns along the band (DR-11).
-  With 160 um gaps it sat over lower bank 1 (27,081 in top-grt-1, 1,974 in
-  top-cts-3 once the tree stage's hold buffers were gone); 300 um gaps and
-  smaller route margins on the upper layers brought it to 390
-  (top-cts-4, top-cts-5). The top has no detailed route yet, so no
-  sign-off run, no flat timing and no scan or idle-power simulation;
-- setup after the global route's repairs is -0.336 ns on 7 endpoints in the
-  canceller (top-grt-2), and -0.583 ns after the tree in the control unit's
-  expiry scan (top-cts-5);
-- the top's clock tree: insertion 5.567 ns latest and 2.671 ns of spread
-  at the slow corner in the clock check with the kit's clock-wire figures
-  (checks-3; 4.362 ns and 1.870 ns with the flow's Metal5 estimate), and
-  the partitions' `clk_core` pins 1.45 to 1.99 ns from the port against
-  1.1 ns, since 2 mm of wire lies between the north-centre port and the
-  outer partitions;
+- the top's sign-off (top-signoff-1): setup, hold, recovery, electrical
+  rules, clock slew and scan-clock port skew, one antenna net, and the RTL
+  comparison, each with its figure in `signoff/pending`; SIGNOFF_REST
+- the timing ECO on the routed database (`make vsr_top.eco`) has not run
+  on the top. Read without routing, its repairs take setup from -2.711 to
+  -1.229 ns on the flow's parasitics (top-route-1);
+- the top's boundary registers are padded behind their partitions' pins in
+  whole delay cells from a partition latency of 1.54 ns, a figure of an
+  earlier faulty report; they clock up to 2 ns after the registers they
+  feed (top-route-1);
+- the decoder inputs' hold: their nets from the port to the partition pin
+  carry no cell, so no repair can delay them;
+- the top's clock tree: 5.85 ns latest and 2.85 ns of spread at the slow
+  corner against 3.0 and 0.8 ns; the partitions' `clk_core` pins at 1.91
+  to 2.53 ns against 1.1 ns;
 - the top's size (50,699 logic cells against 42,000) and idle power
-  (24.8% of full load against 15%, since the control unit has no clock
+  (23.5% of full load against 15%, since the control unit has no clock
   gate yet) are the reasons for the first RTL change after the freeze;
 - the top's starting utilization of 45.5% against 52%: the partitions'
-  row sets the outline;
-- the partition's `clk_dec` tree is 0.54 ns later than `clk_core` after
-  extraction.
+  row sets the outline.
 
 ## Using the repository
 
@@ -92,8 +95,13 @@ gate, runs `signoff run --early` on both levels and the floorplan check.
 `make` builds both levels to GDS, the partition first with its abstract and
 timing views. `make vsr_despreader.<stage>` and `make vsr_top.<stage>` run
 single stages (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`,
-`route`, `final`, `gds`, `views`, `image`); a stage reruns when the content of
-its inputs changes. `make vsr_top.grt-diagnose` routes the clock-tree
+`route`, `eco`, `final`, `gds`, `views`, `image`); a stage reruns when the
+content of its inputs changes. `eco` is the timing ECO on the routed
+database: parasitics extracted in a session of their own, repairs of
+electrical rules, setup and hold, delay cells in front of the hold
+endpoints that the resizer leaves, legalization of the new and resized
+cells only, and a detailed route of the touched nets. The final database
+comes from the route stage unless `FINAL_SOURCE=9_eco` is given. `make vsr_top.grt-diagnose` routes the clock-tree
 database globally with a short congestion search, lets overflow stand and
 draws `build/vsr_top/7_grt_congestion.png` from the router's report. `make signoff` rebuilds both levels, runs the sign-off of
 each and then `make checks`: the scan shift simulation, the four-state reset
