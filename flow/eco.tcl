@@ -8,14 +8,9 @@ source $::env(PROJECT_ROOT)/flow/setup.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/clocks.tcl
 source $::env(PROJECT_ROOT)/flow/hold.tcl
+source $::env(PROJECT_ROOT)/flow/routing.tcl
 read_stage 8_route 1
-set clock_layers {}
-if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
-    set clock_layers [list -clock $::env(CLOCK_ROUTING_LAYERS)]
-}
-set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) {*}$clock_layers
-set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
-source $::env(PROJECT_ROOT)/flow/grt_layers.tcl
+routing_setup
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 file mkdir $reports
@@ -138,14 +133,5 @@ global_connect
 detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas the router left, each round repaired and routed again
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    remove_fillers
-    repair_antennas
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    incr rounds
-}
-check_antennas -report_file $reports/9_eco_antennas.txt
+antenna_rounds $reports/9_eco_drc.rpt $reports/9_eco_antennas.txt
 write_stage 9_eco

@@ -4,14 +4,9 @@ source $::env(PROJECT_ROOT)/flow/setup.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/clocks.tcl
 source $::env(PROJECT_ROOT)/flow/hold.tcl
+source $::env(PROJECT_ROOT)/flow/routing.tcl
 read_stage 6_cts 1
-set clock_layers {}
-if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
-    set clock_layers [list -clock $::env(CLOCK_ROUTING_LAYERS)]
-}
-set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) {*}$clock_layers
-set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
-source $::env(PROJECT_ROOT)/flow/grt_layers.tcl
+routing_setup
 
 set reports $::env(LEVEL_DIR)/reports
 file mkdir $reports

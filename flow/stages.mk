@@ -65,13 +65,13 @@ $(D)/cts.stamp: $(D)/place.stamp FORCE
 	@$(STAMP) $@ $< flow/cts.tcl flow/clocks.tcl flow/$(LEVEL).cts.mk $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 
 $(D)/grt.stamp: $(D)/cts.stamp FORCE
-	@$(STAMP) $@ $< flow/grt.tcl flow/grt_layers.tcl flow/hold.tcl
+	@$(STAMP) $@ $< flow/grt.tcl flow/grt_layers.tcl flow/hold.tcl flow/routing.tcl
 
 $(D)/route.stamp: $(D)/grt.stamp FORCE
-	@$(STAMP) $@ $< flow/drt.tcl
+	@$(STAMP) $@ $< flow/drt.tcl flow/routing.tcl
 
 $(D)/eco.stamp: $(D)/route.stamp FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/grt_layers.tcl
+	@$(STAMP) $@ $< flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/routing.tcl flow/grt_layers.tcl
 
 # The final database comes from the route stage, or with FINAL_SOURCE = 9_eco from the timing ECO on the routed
 # database. A level whose final database comes from the ECO stage counts that stage's inputs too.
