@@ -73,8 +73,10 @@ in two places, and both are worth following up:
 The flat clock figures miss both limits (6.175 ns latest against 5.1 ns,
 3.067 ns of spread against 0.8 ns), for the reasons in top-route-1.
 
-Of the bad inputs (``make checks-bad``), only the clock check's was run
-again, since its script changed: its bad partition layout failed as it
-must (``MISS clk_core spread 1.074 ns at slow over 0.7 ns``). The others
-were not run again here; they were seen to fail as they must in checks-1
-to checks-3.
+The clock check's bad partition layout, run again since its script
+changed, failed as it must (``MISS clk_core spread 1.074 ns at slow over
+0.7 ns``). ``make -k checks-bad`` then ran every check's bad input on this
+machine and ended with status 0: both broken scan netlists, the reset case
+(``RESET FAIL desc_out_valid is x`` once its reset is dropped), the idle-power
+case, the flat timing's black-box and missing-parasitics cases, and the
+hold-area, clock and floorplan cases each failed as they must.

@@ -47,7 +47,14 @@ Faults of the configuration, mended and run again
 - ``levels`` and ``lvs``: the partition's GDS had been written again after
   the partition's sign-off, with the same layout and a new time stamp, so
   no run of the partition's own had judged that file. The file that the
-  partition's sign-off judged was put back. LEVELS_RESULT
+  partition's sign-off judged was put back. Run again: ``PASS lvs 12 of
+  12`` (the top's GDS against its final netlist, the partition taken as
+  judged by its own run, the kit's two SRAMs as black boxes) and ``PASS
+  levels 1 of 1``.
+
+The second run ended ``SIGNOFF PARTIAL vsr_top: 4 passed`` with
+``power_mw=85.208`` (the four partitions counted with the 6.745 mW of
+their own run each).
 
 Misses, each in signoff/pending with its figure
 -----------------------------------------------
@@ -93,7 +100,10 @@ the check's matching of their names. It was not looked into in this run.
 
 ``size``: 50,699 logic cells against 42,000, open as before.
 
-DRC_RESULT
+``drc``: the run of ``drc`` alone (2 jobs) streamed the GDS, passed the
+well rules by 03:00 and was in the kit's front-end deck, at the contact
+rules, at 03:33, 50 minutes after it started. It had not ended when this
+record was written, so the top has no DRC result.
 
 Mutant survivors
 ----------------

@@ -62,7 +62,10 @@ Open (every miss that a run has measured stands in `signoff/pending`):
 
 - the top's sign-off (top-signoff-1): setup, hold, recovery, electrical
   rules, clock slew and scan-clock port skew, one antenna net, and the RTL
-  comparison, each with its figure in `signoff/pending`; SIGNOFF_REST
+  comparison, and equiv on the partitions' scan inputs, each with its
+  figure in `signoff/pending`. LVS, power, IR drop, crossings, gatesim,
+  coverage and mutants pass. The kit's DRC deck on the top's GDS, run on
+  its own, had not ended at landing, so the top has no DRC result yet;
 - the timing ECO on the routed database (`make vsr_top.eco`) has not run
   on the top. Read without routing, its repairs take setup from -2.711 to
   -1.229 ns on the flow's parasitics (top-route-1);
@@ -71,7 +74,9 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   earlier faulty report; they clock up to 2 ns after the registers they
   feed (top-route-1);
 - the decoder inputs' hold: their nets from the port to the partition pin
-  carry no cell, so no repair can delay them;
+  carry no cell, so no repair can delay them, and sign-off, through the
+  partition's timing view, reads them about 1 ns worse than flat timing
+  does (-1.091 against -0.083 ns at slow, checks-4);
 - the top's clock tree: 5.85 ns latest and 2.85 ns of spread at the slow
   corner against 3.0 and 0.8 ns; the partitions' `clk_core` pins at 1.91
   to 2.53 ns against 1.1 ns;
