@@ -63,9 +63,17 @@ in two places, and both are worth following up:
   views, reads -1.091 ns at slow at the partition pin
   ``u_part2/dec_enc_wr_data[6]``; flat, through the partition's netlist
   and SPEF, the worst decoder-side register inside a partition misses by
-  0.083 ns. The views' hold checks at the decoder inputs are the more
-  pessimistic by about 1 ns, which is worth tracing in the views stage
-  before any delay is put on those nets;
+  0.083 ns. The sign-off report shows why: the decoder ports' budget
+  counts from the mean arrival of ``clk_dec`` at the registers the level
+  can see. At the top alone those are its own seven ``clk_dec`` registers
+  and lockup latches, clocked at 2.86 ns, while the partition's view adds
+  a hold time of 1.115 ns at the pin, behind a partition pin clocked at
+  2.79 ns. Flat, the mean takes in the 1,384 registers inside the
+  partitions as well: 4.584 ns at slow over all 1,391, against 3.034 ns
+  for the top's seven, and the budget moves later by about 1.5 ns. The port budget itself, not a view, differs between the two
+  analyses. One way out lies in the top's ``clk_dec`` tree: its own registers
+  are to clock with the partitions' decoder-side registers, not 1.5 to
+  2 ns before them;
 - in shift, flat timing finds -1.058 ns at a synchronizer's first stage
   inside partition 2, reached along its scan chain, which the sign-off's
   shift hold (-0.855 ns, on a boundary register) does not name.

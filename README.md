@@ -74,9 +74,11 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   earlier faulty report; they clock up to 2 ns after the registers they
   feed (top-route-1);
 - the decoder inputs' hold: their nets from the port to the partition pin
-  carry no cell, so no repair can delay them, and sign-off, through the
-  partition's timing view, reads them about 1 ns worse than flat timing
-  does (-1.091 against -0.083 ns at slow, checks-4);
+  carry no cell, so no repair can delay them. Sign-off reads -1.091 ns
+  and flat timing -0.083 ns at slow, because the ports' budget counts from
+  the mean of the registers each analysis sees: at the top alone, its own
+  seven `clk_dec` registers, clocked 1.5 ns before the partitions'
+  decoder-side registers (checks-4);
 - the top's clock tree: 5.85 ns latest and 2.85 ns of spread at the slow
   corner against 3.0 and 0.8 ns; the partitions' `clk_core` pins at 1.91
   to 2.53 ns against 1.1 ns;
