@@ -96,7 +96,12 @@ control unit's cancel queue and in the boundary registers, and the same
 19 macro inputs as above. equiv proves the same final netlist's registers
 against the synthesized one, and gatesim passes every run on both
 netlists, so the difference lies between the RTL and synthesis, or in
-the check's matching of their names. It was not looked into in this run.
+the check's matching of their names. The differing registers lie in the
+link egress (``next_data`` 57, ``ring_reported`` 36), the error counters
+(49) and the cancel queue's ``slot_state`` (15); the final netlist holds a
+register ``u_control.u_egress.report_state[3]`` that the RTL lacks, which
+points at state machines that synthesis re-encoded. It was not looked into
+further in this run.
 
 ``size``: 50,699 logic cells against 42,000, open as before.
 
