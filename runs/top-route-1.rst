@@ -165,12 +165,44 @@ Electrical repair and 562 upsized cells took setup from -2.711 to
 endpoints left below the hold margin are decoder inputs at the
 partitions' pins, whose nets carry no cell. The ECO stage now leaves the
 decoder inputs out of its hold repair and no longer lets that repair
-break setup; it has not been run since.
+break setup.
+
+The stage as committed was then run in full on the same copy, 12 threads,
+from 03:34:
+
+::
+
+    [INFO RSZ-0038] Inserted 213 buffers in 361 nets.
+    [INFO RSZ-0051] Resized 562 instances: 562 up, 0 up match, 0 down, 0 VT
+        final |       0 |     592 |            0 |    +0.1% |   0.100 |   0.000 | g_boundary[0].u_boundary/sts_cancel_error_q$_DFF_PN0_/D
+    [INFO RSZ-0032] Inserted 592 hold buffers.
+    hold: 0 delay cells; 0 endpoints left
+    eco: locked 71195 unchanged cells
+    eco: 3199 nets to route again; cells 71703 -> 72626
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    [INFO DRT-0199]   Number of violations = 27142.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 160 net violations.
+    [INFO GRT-0015] Inserted 291 diodes.
+    [ERROR DRT-0352] Input route guides are congested.
+
+Setup repair reached -0.668 ns, and hold repair met its margin on every
+endpoint but the decoder inputs without breaking setup. The detailed route
+of the 3,199 touched nets ended with no violation after 19 iterations,
+29 minutes. The first antenna round then stopped the stage: the router
+refused the guides (DRT-0352), which the incremental global route had
+left congested (GRT-0115) on a database whose other nets carry no global
+route. No ``9_eco.odb`` was written. The stage's antenna rounds need
+guides that the router accepts, for instance a whole global route of the
+loaded design before the incremental one; that is the change for the
+next run.
 
 Two things call for the next run, and neither was made in this one:
 
 - the timing ECO on this database (flow/eco.tcl), for the long nets'
-  slew and capacitance, setup and the hold that the extraction shows;
+  slew and capacitance, setup and the hold that the extraction shows,
+  once its antenna rounds get guides that the router accepts;
 - in the tree stage, a boundary delay padded in finer steps and driven
   strongly enough that no repair buffer goes on it, with
   ``BLOCK_CLOCK_LATENCY`` read again from despreader-route-4 and the

@@ -66,9 +66,12 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   figure in `signoff/pending`. LVS, power, IR drop, crossings, gatesim,
   coverage and mutants pass. The kit's DRC deck on the top's GDS, run on
   its own, had not ended at landing, so the top has no DRC result yet;
-- the timing ECO on the routed database (`make vsr_top.eco`) has not run
-  on the top. Read without routing, its repairs take setup from -2.711 to
-  -1.229 ns on the flow's parasitics (top-route-1);
+- the timing ECO on the routed database (`make vsr_top.eco`) has not yet
+  written a database at the top: run in full, its repairs read setup at
+  -0.668 ns before routing (against -2.711 ns) and met hold on every
+  endpoint but the decoder inputs, and it routed
+  the touched nets with no violation, but its first antenna round stopped
+  on congested guides (DRT-0352, top-route-1);
 - the top's boundary registers are padded behind their partitions' pins in
   whole delay cells from a partition latency of 1.54 ns, a figure of an
   earlier faulty report; they clock up to 2 ns after the registers they
