@@ -29,5 +29,5 @@ top-grt-3,2026-12-23,global route,-2.246,-17.514,-0.363,0 in both whole routes (
 despreader-route-4,2026-12-23,sign-off,0.426,0.000,0.048,0,0,759829
 despreader-eco-1,2026-12-23,ECO trial,0.685,0.000,0.057,not run,0,not recorded
 top-route-1,2026-12-24,routing,-2.711,-779.428,-0.700,0 in both whole routes,0 router violations; 1 antenna net,1050460
-top-signoff-1,2026-12-24,sign-off,-3.646,-1879,-1.091,0,not ended,1050460
+top-signoff-1,2026-12-24,sign-off,-3.646,-1879,-1.091,0,0 in the main decks; extra rules not ended,1050460
 checks-4,2026-12-24,own checks,-3.646,not run,-0.691,not run,not run,1050460

@@ -105,10 +105,21 @@ further in this run.
 
 ``size``: 50,699 logic cells against 42,000, open as before.
 
-``drc``: the run of ``drc`` alone (2 jobs) streamed the GDS, passed the
-well rules by 03:00 and was in the kit's front-end deck, at the contact
-rules, at 03:33, 50 minutes after it started. It had not ended when this
-record was written, so the top has no DRC result.
+``drc``: the run of ``drc`` alone (2 jobs) streamed the GDS at 02:40 and
+ran the kit's decks in parts. Each part that ended found nothing:
+
+==================== ============= ===========
+Part                 ended         markers
+==================== ============= ===========
+wells                03:00         0
+front end (FEOL)     03:35         0
+back end (BEOL)      04:12         0
+extra rules          not ended     (still running at 04:15, 95 minutes in)
+==================== ============= ===========
+
+The part with the kit's extra rules had not ended at the landing, so the
+``drc`` check has no verdict: the top has no DRC result yet, though every
+rule of the main decks is clean on its GDS.
 
 Mutant survivors
 ----------------

@@ -64,8 +64,9 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   rules, clock slew and scan-clock port skew, one antenna net, and the RTL
   comparison, and equiv on the partitions' scan inputs, each with its
   figure in `signoff/pending`. LVS, power, IR drop, crossings, gatesim,
-  coverage and mutants pass. The kit's DRC deck on the top's GDS, run on
-  its own, had not ended at landing, so the top has no DRC result yet;
+  coverage and mutants pass. The kit's wells, front-end and back-end DRC
+  decks found no marker on the top's GDS; the part with the extra rules
+  had not ended at the landing, so the `drc` check has no verdict yet;
 - the timing ECO on the routed database (`make vsr_top.eco`) has not yet
   written a database at the top: run in full, its repairs read setup at
   -0.668 ns before routing (against -2.711 ns) and met hold on every
