@@ -24,7 +24,7 @@ as the reasons for the first change after the freeze.
 
 ## Targets and results
 
-Figures name the run that made them; run records are in `runs/`. The builds: despreader-route-4 at commit 0eae498 (its route stage again at 941ea0e, byte-identical), top-route-1 at 941ea0e; top-signoff-1 and checks-4 ran on those builds with the sign-off configuration and check scripts of 864d1ac.
+Figures name the run that made them; run records are in `runs/`. The builds: despreader-route-4 at commit 0eae498 (its route stage built again later on 3 threads, byte-identical), top-route-1 at 941ea0e; top-signoff-1 and checks-4 ran on those builds with the sign-off configuration and check scripts of 864d1ac.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
