@@ -50,6 +50,22 @@ proc lockup {data clock x y} {
     return $out
 }
 
+# The net gated by the scan enable, from an AND cell beside a partition's scan input pin. Outside shift the pin then
+# reads 0, as the RTL ties it, and the partition's first scan flop sees no toggling from the top's functional
+# registers.
+proc scan_enabled {data pin name} {
+    global block
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
+    set box [$pin getBBox]
+    $gate setLocation [$box xMin] [$box yMax]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $data
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set out [odb::dbNet_create $block "${name}_out"]
+    [$gate findITerm X] connect $out
+    return $out
+}
+
 # Remove a tie cell whose net has lost its last load
 proc drop_unread_tie {net} {
     if {$net eq "NULL"} return
@@ -120,7 +136,7 @@ proc build_chain {index heads tails} {
     set pin [$partition findITerm "scan_in\[$chain\]"]
     set tied [$pin getNet]
     $pin disconnect
-    $pin connect $previous
+    $pin connect [scan_enabled $previous $pin "scan_gate_$index"]
     drop_unread_tie $tied
 
     # Leave it behind a lockup clocked like the partition's chain
@@ -173,7 +189,9 @@ proc build_chain {index heads tails} {
 }
 
 # Split the top's core flops into four columns by position, one for each partition. The odd chains, which pass
-# through the short decoder chains, take most of them, and the sample and decoder flops lead chains 1 and 3.
+# through the short decoder chains, take most of them, and the sample and decoder flops end the top segments ahead
+# of the partitions in chains 1 and 3. The top's decoder flops clock with the partitions' decoder-side registers,
+# later than the core flops (flow/cts.tcl), so they take no scan port.
 set smp_flops [flops_of_clock clk_smp]
 set dec_flops [flops_of_clock clk_dec]
 set core_flops [sort_by_x [flops_of_clock clk_core]]
@@ -197,7 +215,7 @@ for {set part 0} {$part < 4} {incr part} {
     set column [lrange $column 0 end-$even_tail]
     set half [expr {[llength $column] / 2}]
     build_chain [expr {2 * $part}] {} [list $tail]
-    build_chain [expr {2 * $part + 1}] [list [lindex $leads $part] [lrange $column 0 [expr {$half - 1}]]] \
+    build_chain [expr {2 * $part + 1}] [list [lrange $column 0 [expr {$half - 1}]] [lindex $leads $part]] \
         [list [lrange $column $half end]]
 }
 global_connect

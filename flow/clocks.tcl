@@ -135,6 +135,66 @@ proc pad_tree {clock target} {
     puts [format "clocks: %s padded by %d buffers to a register mean of %.3f ns (target %.3f)" $clock $count $mean $target]
 }
 
+# A chain setting of the level, or its default
+proc chain_setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Put a cell in front of one load pin, beside the load's cell. Returns the cell.
+proc pad_load {iterm name master_name} {
+    set block [ord::get_db_block]
+    set inst [$iterm getInst]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set box [$inst getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    set net [$iterm getNet]
+    set link [odb::dbNet_create $block "${name}_net"]
+    $link setSigType CLOCK
+    $iterm disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $link
+    $iterm connect $link
+    return $cell
+}
+
+# The delay cell for a gap still to be added at the slow corner, in ns: the long delay cell, a shorter one, then a
+# buffer, so that a target is met to within a buffer's delay (about 0.1 ns)
+proc gap_master {gap} {
+    if {$gap > 0.65} {
+        return sg13g2_dlygate4sd3_1
+    } elseif {$gap > 0.3} {
+        return sg13g2_dlygate4sd1_1
+    }
+    return sg13g2_buf_2
+}
+
+# Delay a clock's registers, and nothing else on its tree, until their mean latency reaches the target. The delay
+# goes between the tree's root pads and the register tree, behind a strong buffer that drives the tree, so chains
+# hung ahead of the pads keep their latency.
+proc pad_registers {clock target} {
+    set block [ord::get_db_block]
+    set last_pad [$block findInst "clock_pad_${clock}_0"]
+    if {$last_pad eq "NULL"} {
+        error "clocks: $clock has no root pads to delay its registers behind"
+    }
+    pad_net [[$last_pad findITerm X] getNet] "clock_late_${clock}_drive" sg13g2_buf_8
+    set drive [$block findInst "clock_late_${clock}_drive"]
+    estimate_parasitics -placement
+    set mean [register_mean $clock]
+    set count 0
+    while {$mean < $target - 0.03 && $count < 30} {
+        pad_load [$drive findITerm A] "clock_late_${clock}_$count" [gap_master [expr {$target - $mean}]]
+        incr count
+        estimate_parasitics -placement
+        set mean [register_mean $clock]
+    }
+    puts [format "clocks: %s registers delayed by %d cells to a mean of %.3f ns (target %.3f)" $clock $count $mean $target]
+}
+
 # Latency of one pin at the slow corner, in ns
 proc slow_latency {pin_name} {
     set found [pin_latency $pin_name]
@@ -208,6 +268,8 @@ proc path_point {path distance} {
 proc hang_pin {inst_name pin net target early name {measured ""}} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+    set repeater_master [[ord::get_db] findMaster [chain_setting CLOCK_CHAIN_BUFFER sg13g2_buf_8]]
+    set spacing [chain_setting CLOCK_CHAIN_SPACING 400]
     set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
     if {$measured eq ""} {
         set measured $inst_name/$pin
@@ -244,12 +306,16 @@ proc hang_pin {inst_name pin net target early name {measured ""}} {
     [$last findITerm A] connect $wire
     [$first findITerm A] connect $net
 
-    # Repeat the wire between them every 400 um along the path
+    # Repeat the wire between them along the path, every CLOCK_CHAIN_SPACING um (400 by default)
     set length [path_length $path]
-    set repeaters [expr {int($length / [dbu 400.0])}]
+    set repeaters [expr {int($length / [dbu $spacing])}]
+    if {$repeaters > 0} {
+        # The root buffer then drives the first repeater's wire
+        $first swapMaster $repeater_master
+    }
     set driver $first
     for {set index 1} {$index <= $repeaters} {incr index} {
-        set repeater [odb::dbInst_create $block $buffer_master "${name}_repeater_$index"]
+        set repeater [odb::dbInst_create $block $repeater_master "${name}_repeater_$index"]
         set fraction [expr {double($index) / ($repeaters + 1)}]
         $repeater setLocation {*}[path_point $path [expr {$fraction * $length}]]
         $repeater setPlacementStatus PLACED
@@ -380,6 +446,33 @@ proc trim_hung {chains} {
     }
 }
 
+# The net an SRAM's chain hangs on. A level that sets CLOCK_MACRO_BRANCH hangs its chains behind strong buffers at
+# the root, each taking that many chains at most: hung on the root itself, the top's nine SRAM chains gave the core
+# clock mux 11 loads against the library's fanout limit of 8 (top-route-1). Other levels hang them on the root.
+proc macro_branch {net} {
+    if {![info exists ::env(CLOCK_MACRO_BRANCH)]} {
+        return $net
+    }
+    set block [ord::get_db_block]
+    set head [pad_head $net]
+    set key [$head getName]
+    if {![info exists ::macro_branches($key)] || [lindex $::macro_branches($key) 1] >= $::env(CLOCK_MACRO_BRANCH)} {
+        set index [expr {[incr ::macro_branch_count] - 1}]
+        lassign [driver_location $head] x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "macro_clk_root_$index"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block "macro_clk_root_${index}_net"]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $head
+        [$buffer findITerm X] connect $branch
+        set ::macro_branches($key) [list [$branch getName] 0]
+    }
+    lassign $::macro_branches($key) branch_name used
+    set ::macro_branches($key) [list $branch_name [expr {$used + 1}]]
+    return [$block findNet $branch_name]
+}
+
 # Hang each SRAM clock pin its budget ahead of its clock's registers. A partition's clock pin that a root gate
 # drives goes back on the gate's output, whose other loads are the top's boundary registers, so the two sides of
 # the boundary stay together; its other clock pins hang at the same latency.
@@ -426,12 +519,14 @@ proc attach_macro_clock_pins {pins} {
             lassign [hang_pin $inst_name $pin $net $target "" $name] count latency target root
         } else {
             set name "macro_clk_$index"
+            set net [macro_branch $net]
             lassign [hang_pin $inst_name $pin $net 0.0 $::env(MACRO_CLOCK_EARLY) $name] count latency target root
         }
         puts [format "clocks: %s/%s hung through %d cells at %.3f ns (target %.3f)" $inst_name $pin $count $latency $target]
         lappend chains [list $inst_name/$pin $name $count $target $root]
         incr index
     }
+
     global_connect
     return $chains
 }
@@ -651,18 +746,11 @@ proc attach_clock_gates {gates macro_pins clock} {
             continue
         }
 
-        # Delay the partition gate's boundary registers, then put the partition's pin on the gate's output
-        set pads 0
-        # The pin buffer below adds about 0.15 ns ahead of the partition's pin, which the boundary registers match
-        set wanted [expr {$internal + 0.15}]
-        set lag [expr {[mean_latency $sinks] - [slow_latency $gate_name/GCLK]}]
-        while {$lag < $wanted && $pads < 30} {
-            set master [expr {$wanted - $lag > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
-            pad_net [[$gate findITerm GCLK] getNet] "${name}_boundary_$pads" $master
-            incr pads
-            estimate_parasitics -placement
-            set lag [expr {[mean_latency $sinks] - [slow_latency $gate_name/GCLK]}]
-        }
+        # The boundary registers' tree gets a strong buffer of its own behind the gate, and the partition's pin a
+        # buffer beside it on the gate's output. A delay cell that drove the boundary tree itself (0.16 pF) gave
+        # 1.2 ns and 0.8 ns of slew at the slow corner once routed, and drew a repair buffer (top-route-1).
+        pad_net [[$gate findITerm GCLK] getNet] "${name}_boundary_drive" sg13g2_buf_8
+        set drive [$block findInst "${name}_boundary_drive"]
         # Drive the partition's pin through a strong buffer, since its 0.27 pF gave the gate 1.4 ns of slew
         lassign [split $partition_pin /] part_name pin
         set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "${name}_pin"]
@@ -674,10 +762,21 @@ proc attach_clock_gates {gates macro_pins clock} {
         [$pin_buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
         [$pin_buffer findITerm X] connect $pin_net
         [[$block findInst $part_name] findITerm $pin] connect $pin_net
+
+        # Delay the boundary registers until they clock the partition's own insertion after its pin: long delay
+        # cells first, then shorter ones and buffers, in front of the strong buffer
         estimate_parasitics -placement
+        set pads 0
+        set lag [expr {[mean_latency $sinks] - [slow_latency $partition_pin]}]
+        while {$lag < $internal - 0.03 && $pads < 30} {
+            pad_load [$drive findITerm A] "${name}_boundary_$pads" [gap_master [expr {$internal - $lag}]]
+            incr pads
+            estimate_parasitics -placement
+            set lag [expr {[mean_latency $sinks] - [slow_latency $partition_pin]}]
+        }
         set latency [slow_latency $partition_pin]
-        puts [format "clocks: %s at %.3f ns, its boundary registers %.3f ns later through %d cells" \
-            $partition_pin $latency [expr {[mean_latency $sinks] - $latency}] $pads]
+        puts [format "clocks: %s at %.3f ns, its boundary registers %.3f ns later through %d cells (target %.3f)" \
+            $partition_pin $latency $lag $pads $internal]
         lappend partition_chains [list $partition_pin $name $count $latency $root_name]
     }
 

@@ -86,6 +86,28 @@ detailed_placement
 # Shorten the chains whose pins came out late once their buffers were legalized
 trim_hung $chains
 detailed_placement
+
+# A clock named in CLOCK_REGISTERS_WITH_BLOCKS has its own registers delayed to the partitions' registers of that
+# clock: their pins' mean latency plus the partition's insertion. The port budgets count from this level's registers,
+# and the top's decoder ports reach only the partitions' decoder-side registers. With the top's seven clk_dec
+# registers 1.5 ns ahead of those, the sign-off read -1.091 ns of hold on the decoder inputs where flat timing read
+# -0.083 ns (top-signoff-1, checks-4).
+if {[info exists ::env(CLOCK_REGISTERS_WITH_BLOCKS)]} {
+    estimate_parasitics -placement
+    foreach clock $::env(CLOCK_REGISTERS_WITH_BLOCKS) {
+        set pins [get_pins -quiet u_part*/$clock]
+        if {[llength $pins] == 0} {
+            error "cts: no partition pin of $clock"
+        }
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [slow_latency [get_full_name $pin]]}]
+        }
+        set target [expr {$sum / [llength $pins] + [dict get $::env(BLOCK_CLOCK_LATENCY) $clock]}]
+        pad_registers $clock $target
+    }
+    detailed_placement
+}
 estimate_parasitics -placement
 report_macro_clocks
 

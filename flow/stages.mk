@@ -47,7 +47,7 @@ image: $(D)/final.png
 
 # Each stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content, not new dates.
 $(D)/synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) flow/kit.mk flow/$(LEVEL).mk
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) flow/kit.mk flow/$(LEVEL).mk $(SYNTH_HOOK)
 
 $(D)/floorplan.stamp: $(D)/synth.stamp FORCE
 	@$(STAMP) $@ $< $(FLOW) $(FUNC_SDC) flow/floorplan_$(LEVEL).tcl $(BLOCK_LEFS)

@@ -20,3 +20,11 @@ export CLOCK_GATE_CHAINS = 1
 # four times Metal5's resistance, which put the 2 mm chain to partition 0 at 2.84 ns instead of 1.68 ns.
 export CLOCK_ROUTING_LAYERS = Metal4-TopMetal1
 export CLOCK_WIRE_LAYER = Metal5
+
+# Chains to the partitions, gates and SRAMs: a buffer of 16 every 800 um. With a buffer of 8 every 400 um each stage
+# took about 0.2 ns at the slow corner, and the 2.4 mm chain to partition 0's gate 1.4 ns (top-route-1).
+export CLOCK_CHAIN_BUFFER = sg13g2_buf_16
+export CLOCK_CHAIN_SPACING = 800
+
+# The top's own clk_dec registers clock with the partitions' decoder-side registers
+export CLOCK_REGISTERS_WITH_BLOCKS = clk_dec

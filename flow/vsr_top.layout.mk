@@ -19,6 +19,8 @@ export MOUTH_BLOCKAGE = 60
 export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.65
 
-# Partition clock latency at the slow corner, the registers' mean insertion from the partition's own tree report,
-# which the placement stages take off the partitions' clock pins
-export BLOCK_CLOCK_LATENCY = clk_core 1.54 clk_dec 0.56
+# Partition clock latency at the slow corner, the registers' mean insertion from the partition's own tree report
+# on its extracted parasitics read back (despreader-route-4), which the placement stages take off the partitions'
+# clock pins and the tree stage puts behind them for the boundary registers. The earlier figures, 1.54 and 0.56 ns,
+# came from a report that extracted inside a session with several corners loaded.
+export BLOCK_CLOCK_LATENCY = clk_core 2.24 clk_dec 2.35

@@ -9,6 +9,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/vsr_top.func.sdc
 MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
 	RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 
+# Keep the state machines' RTL encoding, so that the netlist's registers are the RTL's
+SYNTH_HOOK = flow/synth_keep_encoding.tcl
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/$(SYNTH_HOOK)
+
 # Hardened partition
 export SYNTH_BLACKBOXES = vsr_despreader
 PARTITION_VIEWS = $(PROJECT_ROOT)/$(BUILD_ROOT)/vsr_despreader/views

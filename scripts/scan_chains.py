@@ -9,6 +9,7 @@ import sys
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*|dlyhold\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 LOCKUP = re.compile(r"sg13g2_dllrq_\d+$")
+AND2 = re.compile(r"sg13g2_and2_\d+$")
 
 
 class Module:
@@ -43,6 +44,20 @@ class Module:
 
 class ChainError(Exception):
     pass
+
+
+# Whether a bit is the scan enable port, through repeaters only
+def is_scan_enable(module, bit):
+    while not isinstance(bit, str):
+        if bit in module.port_of:
+            return module.port_of[bit][0] == "scan_en"
+        if bit not in module.driver:
+            return False
+        cell_name, pin = module.driver[bit]
+        if not BUFFER.match(module.cells[cell_name]["type"]):
+            return False
+        bit = module.pin_bit(cell_name, "A")
+    return False
 
 
 # Walk one chain backwards from an output bit to a scan_in bit
@@ -89,6 +104,16 @@ def trace(modules, module, bit, prefix, elements, visited):
                 raise ChainError(f"passes the lockup latch {full_name}, whose RESET_B is not tied high")
             elements.append(("latch", full_name, kind))
             bit = module.pin_bit(cell_name, "D")
+            continue
+
+        # Step through a gate that passes the chain only while the scan enable is high
+        if AND2.match(kind):
+            inputs = [module.pin_bit(cell_name, "A"), module.pin_bit(cell_name, "B")]
+            enables = [is_scan_enable(module, input_bit) for input_bit in inputs]
+            if enables.count(True) != 1:
+                raise ChainError(f"is driven by {full_name} ({kind}), which is no scan enable gate")
+            elements.append(("gate", full_name, kind))
+            bit = inputs[enables.index(False)]
             continue
 
         # Descend into a partition through its own chain

@@ -8,6 +8,11 @@ synth = "build/vsr_top/1_synth.v"
 odb = "build/vsr_top/final.odb"
 gds = "build/vsr_top/final.gds"
 
+# The kit's main rules only, as a release of a design of over 10,000 cells runs them. The extra rules run flat on
+# one thread: on the top's GDS (top-signoff-1) they had not ended after 1 h 45 min, while the main rules took 55 min.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vsr_top.func.sdc"]
