@@ -9,6 +9,9 @@ module vsr_tb;
     localparam int MAX_CANCELS = 512;
     localparam int RING_ENTRIES = 256;
 
+    // Cycles from the release of a held link to a report that waited behind two packets
+    localparam int EXPIRY_LATENCY = 16;
+
     // Error count fields of the ERROR packet
     localparam int ERR_BAD = 0;
     localparam int ERR_FULL = 1;
@@ -404,6 +407,7 @@ module vsr_tb;
     longint restart_grace_cycle = 0;
     int restart_count = 0;
     int restart_chip_seen = 0;
+    int restart_epoch = 0;
 
     // Packet counters
     int accept_count = 0;
@@ -790,6 +794,7 @@ module vsr_tb;
             return;
         end
         restart_pending = 1'b0;
+        restart_epoch = epoch;
         if (cause != restart_cause) begin
             fail($sformatf("RESTART cause %0d, expected %0d", cause, restart_cause));
         end
@@ -860,6 +865,11 @@ module vsr_tb;
         end
         if (b < 0) begin
             b = find_abandoned(index, generation);
+            if (b >= 0 && b_lenient[b] && b_epoch[b] < restart_epoch) begin
+                fail($sformatf("FINISH for index %0d generation %0d after the RESTART that emptied it", index,
+                               generation));
+                return;
+            end
             if (b >= 0 && b_lenient[b]) begin
                 return;
             end
@@ -911,6 +921,10 @@ module vsr_tb;
                 int b = k_inst[k];
                 if (k_abandoned[k] && b_index[b] == index && b_gen[b] == generation && k_first[k] == first &&
                     b_lenient[b]) begin
+                    if (b_epoch[b] < restart_epoch) begin
+                        fail($sformatf("CANCEL_DONE for index %0d first %0d after the RESTART that ended it", index,
+                                       first));
+                    end
                     return;
                 end
             end

@@ -402,8 +402,12 @@
     // Sample reset alone
     task automatic run_reset_smp();
         int bursts [5];
+        int cancels [4];
         int old_index;
         int old_generation;
+        int cancel_index;
+        int cancel_generation;
+        int waiting;
 
         check_record_count(22, 2);
         power_up(SMP_FAST_PERIOD);
@@ -411,7 +415,6 @@
 
         // Loop the assertion over the core cycles of one sample word
         for (int k = 0; k < 8; k++) begin
-            int cancel;
             for (int j = 0; j < 5; j++) begin
                 bursts[j] = send_burst(j, 1'b1);
             end
@@ -420,18 +423,29 @@
             end
             wait_done(bursts[0], 20000);
 
-            // A cancel in flight at the reset
+            // Start one cancel and queue three behind it in the same partition
             write_encoded(b_part[bursts[0]], 200, 16'h0000);
             wait_writes();
-            cancel = new_cancel(bursts[0], 0, -1);
-            send_packet(cancel_packet(b_index[bursts[0]], b_gen[bursts[0]], 1'b0, 0, 1, 200, 0, 0), -1);
+            for (int j = 0; j < 4; j++) begin
+                cancels[j] = new_cancel(bursts[0], j, -1);
+                send_packet(cancel_packet(b_index[bursts[0]], b_gen[bursts[0]], 1'b0, j, 1, 200, 0, 0), -1);
+            end
 
             wait_words(70);
             wait_word_boundary();
             wait_core(k);
             old_index = b_index[bursts[4]];
             old_generation = b_gen[bursts[4]];
-            progress($sformatf("rst_smp_n asserted %0d cycles after a sample word", k));
+            cancel_index = b_index[bursts[0]];
+            cancel_generation = b_gen[bursts[0]];
+            waiting = 0;
+            for (int j = 0; j < 4; j++) begin
+                waiting += k_open[cancels[j]];
+            end
+            if (waiting < 2) begin
+                abort_run($sformatf("only %0d of four cancels still open at the reset", waiting));
+            end
+            progress($sformatf("rst_smp_n asserted %0d cycles after a sample word, %0d cancels open", k, waiting));
 
             // Queue stale DROPs that cross the restart, each counted once as a stale reference
             for (int j = 0; j < 8; j++) begin
@@ -453,17 +467,23 @@
             send_refused_cancel(old_index, old_generation, 1'b0, 0, 1, 0, ERR_STALE);
             expected_errors[ERR_STALE]++;
             send_packet(drop_packet(old_index, old_generation), -1);
+            send_refused_cancel(cancel_index, cancel_generation, 1'b0, 1, 1, 200, ERR_STALE);
             wait_words(8);
             check_chip_time($sformatf("after sample reset %0d", k), 0);
         end
 
-        // A burst after the last reset
+        // Bursts and a cancel after the last reset
         for (int j = 0; j < 5; j++) begin
             bursts[j] = send_burst(j, 1'b1);
         end
         for (int j = 0; j < 5; j++) begin
             wait_done(bursts[j], 20000);
         end
+        write_encoded(b_part[bursts[0]], 200, 16'h0000);
+        wait_writes();
+        cancels[0] = new_cancel(bursts[0], 0, 0);
+        send_packet(cancel_packet(b_index[bursts[0]], b_gen[bursts[0]], 1'b0, 0, 1, 200, 0, 0), -1);
+        wait_cancel(cancels[0], 6000);
         check_errors("after the sample resets");
     endtask
 
@@ -781,6 +801,7 @@
         int partition;
         int cancel;
         int long_cancel;
+        int stop;
         logic [31:0] used;
         logic [63:0] packet;
 
@@ -893,12 +914,24 @@
         send_refused_cancel(b_index[shorts[253]], b_gen[shorts[253]], 1'b0, 0, 1, 30, ERR_CANCEL);
         check_errors("refused cancels");
 
-        // Never-decoded bursts expire
+        // Let the never-decoded bursts expire, stopping the samples one word before the last four do
         progress("waiting for the short bursts to expire");
-        for (int k = 0; k < 254; k++) begin
+        stop = burst_field(b_def[shorts[250]], F_LAST_WORD) + WINDOW_WORDS;
+        wait_words(stop);
+        smp_enable = 1'b0;
+        if (smp_count != 4 * stop) begin
+            abort_run($sformatf("sample stream stopped at sample %0d, expected %0d", smp_count, 4 * stop));
+        end
+        for (int k = 0; k < 250; k++) begin
             wait_until_free(shorts[k], 40000);
         end
         wait_until_free(overwritten, 40000);
+
+        // Expire the last four one at a time behind a held link
+        for (int k = 250; k < 254; k++) begin
+            expire_held(shorts[k]);
+        end
+        smp_enable = 1'b1;
         if (!b_in_use[long_burst]) begin
             fail("the long burst lost its entry");
         end
@@ -926,6 +959,45 @@
         end
         check_errors("after expiry");
         check_table_used("end");
+    endtask
+
+    // Expiry of one burst while the link is held
+    task automatic expire_held(int b);
+        int expiry_word = burst_field(b_def[b], F_LAST_WORD) + WINDOW_WORDS + 1;
+        longint released;
+        longint latency;
+
+        // Hold the link behind two ERROR packets
+        out_ready_mode = 1;
+        send_bad_burst({2'd3, 62'd0}, ERR_BAD);
+        wait_inbound_empty();
+        wait_core(20);
+        send_bad_burst({2'd3, 62'd0}, ERR_BAD);
+        wait_inbound_empty();
+
+        // Write the word that overwrites the burst's last word, then keep the link held
+        smp_enable = 1'b1;
+        wait_words(expiry_word);
+        smp_enable = 1'b0;
+        wait_core(2000);
+
+        // Release the link. The report has waited as a flag and must leave right behind the two ERROR packets.
+        released = core_cycle;
+        out_ready_mode = 0;
+        while (!b_expired[b]) begin
+            if (core_cycle > released + 4000) begin
+                abort_run($sformatf("no EXPIRED for index %0d generation %0d after the link was released",
+                                    b_index[b], b_gen[b]));
+            end
+            @(negedge clk_core);
+        end
+        latency = core_cycle - released;
+        progress($sformatf("index %0d generation %0d expired behind a held link, reported %0d cycles after the release",
+                           b_index[b], b_gen[b], latency));
+        if (latency > EXPIRY_LATENCY) begin
+            fail($sformatf("EXPIRED for index %0d came %0d cycles after the link was released, limit %0d", b_index[b],
+                           latency, EXPIRY_LATENCY));
+        end
     endtask
 
     // Cancel checks, stale references and malformed packets
