@@ -12,14 +12,18 @@ proc routing_setup {} {
     uplevel #0 [list source $::env(PROJECT_ROOT)/flow/grt_layers.tcl]
 }
 
-# Antennas that the detailed router left: up to three rounds of repair, each routed again, then the report
-proc antenna_rounds {drc_report antenna_report} {
+# Antennas that the detailed router left: up to three rounds of repair, each routed again, then the report. A stage
+# may name a command to run ahead of each route (prepare).
+proc antenna_rounds {drc_report antenna_report {prepare {}}} {
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
         remove_fillers
         repair_antennas
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         global_connect
+        if {$prepare ne ""} {
+            uplevel #0 $prepare
+        }
         detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
         incr rounds
     }
