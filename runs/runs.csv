@@ -31,3 +31,6 @@ despreader-eco-1,2026-12-23,ECO trial,0.685,0.000,0.057,not run,0,not recorded
 top-route-1,2026-12-24,routing,-2.711,-779.428,-0.700,0 in both whole routes,0 router violations; 1 antenna net,1050460
 top-signoff-1,2026-12-24,sign-off,-3.646,-1879,-1.091,0,0 in the main decks; extra rules not ended,1050460
 checks-4,2026-12-24,own checks,-3.646,not run,-0.691,not run,not run,1050460
+top-route-2,2026-12-24,routing,-1.566,-343.897,-0.311,0 in both whole routes,0 router violations; 0 antenna nets,1059457
+top-signoff-2,2026-12-24,sign-off,-2.254,-1038,-0.745,0,0 in the main decks,1059457
+checks-5,2026-12-24,own checks,-2.254,not run,-0.148,not run,not run,1059457

@@ -100,13 +100,6 @@ to = ["u_writer.pending_count", "u_writer.pending_fresh", "u_writer.wr_data"]
 modes = ["func"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written, and it stays unchanged until the synchronized read pointer frees it"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_lockup_*"]
-to = ["u_part*.scan_in"]
-modes = ["func"]
-reason = "scan path: in func the scan enable is held low, so no partition flop takes its scan input, and the lockup latches' outputs are never captured"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

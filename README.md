@@ -10,41 +10,41 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `doc/specification.rst`, the ports, packets and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![Top level routed, run top-route-1: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) in the channel between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route1.png)
+![Top level routed, run top-route-2: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) in the channel between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route2.png)
 
 The partition is routed and signs off (`SIGNOFF PASS`, 29 checks), rebuilt
 from a clean tree with the same figures (despreader-route-4). The top is
-routed for the first time, with no routing violation and its GDS
-(top-route-1), and has had its first sign-off run (top-signoff-1): it does
-not sign off. It misses setup by 3.6 ns, chiefly because its boundary
-registers clock 2 ns after the registers they feed and because no repair
-has yet seen its routed nets, and it misses hold on the decoder inputs.
-The RTL is frozen (see below), with the top's size and idle power standing
-as the reasons for the first change after the freeze.
+routed with no routing or antenna violation and its GDS (top-route-2), and
+does not sign off (top-signoff-2): it misses setup by 2.3 ns inside its own
+trees, recovery on the boundary registers' resets, and hold at partition 3's
+boundary and on partition 1's decoder outputs. Its DRC (the kit's main
+rules), LVS, RTL comparison, equivalence, crossings, power and IR drop
+pass. The RTL is frozen (see below), with the top's size and idle power
+standing as the reasons for the first change after the freeze.
 
 ## Targets and results
 
-Figures name the run that made them; run records are in `runs/`. The builds: despreader-route-4 at commit 0eae498 (its route stage built again later on 3 threads, byte-identical), top-route-1 at 941ea0e; top-signoff-1 and checks-4 ran on those builds with the sign-off configuration and check scripts of 864d1ac.
+Figures name the run that made them; run records are in `runs/`. The builds: despreader-route-4 at commit 0eae498 (its route stage built again later on 3 threads, byte-identical), top-route-2 at 06c0d14; top-signoff-2 and checks-5 ran on those builds with the sign-off configuration and check scripts of this commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | despreader-route-4, 0eae498 |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`; what failed is listed in `signoff/pending` | top-signoff-1 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.426 ns (sign-off, worst of both modes and all corners); top -3.646 ns (sign-off, func slow, 2,520 endpoints), from partition 3's boundary registers into the control unit's entry table | despreader-route-4, top-signoff-1 |
-| `clk_dec`, `clk_smp` setup | met | partition within the figure above; top `clk_dec` +1.823 ns, `clk_smp` +14.506 ns (flow's extraction) | despreader-route-4, top-route-1 |
-| Hold at slow, typical and fast, both modes, flat | met | partition +0.048 ns (sign-off, every mode and corner); top -1.091 ns at func slow on the decoder inputs at the partitions' pins, -0.855 ns in shift on partition outputs into boundary registers (sign-off); flat, -0.691 ns at func slow and -1.058 ns in shift, both at the top's boundary or along a chain into a partition, and -0.083 ns on the decoder side inside a partition | despreader-route-4, top-signoff-1, checks-4 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12% (523 cells); top 1.36% (871 cells); 1.18% in total with four partitions | checks-4, `make hold-area` |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.237 ns mean, 2.390 ns latest at slow; top 3.954 ns mean, 5.848 ns latest at slow with the partitions' pins at 1.91 to 2.53 ns (missed); flat 6.175 ns latest at slow (missed) | despreader-route-4, top-route-1, checks-4 |
-| Skew | 0.7 ns in a partition, 0.8 ns flat | partition 0.381 ns; top 2.848 ns spread at slow (missed); flat 3.067 ns at slow (missed) | despreader-route-4, top-route-1, checks-4 |
-| Idle power | at most 15% of full load | 23.5% in total (missed): partition 6.4%, top 71.8%, whose control unit (4,050 registers) and sample writer run free | checks-4, `make idle-power` |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`; what failed is listed in `signoff/pending` | top-signoff-2 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.426 ns (sign-off, worst of both modes and all corners); top -2.254 ns (sign-off, func slow, 2,076 endpoints), from the window's slot register into its reader data registers, launched 1.4 ns after the capture | despreader-route-4, top-signoff-2 |
+| `clk_dec`, `clk_smp` setup | met | partition within the figure above; top `clk_smp` +14.513 ns, `clk_dec` +1.073 ns (flat) | despreader-route-4, checks-5 |
+| Hold at slow, typical and fast, both modes, flat | met | partition +0.048 ns (sign-off, every mode and corner); top -0.745 ns at func slow from partition 3's outputs into its boundary registers, -0.226 ns on partition 1's decoder outputs (sign-off); flat, -0.148 ns at func slow, -0.181 ns on the decoder outputs and -0.378 ns in shift at a synchronizer of partition 3 reached along its chain | despreader-route-4, top-signoff-2, checks-5 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12% (523 cells); top 2.27% (1,465 cells); 1.42% in total with four partitions | checks-5, `make hold-area` |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.237 ns mean, 2.390 ns latest at slow; top 3.930 ns mean, 5.350 ns latest at slow with the partitions' pins at 1.97 to 2.12 ns (missed); flat 5.579 ns latest at slow (missed) | despreader-route-4, top-route-2, checks-5 |
+| Skew | 0.7 ns in a partition, 0.8 ns flat | partition 0.381 ns; top 2.496 ns spread at slow (missed); flat 2.630 ns at slow (missed) | despreader-route-4, top-route-2, checks-5 |
+| Idle power | at most 15% of full load | 23.4% in total (missed): partition 6.4%, top 71.2%, whose control unit and sample writer run free | checks-5, `make idle-power` |
 | Starting utilization | 53% partition, 52% top | 53.2% partition, 45.5% top (missed: the partition row sets the outline) | despreader-place-3, top-place-7 |
-| Channels between partitions | at most 40 um | 39.84 um, all three | checks-4 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top 0.20% on VDD and 0.19% on VSS, fed over all its TopMetal2 pins | despreader-route-4, top-signoff-1 |
-| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-4, top-signoff-1 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | all 12 runs pass at both levels, on RTL and on both netlists (gatesim); lines 99.6% and branches 99.1% at the top, 99.8% and 99.5% in the partition; mutants pass at both levels | `make ci`, top-signoff-1 |
-| Scan shift, 0011 flush | every chain | all 8 top chains through the partitions, and both partition chains, shift the pattern out unchanged | checks-4, `make scan-sim` |
+| Channels between partitions | at most 40 um | 39.84 um, all three | checks-5 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top 0.25% on VDD and on VSS, fed over all its TopMetal2 pins | despreader-route-4, top-signoff-2 |
+| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-4, top-signoff-2 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | all 12 runs pass at both levels, on RTL and on both netlists (gatesim); lines 99.6% and branches 99.1% at the top, 99.8% and 99.5% in the partition; mutants pass at both levels (top 27 of 30 and 20 of 20) | `make ci`, top-signoff-2 |
+| Scan shift, 0011 flush | every chain | all 8 top chains through the partitions, and both partition chains, shift the pattern out unchanged | checks-5, `make scan-sim` |
 | Partition size | about 17,000 cells; `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12, buffers and ties included; the size check (51,000 logic cells) passes | despreader-route-4 |
-| Top size | about 14,000 cells; size check 42,000 logic cells | 50,699 logic cells (missed) | top-signoff-1 |
+| Top size | about 14,000 cells; size check 42,000 logic cells | 50,484 logic cells (missed) | top-signoff-2 |
 
 ## Status
 
@@ -54,40 +54,33 @@ freeze section), the reference model, the self-checking testbench with
 99% line coverage, the constraints of both modes, and the flow from
 synthesis to GDS with its own stages for scan, floorplan, power grid,
 placement, clock trees, routing, final database and views. The partition
-signs off. The top is routed with no routing violation and its global
-route has no overflow (DR-11). The scan shift and four-state reset
+signs off. The top is routed with no routing or antenna violation and its
+global route has no overflow (DR-11). The scan shift and four-state reset
 simulations pass on both levels.
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- the top's sign-off (top-signoff-1): setup, hold, recovery, electrical
-  rules, clock slew and scan-clock port skew, one antenna net, and the RTL
-  comparison, and equiv on the partitions' scan inputs, each with its
-  figure in `signoff/pending`. LVS, power, IR drop, crossings, gatesim,
-  coverage and mutants pass. The kit's wells, front-end and back-end DRC
-  decks found no marker on the top's GDS; the part with the extra rules
-  had not ended at the landing, so the `drc` check has no verdict yet;
-- the timing ECO on the routed database (`make vsr_top.eco`) has not yet
-  written a database at the top: run in full, its repairs read setup at
-  -0.668 ns before routing (against -2.711 ns) and met hold on every
-  endpoint but the decoder inputs, and it routed
-  the touched nets with no violation, but its first antenna round stopped
-  on congested guides (DRT-0352, top-route-1);
-- the top's boundary registers are padded behind their partitions' pins in
-  whole delay cells from a partition latency of 1.54 ns, a figure of an
-  earlier faulty report; they clock up to 2 ns after the registers they
-  feed (top-route-1);
-- the decoder inputs' hold: their nets from the port to the partition pin
-  carry no cell, so no repair can delay them. Sign-off reads -1.091 ns
-  and flat timing -0.083 ns at slow, because the ports' budget counts from
-  the mean of the registers each analysis sees: at the top alone, its own
-  seven `clk_dec` registers, clocked 1.5 ns before the partitions'
-  decoder-side registers (checks-4);
-- the top's clock tree: 5.85 ns latest and 2.85 ns of spread at the slow
-  corner against 3.0 and 0.8 ns; the partitions' `clk_core` pins at 1.91
-  to 2.53 ns against 1.1 ns;
-- the top's size (50,699 logic cells against 42,000) and idle power
-  (23.5% of full load against 15%, since the control unit has no clock
+- the top's sign-off (top-signoff-2): setup (-2.254 ns), hold at
+  partition 3's boundary (-0.745 ns) and on partition 1's decoder outputs
+  (-0.226 ns), recovery on the boundary registers' resets (-1.299 ns),
+  electrical rules, and clock slew at one lockup latch. DRC with the kit's
+  main rules, LVS, equiv, rtl, crossings, antenna, power, IR drop,
+  gatesim, coverage and mutants pass. The extra DRC rules are not run on
+  the top, as at a release of a design of its size;
+- the top's own clock trees spread 2.5 ns at slow: the window's gated
+  branches and the boundary registers are the latest, and the partitions'
+  `clk_core` pins stand at 1.97 to 2.12 ns against 1.1 ns;
+- no repair has run on the top's routed wires. The ECO stage
+  (`make vsr_top.eco`) now runs to its end, but on top-route-1 its
+  repairs made the routed timing worse (-4.729 ns against -2.711 ns),
+  because the nets it adds have no parasitics in its session, and sizing
+  alone could not be run (top-route-2). The final database is the route
+  stage's;
+- the branch `tree-balance` holds the next tree-stage changes (balanced
+  partition pins of each kind, SRAM chains behind buffers of their own,
+  chain 1's order), not yet run;
+- the top's size (50,484 logic cells against 42,000) and idle power
+  (23.4% of full load against 15%, since the control unit has no clock
   gate yet) are the reasons for the first RTL change after the freeze;
 - the top's starting utilization of 45.5% against 52%: the partitions'
   row sets the outline.
