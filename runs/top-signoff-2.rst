@@ -11,6 +11,12 @@ entries below were brought up to date, wrote the figures to
 
     SIGNOFF FAIL vsr_top (not signed off): 22 passed; failed: equiv, rtl, crossings, antenna, record; open: size, slack, clocks, electrical; not applicable: frozen, rebuilt, faults
 
+The run with ``--record``, after the changes below:
+
+::
+
+    SIGNOFF OPEN vsr_top (not signed off): 26 passed; open: size, slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
 The failures of the first run were all in the configuration, not the
 design:
 
