@@ -26,3 +26,7 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.5]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1451615

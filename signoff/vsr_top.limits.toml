@@ -64,3 +64,7 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_sf256_symbol_cycles"
 max = 128
+
+[[goal]]
+figure = "die_area_um2"
+max = 10391603
