@@ -10,7 +10,7 @@ export NUM_CORES ?= 8
 STAGES := $(MAKE) --no-print-directory -f flow/stages.mk
 
 .PHONY: all vsr_despreader vsr_top signoff signoff-vsr_despreader signoff-vsr_top checks checks-bad handoff \
-	ci-flow ci-early ci-floorplan
+	ci-flow ci-early ci-floorplan rc-calibration
 
 all: vsr_despreader vsr_top
 
@@ -52,6 +52,30 @@ checks-bad:
 
 signoff: signoff-vsr_despreader signoff-vsr_top
 	$(MAKE) --no-print-directory checks
+
+# Wire model calibration: the tree and global-route stages' estimates of a routed level against sign-off's extraction,
+# under the platform's figures and the flow's own (flow/rc.tcl)
+CAL_LEVEL ?= vsr_top
+CAL_SPEF ?= $(BUILD_ROOT)/signoff/$(CAL_LEVEL)/parasitics/slow_1p08V_125C.spef
+CAL_PLATFORM_CLOCK_LAYER ?= $(if $(filter vsr_top,$(CAL_LEVEL)),Metal5,)
+CAL := $(BUILD_ROOT)/rc_calibration/$(CAL_LEVEL)
+CAL_STAGE = PROJECT_ROOT=$(CURDIR) $(STAGES) LEVEL=$(CAL_LEVEL) SCRIPT=scripts/rc_calibration.tcl \
+	CAL_PLATFORM_CLOCK_LAYER=$(CAL_PLATFORM_CLOCK_LAYER)
+rc-calibration:
+	test -r $(CAL_SPEF)
+	mkdir -p $(CAL)
+	$(CAL_STAGE) CAL_ODB=$(BUILD_ROOT)/$(CAL_LEVEL)/final.odb CAL_SPEF=$(CAL_SPEF) CAL_OUT=$(CAL)/routed script \
+	    > $(CAL)/routed.log 2>&1 & \
+	for rc in platform flow; do \
+	    $(CAL_STAGE) CAL_ODB=$(BUILD_ROOT)/$(CAL_LEVEL)/6_cts.odb CAL_SPEF= CAL_RC=$$rc CAL_ESTIMATE=placement \
+	        CAL_OUT=$(CAL)/cts_$$rc script > $(CAL)/cts_$$rc.log 2>&1 & \
+	    $(CAL_STAGE) CAL_ODB=$(BUILD_ROOT)/$(CAL_LEVEL)/7_grt.odb CAL_SPEF= CAL_RC=$$rc CAL_ESTIMATE=global_routing \
+	        CAL_OUT=$(CAL)/grt_$$rc script > $(CAL)/grt_$$rc.log 2>&1 & \
+	done; \
+	wait
+	python3 scripts/rc_calibration.py --routed-spef $(CAL_SPEF) --routed $(CAL)/routed --grt $(CAL)/grt_platform \
+	    --estimate "tree, platform=$(CAL)/cts_platform" --estimate "tree, flow=$(CAL)/cts_flow" \
+	    --estimate "route, platform=$(CAL)/grt_platform" --estimate "route, flow=$(CAL)/grt_flow" | tee $(CAL)/report.txt
 
 # Single stages, for example 'make vsr_despreader.floorplan'
 vsr_despreader.%:

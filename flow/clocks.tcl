@@ -270,7 +270,6 @@ proc hang_pin {inst_name pin net target early name {measured ""}} {
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
     set repeater_master [[ord::get_db] findMaster [chain_setting CLOCK_CHAIN_BUFFER sg13g2_buf_8]]
     set spacing [chain_setting CLOCK_CHAIN_SPACING 400]
-    set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
     if {$measured eq ""} {
         set measured $inst_name/$pin
     }
@@ -332,32 +331,9 @@ proc hang_pin {inst_name pin net target early name {measured ""}} {
         set clock [lindex [dict keys [pin_latency $measured]] 0]
         set target [expr {[register_mean $clock] - $early}]
     }
-    set latency [slow_latency $measured]
-    set start $latency
 
     # Add delay cells ahead of the root buffer until the target is reached
-    set count 2
-    while {$latency < $target - 0.05 && $count < 30} {
-        set step 1
-        if {$count >= 4} {
-            set each [expr {max(0.05, ($latency - $start) / ($count - 2))}]
-            set step [expr {min(8, max(1, int(0.7 * ($target - $latency) / $each)))}]
-        }
-        for {set added 0} {$added < $step} {incr added} {
-            set cell [odb::dbInst_create $block $delay_master "${name}_$count"]
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            set link [odb::dbNet_create $block "${name}_${count}_net"]
-            $link setSigType CLOCK
-            [$first findITerm A] disconnect
-            [$first findITerm A] connect $link
-            [$cell findITerm A] connect $net
-            [$cell findITerm X] connect $link
-            set first $cell
-            incr count
-        }
-        set latency [slow_latency $measured]
-    }
+    lassign [delay_chain $name 2 $measured $target [$net getName]] count latency
     return [list $count $latency $target [$net getName]]
 }
 
@@ -527,8 +503,33 @@ proc attach_macro_clock_pins {pins} {
         incr index
     }
 
+    # Bring each kind of partition pin to the latest of its kind
+    # The decoder pins' chains run round the partitions to their south edges and differ in length: hung at their
+    # partitions' core pin latency, they came out 1.03 to 1.89 ns once routed, and the earliest partition's decoder
+    # outputs missed hold (top-route-2).
+    set latest {}
+    foreach chain $chains {
+        lassign $chain measured name
+        if {![string match block_clk_* $name]} continue
+        set pin [lindex [split $measured /] 1]
+        set latency [slow_latency $measured]
+        if {![dict exists $latest $pin] || $latency > [dict get $latest $pin]} {
+            dict set latest $pin $latency
+        }
+    }
+    set balanced {}
+    foreach chain $chains {
+        lassign $chain measured name count target root
+        if {[string match block_clk_* $name]} {
+            set target [dict get $latest [lindex [split $measured /] 1]]
+            lassign [delay_chain $name $count $measured $target $root] count latency
+            puts [format "clocks: %s at %.3f ns through %d cells (target %.3f)" $measured $latency $count $target]
+        }
+        lappend balanced [list $measured $name $count $target $root]
+    }
+
     global_connect
-    return $chains
+    return $balanced
 }
 
 # Latency of the active (rising) edge at one pin: {clock {corner ns}}
@@ -684,9 +685,8 @@ proc median_pin {pins} {
 }
 
 # Hang the clock gates back on their clock's root. A partition's gate drives the partition's clock pin through one
-# buffer, and its boundary registers through delay cells worth the partition's own insertion, so that they clock no
-# earlier than the partition's registers. The four partition pins are then brought to the latest of them.
-# Every other gate is hung so that its registers meet the free-running registers' mean. Returns the chains, as
+# buffer, and its boundary registers through delay cells. The four partition pins are then brought to the latest of
+# them. Every gate's registers, boundary registers included, meet the free-running registers' mean. Returns the chains, as
 # attach_macro_clock_pins does.
 proc attach_clock_gates {gates macro_pins clock} {
     set block [ord::get_db_block]
@@ -720,7 +720,6 @@ proc attach_clock_gates {gates macro_pins clock} {
             lappend branches $group_net
         }
     }
-    set internal [dict get $::env(BLOCK_CLOCK_LATENCY) $clock]
     set chains {}
     set partition_chains {}
     foreach gate_name $gates {
@@ -763,20 +762,23 @@ proc attach_clock_gates {gates macro_pins clock} {
         [$pin_buffer findITerm X] connect $pin_net
         [[$block findInst $part_name] findITerm $pin] connect $pin_net
 
-        # Delay the boundary registers until they clock the partition's own insertion after its pin: long delay
-        # cells first, then shorter ones and buffers, in front of the strong buffer
+        # Delay the boundary registers to the free-running registers' mean: long delay cells first, then shorter
+        # ones and buffers, in front of the strong buffer. The partition's pin plus its own insertion lies beyond
+        # the level's 3.0 ns, so the boundary registers clock ahead of the partition's registers, and hold repair
+        # covers the partition's outputs into them. Padded to the partition's insertion after the pin, they were
+        # the top's latest registers at 5.8 ns (top-route-2).
         estimate_parasitics -placement
         set pads 0
-        set lag [expr {[mean_latency $sinks] - [slow_latency $partition_pin]}]
-        while {$lag < $internal - 0.03 && $pads < 30} {
-            pad_load [$drive findITerm A] "${name}_boundary_$pads" [gap_master [expr {$internal - $lag}]]
+        set boundary [mean_latency $sinks]
+        while {$boundary < $target - 0.03 && $pads < 30} {
+            pad_load [$drive findITerm A] "${name}_boundary_$pads" [gap_master [expr {$target - $boundary}]]
             incr pads
             estimate_parasitics -placement
-            set lag [expr {[mean_latency $sinks] - [slow_latency $partition_pin]}]
+            set boundary [mean_latency $sinks]
         }
         set latency [slow_latency $partition_pin]
-        puts [format "clocks: %s at %.3f ns, its boundary registers %.3f ns later through %d cells (target %.3f)" \
-            $partition_pin $latency $lag $pads $internal]
+        puts [format "clocks: %s at %.3f ns, its boundary registers at %.3f ns through %d cells (target %.3f)" \
+            $partition_pin $latency $boundary $pads $target]
         lappend partition_chains [list $partition_pin $name $count $latency $root_name]
     }
 

@@ -19,13 +19,6 @@ if {[info exists ::env(BLOCK_CLOCK_LATENCY)]} {
     }
 }
 
-# Estimate clock wires on the layer that global routing keeps them on
-proc clock_wire_rc {} {
-    if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
-        set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-    }
-}
-clock_wire_rc
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 
 # Take the SRAM and partition clock pins off their nets, so that the builder balances the registers alone. They
@@ -78,8 +71,7 @@ lappend chains {*}[attach_macro_clock_pins $macro_pins]
 # Propagated clocks and port budgets from the built tree
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
-source $::env(PLATFORM_DIR)/setRC.tcl
-clock_wire_rc
+source $::env(PROJECT_ROOT)/flow/rc.tcl
 set_propagated_clock [all_clocks]
 detailed_placement
 

@@ -31,9 +31,10 @@ puts "$::env(LEVEL): wrote final.odb"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/final.spef
-# Read the parasitics back before reporting: with several corners loaded, timing on the session's own extraction read
-# the partition's setup as +2.547 ns and fast hold as -0.146 ns, and on the same parasitics read back as +0.685 ns and
-# +0.057 ns, much nearer sign-off's +0.426 ns and +0.048 ns (despreader-route-4). Why the two differ is not known.
+# Read the parasitics back before reporting, since extract_parasitics does not annotate the timer. Without the read,
+# the partition's setup read +2.547 ns and its fast hold -0.146 ns, on pin loads alone, and with it +0.685 ns and
+# +0.057 ns, near sign-off's +0.426 ns and +0.048 ns (despreader-route-4). A session with one corner and no
+# parasitics at all gives the same figures as one that only extracted (rc-calibration).
 read_spef $::env(LEVEL_DIR)/final.spef
 report_stage final
 report_tree final

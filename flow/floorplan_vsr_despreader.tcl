@@ -6,7 +6,7 @@ source $::env(PROJECT_ROOT)/flow/setup.tcl
 read_verilog $::env(LEVEL_DIR)/1_synth.v
 link_design vsr_despreader
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/rc.tcl
 
 # Remove the synthesis buffers
 remove_buffers

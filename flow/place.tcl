@@ -55,6 +55,14 @@ if {[llength $direct_buffers] > 0} {
     set_dont_touch [get_nets $direct_nets]
 }
 
+# Rebuild the reset synchronizers' distribution as placed trees
+# repair_design alone strung the core reset to 5,000 pins through chains of small buffers, 8.7 ns long, and recovery
+# at the boundary registers missed by 1.3 ns (top-signoff-2).
+if {[info exists ::env(RESET_TREE_SOURCES)]} {
+    source $::env(PROJECT_ROOT)/flow/reset_tree.tcl
+    reset_trees $::env(RESET_TREE_SOURCES)
+}
+
 # Repair electrical rules and setup
 estimate_parasitics -placement
 # Free test_mode while repairing, so that its net to the clock gates and bypass muxes is buffered too.

@@ -32,7 +32,7 @@ proc read_stage {stage {built 0}} {
     }
     # Free the scan enable, so that repair buffers its net. The resizer leaves nets under case analysis alone.
     unset_case_analysis [get_ports scan_en]
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(PROJECT_ROOT)/flow/rc.tcl
 }
 
 # Before the tree, a partition's timing view still carries its own clock tree's latency, while the top's registers

@@ -28,7 +28,7 @@ ORFS_WORK := $(LEVEL_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(LEVEL)/base
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAMP := flow/stamp.sh
-FLOW := flow/setup.tcl flow/tracks.tcl flow/$(LEVEL).layout.mk
+FLOW := flow/setup.tcl flow/rc.tcl flow/tracks.tcl flow/$(LEVEL).layout.mk
 
 .PHONY: synth floorplan scan pdn place cts grt grt-diagnose route eco final gds views image gate floorplan-check floorplan-check-bad check-part FORCE
 synth: $(D)/1_synth.v
@@ -59,7 +59,7 @@ $(D)/pdn.stamp: $(D)/scan.stamp FORCE
 	@$(STAMP) $@ $< flow/pdn_$(LEVEL).tcl
 
 $(D)/place.stamp: $(D)/pdn.stamp FORCE
-	@$(STAMP) $@ $< flow/place.tcl flow/stitch.tcl flow/chains_$(LEVEL).tcl flow/report.tcl
+	@$(STAMP) $@ $< flow/place.tcl flow/stitch.tcl flow/reset_tree.tcl flow/chains_$(LEVEL).tcl flow/report.tcl
 
 $(D)/cts.stamp: $(D)/place.stamp FORCE
 	@$(STAMP) $@ $< flow/cts.tcl flow/clocks.tcl flow/$(LEVEL).cts.mk $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
@@ -180,3 +180,8 @@ check-part:
 	$(OPENROAD) flow/check_floorplan.tcl
 
 FORCE:
+
+# One script in the level's settings, for the project's own analyses of its stages
+.PHONY: script
+script:
+	$(OPENROAD) $(SCRIPT)

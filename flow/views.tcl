@@ -24,6 +24,12 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# Read the extraction back before writing the model
+# extract_parasitics does not annotate the timer: views written straight after it carried no wire load, and put the
+# partition's clk_core insertion at 1.76 ns latest where its routed parasitics give 2.51 ns (despreader-route-4).
+write_spef $views/$::env(LEVEL)_$corner.spef
+read_spef $views/$::env(LEVEL)_$corner.spef
+
 # Leave source latency to the top
 set_clock_latency -source 0 [all_clocks]
 

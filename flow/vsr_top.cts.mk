@@ -1,7 +1,8 @@
 # Top clock tree and repair settings
 
 # Register insertion targets at the slow corner, in ns or as another clock's mean, and the SRAM clock pins' lead
-export CLOCK_TREE_TARGETS = clk_core 2.9 clk_smp clk_core clk_dec clk_core
+# The core registers' mean stands 0.2 ns inside the level's 3.0 ns, the latest register's usual lead on the mean.
+export CLOCK_TREE_TARGETS = clk_core 2.8 clk_smp clk_core clk_dec clk_core
 export MACRO_CLOCK_EARLY = 0.8
 
 # Hold margin of every repair, against the gap between the flow's parasitics and sign-off's extraction
@@ -16,10 +17,8 @@ export CLOCK_NDR = none
 # Hang the root clock gates by hand: the partitions' gates at their pins, the others to the registers' mean
 export CLOCK_GATE_CHAINS = 1
 
-# Clock wires run on Metal4 and above, and the tree stage estimates them on Metal5. The kit's clock estimate has
-# four times Metal5's resistance, which put the 2 mm chain to partition 0 at 2.84 ns instead of 1.68 ns.
+# Clock wires run on Metal4 and above
 export CLOCK_ROUTING_LAYERS = Metal4-TopMetal1
-export CLOCK_WIRE_LAYER = Metal5
 
 # Chains to the partitions, gates and SRAMs: a buffer of 16 every 800 um. With a buffer of 8 every 400 um each stage
 # took about 0.2 ns at the slow corner, and the 2.4 mm chain to partition 0's gate 1.4 ns (top-route-1).
@@ -28,3 +27,11 @@ export CLOCK_CHAIN_SPACING = 800
 
 # The top's own clk_dec registers clock with the partitions' decoder-side registers
 export CLOCK_REGISTERS_WITH_BLOCKS = clk_dec
+
+# SRAM chains hang behind strong buffers at the root, up to 8 on each: on the root itself the nine SRAM chains gave
+# the core clock mux 11 loads against the library's fanout limit of 8 (top-route-1)
+export CLOCK_MACRO_BRANCH = 8
+
+# Clock wire estimate of the tree stage, in ohm and fF per um of span: the top's routed and extracted clock chains
+# (top-route-2), where the tree stage had used Metal5's figures and read the chains' wires at half their capacitance
+export CLOCK_WIRE_RC = 0.82 0.207

@@ -24,3 +24,6 @@ export PLACE_DENSITY = 0.65
 # clock pins and the tree stage puts behind them for the boundary registers. The earlier figures, 1.54 and 0.56 ns,
 # came from a report that extracted inside a session with several corners loaded.
 export BLOCK_CLOCK_LATENCY = clk_core 2.24 clk_dec 2.35
+
+# Reset synchronizers whose outputs get a placed tree
+export RESET_TREE_SOURCES = u_clock_reset/u_core_reset u_clock_reset/u_smp_reset u_clock_reset/u_dec_reset

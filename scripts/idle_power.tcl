@@ -35,8 +35,12 @@ if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
     puts "power: parasitics from $::env(POWER_SPEF)"
 } elseif {$routed > 0} {
+    # Write the extraction and read it back, since extract_parasitics does not annotate the timer
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join [file dirname $::env(POWER_VCD)] [file rootname [file tail $::env(POWER_ODB)]].spef]
+    write_spef $spef
+    read_spef $spef
     puts "power: parasitics extracted from $routed routed nets"
 } else {
     source $platform/setRC.tcl

@@ -49,8 +49,8 @@ foreach net [$block getNets] {
     }
 }
 if {$routed == $nets} {
-    # Written and read back: with both corners loaded, timing on the session's own extraction read the partition's
-    # insertion as 1.529 ns, and on the same parasitics read back as 2.237 ns (despreader-route-4)
+    # Written and read back, since extract_parasitics does not annotate the timer: without the read, the partition's
+    # insertion read 1.529 ns, its wires' load missing, against 2.237 ns (despreader-route-4)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     file mkdir $::env(CLOCKS_OUT)
