@@ -3,6 +3,7 @@
 module vsr_control (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              test_mode,
     input  logic              desc_in_valid,
     output logic              desc_in_ready,
     input  logic [63:0]       desc_in_data,
@@ -154,31 +155,39 @@ module vsr_control (
     logic [1:0]        report_op;
     logic [7:0]        report_index;
     logic              report_free;
+    logic              report_busy;
+    logic              ingress_read;
     logic [7:0]        ingress_read_index;
     logic              ingress_used;
     logic [1:0]        ingress_stage;
     logic              ingress_closing;
+    logic              report_read;
     logic [7:0]        report_read_index;
+    logic              report_read_grant;
     logic              report_accept;
     logic [1:0]        report_aux;
-    logic              report_closing;
-    logic [7:0]        done_read_index;
-    logic              done_closed;
+    logic              scan_read;
+    logic              scan_read_grant;
     logic              scan_candidate;
+    logic              commit_pending;
+    logic              wait_removed;
     logic [8:0]        used_count;
     logic [3:0]        partition_blank;
 
     vsr_entry_table u_entries (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .flush(time_restart),
         .ingress_valid(entry_valid),
         .ingress_op(entry_op),
         .ingress_index(entry_index),
         .ingress_factor(entry_factor),
         .ingress_free(entry_free),
+        .ingress_waiting(wait_removed),
         .dispatch_valid(commit_valid),
         .dispatch_index(commit_index),
+        .dispatch_pending(commit_pending),
         .fin_valid(sts_fin_valid & ~partition_blank),
         .fin_index(sts_fin_index),
         .fin_status(sts_fin_status),
@@ -186,20 +195,23 @@ module vsr_control (
         .report_op(report_op),
         .report_index(report_index),
         .report_free(report_free),
+        .report_busy(report_busy),
         .free_mask(free_mask),
         .wait_mask(wait_mask),
         .report_mask(report_mask),
+        .ingress_read(ingress_read),
         .ingress_read_index(ingress_read_index),
         .ingress_used(ingress_used),
         .ingress_stage(ingress_stage),
         .ingress_closing(ingress_closing),
+        .report_read(report_read),
         .report_read_index(report_read_index),
+        .report_read_grant(report_read_grant),
         .report_accept(report_accept),
         .report_aux(report_aux),
-        .report_closing(report_closing),
-        .done_read_index(done_read_index),
-        .done_closed(done_closed),
+        .scan_read(scan_read),
         .scan_read_index(scan_index),
+        .scan_read_grant(scan_read_grant),
         .scan_candidate(scan_candidate),
         .used_count(used_count)
     );
@@ -222,7 +234,6 @@ module vsr_control (
     logic [7:0]  hold_index;
     logic        lock_valid;
     logic [7:0]  lock_index;
-    logic        wait_removed;
     logic        enqueue_valid;
     cancel_t     enqueue_cancel;
     logic        queue_full;
@@ -269,6 +280,7 @@ module vsr_control (
         .entry_index(entry_index),
         .entry_factor(entry_factor),
         .entry_free(entry_free),
+        .read_request(ingress_read),
         .read_index(ingress_read_index),
         .read_used(ingress_used),
         .read_stage(ingress_stage),
@@ -427,7 +439,8 @@ module vsr_control (
         .job_grant(dispatch_job_grant),
         .correlator_busy(correlator_busy),
         .commit_valid(commit_valid),
-        .commit_index(commit_index)
+        .commit_index(commit_index),
+        .commit_pending(commit_pending)
     );
 
     // Expiry scan
@@ -437,6 +450,8 @@ module vsr_control (
         .flush(time_restart),
         .wr_ptr(wr_ptr),
         .scan_index(scan_index),
+        .scan_read(scan_read),
+        .scan_read_grant(scan_read_grant),
         .scan_candidate(scan_candidate),
         .cancel_hit(scan_query_hit),
         .hold_valid(hold_valid),
@@ -476,17 +491,16 @@ module vsr_control (
         .done_error(done_error),
         .done_other(done_other),
         .done_taken(done_taken),
-        .done_read_index(done_read_index),
-        .done_closed(done_closed),
         .expire_valid(expire_valid),
         .expire_index(expire_index),
         .expire_generation(expire_generation),
         .expire_taken(expire_taken),
         .report_mask(report_mask),
+        .report_read(report_read),
         .report_read_index(report_read_index),
+        .report_read_grant(report_read_grant),
         .report_accept(report_accept),
         .report_aux(report_aux),
-        .report_closing(report_closing),
         .report_query_hit(report_query_hit),
         .hold_valid(hold_valid),
         .hold_index(hold_index),
@@ -497,7 +511,8 @@ module vsr_control (
         .report_valid(report_valid),
         .report_op(report_op),
         .report_index(report_index),
-        .report_free(report_free)
+        .report_free(report_free),
+        .report_busy(report_busy)
     );
 
     assign report_query_index = report_read_index;

@@ -17,6 +17,7 @@ package vsr_control_pkg;
     localparam logic [1:0] REPORT_ACCEPT_SENT = 2'd0;
     localparam logic [1:0] REPORT_FINISH_SENT = 2'd1;
     localparam logic [1:0] REPORT_FREE = 2'd2;
+    localparam logic [1:0] REPORT_DONE = 2'd3;
 
     // Error counter positions, highest field of the ERROR packet first
     localparam int ERR_BAD_PACKET = 6;

@@ -39,7 +39,8 @@ module vsr_dispatch (
 
     // Entry update
     output logic                commit_valid,
-    output logic [7:0]          commit_index
+    output logic [7:0]          commit_index,
+    input  logic                commit_pending
 );
 
     import vsr_control_pkg::*;
@@ -120,7 +121,8 @@ module vsr_dispatch (
             entry_partition <= 2'd0;
             entry_word <= '0;
         end else begin
-            if (settle != 2'd0) begin
+            // Start the settle time once the table has taken the update
+            if (settle != 2'd0 && !commit_pending) begin
                 settle <= settle - 2'd1;
             end
             case (dispatch_state)
@@ -208,7 +210,7 @@ module vsr_dispatch (
     assign job_data = {entry_word[WORD_SEED +: 18], entry_word[WORD_FACTOR +: 2], entry_word[WORD_START +: 18],
         entry_word[WORD_PHASE + 2 +: 2], entry_word[WORD_AMPLITUDE +: 8], entry_word[WORD_LENGTH +: 8], entry_index};
 
-    assign lock_valid = dispatch_state != D_IDLE;
+    assign lock_valid = dispatch_state != D_IDLE || commit_pending;
     assign lock_index = entry_index;
     assign commit_valid = commit;
     assign commit_index = entry_index;

@@ -3,6 +3,7 @@
 module vsr_entry_table (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                test_mode,
     input  logic                flush,
 
     // Ingress updates
@@ -11,10 +12,12 @@ module vsr_entry_table (
     input  logic [7:0]          ingress_index,
     input  logic [1:0]          ingress_factor,
     input  logic                ingress_free,
+    input  logic                ingress_waiting,
 
     // Dispatch updates
     input  logic                dispatch_valid,
     input  logic [7:0]          dispatch_index,
+    output logic                dispatch_pending,
 
     // Partition status
     input  logic [3:0]          fin_valid,
@@ -26,24 +29,28 @@ module vsr_entry_table (
     input  logic [1:0]          report_op,
     input  logic [7:0]          report_index,
     input  logic                report_free,
+    output logic                report_busy,
 
     // Search masks
     output logic [255:0]        free_mask,
     output logic [2:0][255:0]   wait_mask,
     output logic [255:0]        report_mask,
 
-    // Read ports
+    // Read port, shared in this order: the update port and ingress, then
+    // the report builder, then the expiry scan
+    input  logic                ingress_read,
     input  logic [7:0]          ingress_read_index,
     output logic                ingress_used,
     output logic [1:0]          ingress_stage,
     output logic                ingress_closing,
+    input  logic                report_read,
     input  logic [7:0]          report_read_index,
+    output logic                report_read_grant,
     output logic                report_accept,
     output logic [1:0]          report_aux,
-    output logic                report_closing,
-    input  logic [7:0]          done_read_index,
-    output logic                done_closed,
+    input  logic                scan_read,
     input  logic [7:0]          scan_read_index,
+    output logic                scan_read_grant,
     output logic                scan_candidate,
 
     output logic [8:0]          used_count
@@ -51,170 +58,305 @@ module vsr_entry_table (
 
     import vsr_control_pkg::*;
 
-    // An entry waits for a correlator, is despread, has its FINISH pending,
-    // and is then reported finished. The auxiliary bits hold the factor
-    // while it waits and the finish status after.
-    logic [255:0]      used;
+    // Each entry keeps a word of six bits that only the update port writes,
+    // an accept flag that reports clear, and a finish code that the
+    // partitions' status sets (0 while unfinished, else status plus one).
+    localparam int BIT_USED = 0;
+    localparam int BIT_CLOSING = 1;
+    localparam int BIT_WAIT = 2;
+    localparam int BIT_SENT = 5;
+
+    logic [255:0][5:0] state;
     logic [255:0]      accept;
-    logic [255:0]      closing;
+    logic [255:0][1:0] code;
     logic [255:0]      waiting;
-    logic [255:0]      running;
-    logic [255:0]      finish_pending;
-    logic [255:0][1:0] aux;
-    logic [255:0]      reported;
-    logic [255:0]      expire_mask;
+    logic [255:0]      finished;
 
-    logic [255:0]      ingress_hit;
-    logic [255:0]      dispatch_hit;
-    logic [255:0]      report_hit;
-    logic [3:0][255:0] fin_hit;
-
-    function automatic logic [255:0] decode(input logic enable, input logic [7:0] index);
-        logic [15:0] high;
-        logic [15:0] low;
-        logic [255:0] lines;
-        high = 16'd0;
-        low = 16'd0;
-        high[index[7:4]] = enable;
-        low[index[3:0]] = 1'b1;
-        for (int line = 0; line < 256; line++) begin
-            lines[line] = high[line / 16] & low[line % 16];
-        end
-        return lines;
+    function automatic logic [15:0] lines(input logic enable, input logic all, input logic [3:0] nibble);
+        logic [15:0] result;
+        result = {16{all}};
+        result[nibble] = enable || all;
+        return result;
     endfunction
 
-    // Apply report updates a cycle after the report is staged. Reports are
-    // staged at most every other cycle, so the next one sees the update.
-    logic       report_update_valid;
-    logic [1:0] report_update_op;
-    logic [7:0] report_update_index;
-    logic       report_update_free;
+    // Hold dispatch and report updates until the port takes them
+    logic       report_pending;
+    logic [1:0] report_pending_op;
+    logic [7:0] report_pending_index;
+    logic       report_pending_free;
+    logic       dispatch_held;
+    logic [7:0] dispatch_held_index;
+    logic       accept_clear;
+    logic [7:0] accept_clear_index;
+    logic       take_ingress;
+    logic       take_report;
+    logic       take_dispatch;
+
+    assign take_ingress = !flush && ingress_valid;
+    assign take_report = !flush && !take_ingress && !ingress_read && report_pending;
+    assign take_dispatch = !flush && !take_ingress && !take_report && dispatch_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            report_update_valid <= 1'b0;
-            report_update_op <= REPORT_FREE;
-            report_update_index <= 8'd0;
-            report_update_free <= 1'b0;
+            report_pending <= 1'b0;
+            report_pending_op <= REPORT_FREE;
+            report_pending_index <= 8'd0;
+            report_pending_free <= 1'b0;
+            dispatch_held <= 1'b0;
+            dispatch_held_index <= 8'd0;
+            accept_clear <= 1'b0;
+            accept_clear_index <= 8'd0;
         end else begin
-            report_update_valid <= report_valid && !flush;
-            report_update_op <= report_op;
-            report_update_index <= report_index;
-            report_update_free <= report_free;
-        end
-    end
-
-    // Apply a dispatch a cycle after its job is granted
-    logic       dispatch_update_valid;
-    logic [7:0] dispatch_update_index;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            dispatch_update_valid <= 1'b0;
-            dispatch_update_index <= 8'd0;
-        end else begin
-            dispatch_update_valid <= dispatch_valid && !flush;
-            dispatch_update_index <= dispatch_index;
-        end
-    end
-
-    // Decode update indices
-    assign ingress_hit = decode(ingress_valid, ingress_index);
-    assign dispatch_hit = decode(dispatch_update_valid, dispatch_update_index);
-    assign report_hit = decode(report_update_valid, report_update_index);
-
-    for (genvar part = 0; part < 4; part++) begin : g_fin
-        assign fin_hit[part] = decode(fin_valid[part], fin_index[part]);
-    end
-
-    // Form set and clear terms shared by every entry
-    logic ingress_alloc;
-    logic ingress_mark;
-    logic ingress_drop;
-    logic report_accept_sent;
-    logic report_finish_sent;
-
-    assign ingress_alloc = ingress_op == ENTRY_ALLOC;
-    assign ingress_mark = ingress_op != ENTRY_ALLOC;
-    assign ingress_drop = ingress_op == ENTRY_DROP;
-    assign report_accept_sent = report_update_op == REPORT_ACCEPT_SENT;
-    assign report_finish_sent = report_update_op == REPORT_FINISH_SENT;
-
-    // Update every entry
-    for (genvar entry = 0; entry < 256; entry++) begin : g_entry
-        logic allocated;
-        logic finished;
-        logic dropped_waiting;
-        logic [1:0] finish_code;
-
-        assign allocated = ingress_hit[entry] && ingress_alloc;
-        assign finished = running[entry] && (fin_hit[0][entry] || fin_hit[1][entry]
-            || fin_hit[2][entry] || fin_hit[3][entry]);
-        assign dropped_waiting = ingress_hit[entry] && ingress_drop && waiting[entry];
-        assign finish_code = ({2{fin_hit[0][entry]}} & fin_status[0])
-            | ({2{fin_hit[1][entry]}} & fin_status[1])
-            | ({2{fin_hit[2][entry]}} & fin_status[2])
-            | ({2{fin_hit[3][entry]}} & fin_status[3]);
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                used[entry] <= 1'b0;
-                accept[entry] <= 1'b0;
-                closing[entry] <= 1'b0;
-                waiting[entry] <= 1'b0;
-                running[entry] <= 1'b0;
-                finish_pending[entry] <= 1'b0;
-                aux[entry] <= 2'd0;
-            end else begin
-                used[entry] <= !flush && (allocated || (used[entry]
-                    && !(ingress_hit[entry] && ingress_free) && !(report_hit[entry] && report_update_free)));
-                accept[entry] <= !flush && (allocated || (accept[entry]
-                    && !(report_hit[entry] && report_accept_sent)));
-                closing[entry] <= (ingress_hit[entry] && ingress_mark) || (closing[entry] && !allocated);
-                waiting[entry] <= !flush && (allocated || (waiting[entry]
-                    && !dispatch_hit[entry] && !(ingress_hit[entry] && ingress_drop)));
-                running[entry] <= !flush && (dispatch_hit[entry] || (running[entry] && !finished));
-                finish_pending[entry] <= !flush && (finished || dropped_waiting || (finish_pending[entry]
-                    && !(report_hit[entry] && report_finish_sent)));
-                if (allocated) begin
-                    aux[entry] <= ingress_factor;
-                end else if (finished) begin
-                    aux[entry] <= finish_code;
-                end else if (dropped_waiting) begin
-                    aux[entry] <= vsr_pkg::FIN_DROPPED;
-                end
+            accept_clear <= report_valid && report_op == REPORT_ACCEPT_SENT && !flush;
+            accept_clear_index <= report_index;
+            if (flush) begin
+                report_pending <= 1'b0;
+            end else if (report_valid && report_op != REPORT_ACCEPT_SENT) begin
+                report_pending <= 1'b1;
+                report_pending_op <= report_op;
+                report_pending_index <= report_index;
+                report_pending_free <= report_free;
+            end else if (take_report) begin
+                report_pending <= 1'b0;
+            end
+            if (flush) begin
+                dispatch_held <= 1'b0;
+            end else if (dispatch_valid) begin
+                dispatch_held <= 1'b1;
+                dispatch_held_index <= dispatch_index;
+            end else if (take_dispatch) begin
+                dispatch_held <= 1'b0;
             end
         end
-
-        // Form search masks
-        assign reported[entry] = used[entry] && !waiting[entry] && !running[entry] && !finish_pending[entry];
-        assign free_mask[entry] = !used[entry];
-        assign wait_mask[0][entry] = waiting[entry] && aux[entry] == 2'd0;
-        assign wait_mask[1][entry] = waiting[entry] && aux[entry] == 2'd1;
-        assign wait_mask[2][entry] = waiting[entry] && aux[entry] == 2'd2;
-        assign report_mask[entry] = accept[entry] || finish_pending[entry];
-        assign expire_mask[entry] = reported[entry] && !closing[entry];
     end
 
-    // Read single entries
+    // Tell the searchers while an update waits beyond this cycle
+    assign dispatch_pending = dispatch_held && !take_dispatch;
+    assign report_busy = report_pending && !take_report;
+
+    // Select one update for the port
+    logic [7:0] port_index;
+    logic       port_write;
+    logic [5:0] port_word;
+    logic       port_code_write;
+    logic [1:0] port_code;
+    logic       port_allocate;
+    logic       port_release;
+    logic       port_closing;
+    logic       port_sent;
+
+    // Read one entry for the port's own update or for a reader
+    logic [7:0] read_index;
+    logic [5:0] read_word;
+    logic       read_waiting;
+    logic       read_accept;
+    logic [1:0] read_code;
+
     always_comb begin
-        ingress_stage = STAGE_REPORTED;
-        if (waiting[ingress_read_index]) begin
-            ingress_stage = STAGE_WAIT;
-        end else if (running[ingress_read_index]) begin
-            ingress_stage = STAGE_RUNNING;
-        end else if (finish_pending[ingress_read_index]) begin
-            ingress_stage = STAGE_FINISHED;
+        report_read_grant = 1'b0;
+        scan_read_grant = 1'b0;
+        if (take_ingress || ingress_read) begin
+            read_index = ingress_read_index;
+        end else if (take_report) begin
+            read_index = report_pending_index;
+        end else if (report_read) begin
+            read_index = report_read_index;
+            report_read_grant = !flush;
+        end else begin
+            read_index = scan_read_index;
+            scan_read_grant = scan_read && !flush;
         end
     end
 
-    assign ingress_used = used[ingress_read_index];
-    assign ingress_closing = closing[ingress_read_index];
-    assign report_accept = accept[report_read_index];
-    assign report_aux = aux[report_read_index];
-    assign report_closing = closing[report_read_index];
-    assign done_closed = reported[done_read_index] && closing[done_read_index];
-    assign scan_candidate = expire_mask[scan_read_index];
+    assign read_word = state[read_index];
+    assign read_waiting = waiting[read_index];
+    assign read_accept = accept[read_index];
+    assign read_code = code[read_index];
+    assign port_closing = read_word[BIT_CLOSING];
+    assign port_sent = read_word[BIT_SENT];
+
+    always_comb begin
+        port_index = dispatch_held_index;
+        port_write = take_dispatch;
+        port_word = 6'd0;
+        port_word[BIT_USED] = 1'b1;
+        port_code_write = 1'b0;
+        port_code = 2'd0;
+        port_allocate = 1'b0;
+        port_release = 1'b0;
+        if (flush) begin
+            port_write = 1'b1;
+            port_word = 6'd0;
+            port_code_write = 1'b1;
+        end else if (take_ingress) begin
+            port_index = ingress_index;
+            port_write = 1'b1;
+            case (ingress_op)
+                ENTRY_ALLOC: begin
+                    port_word[BIT_WAIT +: 3] = 3'b001 << ingress_factor;
+                    port_code_write = 1'b1;
+                    port_allocate = 1'b1;
+                end
+                ENTRY_DROP: begin
+                    port_word[BIT_CLOSING] = 1'b1;
+                    port_word[BIT_SENT] = port_sent;
+                    port_code_write = ingress_waiting;
+                    port_code = vsr_pkg::FIN_DROPPED + 2'd1;
+                    if (ingress_free) begin
+                        port_word = 6'd0;
+                        port_code_write = 1'b1;
+                        port_code = 2'd0;
+                        port_release = 1'b1;
+                    end
+                end
+                default: begin
+                    port_word[BIT_CLOSING] = 1'b1;
+                    port_word[BIT_SENT] = port_sent;
+                end
+            endcase
+        end else if (take_report) begin
+            port_index = report_pending_index;
+            case (report_pending_op)
+                // Free on FINISH once the entry is closing and no cancel is left
+                REPORT_FINISH_SENT: begin
+                    port_write = 1'b1;
+                    port_word[BIT_CLOSING] = port_closing;
+                    port_word[BIT_SENT] = 1'b1;
+                    port_release = port_closing && report_pending_free;
+                end
+                // Free on CANCEL_DONE once the entry is reported and closing
+                REPORT_DONE: begin
+                    port_release = port_closing && port_sent;
+                    port_write = port_release;
+                end
+                default: begin
+                    port_write = 1'b1;
+                    port_release = 1'b1;
+                end
+            endcase
+            if (port_release) begin
+                port_word = 6'd0;
+                port_code_write = 1'b1;
+            end
+        end
+    end
+
+    // Decode the port, accept and finish indices. A flush selects every line.
+    logic [15:0]      port_high;
+    logic [15:0]      port_low;
+    logic [15:0]      port_high_allocate;
+    logic [15:0]      port_high_code;
+    logic [15:0]      accept_high;
+    logic [15:0]      accept_low;
+    logic [3:0][1:0][15:0] fin_high;
+    logic [3:0][15:0] fin_low;
+    logic [15:0]      group_enable;
+
+    assign port_high = lines(port_write, flush, port_index[7:4]);
+    assign port_low = lines(1'b1, flush, port_index[3:0]);
+    assign port_high_allocate = port_allocate ? port_high : 16'd0;
+    assign port_high_code = port_code_write ? port_high : 16'd0;
+    assign accept_high = lines(accept_clear, flush, accept_clear_index[7:4]);
+    assign accept_low = lines(1'b1, flush, accept_clear_index[3:0]);
+
+    always_comb begin
+        group_enable = port_high | accept_high;
+        for (int part = 0; part < 4; part++) begin
+            logic [1:0] fin_code;
+            fin_code = fin_status[part] + 2'd1;
+            fin_low[part] = lines(1'b1, 1'b0, fin_index[part][3:0]);
+            for (int code_bit = 0; code_bit < 2; code_bit++) begin
+                fin_high[part][code_bit] = lines(fin_valid[part] && fin_code[code_bit], 1'b0, fin_index[part][7:4]);
+                group_enable = group_enable | fin_high[part][code_bit];
+            end
+        end
+    end
+
+    // Clock each group of sixteen entries only when one of them changes
+    for (genvar group = 0; group < 16; group++) begin : g_group
+        logic group_clk;
+
+        vsr_clock_gate u_group_gate (
+            .clk(clk),
+            .enable(group_enable[group]),
+            .test_enable(test_mode),
+            .gated_clk(group_clk)
+        );
+
+        for (genvar line = 0; line < 16; line++) begin : g_entry
+            localparam int ENTRY = group * 16 + line;
+            logic       write;
+            logic [1:0] fin_set;
+
+            assign write = port_high[group] && port_low[line];
+            for (genvar code_bit = 0; code_bit < 2; code_bit++) begin : g_fin
+                assign fin_set[code_bit] = (fin_high[0][code_bit][group] && fin_low[0][line])
+                    || (fin_high[1][code_bit][group] && fin_low[1][line])
+                    || (fin_high[2][code_bit][group] && fin_low[2][line])
+                    || (fin_high[3][code_bit][group] && fin_low[3][line]);
+            end
+
+            // Write the entry's word through a clock gate of its own
+            logic entry_clk;
+
+            vsr_clock_gate u_gate (
+                .clk(clk),
+                .enable(write),
+                .test_enable(test_mode),
+                .gated_clk(entry_clk)
+            );
+
+            always_ff @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    state[ENTRY] <= 6'd0;
+                end else begin
+                    state[ENTRY] <= port_word;
+                end
+            end
+
+            // Set and clear the accept flag and the finish code
+            logic code_write;
+
+            assign code_write = port_high_code[group] && port_low[line];
+
+            always_ff @(posedge group_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    accept[ENTRY] <= 1'b0;
+                    code[ENTRY] <= 2'd0;
+                end else begin
+                    accept[ENTRY] <= (port_high_allocate[group] && port_low[line])
+                        || (accept[ENTRY] && !(accept_high[group] && accept_low[line]));
+                    code[ENTRY] <= (code[ENTRY] & ~{2{code_write}}) | ({2{code_write}} & port_code) | fin_set;
+                end
+            end
+
+            // Form search masks
+            assign waiting[ENTRY] = |state[ENTRY][BIT_WAIT +: 3];
+            assign finished[ENTRY] = code[ENTRY] != 2'd0;
+            assign free_mask[ENTRY] = !state[ENTRY][BIT_USED];
+            for (genvar factor = 0; factor < 3; factor++) begin : g_wait
+                assign wait_mask[factor][ENTRY] = state[ENTRY][BIT_WAIT + factor];
+            end
+            assign report_mask[ENTRY] = accept[ENTRY] || (finished[ENTRY] && !state[ENTRY][BIT_SENT]);
+        end
+    end
+
+    // Decode the entry read for each reader
+    assign ingress_used = read_word[BIT_USED];
+    assign ingress_closing = read_word[BIT_CLOSING];
+
+    always_comb begin
+        ingress_stage = STAGE_REPORTED;
+        if (read_waiting) begin
+            ingress_stage = STAGE_WAIT;
+        end else if (read_word[BIT_USED] && !read_word[BIT_SENT]) begin
+            ingress_stage = read_code != 2'd0 ? STAGE_FINISHED : STAGE_RUNNING;
+        end
+    end
+
+    assign report_accept = read_accept;
+    assign report_aux = read_code - 2'd1;
+    assign scan_candidate = read_word[BIT_SENT] && !read_word[BIT_CLOSING];
 
     // Count entries in use
     always_ff @(posedge clk or negedge rst_n) begin
@@ -223,10 +365,7 @@ module vsr_entry_table (
         end else if (flush) begin
             used_count <= 9'd0;
         end else begin
-            used_count <= used_count
-                + 9'(ingress_valid && ingress_op == ENTRY_ALLOC)
-                - 9'(ingress_valid && ingress_free)
-                - 9'(report_update_valid && report_update_free);
+            used_count <= used_count + 9'(port_allocate) - 9'(port_release);
         end
     end
 

@@ -8,6 +8,8 @@ module vsr_expiry_scan (
 
     // Entry checks
     output logic [7:0]  scan_index,
+    output logic        scan_read,
+    input  logic        scan_read_grant,
     input  logic        scan_candidate,
     input  logic        cancel_hit,
     input  logic        hold_valid,
@@ -94,8 +96,9 @@ module vsr_expiry_scan (
                 expire_valid <= 1'b0;
             end
             case (scan_state)
+                // Step only on cycles that read the entry's state
                 E_IDLE: begin
-                    if (!expire_valid) begin
+                    if (!expire_valid && scan_read_grant) begin
                         if (eligible) begin
                             scan_state <= E_READ;
                         end else begin
@@ -117,13 +120,15 @@ module vsr_expiry_scan (
                     scan_state <= E_DECIDE;
                 end
                 E_DECIDE: begin
-                    if (!margin[17] && eligible) begin
-                        expire_valid <= 1'b1;
-                        expire_index <= pointer;
-                        expire_generation <= generation;
+                    if (scan_read_grant) begin
+                        if (!margin[17] && eligible) begin
+                            expire_valid <= 1'b1;
+                            expire_index <= pointer;
+                            expire_generation <= generation;
+                        end
+                        pointer <= pointer + 8'd1;
+                        scan_state <= E_IDLE;
                     end
-                    pointer <= pointer + 8'd1;
-                    scan_state <= E_IDLE;
                 end
                 default: scan_state <= E_IDLE;
             endcase
@@ -131,6 +136,7 @@ module vsr_expiry_scan (
     end
 
     assign scan_index = pointer;
+    assign scan_read = (scan_state == E_IDLE && !expire_valid) || scan_state == E_DECIDE;
     assign sram_request = scan_state == E_READ;
 
 endmodule

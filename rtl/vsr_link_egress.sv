@@ -39,8 +39,6 @@ module vsr_link_egress (
     input  logic                done_error,
     input  logic                done_other,
     output logic                done_taken,
-    output logic [7:0]          done_read_index,
-    input  logic                done_closed,
 
     // Pending EXPIRED report
     input  logic                expire_valid,
@@ -51,9 +49,10 @@ module vsr_link_egress (
     // Entry reports
     input  logic [255:0]        report_mask,
     output logic [7:0]          report_read_index,
+    output logic                report_read,
+    input  logic                report_read_grant,
     input  logic                report_accept,
     input  logic [1:0]          report_aux,
-    input  logic                report_closing,
     input  logic                report_query_hit,
     input  logic                hold_valid,
     input  logic [7:0]          hold_index,
@@ -68,7 +67,8 @@ module vsr_link_egress (
     output logic                report_valid,
     output logic [1:0]          report_op,
     output logic [7:0]          report_index,
-    output logic                report_free
+    output logic                report_free,
+    input  logic                report_busy
 );
 
     import vsr_control_pkg::*;
@@ -123,7 +123,8 @@ module vsr_link_egress (
             report_state <= R_IDLE;
             settle <= 2'd2;
         end else begin
-            if (settle != 2'd0) begin
+            // Start the settle time once the table has taken the update
+            if (settle != 2'd0 && !report_busy) begin
                 settle <= settle - 2'd1;
             end
             case (report_state)
@@ -139,6 +140,7 @@ module vsr_link_egress (
                     end
                 end
                 R_WAIT: report_state <= R_DATA;
+                // Read the table word again if the entry's state was not read with it
                 R_DATA: begin
                     entry_is_accept <= report_accept;
                     if (report_accept) begin
@@ -149,7 +151,7 @@ module vsr_link_egress (
                         entry_packet <= {vsr_pkg::OUT_FINISH, entry_index, word[WORD_GENERATION +: 4],
                                          word[WORD_PARTITION +: 2], report_aux, 44'd0};
                     end
-                    report_state <= R_HOLD;
+                    report_state <= report_read_grant ? R_HOLD : R_READ;
                 end
                 R_HOLD: begin
                     if (entry_staged) begin
@@ -165,6 +167,7 @@ module vsr_link_egress (
     assign sram_request = report_state == R_READ && !time_restart;
     assign sram_address = entry_index;
     assign report_read_index = entry_index;
+    assign report_read = report_state == R_DATA;
 
     // Find a ring that moved since its last RING packet
     logic [3:0][8:0] ring_reported;
@@ -235,9 +238,9 @@ module vsr_link_egress (
     assign done_taken = stage_packet && class_pick == 3'(CLASS_DONE);
     assign entry_staged = stage_packet && class_pick == 3'(CLASS_ENTRY);
     assign expire_taken = stage_packet && class_pick == 3'(CLASS_EXPIRED);
-    assign done_read_index = done_index;
 
-    // Update the entry that a staged report concerns
+    // Update the entry that a staged report concerns. The table frees it
+    // when it finds the entry closing, and with no cancel left.
     always_comb begin
         report_valid = 1'b0;
         report_op = REPORT_FREE;
@@ -246,12 +249,12 @@ module vsr_link_egress (
         if (entry_staged) begin
             report_valid = 1'b1;
             report_op = entry_is_accept ? REPORT_ACCEPT_SENT : REPORT_FINISH_SENT;
-            report_free = !entry_is_accept && report_closing && !report_query_hit;
+            report_free = !report_query_hit;
         end
         if (done_taken) begin
-            report_valid = done_closed && !done_other;
+            report_valid = !done_other;
+            report_op = REPORT_DONE;
             report_index = done_index;
-            report_free = 1'b1;
         end
         if (expire_taken) begin
             report_valid = 1'b1;

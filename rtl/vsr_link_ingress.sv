@@ -35,6 +35,7 @@ module vsr_link_ingress (
     output logic [7:0]                    entry_index,
     output logic [1:0]                    entry_factor,
     output logic                          entry_free,
+    output logic                          read_request,
     output logic [7:0]                    read_index,
     input  logic                          read_used,
     input  logic [1:0]                    read_stage,
@@ -508,6 +509,7 @@ module vsr_link_ingress (
         end
     end
 
+    assign read_request = state == S_C1 && (is_cancel || is_drop);
     assign read_index = packet_index;
     assign cancel_query_index = packet_index;
     assign hold_valid = (is_cancel || is_drop) && (state == S_C0 || state == S_C1 || state == S_C2 || state == S_C3);

@@ -242,6 +242,7 @@ module vsr_top (
     vsr_control u_control (
         .clk(core_clk),
         .rst_n(rst_core_sync_n),
+        .test_mode(test_mode),
         .desc_in_valid(desc_in_valid),
         .desc_in_ready(desc_in_ready),
         .desc_in_data(desc_in_data),
