@@ -169,10 +169,12 @@ module vsr_control (
     logic              scan_read;
     logic              scan_read_grant;
     logic              scan_candidate;
+    logic              commit_held;
     logic              commit_pending;
     logic              wait_removed;
     logic [8:0]        used_count;
     logic [3:0]        partition_blank;
+    logic [3:0]        flush_pending;
 
     vsr_entry_table u_entries (
         .clk(clk),
@@ -187,8 +189,9 @@ module vsr_control (
         .ingress_waiting(wait_removed),
         .dispatch_valid(commit_valid),
         .dispatch_index(commit_index),
+        .dispatch_held(commit_held),
         .dispatch_pending(commit_pending),
-        .fin_valid(sts_fin_valid & ~partition_blank),
+        .fin_valid(sts_fin_valid & ~partition_blank & ~flush_pending),
         .fin_index(sts_fin_index),
         .fin_status(sts_fin_status),
         .report_valid(report_valid),
@@ -440,6 +443,7 @@ module vsr_control (
         .correlator_busy(correlator_busy),
         .commit_valid(commit_valid),
         .commit_index(commit_index),
+        .commit_held(commit_held),
         .commit_pending(commit_pending)
     );
 
@@ -545,6 +549,7 @@ module vsr_control (
         .sts_fin_valid(sts_fin_valid),
         .sts_cancel_done(sts_cancel_done),
         .flush_sent(flush_sent),
+        .flush_pending(flush_pending),
         .partition_blank(partition_blank),
         .job_valid(job_valid),
         .job_kind(job_kind),

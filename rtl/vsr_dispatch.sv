@@ -40,6 +40,7 @@ module vsr_dispatch (
     // Entry update
     output logic                commit_valid,
     output logic [7:0]          commit_index,
+    input  logic                commit_held,
     input  logic                commit_pending
 );
 
@@ -210,7 +211,7 @@ module vsr_dispatch (
     assign job_data = {entry_word[WORD_SEED +: 18], entry_word[WORD_FACTOR +: 2], entry_word[WORD_START +: 18],
         entry_word[WORD_PHASE + 2 +: 2], entry_word[WORD_AMPLITUDE +: 8], entry_word[WORD_LENGTH +: 8], entry_index};
 
-    assign lock_valid = dispatch_state != D_IDLE || commit_pending;
+    assign lock_valid = dispatch_state != D_IDLE || commit_held;
     assign lock_index = entry_index;
     assign commit_valid = commit;
     assign commit_index = entry_index;

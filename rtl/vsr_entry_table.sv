@@ -17,6 +17,7 @@ module vsr_entry_table (
     // Dispatch updates
     input  logic                dispatch_valid,
     input  logic [7:0]          dispatch_index,
+    output logic                dispatch_held,
     output logic                dispatch_pending,
 
     // Partition status
@@ -61,6 +62,8 @@ module vsr_entry_table (
     // Each entry keeps a word of six bits that only the update port writes,
     // an accept flag that reports clear, and a finish code that the
     // partitions' status sets (0 while unfinished, else status plus one).
+    // Status is taken only from partitions with no FLUSH pending, so it
+    // always names a running entry.
     localparam int BIT_USED = 0;
     localparam int BIT_CLOSING = 1;
     localparam int BIT_WAIT = 2;
@@ -84,7 +87,6 @@ module vsr_entry_table (
     logic [1:0] report_pending_op;
     logic [7:0] report_pending_index;
     logic       report_pending_free;
-    logic       dispatch_held;
     logic [7:0] dispatch_held_index;
     logic       accept_clear;
     logic [7:0] accept_clear_index;
@@ -266,7 +268,8 @@ module vsr_entry_table (
             fin_code = fin_status[part] + 2'd1;
             fin_low[part] = lines(1'b1, 1'b0, fin_index[part][3:0]);
             for (int code_bit = 0; code_bit < 2; code_bit++) begin
-                fin_high[part][code_bit] = lines(fin_valid[part] && fin_code[code_bit], 1'b0, fin_index[part][7:4]);
+                fin_high[part][code_bit] = lines(fin_valid[part] && !flush && fin_code[code_bit], 1'b0,
+                    fin_index[part][7:4]);
                 group_enable = group_enable | fin_high[part][code_bit];
             end
         end

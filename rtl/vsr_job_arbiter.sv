@@ -35,6 +35,7 @@ module vsr_job_arbiter (
     input  logic [3:0]        sts_fin_valid,
     input  logic [3:0]        sts_cancel_done,
     output logic [3:0]        flush_sent,
+    output logic [3:0]        flush_pending,
     output logic [3:0]        partition_blank,
 
     // Job outputs
@@ -50,7 +51,6 @@ module vsr_job_arbiter (
     import vsr_control_pkg::*;
 
     // Wake partitions ahead of their jobs
-    logic [3:0] flush_pending;
     logic [3:0] wake;
     logic [3:0] awake;
     logic [3:0][1:0] enable_age;
