@@ -3,6 +3,7 @@
 module vsr_cancel_queue (
     input  logic                          clk,
     input  logic                          rst_n,
+    input  logic                          test_mode,
     input  logic                          flush,
 
     // Accepted cancels
@@ -139,18 +140,36 @@ module vsr_cancel_queue (
     end
 
     // Hold the lowest completed slot in a register for the report
+    logic done_load;
+    logic done_clk;
+
+    assign done_load = !flush && !done_taken && !done_valid && done_slots != 8'd0;
+
+    vsr_clock_gate u_done_gate (
+        .clk(clk),
+        .enable(done_load),
+        .test_enable(test_mode),
+        .gated_clk(done_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done_valid <= 1'b0;
+        end else if (flush || done_taken) begin
+            done_valid <= 1'b0;
+        end else if (done_load) begin
+            done_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge done_clk or negedge rst_n) begin
+        if (!rst_n) begin
             done_slot <= 3'd0;
             done_index <= 8'd0;
             done_generation <= 4'd0;
             done_first <= 8'd0;
             done_error <= 1'b0;
-        end else if (flush || done_taken) begin
-            done_valid <= 1'b0;
-        end else if (!done_valid && done_slots != 8'd0) begin
-            done_valid <= 1'b1;
+        end else begin
             done_slot <= done_pick;
             done_index <= slot[done_pick].index;
             done_generation <= slot[done_pick].generation;
@@ -162,16 +181,41 @@ module vsr_cancel_queue (
     // Issue one cancel at a time
     logic [1:0] issue_partition;
     logic       issue_start;
+    logic [8:0] issue_end;
 
     assign issue_partition = slot[issue_slot].partition;
     assign issue_start = issue_state == I_REQUEST && job_grant;
+
+    // Keep the table word's fields of the issued cancel; the rest comes from
+    // its slot, which stays unchanged until the cancel completes
+    logic        word_clk;
+    logic [41:0] issue_word;
+
+    vsr_clock_gate u_word_gate (
+        .clk(clk),
+        .enable(issue_state == I_DATA),
+        .test_enable(test_mode),
+        .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_word <= '0;
+            issue_end <= 9'd0;
+        end else begin
+            issue_word <= sram_read_data[63:22];
+            issue_end <= {1'b0, slot[issue_slot].first} + {1'b0, slot[issue_slot].count};
+        end
+    end
+
+    assign job_data_a = {issue_word, slot[issue_slot].first, 6'd0, slot[issue_slot].index};
+    assign job_data_b = {slot[issue_slot].count, slot[issue_slot].entry, slot[issue_slot].gain_i,
+                         slot[issue_slot].gain_q, 28'd0};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_state <= I_IDLE;
             issue_slot <= 3'd0;
-            job_data_a <= '0;
-            job_data_b <= '0;
         end else begin
             case (issue_state)
                 I_IDLE: begin
@@ -186,12 +230,7 @@ module vsr_cancel_queue (
                     end
                 end
                 I_WAIT: issue_state <= I_DATA;
-                I_DATA: begin
-                    job_data_a <= {sram_read_data[63:22], slot[issue_slot].first, 6'd0, slot[issue_slot].index};
-                    job_data_b <= {slot[issue_slot].count, slot[issue_slot].entry,
-                                   slot[issue_slot].gain_i, slot[issue_slot].gain_q, 28'd0};
-                    issue_state <= I_REQUEST;
-                end
+                I_DATA: issue_state <= I_REQUEST;
                 I_REQUEST: begin
                     if (job_grant) begin
                         issue_state <= I_SECOND;
@@ -216,7 +255,7 @@ module vsr_cancel_queue (
     assign job_second = issue_state == I_SECOND;
 
     // Find the words of the issued segment from its table word
-    logic [8:0]  issue_end;
+
     logic [17:0] issue_chip;
     logic [17:0] issue_first_shifted;
     logic [17:0] issue_end_shifted;
@@ -225,15 +264,7 @@ module vsr_cancel_queue (
     logic [17:0] issue_high;
     // verilator lint_on UNUSEDSIGNAL
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            issue_end <= 9'd0;
-        end else if (issue_state == I_DATA) begin
-            issue_end <= {1'b0, slot[issue_slot].first} + {1'b0, slot[issue_slot].count};
-        end
-    end
-
-    assign issue_chip = job_data_a[43:26];
+    assign issue_chip = issue_word[21:4];
 
     always_comb begin
         case (job_data_a[45:44])
@@ -262,10 +293,29 @@ module vsr_cancel_queue (
         assign partition_done[part] = sts_cancel_done[part] && cancel_busy[part] && !partition_blank[part];
     end
 
+    // Write each slot's cancel through a clock gate of its own
+    for (genvar index = 0; index < 8; index++) begin : g_slot
+        logic slot_clk;
+
+        vsr_clock_gate u_gate (
+            .clk(clk),
+            .enable(!flush && enqueue_valid && free_pick == 3'(index)),
+            .test_enable(test_mode),
+            .gated_clk(slot_clk)
+        );
+
+        always_ff @(posedge slot_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                slot[index] <= '0;
+            end else begin
+                slot[index] <= enqueue_cancel;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_state <= {8{SLOT_FREE}};
-            slot <= '0;
             slot_error <= '0;
         end else if (flush) begin
             slot_state <= {8{SLOT_FREE}};
@@ -273,7 +323,6 @@ module vsr_cancel_queue (
             for (int index = 0; index < 8; index++) begin
                 if (enqueue_valid && free_pick == 3'(index)) begin
                     slot_state[index] <= SLOT_WAIT;
-                    slot[index] <= enqueue_cancel;
                 end
                 if (issue_start && issue_slot == 3'(index)) begin
                     slot_state[index] <= SLOT_RUN;
@@ -292,24 +341,41 @@ module vsr_cancel_queue (
     end
 
     // Track running cancels and their segments
+    for (genvar part = 0; part < 4; part++) begin : g_segment
+        logic segment_clk;
+
+        vsr_clock_gate u_gate (
+            .clk(clk),
+            .enable(!flush && issue_start && issue_partition == 2'(part)),
+            .test_enable(test_mode),
+            .gated_clk(segment_clk)
+        );
+
+        always_ff @(posedge segment_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                running_slot[part] <= 3'd0;
+                seg_lo[part] <= 17'd0;
+                seg_hi[part] <= 17'd0;
+            end else begin
+                running_slot[part] <= issue_slot;
+                seg_lo[part] <= issue_low[17:1];
+                seg_hi[part] <= issue_high[17:1];
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            running_slot <= '0;
             cancel_busy <= '0;
             seg_valid <= '0;
-            seg_lo <= '0;
-            seg_hi <= '0;
         end else if (flush) begin
             cancel_busy <= '0;
             seg_valid <= '0;
         end else begin
             for (int part = 0; part < 4; part++) begin
                 if (issue_start && issue_partition == 2'(part)) begin
-                    running_slot[part] <= issue_slot;
                     cancel_busy[part] <= 1'b1;
                     seg_valid[part] <= 1'b1;
-                    seg_lo[part] <= issue_low[17:1];
-                    seg_hi[part] <= issue_high[17:1];
                 end
                 if (partition_done[part]) begin
                     cancel_busy[part] <= 1'b0;

@@ -3,6 +3,7 @@
 module vsr_config (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // Register access
     input  logic        write,
@@ -30,13 +31,22 @@ module vsr_config (
     import vsr_pkg::*;
 
     // Write settings
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic write_clk;
+
+    vsr_clock_gate u_write_gate (
+        .clk(clk),
+        .enable(write || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             lag16 <= 12'd0;
             lag64 <= 12'd512;
             lag256 <= 12'd2048;
             dispatch_enable <= 1'b1;
-        end else if (write) begin
+        end else begin
             case (address)
                 REG_LAG16: lag16 <= write_data[11:0];
                 REG_LAG64: lag64 <= write_data[11:0];

@@ -128,15 +128,28 @@ module vsr_control (
     );
 
     // Register read data right after the macro
+    logic read_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_read_issued <= 1'b0;
-            table_read_data <= '0;
         end else begin
             table_read_issued <= table_enable && !table_write;
-            if (table_read_issued) begin
-                table_read_data <= table_read_raw;
-            end
+        end
+    end
+
+    vsr_clock_gate u_read_gate (
+        .clk(clk),
+        .enable(table_read_issued),
+        .test_enable(test_mode),
+        .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_read_data <= '0;
+        end else begin
+            table_read_data <= table_read_raw;
         end
     end
 
@@ -173,6 +186,8 @@ module vsr_control (
     logic              commit_pending;
     logic              wait_removed;
     logic [8:0]        used_count;
+    logic              mask_write;
+    logic              report_write;
     logic [3:0]        partition_blank;
     logic [3:0]        flush_pending;
 
@@ -216,7 +231,9 @@ module vsr_control (
         .scan_read_index(scan_index),
         .scan_read_grant(scan_read_grant),
         .scan_candidate(scan_candidate),
-        .used_count(used_count)
+        .used_count(used_count),
+        .mask_write(mask_write),
+        .report_write(report_write)
     );
 
     // Lowest free entry
@@ -226,6 +243,8 @@ module vsr_control (
     vsr_find_first u_free_search (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
+        .refresh(mask_write),
         .request(free_mask),
         .found(free_found),
         .index(free_index)
@@ -263,6 +282,7 @@ module vsr_control (
     vsr_link_ingress u_ingress (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .time_restart(time_restart),
         .desc_in_valid(desc_in_valid),
         .desc_in_ready(desc_in_ready),
@@ -319,6 +339,7 @@ module vsr_control (
     vsr_config u_config (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .write(config_write),
         .address(config_address),
         .write_data(config_write_data),
@@ -341,6 +362,7 @@ module vsr_control (
     vsr_error_counters u_errors (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .increment(error_increment),
         .taken(error_taken),
         .count(error_count),
@@ -370,6 +392,7 @@ module vsr_control (
     vsr_cancel_queue u_cancels (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .flush(time_restart),
         .enqueue_valid(enqueue_valid),
         .enqueue_cancel(enqueue_cancel),
@@ -418,9 +441,11 @@ module vsr_control (
     vsr_dispatch u_dispatch (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .flush(time_restart),
         .enable(dispatch_enable),
         .wait_mask(wait_mask),
+        .mask_write(mask_write),
         .wait_removed(wait_removed),
         .hold_valid(hold_valid),
         .hold_active(hold_active),
@@ -451,7 +476,9 @@ module vsr_control (
     vsr_expiry_scan u_scan (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .flush(time_restart),
+        .active(used_count != 9'd0),
         .wr_ptr(wr_ptr),
         .scan_index(scan_index),
         .scan_read(scan_read),
@@ -473,6 +500,7 @@ module vsr_control (
     vsr_link_egress u_egress (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .time_restart(time_restart),
         .desc_out_valid(desc_out_valid),
         .desc_out_ready(desc_out_ready),
@@ -500,6 +528,7 @@ module vsr_control (
         .expire_generation(expire_generation),
         .expire_taken(expire_taken),
         .report_mask(report_mask),
+        .report_write(report_write),
         .report_read(report_read),
         .report_read_index(report_read_index),
         .report_read_grant(report_read_grant),

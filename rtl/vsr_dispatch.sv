@@ -3,11 +3,13 @@
 module vsr_dispatch (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                test_mode,
     input  logic                flush,
     input  logic                enable,
 
     // Waiting entries by factor
     input  logic [2:0][255:0]   wait_mask,
+    input  logic                mask_write,
     input  logic                wait_removed,
 
     // Exclusion against ingress
@@ -76,9 +78,22 @@ module vsr_dispatch (
 
     assign search_mask = factor_any[0] ? wait_mask[0] : (factor_any[1] ? wait_mask[1] : wait_mask[2]);
 
+    // The search mask follows a table write twice, the second time through the factor flags
+    logic mask_write_seen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mask_write_seen <= 1'b0;
+        end else begin
+            mask_write_seen <= mask_write;
+        end
+    end
+
     vsr_find_first u_search (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
+        .refresh(mask_write || mask_write_seen),
         .request(search_mask),
         .found(search_found),
         .index(search_index)
@@ -120,7 +135,6 @@ module vsr_dispatch (
             settle <= 2'd0;
             entry_index <= 8'd0;
             entry_partition <= 2'd0;
-            entry_word <= '0;
         end else begin
             // Start the settle time once the table has taken the update
             if (settle != 2'd0 && !commit_pending) begin
@@ -140,10 +154,7 @@ module vsr_dispatch (
                     end
                 end
                 D_WAIT: dispatch_state <= D_DATA;
-                D_DATA: begin
-                    entry_word <= sram_read_data[63:2];
-                    dispatch_state <= D_COMMIT;
-                end
+                D_DATA: dispatch_state <= D_COMMIT;
                 D_COMMIT: begin
                     if (commit) begin
                         dispatch_state <= D_IDLE;
@@ -160,6 +171,24 @@ module vsr_dispatch (
             if (flush) begin
                 dispatch_state <= D_IDLE;
             end
+        end
+    end
+
+    // Keep the entry's table word for the job
+    logic word_clk;
+
+    vsr_clock_gate u_word_gate (
+        .clk(clk),
+        .enable(dispatch_state == D_DATA),
+        .test_enable(test_mode),
+        .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_word <= '0;
+        end else begin
+            entry_word <= sram_read_data[63:2];
         end
     end
 

@@ -54,7 +54,9 @@ module vsr_entry_table (
     output logic                scan_read_grant,
     output logic                scan_candidate,
 
-    output logic [8:0]          used_count
+    output logic [8:0]          used_count,
+    output logic                mask_write,
+    output logic                report_write
 );
 
     import vsr_control_pkg::*;
@@ -243,7 +245,13 @@ module vsr_entry_table (
         end
     end
 
-    // Decode the port, accept and finish indices. A flush selects every line.
+    // Decode the port, accept and finish indices. A flush selects every line,
+    // and so does a reset, which opens every gate so that the reset reaches
+    // the entries in simulation too.
+    logic all_lines;
+
+    assign all_lines = flush || !rst_n;
+
     logic [15:0]      port_high;
     logic [15:0]      port_low;
     logic [15:0]      port_high_allocate;
@@ -254,8 +262,8 @@ module vsr_entry_table (
     logic [3:0][15:0] fin_low;
     logic [15:0]      group_enable;
 
-    assign port_high = lines(port_write, flush, port_index[7:4]);
-    assign port_low = lines(1'b1, flush, port_index[3:0]);
+    assign port_high = lines(port_write, all_lines, port_index[7:4]);
+    assign port_low = lines(1'b1, all_lines, port_index[3:0]);
     assign port_high_allocate = port_allocate ? port_high : 16'd0;
     assign port_high_code = port_code_write ? port_high : 16'd0;
     assign accept_high = lines(accept_clear, flush, accept_clear_index[7:4]);
@@ -360,6 +368,17 @@ module vsr_entry_table (
     assign report_accept = read_accept;
     assign report_aux = read_code - 2'd1;
     assign scan_candidate = read_word[BIT_SENT] && !read_word[BIT_CLOSING];
+
+    // Flag the cycles in which the search masks show a change
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mask_write <= 1'b0;
+            report_write <= 1'b0;
+        end else begin
+            mask_write <= port_write || flush;
+            report_write <= port_write || flush || accept_clear || (fin_valid != 4'd0);
+        end
+    end
 
     // Count entries in use
     always_ff @(posedge clk or negedge rst_n) begin

@@ -3,6 +3,7 @@
 module vsr_error_counters (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            test_mode,
     input  logic [6:0]      increment,
     input  logic            taken,
     output logic [6:0][6:0] count,
@@ -10,7 +11,16 @@ module vsr_error_counters (
 );
 
     // Count, less what the ERROR packet took
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic count_clk;
+
+    vsr_clock_gate u_count_gate (
+        .clk(clk),
+        .enable(taken || increment != 7'd0 || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= '0;
         end else begin

@@ -3,7 +3,9 @@
 module vsr_expiry_scan (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        flush,
+    input  logic        active,
     input  logic [16:0] wr_ptr,
 
     // Entry checks
@@ -77,14 +79,34 @@ module vsr_expiry_scan (
 
     assign margin = margin_base - shifted_length;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Keep the entry's fields from its table word
+    logic word_clk;
+
+    vsr_clock_gate u_word_gate (
+        .clk(clk),
+        .enable(scan_state == E_DATA && !flush),
+        .test_enable(test_mode),
+        .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
-            scan_state <= E_IDLE;
-            pointer <= 8'd0;
             margin_base <= '0;
             factor <= 2'd0;
             length <= 8'd0;
             generation <= 4'd0;
+        end else begin
+            margin_base <= overwrite_bound - sram_read_data[WORD_START +: 18];
+            factor <= sram_read_data[WORD_FACTOR +: 2];
+            length <= sram_read_data[WORD_LENGTH +: 8];
+            generation <= sram_read_data[WORD_GENERATION +: 4];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_state <= E_IDLE;
+            pointer <= 8'd0;
             expire_valid <= 1'b0;
             expire_index <= 8'd0;
             expire_generation <= 4'd0;
@@ -112,13 +134,7 @@ module vsr_expiry_scan (
                     end
                 end
                 E_WAIT: scan_state <= E_DATA;
-                E_DATA: begin
-                    margin_base <= overwrite_bound - sram_read_data[WORD_START +: 18];
-                    factor <= sram_read_data[WORD_FACTOR +: 2];
-                    length <= sram_read_data[WORD_LENGTH +: 8];
-                    generation <= sram_read_data[WORD_GENERATION +: 4];
-                    scan_state <= E_DECIDE;
-                end
+                E_DATA: scan_state <= E_DECIDE;
                 E_DECIDE: begin
                     if (scan_read_grant) begin
                         if (!margin[17] && eligible) begin
@@ -136,7 +152,7 @@ module vsr_expiry_scan (
     end
 
     assign scan_index = pointer;
-    assign scan_read = (scan_state == E_IDLE && !expire_valid) || scan_state == E_DECIDE;
+    assign scan_read = (scan_state == E_IDLE && !expire_valid && active) || scan_state == E_DECIDE;
     assign sram_request = scan_state == E_READ;
 
 endmodule

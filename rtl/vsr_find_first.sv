@@ -3,6 +3,8 @@
 module vsr_find_first (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode,
+    input  logic         refresh,
     input  logic [255:0] request,
     output logic         found,
     output logic [7:0]   index
@@ -23,8 +25,42 @@ module vsr_find_first (
         return position;
     endfunction
 
-    // Search each group of sixteen
+    // Search only in the two cycles after the requests change, and once
+    // after reset
+    logic loaded;
+    logic search;
+    logic pick;
+    logic search_clk;
+    logic pick_clk;
+
+    assign search = refresh || !loaded;
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loaded <= 1'b0;
+            pick <= 1'b0;
+        end else begin
+            loaded <= 1'b1;
+            pick <= search;
+        end
+    end
+
+    vsr_clock_gate u_search_gate (
+        .clk(clk),
+        .enable(search),
+        .test_enable(test_mode),
+        .gated_clk(search_clk)
+    );
+
+    vsr_clock_gate u_pick_gate (
+        .clk(clk),
+        .enable(pick),
+        .test_enable(test_mode),
+        .gated_clk(pick_clk)
+    );
+
+    // Search each group of sixteen
+    always_ff @(posedge search_clk or negedge rst_n) begin
         if (!rst_n) begin
             group_any <= '0;
             group_low <= '0;
@@ -39,7 +75,7 @@ module vsr_find_first (
     // Pick the lowest group
     assign group_pick = lowest16(group_any);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pick_clk or negedge rst_n) begin
         if (!rst_n) begin
             found <= 1'b0;
             index <= 8'd0;

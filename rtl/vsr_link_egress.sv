@@ -3,6 +3,7 @@
 module vsr_link_egress (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                test_mode,
     input  logic                time_restart,
 
     // Link
@@ -48,6 +49,7 @@ module vsr_link_egress (
 
     // Entry reports
     input  logic [255:0]        report_mask,
+    input  logic                report_write,
     output logic [7:0]          report_read_index,
     output logic                report_read,
     input  logic                report_read_grant,
@@ -94,6 +96,8 @@ module vsr_link_egress (
     vsr_find_first u_search (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
+        .refresh(report_write),
         .request(report_mask),
         .found(search_found),
         .index(search_index)
@@ -116,8 +120,6 @@ module vsr_link_egress (
         if (!rst_n) begin
             report_state <= R_IDLE;
             entry_index <= 8'd0;
-            entry_packet <= '0;
-            entry_is_accept <= 1'b0;
             settle <= 2'd0;
         end else if (time_restart) begin
             report_state <= R_IDLE;
@@ -142,15 +144,6 @@ module vsr_link_egress (
                 R_WAIT: report_state <= R_DATA;
                 // Read the table word again if the entry's state was not read with it
                 R_DATA: begin
-                    entry_is_accept <= report_accept;
-                    if (report_accept) begin
-                        entry_packet <= {vsr_pkg::OUT_ACCEPT, entry_index, word[WORD_GENERATION +: 4],
-                                         word[WORD_SEED +: 18], word[WORD_START +: 16],
-                                         word[WORD_FACTOR +: 2], 12'd0};
-                    end else begin
-                        entry_packet <= {vsr_pkg::OUT_FINISH, entry_index, word[WORD_GENERATION +: 4],
-                                         word[WORD_PARTITION +: 2], report_aux, 44'd0};
-                    end
                     report_state <= report_read_grant ? R_HOLD : R_READ;
                 end
                 R_HOLD: begin
@@ -161,6 +154,32 @@ module vsr_link_egress (
                 end
                 default: report_state <= R_IDLE;
             endcase
+        end
+    end
+
+    // Build the entry's ACCEPT or FINISH
+    logic packet_clk;
+
+    vsr_clock_gate u_packet_gate (
+        .clk(clk),
+        .enable(report_state == R_DATA && !time_restart),
+        .test_enable(test_mode),
+        .gated_clk(packet_clk)
+    );
+
+    always_ff @(posedge packet_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_packet <= '0;
+            entry_is_accept <= 1'b0;
+        end else begin
+            entry_is_accept <= report_accept;
+            if (report_accept) begin
+                entry_packet <= {vsr_pkg::OUT_ACCEPT, entry_index, word[WORD_GENERATION +: 4],
+                                 word[WORD_SEED +: 18], word[WORD_START +: 16], word[WORD_FACTOR +: 2], 12'd0};
+            end else begin
+                entry_packet <= {vsr_pkg::OUT_FINISH, entry_index, word[WORD_GENERATION +: 4],
+                                 word[WORD_PARTITION +: 2], report_aux, 44'd0};
+            end
         end
     end
 
@@ -264,31 +283,46 @@ module vsr_link_egress (
     end
 
     // Stage one packet behind the output register
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic next_clk;
+
+    vsr_clock_gate u_next_gate (
+        .clk(clk),
+        .enable(stage_packet || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(next_clk)
+    );
+
+    always_ff @(posedge next_clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_valid <= 1'b0;
             next_data <= '0;
-            next_is_entry <= 1'b0;
             class_last <= 3'd0;
             ring_reported <= '0;
         end else begin
+            class_last <= class_pick;
+            case (class_pick)
+                3'(CLASS_ERROR): next_data <= {vsr_pkg::OUT_ERROR, 4'd0, error_count, 7'd0};
+                3'(CLASS_DONE): next_data <= {vsr_pkg::OUT_CANCEL_DONE, done_index, done_generation,
+                                              done_first, 1'b0, done_error, 38'd0};
+                3'(CLASS_RING): next_data <= {vsr_pkg::OUT_RING, ring_pick, 1'b0, ring_write[ring_pick], 48'd0};
+                3'(CLASS_ENTRY): next_data <= entry_packet;
+                default: next_data <= {vsr_pkg::OUT_EXPIRED, expire_index, expire_generation, 48'd0};
+            endcase
+            for (int part = 0; part < 4; part++) begin
+                if (class_pick == 3'(CLASS_RING) && ring_pick == 2'(part)) begin
+                    ring_reported[part] <= ring_write[part];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_valid <= 1'b0;
+            next_is_entry <= 1'b0;
+        end else begin
             if (stage_packet) begin
                 next_valid <= 1'b1;
-                class_last <= class_pick;
                 next_is_entry <= class_pick != 3'(CLASS_ERROR) && class_pick != 3'(CLASS_RING);
-                case (class_pick)
-                    3'(CLASS_ERROR): next_data <= {vsr_pkg::OUT_ERROR, 4'd0, error_count, 7'd0};
-                    3'(CLASS_DONE): next_data <= {vsr_pkg::OUT_CANCEL_DONE, done_index, done_generation,
-                                                  done_first, 1'b0, done_error, 38'd0};
-                    3'(CLASS_RING): next_data <= {vsr_pkg::OUT_RING, ring_pick, 1'b0, ring_write[ring_pick], 48'd0};
-                    3'(CLASS_ENTRY): next_data <= entry_packet;
-                    default: next_data <= {vsr_pkg::OUT_EXPIRED, expire_index, expire_generation, 48'd0};
-                endcase
-                for (int part = 0; part < 4; part++) begin
-                    if (class_pick == 3'(CLASS_RING) && ring_pick == 2'(part)) begin
-                        ring_reported[part] <= ring_write[part];
-                    end
-                end
             end else if (load_next) begin
                 next_valid <= 1'b0;
             end
@@ -307,24 +341,59 @@ module vsr_link_egress (
     assign load_next = out_open && !restart_pending && !read_valid && next_valid;
 
     // Hold the answer to the one outstanding register read
+    logic read_clk;
+
+    vsr_clock_gate u_read_gate (
+        .clk(clk),
+        .enable(config_read),
+        .test_enable(test_mode),
+        .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data <= '0;
+        end else begin
+            read_data <= {vsr_pkg::OUT_READ_DATA, 4'd0, config_address, 16'd0, config_read_data};
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
-            read_data <= '0;
+        end else if (config_read) begin
+            read_valid <= 1'b1;
+        end else if (load_read) begin
+            read_valid <= 1'b0;
+        end
+    end
+
+    // Load the output data only with a packet
+    logic out_clk;
+
+    vsr_clock_gate u_out_gate (
+        .clk(clk),
+        .enable(load_restart || load_read || load_next),
+        .test_enable(test_mode),
+        .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_out_data <= '0;
+        end else if (load_restart) begin
+            desc_out_data <= {vsr_pkg::OUT_RESTART, restart_sample || restart_smp, restart_core,
+                              42'd0, oldest_word[14:0], 1'b0};
+        end else if (load_read) begin
+            desc_out_data <= read_data;
         end else begin
-            if (config_read) begin
-                read_valid <= 1'b1;
-                read_data <= {vsr_pkg::OUT_READ_DATA, 4'd0, config_address, 16'd0, config_read_data};
-            end else if (load_read) begin
-                read_valid <= 1'b0;
-            end
+            desc_out_data <= next_data;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             desc_out_valid <= 1'b0;
-            desc_out_data <= '0;
             out_is_read <= 1'b0;
             restart_pending <= 1'b1;
             restart_core <= 1'b1;
@@ -332,19 +401,15 @@ module vsr_link_egress (
         end else begin
             if (load_restart) begin
                 desc_out_valid <= 1'b1;
-                desc_out_data <= {vsr_pkg::OUT_RESTART, restart_sample || restart_smp, restart_core,
-                                  42'd0, oldest_word[14:0], 1'b0};
                 out_is_read <= 1'b0;
                 restart_pending <= 1'b0;
                 restart_core <= 1'b0;
                 restart_sample <= 1'b0;
             end else if (load_read) begin
                 desc_out_valid <= 1'b1;
-                desc_out_data <= read_data;
                 out_is_read <= 1'b1;
             end else if (load_next) begin
                 desc_out_valid <= 1'b1;
-                desc_out_data <= next_data;
                 out_is_read <= 1'b0;
             end else if (out_open) begin
                 desc_out_valid <= 1'b0;

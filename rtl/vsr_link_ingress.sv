@@ -3,6 +3,7 @@
 module vsr_link_ingress (
     input  logic                          clk,
     input  logic                          rst_n,
+    input  logic                          test_mode,
     input  logic                          time_restart,
 
     // Link
@@ -423,16 +424,32 @@ module vsr_link_ingress (
         endcase
     end
 
+    // Take a packet
+    logic packet_clk;
+
+    vsr_clock_gate u_packet_gate (
+        .clk(clk),
+        .enable(desc_in_valid && ready),
+        .test_enable(test_mode),
+        .gated_clk(packet_clk)
+    );
+
+    always_ff @(posedge packet_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet <= '0;
+        end else begin
+            packet <= desc_in_data;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= S_IDLE;
-            packet <= '0;
             ready <= 1'b0;
             abort <= 1'b0;
         end else begin
             if (desc_in_valid && ready) begin
                 state <= S_C0;
-                packet <= desc_in_data;
                 ready <= 1'b0;
                 abort <= 1'b0;
             end else begin

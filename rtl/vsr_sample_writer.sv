@@ -1,6 +1,8 @@
 // Sample writer
 
 module vsr_sample_writer (
+    input  logic        test_mode,
+
     // Sample domain
     input  logic        smp_clk,
     input  logic        rst_smp_n,
@@ -55,10 +57,33 @@ module vsr_sample_writer (
     // Capture samples in two stages without reset. A sample in the first
     // cycle after rst_smp_n rises then reaches the packer just after its
     // synchronized reset has been released, two edges later.
+    logic input_clk;
+    logic packer_clk;
+
+    vsr_clock_gate u_input_gate (
+        .clk(smp_clk),
+        .enable(smp_valid),
+        .test_enable(test_mode),
+        .gated_clk(input_clk)
+    );
+
+    vsr_clock_gate u_packer_gate (
+        .clk(smp_clk),
+        .enable(input_valid),
+        .test_enable(test_mode),
+        .gated_clk(packer_clk)
+    );
+
     always_ff @(posedge smp_clk) begin
         input_valid <= smp_valid;
-        input_sample <= {smp_i, smp_q};
         packer_valid <= input_valid;
+    end
+
+    always_ff @(posedge input_clk) begin
+        input_sample <= {smp_i, smp_q};
+    end
+
+    always_ff @(posedge packer_clk) begin
         packer_sample <= input_sample;
     end
 
@@ -74,24 +99,40 @@ module vsr_sample_writer (
     // Collect the first three samples
     // Each lane is written by a constant select, because a variable part-select on the left was
     // read with the upper lanes lost by the synthesis front end.
-    always_ff @(posedge smp_clk or negedge rst_smp_n) begin
-        if (!rst_smp_n) begin
-            lanes <= '0;
-        end else if (packer_valid) begin
-            case (phase)
-                2'd0: lanes[15:0] <= packer_sample;
-                2'd1: lanes[31:16] <= packer_sample;
-                2'd2: lanes[47:32] <= packer_sample;
-                default: ;
-            endcase
+    for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+        logic lane_clk;
+
+        vsr_clock_gate u_gate (
+            .clk(smp_clk),
+            .enable(packer_valid && phase == 2'(lane)),
+            .test_enable(test_mode),
+            .gated_clk(lane_clk)
+        );
+
+        always_ff @(posedge lane_clk or negedge rst_smp_n) begin
+            if (!rst_smp_n) begin
+                lanes[16*lane +: 16] <= '0;
+            end else begin
+                lanes[16*lane +: 16] <= packer_sample;
+            end
         end
     end
 
-    // Advance the time base on every fourth sample, in core reset too
-    always_ff @(posedge smp_clk or negedge rst_smp_n) begin
+    // Advance the time base on every fourth sample, in core reset too. The
+    // gate stays open in reset, so that the count clears in simulation too.
+    logic count_clk;
+
+    vsr_clock_gate u_count_gate (
+        .clk(smp_clk),
+        .enable((packer_valid && phase == 2'd3) || !rst_smp_n),
+        .test_enable(test_mode),
+        .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_smp_n) begin
         if (!rst_smp_n) begin
             word_count <= '0;
-        end else if (packer_valid && phase == 2'd3) begin
+        end else begin
             word_count <= word_count + 17'd1;
         end
     end
@@ -189,12 +230,21 @@ module vsr_sample_writer (
     end
 
     // Keep the data until the SRAM edge that writes it
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic pop_clk;
+
+    vsr_clock_gate u_pop_gate (
+        .clk(clk),
+        .enable(pop),
+        .test_enable(test_mode),
+        .gated_clk(pop_clk)
+    );
+
+    always_ff @(posedge pop_clk or negedge rst_n) begin
         if (!rst_n) begin
             wr_data <= '0;
             pending_count <= '0;
             pending_fresh <= 1'b0;
-        end else if (pop) begin
+        end else begin
             wr_data <= pop_entry[63:0];
             pending_count <= pop_entry[64 +: vsr_pkg::WORD_BITS];
             pending_fresh <= pop_entry[ENTRY_BITS-1];
@@ -205,7 +255,16 @@ module vsr_sample_writer (
     assign wr_addr = pending_count[11:0];
 
     // Track the written words
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic word_clk;
+
+    vsr_clock_gate u_word_gate (
+        .clk(clk),
+        .enable(restart || written || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
             wr_ptr <= '0;
             oldest_word <= '0;

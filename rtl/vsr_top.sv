@@ -175,6 +175,7 @@ module vsr_top (
 
     // Sample writer
     vsr_sample_writer u_writer (
+        .test_mode(test_mode),
         .smp_clk(smp_clk),
         .rst_smp_n(rst_smp_sync_n),
         .core_reset_smp(core_reset_smp),

@@ -103,15 +103,29 @@ module vsr_window (
             bank_enable <= '0;
             bank_write <= '0;
             bank_from_cancel <= '0;
-            bank_row <= '0;
         end else begin
             bank_enable <= bank_enable_next;
             bank_write <= bank_write_next;
             bank_from_cancel <= bank_from_cancel_next;
-            for (int bank = 0; bank < 8; bank++) begin
-                if (bank_enable_next[bank]) begin
-                    bank_row[bank] <= bank_row_next[bank];
-                end
+        end
+    end
+
+    // Load each bank's row only with a request
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bank_row
+        logic row_clk;
+
+        vsr_clock_gate u_row_gate (
+            .clk(clk),
+            .enable(bank_enable_next[bank]),
+            .test_enable(test_mode),
+            .gated_clk(row_clk)
+        );
+
+        always_ff @(posedge row_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                bank_row[bank] <= 9'd0;
+            end else begin
+                bank_row[bank] <= bank_row_next[bank];
             end
         end
     end
