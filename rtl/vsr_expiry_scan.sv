@@ -6,6 +6,7 @@ module vsr_expiry_scan (
     input  logic        test_mode,
     input  logic        flush,
     input  logic        active,
+    input  logic        time_moved,
     input  logic [16:0] wr_ptr,
 
     // Entry checks
@@ -48,7 +49,16 @@ module vsr_expiry_scan (
     // is at most twice the newest written word less 8,191
     logic [17:0] overwrite_bound;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic time_clk;
+
+    vsr_clock_gate u_time_gate (
+        .clk(clk),
+        .enable(time_moved || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(time_clk)
+    );
+
+    always_ff @(posedge time_clk or negedge rst_n) begin
         if (!rst_n) begin
             overwrite_bound <= '0;
         end else begin

@@ -17,6 +17,7 @@ module vsr_link_ingress (
     input  logic [16:0]                   oldest_word,
     // verilator lint_on UNUSEDSIGNAL
     input  logic                          window_started,
+    input  logic                          time_moved,
 
     // Free entry search
     input  logic                          free_found,
@@ -126,7 +127,16 @@ module vsr_link_ingress (
     logic [17:0] usable_bound;
     logic [17:0] age_bound;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic time_clk;
+
+    vsr_clock_gate u_time_gate (
+        .clk(clk),
+        .enable(time_moved || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(time_clk)
+    );
+
+    always_ff @(posedge time_clk or negedge rst_n) begin
         if (!rst_n) begin
             newest_chip <= '0;
             oldest_chip <= '0;

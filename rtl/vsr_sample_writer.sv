@@ -22,6 +22,7 @@ module vsr_sample_writer (
     output logic [16:0] wr_ptr,
     output logic [16:0] oldest_word,
     output logic        window_started,
+    output logic        time_moved,
     output logic        time_restart,
     output logic        restart_smp
 );
@@ -284,6 +285,15 @@ module vsr_sample_writer (
             end else begin
                 valid_words <= valid_words + 13'd1;
             end
+        end
+    end
+
+    // Flag the cycle after the time base moves
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            time_moved <= 1'b0;
+        end else begin
+            time_moved <= restart || written;
         end
     end
 

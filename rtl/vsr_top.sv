@@ -130,6 +130,7 @@ module vsr_top (
     logic [16:0]       wr_ptr;
     logic [16:0]       oldest_word;
     logic              window_started;
+    logic              time_moved;
     logic              time_restart;
     logic              restart_smp;
 
@@ -192,6 +193,7 @@ module vsr_top (
         .wr_ptr(wr_ptr),
         .oldest_word(oldest_word),
         .window_started(window_started),
+        .time_moved(time_moved),
         .time_restart(time_restart),
         .restart_smp(restart_smp)
     );
@@ -253,6 +255,7 @@ module vsr_top (
         .wr_ptr(wr_ptr),
         .oldest_word(oldest_word),
         .window_started(window_started),
+        .time_moved(time_moved),
         .time_restart(time_restart),
         .restart_smp(restart_smp),
         .job_valid(ctrl_job_valid),
