@@ -143,7 +143,7 @@ module vsr_cancel_queue (
     logic done_load;
     logic done_clk;
 
-    assign done_load = !flush && !done_taken && !done_valid && done_slots != 8'd0;
+    assign done_load = !done_valid && done_slots != 8'd0;
 
     vsr_clock_gate u_done_gate (
         .clk(clk),
@@ -299,7 +299,7 @@ module vsr_cancel_queue (
 
         vsr_clock_gate u_gate (
             .clk(clk),
-            .enable(!flush && enqueue_valid && free_pick == 3'(index)),
+            .enable(enqueue_valid && free_pick == 3'(index)),
             .test_enable(test_mode),
             .gated_clk(slot_clk)
         );
@@ -346,7 +346,7 @@ module vsr_cancel_queue (
 
         vsr_clock_gate u_gate (
             .clk(clk),
-            .enable(!flush && issue_start && issue_partition == 2'(part)),
+            .enable(issue_start && issue_partition == 2'(part)),
             .test_enable(test_mode),
             .gated_clk(segment_clk)
         );

@@ -96,9 +96,9 @@ module vsr_entry_table (
     logic       take_report;
     logic       take_dispatch;
 
-    assign take_ingress = !flush && ingress_valid;
-    assign take_report = !flush && !take_ingress && !ingress_read && report_pending;
-    assign take_dispatch = !flush && !take_ingress && !take_report && dispatch_held;
+    assign take_ingress = ingress_valid;
+    assign take_report = !take_ingress && !ingress_read && report_pending;
+    assign take_dispatch = !take_ingress && !take_report && dispatch_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -111,7 +111,7 @@ module vsr_entry_table (
             accept_clear <= 1'b0;
             accept_clear_index <= 8'd0;
         end else begin
-            accept_clear <= report_valid && report_op == REPORT_ACCEPT_SENT && !flush;
+            accept_clear <= report_valid && report_op == REPORT_ACCEPT_SENT;
             accept_clear_index <= report_index;
             if (flush) begin
                 report_pending <= 1'b0;
@@ -165,10 +165,10 @@ module vsr_entry_table (
             read_index = report_pending_index;
         end else if (report_read) begin
             read_index = report_read_index;
-            report_read_grant = !flush;
+            report_read_grant = 1'b1;
         end else begin
             read_index = scan_read_index;
-            scan_read_grant = scan_read && !flush;
+            scan_read_grant = scan_read;
         end
     end
 
@@ -375,8 +375,8 @@ module vsr_entry_table (
             mask_write <= 1'b0;
             report_write <= 1'b0;
         end else begin
-            mask_write <= port_write || flush;
-            report_write <= port_write || flush || accept_clear || (fin_valid != 4'd0);
+            mask_write <= port_write;
+            report_write <= port_write || accept_clear || (fin_valid != 4'd0);
         end
     end
 

@@ -94,7 +94,7 @@ module vsr_expiry_scan (
 
     vsr_clock_gate u_word_gate (
         .clk(clk),
-        .enable(scan_state == E_DATA && !flush),
+        .enable(scan_state == E_DATA),
         .test_enable(test_mode),
         .gated_clk(word_clk)
     );
@@ -130,7 +130,7 @@ module vsr_expiry_scan (
             case (scan_state)
                 // Step only on cycles that read the entry's state
                 E_IDLE: begin
-                    if (!expire_valid && scan_read_grant) begin
+                    if (scan_read_grant) begin
                         if (eligible) begin
                             scan_state <= E_READ;
                         end else begin

@@ -162,7 +162,7 @@ module vsr_link_egress (
 
     vsr_clock_gate u_packet_gate (
         .clk(clk),
-        .enable(report_state == R_DATA && !time_restart),
+        .enable(report_state == R_DATA),
         .test_enable(test_mode),
         .gated_clk(packet_clk)
     );

@@ -274,7 +274,7 @@ module vsr_sample_writer (
         end else if (restart) begin
             valid_words <= '0;
             window_started <= 1'b0;
-        end else if (written) begin
+        end else begin
             wr_ptr <= pending_count + 17'd1;
             window_started <= 1'b1;
             if (!window_started) begin
