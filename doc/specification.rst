@@ -242,8 +242,15 @@ repeated jumps of 256 chips and steps of two chips, and multiplies the 16
 taps that the burst's phase selects by the gain. It then shows ready, and
 on ``GO`` produces one replica word per cycle with no stall.
 
-Scheduler
----------
+Control unit
+------------
+
+The control unit holds the descriptor table, the link's ingress and
+egress, the scheduler, the cancel queue and the registers, all on
+``clk_core``.
+
+Scheduling
+~~~~~~~~~~
 
 Accepted bursts wait for a correlator. Bursts of factor 16 are started
 before those of factor 64, and those before factor 256; within a factor
@@ -251,6 +258,165 @@ the order is free, as is the choice among partitions with a free
 correlator. Cancels wait in a queue of eight and are served in any order,
 each by the partition that despread its burst. The canceller starts a
 sweep when at least one partition is ready and no sweep runs.
+
+Descriptor table
+~~~~~~~~~~~~~~~~
+
+An entry's fixed fields are one word of the 256x64 table SRAM. The
+ingress writes the word when it accepts a ``BURST``, and the dispatcher
+writes the partition back when it starts the burst. Every other user
+reads the word through one SRAM port, on which the ingress always wins
+and the others take turns.
+
+=========== ======= ====================================================
+Field       Bits    Contents
+=========== ======= ====================================================
+seed        [63:46] Gold-code seed
+factor      [45:44] spreading factor code
+start       [43:26] start chip, extended to 18 bits
+phase       [25:22] fractional chip phase
+amplitude   [21:14] amplitude
+length      [13:6]  symbols
+generation  [5:2]   generation, one more than at the entry's last use
+partition   [1:0]   partition that despreads the burst
+=========== ======= ====================================================
+
+The entry's state is kept in registers. Only the bits that a search
+needs are read in parallel, and every other read goes through one read
+port of one entry per cycle.
+
+============== ==== ======================================================
+State          Bits Written by
+============== ==== ======================================================
+used           1    the update port, through the entry's own clock gate
+closing        1    the update port (a ``DROP`` or last segment was taken)
+waiting        3    the update port, one bit per factor
+sent           1    the update port (``FINISH`` has been sent)
+accept         1    set with the entry, cleared the cycle after its
+                    ``ACCEPT`` is staged
+finish code    2    set by partition status to the status plus one, with
+                    up to four partitions in one cycle; cleared or set to
+                    3 (dropped while waiting) by the update port
+============== ==== ======================================================
+
+An entry waits while a waiting bit is set, is reported once ``sent`` is
+set, has its ``FINISH`` pending while its finish code is not 0, and is
+otherwise running. The three searches take the lowest set bit of the
+free mask (``used`` clear), of the waiting bits of the lowest factor that
+has any, and of the report mask (``accept``, or a finish code without
+``sent``). Each search is a two-stage pipeline of sixteen groups of
+sixteen, and it is clocked only in the two cycles after the table changes
+and once after reset.
+
+Update port
+~~~~~~~~~~~
+
+One entry's word is written per cycle, and a flush writes every entry at
+once. The port takes its sources in this order, and an update that loses
+waits in a register of one entry.
+
+============ ============================ =========================================
+Update       Source, when taken           Effect
+============ ============================ =========================================
+flush        first cycle of a time        every entry free, every finish code and
+             restart                      accept flag cleared
+allocate     ingress, the cycle that      used, the factor's waiting bit, accept,
+             writes the table word        finish code 0
+drop         ingress, last check cycle    closing; a waiting entry gets finish
+                                          code 3; a reported entry with no cancel
+                                          and no pending ``EXPIRED`` is freed
+close        ingress, last segment taken  closing
+finish sent  egress, the cycle after      sent; the entry is freed if it is
+             staging or the one after     closing and had no cancel at staging
+cancel done  egress, likewise             the entry is freed if it is sent and
+                                          closing and has no other cancel
+expired      egress, likewise             the entry is freed
+dispatch     dispatcher, the cycle after  waiting bits cleared
+             its job or later
+============ ============================ =========================================
+
+The ingress takes the port or the read port in at most every other cycle,
+so a report update is written at most one cycle after the earliest. The
+egress and the dispatcher start their settle time only once their update
+has been written, and the dispatcher keeps its lock on the entry until
+then, so that no search or ingress check sees the entry before it.
+Updates that depend on the entry (drop, finish sent, cancel done) read
+its ``closing`` and ``sent`` bits through the read port in the cycle that
+writes them.
+
+Read port
+~~~~~~~~~
+
+The read port serves, in this order, the update port and the ingress
+(which reads a ``CANCEL`` or ``DROP`` entry one cycle after its table read
+was issued), the report builder and the expiry scan. The report builder
+reads the entry with the table word; when the port is taken in that
+cycle it issues the table read again. The expiry scan steps one entry per
+cycle that it gets the port, and only while some entry is in use. For a
+candidate (``sent``, not closing, no cancel and not held by the ingress)
+it reads the table word, forms the margin of the burst's last word against
+the newest written word in the next cycle, and decides with a second read
+of the entry's state.
+
+Partition status is taken only from partitions with no ``FLUSH`` pending
+and outside the eight cycles after one, so it always names a running
+entry.
+
+Cancel queue
+~~~~~~~~~~~~
+
+Each of the eight slots keeps an accepted cancel's index, generation,
+first symbol, count, entry, gains and partition. The issue reads the
+table word and keeps its seed, factor, start and phase, and takes the
+other fields of ``CANCEL_A`` and ``CANCEL_B`` from the slot, which stays
+unchanged until the cancel completes. Each partition's segment (first and
+last word) is registered when its cancel is issued.
+
+Clock gates
+~~~~~~~~~~~
+
+Every register group of the control unit and the sample writer that has
+work only with a packet, a burst, a cancel or a sample word is clocked
+through a write-enabled gate (``vsr_clock_gate``, test enable tied to
+``test_mode``). Gates whose registers have reset values that matter stay
+open while their reset is asserted.
+
+=========================== ==================================================
+Registers                   Gate enable
+=========================== ==================================================
+entry word                  a write to the entry, one gate per entry
+accept flags, finish codes  any update, accept clear or status in the group
+                            of sixteen entries
+search pipelines            the two cycles after a table change
+table read data             a table read
+ingress packet              a packet taken
+time-base bounds            a word written
+egress packets              the entry read, a staged packet, a register read,
+                            an output load
+error counts                a count or a take
+registers                   a register write
+cancel slots                the cancel's acceptance, one gate per slot
+cancel segments             the cancel's issue, one gate per partition
+cancel issue, done          the table read of the issue, a completed cancel
+                            held for its report
+dispatcher and scan words   their table reads
+sample registers            a sample, a sample in the input register
+sample lanes, word count    the lane's sample, a sample word
+writer data, time base      a word taken from the crossing, a word written
+bank rows                   the bank's request
+=========================== ==================================================
+
+The bank read-data registers and the crossbar registers were gated by
+their reads and hits already, and the canceller by its root gate.
+
+Where the interface leaves an order or a latency free, the control unit
+uses that freedom as follows. A report waits a cycle longer while an
+ingress update holds the port, and a report whose entry read loses the
+read port reads its table word again. A dispatch starts later while the
+port is taken. The expiry scan pauses while the table is empty and while
+the read port is taken, so ``EXPIRED`` reports have no fixed latency.
+Every latency that the interface gives exactly, of ``desc_in_ready``,
+the lags and the partition ports, is unchanged.
 
 Reset, restart and clocking
 ---------------------------
@@ -269,8 +435,9 @@ names the first valid chip.
 
 Five root clock gates (``sg13g2_slgcp_1``, test enable tied to
 ``test_mode``) stop the four partitions and the canceller when they have
-no work. The writer, the banks, the scheduler and the link stay on, with
-their wide registers gated by their enables.
+no work. The banks, the control unit and the sample writer have their
+registers behind write-enabled gates (see Clock gates); the slot counter,
+the bank controls, the state machines and the synchronizers run free.
 
 Clock plan
 ----------
@@ -421,6 +588,7 @@ Level     Estimate   Synthesized  Synthesis
 ========= ========== ============ =====================================
 partition 17,000     41,399       first synthesis, ``NUM_CORR`` = 12
 top       14,000     50,699       synthesis of run top-place-5
+top       14,000     38,184       ``make vsr_top.synth`` at commit 329e147
 ========= ========== ============ =====================================
 
 The partition's standard cells take 587,882 um2 after synthesis against
@@ -429,9 +597,11 @@ about 336,000 um2 in the plan, so at 53% starting utilization its core is
 with 40 um channels make the top 4,559.04 x 2,279.34 um (10.39 mm2); the
 channels were later taken down to 39.84 um on the track pitch, inside the
 same outline. The
-top's largest unit is the scheduler, whose per-entry flags and their
-parallel updates take about 29,000 cells against the 5,500 planned for the
-scheduler and the link together.
+top's largest unit was the scheduler, whose per-entry flags and their
+parallel updates took about 29,000 cells against the 5,500 planned for the
+scheduler and the link together. After the control unit's restructuring
+(see RTL freeze) the control unit takes 24,040 cells, of which the entry
+table takes 11,646.
 
 RTL freeze
 ----------
@@ -445,11 +615,61 @@ target, since the partitions' row sets the outline and not the top's
 cells. A smaller top would leave the outline as it is.
 
 From the freeze on, an RTL change needs a reason from a report, a review
-or a failing test, and names it. Two reasons stand at the freeze, each in
-``signoff/pending``: the top's size (50,699 logic cells against the size
-check's 42,000) and idle power (23.5% of full load against 15% on the
-routed levels, run checks-4), both from the control unit. A restructured control unit with
-write-enabled clock gates on its storage is the change that they call for.
-It stands on the branch ``control-rework``, where its bench passes, and
-is not yet taken in, because its mutant figures fall short of the bar
-and its new paths are not yet timed.
+or a failing test, and names it. The first change after the freeze
+answers the two reasons that stood in ``signoff/pending``: the top's size,
+50,484 logic cells against the size check's 42,000 in the last top
+sign-off (top-signoff-2), and idle power, 23.4% of full load against 15%
+in the last own checks on the routed levels (checks-5), because the
+control unit and the sample writer ran free.
+
+The change restructures the control unit as the Control unit section
+describes it. Before it, each of the 256 entries kept eight flags, each
+updated in parallel by up to seven sources (ingress, dispatch, reports
+and four partitions), and four read ports of 256 entries read them. Now
+only the partitions' status and the flush act on every entry in
+parallel, and only on the two-bit finish code and the accept flag. The
+rest of the state is one six-bit word per entry, written by one update
+port through the entry's own clock gate and read through one shared read
+port. The dispatcher's and the egress's updates wait in a register until
+the port takes them, and their searches and the ingress wait for them.
+The updates that free an entry on ``FINISH`` or ``CANCEL_DONE`` decide on
+the entry's state when they are written, and partition status is taken
+only from partitions with no ``FLUSH`` pending. The cancel queue keeps
+only the table word's fields of the issued cancel and takes the rest of
+its jobs from the slot. Write-enabled clock gates were added on the
+control unit's and the sample writer's registers and on the window's
+bank rows (see Clock gates).
+
+=============================== ========== ========== ==================================
+Figure                          Before     After      Made by
+=============================== ========== ========== ==================================
+top logic cells (size check)    50,484     38,184     ``make vsr_top.synth``, then
+                                                      ``signoff run signoff/vsr_top.toml
+                                                      --only size``
+control unit logic cells        35,945     24,040     the synthesis report, per module
+entry table logic cells         21,495     11,646     the synthesis report, per module
+free-running top registers      4,819      847        ``scripts/free_running.py`` on the
+                                                      synthesized netlist
+clock gates at the top          18         338        the same
+=============================== ========== ========== ==================================
+
+The figures before the change are those of commit 8c73946, synthesized
+the same way, and those after it of commit 329e147. ``make bench-top`` at
+329e147 passes every bench run, covers 99.6% of the lines and 99.1% of the
+branches, and catches 20 of 20 control mutants, but only 24 of 30 mutants
+over all modules, against the 26 that the check needs. Of the six
+survivors, the replica taps' product counter and the job arbiter's flush
+term survived before the change too. The sample writer's core-reset term
+in ``word_clean`` and the table SRAM's read enable, newly drawn, pass
+every run on the RTL before the change as well. A clock gate's test
+enable, which the check sets aside by its rule for scan-mode mutants when
+its analysis ends, stayed a survivor. The egress's hold comparison matters
+only when a ``FINISH`` is staged in the first two cycles of a ``DROP`` of
+the same entry, since the update port now decides the free on the entry's
+state when it writes, and the aging run's held-link trials stage it no
+earlier than the third, so no run reaches it. The top's gate-level runs
+(``signoff run signoff/vsr_top.toml --only gatesim``) pass on the
+synthesized netlist from random starts and from all ones. Idle power is
+measured on the routed levels with ``make idle-power`` and has not been
+measured for this change, and its new paths have not been timed after
+placement.
