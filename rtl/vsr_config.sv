@@ -30,7 +30,8 @@ module vsr_config (
 
     import vsr_pkg::*;
 
-    // Write settings
+    // Write settings. The gate opens in reset, so that the reset values are
+    // loaded in simulation too.
     logic write_clk;
 
     vsr_clock_gate u_write_gate (

@@ -10,7 +10,8 @@ module vsr_error_counters (
     output logic            pending
 );
 
-    // Count, less what the ERROR packet took
+    // Count, less what the ERROR packet took. The gate opens in reset, so
+    // that the counts clear in simulation too.
     logic count_clk;
 
     vsr_clock_gate u_count_gate (

@@ -282,7 +282,8 @@ module vsr_link_egress (
         end
     end
 
-    // Stage one packet behind the output register
+    // Stage one packet behind the output register. The gate opens in reset,
+    // so that the reported ring pointers clear in simulation too.
     logic next_clk;
 
     vsr_clock_gate u_next_gate (
