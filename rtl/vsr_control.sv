@@ -3,6 +3,7 @@
 module vsr_control (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              test_mode,
     input  logic              desc_in_valid,
     output logic              desc_in_ready,
     input  logic [63:0]       desc_in_data,
@@ -12,6 +13,7 @@ module vsr_control (
     input  logic [16:0]       wr_ptr,
     input  logic [16:0]       oldest_word,
     input  logic              window_started,
+    input  logic              time_moved,
     input  logic              time_restart,
     input  logic              restart_smp,
     output logic [3:0]        job_valid,
@@ -127,15 +129,28 @@ module vsr_control (
     );
 
     // Register read data right after the macro
+    logic read_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_read_issued <= 1'b0;
-            table_read_data <= '0;
         end else begin
             table_read_issued <= table_enable && !table_write;
-            if (table_read_issued) begin
-                table_read_data <= table_read_raw;
-            end
+        end
+    end
+
+    vsr_clock_gate u_read_gate (
+        .clk(clk),
+        .enable(table_read_issued),
+        .test_enable(test_mode),
+        .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_read_data <= '0;
+        end else begin
+            table_read_data <= table_read_raw;
         end
     end
 
@@ -154,54 +169,72 @@ module vsr_control (
     logic [1:0]        report_op;
     logic [7:0]        report_index;
     logic              report_free;
+    logic              report_busy;
+    logic              ingress_read;
     logic [7:0]        ingress_read_index;
     logic              ingress_used;
     logic [1:0]        ingress_stage;
     logic              ingress_closing;
+    logic              report_read;
     logic [7:0]        report_read_index;
+    logic              report_read_grant;
     logic              report_accept;
     logic [1:0]        report_aux;
-    logic              report_closing;
-    logic [7:0]        done_read_index;
-    logic              done_closed;
+    logic              scan_read;
+    logic              scan_read_grant;
     logic              scan_candidate;
+    logic              commit_held;
+    logic              commit_pending;
+    logic              wait_removed;
     logic [8:0]        used_count;
+    logic              mask_write;
+    logic              report_write;
     logic [3:0]        partition_blank;
+    logic [3:0]        flush_pending;
 
     vsr_entry_table u_entries (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .flush(time_restart),
         .ingress_valid(entry_valid),
         .ingress_op(entry_op),
         .ingress_index(entry_index),
         .ingress_factor(entry_factor),
         .ingress_free(entry_free),
+        .ingress_waiting(wait_removed),
         .dispatch_valid(commit_valid),
         .dispatch_index(commit_index),
-        .fin_valid(sts_fin_valid & ~partition_blank),
+        .dispatch_held(commit_held),
+        .dispatch_pending(commit_pending),
+        .fin_valid(sts_fin_valid & ~partition_blank & ~flush_pending),
         .fin_index(sts_fin_index),
         .fin_status(sts_fin_status),
         .report_valid(report_valid),
         .report_op(report_op),
         .report_index(report_index),
         .report_free(report_free),
+        .report_busy(report_busy),
         .free_mask(free_mask),
         .wait_mask(wait_mask),
         .report_mask(report_mask),
+        .ingress_read(ingress_read),
         .ingress_read_index(ingress_read_index),
         .ingress_used(ingress_used),
         .ingress_stage(ingress_stage),
         .ingress_closing(ingress_closing),
+        .report_read(report_read),
         .report_read_index(report_read_index),
+        .report_read_grant(report_read_grant),
         .report_accept(report_accept),
         .report_aux(report_aux),
-        .report_closing(report_closing),
-        .done_read_index(done_read_index),
-        .done_closed(done_closed),
+        .scan_read(scan_read),
         .scan_read_index(scan_index),
+        .scan_read_grant(scan_read_grant),
         .scan_candidate(scan_candidate),
-        .used_count(used_count)
+        .used_count(used_count),
+        .mask_write(mask_write),
+        .report_write(report_write)
     );
 
     // Lowest free entry
@@ -211,6 +244,8 @@ module vsr_control (
     vsr_find_first u_free_search (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
+        .refresh(mask_write),
         .request(free_mask),
         .found(free_found),
         .index(free_index)
@@ -222,7 +257,6 @@ module vsr_control (
     logic [7:0]  hold_index;
     logic        lock_valid;
     logic [7:0]  lock_index;
-    logic        wait_removed;
     logic        enqueue_valid;
     cancel_t     enqueue_cancel;
     logic        queue_full;
@@ -249,6 +283,7 @@ module vsr_control (
     vsr_link_ingress u_ingress (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .time_restart(time_restart),
         .desc_in_valid(desc_in_valid),
         .desc_in_ready(desc_in_ready),
@@ -256,6 +291,7 @@ module vsr_control (
         .wr_ptr(wr_ptr),
         .oldest_word(oldest_word),
         .window_started(window_started),
+        .time_moved(time_moved),
         .free_found(free_found),
         .free_index(free_index),
         .sram_request(ingress_sram_request),
@@ -269,6 +305,7 @@ module vsr_control (
         .entry_index(entry_index),
         .entry_factor(entry_factor),
         .entry_free(entry_free),
+        .read_request(ingress_read),
         .read_index(ingress_read_index),
         .read_used(ingress_used),
         .read_stage(ingress_stage),
@@ -304,6 +341,7 @@ module vsr_control (
     vsr_config u_config (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .write(config_write),
         .address(config_address),
         .write_data(config_write_data),
@@ -326,6 +364,7 @@ module vsr_control (
     vsr_error_counters u_errors (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .increment(error_increment),
         .taken(error_taken),
         .count(error_count),
@@ -355,6 +394,7 @@ module vsr_control (
     vsr_cancel_queue u_cancels (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .flush(time_restart),
         .enqueue_valid(enqueue_valid),
         .enqueue_cancel(enqueue_cancel),
@@ -403,9 +443,11 @@ module vsr_control (
     vsr_dispatch u_dispatch (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .flush(time_restart),
         .enable(dispatch_enable),
         .wait_mask(wait_mask),
+        .mask_write(mask_write),
         .wait_removed(wait_removed),
         .hold_valid(hold_valid),
         .hold_active(hold_active),
@@ -427,16 +469,23 @@ module vsr_control (
         .job_grant(dispatch_job_grant),
         .correlator_busy(correlator_busy),
         .commit_valid(commit_valid),
-        .commit_index(commit_index)
+        .commit_index(commit_index),
+        .commit_held(commit_held),
+        .commit_pending(commit_pending)
     );
 
     // Expiry scan
     vsr_expiry_scan u_scan (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .flush(time_restart),
+        .active(used_count != 9'd0),
+        .time_moved(time_moved),
         .wr_ptr(wr_ptr),
         .scan_index(scan_index),
+        .scan_read(scan_read),
+        .scan_read_grant(scan_read_grant),
         .scan_candidate(scan_candidate),
         .cancel_hit(scan_query_hit),
         .hold_valid(hold_valid),
@@ -454,6 +503,7 @@ module vsr_control (
     vsr_link_egress u_egress (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .time_restart(time_restart),
         .desc_out_valid(desc_out_valid),
         .desc_out_ready(desc_out_ready),
@@ -476,17 +526,17 @@ module vsr_control (
         .done_error(done_error),
         .done_other(done_other),
         .done_taken(done_taken),
-        .done_read_index(done_read_index),
-        .done_closed(done_closed),
         .expire_valid(expire_valid),
         .expire_index(expire_index),
         .expire_generation(expire_generation),
         .expire_taken(expire_taken),
         .report_mask(report_mask),
+        .report_write(report_write),
+        .report_read(report_read),
         .report_read_index(report_read_index),
+        .report_read_grant(report_read_grant),
         .report_accept(report_accept),
         .report_aux(report_aux),
-        .report_closing(report_closing),
         .report_query_hit(report_query_hit),
         .hold_valid(hold_valid),
         .hold_index(hold_index),
@@ -497,7 +547,8 @@ module vsr_control (
         .report_valid(report_valid),
         .report_op(report_op),
         .report_index(report_index),
-        .report_free(report_free)
+        .report_free(report_free),
+        .report_busy(report_busy)
     );
 
     assign report_query_index = report_read_index;
@@ -530,6 +581,7 @@ module vsr_control (
         .sts_fin_valid(sts_fin_valid),
         .sts_cancel_done(sts_cancel_done),
         .flush_sent(flush_sent),
+        .flush_pending(flush_pending),
         .partition_blank(partition_blank),
         .job_valid(job_valid),
         .job_kind(job_kind),

@@ -3,11 +3,16 @@
 module vsr_expiry_scan (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        flush,
+    input  logic        active,
+    input  logic        time_moved,
     input  logic [16:0] wr_ptr,
 
     // Entry checks
     output logic [7:0]  scan_index,
+    output logic        scan_read,
+    input  logic        scan_read_grant,
     input  logic        scan_candidate,
     input  logic        cancel_hit,
     input  logic        hold_valid,
@@ -44,7 +49,16 @@ module vsr_expiry_scan (
     // is at most twice the newest written word less 8,191
     logic [17:0] overwrite_bound;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic time_clk;
+
+    vsr_clock_gate u_time_gate (
+        .clk(clk),
+        .enable(time_moved || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(time_clk)
+    );
+
+    always_ff @(posedge time_clk or negedge rst_n) begin
         if (!rst_n) begin
             overwrite_bound <= '0;
         end else begin
@@ -75,14 +89,34 @@ module vsr_expiry_scan (
 
     assign margin = margin_base - shifted_length;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Keep the entry's fields from its table word
+    logic word_clk;
+
+    vsr_clock_gate u_word_gate (
+        .clk(clk),
+        .enable(scan_state == E_DATA),
+        .test_enable(test_mode),
+        .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
-            scan_state <= E_IDLE;
-            pointer <= 8'd0;
             margin_base <= '0;
             factor <= 2'd0;
             length <= 8'd0;
             generation <= 4'd0;
+        end else begin
+            margin_base <= overwrite_bound - sram_read_data[WORD_START +: 18];
+            factor <= sram_read_data[WORD_FACTOR +: 2];
+            length <= sram_read_data[WORD_LENGTH +: 8];
+            generation <= sram_read_data[WORD_GENERATION +: 4];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_state <= E_IDLE;
+            pointer <= 8'd0;
             expire_valid <= 1'b0;
             expire_index <= 8'd0;
             expire_generation <= 4'd0;
@@ -94,8 +128,9 @@ module vsr_expiry_scan (
                 expire_valid <= 1'b0;
             end
             case (scan_state)
+                // Step only on cycles that read the entry's state
                 E_IDLE: begin
-                    if (!expire_valid) begin
+                    if (scan_read_grant) begin
                         if (eligible) begin
                             scan_state <= E_READ;
                         end else begin
@@ -109,21 +144,17 @@ module vsr_expiry_scan (
                     end
                 end
                 E_WAIT: scan_state <= E_DATA;
-                E_DATA: begin
-                    margin_base <= overwrite_bound - sram_read_data[WORD_START +: 18];
-                    factor <= sram_read_data[WORD_FACTOR +: 2];
-                    length <= sram_read_data[WORD_LENGTH +: 8];
-                    generation <= sram_read_data[WORD_GENERATION +: 4];
-                    scan_state <= E_DECIDE;
-                end
+                E_DATA: scan_state <= E_DECIDE;
                 E_DECIDE: begin
-                    if (!margin[17] && eligible) begin
-                        expire_valid <= 1'b1;
-                        expire_index <= pointer;
-                        expire_generation <= generation;
+                    if (scan_read_grant) begin
+                        if (!margin[17] && eligible) begin
+                            expire_valid <= 1'b1;
+                            expire_index <= pointer;
+                            expire_generation <= generation;
+                        end
+                        pointer <= pointer + 8'd1;
+                        scan_state <= E_IDLE;
                     end
-                    pointer <= pointer + 8'd1;
-                    scan_state <= E_IDLE;
                 end
                 default: scan_state <= E_IDLE;
             endcase
@@ -131,6 +162,7 @@ module vsr_expiry_scan (
     end
 
     assign scan_index = pointer;
+    assign scan_read = (scan_state == E_IDLE && !expire_valid && active) || scan_state == E_DECIDE;
     assign sram_request = scan_state == E_READ;
 
 endmodule

@@ -3,6 +3,7 @@
 module vsr_link_egress (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                test_mode,
     input  logic                time_restart,
 
     // Link
@@ -39,8 +40,6 @@ module vsr_link_egress (
     input  logic                done_error,
     input  logic                done_other,
     output logic                done_taken,
-    output logic [7:0]          done_read_index,
-    input  logic                done_closed,
 
     // Pending EXPIRED report
     input  logic                expire_valid,
@@ -50,10 +49,12 @@ module vsr_link_egress (
 
     // Entry reports
     input  logic [255:0]        report_mask,
+    input  logic                report_write,
     output logic [7:0]          report_read_index,
+    output logic                report_read,
+    input  logic                report_read_grant,
     input  logic                report_accept,
     input  logic [1:0]          report_aux,
-    input  logic                report_closing,
     input  logic                report_query_hit,
     input  logic                hold_valid,
     input  logic [7:0]          hold_index,
@@ -68,7 +69,8 @@ module vsr_link_egress (
     output logic                report_valid,
     output logic [1:0]          report_op,
     output logic [7:0]          report_index,
-    output logic                report_free
+    output logic                report_free,
+    input  logic                report_busy
 );
 
     import vsr_control_pkg::*;
@@ -94,6 +96,8 @@ module vsr_link_egress (
     vsr_find_first u_search (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
+        .refresh(report_write),
         .request(report_mask),
         .found(search_found),
         .index(search_index)
@@ -116,14 +120,13 @@ module vsr_link_egress (
         if (!rst_n) begin
             report_state <= R_IDLE;
             entry_index <= 8'd0;
-            entry_packet <= '0;
-            entry_is_accept <= 1'b0;
             settle <= 2'd0;
         end else if (time_restart) begin
             report_state <= R_IDLE;
             settle <= 2'd2;
         end else begin
-            if (settle != 2'd0) begin
+            // Start the settle time once the table has taken the update
+            if (settle != 2'd0 && !report_busy) begin
                 settle <= settle - 2'd1;
             end
             case (report_state)
@@ -139,17 +142,9 @@ module vsr_link_egress (
                     end
                 end
                 R_WAIT: report_state <= R_DATA;
+                // Read the table word again if the entry's state was not read with it
                 R_DATA: begin
-                    entry_is_accept <= report_accept;
-                    if (report_accept) begin
-                        entry_packet <= {vsr_pkg::OUT_ACCEPT, entry_index, word[WORD_GENERATION +: 4],
-                                         word[WORD_SEED +: 18], word[WORD_START +: 16],
-                                         word[WORD_FACTOR +: 2], 12'd0};
-                    end else begin
-                        entry_packet <= {vsr_pkg::OUT_FINISH, entry_index, word[WORD_GENERATION +: 4],
-                                         word[WORD_PARTITION +: 2], report_aux, 44'd0};
-                    end
-                    report_state <= R_HOLD;
+                    report_state <= report_read_grant ? R_HOLD : R_READ;
                 end
                 R_HOLD: begin
                     if (entry_staged) begin
@@ -162,9 +157,36 @@ module vsr_link_egress (
         end
     end
 
+    // Build the entry's ACCEPT or FINISH
+    logic packet_clk;
+
+    vsr_clock_gate u_packet_gate (
+        .clk(clk),
+        .enable(report_state == R_DATA),
+        .test_enable(test_mode),
+        .gated_clk(packet_clk)
+    );
+
+    always_ff @(posedge packet_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_packet <= '0;
+            entry_is_accept <= 1'b0;
+        end else begin
+            entry_is_accept <= report_accept;
+            if (report_accept) begin
+                entry_packet <= {vsr_pkg::OUT_ACCEPT, entry_index, word[WORD_GENERATION +: 4],
+                                 word[WORD_SEED +: 18], word[WORD_START +: 16], word[WORD_FACTOR +: 2], 12'd0};
+            end else begin
+                entry_packet <= {vsr_pkg::OUT_FINISH, entry_index, word[WORD_GENERATION +: 4],
+                                 word[WORD_PARTITION +: 2], report_aux, 44'd0};
+            end
+        end
+    end
+
     assign sram_request = report_state == R_READ && !time_restart;
     assign sram_address = entry_index;
     assign report_read_index = entry_index;
+    assign report_read = report_state == R_DATA;
 
     // Find a ring that moved since its last RING packet
     logic [3:0][8:0] ring_reported;
@@ -235,9 +257,9 @@ module vsr_link_egress (
     assign done_taken = stage_packet && class_pick == 3'(CLASS_DONE);
     assign entry_staged = stage_packet && class_pick == 3'(CLASS_ENTRY);
     assign expire_taken = stage_packet && class_pick == 3'(CLASS_EXPIRED);
-    assign done_read_index = done_index;
 
-    // Update the entry that a staged report concerns
+    // Update the entry that a staged report concerns. The table frees it
+    // when it finds the entry closing, and with no cancel left.
     always_comb begin
         report_valid = 1'b0;
         report_op = REPORT_FREE;
@@ -246,12 +268,12 @@ module vsr_link_egress (
         if (entry_staged) begin
             report_valid = 1'b1;
             report_op = entry_is_accept ? REPORT_ACCEPT_SENT : REPORT_FINISH_SENT;
-            report_free = !entry_is_accept && report_closing && !report_query_hit;
+            report_free = !report_query_hit;
         end
         if (done_taken) begin
-            report_valid = done_closed && !done_other;
+            report_valid = !done_other;
+            report_op = REPORT_DONE;
             report_index = done_index;
-            report_free = 1'b1;
         end
         if (expire_taken) begin
             report_valid = 1'b1;
@@ -260,32 +282,48 @@ module vsr_link_egress (
         end
     end
 
-    // Stage one packet behind the output register
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Stage one packet behind the output register. The gate opens in reset,
+    // so that the reported ring pointers clear in simulation too.
+    logic next_clk;
+
+    vsr_clock_gate u_next_gate (
+        .clk(clk),
+        .enable(stage_packet || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(next_clk)
+    );
+
+    always_ff @(posedge next_clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_valid <= 1'b0;
             next_data <= '0;
-            next_is_entry <= 1'b0;
             class_last <= 3'd0;
             ring_reported <= '0;
         end else begin
+            class_last <= class_pick;
+            case (class_pick)
+                3'(CLASS_ERROR): next_data <= {vsr_pkg::OUT_ERROR, 4'd0, error_count, 7'd0};
+                3'(CLASS_DONE): next_data <= {vsr_pkg::OUT_CANCEL_DONE, done_index, done_generation,
+                                              done_first, 1'b0, done_error, 38'd0};
+                3'(CLASS_RING): next_data <= {vsr_pkg::OUT_RING, ring_pick, 1'b0, ring_write[ring_pick], 48'd0};
+                3'(CLASS_ENTRY): next_data <= entry_packet;
+                default: next_data <= {vsr_pkg::OUT_EXPIRED, expire_index, expire_generation, 48'd0};
+            endcase
+            for (int part = 0; part < 4; part++) begin
+                if (class_pick == 3'(CLASS_RING) && ring_pick == 2'(part)) begin
+                    ring_reported[part] <= ring_write[part];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_valid <= 1'b0;
+            next_is_entry <= 1'b0;
+        end else begin
             if (stage_packet) begin
                 next_valid <= 1'b1;
-                class_last <= class_pick;
                 next_is_entry <= class_pick != 3'(CLASS_ERROR) && class_pick != 3'(CLASS_RING);
-                case (class_pick)
-                    3'(CLASS_ERROR): next_data <= {vsr_pkg::OUT_ERROR, 4'd0, error_count, 7'd0};
-                    3'(CLASS_DONE): next_data <= {vsr_pkg::OUT_CANCEL_DONE, done_index, done_generation,
-                                                  done_first, 1'b0, done_error, 38'd0};
-                    3'(CLASS_RING): next_data <= {vsr_pkg::OUT_RING, ring_pick, 1'b0, ring_write[ring_pick], 48'd0};
-                    3'(CLASS_ENTRY): next_data <= entry_packet;
-                    default: next_data <= {vsr_pkg::OUT_EXPIRED, expire_index, expire_generation, 48'd0};
-                endcase
-                for (int part = 0; part < 4; part++) begin
-                    if (class_pick == 3'(CLASS_RING) && ring_pick == 2'(part)) begin
-                        ring_reported[part] <= ring_write[part];
-                    end
-                end
             end else if (load_next) begin
                 next_valid <= 1'b0;
             end
@@ -304,24 +342,59 @@ module vsr_link_egress (
     assign load_next = out_open && !restart_pending && !read_valid && next_valid;
 
     // Hold the answer to the one outstanding register read
+    logic read_clk;
+
+    vsr_clock_gate u_read_gate (
+        .clk(clk),
+        .enable(config_read),
+        .test_enable(test_mode),
+        .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data <= '0;
+        end else begin
+            read_data <= {vsr_pkg::OUT_READ_DATA, 4'd0, config_address, 16'd0, config_read_data};
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
-            read_data <= '0;
+        end else if (config_read) begin
+            read_valid <= 1'b1;
+        end else if (load_read) begin
+            read_valid <= 1'b0;
+        end
+    end
+
+    // Load the output data only with a packet
+    logic out_clk;
+
+    vsr_clock_gate u_out_gate (
+        .clk(clk),
+        .enable(load_restart || load_read || load_next),
+        .test_enable(test_mode),
+        .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_out_data <= '0;
+        end else if (load_restart) begin
+            desc_out_data <= {vsr_pkg::OUT_RESTART, restart_sample || restart_smp, restart_core,
+                              42'd0, oldest_word[14:0], 1'b0};
+        end else if (load_read) begin
+            desc_out_data <= read_data;
         end else begin
-            if (config_read) begin
-                read_valid <= 1'b1;
-                read_data <= {vsr_pkg::OUT_READ_DATA, 4'd0, config_address, 16'd0, config_read_data};
-            end else if (load_read) begin
-                read_valid <= 1'b0;
-            end
+            desc_out_data <= next_data;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             desc_out_valid <= 1'b0;
-            desc_out_data <= '0;
             out_is_read <= 1'b0;
             restart_pending <= 1'b1;
             restart_core <= 1'b1;
@@ -329,19 +402,15 @@ module vsr_link_egress (
         end else begin
             if (load_restart) begin
                 desc_out_valid <= 1'b1;
-                desc_out_data <= {vsr_pkg::OUT_RESTART, restart_sample || restart_smp, restart_core,
-                                  42'd0, oldest_word[14:0], 1'b0};
                 out_is_read <= 1'b0;
                 restart_pending <= 1'b0;
                 restart_core <= 1'b0;
                 restart_sample <= 1'b0;
             end else if (load_read) begin
                 desc_out_valid <= 1'b1;
-                desc_out_data <= read_data;
                 out_is_read <= 1'b1;
             end else if (load_next) begin
                 desc_out_valid <= 1'b1;
-                desc_out_data <= next_data;
                 out_is_read <= 1'b0;
             end else if (out_open) begin
                 desc_out_valid <= 1'b0;

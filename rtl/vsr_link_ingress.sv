@@ -3,6 +3,7 @@
 module vsr_link_ingress (
     input  logic                          clk,
     input  logic                          rst_n,
+    input  logic                          test_mode,
     input  logic                          time_restart,
 
     // Link
@@ -16,6 +17,7 @@ module vsr_link_ingress (
     input  logic [16:0]                   oldest_word,
     // verilator lint_on UNUSEDSIGNAL
     input  logic                          window_started,
+    input  logic                          time_moved,
 
     // Free entry search
     input  logic                          free_found,
@@ -35,6 +37,7 @@ module vsr_link_ingress (
     output logic [7:0]                    entry_index,
     output logic [1:0]                    entry_factor,
     output logic                          entry_free,
+    output logic                          read_request,
     output logic [7:0]                    read_index,
     input  logic                          read_used,
     input  logic [1:0]                    read_stage,
@@ -124,7 +127,16 @@ module vsr_link_ingress (
     logic [17:0] usable_bound;
     logic [17:0] age_bound;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic time_clk;
+
+    vsr_clock_gate u_time_gate (
+        .clk(clk),
+        .enable(time_moved || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(time_clk)
+    );
+
+    always_ff @(posedge time_clk or negedge rst_n) begin
         if (!rst_n) begin
             newest_chip <= '0;
             oldest_chip <= '0;
@@ -422,16 +434,32 @@ module vsr_link_ingress (
         endcase
     end
 
+    // Take a packet
+    logic packet_clk;
+
+    vsr_clock_gate u_packet_gate (
+        .clk(clk),
+        .enable(desc_in_valid && ready),
+        .test_enable(test_mode),
+        .gated_clk(packet_clk)
+    );
+
+    always_ff @(posedge packet_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet <= '0;
+        end else begin
+            packet <= desc_in_data;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= S_IDLE;
-            packet <= '0;
             ready <= 1'b0;
             abort <= 1'b0;
         end else begin
             if (desc_in_valid && ready) begin
                 state <= S_C0;
-                packet <= desc_in_data;
                 ready <= 1'b0;
                 abort <= 1'b0;
             end else begin
@@ -508,6 +536,7 @@ module vsr_link_ingress (
         end
     end
 
+    assign read_request = state == S_C1 && (is_cancel || is_drop);
     assign read_index = packet_index;
     assign cancel_query_index = packet_index;
     assign hold_valid = (is_cancel || is_drop) && (state == S_C0 || state == S_C1 || state == S_C2 || state == S_C3);

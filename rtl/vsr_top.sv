@@ -130,6 +130,7 @@ module vsr_top (
     logic [16:0]       wr_ptr;
     logic [16:0]       oldest_word;
     logic              window_started;
+    logic              time_moved;
     logic              time_restart;
     logic              restart_smp;
 
@@ -175,6 +176,7 @@ module vsr_top (
 
     // Sample writer
     vsr_sample_writer u_writer (
+        .test_mode(test_mode),
         .smp_clk(smp_clk),
         .rst_smp_n(rst_smp_sync_n),
         .core_reset_smp(core_reset_smp),
@@ -191,6 +193,7 @@ module vsr_top (
         .wr_ptr(wr_ptr),
         .oldest_word(oldest_word),
         .window_started(window_started),
+        .time_moved(time_moved),
         .time_restart(time_restart),
         .restart_smp(restart_smp)
     );
@@ -242,6 +245,7 @@ module vsr_top (
     vsr_control u_control (
         .clk(core_clk),
         .rst_n(rst_core_sync_n),
+        .test_mode(test_mode),
         .desc_in_valid(desc_in_valid),
         .desc_in_ready(desc_in_ready),
         .desc_in_data(desc_in_data),
@@ -251,6 +255,7 @@ module vsr_top (
         .wr_ptr(wr_ptr),
         .oldest_word(oldest_word),
         .window_started(window_started),
+        .time_moved(time_moved),
         .time_restart(time_restart),
         .restart_smp(restart_smp),
         .job_valid(ctrl_job_valid),
