@@ -189,9 +189,11 @@ proc build_chain {index heads tails} {
 }
 
 # Split the top's core flops into four columns by position, one for each partition. The odd chains, which pass
-# through the short decoder chains, take most of them, and the sample and decoder flops end the top segments ahead
-# of the partitions in chains 1 and 3. The top's decoder flops clock with the partitions' decoder-side registers,
-# later than the core flops (flow/cts.tcl), so they take no scan port.
+# through the short decoder chains, take most of them. The sample flops start chain 1, so that a core flop enters
+# partition 0's decoder chain: ending on them, the chain timed a sample to decoder clock path in the flow's sessions,
+# where the scan enable is free (-3.6 ns at placement, top-place-10). The decoder flops end chain 3's top segment
+# ahead of partition 1. The top's decoder flops clock with the partitions' decoder-side registers, later than the
+# core flops (flow/cts.tcl), so they take no scan port.
 set smp_flops [flops_of_clock clk_smp]
 set dec_flops [flops_of_clock clk_dec]
 set core_flops [sort_by_x [flops_of_clock clk_core]]
@@ -215,8 +217,11 @@ for {set part 0} {$part < 4} {incr part} {
     set column [lrange $column 0 end-$even_tail]
     set half [expr {[llength $column] / 2}]
     build_chain [expr {2 * $part}] {} [list $tail]
-    build_chain [expr {2 * $part + 1}] [list [lrange $column 0 [expr {$half - 1}]] [lindex $leads $part]] \
-        [list [lrange $column $half end]]
+    set heads [list [lrange $column 0 [expr {$half - 1}]] [lindex $leads $part]]
+    if {$part == 0} {
+        set heads [lreverse $heads]
+    }
+    build_chain [expr {2 * $part + 1}] $heads [list [lrange $column $half end]]
 }
 global_connect
 puts "scan: $lockups lockup latches"

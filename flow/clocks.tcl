@@ -591,34 +591,27 @@ proc report_tree {stage} {
     close $out
 }
 
-# Take every root clock gate off the builder's tree, and remove the buffers that then drive nothing. The builder
-# puts the gates on a tree of their own and balances the trees by delay, which left gated registers up to 2 ns
-# late. Returns the gates' names.
-proc detach_clock_gates {} {
+# Take the named clock gates off their clock, and remove the buffers that then drive nothing. Returns the gates'
+# names.
+proc detach_root_gates {patterns} {
     set block [ord::get_db_block]
     set gates {}
     foreach inst [$block getInsts] {
         if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
-        set clock_pin [$inst findITerm CLK]
-        if {[$clock_pin getNet] eq "NULL"} continue
-        $clock_pin disconnect
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} continue
+        [$inst findITerm CLK] disconnect
         lappend gates [$inst getName]
     }
-    # Take out the delay the builder put ahead of the register tree to meet the gates' tree
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![string match delaybuf_* [$inst getName]]} continue
-        set in [[$inst findITerm A] getNet]
-        set out [[$inst findITerm X] getNet]
-        foreach iterm [$out getITerms] {
-            if {[$iterm getInst] eq $inst} continue
-            $iterm disconnect
-            $iterm connect $in
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $out
-        incr removed
+    if {[llength $gates] == 0} {
+        error "clocks: no clock gate matches $patterns"
     }
+    set removed 0
     set found 1
     while {$found} {
         set found 0
@@ -634,7 +627,7 @@ proc detach_clock_gates {} {
             }
         }
     }
-    puts "clocks: took [llength $gates] clock gates off the tree and removed $removed buffers"
+    puts "clocks: took [llength $gates] root clock gates off the tree and removed $removed buffers"
     return $gates
 }
 

@@ -26,13 +26,8 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 *
 set macro_pins [detach_macro_clock_pins]
 
 # Build the trees
-# Liberty's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks at most. With CLOCK_GATE_CHAINS, the
-# builder adds no delay to balance the gates' trees, since the gates are hung by hand below.
-set gate_chains [expr {[info exists ::env(CLOCK_GATE_CHAINS)] && $::env(CLOCK_GATE_CHAINS)}]
+# Liberty's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks at most.
 set tree_options {}
-if {$gate_chains} {
-    set tree_options {-delay_buffer_derate 0 -no_insertion_delay}
-}
 
 # The global router drops a clock net's spacing rule where it meets congestion and then starts its iterations
 # again, which kept the top's route from ending. With CLOCK_NDR = none the tree is built without the rule.
@@ -40,16 +35,25 @@ if {[info exists ::env(CLOCK_NDR)]} {
     lappend tree_options -apply_ndr $::env(CLOCK_NDR)
 }
 set distance [expr {[info exists ::env(CLOCK_BUFFER_DISTANCE)] ? $::env(CLOCK_BUFFER_DISTANCE) : 100}]
+
+# Take the root clock gates named by CLOCK_ROOT_GATES off their clock before the tree is built, to be hung by hand
+# below. Each gate's output carries a clock of its own meanwhile, so that the builder gives it a tree, and balances
+# every other gate with the registers. Built with them, the top's register tree came out at 4.9 ns.
+set gates {}
+if {[info exists ::env(CLOCK_ROOT_GATES)]} {
+    set gates [detach_root_gates $::env(CLOCK_ROOT_GATES)]
+    foreach gate_name $gates {
+        create_clock -name root_gate_[llength [get_clocks -quiet root_gate_*]] -period 8.333 [get_pins $gate_name/GCLK]
+    }
+}
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers $distance -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
     -repair_clock_nets {*}$tree_options
+if {[llength $gates] > 0} {
+    delete_clock [get_clocks root_gate_*]
+}
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-
-# Take the clock gates off the tree until the free-running registers are padded
-if {$gate_chains} {
-    set gates [detach_clock_gates]
-}
 
 # Delay whole trees at their roots to their register budgets. A target that names a clock is that clock's mean, so
 # that the trees, which all carry clk_scan in shift mode, stay balanced.
@@ -63,7 +67,7 @@ foreach {clock target} $::env(CLOCK_TREE_TARGETS) {
 
 # Hang the gates, then the SRAM and partition clock pins, at their budgets
 set chains {}
-if {$gate_chains} {
+if {[llength $gates] > 0} {
     set chains [attach_clock_gates $gates $macro_pins clk_core]
 }
 lappend chains {*}[attach_macro_clock_pins $macro_pins]

@@ -6,15 +6,16 @@ set views $::env(LEVEL_DIR)/views
 read_db $::env(LEVEL_DIR)/final.odb
 set ::clock_tree_built 1
 
-# Drop the port driver and the derates from the constraints
-# write_timing_model would count the driver into every arc, so the top would see slower inputs than the partition has.
-# The top derates the model's arcs itself, so they are written underated.
+# Drop the port drivers, loads and derates from the constraints
+# write_timing_model would count a driver or a load into every arc, where the top supplies its own. The top derates
+# the model's arcs itself, so they are written underated.
 set source [open $::env(FUNC_SDC)]
 set text [read $source]
 close $source
 set filtered [open $views/$::env(LEVEL).view.sdc w]
 foreach line [split $text "\n"] {
-    if {![string match "set_driving_cell *" $line] && ![string match "set_timing_derate *" $line]} {
+    if {![string match "set_driving_cell *" $line] && ![string match "set_load *" $line] \
+        && ![string match "set_timing_derate *" $line]} {
         puts $filtered $line
     }
 }

@@ -14,8 +14,9 @@ export CLOCK_BUFFER_DISTANCE = 300
 # Build the tree without the double-spacing rule on its root nets
 export CLOCK_NDR = none
 
-# Hang the root clock gates by hand: the partitions' gates at their pins, the others to the registers' mean
-export CLOCK_GATE_CHAINS = 1
+# Hang the root clock gates by hand: the partitions' gates at their pins, the canceller's to the registers' mean.
+# The builder balances the other gates with the registers.
+export CLOCK_ROOT_GATES = u_clock_reset/u_gate_*
 
 # Clock wires run on Metal4 and above
 export CLOCK_ROUTING_LAYERS = Metal4-TopMetal1
