@@ -29,17 +29,10 @@ signoff-vsr_despreader: vsr_despreader
 signoff-vsr_top: vsr_top signoff-vsr_despreader
 	signoff run signoff/vsr_top.toml -j $(SIGNOFF_JOBS)
 
-# Hand-off views of both levels: GDS, abstract, Liberty per corner, netlist, parasitics and constraints
-HANDOFF := $(BUILD_ROOT)/handoff
+# Hand-off views of both levels: GDS, abstract, Liberty per corner, netlists, parasitics and constraints, with a
+# manifest (scripts/handoff.mk). HANDOFF_RUN names the run in the manifest.
 handoff: vsr_top
-	$(STAGES) LEVEL=vsr_top views
-	for level in vsr_despreader vsr_top; do \
-	    mkdir -p $(HANDOFF)/$$level; \
-	    cp $(BUILD_ROOT)/$$level/final.gds $(BUILD_ROOT)/$$level/final.v $(BUILD_ROOT)/$$level/final.spef \
-	        $(BUILD_ROOT)/$$level/views/$$level.lef $(BUILD_ROOT)/$$level/views/$${level}_*.lib \
-	        constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	done
-	ls -l $(HANDOFF)/*
+	$(MAKE) --no-print-directory handoff-views
 
 # The project's own checks on the routed levels, after sign-off has written its netlists and parasitics
 CHECK_TARGETS := scan-sim reset-sim idle-power flat-timing hold-area level-clocks level-floorplan
@@ -79,3 +72,4 @@ ci-floorplan: ci-flow
 include verify.mk
 include scripts/checks.mk
 include scripts/layout_checks.mk
+include scripts/handoff.mk
