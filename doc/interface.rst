@@ -73,8 +73,23 @@ Port                Dir   Width  Description
 A packet moves at a rising edge of ``clk_core`` where valid and ready are
 both high. ``desc_out_valid`` and ``desc_out_data`` hold until the packet is
 taken. ``desc_in_ready`` does not depend on ``desc_in_valid``, and it never
-depends on ``desc_out_ready``. The link takes a packet in at least every
-fourth cycle on average.
+depends on ``desc_out_ready``.
+
+``desc_in_ready`` falls for at least the cycles below after each packet is
+taken. A packet can wait longer while another unit uses the descriptor
+table, while the generation of the next free entry is read (after each
+accepted ``BURST``), or while the partition job bus is busy, so you must not
+assume a fixed rate.
+
+=============================================== ==============================
+Packet                                          Cycles from one taken packet
+                                                to the next, at least
+=============================================== ==============================
+``BURST``, ``CONFIG``, ``RELEASE`` rejected     2
+``RELEASE`` accepted                            3
+``CANCEL``, ``DROP`` of a burst not running     4
+``DROP`` of a running burst                     5
+=============================================== ==============================
 
 Decoder ports (``clk_dec``), one set per partition ``P`` = 0 to 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,6 +152,11 @@ A ``BURST`` is checked on arrival, in this order:
    (see `Time base`_);
 #. no free table entry: dropped, counted as table full.
 
+Until the first sample word after a reset of either ``rst_core_n`` or
+``rst_smp_n`` has been written, the window is empty and every ``BURST`` is
+dropped as a late burst. A ``BURST`` taken while the time base restarts is
+dropped as a late burst too.
+
 Otherwise the burst takes the lowest free table index, an ``ACCEPT``
 packet reports the index and generation, and the burst waits for a
 correlator.
@@ -195,7 +215,9 @@ holds:
 * eight accepted cancels are outstanding. A cancel holds its place from
   its acceptance until its ``CANCEL_DONE`` packet has been sent, so the
   one being served counts, and while ``desc_out_ready`` is held low
-  further cancels can be refused.
+  further cancels can be refused;
+* the burst still waits for a correlator, so no partition holds it (see
+  `Where the RTL and the specification differ`_).
 
 An accepted ``CANCEL`` waits until the partition that despread the burst
 has no other cancel, and the partition then checks that every re-encoded
@@ -230,9 +252,23 @@ generation  [51:48] generation of the entry
 =========== ======= ======================================================
 
 A ``DROP`` whose index is not in use or whose generation does not match is
-dropped and counted as a stale reference. Otherwise a burst still being
-despread is stopped, with an abort entry in its ring and a ``FINISH``
-packet of status 2. The entry is freed once its despreading has ended and
+dropped and counted as a stale reference. A ``DROP`` is not refused after
+a last segment has been taken for the entry. Otherwise the outcome depends
+on the burst's state:
+
+=============================== =============================================
+State of the burst              Outcome of ``DROP``
+=============================== =============================================
+waiting for a correlator        removed from the wait, ``FINISH`` status 2
+                                (partition field 0), no ring entry
+being despread                  stopped, an abort entry in its ring,
+                                ``FINISH`` status 2
+despread, ``FINISH`` not yet    the ``FINISH`` is sent with the despreading
+sent                            outcome (status 0 or 1)
+``FINISH`` sent                 no packet
+=============================== =============================================
+
+In every case the entry is freed once its ``FINISH`` has been sent and
 every accepted cancel for it has completed.
 
 Outbound packets
@@ -347,32 +383,121 @@ imaginary part, where 0 is +1 and 1 is -1.
 Requests that meet
 ------------------
 
+Where two requests can meet on one address or resource, the outcome is
+given below. Where it says that the order is free, a testbench must accept
+either order.
+
+Window banks
+~~~~~~~~~~~~
+
+Each bank serves exactly one slot in each cycle, so no two requesters ever
+reach one bank in the same cycle.
+
 =========================================== ==============================================
 Case                                        Outcome
 =========================================== ==============================================
 partition read between a canceller read and returns the old word
 its write-back of the same word
+partition read after the write-back         returns the new word
 writer against canceller on one word        cannot happen: a cancel's words are written
                                             and checked to stay clear of the writer
+writer against a partition read on the      cannot happen while the burst runs: a
+word being overwritten                      correlator whose next word is 4,032 or more
+                                            words old stops with ``FINISH`` status 1
 cancel sweep against despreading            each word is read whole, before or after its
                                             write-back; the lags order low-factor cancels
                                             ahead of high-factor despreading
-two cancels for one burst                   served in any order; each subtracts its own
-                                            segment
-``DROP`` during a cancel of the burst       the cancel completes, then the entry is freed
-``CANCEL`` after ``DROP`` or a last segment dropped, stale reference
+two partitions with segments on one word    one sweep subtracts the sum of their replicas
+=========================================== ==============================================
+
+Descriptor table
+~~~~~~~~~~~~~~~~
+
+=========================================== ==============================================
+Case                                        Outcome
+=========================================== ==============================================
 ``BURST`` to a full table                   dropped, table full; ``desc_in_ready`` stays
                                             high
+entry freed while a ``BURST`` is checked    the ``BURST`` may or may not take it; the
+                                            order is free
+``CANCEL`` or ``DROP`` for an entry that    waits with ``desc_in_ready`` low until the
+is being handed to a partition              hand-over ends, then sees the burst running
+``DROP`` and ``EXPIRED`` of one entry       the entry is freed once, by whichever comes
+                                            first; an entry with a ``DROP`` or a last
+                                            segment taken never expires
+stale ``CANCEL``, ``RELEASE`` or ``DROP``   dropped and counted, nothing changes
+second register read outstanding            dropped, read overflow
+=========================================== ==============================================
+
+Cancels and drops of one burst
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================== ==============================================
+Case                                        Outcome
+=========================================== ==============================================
+two cancels for one burst                   served one at a time in any order; each
+                                            subtracts its own segment, and overlapping
+                                            segments are both subtracted
+``CANCEL`` before the burst has a           dropped, cancel rejection
+correlator
+``CANCEL`` with ``last`` while the burst is accepted; the entry is freed after its
+still despread                              ``FINISH`` and every cancel
+``DROP`` during a cancel of the burst       the cancel completes, then the entry is freed
+``DROP`` after a last segment               as any ``DROP`` (see ``DROP`` above)
+``CANCEL`` after ``DROP`` or a last segment dropped, stale reference
+cancel whose re-encoded entries were        ends with ``CANCEL_DONE`` status 1 and
+cleared by ``rst_dec_n``                    changes nothing
+=========================================== ==============================================
+
+Soft-symbol rings and decoder ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================== ==============================================
+Case                                        Outcome
+=========================================== ==============================================
 full soft-symbol ring                       despreading in that partition waits; other
                                             partitions go on
+``RELEASE`` while the partition writes      accepted against the write pointer at the
+                                            ``RELEASE``'s check; later entries stay
+                                            unreleased
 ``desc_out_ready`` held low                 reports wait as flags, inbound packets go on,
                                             ``RELEASE`` still frees ring space
-second register read outstanding            dropped, read overflow
-stale ``CANCEL``, ``RELEASE`` or ``DROP``   dropped and counted, nothing changes
 decoder read and write on one cycle         independent: the ring and the re-encoded
                                             buffer are separate memories
 ring read of an entry being written         undefined data; read only reported entries
+decoder write to an entry that a cancel     order free: the check may see the entry as
+is checking                                 written or not
 =========================================== ==============================================
+
+Resets during a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================== ==============================================
+Case                                        Outcome
+=========================================== ==============================================
+inbound packet taken at or after the edge   no effect; the far end learns of the reset
+where ``rst_core_n`` falls                  from the ``RESTART`` packet
+outbound packet offered when ``rst_core_n`` ``desc_out_valid`` falls at once; a packet
+falls                                       taken at that edge is the last before the
+                                            ``RESTART``
+``rst_core_n`` during a cancel sweep        words already written back keep the
+                                            subtraction; none of them is used again,
+                                            because the window restarts after release
+``rst_smp_n`` within a sample word          the partial word is dropped
+``rst_dec_n`` during a decoder write        the write may be lost, and its entry counts
+                                            as not written
+``rst_dec_n`` during a decoder read         the read returns 0
+=========================================== ==============================================
+
+Where the RTL and the specification differ
+------------------------------------------
+
+The RTL refuses a ``CANCEL`` for a burst that still waits for a
+correlator, as a cancel rejection. The specification lists the checks on a
+segment's window and on the queue, not this one. The description above
+follows the RTL. Such a cancel has no re-encoded symbols behind it, since
+the decoder has received no symbol of the burst, so the case is not
+expected in operation, but it must be settled in the specification.
 
 Resets
 ------
@@ -441,6 +566,14 @@ which the partition's port is sampled.
 ==================== ===== ====== ==========================================
 Port                 Dir   Width  Description
 ==================== ===== ====== ==========================================
+``clk_core``         in    1      the partition's gated ``clk_core`` from its
+                                  root gate at the top
+``rst_core_n``       in    1      the top's synchronized core reset
+``test_mode``        in    1      as at the top
+``scan_en``          in    1      as at the top
+``scan_in``          in    2      chain 0 on ``clk_core``, chain 1 on
+                                  ``clk_dec``
+``scan_out``         out   2      chain outputs
 ``win_rd_valid``     out   1      window read request
 ``win_rd_addr``      out   12     window word address
 ``win_rd_bank``      in    3      bank that a request two edges later reads
@@ -464,10 +597,11 @@ Port                 Dir   Width  Description
 ``sts_ring_wr``      out   9      ring write pointer
 ==================== ===== ====== ==========================================
 
-The partition's decoder ports are ``dec_sym_rd_en``, ``dec_sym_rd_addr``,
-``dec_sym_rd_data``, ``dec_enc_wr_en``, ``dec_enc_wr_addr`` and
-``dec_enc_wr_data``, with ``clk_dec`` and ``rst_dec_n``, timed as at the
-top.
+On its south edge the partition has ``clk_dec``, the top's synchronized
+``rst_dec_n`` and the decoder ports ``dec_sym_rd_en``,
+``dec_sym_rd_addr``, ``dec_sym_rd_data``, ``dec_enc_wr_en``,
+``dec_enc_wr_addr`` and ``dec_enc_wr_data``, with the widths and timing of
+the top's ``decP_*`` ports, to which they connect with no cell between.
 
 Window reads. The value of ``win_rd_bank`` sampled at edge ``m`` names the
 bank that a request sampled at edge ``m + 2`` reads; that request's word is

@@ -162,6 +162,7 @@ def command_compare(arguments):
             print(f'arcs: {label}: MISS arc in the model that flat timing lacks: {" ".join(key)} '
                   f'({model[key]:.4f} ns)')
     worst = {}
+    groups = {}
     for key in sorted(set(flat) & set(model)):
         difference = model[key] - flat[key]
         kind = f'{key[0]} {key[3]}'
@@ -172,10 +173,6 @@ def command_compare(arguments):
             if failures <= 60:
                 print(f'arcs: {label}: MISS {" ".join(key)}: model {model[key]:.4f} ns, flat {flat[key]:.4f} ns, '
                       f'difference {difference * 1000:+.1f} ps')
-    groups = {}
-    for key in sorted(set(flat) & set(model)):
-        difference = model[key] - flat[key]
-        if abs(difference) > arguments.tolerance:
             group = (key[0], re.sub(r'\[\d+\]$', '', key[1]), key[2], key[3])
             count, largest = groups.get(group, (0, 0.0))
             groups[group] = (count + 1, difference if abs(difference) > abs(largest) else largest)
@@ -503,7 +500,8 @@ def command_manifest(arguments):
     for name, (build, database, digest) in levels.items():
         lines.append(f'level {name}: final database of build {build}, sha256 {digest}')
     lines.append('')
-    lines.append(f'{"file":<34} {"bytes":>11}  {"sha256":<64}  made by')
+    width = max(len(os.path.relpath(path, arguments.folder)) for path in arguments.files)
+    lines.append(f'{"file":<{width}} {"bytes":>11}  {"sha256":<64}  made by')
     for path in arguments.files:
         name = os.path.basename(path)
         level = os.path.basename(os.path.dirname(path))
@@ -518,7 +516,7 @@ def command_manifest(arguments):
             mode = name.split('.')[-2]
             origin += f', from constraints/{level}.{mode}.sdc'
         relative = os.path.relpath(path, arguments.folder)
-        lines.append(f'{relative:<34} {os.path.getsize(path):>11}  {sha256(path)}  {origin}')
+        lines.append(f'{relative:<{width}} {os.path.getsize(path):>11}  {sha256(path)}  {origin}')
     with open(arguments.output, 'w') as output:
         output.write('\n'.join(lines) + '\n')
     print(f'manifest: wrote {arguments.output}, {len(arguments.files)} files')

@@ -41,9 +41,10 @@ def bad_liberty(text):
 
 
 def truncated(text):
-    """Cut the file in the middle of a group."""
-    print('bad views: Liberty cut at half its length')
-    return text[:len(text) // 2]
+    """Cut the file at the end of the line that holds its middle, inside a group."""
+    end = text.index('\n', len(text) // 2) + 1
+    print(f'bad views: Liberty cut after line {text[:end].count(chr(10))} of {text.count(chr(10))}')
+    return text[:end]
 
 
 def bad_sdc(text):

@@ -8,7 +8,8 @@ soft symbols to the FEC decoder, and subtracts the replicas of decoded bursts
 from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `vsr_top` with four partitions and 17 SRAMs. The specification is in
 `doc/specification.rst`, the ports, packets and registers in
-`doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
+`doc/interface.rst`, what chip integration needs in `doc/integration.rst`,
+and the review of the plan in `doc/design_review.rst`.
 
 ![Top level routed, run top-route-2: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) in the channel between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route2.png)
 
@@ -83,7 +84,16 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   (23.4% of full load against 15%, since the control unit has no clock
   gate yet) are the reasons for the first RTL change after the freeze;
 - the top's starting utilization of 45.5% against 52%: the partitions'
-  row sets the outline.
+  row sets the outline;
+- the partition's timing views that the flow writes for the top
+  (flow/views.tcl) are timed without wire parasitics, and the top of
+  top-route-2 was built and signed off with them: against flat timing they
+  are off by up to 1.80 ns at slow (handoff-1). The hand-off's views read
+  the parasitics back and match flat timing within 1.8 ps;
+- the top's hand-off timing view differs from flat timing by up to 103 ps
+  at the decoder ports and leaves the partitions' trees out of its
+  `clk_dec` insertion (handoff-1); the integration notes give the flat
+  figures.
 
 ## Using the repository
 
@@ -111,9 +121,14 @@ draws `build/vsr_top/7_grt_congestion.png` from the router's report. `make signo
 each and then `make checks`: the scan shift simulation, the four-state reset
 simulation, idle against full-load power, flat timing, hold-buffer area,
 clock-tree figures and floorplan figures. `make checks-bad` runs each of
-those checks on a bad input that it must reject. `make handoff` collects the
-GDS, abstract, Liberty, netlist, SPEF and constraints of both levels in
-`build/handoff/`. Results go to `build/`.
+those checks on a bad input that it must reject. `make handoff` builds both levels and writes
+their hand-off views into `build/handoff/` with a manifest of checksums:
+GDS, abstract, Liberty at slow, typical and fast, netlists with and
+without supplies, parasitics and the constraints of both modes
+(`HANDOFF_RUN=name` names the run). `make handoff-check` holds the views
+against one another and against flat timing, and `make handoff-check-bad`
+runs those checks on broken views that they must reject. Results go to
+`build/`.
 
 Tools the project needs, all installed on the build machine:
 
@@ -133,4 +148,4 @@ Tools the project needs, all installed on the build machine:
 | `scripts/` | the project's own checks on the routed levels, and the ROM generator |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | run table, run records and layout pictures |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
