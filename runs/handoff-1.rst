@@ -8,6 +8,12 @@ views of both levels took 9 minutes on a shared machine, the checks 12.
 The manifest names both builds and the SHA-256 of each final database
 (partition ``0c277c4c...``, top ``b97fc8c0...``).
 
+The views were then written again from an empty folder at commit 8c9dbd9,
+which changed only the documents and the checks. Every file compared equal
+by checksum with the first run's but the two parasitics files, which carry
+the time they were written; the timing views read from them compared
+equal. The manifest of the second run is the one handed off.
+
 Results
 -------
 
