@@ -631,6 +631,50 @@ proc detach_root_gates {patterns} {
     return $gates
 }
 
+# Split every clock buffer that drives more loads than the library's fanout limit into twins beside it, each taking
+# the loads on its side. With its buffers 300 um apart, the builder gave the first buffer below some gates 16 loads.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    set added 1
+    while {$added > 0} {
+        set added 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![string match sg13g2_buf_* [$master getName]]} continue
+            set out [[$inst findITerm X] getNet]
+            if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+            set loads {}
+            foreach iterm [$out getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+                }
+            }
+            if {[llength $loads] <= $limit} continue
+            set loads [lsort -integer -index 0 $loads]
+            set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+            set size [expr {int(ceil([llength $loads] / double($groups)))}]
+            for {set group 1} {$group < $groups} {incr group} {
+                set twin [odb::dbInst_create $block $master "clock_split_$split"]
+                $twin setLocation {*}[$inst getLocation]
+                $twin setPlacementStatus PLACED
+                set net [odb::dbNet_create $block "clock_split_${split}_net"]
+                $net setSigType CLOCK
+                [$twin findITerm A] connect [[$inst findITerm A] getNet]
+                [$twin findITerm X] connect $net
+                foreach item [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+                    set iterm [lindex $item 1]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr split
+                incr added
+            }
+        }
+    }
+    puts "clocks: $split twin buffers added for the fanout limit of $limit"
+}
+
 # Register clock pins below a gate, through the buffers of its tree
 proc gated_sinks {gate_name} {
     set block [ord::get_db_block]

@@ -21,13 +21,36 @@ if {[info exists ::env(BLOCK_CLOCK_LATENCY)]} {
 
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 
+# Put the root clock muxes named by CLOCK_MUX_AT_PORT beside their clocks' ports
+# The decoder clock enters at the south edge, next to its partition pins, but placement put its mux in the north band
+# with the other clock cells, so the chains to the pins ran 2.3 mm up and back down and the pins came out at 2.8 to
+# 3.5 ns (top-grt-4).
+if {[info exists ::env(CLOCK_MUX_AT_PORT)]} {
+    foreach clock $::env(CLOCK_MUX_AT_PORT) {
+        set port [[ord::get_db_block] findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+        foreach iterm [[clock_root $clock] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set box [$port getBBox]
+                [$iterm getInst] setLocation [$box xMin] [$box yMin]
+                puts "cts: [[$iterm getInst] getName] moved beside port [$port getName]"
+            }
+        }
+    }
+    detailed_placement
+}
+
 # Take the SRAM and partition clock pins off their nets, so that the builder balances the registers alone. They
 # are hung back at their own budgets below.
 set macro_pins [detach_macro_clock_pins]
 
 # Build the trees
-# Liberty's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks at most.
+# Liberty's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks at most. A level that sets
+# CLOCK_TREE_BALANCE to 0 gets no delay to balance its gates' trees with the free registers: at the top, with 333 gates
+# at the leaves of a seven-level tree, the balanced register tree came out at 3.64 ns against the level's 3.0 ns.
 set tree_options {}
+if {[info exists ::env(CLOCK_TREE_BALANCE)] && !$::env(CLOCK_TREE_BALANCE)} {
+    set tree_options {-delay_buffer_derate 0 -no_insertion_delay}
+}
 
 # The global router drops a clock net's spacing rule where it meets congestion and then starts its iterations
 # again, which kept the top's route from ending. With CLOCK_NDR = none the tree is built without the rule.
@@ -37,8 +60,7 @@ if {[info exists ::env(CLOCK_NDR)]} {
 set distance [expr {[info exists ::env(CLOCK_BUFFER_DISTANCE)] ? $::env(CLOCK_BUFFER_DISTANCE) : 100}]
 
 # Take the root clock gates named by CLOCK_ROOT_GATES off their clock before the tree is built, to be hung by hand
-# below. Each gate's output carries a clock of its own meanwhile, so that the builder gives it a tree, and balances
-# every other gate with the registers. Built with them, the top's register tree came out at 4.9 ns.
+# below. Each gate's output carries a clock of its own meanwhile, so that the builder gives it a tree of its own.
 set gates {}
 if {[info exists ::env(CLOCK_ROOT_GATES)]} {
     set gates [detach_root_gates $::env(CLOCK_ROOT_GATES)]
@@ -46,12 +68,14 @@ if {[info exists ::env(CLOCK_ROOT_GATES)]} {
         create_clock -name root_gate_[llength [get_clocks -quiet root_gate_*]] -period 8.333 [get_pins $gate_name/GCLK]
     }
 }
+set buffers [chain_setting CLOCK_TREE_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}]
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers $distance -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+    -distance_between_buffers $distance -buf_list $buffers -root_buf [lindex $buffers end] \
     -repair_clock_nets {*}$tree_options
 if {[llength $gates] > 0} {
     delete_clock [get_clocks root_gate_*]
 }
+split_clock_fanout 8
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 

@@ -36,3 +36,14 @@ export CLOCK_MACRO_BRANCH = 8
 # Clock wire estimate of the tree stage, in ohm and fF per um of span: the top's routed and extracted clock chains
 # (top-route-2), where the tree stage had used Metal5's figures and read the chains' wires at half their capacitance
 export CLOCK_WIRE_RC = 0.82 0.207
+
+# Build the register tree without balancing delay for the write-enable gates' trees (see flow/cts.tcl); the gated
+# registers then clock up to a gate and a buffer after the free ones
+export CLOCK_TREE_BALANCE = 0
+
+# Tree buffers, the last also at the root: with buf_16 for the long upper levels the register tree came out 0.2 ns
+# earlier at the tree stage than with buf_8 (scratch trial on top-place-11)
+export CLOCK_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# Root clock muxes beside their ports
+export CLOCK_MUX_AT_PORT = clk_core clk_smp clk_dec
