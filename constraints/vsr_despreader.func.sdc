@@ -19,9 +19,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-# The top drives the clock pins from strong buffers beside them
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports clk_core]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_dec]
 # The outputs drive the top's nets, which measure up to 0.63 pF at the slow corner (top-signoff-2), so their drivers
 # are sized for that load.
 set_load 0.650 [all_outputs]

@@ -19,9 +19,6 @@ set_case_analysis 1 [get_ports rst_dec_n]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-# The top drives the clock pins from strong buffers beside them
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports clk_core]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_dec]
 # Sized for the top's nets, as in the functional constraints
 set_load 0.650 [all_outputs]
 
