@@ -305,9 +305,16 @@ proc hang_pin {inst_name pin net target early name {measured ""}} {
     [$last findITerm A] connect $wire
     [$first findITerm A] connect $net
 
-    # Repeat the wire between them along the path, every CLOCK_CHAIN_SPACING um (400 by default)
+    # Repeat the wire between them along the path, every CLOCK_CHAIN_SPACING um (400 by default). A path that ends
+    # along the die's south edge gets none, since no row lies under the partitions: repeaters placed there were
+    # legalized into the band above, and the decoder pins came out at 3.0 ns (top-grt-5). The root buffer then drives
+    # the whole wire.
     set length [path_length $path]
     set repeaters [expr {int($length / [dbu $spacing])}]
+    if {[llength $path] > 2 && $y <= $sink_y + [dbu 1.0]} {
+        set repeaters 0
+        $first swapMaster $repeater_master
+    }
     if {$repeaters > 0} {
         # The root buffer then drives the first repeater's wire
         $first swapMaster $repeater_master
