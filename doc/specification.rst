@@ -339,7 +339,10 @@ The ingress takes the port or the read port in at most every other cycle,
 so a report update is written at most one cycle after the earliest. The
 egress and the dispatcher start their settle time only once their update
 has been written, and the dispatcher keeps its lock on the entry until
-then, so that no search or ingress check sees the entry before it.
+then, so that no search or ingress check sees the entry before it. A
+drop of a waiting entry gives the dispatcher two settle cycles after its
+write, but never shortens a settle time that is already longer, because
+that time may still belong to a held dispatch update.
 Updates that depend on the entry (drop, finish sent, cancel done) read
 its ``closing`` and ``sent`` bits through the read port in the cycle that
 writes them.

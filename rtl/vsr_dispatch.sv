@@ -164,8 +164,10 @@ module vsr_dispatch (
                 default: dispatch_state <= D_IDLE;
             endcase
 
-            // Let the search catch up after a waiting entry leaves
-            if (wait_removed || flush) begin
+            // Let the search catch up after a waiting entry leaves. A full
+            // settle count belongs to a dispatch update that may still be
+            // held, so it is never shortened.
+            if (flush || (wait_removed && !commit && settle != 2'd3)) begin
                 settle <= 2'd2;
             end
             if (flush) begin
