@@ -353,9 +353,14 @@ Read port
 The read port serves, in this order, the update port and the ingress
 (which reads a ``CANCEL`` or ``DROP`` entry one cycle after its table read
 was issued), the report builder and the expiry scan. The report builder
-reads the entry with the table word; when the port is taken in that
-cycle it issues the table read again. The expiry scan steps one entry per
-cycle that it gets the port, and only while some entry is in use. For a
+reads the entry in the cycle that its table word arrives. When the port
+is taken in that cycle, it keeps the word and reads the entry again in
+the next cycle that the port is free. The ingress uses the port in at
+most every other cycle, so a stream of ``DROP`` packets delays a report
+by one or two cycles. The second read stays below the egress's own
+update, since that update must be written at most one cycle after the
+earliest (see Update port). The expiry scan steps one entry per cycle
+that it gets the port, and only while some entry is in use. For a
 candidate (``sent``, not closing, no cancel and not held by the ingress)
 it reads the table word, forms the margin of the burst's last word against
 the newest written word in the next cycle, and decides with a second read
@@ -415,9 +420,10 @@ their reads and hits already, and the canceller by its root gate.
 Where the interface leaves an order or a latency free, the control unit
 uses that freedom as follows. A report waits a cycle longer while an
 ingress update holds the port, and a report whose entry read loses the
-read port reads its table word again. A dispatch starts later while the
-port is taken. The expiry scan pauses while the table is empty and while
-the read port is taken, so ``EXPIRED`` reports have no fixed latency.
+read port reads the entry again in a later cycle. A dispatch starts
+later while the port is taken. The expiry scan pauses while the table is
+empty and while the read port is taken, so ``EXPIRED`` reports have no
+fixed latency.
 Every latency that the interface gives exactly, of ``desc_in_ready``,
 the lags and the partition ports, is unchanged.
 

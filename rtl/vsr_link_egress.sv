@@ -86,6 +86,7 @@ module vsr_link_egress (
         R_READ,
         R_WAIT,
         R_DATA,
+        R_STATE,
         R_HOLD
     } report_state_t;
 
@@ -107,7 +108,13 @@ module vsr_link_egress (
     report_state_t report_state;
     logic [7:0]    entry_index;
     logic [63:0]   entry_packet;
+    logic [3:0]    entry_generation;
+    logic [17:0]   entry_seed;
+    logic [15:0]   entry_start;
+    logic [1:0]    entry_factor;
+    logic [1:0]    entry_partition;
     logic          entry_is_accept;
+    logic [1:0]    entry_status;
     logic [1:0]    settle;
     logic          entry_staged;
     // verilator lint_off UNUSEDSIGNAL
@@ -142,9 +149,16 @@ module vsr_link_egress (
                     end
                 end
                 R_WAIT: report_state <= R_DATA;
-                // Read the table word again if the entry's state was not read with it
+                // Keep the table word and retry only the state read when the
+                // read port is taken. Going back for the word can lose the
+                // SRAM to every ingress packet of a back-to-back stream.
                 R_DATA: begin
-                    report_state <= report_read_grant ? R_HOLD : R_READ;
+                    report_state <= report_read_grant ? R_HOLD : R_STATE;
+                end
+                R_STATE: begin
+                    if (report_read_grant) begin
+                        report_state <= R_HOLD;
+                    end
                 end
                 R_HOLD: begin
                     if (entry_staged) begin
@@ -157,36 +171,67 @@ module vsr_link_egress (
         end
     end
 
-    // Build the entry's ACCEPT or FINISH
-    logic packet_clk;
+    // Keep the fields of the entry's table word
+    logic word_clk;
 
-    vsr_clock_gate u_packet_gate (
+    vsr_clock_gate u_word_gate (
         .clk(clk),
         .enable(report_state == R_DATA),
         .test_enable(test_mode),
-        .gated_clk(packet_clk)
+        .gated_clk(word_clk)
     );
 
-    always_ff @(posedge packet_clk or negedge rst_n) begin
+    always_ff @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry_packet <= '0;
+            entry_generation <= 4'd0;
+            entry_seed <= 18'd0;
+            entry_start <= 16'd0;
+            entry_factor <= 2'd0;
+            entry_partition <= 2'd0;
+        end else begin
+            entry_generation <= word[WORD_GENERATION +: 4];
+            entry_seed <= word[WORD_SEED +: 18];
+            entry_start <= word[WORD_START +: 16];
+            entry_factor <= word[WORD_FACTOR +: 2];
+            entry_partition <= word[WORD_PARTITION +: 2];
+        end
+    end
+
+    // Keep the entry's state from the read port
+    logic state_clk;
+
+    vsr_clock_gate u_state_gate (
+        .clk(clk),
+        .enable(report_read_grant),
+        .test_enable(test_mode),
+        .gated_clk(state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+        if (!rst_n) begin
             entry_is_accept <= 1'b0;
+            entry_status <= 2'd0;
         end else begin
             entry_is_accept <= report_accept;
-            if (report_accept) begin
-                entry_packet <= {vsr_pkg::OUT_ACCEPT, entry_index, word[WORD_GENERATION +: 4],
-                                 word[WORD_SEED +: 18], word[WORD_START +: 16], word[WORD_FACTOR +: 2], 12'd0};
-            end else begin
-                entry_packet <= {vsr_pkg::OUT_FINISH, entry_index, word[WORD_GENERATION +: 4],
-                                 word[WORD_PARTITION +: 2], report_aux, 44'd0};
-            end
+            entry_status <= report_aux;
+        end
+    end
+
+    // Build the entry's ACCEPT or FINISH
+    always_comb begin
+        if (entry_is_accept) begin
+            entry_packet = {vsr_pkg::OUT_ACCEPT, entry_index, entry_generation, entry_seed, entry_start,
+                            entry_factor, 12'd0};
+        end else begin
+            entry_packet = {vsr_pkg::OUT_FINISH, entry_index, entry_generation, entry_partition, entry_status,
+                            44'd0};
         end
     end
 
     assign sram_request = report_state == R_READ && !time_restart;
     assign sram_address = entry_index;
     assign report_read_index = entry_index;
-    assign report_read = report_state == R_DATA;
+    assign report_read = report_state == R_DATA || report_state == R_STATE;
 
     // Find a ring that moved since its last RING packet
     logic [3:0][8:0] ring_reported;
