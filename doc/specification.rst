@@ -395,7 +395,7 @@ Registers                   Gate enable
 entry word                  a write to the entry, one gate per entry
 accept flags, finish codes  any update, accept clear or status in the group
                             of sixteen entries
-search pipelines            the two cycles after a table change
+search pipelines            the two cycles after a table change, and reset
 table read data             a table read
 ingress packet              a packet taken
 time-base bounds            a word written

@@ -52,9 +52,10 @@ module vsr_find_first (
         .gated_clk(search_clk)
     );
 
+    // Open the pick gate in reset too, so that no stale result survives it
     vsr_clock_gate u_pick_gate (
         .clk(clk),
-        .enable(pick),
+        .enable(pick || !rst_n),
         .test_enable(test_mode),
         .gated_clk(pick_clk)
     );
