@@ -615,21 +615,40 @@ table takes 11,646.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in commit 748173e, the last commit that
-changed ``rtl/``. The outline is 4,559.04 x 2,279.34 um (10.39 mm2): the
-row of four partitions of 1,103.52 x 1,315.44 um with 40 um channels sets
-the width, and the 2:1 aspect the height. At this outline the top's
+The RTL was frozen at commit 748173e. The outline is 4,559.04 x
+2,279.34 um (10.39 mm2): the row of four partitions of 1,103.52 x
+1,315.44 um with 40 um channels sets the width, and the 2:1 aspect the
+height. At this outline the top's
 starting utilization outside the partitions is 45.5%, against the 52%
 target, since the partitions' row sets the outline and not the top's
 cells. A smaller top would leave the outline as it is.
 
 From the freeze on, an RTL change needs a reason from a report, a review
-or a failing test, and names it. The first change after the freeze
-answers the two reasons that stood in ``signoff/pending``: the top's size,
-50,484 logic cells against the size check's 42,000 in the last top
-sign-off (top-signoff-2), and idle power, 23.4% of full load against 15%
-in the last own checks on the routed levels (checks-5), because the
-control unit and the sample writer ran free.
+or a failing test, and names it. The RTL has changed since the freeze in
+these commits.
+
+==================== ================================ ==============================
+Commits              Change                           Reason
+==================== ================================ ==============================
+4f8b356 to bba0b1d   control unit restructured,       top size and idle power, in
+                     write-enabled clock gates        ``signoff/pending``
+04531cc              a drop no longer shortens a      design review DR-19
+                     held dispatch's settle time
+c9e983a              the report builder retries only  design review DR-20
+                     the entry's state read
+4072e72              the searches' pick stage is      design review DR-21
+                     clocked in reset
+==================== ================================ ==============================
+
+Control unit restructuring
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first change after the freeze answers the two reasons that stood in
+``signoff/pending``: the top's size, 50,484 logic cells against the size
+check's 42,000 in the last top sign-off (top-signoff-2), and idle power,
+23.4% of full load against 15% in the last own checks on the routed
+levels (checks-5), because the control unit and the sample writer ran
+free.
 
 The change restructures the control unit as the Control unit section
 describes it. Before it, each of the 256 entries kept eight flags, each
@@ -682,3 +701,25 @@ synthesized netlist from random starts and from all ones. Idle power is
 measured on the routed levels with ``make idle-power`` and has not been
 measured for this change, and its new paths have not been timed after
 placement.
+
+Review fixes
+~~~~~~~~~~~~
+
+The review of the restructuring (design review, DR-19 to DR-22) found
+three faults in the RTL, each fixed in its own commit. A ``DROP`` of a
+waiting entry could shorten the dispatcher's settle time while its
+dispatch update was still held, so a burst could be dispatched twice
+(04531cc). A stream of ``DROP`` packets could hold off the report
+builder for as long as it lasted, because a lost state read sent the
+builder back for its table word (c9e983a). The searches' pick stage
+kept its power-up value through a reset without an edge (4072e72).
+
+``make bench-top`` at 4072e72 passes every bench run and covers 99.6% of
+the lines and 99.0% of the branches. It catches 20 of 20 control mutants
+and 25 of 30 over all modules, against the 26 that the check needs. The
+five survivors are in logic that these fixes leave unchanged (the replica
+taps' product counter, the sample writer's ``word_clean``, the job
+arbiter's flush term, the table SRAM's read enable and a clock gate's
+test enable). One new branch is not covered: no run makes the report
+builder's second state read lose the port again. The top has not been
+synthesized, placed or measured for idle power since these fixes.
