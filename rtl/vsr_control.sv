@@ -170,7 +170,7 @@ module vsr_control (
     logic [7:0]        report_index;
     logic              report_free;
     logic              report_busy;
-    logic              ingress_read;
+    logic              ingress_claim;
     logic [7:0]        ingress_read_index;
     logic              ingress_used;
     logic [1:0]        ingress_stage;
@@ -187,6 +187,7 @@ module vsr_control (
     logic              commit_pending;
     logic              wait_removed;
     logic [8:0]        used_count;
+    logic              free_write;
     logic              mask_write;
     logic              report_write;
     logic [3:0]        partition_blank;
@@ -218,7 +219,7 @@ module vsr_control (
         .free_mask(free_mask),
         .wait_mask(wait_mask),
         .report_mask(report_mask),
-        .ingress_read(ingress_read),
+        .ingress_claim(ingress_claim),
         .ingress_read_index(ingress_read_index),
         .ingress_used(ingress_used),
         .ingress_stage(ingress_stage),
@@ -233,6 +234,7 @@ module vsr_control (
         .scan_read_grant(scan_read_grant),
         .scan_candidate(scan_candidate),
         .used_count(used_count),
+        .free_write(free_write),
         .mask_write(mask_write),
         .report_write(report_write)
     );
@@ -245,7 +247,7 @@ module vsr_control (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
-        .refresh(mask_write),
+        .refresh(free_write),
         .request(free_mask),
         .found(free_found),
         .index(free_index)
@@ -305,7 +307,7 @@ module vsr_control (
         .entry_index(entry_index),
         .entry_factor(entry_factor),
         .entry_free(entry_free),
-        .read_request(ingress_read),
+        .port_claim(ingress_claim),
         .read_index(ingress_read_index),
         .read_used(ingress_used),
         .read_stage(ingress_stage),

@@ -164,8 +164,13 @@ module vsr_dispatch (
                 default: dispatch_state <= D_IDLE;
             endcase
 
-            // Let the search catch up after a waiting entry leaves
-            if (wait_removed || flush) begin
+            // Let the search catch up after a waiting entry leaves. The
+            // table writes the ingress's update a cycle after it is decided,
+            // and a flush in its own cycle.
+            if (wait_removed) begin
+                settle <= 2'd3;
+            end
+            if (flush) begin
                 settle <= 2'd2;
             end
             if (flush) begin

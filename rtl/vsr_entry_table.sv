@@ -39,7 +39,7 @@ module vsr_entry_table (
 
     // Read port, shared in this order: the update port and ingress, then
     // the report builder, then the expiry scan
-    input  logic                ingress_read,
+    input  logic                ingress_claim,
     input  logic [7:0]          ingress_read_index,
     output logic                ingress_used,
     output logic [1:0]          ingress_stage,
@@ -55,6 +55,7 @@ module vsr_entry_table (
     output logic                scan_candidate,
 
     output logic [8:0]          used_count,
+    output logic                free_write,
     output logic                mask_write,
     output logic                report_write
 );
@@ -70,11 +71,11 @@ module vsr_entry_table (
     localparam int BIT_CLOSING = 1;
     localparam int BIT_WAIT = 2;
     localparam int BIT_SENT = 5;
+    localparam logic [5:0] DISPATCH_WORD = 6'd1 << BIT_USED;
 
     logic [255:0][5:0] state;
     logic [255:0]      accept;
     logic [255:0][1:0] code;
-    logic [255:0]      waiting;
     logic [255:0]      finished;
 
     function automatic logic [15:0] lines(input logic enable, input logic all, input logic [3:0] nibble);
@@ -96,9 +97,15 @@ module vsr_entry_table (
     logic       take_report;
     logic       take_dispatch;
 
+    // The ingress claims the port in every cycle that may use it, so that
+    // the read select comes from registers. A dispatch needs no read and is
+    // written straight from its register whenever the update register is
+    // empty.
+    logic write_valid;
+
     assign take_ingress = ingress_valid;
-    assign take_report = !take_ingress && !ingress_read && report_pending;
-    assign take_dispatch = !take_ingress && !take_report && dispatch_held;
+    assign take_report = !ingress_claim && report_pending;
+    assign take_dispatch = !write_valid && dispatch_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -134,9 +141,10 @@ module vsr_entry_table (
         end
     end
 
-    // Tell the searchers while an update waits beyond this cycle
+    // Tell the searchers while an update is not yet written. A taken
+    // report update is written at the end of the next cycle.
     assign dispatch_pending = dispatch_held && !take_dispatch;
-    assign report_busy = report_pending && !take_report;
+    assign report_busy = report_pending;
 
     // Select one update for the port
     logic [7:0] port_index;
@@ -149,8 +157,19 @@ module vsr_entry_table (
     logic       port_closing;
     logic       port_sent;
 
+    // Registered update, written at the end of the next cycle
+    logic [7:0]  write_index;
+    logic [15:0] write_high;
+    logic [15:0] write_low;
+    logic [5:0]  write_word;
+    logic        write_code_write;
+    logic [1:0]  write_code;
+    logic        write_allocate;
+    logic        write_release;
+
     // Read one entry for the port's own update or for a reader
     logic [7:0] read_index;
+    logic       read_forward;
     logic [5:0] read_word;
     logic       read_waiting;
     logic       read_accept;
@@ -159,9 +178,9 @@ module vsr_entry_table (
     always_comb begin
         report_read_grant = 1'b0;
         scan_read_grant = 1'b0;
-        if (take_ingress || ingress_read) begin
+        if (ingress_claim) begin
             read_index = ingress_read_index;
-        end else if (take_report) begin
+        end else if (report_pending) begin
             read_index = report_pending_index;
         end else if (report_read) begin
             read_index = report_read_index;
@@ -172,27 +191,25 @@ module vsr_entry_table (
         end
     end
 
-    assign read_word = state[read_index];
-    assign read_waiting = waiting[read_index];
-    assign read_accept = accept[read_index];
-    assign read_code = code[read_index];
+    // Show an entry that waits in the update register as already written
+    assign read_forward = write_valid && write_index == read_index;
+    assign read_word = read_forward ? write_word : state[read_index];
+    assign read_accept = (read_forward && write_allocate) || accept[read_index];
+    assign read_code = (read_forward && write_code_write) ? write_code : code[read_index];
+    assign read_waiting = |read_word[BIT_WAIT +: 3];
     assign port_closing = read_word[BIT_CLOSING];
     assign port_sent = read_word[BIT_SENT];
 
     always_comb begin
-        port_index = dispatch_held_index;
-        port_write = take_dispatch;
+        port_index = ingress_index;
+        port_write = 1'b0;
         port_word = 6'd0;
         port_word[BIT_USED] = 1'b1;
         port_code_write = 1'b0;
         port_code = 2'd0;
         port_allocate = 1'b0;
         port_release = 1'b0;
-        if (flush) begin
-            port_write = 1'b1;
-            port_word = 6'd0;
-            port_code_write = 1'b1;
-        end else if (take_ingress) begin
+        if (take_ingress) begin
             port_index = ingress_index;
             port_write = 1'b1;
             case (ingress_op)
@@ -245,7 +262,43 @@ module vsr_entry_table (
         end
     end
 
-    // Decode the port, accept and finish indices. A flush selects every line,
+    // Register the update with its index decoded into a group and a line,
+    // so that each entry is written from registers. A flush empties the
+    // register and writes every entry in its own cycle.
+    logic write_clk;
+
+    vsr_clock_gate u_write_gate (
+        .clk(clk),
+        .enable(port_write || write_valid || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid <= 1'b0;
+            write_index <= 8'd0;
+            write_high <= '0;
+            write_low <= '0;
+            write_word <= 6'd0;
+            write_code_write <= 1'b0;
+            write_code <= 2'd0;
+            write_allocate <= 1'b0;
+            write_release <= 1'b0;
+        end else begin
+            write_valid <= port_write && !flush;
+            write_index <= port_index;
+            write_high <= lines(port_write && !flush, 1'b0, port_index[7:4]);
+            write_low <= lines(port_write && !flush, 1'b0, port_index[3:0]);
+            write_word <= port_word;
+            write_code_write <= port_code_write;
+            write_code <= port_code;
+            write_allocate <= port_write && port_allocate && !flush;
+            write_release <= port_write && port_release && !take_ingress && !flush;
+        end
+    end
+
+    // Decode the port, accept and finish lines. A flush selects every line,
     // and so does a reset, which opens every gate so that the reset reaches
     // the entries in simulation too.
     logic all_lines;
@@ -256,16 +309,20 @@ module vsr_entry_table (
     logic [15:0]      port_low;
     logic [15:0]      port_high_allocate;
     logic [15:0]      port_high_code;
+    logic [5:0]       entry_word;
+    logic [1:0]       entry_code;
     logic [15:0]      accept_high;
     logic [15:0]      accept_low;
     logic [3:0][1:0][15:0] fin_high;
     logic [3:0][15:0] fin_low;
     logic [15:0]      group_enable;
 
-    assign port_high = lines(port_write, all_lines, port_index[7:4]);
-    assign port_low = lines(1'b1, all_lines, port_index[3:0]);
-    assign port_high_allocate = port_allocate ? port_high : 16'd0;
-    assign port_high_code = port_code_write ? port_high : 16'd0;
+    assign port_high = write_high | lines(take_dispatch, all_lines, dispatch_held_index[7:4]);
+    assign port_low = write_low | lines(take_dispatch, all_lines, dispatch_held_index[3:0]);
+    assign port_high_allocate = (write_allocate && !flush) ? write_high : 16'd0;
+    assign port_high_code = flush ? 16'hffff : (write_code_write ? write_high : 16'd0);
+    assign entry_word = flush ? 6'd0 : (write_valid ? write_word : DISPATCH_WORD);
+    assign entry_code = flush ? 2'd0 : write_code;
     assign accept_high = lines(accept_clear, flush, accept_clear_index[7:4]);
     assign accept_low = lines(1'b1, flush, accept_clear_index[3:0]);
 
@@ -321,7 +378,7 @@ module vsr_entry_table (
                 if (!rst_n) begin
                     state[ENTRY] <= 6'd0;
                 end else begin
-                    state[ENTRY] <= port_word;
+                    state[ENTRY] <= entry_word;
                 end
             end
 
@@ -337,14 +394,17 @@ module vsr_entry_table (
                 end else begin
                     accept[ENTRY] <= (port_high_allocate[group] && port_low[line])
                         || (accept[ENTRY] && !(accept_high[group] && accept_low[line]));
-                    code[ENTRY] <= (code[ENTRY] & ~{2{code_write}}) | ({2{code_write}} & port_code) | fin_set;
+                    code[ENTRY] <= (code[ENTRY] & ~{2{code_write}}) | ({2{code_write}} & entry_code) | fin_set;
                 end
             end
 
-            // Form search masks
-            assign waiting[ENTRY] = |state[ENTRY][BIT_WAIT +: 3];
+            // Form search masks. The free mask shows the update register
+            // too, so that the free search keeps its latency.
+            logic pending;
+
+            assign pending = write_high[group] && write_low[line];
             assign finished[ENTRY] = code[ENTRY] != 2'd0;
-            assign free_mask[ENTRY] = !state[ENTRY][BIT_USED];
+            assign free_mask[ENTRY] = pending ? !write_word[BIT_USED] : !state[ENTRY][BIT_USED];
             for (genvar factor = 0; factor < 3; factor++) begin : g_wait
                 assign wait_mask[factor][ENTRY] = state[ENTRY][BIT_WAIT + factor];
             end
@@ -372,22 +432,31 @@ module vsr_entry_table (
     // Flag the cycles in which the search masks show a change
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            free_write <= 1'b0;
             mask_write <= 1'b0;
             report_write <= 1'b0;
         end else begin
-            mask_write <= port_write;
-            report_write <= port_write || accept_clear || (fin_valid != 4'd0);
+            free_write <= port_write || flush;
+            mask_write <= write_valid || take_dispatch || flush;
+            report_write <= write_valid || take_dispatch || flush || accept_clear || (fin_valid != 4'd0);
         end
     end
 
-    // Count entries in use
+    // Count entries in use. The ingress's updates count when they are
+    // taken, so that a register read right after a packet sees them.
+    logic ingress_allocate;
+    logic ingress_release;
+
+    assign ingress_allocate = take_ingress && ingress_op == ENTRY_ALLOC;
+    assign ingress_release = take_ingress && ingress_op == ENTRY_DROP && ingress_free;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             used_count <= 9'd0;
         end else if (flush) begin
             used_count <= 9'd0;
         end else begin
-            used_count <= used_count + 9'(port_allocate) - 9'(port_release);
+            used_count <= used_count + 9'(ingress_allocate) - 9'(ingress_release) - 9'(write_release);
         end
     end
 

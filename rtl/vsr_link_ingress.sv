@@ -37,7 +37,7 @@ module vsr_link_ingress (
     output logic [7:0]                    entry_index,
     output logic [1:0]                    entry_factor,
     output logic                          entry_free,
-    output logic                          read_request,
+    output logic                          port_claim,
     output logic [7:0]                    read_index,
     input  logic                          read_used,
     input  logic [1:0]                    read_stage,
@@ -397,9 +397,8 @@ module vsr_link_ingress (
     assign decide_cancel = state == S_C3 && is_cancel;
     assign decide_drop = state == S_C3 && is_drop;
     assign decide_release = state == S_C0 && is_release;
-    assign fsm_sram_request = (state == S_C0 && (is_cancel || is_drop) && !dispatch_conflict)
-        || (decide_burst && !burst_bad && !burst_late && !burst_full && !abort_now);
-    assign allocate = fsm_sram_request && sram_write && sram_grant;
+    assign allocate = decide_burst && !burst_bad && !burst_late && !burst_full && !abort_now;
+    assign fsm_sram_request = (state == S_C0 && (is_cancel || is_drop) && !dispatch_conflict) || allocate;
 
     always_comb begin
         state_next = state;
@@ -536,7 +535,8 @@ module vsr_link_ingress (
         end
     end
 
-    assign read_request = state == S_C1 && (is_cancel || is_drop);
+    // Claim the entry port in the cycles that may read or update an entry
+    assign port_claim = state == S_C1 || state == S_C3;
     assign read_index = packet_index;
     assign cancel_query_index = packet_index;
     assign hold_valid = (is_cancel || is_drop) && (state == S_C0 || state == S_C1 || state == S_C2 || state == S_C3);
