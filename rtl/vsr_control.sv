@@ -559,6 +559,7 @@ module vsr_control (
     vsr_job_arbiter u_jobs (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .time_restart(time_restart),
         .job_hold(job_hold),
         .ingress_request(ingress_job_request),

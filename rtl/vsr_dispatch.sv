@@ -55,7 +55,8 @@ module vsr_dispatch (
         D_READ,
         D_WAIT,
         D_DATA,
-        D_COMMIT
+        D_COMMIT,
+        D_WRITE
     } dispatch_state_t;
 
     dispatch_state_t dispatch_state;
@@ -154,7 +155,12 @@ module vsr_dispatch (
                     end
                 end
                 D_WAIT: dispatch_state <= D_DATA;
-                D_DATA: dispatch_state <= D_COMMIT;
+                D_DATA: dispatch_state <= sram_grant ? D_COMMIT : D_WRITE;
+                D_WRITE: begin
+                    if (sram_grant) begin
+                        dispatch_state <= D_COMMIT;
+                    end
+                end
                 D_COMMIT: begin
                     if (commit) begin
                         dispatch_state <= D_IDLE;
@@ -232,15 +238,20 @@ module vsr_dispatch (
         assign correlator_busy[part] = credit[part] != 6'(NUM_CORR);
     end
 
-    // Read the entry, then write its partition back in the cycle that asks for the job
-    assign sram_request = (dispatch_state == D_READ || dispatch_state == D_COMMIT) && !flush;
-    assign sram_write = dispatch_state == D_COMMIT;
-    assign sram_address = entry_index;
-    assign sram_write_data = {entry_word, entry_partition};
+    // Read the entry, then write its partition back straight from the read
+    // data, or from the kept word when the SRAM is taken
+    logic write_back;
 
-    // Ask for the job only once the write-back has the SRAM, so that both happen together
-    assign job_request = dispatch_state == D_COMMIT && !flush && sram_grant
-        && !(hold_active && hold_index == entry_index);
+    assign write_back = dispatch_state == D_DATA || dispatch_state == D_WRITE;
+    assign sram_request = (dispatch_state == D_READ || write_back) && !flush;
+    assign sram_write = write_back;
+    assign sram_address = entry_index;
+    assign sram_write_data = {dispatch_state == D_DATA ? sram_read_data[63:2] : entry_word, entry_partition};
+
+    // Ask for the job once the write-back is done, so that the job request
+    // does not wait on the SRAM grant. Until the job is taken the entry
+    // still waits, so no reader uses its partition.
+    assign job_request = dispatch_state == D_COMMIT && !flush && !(hold_active && hold_index == entry_index);
     assign job_partition = entry_partition;
     assign job_data = {entry_word[WORD_SEED +: 18], entry_word[WORD_FACTOR +: 2], entry_word[WORD_START +: 18],
         entry_word[WORD_PHASE + 2 +: 2], entry_word[WORD_AMPLITUDE +: 8], entry_word[WORD_LENGTH +: 8], entry_index};

@@ -3,6 +3,7 @@
 module vsr_job_arbiter (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              test_mode,
     input  logic              time_restart,
     input  logic              job_hold,
 
@@ -87,7 +88,8 @@ module vsr_job_arbiter (
             && dispatch_request && settled[dispatch_partition];
     end
 
-    // Select the one job word of this cycle, then route it to its partition
+    // Select the one job word of this cycle and register it, then route it
+    // to its partition
     logic        data_valid;
     logic [1:0]  data_partition;
     logic [2:0]  data_kind;
@@ -115,19 +117,55 @@ module vsr_job_arbiter (
         end
     end
 
+    logic        job_word_valid;
+    logic [1:0]  job_partition;
+    logic [2:0]  job_word_kind;
+    logic [63:0] job_word;
+    logic [3:0]  flush_job;
+    logic        word_clk;
+
+    vsr_clock_gate u_word_gate (
+        .clk(clk),
+        .enable(data_valid || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job_partition <= 2'd0;
+            job_word_kind <= vsr_pkg::JOB_BURST;
+            job_word <= '0;
+        end else begin
+            job_partition <= data_partition;
+            job_word_kind <= data_kind;
+            job_word <= data_word;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job_word_valid <= 1'b0;
+            flush_job <= '0;
+        end else begin
+            job_word_valid <= data_valid;
+            flush_job <= flush_go;
+        end
+    end
+
     always_comb begin
         for (int part = 0; part < 4; part++) begin
             job_valid[part] = 1'b0;
             job_kind[part] = vsr_pkg::JOB_BURST;
             job_data[part] = '0;
-            if (flush_go[part]) begin
+            if (flush_job[part]) begin
                 job_valid[part] = 1'b1;
                 job_kind[part] = vsr_pkg::JOB_FLUSH;
             end
-            if (data_valid && data_partition == 2'(part)) begin
+            if (job_word_valid && job_partition == 2'(part)) begin
                 job_valid[part] = 1'b1;
-                job_kind[part] = data_kind;
-                job_data[part] = data_word;
+                job_kind[part] = job_word_kind;
+                job_data[part] = job_word;
             end
         end
     end
@@ -148,8 +186,9 @@ module vsr_job_arbiter (
                 end else if (flush_go[part]) begin
                     flush_pending[part] <= 1'b0;
                 end
+                // Count the blank from the cycle that the FLUSH leaves the job register
                 if (flush_go[part]) begin
-                    blank_count[part] <= 4'(FLUSH_BLANK);
+                    blank_count[part] <= 4'(FLUSH_BLANK + 1);
                 end else if (blank_count[part] != 4'd0) begin
                     blank_count[part] <= blank_count[part] - 4'd1;
                 end
@@ -174,7 +213,8 @@ module vsr_job_arbiter (
             cancel_clk_en <= 1'b1;
         end else begin
             for (int part = 0; part < 4; part++) begin
-                if (job_valid[part] || sts_fin_valid[part] || sts_cancel_done[part]) begin
+                if (flush_go[part] || (data_valid && data_partition == 2'(part)) || sts_fin_valid[part]
+                    || sts_cancel_done[part]) begin
                     tail[part] <= 7'(CLOCK_TAIL);
                 end else if (tail[part] != 7'd0) begin
                     tail[part] <= tail[part] - 7'd1;
