@@ -10,13 +10,24 @@ module vsr_error_counters (
     output logic            pending
 );
 
+    // Register the increments, which come late in the ingress's cycle
+    logic [6:0] counted;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            counted <= 7'd0;
+        end else begin
+            counted <= increment;
+        end
+    end
+
     // Count, less what the ERROR packet took. The gate opens in reset, so
     // that the counts clear in simulation too.
     logic count_clk;
 
     vsr_clock_gate u_count_gate (
         .clk(clk),
-        .enable(taken || increment != 7'd0 || !rst_n),
+        .enable(taken || counted != 7'd0 || !rst_n),
         .test_enable(test_mode),
         .gated_clk(count_clk)
     );
@@ -27,8 +38,8 @@ module vsr_error_counters (
         end else begin
             for (int counter = 0; counter < 7; counter++) begin
                 if (taken) begin
-                    count[counter] <= {6'd0, increment[counter]};
-                end else if (increment[counter] && count[counter] != 7'd127) begin
+                    count[counter] <= {6'd0, counted[counter]};
+                end else if (counted[counter] && count[counter] != 7'd127) begin
                     count[counter] <= count[counter] + 7'd1;
                 end
             end

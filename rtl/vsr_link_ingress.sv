@@ -451,18 +451,23 @@ module vsr_link_ingress (
         end
     end
 
+    // Claim the entry port in the cycles that may read or update an entry,
+    // from a register of its own, so that the port's read select is short
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= S_IDLE;
+            port_claim <= 1'b0;
             ready <= 1'b0;
             abort <= 1'b0;
         end else begin
             if (desc_in_valid && ready) begin
                 state <= S_C0;
+                port_claim <= 1'b0;
                 ready <= 1'b0;
                 abort <= 1'b0;
             end else begin
                 state <= state_next;
+                port_claim <= state_next == S_C1 || state_next == S_C3;
                 // Raise ready a cycle early where the last step always takes one cycle
                 ready <= state_next == S_IDLE || (state_next == S_C1 && is_burst) || (state_next == S_C3
                     && !(is_drop && !drop_stale_now && entry_stage == STAGE_RUNNING));
@@ -535,8 +540,6 @@ module vsr_link_ingress (
         end
     end
 
-    // Claim the entry port in the cycles that may read or update an entry
-    assign port_claim = state == S_C1 || state == S_C3;
     assign read_index = packet_index;
     assign cancel_query_index = packet_index;
     assign hold_valid = (is_cancel || is_drop) && (state == S_C0 || state == S_C1 || state == S_C2 || state == S_C3);
