@@ -247,7 +247,9 @@ Control unit
 
 The control unit holds the descriptor table, the link's ingress and
 egress, the scheduler, the cancel queue and the registers, all on
-``clk_core``.
+``clk_core``. Every job leaves the control unit from one job register,
+which holds the job word of the cycle and its partition, so that the long
+wire to the partitions' boundary registers has a cycle of its own.
 
 Scheduling
 ~~~~~~~~~~
@@ -264,9 +266,10 @@ Descriptor table
 
 An entry's fixed fields are one word of the 256x64 table SRAM. The
 ingress writes the word when it accepts a ``BURST``, and the dispatcher
-writes the partition back when it starts the burst. Every other user
-reads the word through one SRAM port, on which the ingress always wins
-and the others take turns.
+writes the partition back before it asks for the burst's job, straight
+from the read data or, when the SRAM is taken in that cycle, from its own
+copy of the word. Every other user reads the word through one SRAM port,
+on which the ingress always wins and the others take turns.
 
 =========== ======= ====================================================
 Field       Bits    Contents
@@ -311,9 +314,16 @@ and once after reset.
 Update port
 ~~~~~~~~~~~
 
-One entry's word is written per cycle, and a flush writes every entry at
-once. The port takes its sources in this order, and an update that loses
-waits in a register of one entry.
+An ingress or report update is decided in the cycle that the port takes
+it, from the entry as the read port shows it, and is written at the end of
+the next cycle from the update register. That register holds the new word
+and the finish code with the entry's index decoded into one of sixteen
+groups and one of sixteen lines, so that every entry register and clock
+gate is driven from registers through a few gates. A dispatch needs no
+read and is written from its own register in any cycle in which the update
+register is empty. A flush writes every entry in its own cycle and empties
+the update register. The port takes its sources in this order, and an
+update that loses waits in a register of one entry.
 
 ============ ============================ =========================================
 Update       Source, when taken           Effect
@@ -332,17 +342,31 @@ cancel done  egress, likewise             the entry is freed if it is sent and
                                           closing and has no other cancel
 expired      egress, likewise             the entry is freed
 dispatch     dispatcher, the cycle after  waiting bits cleared
-             its job or later
+             its job or later, with the
+             update register empty
 ============ ============================ =========================================
 
-The ingress takes the port or the read port in at most every other cycle,
-so a report update is written at most one cycle after the earliest. The
-egress and the dispatcher start their settle time only once their update
-has been written, and the dispatcher keeps its lock on the entry until
-then, so that no search or ingress check sees the entry before it.
-Updates that depend on the entry (drop, finish sent, cancel done) read
-its ``closing`` and ``sent`` bits through the read port in the cycle that
-writes them.
+The ingress claims the port in the cycle after its table access, where a
+``BURST`` allocates and a ``CANCEL`` or ``DROP`` reads its entry, and in
+the last check cycle of a ``CANCEL`` or ``DROP``, whether it updates an
+entry then or not. The claim comes
+from a register of its own, so that the read select starts at registers.
+The ingress claims at most every other cycle, so a report update is taken
+at most one cycle after the earliest. The egress and the dispatcher start
+their settle time only once their update has been written, and the
+dispatcher keeps its lock on the entry until then, so that no search or
+ingress check sees the entry before it. Updates that depend on the entry
+(drop, finish sent, cancel done) read its ``closing`` and ``sent`` bits
+through the read port in the cycle that takes them. An entry whose update
+waits in the update register reads as already written, and the free mask
+shows it too, so the free search keeps its latency after an allocation.
+The waiting and report masks show the update a cycle later, which the
+dispatcher's settle time after a ``DROP`` of a waiting burst covers with a
+third cycle.
+
+The used count (``TABLE_USED``) counts the ingress's allocations and frees
+in the cycle that takes them, so a register read right after a packet sees
+it, and the report updates' frees when they are written.
 
 Read port
 ~~~~~~~~~
@@ -359,8 +383,8 @@ the newest written word in the next cycle, and decides with a second read
 of the entry's state.
 
 Partition status is taken only from partitions with no ``FLUSH`` pending
-and outside the eight cycles after one, so it always names a running
-entry.
+and outside the eight cycles after one has left the job register, so it
+always names a running entry.
 
 Cancel queue
 ~~~~~~~~~~~~
@@ -393,7 +417,9 @@ ingress packet              a packet taken
 time-base bounds            a word written
 egress packets              the entry read, a staged packet, a register read,
                             an output load
-error counts                a count or a take
+update register             an update taken, or one held
+job word                    a job granted
+error counts                a count from the previous cycle, or a take
 registers                   a register write
 cancel slots                the cancel's acceptance, one gate per slot
 cancel segments             the cancel's issue, one gate per partition
@@ -411,12 +437,17 @@ their reads and hits already, and the canceller by its root gate.
 
 Where the interface leaves an order or a latency free, the control unit
 uses that freedom as follows. A report waits a cycle longer while an
-ingress update holds the port, and a report whose entry read loses the
-read port reads its table word again. A dispatch starts later while the
-port is taken. The expiry scan pauses while the table is empty and while
-the read port is taken, so ``EXPIRED`` reports have no fixed latency.
-Every latency that the interface gives exactly, of ``desc_in_ready``,
-the lags and the partition ports, is unchanged.
+ingress claim holds the port, and a report whose entry read loses the
+read port reads its table word again. The next report starts a cycle
+later after a report update, since the update is written a cycle after it
+is taken. A dispatch starts later while the update register is full. The
+expiry scan pauses while the table is empty and while the read port is
+taken, so ``EXPIRED`` reports have no fixed latency. A job reaches its
+partition a cycle after its grant, through the job register, and an
+error is counted a cycle after its packet. Every latency that the
+interface gives exactly, of ``desc_in_ready``, the lags and the partition
+ports, is unchanged, and so is the dispatch rate of one burst in 8
+cycles while no other user holds the table.
 
 Reset, restart and clocking
 ---------------------------
@@ -673,3 +704,43 @@ synthesized netlist from random starts and from all ones. Idle power is
 measured on the routed levels with ``make idle-power`` and has not been
 measured for this change, and its new paths have not been timed after
 placement.
+
+The second change after the freeze answers the first placement of the
+restructured top (top-place-11), which missed setup on ``clk_core`` by
+4.461 ns over 2,399 endpoints. Its worst paths ran from the dispatcher's
+entry index through the ingress's decisions, the update port's select, a
+256-way decode and the entry's update logic into the entry registers,
+and from the free search through the SRAM grant and the job arbiter into
+the boundary registers' job data. Each crossed several nets of 256 loads.
+
+The change registers the update port as the Update port section
+describes it, writes a dispatch from its own register, lets the ingress
+claim the port from a register, writes the dispatcher's partition back
+before its job request, registers every job before it leaves for the
+partitions, and registers the error increments. The latencies that it
+adds are listed at the end of the Control unit section. The dispatch rate,
+which the bench's aging run depends on, is kept: in that run (``+test=aging``) 152 of 188
+dispatches follow the one before by 8 cycles, both before and after the
+change, as counted by a monitor on the dispatcher's commits that the
+testbench does not contain.
+
+=============================== ============ ============ ==================================
+Figure                          Before       After        Made by
+=============================== ============ ============ ==================================
+``clk_core`` WNS after          -4.461 ns    -2.037 ns    ``make -f flow/stages.mk
+placement, slow, ideal clocks                             LEVEL=vsr_top place``
+``clk_core`` TNS                -7,582 ns    -160.4 ns    the same
+failing endpoints               2,399        110          the same
+top logic cells (size check)    38,184       39,124       ``make vsr_top.synth``, then
+                                                          ``signoff run signoff/vsr_top.toml
+                                                          --only size``
+=============================== ============ ============ ==================================
+
+The figures before the change are those of top-place-11, and those after
+it of top-place-12 at commit fb00659 (see its run record). Of the 110
+endpoints still failing, 106 lie behind the read port, whose 256-way
+multiplexer takes about 6 ns after placement even from a short select,
+and four are the partitions' ``rst_core_n`` pins, by up to 0.24 ns. The
+read port is the next change. ``make bench-top`` at fb00659 passes every
+bench run and the coverage check. Idle power and the free-running
+register count have not been measured for this change.

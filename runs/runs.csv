@@ -34,3 +34,4 @@ checks-4,2026-12-24,own checks,-3.646,not run,-0.691,not run,not run,1050460
 top-route-2,2026-12-24,routing,-1.566,-343.897,-0.311,0 in both whole routes,0 router violations; 0 antenna nets,1059457
 top-signoff-2,2026-12-24,sign-off,-2.254,-1038,-0.745,0,0 in the main decks,1059457
 checks-5,2026-12-24,own checks,-2.254,not run,-0.148,not run,not run,1059457
+top-place-12,2026-12-24,placement,-2.037,-160.381,-1.472,not run,not run,909218
