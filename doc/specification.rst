@@ -742,5 +742,9 @@ endpoints still failing, 106 lie behind the read port, whose 256-way
 multiplexer takes about 6 ns after placement even from a short select,
 and four are the partitions' ``rst_core_n`` pins, by up to 0.24 ns. The
 read port is the next change. ``make bench-top`` at fb00659 passes every
-bench run and the coverage check. Idle power and the free-running
+bench run, with ``bench_sf256_symbol_cycles`` at 128, and covers 99.6% of
+the lines and 99.1% of the branches. It catches 20 of 20 control mutants
+and 25 of 30 over all modules, one short of the 26 that the check needs.
+The five survivors are the ones listed above less the egress's hold
+comparison, which the aging run now catches. Idle power and the free-running
 register count have not been measured for this change.
