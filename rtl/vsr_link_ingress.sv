@@ -37,7 +37,7 @@ module vsr_link_ingress (
     output logic [7:0]                    entry_index,
     output logic [1:0]                    entry_factor,
     output logic                          entry_free,
-    output logic                          read_request,
+    output logic                          port_claim,
     output logic [7:0]                    read_index,
     input  logic                          read_used,
     input  logic [1:0]                    read_stage,
@@ -397,9 +397,8 @@ module vsr_link_ingress (
     assign decide_cancel = state == S_C3 && is_cancel;
     assign decide_drop = state == S_C3 && is_drop;
     assign decide_release = state == S_C0 && is_release;
-    assign fsm_sram_request = (state == S_C0 && (is_cancel || is_drop) && !dispatch_conflict)
-        || (decide_burst && !burst_bad && !burst_late && !burst_full && !abort_now);
-    assign allocate = fsm_sram_request && sram_write && sram_grant;
+    assign allocate = decide_burst && !burst_bad && !burst_late && !burst_full && !abort_now;
+    assign fsm_sram_request = (state == S_C0 && (is_cancel || is_drop) && !dispatch_conflict) || allocate;
 
     always_comb begin
         state_next = state;
@@ -452,18 +451,23 @@ module vsr_link_ingress (
         end
     end
 
+    // Claim the entry port in the cycles that may read or update an entry,
+    // from a register of its own, so that the port's read select is short
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= S_IDLE;
+            port_claim <= 1'b0;
             ready <= 1'b0;
             abort <= 1'b0;
         end else begin
             if (desc_in_valid && ready) begin
                 state <= S_C0;
+                port_claim <= 1'b0;
                 ready <= 1'b0;
                 abort <= 1'b0;
             end else begin
                 state <= state_next;
+                port_claim <= state_next == S_C1 || state_next == S_C3;
                 // Raise ready a cycle early where the last step always takes one cycle
                 ready <= state_next == S_IDLE || (state_next == S_C1 && is_burst) || (state_next == S_C3
                     && !(is_drop && !drop_stale_now && entry_stage == STAGE_RUNNING));
@@ -536,7 +540,6 @@ module vsr_link_ingress (
         end
     end
 
-    assign read_request = state == S_C1 && (is_cancel || is_drop);
     assign read_index = packet_index;
     assign cancel_query_index = packet_index;
     assign hold_valid = (is_cancel || is_drop) && (state == S_C0 || state == S_C1 || state == S_C2 || state == S_C3);
