@@ -466,6 +466,16 @@ registers synchronously. In ``test_mode`` a mux after each synchronizer
 takes the reset from its pin. The interface description gives the effect
 of each reset alone and the minimum length of 200 ns.
 
+Each synchronizer's output reaches its registers through a placed buffer
+tree, built by the placement stage (``flow/reset_tree.tcl``). The tree
+halves its loads at their median while they span more than 800 um, splits
+them in four down to 300 um and in up to eight below, with
+``sg13g2_buf_16`` wherever a group spans more than 300 um, so that no
+buffer drives more than one long wire. The core reset reaches its 6,500
+pins about 3 ns after its synchronizer's clock edge at the slow corner, and recovery
+at the farthest boundary register keeps over 4 ns (top-cts-7), where the
+repair buffers' chains had missed it by 1.3 ns (top-signoff-2).
+
 The time base lives in ``clk_smp``: the sample writer counts words there,
 the count crosses with each word, and only ``rst_smp_n`` restarts it. A
 core reset therefore leaves chip time intact, and the ``RESTART`` packet
@@ -480,44 +490,57 @@ the bank controls, the state machines and the synchronizers run free.
 Clock plan
 ----------
 
+Each limit below is a sign-off target of the design. The skew that the
+targets use is the spread of a clock's register arrivals at the slow
+corner, latest less earliest, over a level or over the flat design. SRAM
+clock pins, which run early on purpose, are reported apart from it.
+
 =========================================== ======================== ==========
 Budget                                      Target                   Limit
 =========================================== ======================== ==========
-``clk_core`` port to each partition's pin,  1.1 ns, within 0.1 ns
+``clk_core`` port to each partition's pin,  2.1 ns, within 0.1 ns
 through its root gate                       of the others
 partition internal insertion                1.6 to 2.0 ns            3.0 ns
-top register insertion                      2.6 to 3.0 ns            3.0 ns
-flat insertion of any core register         2.6 to 3.1 ns            5.1 ns
-skew                                        0.6 ns in a partition,   0.7 ns,
-                                            0.7 ns flat              0.8 ns
+top register insertion                      2.4 to 3.0 ns            3.0 ns
+flat insertion of any core register         2.6 to 3.8 ns            5.1 ns
+skew                                        0.6 ns in a partition    0.7 ns,
+                                                                     0.8 ns flat
 SRAM clock pins                             0.8 ns before the
                                             registers around them
-top registers on partition paths            no earlier than the
-                                            partitions' mean
 =========================================== ======================== ==========
 
-At the top, the tree builder balances only the free-running registers,
-and the root clock gates are hung from the root afterwards by buffer
-chains, repeated every 400 um. A partition's gate stands above the
-partition's clock pin and drives it through one buffer. Its boundary
-registers are delayed behind the gate by the partition's own insertion, so
-they clock no earlier than the partition's registers, and the four pins
-are brought to the latest of them. In top-route-1 that delay came out at
-1.67 to 2.03 ns at the slow corner after the tree, against the 1.69 ns
-asked, since the padding steps by whole delay cells, and it grew to
-2.48 ns for partition 3 once the route stage had buffered the padded net.
-That makes the boundary registers the latest launch into the canceller and
-the latest capture of the partitions' outputs (top-route-1). The other gates are hung so that their
-registers meet the free registers' mean. The outer partitions' pins lie
-2 mm of wire from the north-centre clock port, which the 1.1 ns port-to-pin
-target does not allow for: run top-route-1 puts the four pins at 1.82 to
-2.07 ns at the slow corner after its tree. The partitions' own insertion,
-read from their routed parasitics, is 2.237 ns for ``clk_core`` and
-2.351 ns for ``clk_dec`` at the slow corner (despreader-route-4), within
-the 3.0 ns limit but over the 1.6 to 2.0 ns target. The ``clk_dec`` pins lie on the partitions'
-south edges, and no wire can cross a partition, so their chains run along
-the band, down the channel between partitions nearest each pin and along
-the die's south edge.
+The core clock enters at the centre of the north edge and its root mux
+stands beside the port. The partitions' clock pins lie on their north
+edges, 1.40, 1.65, 2.55 and 2.79 mm of Manhattan wire from the port. Each
+partition's root gate stands above its pin, and a chain of ``sg13g2_buf_16``
+every 800 um reaches it from the root. On the extracted wire (0.82 ohm and
+0.207 fF per um of span, rc-calibration) a stage takes about 0.3 ns at the
+slow corner, the port and mux 0.5 ns and the gate with its pin buffer
+0.4 ns, so the farthest pin comes at about 2.1 ns and the other three are
+delayed to it. That replaces the plan's 1.1 ns, which did not allow for
+the distance. The decoder clock enters at the centre of the south edge,
+where the partitions' decoder pins lie. Its mux stands beside the port and
+its chains run unrepeated along the die's south edge, since no row lies
+under the partitions, to a buffer at the foot of the channel nearest each
+pin.
+
+At the top, the tree builder builds the register tree with the
+write-enable gates at its leaves and adds no delay to balance their trees,
+so a gated register clocks about a gate and a buffer after a free one. The
+five root gates are hung by hand from the root: the four partitions' gates
+as above, and the canceller's so that its registers meet the free
+registers' mean. The boundary registers behind a partition's gate are
+delayed to the same mean. The whole register tree is delayed at its root
+to a mean of 2.8 ns, 0.2 ns inside the level's limit.
+
+The flat skew follows from these figures. The partitions' registers sit
+at their pin plus the partition's own insertion, about 2.1 + 1.85 ns,
+against the top's registers near 2.8 ns, so the flat spread is at least
+1.2 ns over the 0.8 ns limit, and the boundary paths from the partitions
+need hold repair. Closing it needs the partition's insertion nearer 1.3 ns
+or the trunk faster, for example on TopMetal1, whose resistance is a
+fiftieth of Metal5's. The latest figures of each level stand in the run
+records (despreader-route-6, top-cts-7) and in ``signoff/pending``.
 
 The SRAM clocks run early so that the 6.4 ns bank access at the slow
 corner keeps its margin and most of the SRAMs' input hold (up to 1.05 ns
