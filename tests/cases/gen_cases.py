@@ -378,8 +378,17 @@ def gen_idle():
     return case
 
 
+CORE_RESET_STEPS = 36
+SLOW_CORE_STEPS = 24
+
+
+def core_step_offset(step):
+    # Each cycle across the written check, then every 56 cycles through the replica sweep
+    return step if step < 30 else 56 * (step - 29)
+
+
 def gen_resets():
-    case = Case("resets", 1260, 4.0, 404)
+    case = Case("resets", 2400, 4.0, 404)
     for k in range(4):
         case.add_burst(f"T{k}", 16, 40 + 20 * k, 3 * k + 1, 20, 4, polar(20.0, 70.0 * k), tag=1)
     case.add_burst("T4", 64, 120, 7, 16, 2, polar(16.0, 200.0), tag=1)
@@ -391,6 +400,20 @@ def gen_resets():
     case.add_burst("Z", 16, 700, 4, 20, 8, polar(20.0, 10.0), tag=4)
     for k in range(12):
         case.add_burst(f"R{k}", 16, 900 + 120 * k, (5 * k) % 16, 20, 2, polar(20.0, 30.0 * k), tag=5)
+
+    # One-symbol bursts read after each reset at the sample clock's own period
+    case.add_burst("E", 16, 24, 6, 20, 1, polar(18.0, 50.0), tag=6)
+    for k in range(SLOW_CORE_STEPS):
+        case.add_burst(f"D{k}", 16, 100 + 56 * k, (3 * k + 2) % 16, 20, 1, polar(16.0, 20.0 * k), tag=6)
+
+    # A decoded burst whose cancel a core reset meets, and one still despreading. The bench asserts the reset
+    # core_step_offset(k) cycles after the cancel, so each step takes that much longer.
+    base = 2300
+    for k in range(CORE_RESET_STEPS + 1):
+        case.add_burst(f"H{k}", 16, base, (5 * k + 1) % 16, 20, 1, polar(18.0, 35.0 * k), tag=7)
+        if k < CORE_RESET_STEPS:
+            case.add_burst(f"V{k}", 16, base + 16, (7 * k + 3) % 16, 20, 4, polar(16.0, 40.0 * k + 10.0), tag=7)
+            base += 2 * (28 + (core_step_offset(k) + 8) // 9)
     case.build_samples()
     finish_plain(case)
 
