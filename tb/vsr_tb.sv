@@ -213,15 +213,19 @@ module vsr_tb;
     bit smp_enable = 1'b0;
     int smp_wait = 0;
     int smp_dropped = 0;
+    realtime smp_release_time = -1.0;
 
+    // A sample offered in the half cycle before a planned release of rst_smp_n is taken in after it, as chip 0
     always @(negedge clk_smp) begin
         logic [15:0] value;
+        bit releasing;
         smp_valid = 1'b0;
         if (smp_wait > 0) begin
             smp_wait--;
         end
+        releasing = smp_release_time >= $realtime && smp_release_time < $realtime + smp_half;
         if (smp_wait == 0 && smp_enable) begin
-            if (!rst_smp_n) begin
+            if (!rst_smp_n && !releasing) begin
                 smp_valid = 1'b1;
                 smp_i = 8'($urandom);
                 smp_q = 8'($urandom);
@@ -241,6 +245,15 @@ module vsr_tb;
     function automatic int words_sent();
         return smp_count / 4;
     endfunction
+
+    // Samples counted at the edge that takes them in
+    int smp_taken = 0;
+
+    always @(posedge clk_smp) begin
+        if (smp_valid && rst_smp_n) begin
+            smp_taken++;
+        end
+    end
 
     task automatic wait_words(int words);
         while (words_sent() < words) begin
@@ -270,6 +283,9 @@ module vsr_tb;
     always @(negedge clk_core) begin
         if (!rst_core_n && desc_in_ready && $realtime > core_reset_time) begin
             fail("desc_in_ready is high during rst_core_n");
+        end
+        if (!rst_core_n && desc_out_valid && $realtime > core_reset_time) begin
+            fail("desc_out_valid is high during rst_core_n");
         end
         desc_in_valid = in_queue.size() > 0;
         desc_in_data = desc_in_valid ? in_queue[0] : 64'd0;
@@ -438,6 +454,7 @@ module vsr_tb;
     bit pipe_forced [4][3];
     longint pipe_position [4][3];
     logic [31:0] forced_data [4];
+    logic [31:0] forced_results [4][$];
     bit forced_done [4];
     logic [31:0] last_entry [4];
 
@@ -689,18 +706,26 @@ module vsr_tb;
     endtask
 
     task automatic read_register(int address, output logic [31:0] data);
-        longint limit;
         if (read_outstanding) begin
             abort_run("register read while another is outstanding");
         end
+        post_read(address);
+        wait_read(data);
+    endtask
+
+    // Queue a register read and leave its answer to wait_read
+    function automatic void post_read(int address);
         read_outstanding = 1'b1;
         read_done = 1'b0;
         read_address = address;
         send_packet(config_packet(1'b0, address, 0), -1);
-        limit = core_cycle + 2000;
+    endfunction
+
+    task automatic wait_read(output logic [31:0] data);
+        longint limit = core_cycle + 2000;
         while (!read_done) begin
             if (core_cycle > limit) begin
-                abort_run($sformatf("no READ_DATA for register %0d", address));
+                abort_run($sformatf("no READ_DATA for register %0d", read_address));
             end
             @(negedge clk_core);
         end
@@ -1031,6 +1056,7 @@ module vsr_tb;
                 if (pipe_forced[p][2]) begin
                     forced_data[p] = dec_rd_data[p];
                     forced_done[p] = 1'b1;
+                    forced_results[p].push_back(dec_rd_data[p]);
                 end else begin
                     take_entry(p, pipe_position[p][2], dec_rd_data[p]);
                     ring_rd[p] = pipe_position[p][2] + 1;
@@ -1134,8 +1160,9 @@ module vsr_tb;
             if (!last || data[21:0] != 0) begin
                 fail($sformatf("ring %0d abort entry for index %0d is %h", partition, index, data));
             end
-            if (!b_lenient[b] && b_expect_status[b] == 0) begin
-                fail($sformatf("burst index %0d (record %0d) aborted after %0d symbols", index, d, b_next[b]));
+            if (b_expect_status[b] == 0) begin
+                fail($sformatf("burst index %0d (record %0d) aborted after %0d symbols%s", index, d, b_next[b],
+                               b_lenient[b] ? ", stopped by rst_smp_n" : ""));
             end
             b_aborted[b] = 1'b1;
             b_closed[b] = 1'b1;
@@ -1330,6 +1357,15 @@ module vsr_tb;
         smp_wait = 0;
     endtask
 
+    // Hold rst_smp_n low for the given time from now, whatever the phase of clk_smp at its release
+    task automatic pulse_smp(realtime length);
+        assert_smp();
+        smp_release_time = $realtime + length;
+        #(length);
+        rst_smp_n = 1'b1;
+        smp_release_time = -1.0;
+    endtask
+
     task automatic assert_core();
         core_reset_time = $realtime;
         rst_core_n = 1'b0;
@@ -1338,6 +1374,7 @@ module vsr_tb;
     task automatic assert_smp();
         rst_smp_n = 1'b0;
         smp_count = 0;
+        smp_taken = 0;
         smp_wait = 0;
     endtask
 
@@ -1353,6 +1390,49 @@ module vsr_tb;
             if (edge_count == 3 && !desc_in_ready) begin
                 fail("desc_in_ready still low three cycles after rst_core_n");
             end
+        end
+    endtask
+
+    // Pulse rst_core_n, with the other two resets when together is set, for exactly the minimum length. The link
+    // loses what it held, and the register at address is read in the first cycle that it takes a packet after the
+    // release.
+    task automatic pulse_core(int address, logic [31:0] value, string where, bit together = 1'b0);
+        int first_word;
+        logic [31:0] data;
+        assert_core();
+        if (together) begin
+            assert_smp();
+            rst_dec_n = 1'b0;
+            smp_release_time = $realtime + RESET_MIN;
+        end
+        dec_hold = 1'b1;
+        abandon_all(1'b0);
+        clear_table(1'b0);
+        epoch++;
+        in_queue.delete();
+        in_tag.delete();
+        post_read(address);
+        #(RESET_MIN);
+
+        // The first word with every sample taken after the release is written first, or the next one when its
+        // first sample falls within the release's crossing into clk_smp
+        first_word = (smp_taken + 3) / 4;
+        if (together) begin
+            expect_restart(3, 0, 0, 0);
+            rst_smp_n = 1'b1;
+            rst_dec_n = 1'b1;
+            smp_release_time = -1.0;
+        end else begin
+            expect_restart(1, 2 * first_word, 2 * first_word + 2, 0);
+        end
+        clear_rings();
+        dec_hold = 1'b0;
+        release_core_checked();
+        wait_restart(3000);
+        wait_read(data);
+        if (data !== value) begin
+            fail($sformatf("%s: register %0d reads %h in the first cycle after rst_core_n, expected %h", where,
+                           address, data, value));
         end
     endtask
 

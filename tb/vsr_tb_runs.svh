@@ -1,5 +1,16 @@
 // Testbench runs
 
+    // Records of the reset vectors
+    localparam int RESET_RECORDS = 120;
+    localparam int RESET_PROBE = 22;
+    localparam int SLOW_FIRST = 23;
+    localparam int SLOW_CORE_STEPS = 24;
+    localparam int STEP_FIRST = 47;
+    localparam int CORE_RESET_STEPS = 36;
+
+    // Re-encoded entry that the cancels of the core reset steps name
+    localparam int STEP_ENTRY = 100;
+
     // Shared steps
     task automatic wait_word_boundary();
         int words = words_sent();
@@ -330,7 +341,7 @@
         int stale_drop_index;
         int stale_drop_generation;
 
-        check_record_count(22, 2);
+        check_record_count(RESET_RECORDS, 2);
         power_up(SMP_FAST_PERIOD);
         check_defaults();
         for (int k = 0; k < 5; k++) begin
@@ -349,7 +360,6 @@
         for (int k = 0; k < 12; k++) begin
             int d = 10 + k;
             int start = burst_field(d, F_START);
-            int released_word;
             int fresh;
 
             wait_words(start / 2 - 24);
@@ -357,30 +367,7 @@
             wait_core(k);
             progress($sformatf("rst_core_n asserted %0d cycles after a sample word, %0d bursts in flight", k,
                                table_used()));
-            assert_core();
-            dec_hold = 1'b1;
-            abandon_all(1'b0);
-            clear_table(1'b0);
-            epoch++;
-            in_queue.delete();
-            in_tag.delete();
-            read_outstanding = 1'b1;
-            read_done = 1'b0;
-            read_address = int'(REG_ID);
-            send_packet(config_packet(1'b0, int'(REG_ID), 0), -1);
-            #(RESET_MIN);
-            released_word = words_sent();
-            expect_restart(1, 2 * (released_word - 1), 2 * (released_word + 3), 0);
-            clear_rings();
-            dec_hold = 1'b0;
-            release_core_checked();
-            wait_restart(3000);
-            while (!read_done) begin
-                @(negedge clk_core);
-            end
-            if (read_value !== ID_VALUE) begin
-                fail($sformatf("register read in the first cycle after rst_core_n returns %h", read_value));
-            end
+            pulse_core(int'(REG_ID), ID_VALUE, $sformatf("core reset %0d", k));
             fresh = send_burst(d, 1'b1);
             wait_accepted(fresh);
 
@@ -397,6 +384,73 @@
         end
         check_errors("after the core resets");
         check_table_used("after the core resets");
+        core_reset_steps();
+    endtask
+
+    // Core resets at each cycle of a cancel's written check, then every 56 cycles through its sweep, with a
+    // second burst despreading. Each step first sends a cancel whose entry was never written, which must still be
+    // checked and refused after the previous reset.
+    task automatic core_reset_steps();
+        int last;
+        int checked;
+
+        for (int p = 0; p < 4; p++) begin
+            write_encoded(p, STEP_ENTRY, 16'h1B1B);
+        end
+        wait_writes();
+        for (int k = 0; k < CORE_RESET_STEPS; k++) begin
+            int offset = (k < 30) ? k : 56 * (k - 29);
+            int held;
+            int moving;
+            int met;
+
+            send_after_restart(STEP_FIRST + 2 * k, held);
+            wait_done(held, 20000);
+            checked = new_cancel(held, 0, 1);
+            send_packet(cancel_packet(b_index[held], b_gen[held], 1'b0, 0, 1, STEP_ENTRY + 1, 0, 0), -1);
+            wait_cancel(checked, 3000);
+
+            // Random settings and a held link or ring
+            write_register(int'(REG_LAG256), 1 + int'($urandom % 4000));
+            if ($urandom % 4 == 0) begin
+                write_register(int'(REG_CONTROL), 0);
+            end
+            out_ready_mode = ($urandom % 3 == 0) ? 2 : 0;
+            dec_read_enable[$urandom % 4] = ($urandom % 2 == 0);
+
+            moving = send_burst(STEP_FIRST + 2 * k + 1, 1'b1);
+            met = new_cancel(held, 0, 0);
+            send_packet(cancel_packet(b_index[held], b_gen[held], 1'b0, 0, 1, STEP_ENTRY, 0, 0), -1);
+            wait_inbound_empty();
+            wait_core(offset);
+            progress($sformatf("rst_core_n asserted %0d cycles after a CANCEL, %0s", offset,
+                               k_open[met] ? "the cancel open" : "the cancel done"));
+            pulse_core(int'(REG_LAG256), 32'd2048, $sformatf("core reset step %0d", k));
+            out_ready_mode = 0;
+            for (int p = 0; p < 4; p++) begin
+                dec_read_enable[p] = 1'b1;
+            end
+            expect_register(int'(REG_CONTROL), 32'h1, 32'h1, "CONTROL after rst_core_n");
+            expect_register(int'(REG_TABLE_USED), 32'h1FF, 32'd0, "TABLE_USED after rst_core_n");
+        end
+
+        // The written flags outlast every core reset
+        send_after_restart(STEP_FIRST + 2 * CORE_RESET_STEPS, last);
+        wait_done(last, 20000);
+        checked = new_cancel(last, 0, 0);
+        send_packet(cancel_packet(b_index[last], b_gen[last], 1'b0, 0, 1, STEP_ENTRY, 0, 0), -1);
+        wait_cancel(checked, 3000);
+        check_chip_time("after the core reset steps", restart_chip_seen);
+        check_errors("after the core reset steps");
+    endtask
+
+    // Send a burst that must start within the valid window after the last RESTART
+    task automatic send_after_restart(int definition, output int b);
+        if (burst_field(definition, F_START) < restart_chip_seen) begin
+            abort_run($sformatf("record %0d starts at chip %0d, before the oldest valid chip %0d", definition,
+                                burst_field(definition, F_START), restart_chip_seen));
+        end
+        b = send_burst(definition, 1'b1);
     endtask
 
     // Sample reset alone
@@ -409,12 +463,16 @@
         int cancel_generation;
         int waiting;
 
-        check_record_count(22, 2);
+        check_record_count(RESET_RECORDS, 2);
         power_up(SMP_FAST_PERIOD);
         check_defaults();
 
-        // Loop the assertion over the core cycles of one sample word
-        for (int k = 0; k < 8; k++) begin
+        // Loop the assertion over the core cycles of one sample word, with settings that the reset must keep
+        for (int k = 0; k < 10; k++) begin
+            scramble_settings();
+            write_register(int'(REG_CONTROL), 1);
+            scrambled[2] = 1;
+            calm_state();
             for (int j = 0; j < 5; j++) begin
                 bursts[j] = send_burst(j, 1'b1);
             end
@@ -447,19 +505,25 @@
             end
             progress($sformatf("rst_smp_n asserted %0d cycles after a sample word, %0d cancels open", k, waiting));
 
-            // Queue stale DROPs that cross the restart, each counted once as a stale reference
+            // Queue stale DROPs that cross the restart, each counted once as a stale reference. The rings are not read
+            // across the reset, since their contents and pointers must outlast it.
             for (int j = 0; j < 8; j++) begin
                 expected_errors[ERR_STALE]++;
                 send_packet(drop_packet(250, 0), -1);
             end
-            assert_smp();
+            for (int p = 0; p < 4; p++) begin
+                dec_read_enable[p] = 1'b0;
+            end
             epoch++;
             abandon_all(1'b1);
             clear_table(1'b1);
             expect_restart(2, 0, 0, 16);
-            #(RESET_MIN);
-            release_smp(0.3 + 0.4 * (k % 5));
+            pulse_smp(RESET_MIN);
             wait_restart(3000);
+            for (int p = 0; p < 4; p++) begin
+                dec_read_enable[p] = 1'b1;
+            end
+            check_settings(1'b0, $sformatf("after sample reset %0d", k));
 
             // Let the last entries of the old bursts reach the rings
             wait_core(200);
@@ -473,6 +537,8 @@
         end
 
         // Bursts and a cancel after the last reset
+        write_register(int'(REG_LAG64), 512);
+        write_register(int'(REG_LAG256), 2048);
         for (int j = 0; j < 5; j++) begin
             bursts[j] = send_burst(j, 1'b1);
         end
@@ -502,9 +568,11 @@
         logic [31:0] check_data;
         int cancel;
         int statuses [$];
+        int offsets [$];
         int crossing = -1;
+        realtime asserted;
 
-        check_record_count(22, 2);
+        check_record_count(RESET_RECORDS, 2);
         power_up(SMP_FAST_PERIOD);
         check_defaults();
         write_register(int'(REG_LAG64), 0);
@@ -530,12 +598,14 @@
         check_address = int'((ring_rd[keeper_partition] - 1 - ring_base[keeper_partition]) % 256);
         check_data = last_entry[keeper_partition];
 
-        // Reset with bursts still despreading
+        // Reset with bursts still despreading, settings written before it
+        write_register(int'(REG_LAG256), 3000);
         progress("rst_dec_n asserted with bursts in flight");
         dec_hold = 1'b1;
         wait_dec(4);
         @(negedge clk_dec);
-        #(1.0);
+        #(2.0);
+        asserted = $realtime;
         rst_dec_n = 1'b0;
         @(negedge clk_dec);
         #(1.0);
@@ -547,30 +617,33 @@
         @(negedge clk_dec);
         #(1.0);
         force_write(keeper_partition, 200, 16'hA5A5);
-        #(RESET_MIN);
 
-        // Write and read in the first cycle after the release are ignored
-        @(negedge clk_dec);
-        #(2.0);
+        // Release exactly the minimum length later, 2 ns after a falling edge. The write and read at the first edge
+        // and the read at the second are ignored, the read at the third returns the entry.
+        #(asserted + RESET_MIN - $realtime);
         rst_dec_n = 1'b1;
+        forced_results[keeper_partition].delete();
         force_write(target_partition, cancel_field(0, C_ENTRY), 16'(vector[encoded_base + cancel_field(0, C_ENCODED)]));
         force_read(keeper_partition, check_address);
-        wait_forced(keeper_partition);
-        if (forced_data[keeper_partition] !== 32'd0) begin
-            fail($sformatf("ring read in the first cycle after rst_dec_n returns %h, expected 0",
-                           forced_data[keeper_partition]));
+        for (int edge_count = 2; edge_count <= 3; edge_count++) begin
+            @(negedge clk_dec);
+            #(1.0);
+            force_read(keeper_partition, check_address);
         end
-
-        // From the third edge after the release the ports work again
-        @(negedge clk_dec);
-        #(1.0);
-        force_read(keeper_partition, check_address);
-        wait_forced(keeper_partition);
-        if (forced_data[keeper_partition] !== check_data) begin
-            fail($sformatf("ring read after rst_dec_n returns %h, expected %h", forced_data[keeper_partition],
-                           check_data));
+        while (forced_results[keeper_partition].size() < 3) begin
+            @(negedge clk_dec);
+        end
+        foreach (forced_results[keeper_partition][e]) begin
+            logic [31:0] expected = (e < 2) ? 32'd0 : check_data;
+            if (forced_results[keeper_partition][e] !== expected) begin
+                fail($sformatf("ring read at edge %0d after rst_dec_n returns %h, expected %h", e + 1,
+                               forced_results[keeper_partition][e], expected));
+            end
         end
         dec_hold = 1'b0;
+        expect_register(int'(REG_LAG64), 32'hFFF, 32'd0, "LAG64 after rst_dec_n");
+        expect_register(int'(REG_LAG256), 32'hFFF, 32'd3000, "LAG256 after rst_dec_n");
+        check_table_used("after rst_dec_n");
         for (int p = 0; p < 4; p++) begin
             dec_release_enable[p] = 1'b1;
         end
@@ -588,6 +661,7 @@
         b_variant[probe_first] = k_status[cancel_count - 1] != 0;
         send_packet(burst_packet(5, burst_field(5, F_START)), probe_first);
         wait_done(probe_first, 30000);
+        ring_read_steps(keeper_partition, check_address, check_data);
 
         // Loop the release over the cycles of a decoder write
         for (int j = 0; j < 8; j++) begin
@@ -599,11 +673,9 @@
             #(1.0);
             force_write(keeper_partition, 220 + j, 16'(j));
             repeat (j) @(negedge clk_dec);
-            #(1.5);
+            #(0.5 + 0.5 * j);
             rst_dec_n = 1'b0;
             #(RESET_MIN);
-            @(negedge clk_dec);
-            #(0.5 + 0.5 * j);
             rst_dec_n = 1'b1;
             repeat (j) begin
                 @(negedge clk_dec);
@@ -629,9 +701,8 @@
         dec_hold = 1'b1;
         rst_dec_n = 1'b0;
         #(RESET_MIN);
-        @(negedge clk_dec);
-        #(2.0);
         rst_dec_n = 1'b1;
+        wait_dec(3);
         dec_hold = 1'b0;
         wait_cancel(cancel_count - 1, 6000);
         progress($sformatf("cancel checked across rst_dec_n ended with status %0d", k_status[cancel_count - 1]));
@@ -641,8 +712,14 @@
         send_packet(burst_packet(7, burst_field(7, F_START)), probe_second);
         wait_done(probe_second, 30000);
 
-        // Step the assertion across the written check of a zero-gain cancel, three core cycles at a time
-        for (int j = 0; j < 16; j++) begin
+        // Step the assertion across the written check of a zero-gain cancel, one core cycle at a time, then three
+        for (int j = 0; j < 27; j++) begin
+            offsets.push_back(j);
+        end
+        for (int j = 27; j <= 45; j += 3) begin
+            offsets.push_back(j);
+        end
+        foreach (offsets[j]) begin
             int trial;
             int after;
             write_encoded(keeper_partition, 240, 16'h0F0F);
@@ -652,11 +729,9 @@
             trial = new_cancel(keeper, 3, -1);
             send_packet(cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 3, 1, 240, 0, 0), -1);
             wait_inbound_empty();
-            wait_core(3 * j);
+            wait_core(offsets[j]);
             rst_dec_n = 1'b0;
             #(RESET_MIN);
-            @(negedge clk_dec);
-            #(2.0);
             rst_dec_n = 1'b1;
             wait_dec(3);
             dec_hold = 1'b0;
@@ -681,13 +756,14 @@
             end
             if (statuses[j] != 0 && crossing >= 0) begin
                 fail($sformatf("status %0d with rst_dec_n %0d cycles after the cancel, status 0 at %0d cycles",
-                               statuses[j], 3 * j, 3 * crossing));
+                               statuses[j], offsets[j], offsets[crossing]));
             end
         end
         if (crossing < 0) begin
             progress("every cancel in the sweep ended with status 1");
         end else begin
-            progress($sformatf("rst_dec_n from %0d cycles after the cancel leaves its check passed", 3 * crossing));
+            progress($sformatf("rst_dec_n from %0d cycles after the cancel leaves its check passed",
+                               offsets[crossing]));
         end
 
         for (int k = 0; k < 3; k++) begin
@@ -696,12 +772,50 @@
         check_errors("after the decoder resets");
     endtask
 
+    // Assert rst_dec_n for the minimum length at each phase of a ring read, from before the edge that takes the read
+    // to after its data is taken. Data taken while the reset is low is 0, and the read at the third edge after the
+    // release returns the entry again.
+    task automatic ring_read_steps(int partition, int address, logic [31:0] entry);
+        realtime asserted;
+        dec_hold = 1'b1;
+        wait_dec(4);
+        for (int j = 0; j < 7; j++) begin
+            realtime phase = -3.0 + 5.0 * j;
+            bit low_when_taken;
+            @(negedge clk_dec);
+            #(1.0);
+            force_read(partition, address);
+            #(4.0 + phase);
+            asserted = $realtime;
+            rst_dec_n = 1'b0;
+            wait_forced(partition);
+            low_when_taken = phase < 25.0;
+            if (forced_data[partition] !== (low_when_taken ? 32'd0 : entry)) begin
+                fail($sformatf("ring read with rst_dec_n asserted %0.1f ns after its edge returns %h", phase,
+                               forced_data[partition]));
+            end
+            #(asserted + RESET_MIN - $realtime);
+            rst_dec_n = 1'b1;
+            repeat (2) @(posedge clk_dec);
+            @(negedge clk_dec);
+            #(1.0);
+            force_read(partition, address);
+            wait_forced(partition);
+            if (forced_data[partition] !== entry) begin
+                fail($sformatf("ring read at the third edge after rst_dec_n returns %h, expected %h",
+                               forced_data[partition], entry));
+            end
+        end
+        dec_hold = 1'b0;
+        progress("rst_dec_n stepped across a ring read");
+    endtask
+
     // All resets together at their minimum length
     task automatic run_reset_all();
         int bursts [5];
         int order [3];
 
-        check_record_count(22, 2);
+        check_record_count(RESET_RECORDS, 2);
         power_up(SMP_FAST_PERIOD);
         check_defaults();
         for (int k = 0; k < 6; k++) begin
@@ -789,6 +903,117 @@
             check_chip_time($sformatf("after reset set %0d", k), restart_chip_seen);
         end
         check_errors("after the reset sets");
+        slow_resets();
+    endtask
+
+    // Each reset alone and all three together at exactly the minimum length, with clk_smp at its signed-off period.
+    // The assertion steps through the core cycles that follow the last sample of a word, across its crossing.
+    task automatic slow_resets();
+        int probe;
+        int cancel;
+
+        progress("clk_smp at 32.552 ns");
+        for (int k = 0; k < 8; k++) begin
+            for (int p = 0; p < 4; p++) begin
+                write_encoded(p, STEP_ENTRY, 16'h2D2D);
+            end
+            wait_writes();
+            scramble_settings();
+            slow_align(3 * k);
+            progress($sformatf("all resets asserted %0d cycles after a sample word", 3 * k));
+            pulse_core(int'(REG_LAG64), 32'd512, $sformatf("all resets %0d", k), 1'b1);
+            calm_state();
+            check_defaults();
+
+            // The written flags went with rst_dec_n
+            read_probe(probe);
+            cancel = new_cancel(probe, 0, 1);
+            send_packet(cancel_packet(b_index[probe], b_gen[probe], 1'b0, 0, 1, STEP_ENTRY, 0, 0), -1);
+            wait_cancel(cancel, 3000);
+        end
+
+        // rst_core_n alone keeps the time base
+        for (int k = 0; k < SLOW_CORE_STEPS; k++) begin
+            scramble_settings();
+            slow_align(k);
+            progress($sformatf("rst_core_n asserted %0d cycles after a sample word", k));
+            pulse_core(int'(REG_LAG64), 32'd512, $sformatf("slow core reset %0d", k));
+            calm_state();
+            check_settings(1'b1, $sformatf("slow core reset %0d", k));
+            expect_register(int'(REG_TABLE_USED), 32'h1FF, 32'd0, "TABLE_USED after rst_core_n");
+            smp_half = SMP_FAST_PERIOD / 2.0;
+            send_after_restart(SLOW_FIRST + k, probe);
+            wait_done(probe, 20000);
+            check_chip_time($sformatf("after slow core reset %0d", k), restart_chip_seen);
+        end
+
+        // rst_smp_n alone keeps the settings and answers a read across it
+        for (int k = 0; k < SLOW_CORE_STEPS; k++) begin
+            logic [31:0] data;
+            scramble_settings();
+            slow_align(k);
+            progress($sformatf("rst_smp_n asserted %0d cycles after a sample word", k));
+            post_read(int'(REG_LAG256));
+            epoch++;
+            abandon_all(1'b1);
+            clear_table(1'b1);
+            expect_restart(2, 0, 0, 16);
+            pulse_smp(RESET_MIN);
+            wait_restart(3000);
+            wait_read(data);
+            if (data !== 32'(scrambled[1])) begin
+                fail($sformatf("LAG256 read across rst_smp_n returns %0d, expected %0d", data, scrambled[1]));
+            end
+            calm_state();
+            check_settings(1'b0, $sformatf("slow sample reset %0d", k));
+            write_register(int'(REG_CONTROL), 1);
+            mark_ring_epoch();
+            read_probe(probe);
+        end
+        check_errors("after the slow resets");
+    endtask
+
+    // Step clk_smp to its signed-off period and wait for the cycle after a sample word
+    task automatic slow_align(int offset);
+        smp_half = SMP_PERIOD / 2.0;
+        wait_word_boundary();
+        wait_word_boundary();
+        wait_core(offset);
+    endtask
+
+    // Despread the one-symbol probe after a restart of the time base, with samples at the fast period
+    task automatic read_probe(output int b);
+        smp_half = SMP_FAST_PERIOD / 2.0;
+        send_after_restart(RESET_PROBE, b);
+        wait_done(b, 20000);
+    endtask
+
+    // Random settings, a held link and a held ring
+    int scrambled [3];
+
+    task automatic scramble_settings();
+        scrambled[0] = int'($urandom % 4096);
+        scrambled[1] = int'($urandom % 4096);
+        scrambled[2] = int'($urandom % 2);
+        write_register(int'(REG_LAG64), scrambled[0]);
+        write_register(int'(REG_LAG256), scrambled[1]);
+        write_register(int'(REG_CONTROL), scrambled[2]);
+        out_ready_mode = ($urandom % 3 == 0) ? 2 : 0;
+        dec_read_enable[$urandom % 4] = ($urandom % 2 == 0);
+    endtask
+
+    task automatic calm_state();
+        out_ready_mode = 0;
+        for (int p = 0; p < 4; p++) begin
+            dec_read_enable[p] = 1'b1;
+        end
+    endtask
+
+    // Settings after a reset: the defaults, or the values last written
+    task automatic check_settings(bit cleared, string where);
+        expect_register(int'(REG_LAG64), 32'hFFF, cleared ? 32'd512 : 32'(scrambled[0]), {"LAG64 ", where});
+        expect_register(int'(REG_LAG256), 32'hFFF, cleared ? 32'd2048 : 32'(scrambled[1]), {"LAG256 ", where});
+        expect_register(int'(REG_CONTROL), 32'h1, cleared ? 32'd1 : 32'(scrambled[2]), {"CONTROL ", where});
     endtask
 
     // Table limits, late and overwritten bursts, expiry
@@ -1029,10 +1254,7 @@
         // A second register read while one is outstanding
         out_ready_mode = 1;
         wait_core(4);
-        read_outstanding = 1'b1;
-        read_done = 1'b0;
-        read_address = int'(REG_ID);
-        send_packet(config_packet(1'b0, int'(REG_ID), 0), -1);
+        post_read(int'(REG_ID));
         send_packet(config_packet(1'b0, int'(REG_LAG16), 0), -1);
         expected_errors[ERR_READ]++;
         wait_inbound_empty();
@@ -1239,10 +1461,7 @@
             end
             wait_core(45);
         end
-        read_outstanding = 1'b1;
-        read_done = 1'b0;
-        read_address = int'(REG_TABLE_USED);
-        send_packet(config_packet(1'b0, int'(REG_TABLE_USED), 0), -1);
+        post_read(int'(REG_TABLE_USED));
         while (core_cycle - start_cycle < 10000) begin
             @(negedge clk_core);
         end
