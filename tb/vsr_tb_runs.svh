@@ -462,6 +462,7 @@
         int cancel_index;
         int cancel_generation;
         int waiting;
+        int unread;
 
         check_record_count(RESET_RECORDS, 2);
         power_up(SMP_FAST_PERIOD);
@@ -489,6 +490,10 @@
                 send_packet(cancel_packet(b_index[bursts[0]], b_gen[bursts[0]], 1'b0, j, 1, 200, 0, 0), -1);
             end
 
+            // Stop reading the rings, so that their contents and pointers must outlast the reset
+            for (int p = 0; p < 4; p++) begin
+                dec_read_enable[p] = 1'b0;
+            end
             wait_words(70);
             wait_word_boundary();
             wait_core(k);
@@ -503,16 +508,20 @@
             if (waiting < 2) begin
                 abort_run($sformatf("only %0d of four cancels still open at the reset", waiting));
             end
-            progress($sformatf("rst_smp_n asserted %0d cycles after a sample word, %0d cancels open", k, waiting));
+            unread = 0;
+            for (int p = 0; p < 4; p++) begin
+                unread += int'(ring_wr[p] - ring_issue[p]);
+            end
+            if (unread == 0) begin
+                abort_run("no reported ring entry is left unread at the reset");
+            end
+            progress($sformatf("rst_smp_n asserted %0d cycles after a sample word, %0d cancels open, %0d ring entries unread",
+                               k, waiting, unread));
 
-            // Queue stale DROPs that cross the restart, each counted once as a stale reference. The rings are not read
-            // across the reset, since their contents and pointers must outlast it.
+            // Queue stale DROPs that cross the restart, each counted once as a stale reference
             for (int j = 0; j < 8; j++) begin
                 expected_errors[ERR_STALE]++;
                 send_packet(drop_packet(250, 0), -1);
-            end
-            for (int p = 0; p < 4; p++) begin
-                dec_read_enable[p] = 1'b0;
             end
             epoch++;
             abandon_all(1'b1);
