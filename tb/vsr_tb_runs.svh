@@ -982,12 +982,18 @@
         check_errors("after the slow resets");
     endtask
 
-    // Step clk_smp to its signed-off period and wait for the cycle after a sample word
+    // Step clk_smp to its signed-off period, wait for the cycle after a sample word, and return to the fast period
+    // four clk_smp cycles after a reset that starts then, once its release has crossed
     task automatic slow_align(int offset);
         smp_half = SMP_PERIOD / 2.0;
         wait_word_boundary();
-        wait_word_boundary();
         wait_core(offset);
+        fork
+            begin
+                #(RESET_MIN + 4.0 * SMP_PERIOD);
+                smp_half = SMP_FAST_PERIOD / 2.0;
+            end
+        join_none
     endtask
 
     // Despread the one-symbol probe after a restart of the time base, with samples at the fast period

@@ -402,7 +402,7 @@ def gen_resets():
         case.add_burst(f"R{k}", 16, 900 + 120 * k, (5 * k) % 16, 20, 2, polar(20.0, 30.0 * k), tag=5)
 
     # One-symbol bursts read after each reset at the sample clock's own period
-    case.add_burst("E", 16, 24, 6, 20, 1, polar(18.0, 50.0), tag=6)
+    case.add_burst("E", 16, 8, 6, 20, 1, polar(18.0, 50.0), tag=6)
     for k in range(SLOW_CORE_STEPS):
         case.add_burst(f"D{k}", 16, 100 + 56 * k, (3 * k + 2) % 16, 20, 1, polar(16.0, 20.0 * k), tag=6)
 
