@@ -113,7 +113,7 @@ Second review
      - A reset of one domain clears the near side of a crossing asynchronously, in the setup window of running registers of another domain.
      - high
      - Each reset's assertion and release are synchronized into the other domains, which clear their crossing registers synchronously; bursts survive a decoder reset.
-     - ``reset_dec``, ``reset_all`` (minimum length, release in each cycle of a transfer)
+     - ``reset_all`` (``rst_core_n`` and ``rst_smp_n`` alone at exactly 200 ns with ``clk_smp`` at 32.552 ns, asserted in each of the 24 core cycles after a sample word's last sample, and all three resets together in every third of them), ``reset_core`` (each cycle of a cancel's written check), ``reset_dec`` (each phase of a ring read, each core cycle of the written check, release in each cycle of a decoder write)
    * - DR-17
      - After a core reset alone, the phase of the release decides whether an on-time or an off-time sample becomes chip 0, shifting the window by half a chip.
      - high

@@ -515,7 +515,7 @@
             if (unread == 0) begin
                 abort_run("no reported ring entry is left unread at the reset");
             end
-            progress($sformatf("rst_smp_n asserted %0d cycles after a sample word, %0d cancels open, %0d ring entries unread",
+            progress($sformatf("rst_smp_n asserted %0d cycles after a sample word, %0d cancels open, %0d unread",
                                k, waiting, unread));
 
             // Queue stale DROPs that cross the restart, each counted once as a stale reference
@@ -982,8 +982,8 @@
         check_errors("after the slow resets");
     endtask
 
-    // Step clk_smp to its signed-off period, wait for the cycle after a sample word, and return to the fast period
-    // four clk_smp cycles after a reset that starts then, once its release has crossed
+    // Set clk_smp to its signed-off period and wait for the cycle after a sample word. The fast period returns four
+    // clk_smp cycles after the release of a reset that starts now, once the release has crossed.
     task automatic slow_align(int offset);
         smp_half = SMP_PERIOD / 2.0;
         wait_word_boundary();
