@@ -628,6 +628,55 @@ def gen_aging():
     return case
 
 
+DISPATCH_TRIALS = 8
+STREAM_LEADS = 12
+STREAM_BURSTS = 48
+RACE_OFFSETS = 8
+
+
+def gen_dispatch_once():
+    # Pairs of one-symbol bursts, one pair per DROP offset. The samples run on through every trial,
+    # so that the sweeps reach a job for a burst that has already ended.
+    case = Case("dispatch_once", 3000, 3.0, 1001)
+    for k in range(2 * DISPATCH_TRIALS):
+        case.add_burst(f"D{k}", 16, 80 + 40 * k, (5 * k) % 16, 10, 1, polar(10.0, 37.0 * k), tag=1)
+    case.build_samples()
+    finish_plain(case)
+    return case
+
+
+def gen_drop_stream():
+    # Three bursts for each ACCEPT trial, then a batch whose FINISH reports meet a DROP stream
+    case = Case("drop_stream", 900, 3.0, 1002)
+    for k in range(3 * STREAM_LEADS + STREAM_BURSTS):
+        case.add_burst(f"S{k}", 16, 60 + 20 * k, (3 * k) % 16, 10, 1, polar(10.0, 23.0 * k), tag=1)
+    case.build_samples()
+    finish_plain(case)
+    return case
+
+
+def gen_random_start():
+    case = Case("random_start", 400, 8.0, 1003)
+    case.build_samples()
+    return case
+
+
+def gen_drop_race():
+    # One burst per link release offset, on a still window
+    case = Case("drop_race", 500, 3.0, 1004)
+    for k in range(RACE_OFFSETS):
+        case.add_burst(f"H{k}", 16, 60 + 40 * k, (7 * k) % 16, 10, 1, polar(10.0, 41.0 * k), tag=1)
+    case.build_samples()
+    finish_plain(case)
+    return case
+
+
+def gen_core_release():
+    case = Case("core_release", 400, 8.0, 1005)
+    case.build_samples()
+    return case
+
+
 CASES = {
     "workload": gen_workload,
     "realtime": gen_realtime,
@@ -638,6 +687,11 @@ CASES = {
     "errors_link": gen_errors_link,
     "cancels": gen_cancels,
     "aging": gen_aging,
+    "dispatch_once": gen_dispatch_once,
+    "drop_stream": gen_drop_stream,
+    "random_start": gen_random_start,
+    "drop_race": gen_drop_race,
+    "core_release": gen_core_release,
 }
 
 
