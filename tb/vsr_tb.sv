@@ -1476,6 +1476,7 @@ module vsr_tb;
     endfunction
 
     `include "vsr_tb_runs.svh"
+    `include "vsr_tb_control_runs.svh"
 
     // Run selection
     initial begin
@@ -1538,6 +1539,11 @@ module vsr_tb;
             "errors_link": run_errors_link();
             "cancels": run_cancels();
             "aging": run_aging();
+            "dispatch_once": run_dispatch_once();
+            "drop_stream": run_drop_stream();
+            "random_start": run_random_start();
+            "drop_race": run_drop_race();
+            "core_release": run_core_release();
             default: begin
                 $display("BENCH FAIL unknown test %s", test_name);
                 $finish;
