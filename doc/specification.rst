@@ -418,6 +418,56 @@ the read port is taken, so ``EXPIRED`` reports have no fixed latency.
 Every latency that the interface gives exactly, of ``desc_in_ready``,
 the lags and the partition ports, is unchanged.
 
+Testbench runs
+~~~~~~~~~~~~~~
+
+The races of the control unit have testbench runs of their own, listed
+under ``[[extra_bench]]`` in ``signoff/vsr_top.toml`` because the design's
+bench list already holds the twelve runs that sign-off allows. Sign-off's
+bench check runs only that list, so these runs are judged by the coverage
+and mutant checks, which need every run to pass with no mutant on, and
+they do not count at a release. Their vectors come from
+``tests/cases/gen_cases.py``.
+
+Where a run bounds a report latency, the bound is twice the latency that
+the same run measures on a quiet link, plus two cycles for packets of
+other classes that can leave first. The ingress takes the update port or
+the read port in at most every other cycle, so a report must run at no
+less than half its quiet speed.
+
+================= ==================================== ====================================
+Run               Case                                 Passes when
+================= ==================================== ====================================
+``dispatch_once`` With ``CONTROL`` at 0, two           entry 0's symbol enters the ring
+                  one-symbol bursts take entries 0     once, and each burst has one
+                  and 1. ``CONTROL`` is set to 1 and   ``FINISH``
+                  a ``DROP`` of entry 1 is sent 0 to
+                  7 cycles after the write is taken.
+``drop_stream``   Entry 0 is dropped and taken again   the ``ACCEPT`` of entry 0 leaves
+                  while entry 1 waits, and 32          within the bound, and no gap
+                  ``DROP`` packets of entry 1 follow   between ``FINISH`` packets during
+                  back to back from 0 to 11 cycles     the stream exceeds twice the
+                  after the ``BURST``. Then 48 bursts  largest gap before it plus two
+                  end while ``desc_out_ready`` is      cycles
+                  low, and 40 ``DROP`` packets of
+                  them follow once eight ``FINISH``
+                  packets have left.
+``drop_race``     A one-symbol burst ends while an     the entry is freed (``TABLE_USED``
+                  ``ERROR`` and a ``RING`` packet      reads 0, and the next burst takes
+                  hold the link, and the link is       entry 0)
+                  released from 6 cycles before its
+                  ``DROP`` is taken to 1 cycle after.
+``core_release``  ``rst_core_n`` alone, released at    ``RESTART`` names a word whose
+                  40 points 13 ns apart across one     samples were all taken after the
+                  sample word, at the real-time        release, at most three words
+                  sample period                        later, and ``CHIP_TIME`` agrees
+``random_start``  Every register and memory starts     only ``RESTART`` leaves, and the
+                  random, with every reset low from    registers read their reset values
+                  time 0 (seeds 14, 19, 20 and 21),
+                  and 400 sample words arrive with
+                  no command.
+================= ==================================== ====================================
+
 Reset, restart and clocking
 ---------------------------
 
