@@ -655,10 +655,14 @@ def gen_drop_stream():
     return case
 
 
-def gen_random_start():
-    case = Case("random_start", 400, 8.0, 1003)
+def samples_only(name, words, seed):
+    case = Case(name, words, 8.0, seed)
     case.build_samples()
     return case
+
+
+def gen_random_start():
+    return samples_only("random_start", 400, 1003)
 
 
 def gen_drop_race():
@@ -672,9 +676,7 @@ def gen_drop_race():
 
 
 def gen_core_release():
-    case = Case("core_release", 400, 8.0, 1005)
-    case.build_samples()
-    return case
+    return samples_only("core_release", 400, 1005)
 
 
 CASES = {
