@@ -463,7 +463,7 @@ Run               Case                                 Passes when
                   sample period                        later, and ``CHIP_TIME`` agrees
 ``random_start``  Every register and memory starts     only ``RESTART`` leaves, and the
                   random, with every reset low from    registers read their reset values
-                  time 0 (seeds 14, 19, 20 and 21),
+                  time 0 (eight seeds),
                   and 400 sample words arrive with
                   no command.
 ================= ==================================== ====================================
