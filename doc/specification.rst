@@ -468,6 +468,35 @@ Run               Case                                 Passes when
                   no command.
 ================= ==================================== ====================================
 
+``drop_race`` releases the link before the ``DROP`` is taken as well as
+after it, unlike the ``aging`` run, so the ``FINISH`` is staged in the
+first cycles of the ``DROP``, and it catches a lost hold comparison in
+the egress.
+``core_release`` catches a sample writer that keeps a word whose first
+sample was taken in a core reset. Four mutants of the top survive every
+run, and none of them can be seen at the ports in functional operation.
+
+==================================== ========================================================
+Survivor                             Reason
+==================================== ========================================================
+``vsr_replica_taps`` product counter ``start`` loads the counter before the first product of
+bit                                  every segment. The mutant passes every run, including
+                                     the cancels served by partition 1, where it is drawn.
+``vsr_job_arbiter`` flush term of    A time restart empties the cancel queue and sets
+the cancel grant                     ``FLUSH`` pending in all four partitions, which get it
+                                     within a few cycles. A new cancel needs a burst that was
+                                     accepted and despread after the restart, so no cancel
+                                     request meets a pending ``FLUSH``.
+table SRAM read enable held high     The read-data register behind the macro loads only at
+during writes                        the edge after a read, before a write at that edge can
+                                     change the macro output, and nothing else reads the
+                                     output. Only in ``test_mode``, where its gate is open,
+                                     does the write-through reach the register.
+clock gate test enable               It differs only with ``test_mode`` high, for which the
+                                     interface defines scan shift alone, and the chains
+                                     exist only in the netlists (``make scan-sim``).
+==================================== ========================================================
+
 Reset, restart and clocking
 ---------------------------
 
