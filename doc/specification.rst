@@ -456,6 +456,85 @@ interface gives exactly, of ``desc_in_ready``, the lags and the partition
 ports, is unchanged, and so is the dispatch rate of one burst in 8
 cycles while no other user holds the table.
 
+Testbench runs
+~~~~~~~~~~~~~~
+
+The races of the control unit have testbench runs of their own, listed
+under ``[[extra_bench]]`` in ``signoff/vsr_top.toml`` because the design's
+bench list already holds the twelve runs that sign-off allows. Sign-off's
+bench check runs only that list, so these runs are judged by the coverage
+and mutant checks, which need every run to pass with no mutant on, and
+they do not count at a release. Their vectors come from
+``tests/cases/gen_cases.py``.
+
+Where a run bounds a report latency, the bound is twice the latency that
+the same run measures on a quiet link, plus two cycles for packets of
+other classes that can leave first. The ingress takes the update port or
+the read port in at most every other cycle, so a report must run at no
+less than half its quiet speed.
+
+================= ==================================== ====================================
+Run               Case                                 Passes when
+================= ==================================== ====================================
+``dispatch_once`` With ``CONTROL`` at 0, two           entry 0's symbol enters the ring
+                  one-symbol bursts take entries 0     once, and each burst has one
+                  and 1. ``CONTROL`` is set to 1 and   ``FINISH``
+                  a ``DROP`` of entry 1 is sent 0 to
+                  7 cycles after the write is taken.
+``drop_stream``   Entry 0 is dropped and taken again   the ``ACCEPT`` of entry 0 leaves
+                  while entry 1 waits, and 32          within the bound, and no gap
+                  ``DROP`` packets of entry 1 follow   between ``FINISH`` packets during
+                  back to back from 0 to 11 cycles     the stream exceeds twice the
+                  after the ``BURST``. Then 48 bursts  largest gap before it plus two
+                  end while ``desc_out_ready`` is      cycles
+                  low, and 40 ``DROP`` packets of
+                  them follow once eight ``FINISH``
+                  packets have left.
+``drop_race``     A one-symbol burst ends while an     the entry is freed (``TABLE_USED``
+                  ``ERROR`` and a ``RING`` packet      reads 0, and the next burst takes
+                  hold the link, and the link is       entry 0)
+                  released from 6 cycles before its
+                  ``DROP`` is taken to 1 cycle after.
+``core_release``  ``rst_core_n`` alone, released at    ``RESTART`` names a word whose
+                  40 points 13 ns apart across one     samples were all taken after the
+                  sample word, at the real-time        release, at most three words
+                  sample period                        later, and ``CHIP_TIME`` agrees
+``random_start``  Every register and memory starts     only ``RESTART`` leaves, and the
+                  random, with every reset low from    registers read their reset values
+                  time 0 (eight seeds),
+                  and 400 sample words arrive with
+                  no command.
+================= ==================================== ====================================
+
+``drop_race`` releases the link before the ``DROP`` is taken as well as
+after it, unlike the ``aging`` run, so the ``FINISH`` is staged in the
+first cycles of the ``DROP``, and it catches a lost hold comparison in
+the egress.
+``core_release`` catches a sample writer that keeps a word whose first
+sample was taken in a core reset. Four mutants of the top survive every
+run, and none of them can be seen at the ports in functional operation.
+
+==================================== ========================================================
+Survivor                             Reason
+==================================== ========================================================
+``vsr_replica_taps`` product counter ``start`` loads the counter before the first product of
+bit                                  every segment. The mutant passes every run, including
+                                     the cancels served by partition 1, where it is drawn.
+``vsr_job_arbiter`` flush term of    A time restart empties the cancel queue and sets
+the cancel grant                     ``FLUSH`` pending in all four partitions, which get it
+                                     within a few cycles. A new cancel needs a burst that was
+                                     accepted and despread after the restart, so no cancel
+                                     request meets a pending ``FLUSH``.
+table SRAM read enable held high     The read-data register behind the macro loads only at
+during writes                        the edge after a read, before a write at that edge can
+                                     change the macro output, and nothing else reads the
+                                     output. Only in ``test_mode``, where its gate is open,
+                                     does the write-through reach the register.
+clock gate test enable               It differs only with ``test_mode`` high, for which the
+                                     interface defines scan shift alone, and the chains
+                                     exist only in the netlists (``make scan-sim``).
+==================================== ========================================================
+
 Reset, restart and clocking
 ---------------------------
 
