@@ -129,9 +129,11 @@ Second review
 Review of the control unit's restructuring
 ------------------------------------------
 
-The cases were run in a testbench of the control unit alone, with the
-partitions and the link modelled around it. Tests that are not yet in
-the project's bench are named as bench runs to be added.
+The cases were first run in a testbench of the control unit alone, with
+the partitions and the link modelled around it. The project's bench now
+has a run for each, listed among the extra runs of the top's sign-off
+configuration, which coverage and mutants run. Each failed on the RTL
+before its fix (commit c3363ec).
 
 .. list-table::
    :header-rows: 1
@@ -145,18 +147,18 @@ the project's bench are named as bench runs to be added.
    * - DR-19
      - Two factor-16 bursts wait in entries 0 and 1 and dispatch is enabled. A ``DROP`` of entry 1 whose last check cycle follows the cycle of entry 0's burst job sets the dispatcher's settle time from 3 to 2 while entry 0's dispatch update waits for the update port. The settle time ends before the search has seen that update, and a second burst job for entry 0 is sent.
      - high
-     - A drop of a waiting entry sets the settle time to 2 only when it is not at its full count of 3 and no dispatch is committed in that cycle, so a held dispatch update keeps its settle time (04531cc).
-     - bench run to be added: drop beside a dispatch
+     - A drop of a waiting entry sets the settle time to its full count, so it never shortens the settle time of a held dispatch update (04531cc, in the form of the merge 90ffedc).
+     - ``dispatch_once``
    * - DR-20
      - A burst becomes entry 0 while valid ``DROP`` packets for entry 1 arrive back to back. Each ``DROP`` takes the read port in the cycle in which the report builder reads the entry's state, and the builder then read the table word again, whose SRAM read lost to the next ``DROP``. The ``ACCEPT`` waits until the stream ends, and with 40 ``DROP`` packets of finished entries only one or two ``FINISH`` packets leave during the stream at some phases, so entries stay in use.
      - medium
      - The report builder keeps the table word and retries only the state read, which gets the port within two cycles (c9e983a).
-     - bench run to be added: reports under a stream of drops
+     - ``drop_stream``
    * - DR-21
      - The reset is asserted from power-up with no edge on it. The searches' pick stage is clocked only after a search, so it keeps its power-up value through the reset. From random initial values a ``FINISH`` for an unused index or a burst job for an unallocated index is sent with no packet received.
      - low
      - The pick stage's clock gate is open while the reset is asserted, as the rule for gated registers with reset values requires (4072e72).
-     - bench run to be added: reset from random initial values
+     - ``random_start``, eight seeds
    * - DR-22
      - The specification's RTL freeze record named commit 748173e as the last commit that changed the RTL, while later commits changed it, so the record did not say which RTL a later run was made on.
      - low
