@@ -4,8 +4,9 @@
 export CLOCK_TREE_TARGETS = clk_dec clk_core
 export MACRO_CLOCK_EARLY = 0.8
 
-# Hold margin of every repair, against the gap between the flow's parasitics and sign-off's extraction
-export HOLD_MARGIN = 0.1
+# Hold margin of every repair, against the gap between the flow's parasitics and sign-off's extraction. At 0.1 ns
+# three endpoints still missed by up to 8 ps in sign-off (despreader-route-7).
+export HOLD_MARGIN = 0.2
 
 # Distance between the tree's buffers in um. At 100 um each upper level of the tree took two buffers, and register
 # insertion was 2.33 ns mean at the tree stage; at 300 um it is 2.10 ns.

@@ -36,3 +36,9 @@ top-signoff-2,2026-12-24,sign-off,-2.254,-1038,-0.745,0,0 in the main decks,1059
 checks-5,2026-12-24,own checks,-2.254,not run,-0.148,not run,not run,1059457
 handoff-1,2026-12-24,hand-off views and checks,not run,not run,not run,not run,not run,not run
 top-place-12,2026-12-24,placement,-2.037,-160.381,-1.472,not run,not run,909218
+rc-calibration,2026-12-24,wire model calibration on top-route-2,not run,not run,not run,not run,not run,not run
+despreader-route-6,2026-12-24,sign-off,0.551,0.000,-0.022,0,0,765183
+top-place-11,2026-12-24,placement,-4.461,-7582.057,-1.836,not run,not run,924805
+top-cts-7,2026-12-24,clock tree,-5.370,-9765.745,-0.991,not run,not run,1053410
+despreader-route-7,2026-12-24,sign-off,0.357,0.000,-0.008,0,0,765259
+top-place-13,2026-12-24,placement,-2.605,-453.214,-1.472,not run,not run,912259

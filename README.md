@@ -13,87 +13,71 @@ and the review of the plan in `doc/design_review.rst`.
 
 ![Top level routed, run top-route-2: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) in the channel between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route2.png)
 
-The partition is routed and signs off (`SIGNOFF PASS`, 29 checks), rebuilt
-from a clean tree with the same figures (despreader-route-4). The top is
-routed with no routing or antenna violation and its GDS (top-route-2), and
-does not sign off (top-signoff-2): it misses setup by 2.3 ns inside its own
-trees, recovery on the boundary registers' resets, and hold at partition 3's
-boundary and on partition 1's decoder outputs. Its DRC (the kit's main
-rules), LVS, RTL comparison, equivalence, crossings, power and IR drop
-pass. The RTL is frozen (see below), with the top's size and idle power
-standing as the reasons for the first change after the freeze.
+The partition is routed and misses sign-off by 8 ps of hold on three of
+its 10,620 endpoints (despreader-route-7, `SIGNOFF FAIL` with 28 checks
+passing); it is being built again with a wider hold margin. The top's
+control unit was restructured after the RTL freeze for size and idle
+power, then for timing, and fixed after its review. The top now
+synthesizes to 38,959 logic cells (the size check passes) and has been
+placed and taken through its clock tree on a calibrated wire model, but it
+has not been routed or signed off in this form: it misses setup by 2.6 ns
+after placement, behind the control unit's table read port. The last
+routed and signed-off top is the one before the change (top-route-2,
+top-signoff-2). Release 1.0 has not been made.
 
 ## Targets and results
 
-Figures name the run that made them; run records are in `runs/`. The builds: despreader-route-4 at commit 0eae498 (its route stage built again later on 3 threads, byte-identical), top-route-2 at 06c0d14; top-signoff-2 and checks-5 ran on those builds with the sign-off configuration and check scripts of this commit.
+Figures name the run that made them; run records are in `runs/`. The
+builds: despreader-route-7 at commit 9aa3a80 with the constraints of
+83288df; the top's placement top-place-13 and tree stage top-grt-6 at
+90ffedc; top-route-2 (the top before the control unit's change) at
+06c0d14.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | despreader-route-4, 0eae498 |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (26 checks pass; size, slack, clocks and electrical open, each in `signoff/pending`) | top-signoff-2 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.426 ns (sign-off, worst of both modes and all corners); top -2.254 ns (sign-off, func slow, 2,076 endpoints), from the window's slot register into its reader data registers, launched 1.4 ns after the capture | despreader-route-4, top-signoff-2 |
-| `clk_dec`, `clk_smp` setup | met | partition within the figure above; top `clk_smp` +14.513 ns, `clk_dec` +1.073 ns (flat) | despreader-route-4, checks-5 |
-| Hold at slow, typical and fast, both modes, flat | met | partition +0.048 ns (sign-off, every mode and corner); top -0.745 ns at func slow from partition 3's outputs into its boundary registers, -0.226 ns on partition 1's decoder outputs (sign-off); flat, -0.148 ns at func slow, -0.181 ns on the decoder outputs and -0.378 ns in shift at a synchronizer of partition 3 reached along its chain | despreader-route-4, top-signoff-2, checks-5 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12% (523 cells); top 2.27% (1,465 cells); 1.42% in total with four partitions | checks-5, `make hold-area` |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.237 ns mean, 2.390 ns latest at slow; top 3.930 ns mean, 5.350 ns latest at slow with the partitions' pins at 1.97 to 2.12 ns (missed); flat 5.579 ns latest at slow (missed) | despreader-route-4, top-route-2, checks-5 |
-| Skew | 0.7 ns in a partition, 0.8 ns flat | partition 0.381 ns; top 2.496 ns spread at slow (missed); flat 2.630 ns at slow (missed) | despreader-route-4, top-route-2, checks-5 |
-| Idle power | at most 15% of full load | 23.4% in total (missed): partition 6.4%, top 71.2%, whose control unit and sample writer run free | checks-5, `make idle-power` |
-| Starting utilization | 53% partition, 52% top | 53.2% partition, 45.5% top (missed: the partition row sets the outline) | despreader-place-3, top-place-7 |
-| Channels between partitions | at most 40 um | 39.84 um, all three | checks-5 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top 0.25% on VDD and on VSS, fed over all its TopMetal2 pins | despreader-route-4, top-signoff-2 |
-| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-4, top-signoff-2 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | all 12 runs pass at both levels, on RTL and on both netlists (gatesim); lines 99.6% and branches 99.1% at the top, 99.8% and 99.5% in the partition; mutants pass at both levels (top 27 of 30 and 20 of 20) | `make ci`, top-signoff-2 |
-| Scan shift, 0011 flush | every chain | all 8 top chains through the partitions, and both partition chains, shift the pattern out unchanged | checks-5, `make scan-sim` |
-| Partition size | about 17,000 cells; `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12, buffers and ties included; the size check (51,000 logic cells) passes | despreader-route-4 |
-| Top size | about 14,000 cells; size check 42,000 logic cells | 50,484 logic cells (missed) | top-signoff-2 |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 28 checks pass, hold misses by 8 ps on 3 endpoints | despreader-route-7, 9aa3a80 |
+| Top sign-off | `SIGNOFF PASS` | not run on the present RTL; `SIGNOFF OPEN` on the top before the control unit's change | top-signoff-2, 06c0d14 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.357 ns (sign-off); top -2.605 ns after placement with ideal clocks, behind the entry table's read port | despreader-route-7, top-place-13 |
+| Hold at slow, typical and fast, both modes, flat | met | partition -0.008 ns on 3 endpoints (sign-off); top not routed | despreader-route-7 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12%, top 2.27%, 1.42% in total, on the builds before the control unit's change | checks-5 |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 1.937 ns mean at slow, routed; top 2.966 ns mean, 4.120 ns latest at the tree stage on the calibrated model (missed), partitions' pins at 2.25 to 2.47 ns | despreader-route-7, top-grt-6 |
+| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.566 ns; top 1.880 ns at the tree stage (missed); flat not measured on the present top | despreader-route-7, top-grt-6 |
+| Idle power | at most 15% of full load | 23.4% in total before the control unit's change (missed); the change leaves 847 free-running registers at the top of 4,819 before, not yet measured as power | checks-5, top-place-11 |
+| Starting utilization | 53% partition, 52% top | 53.2% partition; top 43.7% (missed: the partitions' row sets the outline; (643,123 + 1,294,000) um2 of cells and SRAMs over 10,242,709 - 5,806,457 um2) | despreader-place-3, top-place-11 |
+| Channels between partitions | at most 40 um | 39.84 um, all three | top-place-11 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top 0.25% before the change | despreader-route-7, top-signoff-2 |
+| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-7, `make bench-top` at the merge of the bench runs |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; the top's coverage and mutant checks pass with its extra runs | `make ci` |
+| Top size | size check 42,000 logic cells | 38,959 logic cells | 90ffedc, `signoff run --only size` |
+| Partition size | `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12; the size check passes | despreader-route-7 |
 
 ## Status
 
-Closed: the RTL of both levels at full size, frozen at commit 748173e
-with the outline 4,559.04 x 2,279.34 um (see the specification's RTL
-freeze section), the reference model, the self-checking testbench with
-99% line coverage, the constraints of both modes, and the flow from
-synthesis to GDS with its own stages for scan, floorplan, power grid,
-placement, clock trees, routing, final database and views. The partition
-signs off. The top is routed with no routing or antenna violation and its
-global route has no overflow (DR-11). The scan shift and four-state reset
-simulations pass on both levels.
+Closed: the RTL of both levels at full size, the reference model, the
+self-checking testbench with its reset and control-unit runs, the
+constraints of both modes, the flow from synthesis to GDS, the hand-off
+views and their checks (`make handoff`, handoff-1), and the wire model's
+calibration against the extracted top (`make rc-calibration`,
+rc-calibration), which brought the tree stage's core-clock error from up
+to 0.97 ns to within 0.16 ns.
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- the top's sign-off (top-signoff-2): setup (-2.254 ns), hold at
-  partition 3's boundary (-0.745 ns) and on partition 1's decoder outputs
-  (-0.226 ns), recovery on the boundary registers' resets (-1.299 ns),
-  electrical rules, and clock slew at one lockup latch. DRC with the kit's
-  main rules, LVS, equiv, rtl, crossings, antenna, power, IR drop,
-  gatesim, coverage and mutants pass. The extra DRC rules are not run on
-  the top, as at a release of a design of its size;
-- the top's own clock trees spread 2.5 ns at slow: the window's gated
-  branches and the boundary registers are the latest, and the partitions'
-  `clk_core` pins stand at 1.97 to 2.12 ns against 1.1 ns;
-- no repair has run on the top's routed wires. The ECO stage
-  (`make vsr_top.eco`) now runs to its end, but on top-route-1 its
-  repairs made the routed timing worse (-4.729 ns against -2.711 ns),
-  because the nets it adds have no parasitics in its session, and sizing
-  alone could not be run (top-route-2). The final database is the route
-  stage's;
-- the branch `tree-balance` holds the next tree-stage changes (balanced
-  partition pins of each kind, SRAM chains behind buffers of their own,
-  chain 1's order), not yet run;
-- the top's size (50,484 logic cells against 42,000) and idle power
-  (23.4% of full load against 15%, since the control unit has no clock
-  gate yet) are the reasons for the first RTL change after the freeze;
-- the top's starting utilization of 45.5% against 52%: the partitions'
-  row sets the outline;
-- the partition's timing views that the flow writes for the top
-  (flow/views.tcl) are timed without wire parasitics, and the top of
-  top-route-2 was built and signed off with them: against flat timing they
-  are off by up to 1.80 ns at slow (handoff-1). The hand-off's views read
-  the parasitics back and match flat timing within 1.8 ps;
-- the top's hand-off timing view differs from flat timing by up to 103 ps
-  at the decoder ports and leaves the partitions' trees out of its
-  `clk_dec` insertion (handoff-1); the integration notes give the flat
-  figures.
+- the partition's sign-off: 8 ps of hold on three endpoints
+  (despreader-route-7);
+- the top's setup: the control unit's table read port, a 256-way
+  multiplexer of about 6 ns after placement, is the next RTL change
+  (top-place-12, top-place-13);
+- the top's clock tree: register insertion 4.1 ns latest and 1.9 ns spread
+  at the tree stage against 3.0 and 0.8 ns, the partitions' pins 2.1 to
+  2.5 ns from the port because of the 2.8 mm trunk, and with the
+  partitions' own 1.9 ns the flat spread cannot meet 0.8 ns (specification,
+  Clock plan; top-cts-7);
+- no repair has run on the top's routed wires: the ECO stage's repairs
+  still lack parasitics for the nets they add (top-route-2);
+- idle power on the routed levels after the control unit's change;
+- the top's starting utilization of 43.7% against 52%;
+- the top's hand-off timing view against flat timing (handoff-1).
 
 ## Using the repository
 
