@@ -333,10 +333,12 @@ Two limits of the partition's timing view matter when you use it:
   checks cannot follow. At the top, the slew at the partitions' ``clk_dec``
   pins makes the decoder ports' arcs of the top's view differ from flat
   timing by 48 to 103 ps at slow (see below).
-- The views that the flow writes for its own use (``make vsr_despreader``,
-  under ``build/vsr_despreader/views/``) are timed without any wire
-  parasitics: the flow extracts the wires in the same session, and the
-  extraction does not annotate the timing graph. Against flat timing of the
+- The views that the flow wrote for its own use up to despreader-route-4
+  (``make vsr_despreader``, under ``build/vsr_despreader/views/``) were timed
+  without any wire parasitics: the flow extracted the wires in the same
+  session, and the extraction does not annotate the timing graph. From
+  despreader-route-6 on, the flow reads its extraction back before it
+  writes them, as the hand-off does. Against flat timing of the
   same netlist and parasitics, that view of despreader-route-4 is off by up
   to 1.80 ns on setup arcs, 0.32 ns on hold arcs and 1.28 ns on
   clock-to-output arcs at slow, and its ``clk_core`` pin capacitance is
