@@ -85,3 +85,51 @@ Not met, and why
   mux at the port (commit 2919300), not yet run.
 
 Not run: global routing, detailed routing and sign-off of this layout.
+
+top-place-13 and top-grt-6: the present control unit to global route
+--------------------------------------------------------------------
+
+The top was built again at 90ffedc (the control unit's timing change and
+review fixes merged) with the tree changes of commits 9aa3a80 and 2919300
+and the views of despreader-route-7, through global routing on 8 threads.
+The partition clock latency the placement took off the pins was still
+despreader-route-6's (``BLOCK_CLOCK_LATENCY`` 1.56 and 1.74 ns, against
+1.94 and 2.24 ns routed in despreader-route-7).
+
+================================ =============== =============== ===============
+Figure, slow corner              top-place-13    top-grt-6 tree  top-grt-6
+                                                 stage           global route
+================================ =============== =============== ===============
+``clk_core`` WNS                 -2.605 ns       not recorded    -4.907 ns
+``clk_core`` TNS                 -453 ns                         -722 ns
+hold at fast                     -1.472 ns       -0.585 ns       -0.439 ns
+``clk_core`` register mean       (ideal)         2.966 ns        3.140 ns
+``clk_core`` latest register                     4.120 ns        4.502 ns
+``clk_core`` spread                              1.880 ns        2.263 ns
+partitions' ``clk_core`` pins                    2.25 to 2.47 ns
+partitions' ``clk_dec`` pins                     2.27 to 2.43 ns
+global route overflow                                            0
+cells, area                      53,101,         58,033,         59,228,
+                                 912,259 um2     1,047,455 um2   1,070,324 um2
+================================ =============== =============== ===============
+
+The decoder pins now come within 0.2 ns of the core pins (5.3 to 5.6 ns in
+top-grt-5). The global route's worst path runs from partition 2's boundary
+register ``sts_ring_wr_q[5]`` into the link's ``next_data``, and carries
+four hold delay cells of 0.7 to 0.9 ns each that the hold repair put on it
+(``-allow_setup_violations``), besides single-strength gates driving long
+wires at over 1 ns of slew::
+
+    0.367    3.850 v g_boundary[2].u_boundary/sts_ring_wr_q[5]$_DFF_PN0_/Q
+    0.722    4.572 v hold42255/X (sg13g2_dlygate4sd3_1)
+    1.778    7.578 v u_control/u_egress/_1061_/Y (sg13g2_nand3_1)
+    0.860   16.074 ^ u_control/u_egress/hold42298/X (sg13g2_dlygate4sd3_1)
+                   16.090 data arrival, 11.507 clock at the capture
+
+The register tree spreads further once routed globally, since its gated
+leaves are the last to be estimated on their routes. Detailed routing was
+not started: with setup 4.9 ns short it would not converge to sign-off.
+What the next run needs, in order: the control unit's read-port stage
+(the specification's Control unit timing), hold repair that may not spend
+setup on paths that cross the die, and ``BLOCK_CLOCK_LATENCY`` from
+despreader-route-7 or later.
