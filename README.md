@@ -20,8 +20,9 @@ control unit was restructured after the RTL freeze for size and idle
 power, then for timing, and fixed after its review. The top now
 synthesizes to 38,959 logic cells (the size check passes) and has been
 placed and taken through its clock tree on a calibrated wire model, but it
-has not been routed or signed off in this form: it misses setup by 2.6 ns
-after placement, behind the control unit's table read port. The last
+has not been routed in detail or signed off in this form: it misses setup
+by 2.6 ns after placement, behind the control unit's table read port, and
+by 4.9 ns at global route, which has no overflow (top-grt-6). The last
 routed and signed-off top is the one before the change (top-route-2,
 top-signoff-2). Release 1.0 has not been made.
 
