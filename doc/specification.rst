@@ -577,7 +577,7 @@ clock pins, which run early on purpose, are reported apart from it.
 =========================================== ======================== ==========
 Budget                                      Target                   Limit
 =========================================== ======================== ==========
-``clk_core`` port to each partition's pin,  2.1 ns, within 0.1 ns
+``clk_core`` port to each partition's pin,  2.3 ns, within 0.1 ns
 through its root gate                       of the others
 partition internal insertion                1.6 to 2.0 ns            3.0 ns
 top register insertion                      2.4 to 3.0 ns            3.0 ns
@@ -595,7 +595,7 @@ partition's root gate stands above its pin, and a chain of ``sg13g2_buf_16``
 every 800 um reaches it from the root. On the extracted wire (0.82 ohm and
 0.207 fF per um of span, rc-calibration) a stage takes about 0.3 ns at the
 slow corner, the port and mux 0.5 ns and the gate with its pin buffer
-0.4 ns, so the farthest pin comes at about 2.1 ns and the other three are
+0.4 ns, so the farthest pin comes at about 2.1 to 2.3 ns and the other three are
 delayed to it. That replaces the plan's 1.1 ns, which did not allow for
 the distance. The decoder clock enters at the centre of the south edge,
 where the partitions' decoder pins lie. Its mux stands beside the port and
@@ -613,13 +613,13 @@ delayed to the same mean. The whole register tree is delayed at its root
 to a mean of 2.8 ns, 0.2 ns inside the level's limit.
 
 The flat skew follows from these figures. The partitions' registers sit
-at their pin plus the partition's own insertion, about 2.1 + 1.85 ns,
-against the top's registers near 2.8 ns, so the flat spread is at least
-1.2 ns over the 0.8 ns limit, and the boundary paths from the partitions
+at their pin plus the partition's own insertion, about 2.3 + 1.94 ns
+(top-grt-6, despreader-route-7), against the top's registers near 2.8 ns,
+so the flat spread is at least 1.4 ns against the 0.8 ns limit, and the boundary paths from the partitions
 need hold repair. Closing it needs the partition's insertion nearer 1.3 ns
 or the trunk faster, for example on TopMetal1, whose resistance is a
 fiftieth of Metal5's. The latest figures of each level stand in the run
-records (despreader-route-6, top-cts-7) and in ``signoff/pending``.
+records (despreader-route-7, top-cts-7) and in ``signoff/pending``.
 
 The SRAM clocks run early so that the 6.4 ns bank access at the slow
 corner keeps its margin and most of the SRAMs' input hold (up to 1.05 ns
