@@ -40,3 +40,33 @@ The repairs hold 0.1 ns of margin on the flow's parasitics, and three
 endpoints came out within 8 ps of it at sign-off. The margin is now 0.2 ns
 (``HOLD_MARGIN``), and the partition is built again from its tree stage as
 despreader-route-8.
+
+despreader-route-8
+------------------
+
+Built again from the tree stage with ``HOLD_MARGIN`` at 0.2 ns (commit
+b9d6c1b) in a folder of its own on 5 threads, and moved into ``build/``.
+The flow's final report reads setup +1.009 ns and hold at fast +0.070 ns;
+the ``clk_core`` insertion is 2.013 ns mean with a 0.594 ns spread at slow.
+The repairs put 3,068 delay cells (``sg13g2_dlygate4sd3_1``, 16.3 um2 each,
+about 50,100 um2) into the partition, about 6.2% of its 805,931 um2 of
+cells, within the 10% hold-buffer budget but five times the 523 cells of
+despreader-route-4. ``make hold-area`` was not run on it.
+
+``signoff run signoff/vsr_despreader.toml -j 10 --record`` on it passes the
+func mode's hold at every corner now, and leaves one miss, open under its
+pending row::
+
+    OPEN  slack        35 of 36 items passed
+      fail hold/shift/fast_1p32V_m40C: -0.021897 ns, u_replica/u_check/request$_DFFE_PN0P_/Q
+           to u_replica/u_check/u_request_sync/stage1$_DFF_PN0_/D; 1 of 10623 endpoints miss
+
+The path crosses from the core to the decoder domain through a
+synchronizer, and only shift mode, where both are ``clk_scan``, times it
+as hold. The flow's repairs read the func constraints alone, so the fix
+is a hold repair that also reads the shift constraints, or a delay cell on
+that one input. Every other check that had ended when this record was
+written passed: lock, design, size, structure, equiv, placement, grid,
+crossings, parasitics, electrical, corners, bench, macros, clocks,
+constrained, exceptions, sdc, coverage, routing, gatesim, power, rtl, lvs
+and ir.
