@@ -13,9 +13,10 @@ and the review of the plan in `doc/design_review.rst`.
 
 ![Top level routed, run top-route-2: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) in the channel between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route2.png)
 
-The partition is routed and misses sign-off by 8 ps of hold on three of
-its 10,620 endpoints (despreader-route-7, `SIGNOFF FAIL` with 28 checks
-passing); it is being built again with a wider hold margin. The top's
+The partition is routed and signs off in every check that has ended but
+one hold path of shift mode, 22 ps short, which stays open in
+`signoff/pending` (despreader-route-8; despreader-route-7 before it missed
+func hold by 8 ps). The top's
 control unit was restructured after the RTL freeze for size and idle
 power, then for timing, and fixed after its review. The top now
 synthesizes to 38,959 logic cells (the size check passes) and has been
@@ -29,17 +30,17 @@ top-signoff-2). Release 1.0 has not been made.
 ## Targets and results
 
 Figures name the run that made them; run records are in `runs/`. The
-builds: despreader-route-7 at commit 9aa3a80 with the constraints of
-83288df; the top's placement top-place-13 and tree stage top-grt-6 at
+builds: despreader-route-8 at commit b9d6c1b (despreader-route-7 at
+9aa3a80 with the constraints of 83288df); the top's placement top-place-13 and tree stage top-grt-6 at
 90ffedc; top-route-2 (the top before the control unit's change) at
 06c0d14.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 28 checks pass, hold misses by 8 ps on 3 endpoints | despreader-route-7, 9aa3a80 |
+| Partition sign-off | `SIGNOFF PASS` | slack open: hold -0.022 ns in shift at fast on one synchronizer input; every other check that ended passes (DRC's verdict in the run record) | despreader-route-8, b9d6c1b |
 | Top sign-off | `SIGNOFF PASS` | not run on the present RTL; `SIGNOFF OPEN` on the top before the control unit's change | top-signoff-2, 06c0d14 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.357 ns (sign-off); top -2.605 ns after placement with ideal clocks, behind the entry table's read port | despreader-route-7, top-place-13 |
-| Hold at slow, typical and fast, both modes, flat | met | partition -0.008 ns on 3 endpoints (sign-off); top not routed | despreader-route-7 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.357 ns (sign-off, despreader-route-7); top -2.605 ns after placement with ideal clocks, behind the entry table's read port | despreader-route-7, top-place-13 |
+| Hold at slow, typical and fast, both modes, flat | met | partition: func met at every corner, shift -0.022 ns at fast on one endpoint (sign-off); top not routed | despreader-route-8 |
 | Hold buffers under 10% of standard-cell area | per level and total | partition 1.12%, top 2.27%, 1.42% in total, on the builds before the control unit's change | checks-5 |
 | Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 1.937 ns mean at slow, routed; top 2.966 ns mean, 4.120 ns latest at the tree stage on the calibrated model (missed), partitions' pins at 2.25 to 2.47 ns | despreader-route-7, top-grt-6 |
 | Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.566 ns; top 1.880 ns at the tree stage (missed); flat not measured on the present top | despreader-route-7, top-grt-6 |
@@ -64,8 +65,9 @@ to 0.97 ns to within 0.16 ns.
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- the partition's sign-off: 8 ps of hold on three endpoints
-  (despreader-route-7);
+- the partition's sign-off: 22 ps of shift-mode hold on one synchronizer
+  input, which the flow's func-only hold repair does not see
+  (despreader-route-8); its delay cells take about 6.2% of its cell area;
 - the top's setup: the control unit's table read port, a 256-way
   multiplexer of about 6 ns after placement, is the next RTL change
   (top-place-12, top-place-13);
