@@ -65,8 +65,5 @@ The path crosses from the core to the decoder domain through a
 synchronizer, and only shift mode, where both are ``clk_scan``, times it
 as hold. The flow's repairs read the func constraints alone, so the fix
 is a hold repair that also reads the shift constraints, or a delay cell on
-that one input. Every other check that had ended when this record was
-written passed: lock, design, size, structure, equiv, placement, grid,
-crossings, parasitics, electrical, corners, bench, macros, clocks,
-constrained, exceptions, sdc, coverage, routing, gatesim, power, rtl, lvs
-and ir.
+that one input. The run ended ``SIGNOFF OPEN vsr_despreader: 28 passed;
+open: slack``, with setup +0.762 ns, drc and antenna passing among the 28.

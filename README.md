@@ -13,8 +13,8 @@ and the review of the plan in `doc/design_review.rst`.
 
 ![Top level routed, run top-route-2: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) in the channel between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route2.png)
 
-The partition is routed and signs off in every check that has ended but
-one hold path of shift mode, 22 ps short, which stays open in
+The partition is routed and ends `SIGNOFF OPEN`: 28 checks pass and one
+hold path of shift mode is 22 ps short, which stays open in
 `signoff/pending` (despreader-route-8; despreader-route-7 before it missed
 func hold by 8 ps). The top's
 control unit was restructured after the RTL freeze for size and idle
@@ -37,9 +37,9 @@ builds: despreader-route-8 at commit b9d6c1b (despreader-route-7 at
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | `SIGNOFF PASS` | slack open: hold -0.022 ns in shift at fast on one synchronizer input; every other check that ended passes (DRC's verdict in the run record) | despreader-route-8, b9d6c1b |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass (DRC and LVS among them); slack open, hold -0.022 ns in shift at fast on one synchronizer input | despreader-route-8, b9d6c1b |
 | Top sign-off | `SIGNOFF PASS` | not run on the present RTL; `SIGNOFF OPEN` on the top before the control unit's change | top-signoff-2, 06c0d14 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.357 ns (sign-off, despreader-route-7); top -2.605 ns after placement with ideal clocks, behind the entry table's read port | despreader-route-7, top-place-13 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.762 ns (sign-off, despreader-route-8); top -2.605 ns after placement with ideal clocks, behind the entry table's read port | despreader-route-7, top-place-13 |
 | Hold at slow, typical and fast, both modes, flat | met | partition: func met at every corner, shift -0.022 ns at fast on one endpoint (sign-off); top not routed | despreader-route-8 |
 | Hold buffers under 10% of standard-cell area | per level and total | partition 1.12%, top 2.27%, 1.42% in total, on the builds before the control unit's change | checks-5 |
 | Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 1.937 ns mean at slow, routed; top 2.966 ns mean, 4.120 ns latest at the tree stage on the calibrated model (missed), partitions' pins at 2.25 to 2.47 ns | despreader-route-7, top-grt-6 |
