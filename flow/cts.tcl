@@ -135,7 +135,7 @@ report_macro_clocks
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 30 -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 30 {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -94,7 +94,7 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
 if {$::env(LEVEL) eq "vsr_top"} {
     set_false_path -hold -from [get_ports -filter "direction == input" dec*]
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 30 -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 30 {*}$::env(HOLD_REPAIR_ARGS)
 if {$::env(LEVEL) eq "vsr_top"} {
     # The resizer made no hold repair here in top-grt-3, so what it leaves gets delay cells by script
     insert_hold_delays grt_hold $::env(HOLD_MARGIN) sg13g2_dlygate4sd3_1 4 1.5

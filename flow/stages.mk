@@ -62,7 +62,8 @@ $(D)/place.stamp: $(D)/pdn.stamp FORCE
 	@$(STAMP) $@ $< flow/place.tcl flow/stitch.tcl flow/reset_tree.tcl flow/chains_$(LEVEL).tcl flow/report.tcl
 
 $(D)/cts.stamp: $(D)/place.stamp FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/clocks.tcl flow/$(LEVEL).cts.mk $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+	@$(STAMP) $@ $< flow/cts.tcl flow/clocks.tcl flow/hold_shift.tcl flow/$(LEVEL).cts.mk $(BLOCK_SLOW_LIBS) \
+	    $(BLOCK_FAST_LIBS)
 
 $(D)/grt.stamp: $(D)/cts.stamp FORCE
 	@$(STAMP) $@ $< flow/grt.tcl flow/grt_layers.tcl flow/hold.tcl flow/routing.tcl
@@ -116,6 +117,7 @@ $(D)/5_place.odb: $(D)/place.stamp $(D)/4_pdn.odb
 
 $(D)/6_cts.odb: $(D)/cts.stamp $(D)/5_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(D)/logs/6_cts.log
+	$(OPENROAD) flow/hold_shift.tcl 2>&1 | tee $(D)/logs/6_cts_shift.log
 
 $(D)/7_grt.odb: $(D)/grt.stamp $(D)/6_cts.odb
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(D)/logs/7_grt.log

@@ -8,6 +8,9 @@ export MACRO_CLOCK_EARLY = 0.8
 # three endpoints still missed by up to 8 ps in sign-off (despreader-route-7).
 export HOLD_MARGIN = 0.2
 
+# Hold repair may spend setup slack, of which the partition has 0.76 ns at sign-off (despreader-route-8)
+export HOLD_REPAIR_ARGS = -allow_setup_violations
+
 # Distance between the tree's buffers in um. At 100 um each upper level of the tree took two buffers, and register
 # insertion was 2.33 ns mean at the tree stage; at 300 um it is 2.10 ns.
 export CLOCK_BUFFER_DISTANCE = 300

@@ -8,6 +8,10 @@ export MACRO_CLOCK_EARLY = 0.8
 # Hold margin of every repair, against the gap between the flow's parasitics and sign-off's extraction
 export HOLD_MARGIN = 0.1
 
+# Hold repair may not spend setup slack here. Allowed to, it put four delay cells of 0.7 to 0.9 ns on the boundary
+# registers' paths into the link egress, which then missed setup by 4.9 ns at global route (top-grt-6).
+export HOLD_REPAIR_ARGS =
+
 # Distance between the tree's buffers in um. The top's register tree spans the die, and at 100 um it was 3 ns deep.
 export CLOCK_BUFFER_DISTANCE = 300
 

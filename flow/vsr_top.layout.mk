@@ -20,9 +20,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.65
 
 # Partition clock latency at the slow corner, the registers' mean insertion from the partition's own tree report on
-# its extracted parasitics read back (despreader-route-6), which the placement stages take off the partitions' clock
+# its extracted parasitics read back (despreader-route-8), which the placement stages take off the partitions' clock
 # pins and the tree stage counts for the top's decoder registers
-export BLOCK_CLOCK_LATENCY = clk_core 1.56 clk_dec 1.74
+export BLOCK_CLOCK_LATENCY = clk_core 2.01 clk_dec 2.24
 
 # Reset synchronizers whose outputs get a placed tree
 export RESET_TREE_SOURCES = u_clock_reset/u_core_reset u_clock_reset/u_smp_reset u_clock_reset/u_dec_reset
