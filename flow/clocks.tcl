@@ -38,6 +38,8 @@ proc detach_macro_clock_pins {} {
 proc clock_root {clock} {
     set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
     set net [[[ord::get_db_block] findBTerm $source] getNet]
+    set root $net
+    set muxes 0
     while {1} {
         set loads {}
         foreach iterm [$net getITerms] {
@@ -47,10 +49,19 @@ proc clock_root {clock} {
         }
         if {[llength $loads] != 1} break
         set inst [[lindex $loads 0] getInst]
-        if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} break
+        set master_name [[$inst getMaster] getName]
         set net [[$inst findITerm X] getNet]
+        if {[string match sg13g2_mux2_* $master_name]} {
+            incr muxes
+            set root $net
+            continue
+        }
+        # Look through a repair buffer ahead of the mux: one on the decoder clock's port net put the root pads ahead
+        # of the mux, and the partitions' pins behind them came out 3.3 ns late (scratch run on top-place-13's
+        # netlist). Past the mux, a single buffer is the tree's own root.
+        if {$muxes > 0 || ![string match sg13g2_buf_* $master_name]} break
     }
-    return $net
+    return $root
 }
 
 # Location of a net's driver: an instance's output or a port
