@@ -171,6 +171,7 @@ module vsr_control (
     logic              report_free;
     logic              report_busy;
     logic              ingress_claim;
+    logic              ingress_read;
     logic [7:0]        ingress_read_index;
     logic              ingress_used;
     logic [1:0]        ingress_stage;
@@ -220,6 +221,7 @@ module vsr_control (
         .wait_mask(wait_mask),
         .report_mask(report_mask),
         .ingress_claim(ingress_claim),
+        .ingress_read(ingress_read),
         .ingress_read_index(ingress_read_index),
         .ingress_used(ingress_used),
         .ingress_stage(ingress_stage),
@@ -308,6 +310,7 @@ module vsr_control (
         .entry_factor(entry_factor),
         .entry_free(entry_free),
         .port_claim(ingress_claim),
+        .read_claim(ingress_read),
         .read_index(ingress_read_index),
         .read_used(ingress_used),
         .read_stage(ingress_stage),

@@ -37,9 +37,11 @@ module vsr_entry_table (
     output logic [2:0][255:0]   wait_mask,
     output logic [255:0]        report_mask,
 
-    // Read port, shared in this order: the update port and ingress, then
-    // the report builder, then the expiry scan
+    // Read port, shared in this order: the ingress, the update port, the
+    // report builder, the expiry scan. A read granted in one cycle selects
+    // its entry in the next, and its reader sees the entry a cycle later.
     input  logic                ingress_claim,
+    input  logic                ingress_read,
     input  logic [7:0]          ingress_read_index,
     output logic                ingress_used,
     output logic [1:0]          ingress_stage,
@@ -97,14 +99,17 @@ module vsr_entry_table (
     logic       take_report;
     logic       take_dispatch;
 
-    // The ingress claims the port in every cycle that may use it, so that
-    // the read select comes from registers. A dispatch needs no read and is
-    // written straight from its register whenever the update register is
-    // empty.
+    // The ingress claims the port in every cycle that may update an entry.
+    // A CANCEL_DONE update is taken only in the cycle that its entry's read
+    // arrives, and is read again when the ingress claims that cycle. The
+    // other report updates need no read of their own. A dispatch needs no
+    // read and is written straight from its register whenever the update
+    // register is empty.
     logic write_valid;
+    logic data_report;
 
     assign take_ingress = ingress_valid;
-    assign take_report = !ingress_claim && report_pending;
+    assign take_report = !ingress_claim && report_pending && (report_pending_op != REPORT_DONE || data_report);
     assign take_dispatch = !write_valid && dispatch_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -168,37 +173,174 @@ module vsr_entry_table (
     logic        write_release;
 
     // Read one entry for the port's own update or for a reader
-    logic [7:0] read_index;
-    logic       read_forward;
-    logic [5:0] read_word;
-    logic       read_waiting;
-    logic       read_accept;
-    logic [1:0] read_code;
+    logic        report_ask;
+    logic [7:0]  report_ask_index;
+    logic        select_next;
+    logic        select_next_report;
+    logic [7:0]  select_next_index;
+    logic        select_valid;
+    logic        select_report;
+    logic        select_builder;
+
+    assign report_ask = (report_valid && report_op == REPORT_DONE)
+        || (report_pending && report_pending_op == REPORT_DONE && !select_report && !take_report);
+    assign report_ask_index = report_valid ? report_index : report_pending_index;
 
     always_comb begin
+        select_next = 1'b1;
+        select_next_report = 1'b0;
         report_read_grant = 1'b0;
         scan_read_grant = 1'b0;
-        if (ingress_claim) begin
-            read_index = ingress_read_index;
-        end else if (report_pending) begin
-            read_index = report_pending_index;
+        if (ingress_read) begin
+            select_next_index = ingress_read_index;
+        end else if (report_ask) begin
+            select_next_index = report_ask_index;
+            select_next_report = 1'b1;
         end else if (report_read) begin
-            read_index = report_read_index;
+            select_next_index = report_read_index;
             report_read_grant = 1'b1;
         end else begin
-            read_index = scan_read_index;
+            select_next_index = scan_read_index;
             scan_read_grant = scan_read;
+            select_next = scan_read;
         end
     end
 
-    // Show an entry that waits in the update register as already written
-    assign read_forward = write_valid && write_index == read_index;
-    assign read_word = read_forward ? write_word : state[read_index];
-    assign read_accept = (read_forward && write_allocate) || accept[read_index];
-    assign read_code = (read_forward && write_code_write) ? write_code : code[read_index];
+    // Register the read select with its index decoded into a group and a
+    // line, so that the 256-way multiplexer starts at registers
+    logic        data_builder;
+    logic [7:0]  select_index;
+    logic [15:0] select_high;
+    logic [15:0] select_low;
+    logic        select_clk;
+
+    vsr_clock_gate u_select_gate (
+        .clk(clk),
+        .enable(select_next),
+        .test_enable(test_mode),
+        .gated_clk(select_clk)
+    );
+
+    always_ff @(posedge select_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_index <= 8'd0;
+            select_high <= 16'd0;
+            select_low <= 16'd0;
+        end else begin
+            select_index <= select_next_index;
+            select_high <= lines(1'b1, 1'b0, select_next_index[7:4]);
+            select_low <= lines(1'b1, 1'b0, select_next_index[3:0]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_valid <= 1'b0;
+            select_report <= 1'b0;
+            select_builder <= 1'b0;
+            data_report <= 1'b0;
+            data_builder <= 1'b0;
+        end else begin
+            select_valid <= select_next;
+            select_report <= select_next_report && !flush;
+            select_builder <= report_read_grant;
+            data_report <= select_valid && select_report && !flush;
+            data_builder <= select_valid && select_builder;
+        end
+    end
+
+    // Multiplex the selected entry from its group and line
+    logic [5:0] select_word;
+    logic       select_accept;
+    logic [1:0] select_code;
+
+    always_comb begin
+        select_word = 6'd0;
+        select_accept = 1'b0;
+        select_code = 2'd0;
+        for (int group = 0; group < 16; group++) begin
+            logic [5:0] group_word;
+            logic       group_accept;
+            logic [1:0] group_code;
+            group_word = 6'd0;
+            group_accept = 1'b0;
+            group_code = 2'd0;
+            for (int line = 0; line < 16; line++) begin
+                group_word = group_word | (state[group * 16 + line] & {6{select_low[line]}});
+                group_accept = group_accept | (accept[group * 16 + line] & select_low[line]);
+                group_code = group_code | (code[group * 16 + line] & {2{select_low[line]}});
+            end
+            select_word = select_word | (group_word & {6{select_high[group]}});
+            select_accept = select_accept | (group_accept & select_high[group]);
+            select_code = select_code | (group_code & {2{select_high[group]}});
+        end
+    end
+
+    // Register the entry read, showing an update that waits in the update
+    // register as already written
+    logic       select_forward;
+    logic [7:0] data_index;
+    logic [5:0] data_word;
+    logic       data_accept;
+    logic [1:0] data_code;
+    logic       data_clk;
+
+    assign select_forward = write_valid && write_index == select_index;
+
+    vsr_clock_gate u_data_gate (
+        .clk(clk),
+        .enable(select_valid),
+        .test_enable(test_mode),
+        .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_index <= 8'd0;
+            data_word <= 6'd0;
+            data_accept <= 1'b0;
+            data_code <= 2'd0;
+        end else begin
+            data_index <= select_index;
+            data_word <= select_forward ? write_word : select_word;
+            data_accept <= (select_forward && write_allocate) || select_accept;
+            data_code <= (select_forward && write_code_write) ? write_code : select_code;
+        end
+    end
+
+    // Show the update that the register holds in the cycle that the read is
+    // used, too. The accept flag and finish code are kept as they were read,
+    // since their readers only register them.
+    logic       read_forward;
+    logic [5:0] read_word;
+    logic       read_waiting;
+
+    assign read_forward = write_valid && write_index == data_index;
+    assign read_word = read_forward ? write_word : data_word;
     assign read_waiting = |read_word[BIT_WAIT +: 3];
     assign port_closing = read_word[BIT_CLOSING];
     assign port_sent = read_word[BIT_SENT];
+
+    // Keep the closing bit of the report builder's entry from its read on,
+    // following every write to it, so that a FINISH update needs no read
+    // of its own and frees the entry as early as before
+    logic builder_closing;
+    logic finish_closing;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            builder_closing <= 1'b0;
+        end else if (data_builder) begin
+            builder_closing <= read_word[BIT_CLOSING];
+        end else if (write_valid && write_index == report_read_index) begin
+            builder_closing <= write_word[BIT_CLOSING];
+        end else if (flush || (take_dispatch && dispatch_held_index == report_read_index)) begin
+            builder_closing <= 1'b0;
+        end
+    end
+
+    assign finish_closing = (write_valid && write_index == report_pending_index)
+        ? write_word[BIT_CLOSING] : builder_closing;
 
     always_comb begin
         port_index = ingress_index;
@@ -241,9 +383,9 @@ module vsr_entry_table (
                 // Free on FINISH once the entry is closing and no cancel is left
                 REPORT_FINISH_SENT: begin
                     port_write = 1'b1;
-                    port_word[BIT_CLOSING] = port_closing;
+                    port_word[BIT_CLOSING] = finish_closing;
                     port_word[BIT_SENT] = 1'b1;
-                    port_release = port_closing && report_pending_free;
+                    port_release = finish_closing && report_pending_free;
                 end
                 // Free on CANCEL_DONE once the entry is reported and closing
                 REPORT_DONE: begin
@@ -421,12 +563,12 @@ module vsr_entry_table (
         if (read_waiting) begin
             ingress_stage = STAGE_WAIT;
         end else if (read_word[BIT_USED] && !read_word[BIT_SENT]) begin
-            ingress_stage = read_code != 2'd0 ? STAGE_FINISHED : STAGE_RUNNING;
+            ingress_stage = data_code != 2'd0 ? STAGE_FINISHED : STAGE_RUNNING;
         end
     end
 
-    assign report_accept = read_accept;
-    assign report_aux = read_code - 2'd1;
+    assign report_accept = data_accept;
+    assign report_aux = data_code - 2'd1;
     assign scan_candidate = read_word[BIT_SENT] && !read_word[BIT_CLOSING];
 
     // Flag the cycles in which the search masks show a change

@@ -34,11 +34,15 @@ module vsr_expiry_scan (
 
     import vsr_control_pkg::*;
 
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         E_IDLE,
+        E_LOOK,
+        E_CHECK,
         E_READ,
         E_WAIT,
         E_DATA,
+        E_ASK,
+        E_RELOOK,
         E_DECIDE
     } scan_state_t;
 
@@ -128,14 +132,19 @@ module vsr_expiry_scan (
                 expire_valid <= 1'b0;
             end
             case (scan_state)
-                // Step only on cycles that read the entry's state
+                // Check the entry's state two cycles after its read is granted
                 E_IDLE: begin
                     if (scan_read_grant) begin
-                        if (eligible) begin
-                            scan_state <= E_READ;
-                        end else begin
-                            pointer <= pointer + 8'd1;
-                        end
+                        scan_state <= E_LOOK;
+                    end
+                end
+                E_LOOK: scan_state <= E_CHECK;
+                E_CHECK: begin
+                    if (eligible) begin
+                        scan_state <= E_READ;
+                    end else begin
+                        pointer <= pointer + 8'd1;
+                        scan_state <= E_IDLE;
                     end
                 end
                 E_READ: begin
@@ -144,17 +153,23 @@ module vsr_expiry_scan (
                     end
                 end
                 E_WAIT: scan_state <= E_DATA;
-                E_DATA: scan_state <= E_DECIDE;
-                E_DECIDE: begin
+                E_DATA: scan_state <= E_ASK;
+
+                // Read the state again and decide
+                E_ASK: begin
                     if (scan_read_grant) begin
-                        if (!margin[17] && eligible) begin
-                            expire_valid <= 1'b1;
-                            expire_index <= pointer;
-                            expire_generation <= generation;
-                        end
-                        pointer <= pointer + 8'd1;
-                        scan_state <= E_IDLE;
+                        scan_state <= E_RELOOK;
                     end
+                end
+                E_RELOOK: scan_state <= E_DECIDE;
+                E_DECIDE: begin
+                    if (!margin[17] && eligible) begin
+                        expire_valid <= 1'b1;
+                        expire_index <= pointer;
+                        expire_generation <= generation;
+                    end
+                    pointer <= pointer + 8'd1;
+                    scan_state <= E_IDLE;
                 end
                 default: scan_state <= E_IDLE;
             endcase
@@ -162,7 +177,7 @@ module vsr_expiry_scan (
     end
 
     assign scan_index = pointer;
-    assign scan_read = (scan_state == E_IDLE && !expire_valid && active) || scan_state == E_DECIDE;
+    assign scan_read = (scan_state == E_IDLE && !expire_valid && active) || scan_state == E_ASK;
     assign sram_request = scan_state == E_READ;
 
 endmodule

@@ -116,6 +116,7 @@ module vsr_link_egress (
     logic          entry_is_accept;
     logic [1:0]    entry_status;
     logic [1:0]    settle;
+    logic [1:0]    state_flight;
     logic          entry_staged;
     // verilator lint_off UNUSEDSIGNAL
     logic [63:0]   word;
@@ -128,10 +129,13 @@ module vsr_link_egress (
             report_state <= R_IDLE;
             entry_index <= 8'd0;
             settle <= 2'd0;
+            state_flight <= 2'd0;
         end else if (time_restart) begin
             report_state <= R_IDLE;
             settle <= 2'd2;
+            state_flight <= 2'd0;
         end else begin
+            state_flight <= {state_flight[0], report_read_grant};
             // Start the settle time once the table has taken the update
             if (settle != 2'd0 && !report_busy) begin
                 settle <= settle - 2'd1;
@@ -149,14 +153,12 @@ module vsr_link_egress (
                     end
                 end
                 R_WAIT: report_state <= R_DATA;
+                R_DATA: report_state <= R_STATE;
                 // Keep the table word and retry only the state read when the
                 // read port is taken. Going back for the word can lose the
                 // SRAM to every ingress packet of a back-to-back stream.
-                R_DATA: begin
-                    report_state <= report_read_grant ? R_HOLD : R_STATE;
-                end
                 R_STATE: begin
-                    if (report_read_grant) begin
+                    if (state_flight[1]) begin
                         report_state <= R_HOLD;
                     end
                 end
@@ -197,12 +199,12 @@ module vsr_link_egress (
         end
     end
 
-    // Keep the entry's state from the read port
+    // Keep the entry's state from the read port, two cycles after its grant
     logic state_clk;
 
     vsr_clock_gate u_state_gate (
         .clk(clk),
-        .enable(report_read_grant),
+        .enable(state_flight[1]),
         .test_enable(test_mode),
         .gated_clk(state_clk)
     );
@@ -231,7 +233,9 @@ module vsr_link_egress (
     assign sram_request = report_state == R_READ && !time_restart;
     assign sram_address = entry_index;
     assign report_read_index = entry_index;
-    assign report_read = report_state == R_DATA || report_state == R_STATE;
+    // Ask for the entry's state from the cycle before its table word arrives
+    assign report_read = (report_state == R_WAIT || report_state == R_DATA || report_state == R_STATE)
+        && state_flight == 2'd0;
 
     // Find a ring that moved since its last RING packet
     logic [3:0][8:0] ring_reported;
@@ -272,11 +276,14 @@ module vsr_link_egress (
 
     assign next_open = !next_valid;
     assign class_ready[CLASS_ERROR] = error_pending;
-    assign class_ready[CLASS_DONE] = done_valid && !time_restart && !(hold_valid && hold_index == done_index);
+    // Stage no packet that updates an entry while the update before waits
+    // for the port, because the table holds only one
+    assign class_ready[CLASS_DONE] = done_valid && !time_restart && !report_busy
+        && !(hold_valid && hold_index == done_index);
     assign class_ready[CLASS_RING] = ring_moved != 4'd0;
-    assign class_ready[CLASS_ENTRY] = report_state == R_HOLD && !time_restart
+    assign class_ready[CLASS_ENTRY] = report_state == R_HOLD && !time_restart && !report_busy
         && !(hold_valid && hold_index == entry_index);
-    assign class_ready[CLASS_EXPIRED] = expire_valid && !time_restart
+    assign class_ready[CLASS_EXPIRED] = expire_valid && !time_restart && !report_busy
         && !(hold_valid && hold_index == expire_index);
 
     always_comb begin

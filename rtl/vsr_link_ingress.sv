@@ -38,6 +38,7 @@ module vsr_link_ingress (
     output logic [1:0]                    entry_factor,
     output logic                          entry_free,
     output logic                          port_claim,
+    output logic                          read_claim,
     output logic [7:0]                    read_index,
     input  logic                          read_used,
     input  logic [1:0]                    read_stage,
@@ -244,24 +245,23 @@ module vsr_link_ingress (
         end
     end
 
-    // Register the entry state of the packet's index. The state is used two
-    // cycles after the packet is taken, and only a FINISH can change it in
-    // between, because every other table user is held off this index.
+    // Take the entry state of the packet's index from the read port, which
+    // shows in the second check cycle the entry as it was in the first. Only
+    // a FINISH can change it before it is used, because every other table
+    // user is held off this index.
     logic        entry_used;
     logic [1:0]  entry_stage;
     logic        entry_closing;
     logic        entry_cancel_hit;
 
+    assign entry_used = read_used;
+    assign entry_stage = read_stage;
+    assign entry_closing = read_closing;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry_used <= 1'b0;
-            entry_stage <= STAGE_REPORTED;
-            entry_closing <= 1'b0;
             entry_cancel_hit <= 1'b0;
         end else begin
-            entry_used <= read_used;
-            entry_stage <= read_stage;
-            entry_closing <= read_closing;
             entry_cancel_hit <= cancel_query_hit;
         end
     end
@@ -540,6 +540,8 @@ module vsr_link_ingress (
         end
     end
 
+    // Ask for the entry's read a cycle ahead of each check cycle that uses it
+    assign read_claim = (is_cancel || is_drop) && ((state == S_C0 && !dispatch_conflict) || state == S_C1);
     assign read_index = packet_index;
     assign cancel_query_index = packet_index;
     assign hold_valid = (is_cancel || is_drop) && (state == S_C0 || state == S_C1 || state == S_C2 || state == S_C3);
