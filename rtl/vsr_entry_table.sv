@@ -174,7 +174,6 @@ module vsr_entry_table (
 
     // Read one entry for the port's own update or for a reader
     logic        report_ask;
-    logic [7:0]  report_ask_index;
     logic        select_next;
     logic        select_next_report;
     logic [7:0]  select_next_index;
@@ -182,9 +181,9 @@ module vsr_entry_table (
     logic        select_report;
     logic        select_builder;
 
-    assign report_ask = (report_valid && report_op == REPORT_DONE)
-        || (report_pending && report_pending_op == REPORT_DONE && !select_report && !take_report);
-    assign report_ask_index = report_valid ? report_index : report_pending_index;
+    // Ask for a CANCEL_DONE update's read only once it waits in its register,
+    // so that the egress's staging logic stays off the read select
+    assign report_ask = report_pending && report_pending_op == REPORT_DONE && !select_report && !take_report;
 
     always_comb begin
         select_next = 1'b1;
@@ -194,7 +193,7 @@ module vsr_entry_table (
         if (ingress_read) begin
             select_next_index = ingress_read_index;
         end else if (report_ask) begin
-            select_next_index = report_ask_index;
+            select_next_index = report_pending_index;
             select_next_report = 1'b1;
         end else if (report_read) begin
             select_next_index = report_read_index;
