@@ -44,3 +44,4 @@ despreader-route-7,2026-12-24,sign-off,0.357,0.000,-0.008,0,0,765259
 top-place-13,2026-12-24,placement,-2.605,-453.214,-1.472,not run,not run,912259
 top-grt-6,2026-12-24,global route,-4.907,-721.645,-0.439,0 in the whole route,not run,1070324
 despreader-route-8,2026-12-24,sign-off,0.762,0.000,-0.022,0,0,805931
+top-place-14,2026-12-24,placement,0.094,0.000,-2.004,not run,not run,888840
