@@ -338,9 +338,11 @@ drop         ingress, last check cycle    closing; a waiting entry gets finish
 close        ingress, last segment taken  closing
 finish sent  egress, the cycle after      sent; the entry is freed if it is
              staging or the one after     closing and had no cancel at staging
-cancel done  egress, likewise             the entry is freed if it is sent and
-                                          closing and has no other cancel
-expired      egress, likewise             the entry is freed
+cancel done  egress, the cycle that its   the entry is freed if it is sent and
+             entry's read arrives, the    closing and has no other cancel
+             third after staging or
+             later
+expired      egress, as finish sent       the entry is freed
 dispatch     dispatcher, the cycle after  waiting bits cleared
              its job or later, with the
              update register empty
@@ -350,16 +352,25 @@ The ingress claims the port in the cycle after its table access, where a
 ``BURST`` allocates and a ``CANCEL`` or ``DROP`` reads its entry, and in
 the last check cycle of a ``CANCEL`` or ``DROP``, whether it updates an
 entry then or not. The claim comes
-from a register of its own, so that the read select starts at registers.
-The ingress claims at most every other cycle, so a report update is taken
-at most one cycle after the earliest. The egress and the dispatcher start
+from a register of its own. The ingress claims at most every other cycle,
+so a ``FINISH`` or ``EXPIRED`` update is taken at most one cycle after the
+earliest. A ``CANCEL_DONE`` update asks for its entry's read once it waits
+in its register and is taken in the cycle that the read arrives. When the
+ingress claims that cycle, the update reads its entry again. The egress
+stages no packet that updates an entry while an update waits for the port,
+because the port holds only one. The egress and the dispatcher start
 their settle time only once their update has been written, and the
 dispatcher keeps its lock on the entry until then, so that no search or
 ingress check sees the entry before it. Updates that depend on the entry
-(drop, finish sent, cancel done) read its ``closing`` and ``sent`` bits
-through the read port in the cycle that takes them. An entry whose update
-waits in the update register reads as already written, and the free mask
-shows it too, so the free search keeps its latency after an allocation.
+(drop, finish sent, cancel done) decide on its ``closing`` and ``sent``
+bits as they are in the cycle that takes them. A drop or close takes them
+from the ingress's read, and a cancel done from its own read (see Read
+port). A finish sent takes the ``closing`` bit that the table keeps for the
+report builder's entry. That bit is loaded by the builder's read and
+follows every later write to the entry, so a ``FINISH`` frees its entry as
+early as a read in the taking cycle would. An entry whose update waits in
+the update register reads as already written, and the free mask shows it
+too, so the free search keeps its latency after an allocation.
 The waiting and report masks show the update a cycle later, which the
 dispatcher's settle time after a ``DROP`` of a waiting burst covers with a
 third cycle. That settle time never shortens one already running, because
@@ -372,21 +383,39 @@ it, and the report updates' frees when they are written.
 Read port
 ~~~~~~~~~
 
-The read port serves, in this order, the update port and the ingress
-(which reads a ``CANCEL`` or ``DROP`` entry one cycle after its table read
-was issued), the report builder and the expiry scan. The report builder
-reads the entry in the cycle that its table word arrives. When the port
-is taken in that cycle, it keeps the word and reads the entry again in
-the next cycle that the port is free. The ingress uses the port in at
-most every other cycle, so a stream of ``DROP`` packets delays a report
-by one or two cycles. The second read stays below the egress's own
-update, since that update must be written at most one cycle after the
-earliest (see Update port). The expiry scan steps one entry per cycle
-that it gets the port, and only while some entry is in use. For a
-candidate (``sent``, not closing, no cancel and not held by the ingress)
-it reads the table word, forms the margin of the burst's last word against
-the newest written word in the next cycle, and decides with a second read
-of the entry's state.
+The read port is a pipeline of three cycles. A read is granted in the
+first, and its entry index is registered decoded into one of sixteen
+groups and one of sixteen lines. In the second the entry's word, accept
+flag and finish code are multiplexed from that select into the read
+register. The reader uses the register in the third. The read register
+takes an entry whose update waits in the update register as already
+written. In the third cycle the word is shown with the update register's
+entry once more, so a reader of the word sees the entry as a read in that
+cycle would. The accept flag and finish code are kept as they were read,
+since the readers that use them only register them.
+
+The port grants, in this order, the ingress, the update port's
+``CANCEL_DONE`` updates, the report builder and the expiry scan. The
+ingress asks a cycle ahead of each use. In the cycle that a ``CANCEL`` or
+``DROP`` issues its table read, it asks for the entry state that its
+second check cycle uses, and in its first check cycle, for the entry that
+its last check cycle updates. It uses the port in at most two cycles of
+the four that a ``CANCEL`` or ``DROP`` takes, so a stream of ``DROP``
+packets delays a report by a few cycles.
+
+The report builder asks for the entry's state from the cycle before its
+table word arrives, so its state is read in the cycle that the word
+arrives and is kept two cycles after the grant. When the port is taken,
+the builder keeps the word and asks again in the next cycle. Its read
+stays below the ``CANCEL_DONE`` update, which must be taken to let the
+egress stage its next report.
+
+The expiry scan asks for one entry at a time, and only while some entry
+is in use, and checks it two cycles after the grant. It steps at most one
+entry in three cycles. For a candidate (``sent``, not closing, no cancel
+and not held by the ingress) it reads the table word, forms the margin of
+the burst's last word against the newest written word in the next cycle,
+and decides with a second read of the entry's state.
 
 Partition status is taken only from partitions with no ``FLUSH`` pending
 and outside the eight cycles after one has left the job register, so it
@@ -424,6 +453,8 @@ time-base bounds            a word written
 egress packets              the entry read, a staged packet, a register read,
                             an output load
 update register             an update taken, or one held
+read select                 a read granted
+read register               a read selected
 job word                    a job granted
 error counts                a count from the previous cycle, or a take
 registers                   a register write
@@ -451,7 +482,14 @@ is taken. A dispatch starts later while the update register is full. The
 expiry scan pauses while the table is empty and while the read port is
 taken, so ``EXPIRED`` reports have no fixed latency. A job reaches its
 partition a cycle after its grant, through the job register, and an
-error is counted a cycle after its packet. Every latency that the
+error is counted a cycle after its packet. The read port's stage (see
+Read port stage) adds these. An ``ACCEPT`` or ``FINISH`` is staged a cycle
+later, because the entry's state reaches the builder two cycles after its
+read is granted. A ``CANCEL_DONE`` update is taken no earlier than the
+third cycle after its packet is staged, so the entry that it frees is free
+at least a cycle later. The egress stages no ``CANCEL_DONE``, ``ACCEPT``,
+``FINISH`` or ``EXPIRED`` while a report update waits for the port, and the
+expiry scan steps at most one entry in three cycles. Every latency that the
 interface gives exactly, of ``desc_in_ready``, the lags and the partition
 ports, is unchanged, and so is the dispatch rate of one burst in 8
 cycles while no other user holds the table.
@@ -469,9 +507,10 @@ they do not count at a release. Their vectors come from
 
 Where a run bounds a report latency, the bound is twice the latency that
 the same run measures on a quiet link, plus two cycles for packets of
-other classes that can leave first. The ingress takes the update port or
-the read port in at most every other cycle, so a report must run at no
-less than half its quiet speed.
+other classes that can leave first. The ingress takes the update port in
+at most every other cycle, and the read port in at most two cycles of the
+four that a ``DROP`` takes, so a report must run at no less than half its
+quiet speed.
 
 ================= ==================================== ====================================
 Run               Case                                 Passes when
@@ -775,6 +814,8 @@ c9e983a              the report builder retries only  design review DR-20
 640099a to fb00659   registered update port, job      setup after placement,
                      register, registered ingress     top-place-11
                      claim and error increments
+9439379, 3beb361     read port stage: registered      setup after placement,
+                     select and read register         top-place-12 and top-place-13
 ==================== ================================ ==============================
 
 Control unit restructuring
@@ -885,6 +926,66 @@ and 25 of 30 over all modules, one short of the 26 that the check needs.
 The five survivors are the ones listed above less the egress's hold
 comparison, which the aging run now catches. Idle power and the free-running
 register count have not been measured for this change.
+
+Read port stage
+~~~~~~~~~~~~~~~
+
+The third change after the freeze answers the placements of the
+registered update port. In top-place-12, 106 of the 110 failing
+``clk_core`` endpoints lay behind the entry table's read port, whose
+256-way multiplexer took about 6 ns after placement even from a short
+select, and top-place-13 missed setup by 2.605 ns on the same paths. The
+multiplexer fed the update port's decisions, the expiry scan's pointer
+and report, the report builder's packet and the ingress's entry state in
+the same cycle.
+
+The change gives the read port a pipeline stage of its own, as the Read
+port section describes it. The read select is registered with its index
+decoded into group and line, the multiplexer goes straight into the read
+register, and every reader acts on that register a cycle later. The
+ingress asks a cycle ahead, so its checks keep their cycles and every
+latency of ``desc_in_ready`` stays as it was. A ``FINISH`` update takes
+the closing bit that the table keeps for the report builder's entry, so
+its entry is freed as early as before. A ``CANCEL_DONE`` update has a read
+of its own, asked from its register, since the egress's staging logic
+on the select missed setup by 0.321 ns in the first placement of the
+change. The latencies that the change adds are listed at the end of the
+Control unit section. The per-entry update logic is unchanged.
+
+=============================== ============ ============ ==================================
+Figure                          Before       After        Made by
+=============================== ============ ============ ==================================
+``clk_core`` WNS after          -2.605 ns    +0.094 ns    the flow's ``place`` stage of
+placement, slow, ideal clocks                             ``vsr_top``
+``clk_core`` TNS                -453 ns      0.000 ns     the same
+hold at fast                    -1.472 ns    -2.004 ns    the same, before hold repair
+cells, area after placement     53,101,      51,787,      the same
+                                912,259 um2  888,840 um2
+synthesized cells, buffers and  38,959       38,658       the size check before, the
+ties aside                                                netlist counted by cell name
+                                                          after
+=============================== ============ ============ ==================================
+
+The figures before the change are those of top-place-13, and the cell
+count before it is the size check's figure on the main line before the
+change. The figures after
+it are those of top-place-14 at commit 3beb361 (see its run record),
+placed on 4 threads with the partition views of the build folder. The
+after count was taken from the synthesized netlist by the size check's
+rule, and the size check itself was not run on it. The worst
+``clk_core`` paths now run from the ingress's packet register into the
+error counters (+0.094 ns) and from the core reset synchronizer into the
+partitions' ``rst_core_n`` pins (+0.094 ns). The read register is reached
+from the decoded select at 7.612 ns (+0.099 ns), so the multiplexer has
+little margin left for the clock tree. ``make bench-top`` at 3beb361 passes
+every bench run, with ``bench_sf256_symbol_cycles`` at 128, and covers
+99.7% of the lines and 99.3% of the branches. In the aging run
+(``+test=aging``), 161 of 239 dispatches follow the one before by 8
+cycles, against 146 of 239 at the main line's commit eae6232, as counted by
+a monitor on the dispatcher's commits that the testbench does not
+contain. In ``drop_stream`` the quiet ``ACCEPT`` takes 13 cycles against
+12 before. Idle power, the clock tree and routing have not been run for
+this change.
 
 Review fixes
 ~~~~~~~~~~~~
