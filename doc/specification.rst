@@ -482,12 +482,12 @@ is taken. A dispatch starts later while the update register is full. The
 expiry scan pauses while the table is empty and while the read port is
 taken, so ``EXPIRED`` reports have no fixed latency. A job reaches its
 partition a cycle after its grant, through the job register, and an
-error is counted a cycle after its packet. The read port's stage (see
-Read port stage) adds these. An ``ACCEPT`` or ``FINISH`` is staged a cycle
+error is counted a cycle after its packet. The read port's stage adds
+the following latencies (see Read port stage). An ``ACCEPT`` or ``FINISH`` is staged a cycle
 later, because the entry's state reaches the builder two cycles after its
 read is granted. A ``CANCEL_DONE`` update is taken no earlier than the
 third cycle after its packet is staged, so the entry that it frees is free
-at least a cycle later. The egress stages no ``CANCEL_DONE``, ``ACCEPT``,
+at least two cycles later. The egress stages no ``CANCEL_DONE``, ``ACCEPT``,
 ``FINISH`` or ``EXPIRED`` while a report update waits for the port, and the
 expiry scan steps at most one entry in three cycles. Every latency that the
 interface gives exactly, of ``desc_in_ready``, the lags and the partition
@@ -979,7 +979,16 @@ partitions' ``rst_core_n`` pins (+0.094 ns). The read register is reached
 from the decoded select at 7.612 ns (+0.099 ns), so the multiplexer has
 little margin left for the clock tree. ``make bench-top`` at 3beb361 passes
 every bench run, with ``bench_sf256_symbol_cycles`` at 128, and covers
-99.7% of the lines and 99.3% of the branches. In the aging run
+99.7% of the lines and 99.2% of the branches. It catches 20 of 20 control
+mutants and 26 of 30 over all modules, which meets the 26 that the check
+needs. The four survivors are the replica taps' product counter, the job
+arbiter's flush term, the table SRAM's read enable and a clock gate's test
+enable, all of which survived before the change. No run makes a
+``CANCEL_DONE`` read arrive in a cycle that the ingress claims, so its
+second read is not exercised. A monitor on the entry table, which the
+testbench does not contain, showed this in every run but ``reset_dec``,
+``reset_smp``, ``core_release`` and ``random_start``, which it did not
+watch. In the aging run
 (``+test=aging``), 161 of 239 dispatches follow the one before by 8
 cycles, against 146 of 239 at the main line's commit eae6232, as counted by
 a monitor on the dispatcher's commits that the testbench does not
