@@ -18,12 +18,14 @@ hold path of shift mode is 22 ps short, which stays open in
 `signoff/pending` (despreader-route-8; despreader-route-7 before it missed
 func hold by 8 ps). The top's
 control unit was restructured after the RTL freeze for size and idle
-power, then for timing, and fixed after its review. The top now
-synthesizes to 38,959 logic cells (the size check passes) and has been
-placed and taken through its clock tree on a calibrated wire model, but it
-has not been routed in detail or signed off in this form: it misses setup
-by 2.6 ns after placement, behind the control unit's table read port, and
-by 4.9 ns at global route, which has no overflow (top-grt-6). The last
+power, then for timing, and fixed after its review. The top synthesized
+to 38,959 logic cells (the size check passes) and was placed and taken
+through its clock tree on a calibrated wire model, but it missed setup by
+2.6 ns after placement, behind the control unit's table read port, and by
+4.9 ns at global route, which has no overflow (top-grt-6). With the read
+port's pipeline stage it meets setup after placement with ideal clocks
+(top-place-14), and it has not been taken through the tree, routed or
+signed off in this form. The last
 routed and signed-off top is the one before the change (top-route-2,
 top-signoff-2). Release 1.0 has not been made.
 
@@ -32,14 +34,14 @@ top-signoff-2). Release 1.0 has not been made.
 Figures name the run that made them; run records are in `runs/`. The
 builds: despreader-route-8 at commit b9d6c1b (despreader-route-7 at
 9aa3a80 with the constraints of 83288df); the top's placement top-place-13 and tree stage top-grt-6 at
-90ffedc; top-route-2 (the top before the control unit's change) at
+90ffedc; its placement top-place-14 at 3beb361; top-route-2 (the top before the control unit's change) at
 06c0d14.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass (DRC and LVS among them); slack open, hold -0.022 ns in shift at fast on one synchronizer input | despreader-route-8, b9d6c1b |
 | Top sign-off | `SIGNOFF PASS` | not run on the present RTL; `SIGNOFF OPEN` on the top before the control unit's change | top-signoff-2, 06c0d14 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.762 ns (sign-off, despreader-route-8); top -2.605 ns after placement with ideal clocks, behind the entry table's read port | despreader-route-7, top-place-13 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.762 ns (sign-off, despreader-route-8); top +0.094 ns after placement with ideal clocks | despreader-route-7, top-place-14 |
 | Hold at slow, typical and fast, both modes, flat | met | partition: func met at every corner, shift -0.022 ns at fast on one endpoint (sign-off); top not routed | despreader-route-8 |
 | Hold buffers under 10% of standard-cell area | per level and total | partition 1.12%, top 2.27%, 1.42% in total, on the builds before the control unit's change | checks-5 |
 | Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 1.937 ns mean at slow, routed; top 2.966 ns mean, 4.120 ns latest at the tree stage on the calibrated model (missed), partitions' pins at 2.25 to 2.47 ns | despreader-route-7, top-grt-6 |
