@@ -147,6 +147,7 @@ module vsr_tb;
     );
 
     // Failure reporting
+    string run_name = "workload";
     string test_name = "workload";
     int error_count = 0;
 
@@ -157,9 +158,11 @@ module vsr_tb;
         end
     endfunction
 
+    // The process runs on to its next wait after $finish, so the count keeps a later verdict failing
     task automatic abort_run(string message);
+        error_count++;
         $display("[%0d ns] ERROR %s", longint'($realtime), message);
-        $display("BENCH FAIL %s: %0d errors before the run stopped", test_name, error_count + 1);
+        $display("BENCH FAIL %s: %0d errors before the run stopped", test_name, error_count);
         $finish;
     endtask
 
@@ -1500,8 +1503,8 @@ module vsr_tb;
         end
     endtask
 
-    task automatic finish_run();
-        check_all_done("end of run");
+    task automatic close_test();
+        check_all_done("end of test");
         for (int p = 0; p < 4; p++) begin
             while (deferred_data[p].size() > 0) begin
                 fail($sformatf("ring %0d entry %0d names index %0d, which no ACCEPT reported", p,
@@ -1516,12 +1519,52 @@ module vsr_tb;
         $display("%s: %0d outbound packets (%0d RESTART, %0d ACCEPT, %0d FINISH, %0d RING, %0d CANCEL_DONE, %0d EXPIRED), %0d samples dropped in reset",
                  test_name, out_packets, restart_count, accept_count, finish_count, ring_packet_count,
                  cancel_done_count, expired_count, smp_dropped);
+    endtask
+
+    task automatic finish_run();
+        close_test();
         if (error_count == 0) begin
             $display("BENCH PASS");
         end else begin
-            $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+            $display("BENCH FAIL %s: %0d errors", run_name, error_count);
         end
         $finish;
+    endtask
+
+    // Assert every reset and forget the previous test of the run, whose packets the reset ends
+    task automatic reset_bench();
+        assert_core();
+        assert_smp();
+        rst_dec_n = 1'b0;
+        smp_release_time = -1.0;
+        in_queue.delete();
+        in_tag.delete();
+        burst_sent_order.delete();
+        clear_rings();
+        for (int p = 0; p < 4; p++) begin
+            forced_results[p].delete();
+            forced_done[p] = 1'b0;
+        end
+        for (int k = 0; k < MAX_CANCELS; k++) begin
+            lag_word_high[k] = 0;
+        end
+        epoch++;
+        inst_total = 0;
+        cancel_count = 0;
+        read_outstanding = 1'b0;
+        read_done = 1'b0;
+        restart_pending = 1'b0;
+        measure_on = 1'b0;
+        measure_sets = 0;
+        lag_words = 0;
+        out_packets = 0;
+        restart_count = 0;
+        accept_count = 0;
+        finish_count = 0;
+        expired_count = 0;
+        cancel_done_count = 0;
+        ring_packet_count = 0;
+        smp_dropped = 0;
     endtask
 
     // Throughput measurement from RING reports
@@ -1558,11 +1601,68 @@ module vsr_tb;
     `include "vsr_tb_runs.svh"
     `include "vsr_tb_control_runs.svh"
 
-    // Run selection
+    // Load a test's vectors
+    task automatic load_vectors(string name);
+        string path = {"tests/cases/", vector_file(name), ".hex"};
+        for (int w = 0; w < VECTOR_WORDS; w++) begin
+            vector[w] = 32'd0;
+        end
+        $readmemh(path, vector);
+        if (vector[0] !== 32'h56535254) begin
+            abort_run($sformatf("cannot read %s", path));
+        end
+        sample_total = int'(vector[1]);
+        sample_base = int'(vector[2]);
+        burst_total = int'(vector[3]);
+        burst_base = int'(vector[4]);
+        cancel_total = int'(vector[5]);
+        cancel_base = int'(vector[6]);
+        soft_base = int'(vector[7]);
+        encoded_base = int'(vector[9]);
+        progress($sformatf("%s: %0d samples, %0d bursts, %0d cancels, clk_core %0.3f ns", path, sample_total,
+                           burst_total, cancel_total, 2.0 * core_half));
+    endtask
+
+    task automatic run_test(string name);
+        case (name)
+            "workload": run_workload();
+            "realtime": run_realtime();
+            "idle": run_idle();
+            "reset_core": run_reset_core();
+            "reset_smp": run_reset_smp();
+            "reset_dec": run_reset_dec();
+            "reset_all": run_reset_all();
+            "errors_table": run_errors_table();
+            "errors_cancel": run_errors_cancel();
+            "errors_link": run_errors_link();
+            "cancels": run_cancels();
+            "aging": run_aging();
+            "dispatch_once": run_dispatch_once();
+            "drop_stream": run_drop_stream();
+            "random_start": run_random_start();
+            "drop_race": run_drop_race();
+            "core_release": run_core_release();
+            default: abort_run($sformatf("unknown test '%s' in %s", name, run_name));
+        endcase
+    endtask
+
+    // Split a run's tests at each '+'
+    function automatic void split_tests(string names, ref string tests [$]);
+        int first = 0;
+        for (int i = 0; i <= names.len(); i++) begin
+            if (i == names.len() || names[i] == "+") begin
+                tests.push_back(names.substr(first, i - 1));
+                first = i + 1;
+            end
+        end
+    endfunction
+
+    // Run selection. A run of several tests (+test=random_start+reset_core) takes them in order, each from a full
+    // reset and with its own vectors, so only the first starts from the simulator's initial values.
     initial begin
         realtime period = 8.333;
-        string path;
-        if ($value$plusargs("test=%s", test_name)) begin
+        string tests [$];
+        if ($value$plusargs("test=%s", run_name)) begin
         end
         verbose = $test$plusargs("verbose");
         if ($value$plusargs("period_ns=%f", period)) begin
@@ -1585,50 +1685,16 @@ module vsr_tb;
             lag_word_high[k] = 0;
         end
 
-        // Load the run's vectors
-        path = {"tests/cases/", vector_file(test_name), ".hex"};
-        for (int w = 0; w < VECTOR_WORDS; w++) begin
-            vector[w] = 32'd0;
-        end
-        $readmemh(path, vector);
-        if (vector[0] !== 32'h56535254) begin
-            $display("BENCH FAIL %s: cannot read %s", test_name, path);
-            $finish;
-        end
-        sample_total = int'(vector[1]);
-        sample_base = int'(vector[2]);
-        burst_total = int'(vector[3]);
-        burst_base = int'(vector[4]);
-        cancel_total = int'(vector[5]);
-        cancel_base = int'(vector[6]);
-        soft_base = int'(vector[7]);
-        encoded_base = int'(vector[9]);
-        progress($sformatf("%s: %0d samples, %0d bursts, %0d cancels, clk_core %0.3f ns", path, sample_total,
-                           burst_total, cancel_total, period));
-
-        case (test_name)
-            "workload": run_workload();
-            "realtime": run_realtime();
-            "idle": run_idle();
-            "reset_core": run_reset_core();
-            "reset_smp": run_reset_smp();
-            "reset_dec": run_reset_dec();
-            "reset_all": run_reset_all();
-            "errors_table": run_errors_table();
-            "errors_cancel": run_errors_cancel();
-            "errors_link": run_errors_link();
-            "cancels": run_cancels();
-            "aging": run_aging();
-            "dispatch_once": run_dispatch_once();
-            "drop_stream": run_drop_stream();
-            "random_start": run_random_start();
-            "drop_race": run_drop_race();
-            "core_release": run_core_release();
-            default: begin
-                $display("BENCH FAIL unknown test %s", test_name);
-                $finish;
+        split_tests(run_name, tests);
+        foreach (tests[t]) begin
+            if (t > 0) begin
+                close_test();
+                reset_bench();
             end
-        endcase
+            test_name = tests[t];
+            load_vectors(test_name);
+            run_test(test_name);
+        end
         finish_run();
     end
 
