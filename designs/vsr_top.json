@@ -99,22 +99,27 @@
       "tests/cases/resets.hex",
       "tests/cases/workload.hex",
       "tests/cases/cancels.hex",
-      "tests/cases/aging.hex"
+      "tests/cases/aging.hex",
+      "tests/cases/random_start.hex",
+      "tests/cases/dispatch_once.hex",
+      "tests/cases/drop_stream.hex",
+      "tests/cases/drop_race.hex",
+      "tests/cases/core_release.hex"
     ],
-    "seconds": 20,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=realtime",
       "+test=idle",
-      "+test=reset_core",
-      "+test=reset_smp",
-      "+test=reset_dec",
-      "+test=reset_all",
-      "+test=errors_table",
-      "+test=errors_cancel",
-      "+test=errors_link",
-      "+test=cancels",
-      "+test=aging"
+      "+test=random_start+reset_core+core_release +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random_start+reset_smp +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=random_start+reset_dec +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=random_start+reset_all +verilator+rand+reset+2 +verilator+seed+17",
+      "+test=random_start+errors_table +verilator+rand+reset+2 +verilator+seed+19",
+      "+test=random_start+errors_cancel +verilator+rand+reset+2 +verilator+seed+20",
+      "+test=random_start+errors_link+drop_stream +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=random_start+cancels+dispatch_once +verilator+rand+reset+2 +verilator+seed+39",
+      "+test=aging+drop_race"
     ],
     "timescale": "1ns/1ps"
   },

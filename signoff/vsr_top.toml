@@ -26,30 +26,6 @@ sdc = ["constraints/vsr_top.shift.sdc"]
 [power]
 workload = "test=realtime"
 
-# The control unit's runs are a second entry of the same bench, because the twelve runs of the design's bench list
-# are taken. The random starts fill every register and memory with random values while the resets are low from time 0.
-# A seed gives another start in each build (plain, coverage, mutants), so the seeds are ones that let a packet out
-# before any command in at least one of the three builds of commit c3363ec.
-[[extra_bench]]
-top = "vsr_tb"
-files = ["tb/vsr_tb.sv"]
-inc = ["tb"]
-timescale = "1ns/1ps"
-plusargs = [
-    "+test=dispatch_once",
-    "+test=drop_stream",
-    "+test=drop_race",
-    "+test=core_release",
-    "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
-    "+test=random_start +verilator+rand+reset+2 +verilator+seed+9",
-    "+test=random_start +verilator+rand+reset+2 +verilator+seed+14",
-    "+test=random_start +verilator+rand+reset+2 +verilator+seed+17",
-    "+test=random_start +verilator+rand+reset+2 +verilator+seed+19",
-    "+test=random_start +verilator+rand+reset+2 +verilator+seed+20",
-    "+test=random_start +verilator+rand+reset+2 +verilator+seed+21",
-    "+test=random_start +verilator+rand+reset+2 +verilator+seed+39",
-]
-
 [[timing.port]]
 name = "smp_*"
 modes = ["shift"]
