@@ -130,10 +130,10 @@ Review of the control unit's restructuring
 ------------------------------------------
 
 The cases were first run in a testbench of the control unit alone, with
-the partitions and the link modelled around it. The project's bench now
-has a run for each, listed among the extra runs of the top's sign-off
-configuration, which coverage and mutants run. Each failed on the RTL
-before its fix (commit c3363ec).
+the partitions and the link modelled around it. The design's bench now
+has a test for each, run inside the twelve runs of its list
+(specification, Testbench runs), so the bench, coverage and mutant checks
+all run them. Each failed on the RTL before its fix (commit c3363ec).
 
 .. list-table::
    :header-rows: 1

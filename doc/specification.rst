@@ -459,12 +459,7 @@ cycles while no other user holds the table.
 Testbench runs
 ~~~~~~~~~~~~~~
 
-The races of the control unit have testbench runs of their own, listed
-under ``[[extra_bench]]`` in ``signoff/vsr_top.toml`` because the design's
-bench list already holds the twelve runs that sign-off allows. Sign-off's
-bench check runs only that list, so these runs are judged by the coverage
-and mutant checks, which need every run to pass with no mutant on, and
-they do not count at a release. Their vectors come from
+The races of the control unit have tests of their own, with vectors from
 ``tests/cases/gen_cases.py``.
 
 Where a run bounds a report latency, the bound is twice the latency that
@@ -474,7 +469,7 @@ the read port in at most every other cycle, so a report must run at no
 less than half its quiet speed.
 
 ================= ==================================== ====================================
-Run               Case                                 Passes when
+Test              Case                                 Passes when
 ================= ==================================== ====================================
 ``dispatch_once`` With ``CONTROL`` at 0, two           entry 0's symbol enters the ring
                   one-symbol bursts take entries 0     once, and each burst has one
@@ -511,8 +506,44 @@ after it, unlike the ``aging`` run, so the ``FINISH`` is staged in the
 first cycles of the ``DROP``, and it catches a lost hold comparison in
 the egress.
 ``core_release`` catches a sample writer that keeps a word whose first
-sample was taken in a core reset. Four mutants of the top survive every
-run, and none of them can be seen at the ports in functional operation.
+sample was taken in a core reset.
+
+Sign-off allows twelve runs, so these tests share runs of the design's
+bench with the tests of the units that they exercise. A run of several
+tests (``+test=random_start+reset_core+core_release``) takes them in
+order. Each test after the first starts with all three resets asserted
+and with its own vectors, so only the first test of a run sees the
+simulator's initial values.
+
+========================================== ===========
+Run (``+test=``)                           Random start
+========================================== ===========
+``workload``                               no
+``realtime``                               no
+``idle``                                   no
+``random_start+reset_core+core_release``   seed 5
+``random_start+reset_smp``                 seed 9
+``random_start+reset_dec``                 seed 14
+``random_start+reset_all``                 seed 17
+``random_start+errors_table``              seed 19
+``random_start+errors_cancel``             seed 20
+``random_start+errors_link+drop_stream``   seed 21
+``random_start+cancels+dispatch_once``     seed 39
+``aging+drop_race``                        no
+========================================== ===========
+
+A random start (``+verilator+rand+reset+2 +verilator+seed+N``) fills every
+register, memory and testbench variable with values drawn from the seed,
+while every reset is low from time 0. The values depend on the build as
+well as on the seed. The eight seeds are those that let a packet out
+before any command in at least one of the plain, coverage and mutant
+builds of commit c3363ec, which had the fault of design review DR-21.
+
+With these runs the design's bench alone catches 26 of 30 mutants and 20
+of 20 in control logic, and covers 99.7% of the lines and 99.1% of the
+branches (``make bench-top`` at commit 887181d, run mutants-top-2). Four
+mutants of the top survive every run, and none of them can be seen at the
+ports in functional operation.
 
 ==================================== ========================================================
 Survivor                             Reason

@@ -49,7 +49,7 @@ builds: despreader-route-8 at commit b9d6c1b (despreader-route-7 at
 | Channels between partitions | at most 40 um | 39.84 um, all three | top-place-11 |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top 0.25% before the change | despreader-route-7, top-signoff-2 |
 | Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-7, `make bench-top` at the merge of the bench runs |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; the top's coverage and mutant checks pass with its extra runs | `make ci` |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; the top's own bench covers 99.7% of lines and 99.1% of branches and catches 26 of 30 mutants and 20 of 20 in control logic | `make bench-top` at 887181d (mutants-top-2) |
 | Top size | size check 42,000 logic cells | 38,959 logic cells | 90ffedc, `signoff run --only size` |
 | Partition size | `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12; the size check passes | despreader-route-7 |
 
