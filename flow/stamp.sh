@@ -11,9 +11,13 @@ for file in "$@"; do
     fi
 done
 
-# Hash names and contents together, with names inside the build folder taken from it, so that a level's folder can
-# move to another build folder and keep its stamps
-hash=$(for file in "$@"; do printf '%s\n' "${file#"${BUILD_ROOT:-build}"/}"; cat "$file"; done | sha256sum | cut -d' ' -f1)
+# Hash names and contents together, with names taken from the project root and then from the build folder, so that
+# a level's folder can move to another build folder or checkout and keep its stamps
+hash=$(for file in "$@"; do
+    name=${file#"${PROJECT_ROOT:-}"/}
+    printf '%s\n' "${name#"${BUILD_ROOT:-build}"/}"
+    cat "$file"
+done | sha256sum | cut -d' ' -f1)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$hash" ]; then
     mkdir -p "$(dirname "$stamp")"
     echo "$hash" > "$stamp"
