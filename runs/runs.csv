@@ -45,3 +45,7 @@ top-place-13,2026-12-24,placement,-2.605,-453.214,-1.472,not run,not run,912259
 top-grt-6,2026-12-24,global route,-4.907,-721.645,-0.439,0 in the whole route,not run,1070324
 despreader-route-8,2026-12-24,sign-off,0.762,0.000,-0.022,0,0,805931
 top-place-14,2026-12-24,placement,0.094,0.000,-2.004,not run,not run,888840
+top-grt-7,2026-12-24,global route,-2.218,-185.104,-0.346,0 in the whole route,not run,1083184
+top-place-15,2026-12-24,placement,-0.166,-0.791,-2.503,not run,not run,889974
+top-grt-8,2026-12-24,global route,-0.242,-4.721,-0.028,0 in the whole route,not run,1041228
+despreader-route-9,2026-12-24,sign-off,0.782,0.000,0.019,0,0,807579
