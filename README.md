@@ -13,51 +13,47 @@ and the review of the plan in `doc/design_review.rst`.
 
 ![Top level routed, run top-route-2: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) in the channel between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route2.png)
 
-The partition is routed and ends `SIGNOFF OPEN`: 28 checks pass and one
-hold path of shift mode is 22 ps short, which stays open in
-`signoff/pending` (despreader-route-8; despreader-route-7 before it missed
-func hold by 8 ps). The top's
-control unit was restructured after the RTL freeze for size and idle
-power, then for timing, and fixed after its review. The top synthesized
-to 38,959 logic cells (the size check passes) and was placed and taken
-through its clock tree on a calibrated wire model, but it missed setup by
-2.6 ns after placement, behind the control unit's table read port, and by
-4.9 ns at global route, which has no overflow (top-grt-6). With the read
-port's pipeline stage it meets setup after placement with ideal clocks
-(top-place-14), and it has not been taken through the tree, routed or
-signed off in this form. The last
-routed and signed-off top is the one before the change (top-route-2,
-top-signoff-2). Release 1.0 has not been made.
+The partition signs off: `SIGNOFF PASS` with 29 checks, DRC and LVS
+among them (despreader-route-9). The top's control unit was restructured
+after the RTL freeze for size and idle power, then for timing, fixed after
+its review, and given a pipeline stage on its entry table's read port. The
+top synthesizes to 38,645 logic cells (the size check passes) and reaches
+global route with no overflow and setup 0.242 ns short at the slow corner
+(top-grt-8), against 4.9 ns before the read port stage and the
+setup-keeping hold repair (top-grt-6). It is being routed in detail. The
+last routed and signed-off top is the one before the control unit's change
+(top-route-2, top-signoff-2). Release 1.0 has not been made.
 
 ## Targets and results
 
 Figures name the run that made them; run records are in `runs/`. The
-builds: despreader-route-8 at commit b9d6c1b (despreader-route-7 at
-9aa3a80 with the constraints of 83288df); the top's placement top-place-13 and tree stage top-grt-6 at
-90ffedc; its placement top-place-14 at 3beb361; top-route-2 (the top before the control unit's change) at
-06c0d14.
+builds: despreader-route-9 at commit 1f383ff; the top's placement
+top-place-15 and global route top-grt-8 at d5fcb31 (top-place-14 at
+3beb361 with the flow of eae6232); top-grt-6 at 90ffedc; top-route-2 (the
+top before the control unit's change) at 06c0d14.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass (DRC and LVS among them); slack open, hold -0.022 ns in shift at fast on one synchronizer input | despreader-route-8, b9d6c1b |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | despreader-route-9, 1f383ff |
 | Top sign-off | `SIGNOFF PASS` | not run on the present RTL; `SIGNOFF OPEN` on the top before the control unit's change | top-signoff-2, 06c0d14 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.762 ns (sign-off, despreader-route-8); top +0.094 ns after placement with ideal clocks | despreader-route-7, top-place-14 |
-| Hold at slow, typical and fast, both modes, flat | met | partition: func met at every corner, shift -0.022 ns at fast on one endpoint (sign-off); top not routed | despreader-route-8 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition 1.12%, top 2.27%, 1.42% in total, on the builds before the control unit's change | checks-5 |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 1.937 ns mean at slow, routed; top 2.966 ns mean, 4.120 ns latest at the tree stage on the calibrated model (missed), partitions' pins at 2.25 to 2.47 ns | despreader-route-7, top-grt-6 |
-| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.566 ns; top 1.880 ns at the tree stage (missed); flat not measured on the present top | despreader-route-7, top-grt-6 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.782 ns (sign-off); top -0.242 ns at global route, from partition 3's boundary registers clocked 1.45 ns after the ingress | despreader-route-9, top-grt-8 |
+| Hold at slow, typical and fast, both modes, flat | met | partition met in both modes at every corner, worst +0.019 ns in shift at fast (sign-off); top -0.028 ns at fast at global route on partition 1's `dec1_sym_rd_data` outputs; flat not run on the present top | despreader-route-9, top-grt-8 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition about 6.4% (3,173 delay cells of 16.3 um2 in 807,579 um2, counted from the database, `make hold-area` not run); top and total not measured on the present builds (1.42% in total before the control unit's change, checks-5) | despreader-route-9 |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.025 ns mean, 2.343 ns latest at slow, routed; top 3.072 ns mean, 3.626 ns latest at the tree stage (missed), 3.953 ns latest at global route | despreader-route-9, top-grt-8 |
+| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.580 ns; top 1.361 ns at the tree stage and 1.642 ns at global route (missed); flat not measured on the present top | despreader-route-9, top-grt-8 |
 | Idle power | at most 15% of full load | 23.4% in total before the control unit's change (missed); the change leaves 847 free-running registers at the top of 4,819 before, not yet measured as power | checks-5, top-place-11 |
 | Starting utilization | 53% partition, 52% top | 53.2% partition; top 43.7% (missed: the partitions' row sets the outline; (643,123 + 1,294,000) um2 of cells and SRAMs over 10,242,709 - 5,806,457 um2) | despreader-place-3, top-place-11 |
 | Channels between partitions | at most 40 um | 39.84 um, all three | top-place-11 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top 0.25% before the change | despreader-route-7, top-signoff-2 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top 0.25% before the change | despreader-route-9, top-signoff-2 |
 | Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-7, `make bench-top` at the merge of the bench runs |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; the top's own bench covers 99.7% of lines and 99.1% of branches and catches 26 of 30 mutants and 20 of 20 in control logic | `make bench-top` at 887181d (mutants-top-2) |
-| Top size | size check 42,000 logic cells | 38,959 logic cells | 90ffedc, `signoff run --only size` |
+| Top size | size check 42,000 logic cells | 38,645 logic cells, 43,006 synthesized cells | top-place-15's netlist, `signoff run --only size` |
 | Partition size | `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12; the size check passes | despreader-route-7 |
 
 ## Status
 
-Closed: the RTL of both levels at full size, the reference model, the
+Closed: the partition's sign-off (despreader-route-9), the RTL of both
+levels at full size, the reference model, the
 self-checking testbench with its reset and control-unit runs, the
 constraints of both modes, the flow from synthesis to GDS, the hand-off
 views and their checks (`make handoff`, handoff-1), and the wire model's
@@ -67,17 +63,14 @@ to 0.97 ns to within 0.16 ns.
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- the partition's sign-off: 22 ps of shift-mode hold on one synchronizer
-  input, which the flow's func-only hold repair does not see
-  (despreader-route-8); its delay cells take about 6.2% of its cell area;
-- the top's setup: the control unit's table read port, a 256-way
-  multiplexer of about 6 ns after placement, is the next RTL change
-  (top-place-12, top-place-13);
-- the top's clock tree: register insertion 4.1 ns latest and 1.9 ns spread
-  at the tree stage against 3.0 and 0.8 ns, the partitions' pins 2.1 to
-  2.5 ns from the port because of the 2.8 mm trunk, and with the
-  partitions' own 1.9 ns the flat spread cannot meet 0.8 ns (specification,
-  Clock plan; top-cts-7);
+- the top's detailed route and sign-off on the present RTL; setup is
+  0.242 ns short and hold 0.028 ns short at global route (top-grt-8);
+- the top's clock tree: register insertion 3.6 ns latest and 1.36 ns
+  spread at the tree stage against 3.0 and 0.8 ns, with the gated boundary
+  registers and control-unit groups a gate and a buffer after the free
+  registers; the partitions' pins at 2.0 to 2.2 ns from the port, so that
+  with the partitions' own 2.0 ns the flat spread cannot meet 0.8 ns
+  (specification, Clock plan; top-grt-8);
 - no repair has run on the top's routed wires: the ECO stage's repairs
   still lack parasitics for the nets they add (top-route-2);
 - idle power on the routed levels after the control unit's change;
