@@ -683,13 +683,18 @@ delayed to the same mean. The whole register tree is delayed at its root
 to a mean of 2.8 ns, 0.2 ns inside the level's limit.
 
 The flat skew follows from these figures. The partitions' registers sit
-at their pin plus the partition's own insertion, about 2.3 + 1.94 ns
-(top-grt-6, despreader-route-7), against the top's registers near 2.8 ns,
-so the flat spread is at least 1.4 ns against the 0.8 ns limit, and the boundary paths from the partitions
-need hold repair. Closing it needs the partition's insertion nearer 1.3 ns
-or the trunk faster, for example on TopMetal1, whose resistance is a
-fiftieth of Metal5's. The latest figures of each level stand in the run
-records (despreader-route-7, top-cts-7) and in ``signoff/pending``.
+at their pin plus the partition's own insertion, about 2.1 + 2.03 ns
+(top-grt-8, despreader-route-9), against the top's registers at 2.3 to
+3.6 ns, so the flat spread is at least 1.4 ns against the 0.8 ns limit,
+and the boundary paths from the partitions need hold repair. Within the
+top, the registers behind the partitions' gates and the control unit's
+write-enable gates clock 0.6 to 1.0 ns after the free registers, which
+puts the top's own spread at 1.36 ns at the tree stage. Closing it needs
+the partition's insertion nearer 1.3 ns or the trunk faster, for example
+on TopMetal1, whose resistance is a fiftieth of Metal5's, and the gated
+groups balanced against the free registers inside the level's 3.0 ns. The
+latest figures of each level stand in the run records (despreader-route-9,
+top-grt-7) and in ``signoff/pending``.
 
 The SRAM clocks run early so that the 6.4 ns bank access at the slow
 corner keeps its margin and most of the SRAMs' input hold (up to 1.05 ns

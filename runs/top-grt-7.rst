@@ -93,3 +93,18 @@ not run on either database. In top-grt-7 the register spread grew from
 1.67 to 3.08 ns between the tree stage and global route, with the latest
 register at 5.248 ns on the global route's parasitics, where the placement
 estimate on the same database read 4.07 ns; the cause was not found.
+
+The root muxes do not stay beside their ports. A probe of the tree stage
+on top-grt-8's placement (the first part of ``flow/cts.tcl`` with the
+muxes' places printed) shows them moved by the tree builder itself::
+
+    PROBE moved u_clock_reset/u_core_mux/u_cell 2280 2264
+    PROBE moved u_clock_reset/u_dec_mux/u_cell 2279 11
+    PROBE tree u_clock_reset/u_core_mux/u_cell 2158 1803
+    PROBE tree u_clock_reset/u_dec_mux/u_cell 1741 792
+
+The port's driver (``sg13g2_buf_2`` by the constraints) then drives 480 um
+to the core clock mux, and port and mux take 0.81 ns of the 2.0 to 2.2 ns
+to the partitions' pins. Holding the muxes in place through
+``clock_tree_synthesis`` is the next change of the tree stage; it was not
+made on this build, which is being routed as it is.
