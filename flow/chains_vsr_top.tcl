@@ -108,6 +108,19 @@ proc link_segment {previous flops} {
     return $previous
 }
 
+# Move the last flop that is no synchronizer's first stage to the segment's end. A first stage at the end would
+# feed a lockup latch or the scan output, which then captures a metastable value: u_dec_reset's first stage ended the
+# decoder flops' segment and fed scan_lockup_6 in top-route-3, which sign-off's crossing check rejects.
+proc synchronizer_inside {ordered} {
+    for {set position [expr {[llength $ordered] - 1}]} {$position >= 0} {incr position -1} {
+        set inst [lindex $ordered $position]
+        if {![string match *stage1* [$inst getName]]} {
+            return [concat [lreplace $ordered $position $position] [list $inst]]
+        }
+    }
+    return $ordered
+}
+
 # Build chain k from the top segments ahead of the partition and behind it, each a list of flops of one clock
 proc build_chain {index heads tails} {
     global block
@@ -120,7 +133,7 @@ proc build_chain {index heads tails} {
             set previous [lockup $previous [clock_net_of $last] {*}[location $last]]
             incr length
         }
-        set ordered [serpentine $segment [dbu 60.0]]
+        set ordered [synchronizer_inside [serpentine $segment [dbu 60.0]]]
         set previous [link_segment $previous $ordered]
         set last [lindex $ordered end]
         incr length [llength $segment]
@@ -151,8 +164,7 @@ proc build_chain {index heads tails} {
     set previous [lockup $previous [[$partition findITerm $clock_pin] getNet] [$box xMin] [$box yMax]]
     incr length
 
-    # Come back through top flops, so that a whole cycle reaches the scan output. A synchronizer's first stage never
-    # ends the chain, where the tester would capture a metastable value.
+    # Come back through top flops, so that a whole cycle reaches the scan output
     set last ""
     foreach segment $tails {
         if {[llength $segment] == 0} continue
@@ -160,14 +172,7 @@ proc build_chain {index heads tails} {
             set previous [lockup $previous [clock_net_of $last] {*}[location $last]]
             incr length
         }
-        set ordered [serpentine $segment [dbu 60.0]]
-        for {set position [expr {[llength $ordered] - 1}]} {$position >= 0} {incr position -1} {
-            set inst [lindex $ordered $position]
-            if {![string match *stage1* [$inst getName]]} {
-                set ordered [concat [lreplace $ordered $position $position] [list $inst]]
-                break
-            }
-        }
+        set ordered [synchronizer_inside [serpentine $segment [dbu 60.0]]]
         set previous [link_segment $previous $ordered]
         set last [lindex $ordered end]
         incr length [llength $segment]
