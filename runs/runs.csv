@@ -49,3 +49,4 @@ top-grt-7,2026-12-24,global route,-2.218,-185.104,-0.346,0 in the whole route,no
 top-place-15,2026-12-24,placement,-0.166,-0.791,-2.503,not run,not run,889974
 top-grt-8,2026-12-24,global route,-0.242,-4.721,-0.028,0 in the whole route,not run,1041228
 despreader-route-9,2026-12-24,sign-off,0.782,0.000,0.019,0,0,807579
+top-route-3,2026-12-25,sign-off,-1.007,-34.9,-0.658,0,0,1044652

@@ -11,40 +11,40 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `doc/interface.rst`, what chip integration needs in `doc/integration.rst`,
 and the review of the plan in `doc/design_review.rst`.
 
-![Top level routed, run top-route-2: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) in the channel between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route2.png)
+![Top level routed, run top-route-3: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route3.png)
 
 The partition signs off: `SIGNOFF PASS` with 29 checks, DRC and LVS
 among them (despreader-route-9). The top's control unit was restructured
 after the RTL freeze for size and idle power, then for timing, fixed after
 its review, and given a pipeline stage on its entry table's read port. The
-top synthesizes to 38,645 logic cells (the size check passes) and reaches
-global route with no overflow and setup 0.242 ns short at the slow corner
-(top-grt-8), against 4.9 ns before the read port stage and the
-setup-keeping hold repair (top-grt-6). It is being routed in detail. The
-last routed and signed-off top is the one before the control unit's change
-(top-route-2, top-signoff-2). Release 1.0 has not been made.
+top synthesizes to 38,645 logic cells (the size check passes), is routed
+with DRC and LVS clean, and ends `SIGNOFF OPEN` (top-route-3): setup
+misses by 1.007 ns on 128 endpoints, the decoder inputs miss shift hold by
+up to 0.658 ns, two nets break the antenna rule and one scan chain ends a
+segment on a synchronizer's first stage. Each miss, with its cause, stands
+in `signoff/pending` and in the run record. Release 1.0 has not been made.
 
 ## Targets and results
 
 Figures name the run that made them; run records are in `runs/`. The
 builds: despreader-route-9 at commit 1f383ff; the top's placement
-top-place-15 and global route top-grt-8 at d5fcb31 (top-place-14 at
-3beb361 with the flow of eae6232); top-grt-6 at 90ffedc; top-route-2 (the
-top before the control unit's change) at 06c0d14.
+top-place-15, global route top-grt-8 and routed top-route-3 at d5fcb31
+(top-place-14 at 3beb361 with the flow of eae6232); top-signoff-2 (the top
+before the control unit's change) at 06c0d14.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | despreader-route-9, 1f383ff |
-| Top sign-off | `SIGNOFF PASS` | not run on the present RTL; `SIGNOFF OPEN` on the top before the control unit's change | top-signoff-2, 06c0d14 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.782 ns (sign-off); top -0.242 ns at global route, from partition 3's boundary registers clocked 1.45 ns after the ingress | despreader-route-9, top-grt-8 |
-| Hold at slow, typical and fast, both modes, flat | met | partition met in both modes at every corner, worst +0.019 ns in shift at fast (sign-off); top -0.028 ns at fast at global route on partition 1's `dec1_sym_rd_data` outputs; flat not run on the present top | despreader-route-9, top-grt-8 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition about 6.4% (3,173 delay cells of 16.3 um2 in 807,579 um2, counted from the database, `make hold-area` not run); top and total not measured on the present builds (1.42% in total before the control unit's change, checks-5) | despreader-route-9 |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.025 ns mean, 2.343 ns latest at slow, routed; top 3.072 ns mean, 3.626 ns latest at the tree stage (missed), 3.953 ns latest at global route | despreader-route-9, top-grt-8 |
-| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.580 ns; top 1.361 ns at the tree stage and 1.642 ns at global route (missed); flat not measured on the present top | despreader-route-9, top-grt-8 |
-| Idle power | at most 15% of full load | 23.4% in total before the control unit's change (missed); the change leaves 847 free-running registers at the top of 4,819 before, not yet measured as power | checks-5, top-place-11 |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 25 checks pass (DRC, LVS, IR drop, gate-level simulation and mutants among them); crossings, antenna, slack, clocks and electrical open | top-route-3, d5fcb31 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.782 ns (sign-off); top -1.007 ns on 128 endpoints (sign-off), through weak drivers on long wires with no repair on the routed wires | despreader-route-9, top-route-3 |
+| Hold at slow, typical and fast, both modes, flat | met | partition met in both modes at every corner, worst +0.019 ns (sign-off); top -0.024 ns in func on 2 endpoints and -0.658 ns in shift on 137 decoder inputs (sign-off); flat -0.024 ns in func and -0.455 ns in shift at slow | despreader-route-9, top-route-3, checks-6 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 6.41%, top 2.07%, 5.35% in total with four partitions | checks-6 (despreader-route-9, top-route-3) |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.025 ns mean, 2.343 ns latest; top 3.073 ns mean, 3.554 ns latest (missed); flat 4.186 ns latest | checks-6 (despreader-route-9, top-route-3) |
+| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.580 ns; top 1.300 ns; flat 1.843 ns at slow (missed) | checks-6 |
+| Idle power | at most 15% of full load | 11.8% in total (27.2 of 230.6 mW); partition 5.9%, the top level alone 32.9% | checks-6 |
 | Starting utilization | 53% partition, 52% top | 53.2% partition; top 43.7% (missed: the partitions' row sets the outline; (643,123 + 1,294,000) um2 of cells and SRAMs over 10,242,709 - 5,806,457 um2) | despreader-place-3, top-place-11 |
 | Channels between partitions | at most 40 um | 39.84 um, all three | top-place-11 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition within 1.0% (sign-off `ir` passes); top 0.25% before the change | despreader-route-9, top-signoff-2 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | sign-off `ir` passes at both levels | despreader-route-9, top-route-3 |
 | Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-7, `make bench-top` at the merge of the bench runs |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; the top's own bench covers 99.7% of lines and 99.1% of branches and catches 26 of 30 mutants and 20 of 20 in control logic | `make bench-top` at 887181d (mutants-top-2) |
 | Top size | size check 42,000 logic cells | 38,645 logic cells, 43,006 synthesized cells | top-place-15's netlist, `signoff run --only size` |
@@ -63,17 +63,27 @@ to 0.97 ns to within 0.16 ns.
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- the top's detailed route and sign-off on the present RTL; setup is
-  0.242 ns short and hold 0.028 ns short at global route (top-grt-8);
-- the top's clock tree: register insertion 3.6 ns latest and 1.36 ns
-  spread at the tree stage against 3.0 and 0.8 ns, with the gated boundary
-  registers and control-unit groups a gate and a buffer after the free
-  registers; the partitions' pins at 2.0 to 2.2 ns from the port, so that
+- the top's sign-off (top-route-3): setup -1.007 ns on 128 endpoints with
+  no repair on the routed wires; shift hold on the decoder inputs, whose
+  nets carry no cell and also fail the port-buffer rule; two antenna nets;
+  one scan segment ending on a synchronizer's first stage (fixed in the
+  chain script, not yet rebuilt); the core clock's port skew and clock
+  slew at 28 boundary registers;
+- the top's clock tree: register insertion 3.55 ns latest and 1.30 ns
+  spread against 3.0 and 0.8 ns, with the gated boundary registers and
+  control-unit groups a gate and a buffer after the free registers, and
+  the tree builder moving the root muxes off their ports (0.8 ns of port
+  and mux); the partitions' pins at 2.0 to 2.2 ns from the port, so that
   with the partitions' own 2.0 ns the flat spread cannot meet 0.8 ns
-  (specification, Clock plan; top-grt-8);
+  (specification, Clock plan; top-grt-8, top-route-3);
 - no repair has run on the top's routed wires: the ECO stage's repairs
-  still lack parasitics for the nets they add (top-route-2);
-- idle power on the routed levels after the control unit's change;
+  still lack parasitics for the nets they add (top-route-2), and it was
+  not run on top-route-3;
+- idle power of the top level alone, 32.9% of its full load, while the
+  total of 11.8% passes (checks-6);
+- flat timing: the top's misses, a flat spread of 1.843 ns, and shift hold
+  of -0.455 ns at partition 0's first chain flop reached from the top
+  (checks-6);
 - the top's starting utilization of 43.7% against 52%;
 - the top's hand-off timing view against flat timing (handoff-1).
 
