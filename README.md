@@ -85,7 +85,10 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   of -0.455 ns at partition 0's first chain flop reached from the top
   (checks-6);
 - the top's starting utilization of 43.7% against 52%;
-- the top's hand-off timing view against flat timing (handoff-1).
+- the top's hand-off timing view against flat timing (handoff-1), and
+  hand-off views of despreader-route-9 and top-route-3, which have not
+  been written: the scan chain fix (9c5992a) makes the top's build stale,
+  so `make handoff` rebuilds it from placement first.
 
 ## Using the repository
 
