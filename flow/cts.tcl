@@ -25,6 +25,7 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 *
 # The decoder clock enters at the south edge, next to its partition pins, but placement put its mux in the north band
 # with the other clock cells, so the chains to the pins ran 2.3 mm up and back down and the pins came out at 2.8 to
 # 3.5 ns (top-grt-4).
+set port_muxes {}
 if {[info exists ::env(CLOCK_MUX_AT_PORT)]} {
     foreach clock $::env(CLOCK_MUX_AT_PORT) {
         set port [[ord::get_db_block] findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
@@ -32,11 +33,17 @@ if {[info exists ::env(CLOCK_MUX_AT_PORT)]} {
             if {[$iterm isOutputSignal]} {
                 set box [$port getBBox]
                 [$iterm getInst] setLocation [$box xMin] [$box yMin]
+                lappend port_muxes [$iterm getInst]
                 puts "cts: [[$iterm getInst] getName] moved beside port [$port getName]"
             }
         }
     }
     detailed_placement
+}
+# The tree builder moves its roots' drivers: it put the core clock mux 480 um from its port and the decoder clock's
+# 780 um from its own, and the port and mux then took 0.81 ns (probe in top-grt-7). They are fixed while it runs.
+foreach mux $port_muxes {
+    $mux setPlacementStatus FIRM
 }
 
 # Take the SRAM and partition clock pins off their nets, so that the builder balances the registers alone. They
@@ -74,6 +81,11 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
     -repair_clock_nets {*}$tree_options
 if {[llength $gates] > 0} {
     delete_clock [get_clocks root_gate_*]
+}
+foreach mux $port_muxes {
+    puts [format "cts: %s at (%.1f, %.1f) um after the tree builder" [$mux getName] \
+        [microns [lindex [$mux getLocation] 0]] [microns [lindex [$mux getLocation] 1]]]
+    $mux setPlacementStatus PLACED
 }
 split_clock_fanout 8
 set ::clock_tree_built 1

@@ -51,7 +51,7 @@ set cells_before [cell_count]
 
 # Timing on the routed wires, extracted by flow/extract.tcl in a session of its own, since extraction here would
 # change the wires that the router goes on from (DRT-1010 on untouched nets)
-read_spef $::env(LEVEL_DIR)/8_route.spef
+read_corner_spefs $::env(LEVEL_DIR)/8_route.spef
 report_stage 9_eco_before
 
 # Repairs

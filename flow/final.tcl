@@ -35,7 +35,8 @@ write_spef $::env(LEVEL_DIR)/final.spef
 # the partition's setup read +2.547 ns and its fast hold -0.146 ns, on pin loads alone, and with it +0.685 ns and
 # +0.057 ns, near sign-off's +0.426 ns and +0.048 ns (despreader-route-4). A session with one corner and no
 # parasitics at all gives the same figures as one that only extracted (rc-calibration).
-read_spef $::env(LEVEL_DIR)/final.spef
+# Each corner reads it at its own capacitance scale, as sign-off does (flow/corner_rc.tcl).
+read_corner_spefs $::env(LEVEL_DIR)/final.spef
 report_stage final
 report_tree final
 report_macro_clocks

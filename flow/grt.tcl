@@ -85,7 +85,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/7_grt_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
+# A level may repair setup here to a margin (GRT_SETUP_MARGIN, in ns) for what detailed routing adds.
+set grt_setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 0.0}]
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_last_gasp
 # A decoder input reaches its partition's pin on a net without a cell, which place.tcl keeps untouched, so no hold
 # buffer can go on it. When such an endpoint is the worst, the resizer makes no repair at all: in top-grt-3 it stopped
 # at u_part3/dec_enc_wr_addr[5] with 343 endpoints failing and no buffer inserted. This session's hold repair therefore

@@ -1,5 +1,17 @@
 # Wire and via parasitics of the estimates
+# A level that sets RC_SCALE_ESTIMATES has every call below applied to each corner of the session with its
+# capacitance scaled as sign-off scales its extraction (flow/corner_rc.tcl), so that the slow corner's estimates
+# carry 12% more wire capacitance than nominal. A level without it gets the same figures at every corner, as before.
 
+source $::env(PROJECT_ROOT)/flow/corner_rc.tcl
+if {[info exists ::env(RC_SCALE_ESTIMATES)] && $::env(RC_SCALE_ESTIMATES)} {
+    foreach command {set_layer_rc set_wire_rc} {
+        if {[info commands ::corner_rc_real_$command] eq ""} {
+            rename ::$command ::corner_rc_real_$command
+            proc ::$command {args} "corner_rc_call ::corner_rc_real_$command {*}\$args"
+        }
+    }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Metal5 capacitance fitted to the extracted top

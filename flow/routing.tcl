@@ -13,12 +13,14 @@ proc routing_setup {} {
 }
 
 # Antennas that the detailed router left: up to three rounds of repair, each routed again, then the report. A stage
-# may name a command to run ahead of each route (prepare).
+# may name a command to run ahead of each route (prepare). A level may give the repair its own options in
+# ANTENNA_ROUND_ARGS; without them it repairs to the rule exactly.
 proc antenna_rounds {drc_report antenna_report {prepare {}}} {
     set rounds 0
+    set options [expr {[info exists ::env(ANTENNA_ROUND_ARGS)] ? $::env(ANTENNA_ROUND_ARGS) : {}}]
     while {[check_antennas] && $rounds < 3} {
         remove_fillers
-        repair_antennas
+        repair_antennas {*}$options
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         if {$prepare ne ""} {

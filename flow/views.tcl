@@ -29,7 +29,9 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 # extract_parasitics does not annotate the timer: views written straight after it carried no wire load, and put the
 # partition's clk_core insertion at 1.76 ns latest where its routed parasitics give 2.51 ns (despreader-route-4).
 write_spef $views/$::env(LEVEL)_$corner.spef
-read_spef $views/$::env(LEVEL)_$corner.spef
+# The view's corner reads it at that corner's capacitance scale, as sign-off does (flow/corner_rc.tcl).
+source $::env(PROJECT_ROOT)/flow/corner_rc.tcl
+read_corner_spefs $views/$::env(LEVEL)_$corner.spef
 
 # Leave source latency to the top
 set_clock_latency -source 0 [all_clocks]

@@ -20,9 +20,23 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.65
 
 # Partition clock latency at the slow corner, the registers' mean insertion from the partition's own tree report on
-# its extracted parasitics read back (despreader-route-8), which the placement stages take off the partitions' clock
-# pins and the tree stage counts for the top's decoder registers
-export BLOCK_CLOCK_LATENCY = clk_core 2.01 clk_dec 2.24
+# its extracted parasitics read back at the slow corner's capacitance scale (despreader-route-9, final stage rerun on
+# the routed database with flow/corner_rc.tcl), which the placement stages take off the partitions' clock pins and
+# the tree stage counts for the top's decoder registers
+export BLOCK_CLOCK_LATENCY = clk_core 2.11 clk_dec 2.30
 
 # Reset synchronizers whose outputs get a placed tree
 export RESET_TREE_SOURCES = u_clock_reset/u_core_reset u_clock_reset/u_smp_reset u_clock_reset/u_dec_reset
+
+# Estimates at each corner's capacitance scale (flow/rc.tcl). With one nominal figure for every corner, the flow's
+# final report read setup at -0.356 ns on top-route-3 where sign-off, which scales its slow corner's capacitance by
+# 1.12, read -1.007 ns on the same wires (runs/top-route-4).
+export RC_SCALE_ESTIMATES = 1
+
+# Setup margin of the repair on global-route parasitics: on top-route-3 the routed and extracted worst path read 0.11 ns
+# worse than the same path at global route (top-grt-8: -0.242 ns, top-route-3's final report: -0.356 ns).
+export GRT_SETUP_MARGIN = 0.1
+
+# Antenna rounds after detailed routing repair with margin: three rounds that repaired to the rule exactly left two
+# nets over it on top-route-3, a clock net at a ratio of 578 and an input at 397.
+export ANTENNA_ROUND_ARGS = -iterations 3 -ratio_margin 20

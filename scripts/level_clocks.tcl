@@ -55,8 +55,10 @@ if {$routed == $nets} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     file mkdir $::env(CLOCKS_OUT)
     write_spef $::env(CLOCKS_OUT)/$level.spef
-    read_spef $::env(CLOCKS_OUT)/$level.spef
-    puts "clocks: $level: [file tail $path], parasitics extracted from $routed routed nets at nominal RC for both corners"
+    # Each corner at sign-off's capacitance scale (flow/corner_rc.tcl)
+    source $::env(PROJECT_ROOT)/flow/corner_rc.tcl
+    read_corner_spefs $::env(CLOCKS_OUT)/$level.spef
+    puts "clocks: $level: [file tail $path], parasitics extracted from $routed routed nets, capacitance scaled by corner"
 } elseif {$routed == 0} {
     estimate_parasitics -placement
     puts "clocks: $level: [file tail $path] is not routed, parasitics estimated from placement"
