@@ -72,7 +72,7 @@ $(D)/route.stamp: $(D)/grt.stamp FORCE
 	@$(STAMP) $@ $< flow/drt.tcl flow/routing.tcl
 
 $(D)/eco.stamp: $(D)/route.stamp FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/routing.tcl flow/grt_layers.tcl
+	@$(STAMP) $@ $< flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/routing.tcl flow/grt_layers.tcl flow/eco_guard.py
 
 # The final database comes from the route stage, or with FINAL_SOURCE = 9_eco from the timing ECO on the routed
 # database. A level whose final database comes from the ECO stage counts that stage's inputs too.
@@ -131,6 +131,8 @@ $(D)/9_eco.odb: $(D)/eco.stamp $(D)/8_route.odb
 
 $(D)/final.odb: $(D)/final.stamp $(D)/$(FINAL_SOURCE).odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(D)/logs/final.log
+	$(if $(filter 9_eco,$(FINAL_SOURCE)),python3 flow/eco_guard.py $(D)/reports/9_eco_before.timing.txt \
+	    $(D)/reports/final.timing.txt 2>&1 | tee $(D)/logs/eco_guard.log)
 
 $(D)/final.gds: $(D)/gds.stamp $(D)/final.odb
 	flow/gds.sh 2>&1 | tee $(D)/logs/gds.log
