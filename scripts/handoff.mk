@@ -7,8 +7,8 @@ PROJECT_ROOT ?= $(CURDIR)
 
 HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
 HANDOFF_THREADS ?= 3
-HANDOFF_OPENROAD = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
-HANDOFF_STA = sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+HANDOFF_OPENROAD = PROJECT_ROOT=$(PROJECT_ROOT) openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+HANDOFF_STA = PROJECT_ROOT=$(PROJECT_ROOT) sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 HANDOFF_PYTHON = python3 scripts/handoff_views.py
 HANDOFF_LEVELS = vsr_despreader vsr_top
 HANDOFF_CORNERS = slow typ fast
@@ -25,10 +25,13 @@ HANDOFF_BUILD_vsr_top ?= $(HANDOFF_RUN)
 HANDOFF_LEVEL_DIR_vsr_despreader ?= $(BUILD_ROOT)/vsr_despreader
 HANDOFF_LEVEL_DIR_vsr_top ?= $(BUILD_ROOT)/vsr_top
 
-# Parasitic corner
-# The kit's OpenRCX deck has one corner, which the flow and sign-off use at all three timing corners.
+# Parasitic corners
+# The kit's OpenRCX deck has one corner. Sign-off extracts once with it and scales the capacitance by timing corner
+# (x1.12 slow, x1 typ, x0.88 fast, resistance unscaled), and so do the flow and the hand-off (flow/corner_rc.tcl): one
+# extraction per level, written as one parasitics file per timing corner, each read only at its own corner.
 HANDOFF_RC_CORNER = nominal
 HANDOFF_RC_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+handoff_spef = $(HANDOFF_DIR)/$(1)/$(1).$(2).spef
 
 # Timing views by corner
 # The SRAMs have no -40 C view, so their -55 C view serves the fast corner.
@@ -61,9 +64,9 @@ define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_LEVEL_DIR_$(1))/final.odb scripts/handoff_export.tcl
 	mkdir -p $$(@D) $(HANDOFF_DIR)/logs
 	HANDOFF_LEVEL=$(1) HANDOFF_DB=$$< HANDOFF_OUT=$$(@D) HANDOFF_RC_CORNER=$(HANDOFF_RC_CORNER) \
-	    HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) $(HANDOFF_OPENROAD) scripts/handoff_export.tcl 2>&1 | \
-	    tee $(HANDOFF_DIR)/logs/$(1).export.log
-	touch $$(@D)/$(1).lef $$(@D)/$(1).pg.v $$(@D)/$(1).$(HANDOFF_RC_CORNER).spef
+	    HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	    $(HANDOFF_OPENROAD) scripts/handoff_export.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/$(1).export.log
+	touch $$(@D)/$(1).lef $$(@D)/$(1).pg.v $(foreach corner,$(HANDOFF_CORNERS),$$(@D)/$(1).$(corner).spef)
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_LEVEL_DIR_$(1))/final.gds
 	mkdir -p $$(@D)
@@ -74,19 +77,20 @@ $(HANDOFF_DIR)/$(1)/$(1).view.sdc: constraints/$(1).func.sdc
 	mkdir -p $$(@D)
 	grep -v -e '^set_driving_cell ' -e '^set_load ' -e '^set_timing_derate ' $$< > $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).view.sdc scripts/handoff_liberty.tcl \
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).%.spef \
+	$(HANDOFF_DIR)/$(1)/$(1).view.sdc scripts/handoff_liberty.tcl scripts/handoff_corner.tcl \
 	$(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_DIR)/$(block)/$(block)_%.lib)
 	HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$* HANDOFF_DB=$(HANDOFF_LEVEL_DIR_$(1))/final.odb \
-	    HANDOFF_LIBS="$$(call handoff_libs,$(1),$$*)" \
-	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).$(HANDOFF_RC_CORNER).spef \
+	    HANDOFF_LIBS="$$(call handoff_libs,$(1),$$*)" HANDOFF_SPEF=$$(call handoff_spef,$(1),$$*) \
 	    HANDOFF_VIEW_SDC=$(HANDOFF_DIR)/$(1)/$(1).view.sdc HANDOFF_OUT=$$(@D) \
 	    $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/$(1).liberty_$$*.log
 
 $(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(HANDOFF_DIR)/$(1)/$(1).v scripts/handoff_sdc.tcl \
+	scripts/handoff_corner.tcl $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner))) \
 	$(foreach block,$(HANDOFF_BLOCKS_$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(block)/$(block)_$(corner).lib))
 	HANDOFF_LEVEL=$(1) HANDOFF_DB=$(HANDOFF_LEVEL_DIR_$(1))/final.odb HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
 	    HANDOFF_CORNER_LIBS="$$(foreach corner,$(HANDOFF_CORNERS),$$(corner) {$$(call handoff_libs,$(1),$$(corner))})" \
-	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).$(HANDOFF_RC_CORNER).spef \
+	    HANDOFF_CORNER_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call handoff_spef,$(1),$(corner)))" \
 	    $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/$(1).sdc_$$*.log
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
@@ -94,12 +98,14 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # Every delivered file of a level
 handoff_files = $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) \
-	$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v $(HANDOFF_DIR)/$(1)/$(1).$(HANDOFF_RC_CORNER).spef \
+	$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner))) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc)
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 # The abstract, netlists and parasitics come with the netlist's session, which touches them after the netlist
-$(HANDOFF_DIR)/%.lef $(HANDOFF_DIR)/%.pg.v $(HANDOFF_DIR)/%.$(HANDOFF_RC_CORNER).spef: $(HANDOFF_DIR)/%.v
+$(HANDOFF_DIR)/%.lef $(HANDOFF_DIR)/%.pg.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/%.$(corner).spef): \
+	$(HANDOFF_DIR)/%.v
 	test -f $@
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_views.py
@@ -120,15 +126,14 @@ HANDOFF_PARTITIONS = u_part0 u_part1 u_part2 u_part3
 HANDOFF_ARCS_LOAD = 0.020
 HANDOFF_ARCS_TOLERANCE = 0.005
 
-# Flat timing of a level: its netlist and its partitions' netlists, each with its own parasitics
+# Flat timing of a level at a corner: its netlist and its partitions' netlists, each with its own parasitics
 HANDOFF_FLAT_MACROS_vsr_despreader = $(HANDOFF_MACROS_vsr_despreader)
 HANDOFF_FLAT_MACROS_vsr_top = $(HANDOFF_MACROS_vsr_top) $(HANDOFF_MACROS_vsr_despreader)
 HANDOFF_FLAT_NETLISTS_vsr_despreader = $(HANDOFF_DIR)/vsr_despreader/vsr_despreader.v
 HANDOFF_FLAT_NETLISTS_vsr_top = $(HANDOFF_DIR)/vsr_top/vsr_top.v $(HANDOFF_DIR)/vsr_despreader/vsr_despreader.v
-HANDOFF_PART_SPEF = $(HANDOFF_DIR)/vsr_despreader/vsr_despreader.$(HANDOFF_RC_CORNER).spef
-HANDOFF_FLAT_SPEF_vsr_despreader = - $(HANDOFF_PART_SPEF)
-HANDOFF_FLAT_SPEF_vsr_top = - $(HANDOFF_DIR)/vsr_top/vsr_top.$(HANDOFF_RC_CORNER).spef \
-	$(foreach partition,$(HANDOFF_PARTITIONS),$(partition) $(HANDOFF_PART_SPEF))
+handoff_flat_spef_vsr_despreader = - $(call handoff_spef,vsr_despreader,$(1))
+handoff_flat_spef_vsr_top = - $(call handoff_spef,vsr_top,$(1)) \
+	$(foreach partition,$(HANDOFF_PARTITIONS),$(partition) $(call handoff_spef,vsr_despreader,$(1)))
 handoff_flat_libs = $(HANDOFF_KIT_LIB)/sg13g2_stdcell_$(HANDOFF_CELL_CORNER_$(2)).lib \
 	$(foreach macro,$(HANDOFF_FLAT_MACROS_$(1)),$(HANDOFF_SRAM_LIB)/$(macro)_$(HANDOFF_SRAM_CORNER_$(2)).lib)
 
@@ -169,13 +174,14 @@ handoff-check-ports-%:
 # Each timing view read by sta, its boundary arcs against flat timing of the netlists and parasitics
 define handoff_arcs
 handoff-check-arcs-$(1)-$(2): model = $$(or $$(HANDOFF_CHECK_LIB),$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib)
+handoff-check-arcs-$(1)-$(2): flat_spef = $$(or $$(HANDOFF_CHECK_SPEF),$(call handoff_flat_spef_$(1),$(2)))
 handoff-check-arcs-$(1)-$(2):
 	mkdir -p $(HANDOFF_CHECK_DIR)/arcs
 	rm -f $(HANDOFF_CHECK_DIR)/arcs-$(1)-$(2).log
 	$(HANDOFF_PYTHON) summary $$(model) 2>&1 | tee $(HANDOFF_CHECK_DIR)/arcs/$(1)-$(2).summary.log
 	$(HANDOFF_PYTHON) wrapper $$(model) $(HANDOFF_CHECK_DIR)/arcs/$(1)-$(2).boundary.v --module $(1)_boundary
 	ARCS_SIDE=flat ARCS_CORNER=$(2) ARCS_TOP=$(1) ARCS_LIBS="$$(call handoff_flat_libs,$(1),$(2))" \
-	    ARCS_NETLISTS="$(HANDOFF_FLAT_NETLISTS_$(1))" ARCS_SPEF="$(HANDOFF_FLAT_SPEF_$(1))" \
+	    ARCS_NETLISTS="$(HANDOFF_FLAT_NETLISTS_$(1))" ARCS_SPEF="$$(flat_spef)" \
 	    ARCS_SDC=constraints/$(1).func.sdc ARCS_LOAD=$(HANDOFF_ARCS_LOAD) \
 	    ARCS_OUT=$(HANDOFF_CHECK_DIR)/arcs/$(1)-$(2).flat.txt \
 	    $(HANDOFF_STA) scripts/handoff_arcs.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/arcs/$(1)-$(2).flat.log
@@ -211,7 +217,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # Broken copies of the partition's views, each of which its check must reject for the reason named
 HANDOFF_BAD_DIR = $(HANDOFF_CHECK_DIR)/bad
 HANDOFF_BAD_SOURCE = $(HANDOFF_DIR)/vsr_despreader/vsr_despreader
-HANDOFF_BAD_CASES = layout ports liberty truncated sdc
+HANDOFF_BAD_CASES = layout ports liberty truncated parasitics sdc
 
 # Case name, check, override, then the patterns that its log must hold, each in single quotes
 define handoff_bad_case
@@ -243,6 +249,9 @@ handoff-check-bad: $(HANDOFF_DIR)/manifest.txt
 	    'MISS input dec_enc_wr_en clk_dec setup' 'MISS no arc in the model for output rep_valid clk_core')
 	$(call handoff_bad_case,truncated,handoff-check-arcs-vsr_despreader-slow,\
 	    HANDOFF_CHECK_LIB=$(HANDOFF_BAD_DIR)/truncated.lib,'file ends inside group')
+	$(call handoff_bad_case,parasitics,handoff-check-arcs-vsr_despreader-slow,\
+	    'HANDOFF_CHECK_SPEF=- $(HANDOFF_BAD_SOURCE).typ.spef',\
+	    'vsr_despreader.typ.spef has a capacitance unit of 1 pF' 'not the 1.12 pF of the slow corner')
 	$(call handoff_bad_case,sdc,handoff-check-sdc-vsr_despreader-func,HANDOFF_CHECK_SDC=$(HANDOFF_BAD_DIR)/bad.sdc,\
 	    '_absent/CLK')
 	echo "handoff-check-bad: all $(words $(HANDOFF_BAD_CASES)) broken views were rejected"

@@ -14,10 +14,12 @@ foreach path [concat $::env(ARCS_LIBS) $::env(ARCS_NETLISTS) [list $::env(ARCS_S
         error "arcs: $side $corner: $path can't be read"
     }
 }
+source $::env(PROJECT_ROOT)/scripts/handoff_corner.tcl
 foreach {instance path} $::env(ARCS_SPEF) {
     if {![file readable $path]} {
         error "arcs: $side $corner: parasitics $path can't be read"
     }
+    handoff_corner_spef $path $corner
 }
 
 # Read the cells, then the netlists

@@ -34,10 +34,25 @@ write_verilog -include_pwr_gnd -remove_cells $physical $out/$level.pg.v
 puts "handoff: $level: wrote $level.v and $level.pg.v without [join $physical {, }]"
 
 # Extract the parasitics from the routed wires
-# Extraction leaves the timing graph unannotated, so the timing views read this file back in sessions of their own.
+# Extraction leaves the timing graph unannotated, so the timing views read these files back in sessions of their own.
 set rc_corner $::env(HANDOFF_RC_CORNER)
 define_process_corner -ext_model_index 0 $rc_corner
 extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
-write_spef $out/$level.$rc_corner.spef.tmp
-file rename -force $out/$level.$rc_corner.spef.tmp $out/$level.$rc_corner.spef
-puts "handoff: $level: wrote $level.$rc_corner.spef with [file tail $::env(HANDOFF_RC_RULES)]"
+set extraction $out/$level.spef
+write_spef $extraction
+puts "handoff: $level: extracted the $rc_corner corner of [file tail $::env(HANDOFF_RC_RULES)]"
+
+# Write one file per timing corner, its capacitance scaled as sign-off scales its extraction
+# corner_spef hands back the extraction itself at a scale of 1, which is then copied under the corner's name.
+source $::env(PROJECT_ROOT)/flow/corner_rc.tcl
+foreach corner $::env(HANDOFF_CORNERS) {
+    set file [corner_spef $extraction $corner]
+    if {$file eq $extraction} {
+        file copy -force $extraction $out/$level.$corner.spef.tmp
+        file rename -force $out/$level.$corner.spef.tmp $out/$level.$corner.spef
+    } elseif {$file ne "$out/$level.$corner.spef"} {
+        error "handoff: $level: corner_spef wrote $file, not $level.$corner.spef"
+    }
+    puts "handoff: $level: wrote $level.$corner.spef, capacitance x[corner_rc_scale $corner]"
+}
+file delete $extraction

@@ -6,7 +6,8 @@ foreach library $::env(HANDOFF_LIBS) {
     read_liberty $library
 }
 read_db $::env(HANDOFF_DB)
-read_spef $::env(HANDOFF_SPEF)
+source $::env(PROJECT_ROOT)/scripts/handoff_corner.tcl
+read_spef [handoff_corner_spef $::env(HANDOFF_SPEF) $corner]
 puts "handoff: $level $corner: read [file tail $::env(HANDOFF_SPEF)]"
 
 # Read the mode's constraints without port drivers, loads and derates

@@ -12,7 +12,18 @@ foreach {corner libraries} $::env(HANDOFF_CORNER_LIBS) {
     }
 }
 read_db $::env(HANDOFF_DB)
-read_spef $::env(HANDOFF_SPEF)
+
+# Read each corner's own parasitics
+source $::env(PROJECT_ROOT)/scripts/handoff_corner.tcl
+set spefs $::env(HANDOFF_CORNER_SPEFS)
+foreach corner $corners {
+    if {![dict exists $spefs $corner]} {
+        error "handoff: $level: no parasitics for the $corner corner"
+    }
+    set spef [dict get $spefs $corner]
+    read_spef -corner $corner [handoff_corner_spef $spef $corner]
+    puts "handoff: $level $corner: read [file tail $spef]"
+}
 
 # Read the mode's constraints on the routed clock trees
 # The port budgets count from the register nearest the clock's mean arrival at every corner. Writing them back

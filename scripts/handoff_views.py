@@ -474,6 +474,18 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def capacitance_unit(path):
+    """The C_UNIT of a SPEF file's header, in pF."""
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            match = re.match(r'^\*C_UNIT\s+(\S+)\s+PF\s*$', line)
+            if match:
+                return match.group(1)
+            if number >= 40:
+                break
+    raise SystemExit(f'manifest: {path} has no *C_UNIT line in its header')
+
+
 def command_manifest(arguments):
     made_by = [
         ('.gds', 'flow/gds.sh'),
@@ -494,7 +506,8 @@ def command_manifest(arguments):
         f'run:     {arguments.run}',
         f'commit:  {arguments.commit}',
         f'written: {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC',
-        f'parasitics: one corner ({arguments.rc_corner}), the kit\'s OpenRCX deck, serving slow, typ and fast',
+        f'parasitics: one extraction ({arguments.rc_corner} corner of the kit\'s OpenRCX deck) per level, one file '
+        f'per timing corner with its capacitance scaled as sign-off scales its own, resistance unscaled',
         '',
     ]
     for name, (build, database, digest) in levels.items():
@@ -515,6 +528,8 @@ def command_manifest(arguments):
         if name.endswith('.sdc'):
             mode = name.split('.')[-2]
             origin += f', from constraints/{level}.{mode}.sdc'
+        if name.endswith('.spef'):
+            origin += f', C_UNIT {capacitance_unit(path)} PF'
         relative = os.path.relpath(path, arguments.folder)
         lines.append(f'{relative:<{width}} {os.path.getsize(path):>11}  {sha256(path)}  {origin}')
     with open(arguments.output, 'w') as output:
