@@ -37,19 +37,29 @@ File (per level ``L``)             Contents
 ``L_fast.lib``                     1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
 ``L.v``, ``L.pg.v``                netlist, without and with ``VDD`` and
                                    ``VSS``; fill cells are left out
-``L.nominal.spef``                 parasitics of the routed wires
+``L.slow.spef``, ``L.typ.spef``,   parasitics of the routed wires at the
+``L.fast.spef``                    slow, typical and fast corners
 ``L.func.sdc``, ``L.shift.sdc``    constraints of both modes
 ================================== =========================================
 
-The timing views are written each in a session of its own, on the
-parasitics read back from ``L.nominal.spef``. They carry no port driver,
-no port load and no derate, and each clock starts at its port with no
-source latency, so you add your own drivers, loads, on-chip variation and
-clock arrival. The SRAMs have no -40 C view, so their -55 C view serves the
-fast corner. VDD and VSS appear in the timing views as inputs without arcs.
+Each timing view is written in a session of its own, on the parasitics
+of its corner read back from ``L.slow.spef``, ``L.typ.spef`` or
+``L.fast.spef``. The views carry no port driver, no port load and no
+derate, and each clock starts at its port with no source latency, so you
+add your own drivers, loads, on-chip variation and clock arrival. The
+SRAMs have no -40 C view, so their -55 C view serves the fast corner. VDD
+and VSS appear in the timing views as inputs without arcs.
 
-The kit's extraction deck has one corner, which the flow and sign-off use
-at all three timing corners, so there is one parasitics file per level.
+The kit's extraction deck has one corner. Sign-off extracts the routed
+wires once with it and scales the wire capacitance by corner, by 1.12 at
+slow and 0.88 at fast, with the resistance unscaled. The hand-off does the
+same from its own extraction. ``L.typ.spef`` is that extraction, and
+``L.slow.spef`` and ``L.fast.spef`` differ from it only in the
+``*C_UNIT`` line of their header (1.12 PF and 0.88 PF). Read each file
+at its own corner only. Every session of the hand-off and of its checks
+that reads these files refuses one whose unit is not its corner's. The
+figures of handoff-1 on this page were taken with one nominal file at
+every corner, before the files were split by corner.
 
 The constraints in ``build/handoff/`` are the project's files in
 ``constraints/`` read on the routed level and written back. The port
@@ -389,10 +399,10 @@ tree path arcs end at the partitions' clock pins. Until this is repaired,
 time the decoder ports and the ``clk_dec`` insertion from the flat figures
 on this page, or flat from the netlists and parasitics.
 
-The boundary-arc check times each level twice under the same conditions:
-flat, from its netlists and parasitics (the top's with its four
-partitions' netlists and parasitics), and through its timing view alone,
-instantiated in a wrapper. Both sides take the mode's clocks, with an
+The boundary-arc check times each level twice at each corner under the
+same conditions: flat, from its netlists and that corner's parasitics (the
+top's with its four partitions' netlists and parasitics), and through its
+timing view of that corner alone, instantiated in a wrapper. Both sides take the mode's clocks, with an
 ideal clock and zero slew at the ports, zero input delay, the 20 fF load,
 no derate and every clock asynchronous to the others. The flat side also
 takes the mode's case analysis and false paths, which the view already
