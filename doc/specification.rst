@@ -526,9 +526,18 @@ Test              Case                                 Passes when
                   packets have left.
 ``drop_race``     A one-symbol burst ends while an     the entry is freed (``TABLE_USED``
                   ``ERROR`` and a ``RING`` packet      reads 0, and the next burst takes
-                  hold the link, and the link is       entry 0)
-                  released from 6 cycles before its
-                  ``DROP`` is taken to 1 cycle after.
+                  hold the link, and the link is       entry 0), and at least one
+                  released from 6 cycles before its    ``FINISH`` leaves after its ``DROP``
+                  ``DROP`` is taken to 1 cycle after.  and later after the release than
+                                                       in the first trial
+``cancel_reread`` A despread one-symbol burst has a    the entry is freed after each
+                  zero-gain ``CANCEL`` running and     ``CANCEL_DONE`` (``TABLE_USED``
+                  its ``DROP`` taken. A stream of 32   reads 0), the stale ``DROP``
+                  stale ``DROP`` packets covers the    packets are counted, and the port
+                  cancel's end behind a held link,     rules give at least one trial in
+                  which is released at 8 points one    which the update's entry read
+                  cycle apart.                         arrives in a cycle that the
+                                                       ingress claims
 ``core_release``  ``rst_core_n`` alone, released at    ``RESTART`` names a word whose
                   40 points 13 ns apart across one     samples were all taken after the
                   sample word, at the real-time        release, at most three words
@@ -537,7 +546,9 @@ Test              Case                                 Passes when
                   random, with every reset low from    registers read their reset values
                   time 0 (eight seeds),
                   and 400 sample words arrive with
-                  no command.
+                  no command. With ``+minimum``, one
+                  reset or all three rise at exactly
+                  200 ns and the others at 400 ns.
 ================= ==================================== ====================================
 
 ``drop_race`` releases the link before the ``DROP`` is taken as well as
@@ -547,6 +558,19 @@ the egress.
 ``core_release`` catches a sample writer that keeps a word whose first
 sample was taken in a core reset.
 
+The aimed cycles of these tests are held at the ports, since the bench
+does not look inside the design. ``drop_race`` measures, in its first
+trial, the edges from the link's release to the ``FINISH``, and fails
+unless a later ``FINISH`` leaves after its ``DROP`` and later than that,
+so that it waited for the ``DROP``'s check. ``cancel_reread`` replays
+the read port's rules of this section on the edges that took each
+``DROP`` and the ``CANCEL_DONE``, and fails when no trial needs a second
+read. In ``errors_table`` every ``EXPIRED`` behind a held link must leave
+as the third packet after the release, at most two edges after the second
+``ERROR``, which a decision taken after the release cannot meet.
+``dispatch_once`` has no port that shows the dispatcher's settle time,
+so its window is not asserted.
+
 Sign-off allows twelve runs, so these tests share runs of the design's
 bench with the tests of the units that they exercise. A run of several
 tests (``+test=random_start+reset_core+core_release``) takes them in
@@ -554,22 +578,22 @@ order. Each test after the first starts with all three resets asserted
 and with its own vectors, so only the first test of a run sees the
 simulator's initial values.
 
-========================================== ===========
-Run (``+test=``)                           Random start
-========================================== ===========
-``workload``                               no
-``realtime``                               no
-``idle``                                   no
-``random_start+reset_core+core_release``   seed 5
-``random_start+reset_smp``                 seed 9
-``random_start+reset_dec``                 seed 14
-``random_start+reset_all``                 seed 17
-``random_start+errors_table``              seed 19
-``random_start+errors_cancel``             seed 20
-``random_start+errors_link+drop_stream``   seed 21
-``random_start+cancels+dispatch_once``     seed 39
-``aging+drop_race``                        no
-========================================== ===========
+============================================ =========================
+Run (``+test=``)                             Random start
+============================================ =========================
+``workload``                                 no
+``realtime``                                 no
+``idle``                                     no
+``random_start+reset_core+core_release``     seed 5, ``+minimum=core``
+``random_start+reset_smp``                   seed 9, ``+minimum=smp``
+``random_start+reset_dec``                   seed 14, ``+minimum=dec``
+``random_start+reset_all``                   seed 17, ``+minimum=all``
+``random_start+errors_table``                seed 19
+``random_start+errors_cancel+cancel_reread`` seed 20
+``random_start+errors_link+drop_stream``     seed 21
+``random_start+cancels+dispatch_once``       seed 39
+``aging+drop_race``                          no
+============================================ =========================
 
 A random start (``+verilator+rand+reset+2 +verilator+seed+N``) fills every
 register, memory and testbench variable with values drawn from the seed,
@@ -577,6 +601,55 @@ while every reset is low from time 0. The values depend on the build as
 well as on the seed. The eight seeds are those that let a packet out
 before any command in at least one of the plain, coverage and mutant
 builds of commit c3363ec, which had the fault of design review DR-21.
+
+Reset tests
+~~~~~~~~~~~
+
+The resets are tested against the interface description's reset rules
+by the runs below. Every pulse that a test sets is exactly the 200 ns
+minimum, except where the table says otherwise.
+
+================================= ===========================================================
+Case                              Test and step
+================================= ===========================================================
+``rst_core_n`` alone in traffic,  ``reset_core``: bursts in flight, a register read queued
+then a packet in the first cycle  across the reset is taken in the first cycle that
+it is taken                       ``desc_in_ready`` is high, which must be the third after
+                                  the release
+``rst_smp_n`` alone in traffic,   ``reset_smp``: cancels open and ring entries unread; a
+then a sample in the first cycle  sample is offered in the first ``clk_smp`` cycle after
+                                  the release and must be chip 0, which the bursts decoded
+                                  after the last reset and the one-symbol probe after each
+                                  slow step check
+``rst_dec_n`` alone in traffic,   ``reset_dec``: bursts despreading; a write and a read at
+then decoder accesses             the first edge after the release and a read at the
+                                  second are ignored, and the read at the third returns the
+                                  entry
+all three together                ``reset_all``: random order and length at the fast sample
+                                  period, then 24 pulses at the minimum at the real-time
+                                  period
+minimum length from a random      ``random_start`` with ``+minimum``: one reset, or all
+start                             three, rises at 200 ns from a random start and the others
+                                  at 400 ns. The ``RESTART`` chip is 0, or the first word
+                                  written after ``rst_core_n`` rises when ``rst_smp_n``
+                                  rises no later
+sample word crossing to           ``rst_core_n`` at each of 12 cycles of a word at the fast
+``clk_core``                      period and 24 at the real-time period, ``rst_smp_n`` at
+                                  each of 10 and 24, all three at each of 24, and the
+                                  release of ``rst_core_n`` at 40 points across a word
+                                  (``core_release``)
+written check of a cancel, to     ``rst_dec_n`` at each of 27 cycles after the ``CANCEL``,
+``clk_dec`` and back              then every third to 45, and ``rst_core_n`` at each of 30
+                                  cycles, then every 56 through the sweep; the next check
+                                  must pass or refuse correctly
+soft-symbol ring read             ``rst_dec_n`` at seven phases 5 ns apart across one read
+decoder write                     ``rst_dec_n`` released at eight points across a write
+================================= ===========================================================
+
+The ring is written on ``clk_core`` and read on ``clk_dec`` through the
+two-port buffer with no handshake, and the interface gives no outcome
+for a decoder read while ``rst_core_n`` alone is low, so no test steps
+``rst_core_n`` across a ring read.
 
 With these runs the design's bench alone catches 26 of 30 mutants and 20
 of 20 in control logic, and covers 99.7% of the lines and 99.1% of the

@@ -218,17 +218,22 @@ module vsr_tb;
     int smp_dropped = 0;
     realtime smp_release_time = -1.0;
 
-    // A sample offered in the half cycle before a planned release of rst_smp_n is taken in after it, as chip 0
+    // A sample offered in the half cycle before a planned release of rst_smp_n is taken in after it, as chip 0. No
+    // sample is dropped in the four cycles before the release, so that the first one after it keeps its spacing.
     always @(negedge clk_smp) begin
         logic [15:0] value;
         bit releasing;
+        bit settling;
         smp_valid = 1'b0;
         if (smp_wait > 0) begin
             smp_wait--;
         end
         releasing = smp_release_time >= $realtime && smp_release_time < $realtime + smp_half;
-        if (smp_wait == 0 && smp_enable) begin
-            if (!rst_smp_n && !releasing) begin
+        settling = smp_release_time >= $realtime && smp_release_time < $realtime + 8.0 * smp_half;
+        if ((smp_wait == 0 || releasing) && smp_enable) begin
+            if (!rst_smp_n && settling && !releasing) begin
+                smp_wait = 0;
+            end else if (!rst_smp_n && !releasing) begin
                 smp_valid = 1'b1;
                 smp_i = 8'($urandom);
                 smp_q = 8'($urandom);
@@ -306,8 +311,15 @@ module vsr_tb;
             void'(in_queue.pop_front());
             on_inbound_sent(in_tag.pop_front());
             in_taken++;
+            if (taken_record && desc_in_data[63:62] == IN_COMMAND && desc_in_data[61:60] == CMD_DROP) begin
+                taken_cycles.push_back(core_cycle);
+            end
         end
     end
+
+    // Edges that take DROP packets, while a run records them
+    bit taken_record = 1'b0;
+    longint taken_cycles [$];
 
     function automatic void send_packet(logic [63:0] packet, int tag);
         in_queue.push_back(packet);
@@ -329,6 +341,9 @@ module vsr_tb;
     bit out_valid_seen = 1'b0;
     logic [63:0] out_data_seen;
     longint out_packets = 0;
+    bit out_record = 1'b0;
+    longint out_cycles [$];
+    int out_kinds [$];
     longint last_packet_cycle = 0;
 
     always @(negedge clk_core) begin
@@ -359,6 +374,10 @@ module vsr_tb;
 
     always @(posedge clk_core) begin
         if (out_valid_seen && out_ready_now && rst_core_n) begin
+            if (out_record) begin
+                out_cycles.push_back(core_cycle);
+                out_kinds.push_back(int'(out_data_seen[63:60]));
+            end
             handle_packet(out_data_seen);
             out_packets++;
             last_packet_cycle = core_cycle;
@@ -389,6 +408,7 @@ module vsr_tb;
     bit b_lenient [MAX_BURSTS];
     bit b_unstarted [MAX_BURSTS];
     realtime b_sent_time [MAX_BURSTS];
+    longint b_finish_cycle [MAX_BURSTS];
     int epoch = 0;
 
     // Table view
@@ -404,6 +424,7 @@ module vsr_tb;
     int k_status [MAX_CANCELS];
     bit k_open [MAX_CANCELS];
     realtime k_done_time [MAX_CANCELS];
+    longint k_done_cycle [MAX_CANCELS];
     bit k_abandoned [MAX_CANCELS];
 
     // Error counts
@@ -920,6 +941,7 @@ module vsr_tb;
         end
         b_part[b] = partition;
         b_finished[b] = 1'b1;
+        b_finish_cycle[b] = core_cycle;
         b_status[b] = status;
         if (status == 0 && b_closed[b] && b_aborted[b]) begin
             fail($sformatf("FINISH index %0d status 0 after an abort entry", index));
@@ -963,6 +985,7 @@ module vsr_tb;
         k_open[found] = 1'b0;
         k_status[found] = status;
         k_done_time[found] = $realtime;
+        k_done_cycle[found] = core_cycle;
         if (k_expect[found] >= 0 && status != k_expect[found]) begin
             fail($sformatf("CANCEL_DONE index %0d first %0d status %0d, expected %0d", index, first, status,
                            k_expect[found]));
@@ -1360,13 +1383,17 @@ module vsr_tb;
         smp_wait = 0;
     endtask
 
-    // Hold rst_smp_n low for the given time from now, whatever the phase of clk_smp at its release
+    // Hold rst_smp_n low for the given time from now, whatever the phase of clk_smp at its release. A sample is
+    // offered in the first clk_smp cycle after the release, which must become chip 0.
     task automatic pulse_smp(realtime length);
         assert_smp();
         smp_release_time = $realtime + length;
         #(length);
         rst_smp_n = 1'b1;
         smp_release_time = -1.0;
+        if (clk_smp) begin
+            smp_wait = 0;
+        end
     endtask
 
     task automatic assert_core();
@@ -1551,6 +1578,8 @@ module vsr_tb;
         epoch++;
         inst_total = 0;
         cancel_count = 0;
+        taken_record = 1'b0;
+        taken_cycles.delete();
         read_outstanding = 1'b0;
         read_done = 1'b0;
         restart_pending = 1'b0;
@@ -1642,6 +1671,7 @@ module vsr_tb;
             "random_start": run_random_start();
             "drop_race": run_drop_race();
             "core_release": run_core_release();
+            "cancel_reread": run_cancel_reread();
             default: abort_run($sformatf("unknown test '%s' in %s", name, run_name));
         endcase
     endtask
@@ -1701,6 +1731,9 @@ module vsr_tb;
     function automatic string vector_file(string name);
         if (name.len() >= 5 && name.substr(0, 4) == "reset") begin
             return "resets";
+        end
+        if (name == "cancel_reread") begin
+            return "drop_race";
         end
         return name;
     endfunction

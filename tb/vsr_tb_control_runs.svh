@@ -6,6 +6,14 @@
     localparam int QUIET_FINISHES = 8;
     localparam int RELEASE_STEPS = 40;
     localparam realtime RELEASE_STEP = 13.0;
+    localparam int REREAD_TRIALS = 8;
+    localparam int REREAD_DROPS = 32;
+    localparam int REREAD_ENTRY = 30;
+
+    // Cycles from the DROP to the stream, about 40 fewer than the cancel still takes then, and from the stream's
+    // start to the release of the held link
+    localparam int REREAD_DELAY = 270;
+    localparam int REREAD_HOLD = 80;
 
     task automatic wait_sent();
         while (in_queue.size() > 0) begin
@@ -237,9 +245,15 @@
         check_table_used("end");
     endtask
 
-    // No packet but RESTART before any command, from a random start with every reset low from time 0
+    // No packet but RESTART before any command, from a random start with every reset low from time 0. With
+    // +minimum=core, smp, dec or all, that reset is released at exactly its minimum length and the others later.
     task automatic run_random_start();
-        power_up(SMP_FAST_PERIOD);
+        string shortest;
+        if ($value$plusargs("minimum=%s", shortest)) begin
+            power_up_minimum(shortest);
+        end else begin
+            power_up(SMP_FAST_PERIOD);
+        end
         still_window();
         wait_core(2000);
         if (out_packets != 1) begin
@@ -252,14 +266,22 @@
         check_table_used("random start");
     endtask
 
-    // An entry is freed when a FINISH staged behind a held link meets a DROP of it
+    // An entry is freed when a FINISH staged behind a held link meets a DROP of it. The first trial releases the
+    // link well before the DROP and gives the FINISH's latency from the release. A later FINISH that leaves
+    // after its DROP and later than that has waited for the DROP's check, which the run must reach at least once.
     task automatic run_drop_race();
+        int quiet = -1;
+        int waited = 0;
+
         power_up(SMP_FAST_PERIOD);
         check_defaults();
         still_window();
         for (int k = 0; k < burst_total; k++) begin
             int offset = k - burst_total + 2;
             int b;
+            longint released;
+            longint dropped;
+            int latency;
 
             write_register(int'(REG_CONTROL), 0);
             b = send_burst(k, 1'b1);
@@ -272,8 +294,11 @@
             wait_core(300);
 
             // Release the link offset cycles after the DROP is taken
+            taken_cycles.delete();
+            taken_record = 1'b1;
             if (offset < 0) begin
                 out_ready_mode = 0;
+                released = core_cycle + 1;
                 repeat (-offset - 1) @(negedge clk_core);
                 send_drop(b);
             end else begin
@@ -281,11 +306,34 @@
                 wait_sent();
                 repeat (offset) @(negedge clk_core);
                 out_ready_mode = 0;
+                released = core_cycle + 1;
             end
             wait_until_free(b, 4000);
+            wait_sent();
+            taken_record = 1'b0;
+            if (taken_cycles.size() != 1 || !b_finished[b]) begin
+                abort_run($sformatf("link released %0d cycles from the DROP: %0d packets taken, FINISH %0d", offset,
+                                    taken_cycles.size(), b_finished[b]));
+            end
+            dropped = taken_cycles[0];
+            latency = int'(b_finish_cycle[b] - released);
+            if (k == 0) begin
+                quiet = latency;
+                if (b_finish_cycle[b] >= dropped) begin
+                    fail($sformatf("FINISH at edge %0d, not ahead of the DROP at %0d, with the link released early",
+                                   b_finish_cycle[b], dropped));
+                end
+            end else if (latency > quiet && b_finish_cycle[b] > dropped) begin
+                waited++;
+            end
             check_table_used($sformatf("link released %0d cycles from the DROP", offset));
-            progress($sformatf("link released %0d cycles from the DROP: FINISH status %0d, entry freed", offset,
-                               b_status[b]));
+            progress($sformatf("link released %0d cycles from the DROP: FINISH status %0d %0d edges after the release and %0d after the DROP, entry freed",
+                               offset, b_status[b], latency, int'(b_finish_cycle[b] - dropped)));
+        end
+        progress($sformatf("%0d FINISH packets waited for the DROP's check beyond the %0d edges of the first",
+                           waited, quiet));
+        if (waited == 0) begin
+            fail("no FINISH met the DROP's check of its entry");
         end
         check_errors("drop_race");
     endtask
@@ -319,4 +367,156 @@
             end
         end
         check_errors("core_release");
+    endtask
+
+    // Power up from time 0 with the named reset held for exactly the minimum length and the others for twice it
+    task automatic power_up_minimum(string shortest);
+        bit core_short = shortest == "core" || shortest == "all";
+        bit smp_short = shortest == "smp" || shortest == "all";
+        bit dec_short = shortest == "dec" || shortest == "all";
+        if (!(core_short || smp_short || dec_short)) begin
+            abort_run($sformatf("unknown reset '%s' in +minimum", shortest));
+        end
+        if ($realtime != 0.0) begin
+            abort_run("+minimum needs random_start as the first test of the run");
+        end
+        smp_half = SMP_FAST_PERIOD / 2.0;
+        reset_views();
+        out_ready_mode = 0;
+        smp_enable = 1'b1;
+        expect_restart(3, 0, 0, 0);
+        smp_release_time = smp_short ? RESET_MIN : 2.0 * RESET_MIN;
+        progress($sformatf("%s reset released at %0.0f ns, the others at %0.0f ns", shortest, RESET_MIN,
+                           2.0 * RESET_MIN));
+        fork
+            begin
+                #(dec_short ? RESET_MIN : 2.0 * RESET_MIN);
+                rst_dec_n = 1'b1;
+            end
+            begin
+                #(smp_release_time);
+                rst_smp_n = 1'b1;
+                smp_release_time = -1.0;
+                if (clk_smp) begin
+                    smp_wait = 0;
+                end
+            end
+            begin
+                #(core_short ? RESET_MIN : 2.0 * RESET_MIN);
+
+                // Samples taken before the core domain leaves reset are dropped, so the first valid word can be
+                // a later one when rst_smp_n rises first or together with rst_core_n
+                if (smp_short || !core_short) begin
+                    restart_chip_high = 2 * (words_sent() + 3);
+                end
+                release_core_checked();
+            end
+        join
+        wait_restart(4000);
+        progress("out of reset");
+    endtask
+
+    // Rereads of a CANCEL_DONE update's entry that the port rules give for the edges that took the DROP stream,
+    // with the CANCEL_DONE taken at edge done. Its update asks for the read port in the cycle after staging, two
+    // edges before it is taken, loses it to the ingress's reads, and reads again when the read arrives in a cycle
+    // that the ingress claims.
+    function automatic int predicted_rereads(longint done, longint taken [$], output bit known);
+        longint ask = done - 1;
+        longint arrival;
+        int rereads = 0;
+        bit busy;
+        known = taken.size() > 1;
+        for (int i = 1; i < taken.size(); i++) begin
+            if (taken[i] - taken[i - 1] != 4) begin
+                known = 1'b0;
+            end
+        end
+        if (!known || ask <= taken[0] || ask + 2 >= taken[taken.size() - 1] + 4) begin
+            known = 1'b0;
+            return 0;
+        end
+        while (1) begin
+            busy = 1'b0;
+            foreach (taken[i]) begin
+                if (ask == taken[i] + 1 || ask == taken[i] + 2) begin
+                    busy = 1'b1;
+                end
+            end
+            if (busy) begin
+                ask++;
+                continue;
+            end
+            arrival = ask + 2;
+            busy = 1'b0;
+            foreach (taken[i]) begin
+                if (arrival == taken[i] + 2 || arrival == taken[i] + 4) begin
+                    busy = 1'b1;
+                end
+            end
+            if (!busy) begin
+                return rereads;
+            end
+            rereads++;
+            ask = arrival;
+        end
+    endfunction
+
+    // A CANCEL_DONE frees its dropped entry while a stream of stale DROPs claims the entry port every other cycle
+    task automatic run_cancel_reread();
+        int total_rereads = 0;
+
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+        still_window();
+        for (int lead = 0; lead < REREAD_TRIALS; lead++) begin
+            int b;
+            int k;
+            int rereads;
+            bit known;
+
+            // A despread burst, its cancel running and its DROP taken behind the CANCEL
+            b = send_burst(lead % burst_total, 1'b1);
+            wait_done(b, 20000);
+            write_encoded(b_part[b], REREAD_ENTRY, 16'h0000);
+            wait_writes();
+            k = new_cancel(b, 0, 0);
+            send_packet(cancel_packet(b_index[b], b_gen[b], 1'b0, 0, 1, REREAD_ENTRY, 0, 0), -1);
+            send_drop(b);
+            wait_sent();
+            if (!k_open[k]) begin
+                abort_run("the cancel ended before its DROP was taken");
+            end
+
+            // Stale DROPs back to back across the cancel's end, behind a held link. Their ERROR packets would
+            // otherwise set the cycle in which the CANCEL_DONE is staged, so the link is released lead cycles
+            // into the second half of the stream.
+            repeat (REREAD_DELAY) @(negedge clk_core);
+            taken_cycles.delete();
+            taken_record = 1'b1;
+            out_ready_mode = 1;
+            for (int j = 0; j < REREAD_DROPS; j++) begin
+                expected_errors[ERR_STALE]++;
+                send_packet(drop_packet(255, 0), -1);
+            end
+            wait_core(REREAD_HOLD + lead);
+            out_ready_mode = 0;
+            wait_cancel(k, 4000);
+            wait_sent();
+            wait_core(2);
+            taken_record = 1'b0;
+            wait_until_free(b, 4000);
+            rereads = predicted_rereads(k_done_cycle[k], taken_cycles, known);
+            if (!known) begin
+                fail($sformatf("link released %0d cycles later: the CANCEL_DONE at edge %0d did not fall within a steady stream of DROPs taken from edge %0d",
+                               lead, k_done_cycle[k], taken_cycles.size() > 0 ? taken_cycles[0] : -1));
+            end
+            total_rereads += rereads;
+            check_table_used($sformatf("link released %0d cycles later", lead));
+            progress($sformatf("link released %0d cycles later: CANCEL_DONE %0d edges into the stream, entry read %0d more times, entry freed",
+                               lead, k_done_cycle[k] - (taken_cycles.size() > 0 ? taken_cycles[0] : 0), rereads));
+        end
+        if (total_rereads == 0) begin
+            fail("no trial made the CANCEL_DONE update read its entry again");
+        end
+        check_errors("cancel_reread");
     endtask

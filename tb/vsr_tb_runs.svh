@@ -922,14 +922,14 @@
         int cancel;
 
         progress("clk_smp at 32.552 ns");
-        for (int k = 0; k < 8; k++) begin
+        for (int k = 0; k < SLOW_CORE_STEPS; k++) begin
             for (int p = 0; p < 4; p++) begin
                 write_encoded(p, STEP_ENTRY, 16'h2D2D);
             end
             wait_writes();
             scramble_settings();
-            slow_align(3 * k);
-            progress($sformatf("all resets asserted %0d cycles after a sample word", 3 * k));
+            slow_align(k);
+            progress($sformatf("all resets asserted %0d cycles after a sample word", k));
             pulse_core(int'(REG_LAG64), 32'd512, $sformatf("all resets %0d", k), 1'b1);
             calm_state();
             check_defaults();
@@ -1223,6 +1223,9 @@
 
         // Release the link. The report has waited as a flag and must leave right behind the two ERROR packets.
         released = core_cycle;
+        out_cycles.delete();
+        out_kinds.delete();
+        out_record = 1'b1;
         out_ready_mode = 0;
         while (!b_expired[b]) begin
             if (core_cycle > released + 4000) begin
@@ -1232,8 +1235,17 @@
             @(negedge clk_core);
         end
         latency = core_cycle - released;
+        out_record = 1'b0;
         progress($sformatf("index %0d generation %0d expired behind a held link, reported %0d cycles after the release",
                            b_index[b], b_gen[b], latency));
+
+        // A decision taken only after the release would leave a gap behind the second ERROR, since the scan needs
+        // five cycles from its state read to decide
+        if (out_kinds.size() != 3 || out_kinds[0] != int'(OUT_ERROR) || out_kinds[1] != int'(OUT_ERROR) ||
+            out_kinds[2] != int'(OUT_EXPIRED) || out_cycles[2] - out_cycles[1] > 2) begin
+            fail($sformatf("EXPIRED for index %0d is not the packet right behind the two held ERROR packets (%0d packets after the release)",
+                           b_index[b], out_kinds.size()));
+        end
         if (latency > EXPIRY_LATENCY) begin
             fail($sformatf("EXPIRED for index %0d came %0d cycles after the link was released, limit %0d", b_index[b],
                            latency, EXPIRY_LATENCY));
