@@ -62,17 +62,13 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-# The test ports are held by case analysis in func, and repair_design leaves such nets alone: the scan inputs reached
-# their first flops at up to 3.1 ns of slew after the route stage. They are freed while it runs.
-set held [get_ports -quiet {test_mode clk_scan scan_in[*]}]
-foreach port $held {
-    unset_case_analysis $port
-}
-repair_design -slew_margin 20 -cap_margin 20
-foreach port $held {
-    set_case_analysis 0 $port
-}
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
+
+# Repair setup by cell size and pin order only
+# New nets carry no parasitics in this session, so buffers looked free: on top-route-3, repair_design's 159 buffers
+# and the setup repair read -0.050 ns here, and -2.644 ns once routed and extracted, with long-wire buffers of one
+# drive legalized away from their nets (top-route-4). Resized cells keep their nets and the routed parasitics. The
+# last-gasp pass stays in: without it, sizing stopped at -0.259 ns on the same database, and with it at -0.050 ns.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap"
 # The resizer stops with RSZ-0060 once it reaches its buffer limit: what it leaves goes to the delay cells below.
 # A decoder input's net to its partition pin carries no cell (flow/place.tcl), so hold repair leaves the top's decoder
 # inputs out in this session, as the route stage does, and it may not break setup: in a trial on the routed top that

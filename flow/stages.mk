@@ -28,7 +28,7 @@ ORFS_WORK := $(LEVEL_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(LEVEL)/base
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAMP := flow/stamp.sh
-FLOW := flow/setup.tcl flow/rc.tcl flow/tracks.tcl flow/$(LEVEL).layout.mk
+FLOW := flow/setup.tcl flow/rc.tcl flow/corner_rc.tcl flow/tracks.tcl flow/$(LEVEL).layout.mk
 
 .PHONY: synth floorplan scan pdn place cts grt grt-diagnose route eco final gds views image gate floorplan-check floorplan-check-bad check-part FORCE
 synth: $(D)/1_synth.v
@@ -80,13 +80,13 @@ FINAL_SOURCE ?= 8_route
 export FINAL_SOURCE
 FINAL_STAMP := $(if $(filter 9_eco,$(FINAL_SOURCE)),eco,route)
 $(D)/final.stamp: $(D)/$(FINAL_STAMP).stamp FORCE
-	@$(STAMP) $@ $< flow/final.tcl
+	@$(STAMP) $@ $< flow/final.tcl flow/corner_rc.tcl
 
 $(D)/gds.stamp: $(D)/final.stamp FORCE
 	@$(STAMP) $@ $< flow/gds.sh $(BLOCK_GDS)
 
 $(D)/views.stamp: $(D)/final.stamp FORCE
-	@$(STAMP) $@ $< flow/views.tcl
+	@$(STAMP) $@ $< flow/views.tcl flow/corner_rc.tcl
 
 # Synthesis
 $(D)/1_synth.v: $(D)/synth.stamp
