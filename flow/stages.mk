@@ -75,8 +75,9 @@ $(D)/eco.stamp: $(D)/route.stamp FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/routing.tcl flow/grt_layers.tcl flow/eco_guard.py
 
 # The final database comes from the route stage, or with FINAL_SOURCE = 9_eco from the timing ECO on the routed
-# database. A level whose final database comes from the ECO stage counts that stage's inputs too.
-FINAL_SOURCE ?= 8_route
+# database. A level whose final database comes from the ECO stage counts that stage's inputs too. The top takes the
+# ECO: on top-route-3 it took setup from -1.007 to -0.254 ns, routed and extracted (top-route-4).
+FINAL_SOURCE ?= $(if $(filter vsr_top,$(LEVEL)),9_eco,8_route)
 export FINAL_SOURCE
 FINAL_STAMP := $(if $(filter 9_eco,$(FINAL_SOURCE)),eco,route)
 $(D)/final.stamp: $(D)/$(FINAL_STAMP).stamp FORCE
