@@ -769,6 +769,20 @@ groups balanced against the free registers inside the level's 3.0 ns. The
 latest figures of each level stand in the run records (despreader-route-9,
 top-grt-7) and in ``signoff/pending``.
 
+In ``shift`` every clock is ``clk_scan``, and the decoder ports' budgets
+count from the mean arrival of all the top's registers, which the core
+registers set. A decoder input reaches its partition's pin with no cell,
+and the partition's view puts a hold time of about 1.2 ns at the slow
+corner on that pin, the decoder-side registers' insertion less the path
+to them. The pin must then arrive at least 1.25 ns before the top's shift
+mean for the input to hold with the 0.05 ns uncertainty. On top-route-3
+the mean was 3.87 ns and partition 0's decoder pin 3.29 ns, so the inputs
+missed by 0.66 ns. The decoder chains must be about 0.7 ns faster than
+they are, or the core tree must arrive later in ``shift`` only (a delay
+on ``clk_scan`` ahead of the core clock mux), or the partition must hold
+its decoder inputs against a budget that allows for the top's earlier
+launch.
+
 The SRAM clocks run early so that the 6.4 ns bank access at the slow
 corner keeps its margin and most of the SRAMs' input hold (up to 1.05 ns
 on data at the slow corner) is covered without delay cells. In ``shift``

@@ -106,11 +106,16 @@ timing views. `make vsr_despreader.<stage>` and `make vsr_top.<stage>` run
 single stages (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`, `views`, `image`); a stage reruns when the
 content of its inputs changes. `eco` is the timing ECO on the routed
-database: parasitics extracted in a session of their own, repairs of
-electrical rules, setup and hold, delay cells in front of the hold
-endpoints that the resizer leaves, legalization of the new and resized
-cells only, and a detailed route of the touched nets. The final database
-comes from the route stage unless `FINAL_SOURCE=9_eco` is given. `make vsr_top.grt-diagnose` routes the clock-tree
+database: parasitics extracted in a session of their own, setup repaired
+by cell size and pin order only (so that every net keeps its routed
+parasitics), hold repair with buffers beside the endpoints and delay cells
+where the resizer stops, legalization of the new and resized cells only,
+and a detailed route of the touched nets. The top's final database comes
+from it, the partition's from the route stage (`FINAL_SOURCE` chooses),
+and the final stage fails when any clock's setup or the hold figure came
+out worse than the ECO found it. Every stage reads parasitics at each
+corner's capacitance scale, as sign-off extracts them (1.12 at slow, 0.88
+at fast; `flow/corner_rc.tcl`). `make vsr_top.grt-diagnose` routes the clock-tree
 database globally with a short congestion search, lets overflow stand and
 draws `build/vsr_top/7_grt_congestion.png` from the router's report. `make signoff` rebuilds both levels, runs the sign-off of
 each and then `make checks`: the scan shift simulation, the four-state reset
