@@ -50,3 +50,8 @@ top-place-15,2026-12-24,placement,-0.166,-0.791,-2.503,not run,not run,889974
 top-grt-8,2026-12-24,global route,-0.242,-4.721,-0.028,0 in the whole route,not run,1041228
 despreader-route-9,2026-12-24,sign-off,0.782,0.000,0.019,0,0,807579
 top-route-3,2026-12-25,sign-off,-1.007,-34.9,-0.658,0,0,1044652
+despreader-route-9,2026-12-25,final stage again (corner parasitics),0.782,0.000,0.090,0,0,807579
+top-route-4,2026-12-25,sign-off (top-route-3 with the ECO),-0.254,-2.77,-0.691,0,0,1045889
+top-place-16,2026-12-25,placement,-0.496,-1.813,-2.605,not run,not run,904453
+top-grt-9,2026-12-25,global route,-0.844,-31.732,-0.093,0 in the whole route,not run,1060691
+top-route-5,2026-12-25,sign-off,-0.751,-23.76,-0.689,0,0,1065615

@@ -11,32 +11,35 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `doc/interface.rst`, what chip integration needs in `doc/integration.rst`,
 and the review of the plan in `doc/design_review.rst`.
 
-![Top level routed, run top-route-3: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route3.png)
+![Top level routed, run top-route-5: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route5.png)
 
 The partition signs off: `SIGNOFF PASS` with 29 checks, DRC and LVS
 among them (despreader-route-9). The top's control unit was restructured
 after the RTL freeze for size and idle power, then for timing, fixed after
 its review, and given a pipeline stage on its entry table's read port. The
 top synthesizes to 38,645 logic cells (the size check passes), is routed
-with DRC and LVS clean, and ends `SIGNOFF OPEN` (top-route-3): setup
-misses by 1.007 ns on 128 endpoints, the decoder inputs miss shift hold by
-up to 0.658 ns, two nets break the antenna rule and one scan chain ends a
-segment on a synchronizer's first stage. Each miss, with its cause, stands
-in `signoff/pending` and in the run record. Release 1.0 has not been made.
+with DRC and LVS clean, and ends `SIGNOFF OPEN` with 26 checks passing
+(top-route-5): setup misses by 0.751 ns on 41 endpoints, the decoder
+inputs miss shift hold by up to 0.689 ns, one net breaks the antenna rule
+at a ratio of 230, and the core clock's port registers and clock slew
+miss their limits. Each miss, with its cause, stands in `signoff/pending`
+and in the run record. Release 1.0 has not been made.
 
 ## Targets and results
 
 Figures name the run that made them; run records are in `runs/`. The
-builds: despreader-route-9 at commit 1f383ff; the top's placement
-top-place-15, global route top-grt-8 and routed top-route-3 at d5fcb31
-(top-place-14 at 3beb361 with the flow of eae6232); top-signoff-2 (the top
-before the control unit's change) at 06c0d14.
+builds: despreader-route-9 at commit 1f383ff, its final stage and views
+written again at ff7b34f and signed off again at e017dc8; the top's
+placement top-place-16, global route top-grt-9 and routed top-route-5
+with its ECO from ff7b34f to e017dc8, signed off at 01a4699; top-route-4
+(top-route-3's database with the ECO) at e017dc8; top-route-3 at d5fcb31;
+top-signoff-2 (the top before the control unit's change) at 06c0d14.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | despreader-route-9, 1f383ff |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 25 checks pass (DRC, LVS, IR drop, gate-level simulation and mutants among them); crossings, antenna, slack, clocks and electrical open | top-route-3, d5fcb31 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.782 ns (sign-off); top -1.007 ns on 128 endpoints (sign-off), through weak drivers on long wires with no repair on the routed wires | despreader-route-9, top-route-3 |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | despreader-route-9, e017dc8 |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 26 checks pass (DRC, LVS, IR drop, crossings, gate-level simulation and mutants among them); antenna, slack, clocks and electrical open | top-route-5, 01a4699 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.782 ns (sign-off); top -0.751 ns on 41 endpoints (sign-off), with up to 1.3 ns of clock skew against the worst paths; -0.254 ns when the ECO ran on top-route-3's database | despreader-route-9, top-route-5, top-route-4 |
 | Hold at slow, typical and fast, both modes, flat | met | partition met in both modes at every corner, worst +0.019 ns (sign-off); top -0.024 ns in func on 2 endpoints and -0.658 ns in shift on 137 decoder inputs (sign-off); flat -0.024 ns in func and -0.455 ns in shift at slow | despreader-route-9, top-route-3, checks-6 |
 | Hold buffers under 10% of standard-cell area | per level and total | partition 6.41%, top 2.07%, 5.35% in total with four partitions | checks-6 (despreader-route-9, top-route-3) |
 | Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.025 ns mean, 2.343 ns latest; top 3.073 ns mean, 3.554 ns latest (missed); flat 4.186 ns latest | checks-6 (despreader-route-9, top-route-3) |
