@@ -16,7 +16,8 @@ hold-buffer area               partition 3,171 cells, 6.41%; top 1,557      PASS
                                cells, 25,425 um2, 2.39%; in total with
                                four partitions 14,241 cells, 5.41%
                                (limit 10%)
-idle against full-load power   IDLE_FIGURES                                 IDLE_VERDICT
+idle against full-load power   partition 5.9%, top 34.0%, total 12.1%       PASS
+                               (27.9 of 230.9 mW; limit 15% for the total)
 level clocks                   partition passes; top ``clk_core`` 4.514 ns  FAIL
                                latest against 3.0, spread 2.485 ns at slow
                                and 1.042 ns at fast against 0.8

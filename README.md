@@ -40,14 +40,14 @@ top-signoff-2 (the top before the control unit's change) at 06c0d14.
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | despreader-route-9, e017dc8 |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 26 checks pass (DRC, LVS, IR drop, crossings, gate-level simulation and mutants among them); antenna, slack, clocks and electrical open | top-route-5, 01a4699 |
 | `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.782 ns (sign-off); top -0.751 ns on 41 endpoints (sign-off), with up to 1.3 ns of clock skew against the worst paths; -0.254 ns when the ECO ran on top-route-3's database | despreader-route-9, top-route-5, top-route-4 |
-| Hold at slow, typical and fast, both modes, flat | met | partition met in both modes at every corner, worst +0.019 ns (sign-off); top -0.024 ns in func on 2 endpoints and -0.658 ns in shift on 137 decoder inputs (sign-off); flat -0.024 ns in func and -0.455 ns in shift at slow | despreader-route-9, top-route-3, checks-6 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition 6.41%, top 2.07%, 5.35% in total with four partitions | checks-6 (despreader-route-9, top-route-3) |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.025 ns mean, 2.343 ns latest; top 3.073 ns mean, 3.554 ns latest (missed); flat 4.186 ns latest | checks-6 (despreader-route-9, top-route-3) |
-| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.580 ns; top 1.300 ns; flat 1.843 ns at slow (missed) | checks-6 |
-| Idle power | at most 15% of full load | 11.8% in total (27.2 of 230.6 mW); partition 5.9%, the top level alone 32.9% | checks-6 |
+| Hold at slow, typical and fast, both modes, flat | met | partition met in both modes at every corner, worst +0.019 ns (sign-off); top met in func, -0.689 ns in shift on 136 decoder inputs (sign-off); flat met in func, -0.691 ns in shift at slow at a decoder-side register behind those inputs | despreader-route-9, top-route-5, checks-7 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 6.41% (51,781 of 807,579 um2), top 2.39% (25,425 of 1,065,615 um2), 5.41% in total with four partitions | checks-7 (despreader-route-9, top-route-5) |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.113 ns mean, 2.440 ns latest; top 3.020 ns mean, 4.514 ns latest (missed); flat 4.514 ns latest | checks-7 (despreader-route-9, top-route-5) |
+| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.588 ns; top and flat 2.485 ns at slow, 1.042 ns at fast (missed) | checks-7 |
+| Idle power | at most 15% of full load | 12.1% in total (27.9 of 230.9 mW); partition 5.9%, the top level alone 34.0% | checks-7 |
 | Starting utilization | 53% partition, 52% top | 53.2% partition; top 43.7% (missed: the partitions' row sets the outline; (643,123 + 1,294,000) um2 of cells and SRAMs over 10,242,709 - 5,806,457 um2) | despreader-place-3, top-place-11 |
 | Channels between partitions | at most 40 um | 39.84 um, all three | top-place-11 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | sign-off `ir` passes at both levels | despreader-route-9, top-route-3 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | sign-off `ir` passes at both levels | despreader-route-9, top-route-5 |
 | Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-7, `make bench-top` at the merge of the bench runs |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; the top's own bench covers 99.7% of lines and 99.1% of branches and catches 26 of 30 mutants and 20 of 20 in control logic | `make bench-top` at 887181d (mutants-top-2) |
 | Top size | size check 42,000 logic cells | 38,645 logic cells, 43,006 synthesized cells | top-place-15's netlist, `signoff run --only size` |
@@ -56,42 +56,43 @@ top-signoff-2 (the top before the control unit's change) at 06c0d14.
 ## Status
 
 Closed: the partition's sign-off (despreader-route-9), the RTL of both
-levels at full size, the reference model, the
-self-checking testbench with its reset and control-unit runs, the
-constraints of both modes, the flow from synthesis to GDS, the hand-off
-views and their checks (`make handoff`, handoff-1), and the wire model's
-calibration against the extracted top (`make rc-calibration`,
-rc-calibration), which brought the tree stage's core-clock error from up
-to 0.97 ns to within 0.16 ns.
+levels at full size, the reference model, the self-checking testbench
+with its reset and control-unit runs (each reset alone in mid-traffic,
+at its minimum length from a random start, and across every cycle of a
+transfer between clocks), the constraints of both modes, the flow from
+synthesis to GDS with the timing ECO as the top's last stage, the
+hand-off views and their checks (`make handoff`, handoff-2), and the
+correlation of the flow's timing with sign-off's: every stage now reads
+parasitics at each corner's capacitance scale, and the flow's final
+reports equal sign-off's figures on the same databases (top-route-4).
+The top's scan chains no longer end a segment on a synchronizer's first
+stage, and its func hold is met.
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- the top's sign-off (top-route-3): setup -1.007 ns on 128 endpoints with
-  no repair on the routed wires; shift hold on the decoder inputs, whose
-  nets carry no cell and also fail the port-buffer rule; two antenna nets;
-  one scan segment ending on a synchronizer's first stage (fixed in the
-  chain script, not yet rebuilt); the core clock's port skew and clock
-  slew at 28 boundary registers;
-- the top's clock tree: register insertion 3.55 ns latest and 1.30 ns
-  spread against 3.0 and 0.8 ns, with the gated boundary registers and
-  control-unit groups a gate and a buffer after the free registers, and
-  the tree builder moving the root muxes off their ports (0.8 ns of port
-  and mux); the partitions' pins at 2.0 to 2.2 ns from the port, so that
-  with the partitions' own 2.0 ns the flat spread cannot meet 0.8 ns
-  (specification, Clock plan; top-grt-8, top-route-3);
-- no repair has run on the top's routed wires: the ECO stage's repairs
-  still lack parasitics for the nets they add (top-route-2), and it was
-  not run on top-route-3;
-- idle power of the top level alone, 32.9% of its full load, while the
-  total of 11.8% passes (checks-6);
-- flat timing: the top's misses, a flat spread of 1.843 ns, and shift hold
-  of -0.455 ns at partition 0's first chain flop reached from the top
-  (checks-6);
+- the top's setup, -0.751 ns on 41 endpoints (top-route-5), with up to
+  1.3 ns of clock skew against the worst paths, which sizing on the
+  routed database cannot make up; the ECO on top-route-3's database came
+  to -0.254 ns (top-route-4);
+- shift hold on the decoder inputs, -0.689 ns: in `shift` every clock is
+  `clk_scan`, the ports' budgets count from the top's register mean, and
+  the partitions' decoder-side registers clock later than that by more
+  than the path (specification, Clock plan, where three fixes are
+  named); the same nets fail the port-buffer rule, since no row lies
+  under the partitions to hold a buffer;
+- the top's clock tree: register insertion 4.51 ns latest and 2.49 ns
+  spread against 3.0 and 0.8 ns, a branch growing with its wires after the
+  tree stage (3.69 ns latest there), the partitions' `clk_core` pins 1.59
+  to 2.03 ns apart from the plan's 0.1 ns, the core clock's port
+  registers 0.604 ns from their mean, and 356 ps of clock slew at 67
+  boundary registers (checks-7, top-route-5);
+- electrical: the scan inputs carry no port buffer (up to 1.19 pF in
+  shift) and 20 scan-input pins see up to 4.9 ns of slew;
+- one antenna net at a ratio of 230;
+- idle power of the top level alone, 34.0% of its full load, while the
+  total of 12.1% passes (checks-7);
 - the top's starting utilization of 43.7% against 52%;
-- the top's hand-off timing view against flat timing (handoff-1), and
-  hand-off views of despreader-route-9 and top-route-3, which have not
-  been written: the scan chain fix (9c5992a) makes the top's build stale,
-  so `make handoff` rebuilds it from placement first.
+- the top's hand-off timing view against flat timing (handoff-2).
 
 ## Using the repository
 
