@@ -767,7 +767,7 @@ the partition's insertion nearer 1.3 ns or the trunk faster, for example
 on TopMetal1, whose resistance is a fiftieth of Metal5's, and the gated
 groups balanced against the free registers inside the level's 3.0 ns. The
 latest figures of each level stand in the run records (despreader-route-9,
-top-grt-7) and in ``signoff/pending``.
+top-route-5, checks-7) and in ``signoff/pending``.
 
 In ``shift`` every clock is ``clk_scan``, and the decoder ports' budgets
 count from the mean arrival of all the top's registers, which the core
