@@ -49,7 +49,7 @@ top-signoff-2 (the top before the control unit's change) at 06c0d14.
 | Channels between partitions | at most 40 um | 39.84 um, all three | top-place-11 |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | sign-off `ir` passes at both levels | despreader-route-9, top-route-5 |
 | Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-7, `make bench-top` at the merge of the bench runs |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; the top's own bench covers 99.7% of lines and 99.1% of branches and catches 26 of 30 mutants and 20 of 20 in control logic | `make bench-top` at 887181d (mutants-top-2) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; the top's own bench covers 99.7% of lines and 99.1% of branches and catches 26 of 30 mutants and 20 of 20 in control logic | `make bench-top` at 887181d (mutants-top-2); sign-off's bench, coverage and mutant checks pass again on the extended reset runs (top-route-5, despreader-route-9 at e017dc8) |
 | Top size | size check 42,000 logic cells | 38,645 logic cells, 43,006 synthesized cells | top-place-15's netlist, `signoff run --only size` |
 | Partition size | `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12; the size check passes | despreader-route-7 |
 
