@@ -373,9 +373,16 @@ proc delay_chain {name count measured target root_name} {
             set each [expr {max(0.05, ($latency - $start) / $added_total)}]
             set step [expr {min(8, max(1, int(0.7 * ($target - $latency) / $each)))}]
         }
-        # Finish with buffers, a tenth of a delay cell each, within 0.4 ns of the target
+        # Finish with buffers, a tenth of a delay cell each, within 0.4 ns of the target. With CLOCK_CHAIN_REBALANCE
+        # each cell is the one for the gap that is left (gap_master): a long delay cell added 0.4 ns short of the
+        # target took partition 2's clk_core pin 0.24 ns past it (top-route-5).
         set master $delay_master
-        if {$target - $latency < 0.4} {
+        if {[info exists ::env(CLOCK_CHAIN_REBALANCE)] && $::env(CLOCK_CHAIN_REBALANCE)} {
+            set master [[ord::get_db] findMaster [gap_master [expr {$target - $latency}]]]
+            if {$master ne $delay_master} {
+                set step 1
+            }
+        } elseif {$target - $latency < 0.4} {
             set master $buffer_master
             set step 1
         }
@@ -420,12 +427,22 @@ proc pad_head {net} {
 # Take buffers off the root end of each hung chain whose pin came out late once legalized
 proc trim_hung {chains} {
     set block [ord::get_db_block]
+    set nearest [expr {[info exists ::env(CLOCK_CHAIN_REBALANCE)] && $::env(CLOCK_CHAIN_REBALANCE)}]
     estimate_parasitics -placement
+    set trimmed {}
     foreach chain $chains {
         lassign $chain measured name count target root_name
         set root [$block findNet $root_name]
         set latency [slow_latency $measured]
         while {$latency > $target + 0.1 && $count > 2} {
+            # With CLOCK_CHAIN_REBALANCE, a cell goes only if that brings the pin nearer its target: the canceller's
+            # registers stood 0.11 ns late after legalization, lost a delay cell of 0.6 ns and clocked at 2.03 ns
+            # against the registers' 3.02 ns mean once routed (top-route-5).
+            if {$nearest} {
+                set head_name "${name}_[expr {$count - 1}]"
+                set step [expr {[slow_latency $head_name/X] - [slow_latency $head_name/A]}]
+                if {abs($latency - $step - $target) >= abs($latency - $target)} break
+            }
             incr count -1
             set head [$block findInst "${name}_$count"]
             set link [[$head findITerm X] getNet]
@@ -437,7 +454,73 @@ proc trim_hung {chains} {
             set latency [slow_latency $measured]
         }
         puts [format "clocks: %s at %.3f ns through %d buffers (target %.3f)" $measured $latency $count $target]
+        lappend trimmed [list $measured $name $count $target $root_name]
     }
+    return $trimmed
+}
+
+# Bring each hung chain that came out early once its cells were legalized up to its target again, with delay cells
+# and buffers at its root end. In top-route-5 legalization moved the partitions' clk_core pins from within 0.25 ns of
+# each other to 1.59 to 2.04 ns. Returns the chains.
+proc balance_hung {chains} {
+    estimate_parasitics -placement
+    set balanced {}
+    foreach chain $chains {
+        lassign $chain measured name count target root_name
+        set latency [slow_latency $measured]
+        if {$latency < $target - 0.05} {
+            set start $latency
+            lassign [delay_chain $name $count $measured $target $root_name] count latency
+            puts [format "clocks: %s brought from %.3f to %.3f ns through %d cells (target %.3f)" \
+                $measured $start $latency $count $target]
+        }
+        lappend balanced [list $measured $name $count $target $root_name]
+    }
+    return $balanced
+}
+
+# Move each clock gate, other than those matching the patterns, to the middle of the registers that it clocks. The
+# placer puts a gate beside its enable logic, since the gated clock net is not timed there: at the top the gates stood
+# 177 um from their registers' centre in the median and up to 1.5 mm, and the entry table's gates drove 280 um of wire
+# back to their registers, which clocked at 4.5 ns against a mean of 3.0 ns once routed (top-route-5). The enable net
+# is data, which the repairs after the tree buffer. Returns the number of gates moved.
+proc move_gates_to_sinks {patterns} {
+    set block [ord::get_db_block]
+    set moved 0
+    set distance 0.0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+        set skip 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set skip 1
+            }
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$skip || $net eq "NULL"} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr {$sum_x + [$box xMin]}]
+            set sum_y [expr {$sum_y + [$box yMin]}]
+            incr count
+        }
+        if {$count == 0} continue
+        set x [expr {round($sum_x / $count)}]
+        set y [expr {round($sum_y / $count)}]
+        lassign [$inst getLocation] gate_x gate_y
+        set gap [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$gap < [dbu 20.0]} continue
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set distance [expr {$distance + [microns $gap]}]
+        incr moved
+    }
+    puts [format "clocks: moved %d clock gates to their registers, %.0f um in all" $moved $distance]
+    return $moved
 }
 
 # The net an SRAM's chain hangs on. A level that sets CLOCK_MACRO_BRANCH hangs its chains behind strong buffers at

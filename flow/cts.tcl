@@ -40,6 +40,13 @@ if {[info exists ::env(CLOCK_MUX_AT_PORT)]} {
     }
     detailed_placement
 }
+# Move the clock gates to their registers before the tree is built (flow/clocks.tcl, move_gates_to_sinks)
+if {[info exists ::env(CLOCK_GATES_TO_SINKS)] && $::env(CLOCK_GATES_TO_SINKS)} {
+    set root_gate_patterns [expr {[info exists ::env(CLOCK_ROOT_GATES)] ? $::env(CLOCK_ROOT_GATES) : {}}]
+    if {[move_gates_to_sinks $root_gate_patterns] > 0} {
+        detailed_placement
+    }
+}
 # The tree builder moves its roots' drivers: it put the core clock mux 480 um from its port and the decoder clock's
 # 780 um from its own, and the port and mux then took 0.81 ns (probe in top-grt-7). They are fixed while it runs.
 foreach mux $port_muxes {
@@ -115,9 +122,14 @@ source $::env(PROJECT_ROOT)/flow/rc.tcl
 set_propagated_clock [all_clocks]
 detailed_placement
 
-# Shorten the chains whose pins came out late once their buffers were legalized
-trim_hung $chains
+# Shorten the chains whose pins came out late once their buffers were legalized, and with CLOCK_CHAIN_REBALANCE
+# lengthen those that came out early
+set chains [trim_hung $chains]
 detailed_placement
+if {[info exists ::env(CLOCK_CHAIN_REBALANCE)] && $::env(CLOCK_CHAIN_REBALANCE)} {
+    set chains [balance_hung $chains]
+    detailed_placement
+}
 
 # A clock named in CLOCK_REGISTERS_WITH_BLOCKS has its own registers delayed to the partitions' registers of that
 # clock: their pins' mean latency plus the partition's insertion. The port budgets count from this level's registers,
@@ -142,6 +154,26 @@ if {[info exists ::env(CLOCK_REGISTERS_WITH_BLOCKS)]} {
 }
 estimate_parasitics -placement
 report_macro_clocks
+
+# Buffer the inputs named by BUFFER_INPUTS at their ports, which buffer_ports leaves alone: the top's scan inputs enter
+# at the east edge and ran unbuffered to their first flops or scan gates up to 4.5 mm away, 1.19 pF and 4.91 ns of
+# slew at the slow corner (top-route-5). The repair below then buffers the wire behind the new cell.
+if {[info exists ::env(BUFFER_INPUTS)]} {
+    set core [[ord::get_db_block] getCoreArea]
+    set inserted 0
+    foreach port [get_ports $::env(BUFFER_INPUTS)] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        if {[llength [[$bterm getNet] getITerms]] == 0} continue
+        set net [get_nets [string map {[ \[ ] \]} [[$bterm getNet] getName]]]
+        set box [$bterm getBBox]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [dbu 10.0])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [dbu 10.0])}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [microns $x] [microns $y]] \
+            -buffer_name port_buffer_$inserted -net_name port_buffer_${inserted}_net
+        incr inserted
+    }
+    puts "cts: $inserted input ports buffered"
+}
 
 # Repair setup, then hold at the fast corner
 repair_design -slew_margin 20 -cap_margin 20

@@ -51,3 +51,16 @@ export CLOCK_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Root clock muxes beside their ports
 export CLOCK_MUX_AT_PORT = clk_core clk_smp clk_dec
+
+# Move the clock gates, the root gates aside, to the middle of their registers before the tree is built: placed beside
+# their enable logic, the entry table's gates drove 280 um of wire back to their registers, the latest of the level at
+# 4.5 ns once routed against a mean of 3.0 ns (top-route-5)
+export CLOCK_GATES_TO_SINKS = 1
+
+# Trim a hung chain only where that brings it nearer its target, and bring chains that legalization left early back
+# to it: in top-route-5 the trim took the canceller's registers 0.6 ns under their target, and the partitions'
+# clk_core pins spread over 0.45 ns
+export CLOCK_CHAIN_REBALANCE = 1
+
+# Inputs that buffer_ports leaves unbuffered, buffered at the tree stage (flow/cts.tcl)
+export BUFFER_INPUTS = scan_in[*]
