@@ -783,6 +783,23 @@ on ``clk_scan`` ahead of the core clock mux), or the partition must hold
 its decoder inputs against a budget that allows for the top's earlier
 launch.
 
+The second was tried on top-route-5's routed database, with two
+``sg13g2_dlygate4sd3_1`` in front of the ``clk_scan`` inputs of the core
+and sample clock muxes and not the decoder's (a scratch session with the
+routed parasitics; the four new nets carried none). The decoder inputs
+then held, +0.153 ns at fast and more than +0.3 ns at slow, but the
+decoder outputs came to +0.039 ns at fast, and flat timing of that
+netlist on sign-off's parasitics (the new nets left unannotated) moved the
+miss into the partitions: the first stage of the replica check's answer
+synchronizer, ``u_answer_sync/stage1``, which takes decoder-side data
+into the core side, missed hold by 0.186 ns at slow and 0.207 ns at fast.
+At the fast corner the decoder inputs lacked 0.22 ns while that
+synchronizer had 0.16 ns to spare before the delay, so no delay of the
+top's core tree in ``shift`` closes both, and the decoder outputs leave
+no more room either. The fix therefore lies in the partition: delay on its
+decoder inputs ahead of their first registers, or a hold budget on those
+inputs in its ``shift`` constraints that allows for the top's launch.
+
 The SRAM clocks run early so that the 6.4 ns bank access at the slow
 corner keeps its margin and most of the SRAMs' input hold (up to 1.05 ns
 on data at the slow corner) is covered without delay cells. In ``shift``

@@ -41,9 +41,12 @@ export CLOCK_MACRO_BRANCH = 8
 # (top-route-2), where the tree stage had used Metal5's figures and read the chains' wires at half their capacitance
 export CLOCK_WIRE_RC = 0.82 0.207
 
-# Build the register tree without balancing delay for the write-enable gates' trees (see flow/cts.tcl); the gated
-# registers then clock up to a gate and a buffer after the free ones
-export CLOCK_TREE_BALANCE = 0
+# Build the register tree with delay to balance the write-enable gates' trees against the free registers. Without it
+# the gated registers clocked up to 1.3 ns after the free ones: at the tree stage on top-route-5's placement the worst
+# path ran from the ingress packet registers (3.85 ns, behind their gate) into the entry table's report registers
+# (2.53 ns), -0.770 ns in all. Balanced, the tree needs no delay at its root, its registers' mean rises from 3.16 to
+# 3.38 ns, the spread falls from 1.32 to 1.06 ns, and setup at the tree stage reads -0.050 ns (top-route-6).
+export CLOCK_TREE_BALANCE = 1
 
 # Tree buffers, the last also at the root: with buf_16 for the long upper levels the register tree came out 0.2 ns
 # earlier at the tree stage than with buf_8 (scratch trial on top-place-11)
