@@ -55,3 +55,7 @@ top-route-4,2026-12-25,sign-off (top-route-3 with the ECO),-0.254,-2.77,-0.691,0
 top-place-16,2026-12-25,placement,-0.496,-1.813,-2.605,not run,not run,904453
 top-grt-9,2026-12-25,global route,-0.844,-31.732,-0.093,0 in the whole route,not run,1060691
 top-route-5,2026-12-25,sign-off,-0.751,-23.76,-0.689,0,0,1065615
+top-grt-10,2026-12-25,global route (gates at their registers; tree unbalanced; variant A of top-route-6),-0.889,-48.372,-0.026,0,not run,1057093
+top-grt-11,2026-12-25,global route (gates at their registers; tree balanced),-0.487,-7.918,-0.081,0,not run,1067067
+top-route-6,2026-12-25,sign-off,0.016,0.000,-0.690,0,0,1072251
+rebuild-despreader-1,2026-12-25,sign-off from a clean checkout,0.782,0.000,0.019,0,0,807579
