@@ -746,14 +746,19 @@ its chains run unrepeated along the die's south edge, since no row lies
 under the partitions, to a buffer at the foot of the channel nearest each
 pin.
 
-At the top, the tree builder builds the register tree with the
-write-enable gates at its leaves and adds no delay to balance their trees,
-so a gated register clocks about a gate and a buffer after a free one. The
-five root gates are hung by hand from the root: the four partitions' gates
-as above, and the canceller's so that its registers meet the free
-registers' mean. The boundary registers behind a partition's gate are
-delayed to the same mean. The whole register tree is delayed at its root
-to a mean of 2.8 ns, 0.2 ns inside the level's limit.
+At the top, the write-enable gates are first moved to the middle of
+their registers, since the placer leaves them beside their enable logic.
+The tree builder then builds the register tree with the gates at its
+leaves and balances their trees against the free registers. Unbalanced,
+a gated register clocked about a gate and a buffer after a free one, up
+to 1.3 ns on the paths from gated into free registers that set the
+worst setup (top-route-5); balanced, the tree's mean rises from about 3.0
+to 3.25 ns and needs no delay at its root (top-route-6). The five root
+gates are hung by hand from the root: the four partitions' gates as above,
+and the canceller's so that its registers meet the free registers' mean.
+The boundary registers behind a partition's gate are delayed to the same
+mean. Where the registers' mean stays under the 2.8 ns target, the whole
+register tree is delayed at its root to it.
 
 The flat skew follows from these figures. The partitions' registers sit
 at their pin plus the partition's own insertion, about 2.1 + 2.03 ns
@@ -767,7 +772,9 @@ the partition's insertion nearer 1.3 ns or the trunk faster, for example
 on TopMetal1, whose resistance is a fiftieth of Metal5's, and the gated
 groups balanced against the free registers inside the level's 3.0 ns. The
 latest figures of each level stand in the run records (despreader-route-9,
-top-route-5, checks-7) and in ``signoff/pending``.
+top-route-6, checks-8) and in ``signoff/pending``: with the balanced tree
+the top's registers spread over 2.78 to 4.57 ns at slow, and the flat
+spread is 1.79 ns.
 
 In ``shift`` every clock is ``clk_scan``, and the decoder ports' budgets
 count from the mean arrival of all the top's registers, which the core

@@ -11,45 +11,48 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `doc/interface.rst`, what chip integration needs in `doc/integration.rst`,
 and the review of the plan in `doc/design_review.rst`.
 
-![Top level routed, run top-route-5: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route5.png)
+![Top level routed, run top-route-6: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route6.png)
 
 The partition signs off: `SIGNOFF PASS` with 29 checks, DRC and LVS
 among them (despreader-route-9). The top's control unit was restructured
 after the RTL freeze for size and idle power, then for timing, fixed after
 its review, and given a pipeline stage on its entry table's read port. The
 top synthesizes to 38,645 logic cells (the size check passes), is routed
-with DRC and LVS clean, and ends `SIGNOFF OPEN` with 26 checks passing
-(top-route-5): setup misses by 0.751 ns on 41 endpoints, the decoder
-inputs miss shift hold by up to 0.689 ns, one net breaks the antenna rule
-at a ratio of 230, and the core clock's port registers and clock slew
-miss their limits. Each miss, with its cause, stands in `signoff/pending`
+with DRC, LVS and antenna clean, and ends `SIGNOFF OPEN` with 27 checks
+passing (top-route-6): setup is met (+0.016 ns at the slow corner), but
+the decoder inputs miss shift hold by up to 0.690 ns, 12 pins exceed the
+slew limit, the decoder ports carry no buffer and the clock slew misses
+its limit. Each miss, with its cause, stands in `signoff/pending`
 and in the run record. Release 1.0 has not been made.
 
 ## Targets and results
 
 Figures name the run that made them; run records are in `runs/`. The
 builds: despreader-route-9 at commit 1f383ff, its final stage and views
-written again at ff7b34f and signed off again at e017dc8; the top's
-placement top-place-16, global route top-grt-9 and routed top-route-5
-with its ECO from ff7b34f to e017dc8, signed off at 01a4699; top-route-4
+written again at ff7b34f and signed off again at e017dc8, and rebuilt
+from a clean checkout of 849eb7f with the same figures
+(rebuild-despreader-1); the top's placement top-place-16, global route
+top-grt-11 and routed top-route-6 with its ECO at c07f3f7, signed off at
+37c424e; top-route-5 (global route top-grt-9) from ff7b34f to e017dc8,
+signed off at 01a4699; top-route-4
 (top-route-3's database with the ECO) at e017dc8; top-route-3 at d5fcb31;
 top-signoff-2 (the top before the control unit's change) at 06c0d14.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | despreader-route-9, e017dc8 |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 26 checks pass (DRC, LVS, IR drop, crossings, gate-level simulation and mutants among them); antenna, slack, clocks and electrical open | top-route-5, 01a4699 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.782 ns (sign-off); top -0.751 ns on 41 endpoints (sign-off), with up to 1.3 ns of clock skew against the worst paths; -0.254 ns when the ECO ran on top-route-3's database | despreader-route-9, top-route-5, top-route-4 |
-| Hold at slow, typical and fast, both modes, flat | met | partition met in both modes at every corner, worst +0.019 ns (sign-off); top met in func, -0.689 ns in shift on 136 decoder inputs (sign-off); flat met in func, -0.691 ns in shift at slow at a decoder-side register behind those inputs | despreader-route-9, top-route-5, checks-7 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition 6.41% (51,781 of 807,579 um2), top 2.39% (25,425 of 1,065,615 um2), 5.41% in total with four partitions | checks-7 (despreader-route-9, top-route-5) |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.113 ns mean, 2.440 ns latest; top 3.020 ns mean, 4.514 ns latest (missed); flat 4.514 ns latest | checks-7 (despreader-route-9, top-route-5) |
-| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.588 ns; top and flat 2.485 ns at slow, 1.042 ns at fast (missed) | checks-7 |
-| Idle power | at most 15% of full load | 12.1% in total (27.9 of 230.9 mW); partition 5.9%, the top level alone 34.0% | checks-7 |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; rebuilt from a clean checkout, `SIGNOFF PASS` with 30 checks and with `--release` | despreader-route-9, e017dc8; rebuild-despreader-1, 849eb7f |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass (DRC, LVS, antenna, IR drop, crossings, gate-level simulation and mutants among them); slack (shift hold only), clocks and electrical open | top-route-6, 37c424e |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.782 ns, top +0.016 ns (sign-off) | despreader-route-9, top-route-6 |
+| Hold at slow, typical and fast, both modes, flat | met | partition met in both modes at every corner, worst +0.019 ns (sign-off); top met in func, -0.690 ns in shift on 136 decoder inputs (sign-off); flat met in func, -0.464 ns in shift at slow at a decoder-side register behind those inputs | despreader-route-9, top-route-6, checks-8 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 6.41% (51,781 of 807,579 um2), top 2.33% (24,935 of 1,072,251 um2), 5.39% in total with four partitions | checks-8 (despreader-route-9, top-route-6) |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.113 ns mean, 2.440 ns latest; top 3.246 ns mean, 4.569 ns latest (missed); flat 4.569 ns latest | checks-8 (despreader-route-9, top-route-6) |
+| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.588 ns; top and flat 1.789 ns at slow (missed), flat 1.081 ns at typical; within 0.8 ns flat at fast | checks-8 |
+| Idle power | at most 15% of full load | 14.0% in total (33.0 of 236.2 mW); partition 5.9%, the top level alone 40.1% | checks-8 |
 | Starting utilization | 53% partition, 52% top | 53.2% partition; top 43.7% (missed: the partitions' row sets the outline; (643,123 + 1,294,000) um2 of cells and SRAMs over 10,242,709 - 5,806,457 um2) | despreader-place-3, top-place-11 |
 | Channels between partitions | at most 40 um | 39.84 um, all three | top-place-11 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | sign-off `ir` passes at both levels | despreader-route-9, top-route-5 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | sign-off `ir` passes at both levels | despreader-route-9, top-route-6 |
 | Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-7, `make bench-top` at the merge of the bench runs |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; the top's own bench covers 99.7% of lines and 99.1% of branches and catches 26 of 30 mutants and 20 of 20 in control logic | `make bench-top` at 887181d (mutants-top-2); sign-off's bench, coverage and mutant checks pass again on the extended reset runs (top-route-5, despreader-route-9 at e017dc8) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; the top's own bench covers 99.7% of lines and 99.1% of branches and catches 26 of 30 mutants and 20 of 20 in control logic | `make bench-top` at 887181d (mutants-top-2); sign-off's bench, coverage and mutant checks pass again on the extended reset runs (top-route-5 and top-route-6, despreader-route-9 at e017dc8) |
 | Top size | size check 42,000 logic cells | 38,645 logic cells, 43,006 synthesized cells | top-place-15's netlist, `signoff run --only size` |
 | Partition size | `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12; the size check passes | despreader-route-7 |
 
@@ -66,33 +69,38 @@ correlation of the flow's timing with sign-off's: every stage now reads
 parasitics at each corner's capacitance scale, and the flow's final
 reports equal sign-off's figures on the same databases (top-route-4).
 The top's scan chains no longer end a segment on a synchronizer's first
-stage, and its func hold is met.
+stage, its func hold is met, and since top-route-6 its setup is met at
+every corner and its antenna rule holds: the tree stage moves the clock
+gates to their registers and balances their trees against the free
+registers. The partition rebuilt from a clean checkout gives its recorded
+figures and passes `signoff run --release` (rebuild-despreader-1).
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- the top's setup, -0.751 ns on 41 endpoints (top-route-5), with up to
-  1.3 ns of clock skew against the worst paths, which sizing on the
-  routed database cannot make up; the ECO on top-route-3's database came
-  to -0.254 ns (top-route-4);
-- shift hold on the decoder inputs, -0.689 ns: in `shift` every clock is
-  `clk_scan`, the ports' budgets count from the top's register mean, and
-  the partitions' decoder-side registers clock later than that by more
-  than the path (specification, Clock plan, where three fixes are
-  named); the same nets fail the port-buffer rule, since no row lies
-  under the partitions to hold a buffer;
-- the top's clock tree: register insertion 4.51 ns latest and 2.49 ns
-  spread against 3.0 and 0.8 ns, a branch growing with its wires after the
-  tree stage (3.69 ns latest there), the partitions' `clk_core` pins 1.59
-  to 2.03 ns apart from the plan's 0.1 ns, the core clock's port
-  registers 0.604 ns from their mean, and 356 ps of clock slew at 67
-  boundary registers (checks-7, top-route-5);
-- electrical: the scan inputs carry no port buffer (up to 1.19 pF in
-  shift) and 20 scan-input pins see up to 4.9 ns of slew;
-- one antenna net at a ratio of 230;
-- idle power of the top level alone, 34.0% of its full load, while the
-  total of 12.1% passes (checks-7);
+- shift hold on the decoder inputs, -0.690 ns (top-route-6): in `shift`
+  every clock is `clk_scan`, the ports' budgets count from the top's
+  register mean, and the partitions' decoder-side registers clock later
+  than that by more than the path. A shift-only delay of the core tree
+  was tried and moves the miss into the partitions' synchronizers
+  (specification, Clock plan); the fix lies in the partition. The same
+  nets fail the port-buffer rule, since no row lies under the partitions
+  to hold a buffer;
+- the top's clock tree: register insertion 4.57 ns latest and 1.79 ns
+  spread against 3.0 and 0.8 ns, and 274 ps of clock slew at typical on
+  63 register pins (checks-8, top-route-6);
+- slew at 12 pins, worst 3.98 ns on the test-enable net of clock gates
+  that the tree stage moved, which that stage's repair leaves alone while
+  `test_mode` is held by case analysis (the fix is named in the run
+  record and was not run);
+- flat setup at slow, -0.117 ns at an egress register where the top's
+  sign-off reads +0.016 ns (checks-8; the path was not traced);
+- idle power of the top level alone, 40.1% of its full load, while the
+  total of 14.0% passes (checks-8);
 - the top's starting utilization of 43.7% against 52%;
-- the top's hand-off timing view against flat timing (handoff-2).
+- the top's hand-off timing view against flat timing (handoff-2, on
+  top-route-5's views; the views were not written again for top-route-6);
+- release 1.0: the top does not sign off, and a whole `make signoff` from
+  a clean checkout takes about six and a half hours (rebuild-despreader-1).
 
 ## Using the repository
 
