@@ -57,7 +57,7 @@ Core clock arrivals, flat at slow::
 The balanced tree took the top's earliest register from 2.03 to 2.78 ns
 and the spread from 2.485 to 1.789 ns; the partitions' means now lie
 within 0.08 ns of each other (0.47 ns in checks-7). The latest top
-register, at 4.569 ns, was not traced. The idle power of the top level
+register, at 4.569 ns, is traced in top-route-6's record. The idle power of the top level
 alone rose from 34.0% to 40.1% with the balancing buffers, and the total
 from 12.1% to 14.0%.
 

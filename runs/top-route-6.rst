@@ -124,6 +124,23 @@ reads 0.651 ns, and why that figure passes where top-route-5's 0.604 ns
 failed was not examined. Power rose by 5.2 mW, clock power to
 19.8 mW: the balancing buffers of the tree.
 
+The latest registers are still those of entry 11 of group 4, at 4.569 ns
+(4.514 ns in top-route-5), traced on the final database::
+
+    clkbuf_1_0__f_..g_group[4].g_entry[11].entry_clk  sg13g2_buf_16  (3671, 2071) lat=4.526
+    clkbuf_0_..g_group[4].g_entry[11].entry_clk       sg13g2_buf_16  (3798, 2064) lat=4.335
+    u_control/u_entries/g_group[4].g_entry[11].u_gate sg13g2_slgcp_1 (3791, 1807) lat=3.781
+    clkbuf_leaf_61_core_clk                           sg13g2_buf_16  (3774, 2083) lat=2.510
+
+That gate's six registers lie in two groups, three wait-mask bits and a
+state bit at y = 2,094 to 2,105 um and two state bits at 1,765 and 1,780
+um. The move took the gate from x = 3,544 to 3,791 um, but their centre
+(y = 1,990 um) fell where legalization could not keep it, and the gate
+came back to y = 1,807 um, 290 um from the northern group as before. For
+such a gate, the largest group of its registers, or a gate for each
+group, would serve; neither was tried. The gain in setup came from the
+balanced tree, not from this gate.
+
 What is left, and why:
 
 * Shift hold on the decoder inputs, unchanged in cause (specification,

@@ -70,9 +70,9 @@ parasitics at each corner's capacitance scale, and the flow's final
 reports equal sign-off's figures on the same databases (top-route-4).
 The top's scan chains no longer end a segment on a synchronizer's first
 stage, its func hold is met, and since top-route-6 its setup is met at
-every corner and its antenna rule holds: the tree stage moves the clock
-gates to their registers and balances their trees against the free
-registers. The partition rebuilt from a clean checkout gives its recorded
+every corner and its antenna rule holds: the tree stage balances the
+write-enable gates' trees against the free registers, and moves the gates
+to their registers first. The partition rebuilt from a clean checkout gives its recorded
 figures and passes `signoff run --release` (rebuild-despreader-1).
 
 Open (every miss that a run has measured stands in `signoff/pending`):
