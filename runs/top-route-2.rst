@@ -82,8 +82,9 @@ segment of chain 1 now ends on the sample flops, so its lockup latch is
 clocked on ``clk_smp`` and launches into partition 0's decoder chain, a
 pair of clocks that no constraint relates. The flow frees ``scan_en`` for
 its repairs, and so times this path; sign-off holds ``scan_en`` low in
-``func``, where the new gate blocks it. The branch tree-balance keeps a
-core flop last ahead of partition 0 instead; it has not been run.
+``func``, where the new gate blocks it. A later change of the chain
+script, on main from c3363ec, keeps a core flop last ahead of partition 0
+instead; it was not run on this build.
 
 Global route
 ------------
@@ -114,8 +115,9 @@ the partitions' ``clk_core`` pins came out at 1.88 to 1.95 ns, and their
 and the ``clk_dec`` pins were hung each at its own partition's ``clk_core``
 latency, not balanced with one another. The decoder outputs of partition 1
 (``dec1_sym_rd_data``, 20 endpoints) were left below the hold margin,
-since their nets carry no cell. The branch tree-balance brings each kind
-of partition pin to the latest of its kind.
+since their nets carry no cell. A later change of the tree stage, on
+main from ffbb0f4, brings each kind of partition pin to the latest of its
+kind.
 
 Detailed route
 --------------
@@ -199,6 +201,7 @@ The ECO was therefore not run on this build, and the stage keeps only the
 guide fix. A repair on the routed top needs parasitics for the nets it
 adds; this is open.
 
-Not run or not checked here: the branch tree-balance (balanced partition
-pins, SRAM chains behind buffers, chain 1's order); the ECO on this
+Not run or not checked here: the later tree-stage and chain changes
+(balanced partition pins, SRAM chains behind buffers, chain 1's order,
+on main from ffbb0f4 and c3363ec); the ECO on this
 build.
