@@ -9,10 +9,12 @@ test the block that the views themselves do not show. The ports, packets
 and registers are described in the interface description, and the function
 in the specification.
 
-Figures measured on today's builds are named by those builds,
-top-route-2 for the top and despreader-route-4 for the partition, and were
-taken by the hand-off run handoff-1 (``runs/handoff-1.rst``). They will be
-refreshed at the release run. Every other figure names the run in ``runs/``
+The figures on this page were measured on top-route-2 for the top and
+despreader-route-4 for the partition, and taken by the hand-off run
+handoff-1 (``runs/handoff-1.rst``). The latest builds are top-route-6
+and despreader-route-9, whose views are handoff-3 (``runs/handoff-3.rst``);
+this page was not brought up to their figures, which stand in the README's
+table and in those run records. It will be refreshed at the release run. Every other figure names the run in ``runs/``
 that made it. The block is not signed off: see the README for its open
 items.
 

@@ -64,7 +64,7 @@ with its reset and control-unit runs (each reset alone in mid-traffic,
 at its minimum length from a random start, and across every cycle of a
 transfer between clocks), the constraints of both modes, the flow from
 synthesis to GDS with the timing ECO as the top's last stage, the
-hand-off views and their checks (`make handoff`, handoff-2), and the
+hand-off views and their checks (`make handoff`, handoff-3), and the
 correlation of the flow's timing with sign-off's: every stage now reads
 parasitics at each corner's capacitance scale, and the flow's final
 reports equal sign-off's figures on the same databases (top-route-4).
@@ -97,8 +97,8 @@ Open (every miss that a run has measured stands in `signoff/pending`):
 - idle power of the top level alone, 40.1% of its full load, while the
   total of 14.0% passes (checks-8);
 - the top's starting utilization of 43.7% against 52%;
-- the top's hand-off timing view against flat timing (handoff-2, on
-  top-route-5's views; the views were not written again for top-route-6);
+- the top's hand-off timing view against flat timing (handoff-3: 530
+  misses at slow, decoder ports up to 81.7 ps);
 - release 1.0: the top does not sign off, and a whole `make signoff` from
   a clean checkout takes about six and a half hours (rebuild-despreader-1).
 
