@@ -45,6 +45,12 @@ set_input_delay {*}$scan_clock -min 0.0 $core_inputs
 set_output_delay {*}$scan_clock -max 4.0 $core_outputs
 set_output_delay {*}$scan_clock -min 0.0 $core_outputs
 set_input_delay {*}$scan_clock -max 5.0 $dec_inputs
-set_input_delay {*}$scan_clock -min 0.0 $dec_inputs
+# In shift the top launches the decoder inputs at its own registers' mean, and the decoder pin, balanced for func,
+# reaches the partition later than that mean less the partition's insertion: the inputs missed hold at the top by
+# 0.690 ns at slow and 0.262 ns at fast (top-route-6). The partition therefore holds them against a launch 0.7 ns
+# ahead of its own mean. The fast corner sets the delay that the repair adds, and the same cells give about two and
+# a half times as much at slow. A budget of 1.8 ns added 6.5 ns at slow, 3.4 ns more than the func setup of these
+# inputs allows (despreader-route-10, first build).
+set_input_delay {*}$scan_clock -min -0.7 $dec_inputs
 set_output_delay {*}$scan_clock -max 4.5 $dec_outputs
 set_output_delay {*}$scan_clock -min 0.0 $dec_outputs

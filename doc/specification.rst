@@ -748,6 +748,13 @@ pin.
 
 At the top, the write-enable gates are first moved to the middle of
 their registers, since the placer leaves them beside their enable logic.
+A gate of at most 16 registers whose registers lie in two groups more
+than 150 um apart in y is split first: a twin on the same clock, enable
+and test enable takes the upper group, and each gate moves to the middle
+of its own. In top-route-6, 69 of the entry table's gates had their six
+registers on both sides of a bank row, and each drove both groups through
+one leaf buffer and up to 700 um of wire; those registers were the
+level's latest and carried the clock slew miss.
 The tree builder then builds the register tree with the gates at its
 leaves and balances their trees against the free registers. Unbalanced,
 a gated register clocked about a gate and a buffer after a free one, up
@@ -803,9 +810,22 @@ into the core side, missed hold by 0.186 ns at slow and 0.207 ns at fast.
 At the fast corner the decoder inputs lacked 0.22 ns while that
 synchronizer had 0.16 ns to spare before the delay, so no delay of the
 top's core tree in ``shift`` closes both, and the decoder outputs leave
-no more room either. The fix therefore lies in the partition: delay on its
-decoder inputs ahead of their first registers, or a hold budget on those
-inputs in its ``shift`` constraints that allows for the top's launch.
+no more room either. The fix therefore lies in the partition.
+
+The partition's ``shift`` constraints now hold its decoder inputs against
+a launch 0.7 ns ahead of its own register mean (``-min -0.7``), and its
+shift-mode hold repair after the tree stage puts delay cells on them
+(despreader-route-10). The fast corner sets how much: the budget asks
+there for the 0.7 ns less the 0.276 ns that the inputs had to spare, plus
+the repairs' 0.2 ns hold margin, and the same delay cells give about two
+and a half times as much at slow. The hold time of the partition's view
+at a decoder input fell from 1.225 to -0.598 ns at slow and from 0.496 to
+-0.277 ns at fast, against misses at the top of 0.690 and 0.262 ns
+(top-route-6). A first budget of 1.8 ns took the decoder clock's func setup
+from +3.144 to -3.410 ns ahead of the global route's repair, which
+brought it back to +0.034 ns while the core clock ended at -0.097 ns; it
+was not kept. With 0.7 ns the decoder clock keeps +0.975 ns and the core
+clock +0.775 ns at slow in the partition's final stage.
 
 The SRAM clocks run early so that the 6.4 ns bank access at the slow
 corner keeps its margin and most of the SRAMs' input hold (up to 1.05 ns

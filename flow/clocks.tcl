@@ -484,10 +484,54 @@ proc balance_hung {chains} {
 # 177 um from their registers' centre in the median and up to 1.5 mm, and the entry table's gates drove 280 um of wire
 # back to their registers, which clocked at 4.5 ns against a mean of 3.0 ns once routed (top-route-5). The enable net
 # is data, which the repairs after the tree buffer. Returns the number of gates moved.
+#
+# With CLOCK_GATE_SPLIT_UM set, a gate of at most CLOCK_GATE_SPLIT_LOADS registers whose registers fall into two
+# groups further apart in y than that is first split: a twin of the gate, on the same clock, enable and test enable,
+# takes the upper group, and each gate then moves to the middle of its own group. In top-route-6, 69 of the entry
+# table's gates had their six registers on both sides of a bank row, 150 to 390 um apart; moved to the middle, each
+# gate and its one leaf buffer drove both groups, which gave the level's latest registers (4.57 ns) and the clock
+# slew of 274 ps at the typical corner.
+proc split_gate {inst limit_loads gap_limit} {
+    set block [ord::get_db_block]
+    set net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 0 }
+        lappend loads [list [lindex [[$iterm getInst] getLocation] 1] $iterm]
+    }
+    if {[llength $loads] < 2 || [llength $loads] > $limit_loads} { return 0 }
+    set loads [lsort -integer -index 0 $loads]
+    set cut -1
+    set widest 0
+    for {set i 1} {$i < [llength $loads]} {incr i} {
+        set gap [expr {[lindex $loads $i 0] - [lindex $loads [expr {$i - 1}] 0]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    if {$widest <= [dbu $gap_limit]} { return 0 }
+    set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    foreach pin {CLK GATE SCE} {
+        [$twin findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm GCLK] connect $twin_net
+    foreach load [lrange $loads $cut end] {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    return 1
+}
+
 proc move_gates_to_sinks {patterns} {
     set block [ord::get_db_block]
-    set moved 0
-    set distance 0.0
+    set gates {}
     foreach inst [$block getInsts] {
         if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
         set skip 0
@@ -496,8 +540,26 @@ proc move_gates_to_sinks {patterns} {
                 set skip 1
             }
         }
+        if {$skip || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+        lappend gates $inst
+    }
+    if {[info exists ::env(CLOCK_GATE_SPLIT_UM)]} {
+        set split 0
+        foreach inst $gates {
+            if {[split_gate $inst $::env(CLOCK_GATE_SPLIT_LOADS) $::env(CLOCK_GATE_SPLIT_UM)]} {
+                lappend gates [$block findInst "[$inst getName]_split"]
+                incr split
+            }
+        }
+        if {$split > 0} {
+            global_connect
+        }
+        puts "clocks: split $split clock gates whose registers lie in two groups over $::env(CLOCK_GATE_SPLIT_UM) um apart"
+    }
+    set moved 0
+    set distance 0.0
+    foreach inst $gates {
         set net [[$inst findITerm GCLK] getNet]
-        if {$skip || $net eq "NULL"} continue
         set sum_x 0.0
         set sum_y 0.0
         set count 0

@@ -176,7 +176,11 @@ if {[info exists ::env(BUFFER_INPUTS)]} {
 }
 
 # Repair setup, then hold at the fast corner
+# test_mode is freed while repairing, as in placement: held by case analysis, its net was left alone after the gates
+# had moved to their registers, and a buf_1 drove seven of them at 3.98 ns of slew at sign-off (top-route-6).
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 30 {*}$::env(HOLD_REPAIR_ARGS)

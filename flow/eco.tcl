@@ -63,6 +63,38 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Clock pins over 0.18 ns of slew at the slow corner, on the routed wires: the buffer that drives them takes the next
+# size. Sign-off holds clock pins to 150 ps at the typical corner, about 200 ps at slow, and on the tree stage's
+# estimates a leaf net 200 um from its five registers came out at 156 ps once routed (despreader-route-10, first
+# sign-off). The tree builder does not see routed wires, so this is the first stage that can. A clock gate, which has
+# one size, is reported and left.
+proc repair_clock_slew {target} {
+    set slow_drivers [dict create]
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $target} continue
+        incr over
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            dict set slow_drivers [get_full_name $cell] $cell
+        }
+    }
+    set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set upsized 0
+    dict for {name cell} $slow_drivers {
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        if {![dict exists $next_size $master]} {
+            puts "eco: clock pins over $target ns behind $name ($master), left"
+            continue
+        }
+        replace_cell $cell [dict get $next_size $master]
+        incr upsized
+    }
+    # The resized cells keep their nets, and so the routed parasitics read above.
+    puts "eco: $over clock pins over $target ns at slow; $upsized of their drivers upsized"
+}
+repair_clock_slew 0.18
+
 # Repair setup by cell size and pin order only
 # New nets carry no parasitics in this session, so buffers looked free: on top-route-3, repair_design's 159 buffers
 # and the setup repair read -0.050 ns here, and -2.644 ns once routed and extracted, with long-wire buffers of one

@@ -80,7 +80,10 @@ report_stage 7_grt_before_repair
 
 # Repair on global-route parasitics, then legalize and route the touched nets again
 # The SRAM data outputs allow 64 fF and came out 10 to 20% over it once routed, so capacitance keeps 40% margin.
+# test_mode is freed here too, as in placement and the tree stage.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 40
+set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/7_grt_congestion_design.rpt

@@ -62,8 +62,8 @@ $(D)/place.stamp: $(D)/pdn.stamp FORCE
 	@$(STAMP) $@ $< flow/place.tcl flow/stitch.tcl flow/reset_tree.tcl flow/chains_$(LEVEL).tcl flow/report.tcl
 
 $(D)/cts.stamp: $(D)/place.stamp FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/clocks.tcl flow/hold_shift.tcl flow/$(LEVEL).cts.mk $(BLOCK_SLOW_LIBS) \
-	    $(BLOCK_FAST_LIBS)
+	@$(STAMP) $@ $< flow/cts.tcl flow/clocks.tcl flow/hold_shift.tcl flow/$(LEVEL).cts.mk $(SHIFT_SDC) \
+	    $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 
 $(D)/grt.stamp: $(D)/cts.stamp FORCE
 	@$(STAMP) $@ $< flow/grt.tcl flow/grt_layers.tcl flow/hold.tcl flow/routing.tcl
@@ -75,9 +75,10 @@ $(D)/eco.stamp: $(D)/route.stamp FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/routing.tcl flow/grt_layers.tcl flow/eco_guard.py
 
 # The final database comes from the route stage, or with FINAL_SOURCE = 9_eco from the timing ECO on the routed
-# database. A level whose final database comes from the ECO stage counts that stage's inputs too. The top takes the
-# ECO: on top-route-3 it took setup from -1.007 to -0.254 ns, routed and extracted (top-route-4).
-FINAL_SOURCE ?= $(if $(filter vsr_top,$(LEVEL)),9_eco,8_route)
+# database. A level whose final database comes from the ECO stage counts that stage's inputs too. Both levels take the
+# ECO: on top-route-3 it took setup from -1.007 to -0.254 ns, routed and extracted (top-route-4), and the partition
+# needs its clock slew repair on the routed wires (despreader-route-10).
+FINAL_SOURCE ?= 9_eco
 export FINAL_SOURCE
 FINAL_STAMP := $(if $(filter 9_eco,$(FINAL_SOURCE)),eco,route)
 $(D)/final.stamp: $(D)/$(FINAL_STAMP).stamp FORCE

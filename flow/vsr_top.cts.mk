@@ -60,6 +60,11 @@ export CLOCK_MUX_AT_PORT = clk_core clk_smp clk_dec
 # 4.5 ns once routed against a mean of 3.0 ns (top-route-5)
 export CLOCK_GATES_TO_SINKS = 1
 
+# Split a gate of at most 16 registers in two where its registers lie in two groups more than 150 um apart in y, before
+# the move (flow/clocks.tcl, split_gate): 69 of the entry table's gates straddled a bank row in top-route-6
+export CLOCK_GATE_SPLIT_UM = 150
+export CLOCK_GATE_SPLIT_LOADS = 16
+
 # Trim a hung chain only where that brings it nearer its target, and bring chains that legalization left early back
 # to it: in top-route-5 the trim took the canceller's registers 0.6 ns under their target, and the partitions'
 # clk_core pins spread over 0.45 ns
