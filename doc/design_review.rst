@@ -6,9 +6,9 @@ cases through it, and the cases of both reviews were taken into the
 specification before the RTL was written. The control unit's
 restructuring after the RTL freeze was reviewed in the same way, on its
 RTL. Each row is a case that broke the design, with the fix now in the
-specification or the RTL and the run that covers it.
-Bench runs are named by their ``+test`` argument; flow runs are recorded
-in ``runs/``.
+specification or the RTL and the run that covers it. The testbench's tests
+are named as in their ``+test`` argument, and flow runs are recorded in
+``runs/``. The tests cover DR-07 only in part, and DR-22 has no test.
 
 First review
 ------------
@@ -23,22 +23,22 @@ First review
      - Fix
      - Covered by
    * - DR-01
-     - A factor-16 burst at carrier phase 90 degrees is cancelled with a replica built from its real amplitude; the residual is 3 dB above the burst.
+     - A factor-16 burst at carrier phase 90 degrees is cancelled with a replica built from its real amplitude. The residual is 3 dB above the burst.
      - high
-     - ``CANCEL`` names one segment and carries the decoder's complex gain; the taps are multiplied by its real and imaginary parts at segment start.
-     - ``realtime``; model check (residual at 0, 90, 180 degrees and a phase ramp)
+     - ``CANCEL`` names one segment and carries the decoder's complex gain, and the taps are multiplied by its real and imaginary parts at segment start.
+     - ``realtime``, with head bursts at carrier phases 0, 90 and 180 degrees and one with a phase ramp over four segments. A factor-256 burst beneath them is despread on the cancelled window and must match the model. The case generator refuses the vectors unless each residual is below a quarter of its burst's power.
    * - DR-02
      - A factor-256 correlator that sweeps to the head uses its span before an overlapping factor-16 burst in another partition is cancelled.
      - high
      - Each correlator stops at the write pointer less the lag of its own factor.
-     - ``realtime``
+     - ``realtime``, and ``aging``, which steps each factor's lag across the last words of a full set of correlators in every partition
    * - DR-03
-     - Phase 12/16 takes grid point 7 of word N, which needs word N+1; a head sweep ending at N uses stale samples.
+     - Phase 12/16 takes grid point 7 of word N, which needs word N+1, so a head sweep ending at N uses stale samples.
      - high
-     - Sweeps read one word before and one after; the newest usable word is the newest written less one.
+     - Sweeps read one word before and one after, and the newest usable word is the newest written less one.
      - ``realtime`` (head bursts at each quarter phase)
    * - DR-04
-     - A burst is dropped after 40 symbols and its slot takes another; the ring holds both under one tag.
+     - A burst is dropped after 40 symbols and its slot takes another. The ring holds both under one tag.
      - medium
      - Every ring entry carries the table index and last and abort flags.
      - ``realtime`` (drop and reuse)
@@ -48,17 +48,17 @@ First review
      - ``sf256_symbol_cycles`` is measured in catch-up on a full window with all correlators active.
      - ``workload``
    * - DR-06
-     - A late or over-long ``CANCEL``, or a burst never decoded, holds its entry for good; after 256 such bursts every descriptor is dropped.
+     - A late or over-long ``CANCEL``, or a burst never decoded, holds its entry for good. After 256 such bursts every descriptor is dropped.
      - high
-     - Cancels are checked on arrival; entries are freed by cancel completion, ``DROP`` or age; cancels are served in any order.
+     - Cancels are checked on arrival, entries are freed by cancel completion, ``DROP`` or age, and cancels are served in any order.
      - ``errors_cancel``, ``errors_table``, ``aging``
    * - DR-07
      - A reset of one domain alone leaves stale symbols or references that a later ``CANCEL`` or ``RELEASE`` acts on.
      - high
      - Generation counts on entries, written flags on re-encoded entries cleared by ``rst_dec_n``, mismatches dropped with an error.
-     - ``reset_core``, ``reset_dec``, ``reset_all``
+     - ``reset_core``, ``reset_dec``, ``reset_all``. After ``rst_core_n`` alone the RTL starts every entry again at generation 0, so a reference from before the reset is refused only while its index is unused, which is the case that ``reset_core`` sends. A stale reference to an index that a new burst has taken is not refused, and no test covers it (interface description, Where the RTL and the specification differ).
    * - DR-08
-     - ``rst_smp_n`` held for 8 cycles drops samples without advancing chip time; every later burst is off by two chips.
+     - ``rst_smp_n`` held for 8 cycles drops samples without advancing chip time, so every later burst is off by two chips.
      - high
      - A sample reset restarts the time base, ends bursts in flight and is reported.
      - ``reset_smp``, ``reset_all``
@@ -66,27 +66,27 @@ First review
      - In shift, a flush pattern reaching a reset synchronizer's second stage resets every chain.
      - medium
      - In ``test_mode`` a mux after each synchronizer takes the reset from its pin.
-     - scan shift simulation (``make scan-sim``): every chain at both levels shifts 0011 with the resets held, checks-1; on the routed netlists, all eight top chains through the partitions, checks-4
+     - scan shift simulation (``make scan-sim``). Every chain at both levels shifts 0011 with the resets held (checks-1), and on the routed netlists all eight top chains run through the partitions (checks-4, last passed in checks-8).
    * - DR-10
      - With ``desc_out_ready`` low and the egress full, a ``BURST`` to a full table stalls ingress and a ``RELEASE`` waits behind it.
      - medium
-     - Ingress never waits for egress; reports come from flags and saturating counters; one egress entry is kept for a register read.
+     - Ingress never waits for egress. Reports come from flags and saturating counters, and one egress entry is kept for a register read.
      - ``errors_link``
    * - DR-11
      - The bank channel's 7,300 cells do not fit 120 um between 40 um halos (108% before scan and tree).
      - high
      - The channel is sized from its cells, about 200 um, with 10 um halos on the pinless edges.
-     - top global route with no overflow: met by the route stage's first route in top-grt-3 (0 on every layer after 17 of 30 congestion iterations), on top-cts-6 with soft placement blockages at the bank gaps' mouths. Before that: 27,081 over lower bank 1 with 160 um gaps (top-grt-1), 1,974 without the tree stage's needless hold buffers (top-cts-3), and 390 with 300 um gaps at the gaps' mouths (top-cts-5, top-grt-2). Met again in top-route-1, first and second route alike, and the top then routed in detail with no violation
+     - top global route with no overflow: met by the route stage's first route in top-grt-3 (0 on every layer after 17 of 30 congestion iterations), on top-cts-6 with soft placement blockages at the bank gaps' mouths. Before that: 27,081 over lower bank 1 with 160 um gaps (top-grt-1), 1,974 without the tree stage's needless hold buffers (top-cts-3), and 390 with 300 um gaps at the gaps' mouths (top-cts-5, top-grt-2). Met again in top-route-1, first and second route alike, and the top then routed in detail with no violation. Every later top route up to top-route-7 also ends with no overflow (runs table).
    * - DR-12
      - SRAM hold at the slow corner (0.85 ns address, 1.05 ns data) with clocks only 0.5 ns early needs delay cells on up to 1,100 pins.
      - medium
      - SRAM clocks 0.8 ns early, bit masks tied high, top boundary registers no earlier than the partitions' mean.
-     - hold-buffer area per level (``make hold-area``): on the routed levels partition 1.12%, top 1.36%, 1.18% in total, checks-4
+     - hold-buffer area per level (``make hold-area``). On the routed levels of checks-8 the partition is at 6.41%, the top at 2.33% and the total at 5.39%, against 10% (1.18% in total in checks-4).
    * - DR-13
      - The always-on units are 14% of the cells, so idle power sits near the 15% limit.
      - medium
-     - Enable gates on the crossbar read pipeline, link FIFOs and scheduler storage; plan 10%.
-     - ``idle`` with the idle-power script (``make idle-power``): 23.5% in total on the routed levels, missed, since the control unit has no clock gate yet, checks-4 (24.8% in checks-1)
+     - Enable gates on the crossbar read pipeline, link FIFOs and scheduler storage, and later on the control unit's registers. The plan is 10%.
+     - ``idle`` with the idle-power script (``make idle-power``). The total is 14.0% in checks-8, within the 15% limit, with the partition at 5.9% and the top level alone at 40.1%. It was 23.5% in checks-4 and 24.8% in checks-1, before the control unit had clock gates.
 
 Second review
 -------------
@@ -101,29 +101,29 @@ Second review
      - Fix
      - Covered by
    * - DR-14
-     - A burst's entry is freed by ``DROP`` or age while 40 of its symbols are still in the ring; the decoder's ``RELEASE`` then fails the generation check and the ring leaks until it hangs.
+     - A burst's entry is freed by ``DROP`` or age while 40 of its symbols are still in the ring. The decoder's ``RELEASE`` then fails the generation check and the ring leaks until it hangs.
      - high
      - ``RELEASE`` names the partition and the new ring read pointer and is checked only against the ring's occupancy.
      - ``errors_link``
    * - DR-15
-     - A factor-256 burst of 100 symbols outlives the window; its entry is freed by age after 32 symbols and its index is reused while it is received.
+     - A factor-256 burst of 100 symbols outlives the window. Its entry is freed by age after 32 symbols and its index is reused while it is received.
      - high
-     - An entry is freed by age only when the writer has overwritten the burst's last word; chip time inside the receiver is 18 bits.
+     - An entry is freed by age only when the writer has overwritten the burst's last word, and chip time inside the receiver is 18 bits.
      - ``errors_table``
    * - DR-16
      - A reset of one domain clears the near side of a crossing asynchronously, in the setup window of running registers of another domain.
      - high
-     - Each reset's assertion and release are synchronized into the other domains, which clear their crossing registers synchronously; bursts survive a decoder reset.
-     - ``reset_all`` (``rst_core_n`` and ``rst_smp_n`` alone at exactly 200 ns with ``clk_smp`` at 32.552 ns, asserted in each of the 24 core cycles after a sample word's last sample, and all three resets together in every third of them), ``reset_core`` (each cycle of a cancel's written check), ``reset_dec`` (each phase of a ring read, each core cycle of the written check, release in each cycle of a decoder write)
+     - Each reset's assertion and release are synchronized into the other domains, which clear their crossing registers synchronously. Bursts survive a decoder reset.
+     - ``reset_all`` (``rst_core_n`` alone, ``rst_smp_n`` alone and all three resets together, each at exactly 200 ns with ``clk_smp`` at 32.552 ns and asserted in each of the 24 core cycles after a sample word's last sample), ``reset_core`` (each cycle of a cancel's written check), ``reset_dec`` (each phase of a ring read, each core cycle of the written check, release in each cycle of a decoder write), and ``random_start`` with ``+minimum`` (one reset or all three rising at exactly 200 ns from a random start)
    * - DR-17
      - After a core reset alone, the phase of the release decides whether an on-time or an off-time sample becomes chip 0, shifting the window by half a chip.
      - high
      - The sample-phase and chip-time counters live in ``clk_smp``, cleared only by ``rst_smp_n``, and the count crosses with each word.
-     - ``reset_core``
+     - ``reset_core``, and ``core_release``, which releases ``rst_core_n`` at 40 points across one sample word
    * - DR-18
      - Without a last marker, a burst cancelled in two segments is freed either too early (a queued segment then uses the next burst's parameters) or too late.
      - medium
-     - ``CANCEL`` has a last flag; the entry is freed only after the flagged cancel has arrived and every accepted cancel has completed; ``DROP`` waits too.
+     - ``CANCEL`` has a last flag. The entry is freed only after the flagged cancel has arrived and every accepted cancel has completed, and ``DROP`` waits too.
      - ``errors_cancel``
 
 Review of the control unit's restructuring
@@ -163,4 +163,4 @@ all run them. Each failed on the RTL before its fix (commit c3363ec).
      - The specification's RTL freeze record named commit 748173e as the last commit that changed the RTL, while later commits changed it, so the record did not say which RTL a later run was made on.
      - low
      - The record names the frozen commit and lists every later RTL change with its reason.
-     - none, a change of the specification only
+     - No test covers it, because the fix changes only the specification.

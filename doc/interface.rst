@@ -1,12 +1,17 @@
 Meltwater-VSR interface
 =======================
 
-This page gives every port, packet, register and boundary bus of the
-receiver, with the outcome wherever two requests can meet on one address
-or resource. You should be able to build a testbench from it and from the
-arithmetic in the specification alone. Bit fields are given as
-``[msb:lsb]``. Signed fields are two's complement. Chip times on the
-outside are 16-bit values modulo 65,536.
+The receiver meets the rest of the payload at four interfaces: samples
+from the down-converter on ``clk_smp``, a 64-bit descriptor link on
+``clk_core`` that carries bursts, commands, register accesses and reports,
+one set of decoder ports per despreader partition on ``clk_dec``, and the
+test port. Inside, the top and each partition meet at a boundary of
+registered buses. This page gives what is seen at all of them, with the
+outcome wherever two requests can meet on one address or resource, so that
+you can build a testbench from it and from the arithmetic in the
+specification. Bit fields are given as ``[msb:lsb]``. Signed fields are
+two's complement. Chip times on the outside are 16-bit values modulo
+65,536.
 
 Top-level ports
 ---------------
@@ -14,43 +19,52 @@ Top-level ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=============== ===== ====== ===========================================
-Port            Dir   Width  Description
-=============== ===== ====== ===========================================
-``clk_core``    in    1      120 MHz (8.333 ns), scheduler, banks,
-                             canceller and partitions
-``rst_core_n``  in    1      asynchronous reset of the ``clk_core``
-                             domain, active low
-``clk_smp``     in    1      30.72 MHz (32.552 ns), sample input
-``rst_smp_n``   in    1      asynchronous reset of the ``clk_smp``
-                             domain, active low
-``clk_dec``     in    1      100 MHz (10.000 ns), decoder ports
-``rst_dec_n``   in    1      asynchronous reset of the ``clk_dec``
-                             domain, active low
-``clk_scan``    in    1      25 MHz (40.000 ns), scan shift only
-``test_mode``   in    1      0 in functional operation. 1 selects
-                             ``clk_scan`` for every register, opens the
-                             root clock gates and takes each reset
-                             straight from its pin
-``scan_en``     in    1      scan shift enable, 0 in functional operation
-``scan_in``     in    8      scan chain inputs
-``scan_out``    out   8      scan chain outputs
-=============== ===== ====== ===========================================
+=============== ===== ====== ============ ===================================
+Port            Dir   Width  Clock        Description
+=============== ===== ====== ============ ===================================
+``clk_core``    in    1                   120 MHz (8.333 ns), scheduler,
+                                          banks, canceller and partitions
+``rst_core_n``  in    1      ``clk_core`` reset of the ``clk_core`` domain,
+                                          active low, asserted
+                                          asynchronously
+``clk_smp``     in    1                   30.72 MHz (32.552 ns), sample
+                                          input
+``rst_smp_n``   in    1      ``clk_smp``  reset of the ``clk_smp`` domain,
+                                          active low, asserted
+                                          asynchronously
+``clk_dec``     in    1                   100 MHz (10.000 ns), decoder ports
+``rst_dec_n``   in    1      ``clk_dec``  reset of the ``clk_dec`` domain,
+                                          active low, asserted
+                                          asynchronously
+``clk_scan``    in    1                   25 MHz (40.000 ns), scan shift
+                                          only
+``test_mode``   in    1      static       0 in functional operation. 1
+                                          selects ``clk_scan`` for every
+                                          register, opens the root clock
+                                          gates and takes each reset
+                                          straight from its pin
+``scan_en``     in    1      static       scan shift enable, 0 in
+                                          functional operation
+``scan_in``     in    8      ``clk_scan`` scan chain inputs
+``scan_out``    out   8      ``clk_scan`` scan chain outputs
+=============== ===== ====== ============ ===================================
 
 The three functional clocks are asynchronous to each other. Each reset can
 be asserted at any time and must stay low for at least 200 ns (see
-`Resets`_).
+`Resets`_). The scan chains are stitched at scan insertion, so they exist
+only in the netlists. In the RTL, ``scan_out`` is 0 and ``scan_in`` is
+unused.
 
 Samples (``clk_smp``)
 ~~~~~~~~~~~~~~~~~~~~~
 
-=============== ===== ====== ===========================================
-Port            Dir   Width  Description
-=============== ===== ====== ===========================================
-``smp_valid``   in    1      one sample in this cycle
-``smp_i``       in    8      in-phase sample, signed
-``smp_q``       in    8      quadrature sample, signed
-=============== ===== ====== ===========================================
+=============== ===== ====== =========== ==================================
+Port            Dir   Width  Clock       Description
+=============== ===== ====== =========== ==================================
+``smp_valid``   in    1      ``clk_smp`` one sample in this cycle
+``smp_i``       in    8      ``clk_smp`` in-phase sample, signed
+``smp_q``       in    8      ``clk_smp`` quadrature sample, signed
+=============== ===== ====== =========== ==================================
 
 Samples arrive at two per chip, alternately on time and half a chip late,
 and at least four ``clk_smp`` cycles apart. The first sample after
@@ -59,16 +73,18 @@ and at least four ``clk_smp`` cycles apart. The first sample after
 Descriptor link (``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================== ===== ====== =======================================
-Port                Dir   Width  Description
-=================== ===== ====== =======================================
-``desc_in_valid``   in    1      inbound packet offered
-``desc_in_ready``   out   1      the receiver takes the packet at this edge
-``desc_in_data``    in    64     inbound packet
-``desc_out_valid``  out   1      outbound packet offered
-``desc_out_ready``  in    1      the far end takes the packet at this edge
-``desc_out_data``   out   64     outbound packet
-=================== ===== ====== =======================================
+=================== ===== ====== ============ ================================
+Port                Dir   Width  Clock        Description
+=================== ===== ====== ============ ================================
+``desc_in_valid``   in    1      ``clk_core`` inbound packet offered
+``desc_in_ready``   out   1      ``clk_core`` the receiver takes the packet at
+                                              this edge
+``desc_in_data``    in    64     ``clk_core`` inbound packet
+``desc_out_valid``  out   1      ``clk_core`` outbound packet offered
+``desc_out_ready``  in    1      ``clk_core`` the far end takes the packet at
+                                              this edge
+``desc_out_data``   out   64     ``clk_core`` outbound packet
+=================== ===== ====== ============ ================================
 
 A packet moves at a rising edge of ``clk_core`` where valid and ready are
 both high. ``desc_out_valid`` and ``desc_out_data`` hold until the packet is
@@ -76,10 +92,10 @@ taken. ``desc_in_ready`` does not depend on ``desc_in_valid``, and it never
 depends on ``desc_out_ready``.
 
 ``desc_in_ready`` falls for at least the cycles below after each packet is
-taken. A packet can wait longer while another unit uses the descriptor
-table, while the generation of the next free entry is read (after each
-accepted ``BURST``), or while the partition job bus is busy, so you must not
-assume a fixed rate.
+taken. A packet can wait longer while its entry is being handed to a
+partition, while the generation of the next free entry is read (after each
+accepted ``BURST``), or while the partition job bus is busy or the
+partition's clock is starting, so you must not assume a fixed rate.
 
 =============================================== ==============================
 Packet                                          Cycles from one taken packet
@@ -88,29 +104,30 @@ Packet                                          Cycles from one taken packet
 ``BURST``, ``CONFIG``, ``RELEASE`` rejected     2
 ``RELEASE`` accepted                            3
 ``CANCEL``, ``DROP`` of a burst not running     4
-``DROP`` of a running burst                     5
+``DROP`` of a running burst                     6
 =============================================== ==============================
 
 Decoder ports (``clk_dec``), one set per partition ``P`` = 0 to 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================== ===== ====== =================================
-Port                     Dir   Width  Description
-======================== ===== ====== =================================
-``decP_sym_rd_en``       in    1      read one soft-symbol ring entry
-``decP_sym_rd_addr``     in    8      ring entry
-``decP_sym_rd_data``     out   32     ring entry read
-``decP_enc_wr_en``       in    1      write one re-encoded entry
-``decP_enc_wr_addr``     in    8      re-encoded entry
-``decP_enc_wr_data``     in    16     eight QPSK symbols
-======================== ===== ====== =================================
+======================== ===== ====== =========== =========================
+Port                     Dir   Width  Clock       Description
+======================== ===== ====== =========== =========================
+``decP_sym_rd_en``       in    1      ``clk_dec`` read one soft-symbol ring
+                                                  entry
+``decP_sym_rd_addr``     in    8      ``clk_dec`` ring entry
+``decP_sym_rd_data``     out   32     ``clk_dec`` ring entry read
+``decP_enc_wr_en``       in    1      ``clk_dec`` write one re-encoded entry
+``decP_enc_wr_addr``     in    8      ``clk_dec`` re-encoded entry
+``decP_enc_wr_data``     in    16     ``clk_dec`` eight QPSK symbols
+======================== ===== ====== =========== =========================
 
 A read sampled at edge ``k`` of ``clk_dec`` shows its entry on
 ``decP_sym_rd_data`` from edge ``k + 2`` until the data of the next read
 replaces it. A write sampled at edge ``k`` is stored by edge ``k + 1``, and
 it marks its entry as written. Read an entry only after a ``RING`` packet
-has reported it; the result of reading an entry that the partition writes
-in the same cycle is undefined.
+has reported it, because the result of reading an entry that the partition
+writes in the same cycle is undefined.
 
 Inbound packets
 ---------------
@@ -144,13 +161,12 @@ length      [13:6]  symbols in the burst, 1 to 255 (0 is invalid)
 
 A ``BURST`` is checked on arrival, in this order:
 
-#. factor 3 or length 0: dropped, counted as a bad packet;
-#. ``start`` is not within the window: dropped, counted as a late burst.
-   ``start`` is within the window when its age, the newest written chip
-   less ``start`` taken as a signed 16-bit number, lies from -4,096 to
-   7,680 chips and ``start`` is not older than the oldest valid chip
-   (see `Time base`_);
-#. no free table entry: dropped, counted as table full.
+#. A factor of 3 or a length of 0 drops it as a bad packet.
+#. A ``start`` outside the window drops it as a late burst. ``start`` is
+   within the window when its age, the newest written chip less ``start``
+   taken as a signed 16-bit number, lies from -4,096 to 7,680 chips and
+   ``start`` is not older than the oldest valid chip (see `Time base`_).
+#. A full table drops it as table full.
 
 Until the first sample word after a reset of either ``rst_core_n`` or
 ``rst_smp_n`` has been written, the window is empty and every ``BURST`` is
@@ -173,9 +189,10 @@ data        [31:0]  write data
 =========== ======= ======================================================
 
 A read is answered by one ``READ_DATA`` packet. Only one read can be
-outstanding. A read that arrives while one is outstanding is dropped and
-counted as a read overflow. Writes to read-only or unused addresses are
-ignored, and reads of unused addresses return 0.
+outstanding, from its check until the link takes its ``READ_DATA``. A read
+that arrives while one is outstanding is dropped and counted as a read
+overflow. Writes to read-only or unused addresses are ignored, and reads
+of unused addresses return 0.
 
 ``COMMAND``
 ~~~~~~~~~~~
@@ -202,21 +219,23 @@ The segment's symbols are packed from ``entry`` upwards, eight to an
 entry, the first symbol in bits ``[1:0]``, and the entry number wraps from
 255 to 0. A ``CANCEL`` is checked on arrival. It is dropped and counted
 as a stale reference when the index is not in use, the generation does
-not match, or a ``DROP`` or a last segment has already been taken for the
-entry. It is dropped and counted as a cancel rejection when any of these
-holds:
+not match, a ``DROP`` or a last segment has already been taken for the
+entry, or its check meets a restart of the time base. It is dropped and
+counted as a cancel rejection when any of these holds:
 
-* ``count`` is 0 or ``first + count`` exceeds the burst's length;
-* the segment's words (see the specification, Cancellation) reach past
-  the newest usable word;
-* the segment's first word is more than 3,584 words older than the
-  newest written word, so it could be overwritten before its sweep ends;
-* the segment spans more than 2,048 words;
-* eight accepted cancels are outstanding. A cancel holds its place from
-  its acceptance until its ``CANCEL_DONE`` packet has been sent, so the
-  one being served counts, and while ``desc_out_ready`` is held low
-  further cancels can be refused;
-* the burst still waits for a correlator, so no partition holds it (see
+* ``count`` is 0 or ``first + count`` exceeds the burst's length.
+* The segment's words (specification, Cancellation) reach past the newest
+  usable word.
+* The segment's first word is more than 3,584 words older than the
+  newest written word, so it could be overwritten before its sweep ends.
+* The segment spans more than 2,048 words.
+* Eight accepted cancels are outstanding. A cancel holds its place from
+  its acceptance until its ``CANCEL_DONE`` is staged for the link, so the
+  one being served counts. While ``desc_out_ready`` is held low, further
+  cancels can be refused. A staged ``CANCEL_DONE`` can still wait behind
+  other packets, so a ``CANCEL`` taken in that interval can be accepted
+  or refused.
+* The burst still waits for a correlator, so no partition holds it (see
   `Where the RTL and the specification differ`_).
 
 An accepted ``CANCEL`` waits until the partition that despread the burst
@@ -251,22 +270,25 @@ index       [59:52] table index
 generation  [51:48] generation of the entry
 =========== ======= ======================================================
 
-A ``DROP`` whose index is not in use or whose generation does not match is
-dropped and counted as a stale reference. A ``DROP`` is not refused after
-a last segment has been taken for the entry. Otherwise the outcome depends
-on the burst's state:
+A ``DROP`` whose index is not in use or whose generation does not match,
+or whose check meets a restart of the time base, is dropped and counted as
+a stale reference. A ``DROP`` is not refused after a last segment has been
+taken for the entry. Otherwise the outcome depends on the burst's state:
 
-=============================== =============================================
-State of the burst              Outcome of ``DROP``
-=============================== =============================================
-waiting for a correlator        removed from the wait, ``FINISH`` status 2
-                                (partition field 0), no ring entry
-being despread                  stopped, an abort entry in its ring,
-                                ``FINISH`` status 2
-despread, ``FINISH`` not yet    the ``FINISH`` is sent with the despreading
-sent                            outcome (status 0 or 1)
-``FINISH`` sent                 no packet
-=============================== =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - State of the burst
+     - Outcome of ``DROP``
+   * - waiting for a correlator
+     - removed from the wait, ``FINISH`` status 2 (partition field 0), no ring entry
+   * - being despread
+     - stopped, an abort entry in its ring, ``FINISH`` status 2
+   * - despread, ``FINISH`` not yet sent
+     - the ``FINISH`` is sent with the despreading outcome (status 0 or 1)
+   * - ``FINISH`` sent
+     - no packet
 
 In every case the entry is freed once its ``FINISH`` has been sent and
 every accepted cancel for it has completed.
@@ -275,8 +297,13 @@ Outbound packets
 ----------------
 
 Bits ``[63:60]`` give the type. Packets of different types, and reports
-of different entries, leave in any order. The first packet after a
-restart of the time base is always ``RESTART``.
+of different entries, leave in any order, except that an entry's
+``ACCEPT`` always leaves before its ``FINISH``. After ``rst_core_n`` or a
+restart of the time base, ``RESTART`` is the first packet loaded onto the
+link, and no other packet leaves before it, ``READ_DATA`` included. It is
+sent once the first sample word after the reset or restart is written. A
+packet already offered on the link when the time base restarts still
+leaves ahead of it.
 
 ====== ================ ===================================================
 Type   Name             Fields
@@ -297,32 +324,32 @@ Type   Name             Fields
                         subtracted, 1 re-encoded entries not written)
 6      ``EXPIRED``      ``[59:52]`` index, ``[51:48]`` generation
 7      ``READ_DATA``    ``[55:48]`` address, ``[31:0]`` data
-8      ``ERROR``        saturating 7-bit counts: ``[55:49]`` bad packet,
-                        ``[48:42]`` table full, ``[41:35]`` late burst,
-                        ``[34:28]`` stale reference, ``[27:21]`` cancel
-                        rejection, ``[20:14]`` release rejection,
-                        ``[13:7]`` read overflow
+8      ``ERROR``        ``[55:7]`` the seven error counts (see
+                        `Error counters`_)
 ====== ================ ===================================================
 
 Unused bits are zero. Reports come from flags, never from a queue that
 inbound packets wait on. An ``ACCEPT``, ``FINISH``, ``CANCEL_DONE`` or
 ``EXPIRED`` is sent once for each event. A ``RING`` packet is sent for a
 partition whose write pointer has moved since its last ``RING`` packet,
-and it carries the pointer at the time it is sent. An ``ERROR`` packet is
-sent while any count is above zero; the counts it carries are subtracted,
-so nothing is counted twice and nothing is lost. One outbound slot is
-kept for ``READ_DATA``, so a register read is answered even while
-``desc_out_ready`` is held low and the other reports wait.
+and it carries the pointer as it was when the packet was formed.
+``READ_DATA`` has a register of its own and leaves ahead of every waiting
+report, behind only ``RESTART`` and the packet already offered, so a
+register read does not queue behind reports held by a low
+``desc_out_ready``.
 
 Table entries
 -------------
 
-An entry is in use from its ``ACCEPT`` until it is freed. Freeing adds one
-to its 4-bit generation. An entry is freed when all of these hold:
+An entry is in use from the acceptance of its ``BURST`` until it is
+freed. Each use of an entry takes a 4-bit generation one more than its
+previous use, modulo 16. The first use of an entry after ``rst_core_n``
+takes generation 0 (see `Where the RTL and the specification differ`_).
+An entry is freed when all of these hold:
 
-* its despreading has ended (``FINISH`` sent);
-* every accepted cancel for it has completed (``CANCEL_DONE`` sent);
-* a ``CANCEL`` with ``last`` set has been taken for it, or a ``DROP`` has,
+* Its despreading has ended (``FINISH`` sent).
+* Every accepted cancel for it has completed (``CANCEL_DONE`` sent).
+* A ``CANCEL`` with ``last`` set has been taken for it, or a ``DROP`` has,
   or the writer has overwritten the burst's last word. In the last case an
   ``EXPIRED`` packet reports it.
 
@@ -334,24 +361,64 @@ overwritten, so its index is never reused while it is received.
 Registers
 ---------
 
-======= ============== ==== ========== ========================================
-Address Name           Type Reset      Description
-======= ============== ==== ========== ========================================
-0x00    ``ID``         RO   0x56535201 design identifier
-0x01    ``LAG16``      RW   0          ``[11:0]`` lag of factor-16 bursts, words
-0x02    ``LAG64``      RW   512        ``[11:0]`` lag of factor-64 bursts, words
-0x03    ``LAG256``     RW   2048       ``[11:0]`` lag of factor-256 bursts, words
-0x04    ``CHIP_TIME``  RO   0          ``[15:0]`` chip of the newest written
-                                       sample word, ``[31:16]`` oldest valid chip
-0x05    ``TABLE_USED`` RO   0          ``[8:0]`` table entries in use
-0x06    ``CONTROL``    RW   1          ``[0]`` dispatch enable. At 0 accepted
-                                       bursts wait and no correlator is started
-======= ============== ==== ========== ========================================
+======= ============== =========== ====== ========== ===========================
+Address Name           Bits        Access Reset      Description
+======= ============== =========== ====== ========== ===========================
+0x00    ``ID``         ``[31:0]``  RO     0x56535201 design identifier
+0x01    ``LAG16``      ``[11:0]``  RW     0          lag of factor-16 bursts,
+                                                     in words
+0x02    ``LAG64``      ``[11:0]``  RW     512        lag of factor-64 bursts,
+                                                     in words
+0x03    ``LAG256``     ``[11:0]``  RW     2048       lag of factor-256 bursts,
+                                                     in words
+0x04    ``CHIP_TIME``  ``[15:0]``  RO     0          first chip of the newest
+                                                     written sample word
+0x04    ``CHIP_TIME``  ``[31:16]`` RO     0          oldest valid chip
+0x05    ``TABLE_USED`` ``[8:0]``   RO     0          table entries in use
+0x06    ``CONTROL``    ``[0]``     RW     1          dispatch enable. At 0
+                                                     accepted bursts wait and
+                                                     no correlator is started.
+======= ============== =========== ====== ========== ===========================
+
+The other bits of every register read as 0. The registers return to their
+reset values on ``rst_core_n`` and keep their values through ``rst_smp_n``
+and ``rst_dec_n``. Both fields of ``CHIP_TIME`` read 0 until the first
+sample word after a reset or restart of the time base is written.
 
 A correlator of factor ``SF`` uses word ``N`` only when ``N`` is at most
 the newest written word less one less the lag of ``SF``. A lag takes
 effect on the correlators within 4 cycles of its ``CONFIG`` write. Lags
 over 3,000 words let bursts be overwritten before they are despread.
+
+Error counters
+~~~~~~~~~~~~~~
+
+Seven counters record the packets that are dropped. They are read only
+through the ``ERROR`` packet, which is sent while any count is above zero.
+The counts that a packet carries are subtracted when it is formed, so
+nothing is counted twice and nothing is lost below the saturation value of
+127. A count rises a cycle after the check that drops its packet.
+
+=========== ===================== ===== ====== ===================================
+Field       Counter               Width Reset  Counts
+=========== ===================== ===== ====== ===================================
+``[55:49]`` bad packet            7     0      inbound type 3, command 3, and
+                                               ``BURST`` of factor 3 or length 0
+``[48:42]`` table full            7     0      ``BURST`` that finds no free entry
+``[41:35]`` late burst            7     0      ``BURST`` outside the window, or
+                                               taken while the time base restarts
+``[34:28]`` stale reference       7     0      ``CANCEL`` or ``DROP`` whose entry
+                                               does not match, or whose check
+                                               meets a restart of the time base
+``[27:21]`` cancel rejection      7     0      ``CANCEL`` refused by its checks
+``[20:14]`` release rejection     7     0      ``RELEASE`` whose pointer lies
+                                               outside the ring's entries
+``[13:7]``  read overflow         7     0      ``CONFIG`` read while another is
+                                               outstanding
+=========== ===================== ===== ====== ===================================
+
+Every counter is cleared by ``rst_core_n`` and by the ``ERROR`` packet
+that reports it, and no other access reaches it.
 
 Soft-symbol ring entry
 ----------------------
@@ -370,7 +437,7 @@ A burst's symbols enter its partition's ring in symbol order. Entries of
 different bursts interleave in any order. A burst that completes ends with
 ``last`` set on its final symbol. A stopped burst ends with one entry that
 has ``last`` and ``abort`` set and zero soft values. The ring holds 256
-entries; the write pointer counts modulo 512, so full and empty differ.
+entries. The write pointer counts modulo 512, so full and empty differ.
 While the ring is full, despreading in that partition waits.
 
 Re-encoded entry
@@ -393,101 +460,132 @@ Window banks
 Each bank serves exactly one slot in each cycle, so no two requesters ever
 reach one bank in the same cycle.
 
-=========================================== ==============================================
-Case                                        Outcome
-=========================================== ==============================================
-partition read between a canceller read and returns the old word
-its write-back of the same word
-partition read after the write-back         returns the new word
-writer against canceller on one word        cannot happen: a cancel's words are written
-                                            and checked to stay clear of the writer
-writer against a partition read on the      cannot happen while the burst runs: a
-word being overwritten                      correlator whose next word is 4,032 or more
-                                            words old stops with ``FINISH`` status 1
-cancel sweep against despreading            each word is read whole, before or after its
-                                            write-back; the lags order low-factor cancels
-                                            ahead of high-factor despreading
-two partitions with segments on one word    one sweep subtracts the sum of their replicas
-=========================================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - partition read between a canceller read and its write-back of the same word
+     - returns the old word
+   * - partition read after the write-back
+     - returns the new word
+   * - writer against canceller on one word
+     - cannot happen. A cancel's words are checked to stay clear of the writer, and the writer's slot never reaches a bank between a canceller read and its write-back.
+   * - writer against a partition read on the word being overwritten
+     - cannot happen while the burst runs. A correlator whose next word is 4,032 or more words old stops with ``FINISH`` status 1.
+   * - cancel sweep against despreading
+     - each word is read whole, before or after its write-back. The lags order low-factor cancels ahead of high-factor despreading.
+   * - segments of two partitions on one word
+     - subtracted in one sweep, as the sum of both replicas, when both partitions show ready as the sweep starts, and otherwise in two sweeps. The results differ only where a partial result saturates, and the order is free.
 
 Descriptor table
 ~~~~~~~~~~~~~~~~
 
-=========================================== ==============================================
-Case                                        Outcome
-=========================================== ==============================================
-``BURST`` to a full table                   dropped, table full; ``desc_in_ready`` stays
-                                            high
-entry freed while a ``BURST`` is checked    the ``BURST`` may or may not take it; the
-                                            order is free
-``CANCEL`` or ``DROP`` for an entry that    waits with ``desc_in_ready`` low until the
-is being handed to a partition              hand-over ends, then sees the burst running
-``DROP`` and ``EXPIRED`` of one entry       the entry is freed once, by whichever comes
-                                            first; an entry with a ``DROP`` or a last
-                                            segment taken never expires
-stale ``CANCEL``, ``RELEASE`` or ``DROP``   dropped and counted, nothing changes
-second register read outstanding            dropped, read overflow
-=========================================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``BURST`` to a full table
+     - dropped and counted as table full, with no wait for a free entry
+   * - entry freed while a ``BURST`` is checked
+     - the ``BURST`` may or may not take it, and the order is free
+   * - ``CANCEL`` or ``DROP`` for an entry that is being handed to a partition
+     - waits with ``desc_in_ready`` low until the hand-over ends, then sees the burst running
+   * - ``CONTROL`` set to 0 while a burst is being handed to a partition
+     - that burst still starts, and no later one does
+   * - ``DROP`` and ``EXPIRED`` of one entry
+     - A ``DROP`` taken before the expiry is decided acts as given under ``DROP`` above, and the entry never expires. Once the expiry is decided, the ``EXPIRED`` is sent and frees the entry, and a ``DROP`` that meets it is taken without effect or counted as a stale reference. The order is free.
+   * - stale ``CANCEL``, ``RELEASE`` or ``DROP``
+     - dropped and counted, nothing changes
+   * - ``CANCEL`` or ``DROP`` whose check meets a restart of the time base
+     - dropped and counted as a stale reference
+   * - second register read outstanding
+     - dropped, read overflow
+   * - register read right after a write to the same register
+     - returns the written value
 
 Cancels and drops of one burst
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================================== ==============================================
-Case                                        Outcome
-=========================================== ==============================================
-two cancels for one burst                   served one at a time in any order; each
-                                            subtracts its own segment, and overlapping
-                                            segments are both subtracted
-``CANCEL`` before the burst has a           dropped, cancel rejection
-correlator
-``CANCEL`` with ``last`` while the burst is accepted; the entry is freed after its
-still despread                              ``FINISH`` and every cancel
-``DROP`` during a cancel of the burst       the cancel completes, then the entry is freed
-``DROP`` after a last segment               as any ``DROP`` (see ``DROP`` above)
-``CANCEL`` after ``DROP`` or a last segment dropped, stale reference
-cancel whose re-encoded entries were        ends with ``CANCEL_DONE`` status 1 and
-cleared by ``rst_dec_n``                    changes nothing
-=========================================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - two cancels for one burst
+     - served one at a time in any order. Each subtracts its own segment, and overlapping segments are both subtracted.
+   * - ``CANCEL`` before the burst has a correlator
+     - dropped, cancel rejection
+   * - ``CANCEL`` with ``last`` while the burst is still despread
+     - accepted. The entry is freed after its ``FINISH`` and every cancel.
+   * - ``DROP`` during a cancel of the burst
+     - the cancel runs to its end, and the entry is freed once the ``CANCEL_DONE`` and the ``FINISH`` are sent
+   * - ``DROP`` as the burst's despreading ends
+     - the ``FINISH`` carries status 2 or the despreading outcome, and the order is free. One ``FINISH`` is sent either way.
+   * - ``DROP`` after a last segment
+     - as any ``DROP`` (see ``DROP`` above)
+   * - ``CANCEL`` after ``DROP`` or a last segment
+     - dropped, stale reference
+   * - cancel whose re-encoded entries were cleared by ``rst_dec_n``
+     - ends with ``CANCEL_DONE`` status 1 and changes nothing
 
 Soft-symbol rings and decoder ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================================== ==============================================
-Case                                        Outcome
-=========================================== ==============================================
-full soft-symbol ring                       despreading in that partition waits; other
-                                            partitions go on
-``RELEASE`` while the partition writes      accepted against the write pointer at the
-                                            ``RELEASE``'s check; later entries stay
-                                            unreleased
-``desc_out_ready`` held low                 reports wait as flags, inbound packets go on,
-                                            ``RELEASE`` still frees ring space
-decoder read and write on one cycle         independent: the ring and the re-encoded
-                                            buffer are separate memories
-ring read of an entry being written         undefined data; read only reported entries
-decoder write to an entry that a cancel     order free: the check may see the entry as
-is checking                                 written or not
-=========================================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - full soft-symbol ring
+     - despreading in that partition waits, and the other partitions go on
+   * - ``RELEASE`` while the partition writes
+     - checked against the write pointer at the ``RELEASE``'s check. Later entries stay unreleased.
+   * - ``desc_out_ready`` held low
+     - reports wait as flags, inbound packets go on, and ``RELEASE`` still frees ring space
+   * - decoder read and write in one cycle
+     - independent, because the ring and the re-encoded buffer are separate memories
+   * - ring read of an entry being written
+     - undefined data. Read only reported entries.
+   * - ring read of an entry already released
+     - the old or the new entry, because a released entry can be written again
+   * - decoder write to an entry that a cancel is checking
+     - the check may see the entry as written or not, and the order is free
+   * - decoder write to an entry of a cancel whose check has passed
+     - the replica can use the old or the new symbols, or undefined data for a read in the same cycle. Write a segment's entries before its ``CANCEL`` and keep them until its ``CANCEL_DONE``.
 
 Resets during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================================== ==============================================
-Case                                        Outcome
-=========================================== ==============================================
-inbound packet taken at or after the edge   no effect; the far end learns of the reset
-where ``rst_core_n`` falls                  from the ``RESTART`` packet
-outbound packet offered when ``rst_core_n`` ``desc_out_valid`` falls at once; a packet
-falls                                       taken at that edge is the last before the
-                                            ``RESTART``
-``rst_core_n`` during a cancel sweep        words already written back keep the
-                                            subtraction; none of them is used again,
-                                            because the window restarts after release
-``rst_smp_n`` within a sample word          the partial word is dropped
-``rst_dec_n`` during a decoder write        the write may be lost, and its entry counts
-                                            as not written
-``rst_dec_n`` during a decoder read         the read returns 0
-=========================================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - inbound packet taken at or after the edge where ``rst_core_n`` falls
+     - no effect. The far end learns of the reset from the ``RESTART`` packet.
+   * - outbound packet offered when ``rst_core_n`` falls
+     - ``desc_out_valid`` falls at once. A packet taken at that edge is the last before the ``RESTART``.
+   * - ``rst_core_n`` during a cancel sweep
+     - Words already written back keep the subtraction. None of them is used again, because the window restarts after release.
+   * - ``rst_core_n`` during a decoder access
+     - A ring read returns the stored entry, which is void because the ring restarts empty. A re-encoded write is stored and marked written.
+   * - ``rst_smp_n`` within a sample word
+     - the partial word is dropped
+   * - ``rst_smp_n`` during a cancel sweep
+     - The sweep runs to its end. Words written back before the ``FLUSH`` reaches the partitions keep the subtraction, and the later ones are written back unchanged. None of them is used again.
+   * - ``rst_dec_n`` during a decoder write
+     - the write may be lost, and its entry counts as not written
+   * - ``rst_dec_n`` during a decoder read
+     - the read returns 0
+   * - ``rst_dec_n`` during a cancel's written check
+     - A check that has not passed when the reset has crossed into ``clk_core`` ends with ``CANCEL_DONE`` status 1 and changes nothing. A check that has passed keeps its sweep, which ends with status 0.
 
 Where the RTL and the specification differ
 ------------------------------------------
@@ -499,39 +597,53 @@ follows the RTL. Such a cancel has no re-encoded symbols behind it, since
 the decoder has received no symbol of the burst, so the case is not
 expected in operation, but it must be settled in the specification.
 
+After ``rst_core_n`` the RTL gives every entry generation 0 at its first
+use, while the specification's table word holds one more than the entry's
+last use. A ``CANCEL`` or ``DROP`` sent before the reset is therefore
+refused only while its index is unused. Once a new burst takes that index
+with a matching generation, the packet acts on the new burst. The
+description above follows the RTL, so the far end must discard every index
+and generation that it holds when a ``RESTART`` with cause 1 or 3 arrives.
+This must be settled in the specification.
+
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. Its assertion and release are also
-synchronized into each other domain, where the registers of every crossing
-with the reset domain are cleared synchronously. The minimum low time of
-every reset is 200 ns: the assertion must cross three ``clk_smp`` cycles
-(97.7 ns) into the slowest other domain, and the partitions' clock gates
-are held open for the reset and 16 cycles after it, so their pipelines
-clear. Resets may overlap in any way.
+synchronized into every other domain that shares a crossing with it, where
+the registers of that crossing are cleared synchronously. The minimum low
+time of every reset is 200 ns, because the assertion must cross three
+``clk_smp`` cycles (97.7 ns) into the slowest other domain, and the
+partitions' clock gates are held open for the reset and 16 cycles after
+it, so that their pipelines clear. Resets may overlap in any way.
 
 =============== ===========================================================
 Reset alone     Effect
 =============== ===========================================================
-``rst_core_n``  The table, the link, the canceller and the partitions'
-                ``clk_core`` logic are cleared, including the ring pointers.
-                The sample time base is kept. Samples are dropped while it
-                is low. ``desc_in_ready`` is low from the assertion until
-                the logic is out of reset. The first outbound packet is
-                ``RESTART`` with cause 1, sent once the first sample word
-                after the release is written; its chip time is that word's.
+``rst_core_n``  The table, the link, the registers, the canceller and the
+                partitions' ``clk_core`` logic are cleared, including the
+                ring pointers, and every entry starts again at generation 0.
+                The sample time base and the written flags of the re-encoded
+                entries are kept. Samples are dropped while it is low.
+                ``desc_in_ready`` is low from the assertion until the logic
+                is out of reset. The first outbound packet is ``RESTART``
+                with cause 1, sent once the first sample word after the
+                release is written, with that word's chip time.
 ``rst_smp_n``   Samples are dropped, and chip time restarts at 0 with the
                 first sample after the release. Every burst and cancel in
-                flight ends: the table is emptied (each generation advances),
-                the correlators and replica generators stop without writing
-                ring entries, and ``RESTART`` with cause 2 and chip time 0 is
-                sent. Ring contents and pointers are kept.
+                flight ends. The table is emptied, and each generation
+                advances at the entry's next use. The correlators and replica
+                generators stop without writing ring entries, and no report
+                of the old entries follows the ``RESTART``, which is sent
+                with cause 2 and chip time 0. The registers and the ring
+                contents and pointers are kept.
 ``rst_dec_n``   The decoder-side registers and the written flags of every
                 re-encoded entry are cleared, so a ``CANCEL`` that names
                 entries written before the reset ends with ``CANCEL_DONE``
-                status 1. Bursts, the table and the rings are kept. Decoder
-                writes are ignored while it is low, and reads return 0.
+                status 1. The registers, bursts, table and rings are kept.
+                Decoder writes are ignored while it is low, and reads
+                return 0.
 =============== ===========================================================
 
 While a domain is in reset its ports take nothing: ``desc_in_ready`` is
@@ -540,7 +652,7 @@ reset at the second rising edge of its clock after its reset pin rises,
 when its synchronizer releases. ``desc_in_ready`` rises three ``clk_core``
 cycles after ``rst_core_n`` is released. Decoder reads and writes sampled
 at the first two rising edges of ``clk_dec`` after ``rst_dec_n`` rises are
-ignored (a read returns 0); from the third edge the decoder ports work
+ignored (a read returns 0), and from the third edge the decoder ports work
 normally. The sample input register is not reset, so the sample offered
 in the first ``clk_smp`` cycle after ``rst_smp_n`` rises is kept as chip 0.
 
@@ -551,10 +663,10 @@ The sample writer counts sample words (four samples) in ``clk_smp``, in
 17 bits, cleared only by ``rst_smp_n``. The count travels with each word
 to ``clk_core``. Word ``w`` holds chips ``2w`` and ``2w + 1`` and is
 stored at window address ``w mod 4096``. Inside the receiver chip time is
-18 bits; the 16-bit chip times of packets are its low bits, and a
+18 bits. The 16-bit chip times of packets are its low bits, and a
 ``BURST``'s start is extended to 18 bits from the newest written chip.
-After ``rst_core_n``, samples written before it are not used: the oldest
-valid word is the first word written after the release.
+After ``rst_core_n``, samples written before it are not used, and the
+oldest valid word is the first word written after the release.
 
 Partition boundary
 ------------------
@@ -563,53 +675,74 @@ Every signal between the top and a partition on ``clk_core`` is registered
 on both sides. Edge numbers below are rising edges of ``clk_core`` at
 which the partition's port is sampled.
 
-==================== ===== ====== ==========================================
-Port                 Dir   Width  Description
-==================== ===== ====== ==========================================
-``clk_core``         in    1      the partition's gated ``clk_core`` from its
-                                  root gate at the top
-``rst_core_n``       in    1      the top's synchronized core reset
-``test_mode``        in    1      as at the top
-``scan_en``          in    1      as at the top
-``scan_in``          in    2      chain 0 on ``clk_core``, chain 1 on
-                                  ``clk_dec``
-``scan_out``         out   2      chain outputs
-``win_rd_valid``     out   1      window read request
-``win_rd_addr``      out   12     window word address
-``win_rd_bank``      in    3      bank that a request two edges later reads
-``win_rd_data``      in    64     window word
-``rep_valid``        out   1      replica word valid
-``rep_data``         out   64     replica word, same layout as a window word
-``job_valid``        in    1      job word
-``job_kind``         in    3      job kind
-``job_data``         in    64     job fields
-``job_wr_ptr``       in    17     words written (newest written word plus one)
-``job_lag16``        in    12     ``LAG16``
-``job_lag64``        in    12     ``LAG64``
-``job_lag256``       in    12     ``LAG256``
-``sts_fin_valid``    out   1      a burst's despreading ended
-``sts_fin_status``   out   2      0 complete, 1 overwritten, 2 dropped
-``sts_fin_index``    out   8      its table index
-``sts_cancel_ready`` out   1      the replica generator holds a checked
-                                  segment and can run a sweep
-``sts_cancel_done``  out   1      the cancel has ended
-``sts_cancel_error`` out   1      with ``sts_cancel_done``: entries unwritten
-``sts_ring_wr``      out   9      ring write pointer
-==================== ===== ====== ==========================================
+==================== ===== ====== ============ ==============================
+Port                 Dir   Width  Clock        Description
+==================== ===== ====== ============ ==============================
+``clk_core``         in    1                   the partition's gated
+                                               ``clk_core`` from its root
+                                               gate at the top
+``rst_core_n``       in    1      ``clk_core`` the top's synchronized core
+                                               reset
+``test_mode``        in    1      static       as at the top
+``scan_en``          in    1      static       as at the top
+``scan_in``          in    2      ``clk_scan`` chain 0 through the
+                                               ``clk_core`` registers, chain
+                                               1 through the ``clk_dec``
+                                               registers
+``scan_out``         out   2      ``clk_scan`` chain outputs
+``win_rd_valid``     out   1      ``clk_core`` window read request
+``win_rd_addr``      out   12     ``clk_core`` window word address
+``win_rd_bank``      in    3      ``clk_core`` bank that a request two edges
+                                               later reads
+``win_rd_data``      in    64     ``clk_core`` window word
+``rep_valid``        out   1      ``clk_core`` replica word valid
+``rep_data``         out   64     ``clk_core`` replica word, same layout as a
+                                               window word
+``job_valid``        in    1      ``clk_core`` job word
+``job_kind``         in    3      ``clk_core`` job kind
+``job_data``         in    64     ``clk_core`` job fields
+``job_wr_ptr``       in    17     ``clk_core`` words written (newest written
+                                               word plus one)
+``job_lag16``        in    12     ``clk_core`` ``LAG16``
+``job_lag64``        in    12     ``clk_core`` ``LAG64``
+``job_lag256``       in    12     ``clk_core`` ``LAG256``
+``sts_fin_valid``    out   1      ``clk_core`` a burst's despreading ended
+``sts_fin_status``   out   2      ``clk_core`` 0 complete, 1 overwritten,
+                                               2 dropped
+``sts_fin_index``    out   8      ``clk_core`` its table index
+``sts_cancel_ready`` out   1      ``clk_core`` the replica generator holds a
+                                               checked segment and can run
+                                               a sweep
+``sts_cancel_done``  out   1      ``clk_core`` the cancel has ended
+``sts_cancel_error`` out   1      ``clk_core`` with ``sts_cancel_done``,
+                                               entries unwritten
+``sts_ring_wr``      out   9      ``clk_core`` ring write pointer
+``clk_dec``          in    1                   ``clk_dec`` from the top's
+                                               scan clock mux
+``rst_dec_n``        in    1      ``clk_dec``  the top's synchronized
+                                               decoder reset
+``dec_sym_rd_en``    in    1      ``clk_dec``  as ``decP_sym_rd_en``
+``dec_sym_rd_addr``  in    8      ``clk_dec``  as ``decP_sym_rd_addr``
+``dec_sym_rd_data``  out   32     ``clk_dec``  as ``decP_sym_rd_data``
+``dec_enc_wr_en``    in    1      ``clk_dec``  as ``decP_enc_wr_en``
+``dec_enc_wr_addr``  in    8      ``clk_dec``  as ``decP_enc_wr_addr``
+``dec_enc_wr_data``  in    16     ``clk_dec``  as ``decP_enc_wr_data``
+==================== ===== ====== ============ ==============================
 
-On its south edge the partition has ``clk_dec``, the top's synchronized
-``rst_dec_n`` and the decoder ports ``dec_sym_rd_en``,
-``dec_sym_rd_addr``, ``dec_sym_rd_data``, ``dec_enc_wr_en``,
-``dec_enc_wr_addr`` and ``dec_enc_wr_data``, with the widths and timing of
-the top's ``decP_*`` ports, to which they connect with no cell between.
+``clk_dec``, ``rst_dec_n`` and the ``dec_*`` ports lie on the south edge,
+and every other port lies on the north edge. The decoder ports have the
+timing of the top's ``decP_*`` ports, to which they connect with no cell
+between. In ``test_mode`` both clock ports carry ``clk_scan``. As at
+the top, the scan chains exist only in the netlists, and in the RTL
+``scan_out`` is 0.
 
 Window reads. The value of ``win_rd_bank`` sampled at edge ``m`` names the
-bank that a request sampled at edge ``m + 2`` reads; that request's word is
-sampled on ``win_rd_data`` at edge ``m + 7``. The bank advances by one each
-cycle, so requests in consecutive cycles read consecutive words. A
-request whose address is not in the named bank reads nothing and its data
-is undefined. At the top, partition ``p`` owns slot ``p``: bank ``b`` is
-read at SRAM edge ``t`` for the requester in slot ``(b - t) mod 8``.
+bank that a request sampled at edge ``m + 2`` reads, and that request's
+word is sampled on ``win_rd_data`` at edge ``m + 7``. The bank advances by
+one each cycle, so requests in consecutive cycles read consecutive words.
+A request whose address is not in the named bank reads nothing and its
+data is undefined. At the top, partition ``p`` owns slot ``p``, and bank ``b``
+is read at SRAM edge ``t`` for the requester in slot ``(b - t) mod 8``.
 
 Jobs. A job is one ``job_valid`` cycle, except ``CANCEL``, which is two
 consecutive cycles. The partition takes every job.
@@ -625,7 +758,7 @@ Kind Name            Fields of ``job_data``
                      chip, ``[25:22]`` phase, ``[21:14]`` first symbol,
                      ``[7:0]`` index
 2    ``CANCEL_B``    ``[63:56]`` count, ``[55:48]`` entry, ``[47:38]``
-                     gain_i, ``[37:28]`` gain_q; the cycle after
+                     gain_i, ``[37:28]`` gain_q, in the cycle after
                      ``CANCEL_A``
 3    ``DROP``        ``[7:0]`` index
 4    ``RELEASE``     ``[8:0]`` new ring read pointer, already checked
@@ -634,13 +767,14 @@ Kind Name            Fields of ``job_data``
 6    ``FLUSH``       none
 ==== =============== ========================================================
 
-The top sends a ``BURST`` only to a partition with a free correlator; it
+The top sends a ``BURST`` only to a partition with a free correlator. It
 counts free correlators from ``NUM_CORR``, less one at each ``BURST``,
 plus one at each ``sts_fin_valid``. It sends a cancel only to a
 partition with no cancel. A ``DROP`` for an index that no correlator
 holds is ignored. ``FLUSH`` stops every correlator and drops the cancel
-at once, with no ring entry and no status; the partition takes new jobs
-in the next cycle.
+at once, with no ring entry and no status, and the partition takes new
+jobs in the next cycle. The top sends ``FLUSH`` to every partition at a
+restart of the time base.
 
 Replica words. A partition that shows ``sts_cancel_ready`` answers a
 ``GO`` sampled at edge ``g`` with the replica of window word ``S + i`` on
