@@ -17,6 +17,7 @@ def main():
     start = None
     end = None
     changes = 0
+    reals = 0
     reached = False
     scope = []
     clocks = {}
@@ -47,6 +48,15 @@ def main():
                     break
                 output.write(f"#{stamp - start}\n")
                 continue
+            # Leave out real variables, the testbench's and the SRAM models' times and periods, which are no nets of
+            # the netlist: the power engine's VCD reader takes every value as an integer and stops at the first
+            # fraction (stoll)
+            if start is None and line.split()[:2] == ["$var", "real"]:
+                reals += 1
+                continue
+            if line[:1] == "r":
+                continue
+
             # Note every one-bit clock port by scope, to count its edges
             if start is None:
                 words = line.split()
@@ -56,7 +66,7 @@ def main():
                     scope.pop()
                 elif words[:1] == ["$var"] and words[2] == "1" and words[4].startswith("clk_"):
                     clocks.setdefault(words[3], []).append("/".join(scope) + " " + words[4])
-            if start is not None and line[:1] in "01xzbr":
+            if start is not None and line[:1] in "01xzb":
                 changes += 1
                 if line[:1] in "01" and line[1:].strip() in clocks:
                     counts[line[1:].strip()] = counts.get(line[1:].strip(), 0) + 1
@@ -74,7 +84,7 @@ def main():
             for name in names:
                 handle.write(f"{name} {max(counts.get(code, 0) - 1, 0)}\n")
     print(f"power: {options.output} holds {(end - start) * scale:.1f} ns from {options.from_ns:.1f} ns, "
-          f"{changes} value changes")
+          f"{changes} value changes; {reals} real variables left out")
 
 
 if __name__ == "__main__":
