@@ -34,7 +34,9 @@ $(CHECKS)/cells.v: $(CELL_LIB)
 	mv $@.tmp $@
 
 # Scan shift through every chain of a level
+# The cell models are made here, ahead of both runs: each run's own make would otherwise write them at once under -j.
 scan-sim: scan-sim-part scan-sim-top
+scan-sim-part scan-sim-top: $(CHECKS)/cells.v
 
 scan-sim-part:
 	$(MAKE) -f scripts/checks.mk scan-run LEVEL=vsr_despreader NETLISTS="$(PART_NETLIST)" \
