@@ -9,14 +9,10 @@ test the block that the views themselves do not show. The ports, packets
 and registers are described in the interface description, and the function
 in the specification.
 
-The figures on this page were measured on top-route-2 for the top and
-despreader-route-4 for the partition, and taken by the hand-off run
-handoff-1 (``runs/handoff-1.rst``). The latest builds are top-route-6
-and despreader-route-9, whose views are handoff-3 (``runs/handoff-3.rst``);
-this page was not brought up to their figures, which stand in the README's
-table and in those run records. It will be refreshed at the release run. Every other figure names the run in ``runs/``
-that made it. The block is not signed off: see the README for its open
-items.
+The figures on this page were measured on the release build release-1
+(``runs/release-1.rst``), whose views are the hand-off run handoff-5,
+unless a figure names another run in ``runs/``. The top is not signed off:
+see the README for its open items.
 
 Hand-off views
 --------------
@@ -59,9 +55,7 @@ same from its own extraction. ``L.typ.spef`` is that extraction, and
 ``L.slow.spef`` and ``L.fast.spef`` differ from it only in the
 ``*C_UNIT`` line of their header (1.12 PF and 0.88 PF). Read each file
 at its own corner only. Every session of the hand-off and of its checks
-that reads these files refuses one whose unit is not its corner's. The
-figures of handoff-1 on this page were taken with one nominal file at
-every corner, before the files were split by corner.
+that reads these files refuses one whose unit is not its corner's.
 
 The constraints in ``build/handoff/`` are the project's files in
 ``constraints/`` read on the routed level and written back. The port
@@ -119,9 +113,10 @@ whole die at a pitch of 75.6 um (``VSS`` from y = 22.94 um, ``VDD`` from
 y = 60.74 um). Each strap is a pin at both of its ends, and your grid must
 join every strap at the west or east edge, or both.
 
-The power of the sign-off workload is 85.04 mW at the typical corner
-(top-signoff-2, the ``realtime`` run with every partition busy with
-cancellation at the signed-off clock periods).
+The power of the sign-off workload is 64.43 mW at the typical corner
+(release-1, the ``realtime`` run with every partition busy with
+cancellation at the signed-off clock periods), of which 28.50 mW is in
+the SRAMs and 21.19 mW in the clock network.
 
 The specification's limit on static drop is 3% per rail. Since the drops
 of the two levels add, it is shared as 2.0% for the top, from the strap
@@ -131,16 +126,14 @@ analyses assume ideal supplies at their pins.
 ===================== ============ =================== ====================
 Level                 Share        Worst drop           Run
 ===================== ============ =================== ====================
-top                   2.0%         0.251% (VSS),        top-signoff-2
-                                   0.250% (VDD)
-partition             1.0%         0.059% (VDD),        despreader-route-4
-                                   0.047% (VSS)
+top                   2.0%         0.156%               release-1
+partition             1.0%         0.045%               release-1
 ===================== ============ =================== ====================
 
 By share, the two levels take the whole 3%, so no share is left for your
 grid between the pads and the strap ends. The measured drops add up to
-0.31%, which leaves 2.69% of the 3% unused. If your budget counts the
-receiver's 3% from the pads, your grid may take up to 2.69% at the strap
+0.20%, which leaves 2.80% of the 3% unused. If your budget counts the
+receiver's 3% from the pads, your grid may take up to 2.80% at the strap
 ends, and the shares of the two levels must then be cut to what they
 measure. That split has to be agreed and written into the specification
 before the release.
@@ -172,22 +165,22 @@ registers.
 ======== ======== ================ ================ ==============
 Clock    Corner   Earliest sink    Latest sink      Spread
 ======== ======== ================ ================ ==============
-clk_core slow     2.046 ns         5.044 ns         2.998 ns
-clk_core typ      1.313 ns         3.351 ns         2.038 ns
-clk_core fast     0.900 ns         2.366 ns         1.466 ns
-clk_smp  slow     2.648 ns         2.802 ns         0.154 ns
-clk_smp  typ      1.667 ns         1.774 ns         0.107 ns
-clk_smp  fast     1.137 ns         1.212 ns         0.075 ns
-clk_dec  slow     1.893 ns         4.058 ns         2.165 ns
-clk_dec  typ      1.224 ns         2.730 ns         1.506 ns
-clk_dec  fast     0.843 ns         1.982 ns         1.140 ns
+clk_core slow     2.266 ns         4.221 ns         1.955 ns
+clk_core typ      1.438 ns         2.727 ns         1.289 ns
+clk_core fast     0.964 ns         1.870 ns         0.906 ns
+clk_smp  slow     2.793 ns         3.050 ns         0.257 ns
+clk_smp  typ      1.740 ns         1.920 ns         0.180 ns
+clk_smp  fast     1.176 ns         1.318 ns         0.142 ns
+clk_dec  slow     3.553 ns         4.983 ns         1.430 ns
+clk_dec  typ      2.227 ns         3.178 ns         0.951 ns
+clk_dec  fast     1.492 ns         2.198 ns         0.706 ns
 ======== ======== ================ ================ ==============
 
 Over registers alone, with sign-off's parasitics and 5% on-chip variation,
-``clk_core`` reaches its latest register 5.579 ns after the port and its
-registers spread over 2.630 ns at the slow corner (checks-5), against the
-specification's 5.1 ns and 0.8 ns. Both are missed and stand in the
-pending list.
+``clk_core`` reaches its latest register 4.261 ns after the port and its
+registers spread over 1.320 ns at the slow corner (release-1), against the
+specification's 5.1 ns and 0.8 ns. The spread is missed and stands in
+the pending list.
 
 The top's timing view carries these delays as its clock tree path arcs,
 but for ``clk_dec`` they end at the partitions' clock pins and leave out
@@ -230,14 +223,14 @@ negative setup means the data may arrive after the clock edge at the pin):
 Interface                   Setup, slow  Hold, slow   Hold, fast   Clock to out
                                                                    slow / fast
 =========================== ============ ============ ============ ============
-``smp_*``                   -1.673 ns    1.840 ns     0.803 ns
-``desc_in_*``,              0.255 ns     3.114 ns     1.352 ns
+``smp_*``                   0.307 ns     0.311 ns     0.117 ns
+``desc_in_*``,              0.050 ns     2.581 ns     1.158 ns
 ``desc_out_ready``
-``desc_out_*``,                                                    5.583 /
-``desc_in_ready``                                                  1.903 ns
-``decP_*`` inputs           -1.932 ns    3.112 ns     1.586 ns
-``decP_sym_rd_data``                                               4.819 /
-                                                                   1.581 ns
+``desc_out_*``,                                                    4.575 /
+``desc_in_ready``                                                  1.743 ns
+``decP_*`` inputs           -1.163 ns    1.945 ns     0.789 ns
+``decP_sym_rd_data``                                               5.646 /
+                                                                   2.105 ns
 =========================== ============ ============ ============ ============
 
 Resets
@@ -294,12 +287,13 @@ gated by ``scan_en``, so they read 0 outside shift.
 Chains     Length        Partition chain
 ========== ============= ==================================================
 0, 2, 4, 6 4,910 flops   chain 0 (``clk_core`` registers)
-1, 3, 5, 7 2,067 flops   chain 1 (``clk_dec`` registers)
+1, 3, 5, 7 2,168 to      chain 1 (``clk_dec`` registers)
+           2,171 flops
 ========== ============= ==================================================
 
-The lengths come from the scan shift simulation of checks-5, which shifted
+The lengths come from the scan shift simulation of release-1, which shifted
 a 0011 pattern through every chain of the routed netlists and got it out
-unchanged; 27,908 scan flops lie on the chains. A full load takes 4,910
+unchanged; 28,321 scan flops lie on the chains. A full load takes 4,910
 shifts, 196.4 us at 25 MHz. Only the shift is constrained: the capture
 cycle on the functional clocks has no constraint mode of its own yet.
 
@@ -363,7 +357,8 @@ Checks of the views
 
 ``make handoff-check`` holds the views against one another, and
 ``make handoff-check-bad`` runs each check on a broken copy of the
-partition's views, which it must reject. Results of handoff-1:
+partition's views, which it must reject. Results of handoff-5, the
+views of release-1:
 
 ====================== ============================== ==============================
 Check                  Partition                      Top
@@ -374,21 +369,18 @@ database and GDS       452 pin shapes alike, every    618 pin shapes alike, ever
 pins in every view     PASS: 367 pins alike in the    PASS: 440 pins alike in the
                        abstract, three timing views   abstract, three timing views
                        and both netlists              and both netlists
-boundary arcs, slow,   PASS: 732 figures at each      FAIL at each corner: 325 of
-typ and fast           corner, largest difference     857 figures within 4.6 ps;
-                       1.8 ps                         the 528 of the decoder ports
-                                                      differ by 48 to 103 ps at
-                                                      slow (up to 74 ps at typ,
-                                                      53 ps at fast), and the
-                                                      ``clk_dec`` clock tree arcs
-                                                      are up to 2.40 ns short
+boundary arcs, slow,   PASS: 732 figures at each      FAIL at each corner: 532 of
+typ and fast           corner, largest difference     857 figures miss at slow and
+                       1.7 ps                         typ, 539 at fast; the
+                                                      decoder ports differ by up
+                                                      to 86.8 ps at slow (56.1 ps
+                                                      at typ, 34.7 ps at fast),
+                                                      and the clock tree arcs are
+                                                      up to 1.96 ns short
 constraints read back  PASS, both modes               PASS, both modes
-broken views           all five rejected: outline,    (run on the partition only)
-                       pin shape and pin name; pin
-                       lists; a setup value and a
-                       missing arc; a cut Liberty; a
-                       reference to a missing
-                       register
+broken views           all six rejected on the views  (run on the partition only)
+                       of handoff-2 (checks-8); not
+                       run on handoff-5
 ====================== ============================== ==============================
 
 The two misses of the top's view come from the way a hierarchical view is
@@ -396,8 +388,11 @@ written, not from the top's netlist or parasitics. The top's view holds
 each partition through the partition's view, whose checks assume no clock
 slew at its clock pins, and the ``clk_dec`` pins of the partitions see the
 slew of the top's long clock chains along the south edge; the difference
-grows from partition 0 (48 ps) to partition 3 (103 ps). The view's clock
-tree path arcs end at the partitions' clock pins. Until this is repaired,
+grows from partition 0 (21 ps at fast) to partition 3 (33 ps at fast,
+87 ps at slow). The view's clock tree path arcs end at the partitions'
+clock pins, so the latest ``clk_core`` and the earliest ``clk_dec`` sinks,
+which lie inside the partitions, are up to 1.96 ns and 1.47 ns off at
+slow. Until this is repaired,
 time the decoder ports and the ``clk_dec`` insertion from the flat figures
 on this page, or flat from the netlists and parasitics.
 

@@ -778,10 +778,10 @@ puts the top's own spread at 1.36 ns at the tree stage. Closing it needs
 the partition's insertion nearer 1.3 ns or the trunk faster, for example
 on TopMetal1, whose resistance is a fiftieth of Metal5's, and the gated
 groups balanced against the free registers inside the level's 3.0 ns. The
-latest figures of each level stand in the run records (despreader-route-9,
-top-route-6, checks-8) and in ``signoff/pending``: with the balanced tree
-the top's registers spread over 2.78 to 4.57 ns at slow, and the flat
-spread is 1.79 ns.
+latest figures of each level stand in the record of the release build
+(release-1) and in ``signoff/pending``: with the balanced tree and the
+split entry gates the top's registers spread over 2.94 to 4.25 ns at
+slow, and the flat spread is 1.32 ns.
 
 In ``shift`` every clock is ``clk_scan``, and the decoder ports' budgets
 count from the mean arrival of all the top's registers, which the core

@@ -63,3 +63,6 @@ despreader-route-10 build 1,2026-12-25,final stage (decoder-input budget -1.8 ns
 despreader-route-10 build 2,2026-12-25,sign-off (budget -0.7 ns; FAIL on clock slew at typical),0.775,0.000,0.007,0,0,809466
 despreader-route-10,2026-12-25,sign-off (build 2 with the ECO as final stage),0.758,0.000,0.021,0,0,816901
 top-route-7,2026-12-25,sign-off slack/electrical/clocks only (full run cut by the machine change),0.086,0.000,0.041,0,0,1079737
+release-1 partition,2026-12-25,sign-off from a clean checkout of f2b2787 (release 1.0),0.758,0.000,0.021,0,0,816901
+release-1 top,2026-12-25,sign-off from a clean checkout of f2b2787 (release 1.0),-0.009,-0.009,0.049,0,0,1074299
+top-eco-electrical-1,2026-12-25,ECO with electrical repair on a copy of release-1 (sign-off slack/electrical/clocks only),-0.020,-0.020,0.049,0,0,1074364

@@ -11,96 +11,78 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `doc/interface.rst`, what chip integration needs in `doc/integration.rst`,
 and the review of the plan in `doc/design_review.rst`.
 
-![Top level routed, run top-route-6: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_route6.png)
+![Top level of release-1, routed: the four partitions (grey) along the south edge, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_release1.png)
 
-The partition signs off: `SIGNOFF PASS` with 29 checks, DRC and LVS
-among them (despreader-route-9). The top's control unit was restructured
-after the RTL freeze for size and idle power, then for timing, fixed after
-its review, and given a pipeline stage on its entry table's read port. The
-top synthesizes to 38,645 logic cells (the size check passes), is routed
-with DRC, LVS and antenna clean, and ends `SIGNOFF OPEN` with 27 checks
-passing (top-route-6): setup is met (+0.016 ns at the slow corner), but
-the decoder inputs miss shift hold by up to 0.690 ns, 12 pins exceed the
-slew limit, the decoder ports carry no buffer and the clock slew misses
-its limit. Each miss, with its cause, stands in `signoff/pending`
-and in the run record. Release 1.0 has not been made.
+Release 1.0 is commit f2b2787. From a clean checkout of it, with an empty
+build folder, both levels were rebuilt, signed off, checked and handed
+off in 4 h 12 min (release-1, `runs/release-1.rst`); two own checks ran again
+after fixes to the checks themselves. The partition passes
+sign-off and the release bars (`SIGNOFF PASS`, 30 checks). The top is
+routed with DRC, LVS and antenna clean, and its sign-off ends
+`SIGNOFF OPEN` with 28 checks passing and three open: setup misses by 9 ps at one endpoint, 9 pins exceed
+the slew limit and 3 the capacitance limit, the decoder ports carry no
+buffer, and the clock slew is 471 ps against 150 ps. Its release run
+(`signoff run --release`) ends `SIGNOFF FAIL`, with slack, clocks and electrical failing, as the release bars allow no open item. Every miss, with its cause,
+stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run that made them; run records are in `runs/`. The
-builds: despreader-route-9 at commit 1f383ff, its final stage and views
-written again at ff7b34f and signed off again at e017dc8, and rebuilt
-from a clean checkout of 849eb7f with the same figures
-(rebuild-despreader-1); the top's placement top-place-16, global route
-top-grt-11 and routed top-route-6 with its ECO at c07f3f7, signed off at
-37c424e; top-route-5 (global route top-grt-9) from ff7b34f to e017dc8,
-signed off at 01a4699; top-route-4
-(top-route-3's database with the ECO) at e017dc8; top-route-3 at d5fcb31;
-top-signoff-2 (the top before the control unit's change) at 06c0d14.
+Figures come from release-1 at f2b2787 unless the row says otherwise; run
+records are in `runs/`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; rebuilt from a clean checkout, `SIGNOFF PASS` with 30 checks and with `--release` | despreader-route-9, e017dc8; rebuild-despreader-1, 849eb7f |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass (DRC, LVS, antenna, IR drop, crossings, gate-level simulation and mutants among them); slack (shift hold only), clocks and electrical open | top-route-6, 37c424e |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.782 ns, top +0.016 ns (sign-off) | despreader-route-9, top-route-6 |
-| Hold at slow, typical and fast, both modes, flat | met | partition met in both modes at every corner, worst +0.019 ns (sign-off); top met in func, -0.690 ns in shift on 136 decoder inputs (sign-off); flat met in func, -0.464 ns in shift at slow at a decoder-side register behind those inputs | despreader-route-9, top-route-6, checks-8 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition 6.41% (51,781 of 807,579 um2), top 2.33% (24,935 of 1,072,251 um2), 5.39% in total with four partitions | checks-8 (despreader-route-9, top-route-6) |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.113 ns mean, 2.440 ns latest; top 3.246 ns mean, 4.569 ns latest (missed); flat 4.569 ns latest | checks-8 (despreader-route-9, top-route-6) |
-| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.588 ns; top and flat 1.789 ns at slow (missed), flat 1.081 ns at typical; within 0.8 ns flat at fast | checks-8 |
-| Idle power | at most 15% of full load | 14.0% in total (33.0 of 236.2 mW); partition 5.9%, the top level alone 40.1% | checks-8 |
-| Starting utilization | 53% partition, 52% top | 53.2% partition; top 43.7% (missed: the partitions' row sets the outline; (643,123 + 1,294,000) um2 of cells and SRAMs over 10,242,709 - 5,806,457 um2) | despreader-place-3, top-place-11 |
-| Channels between partitions | at most 40 um | 39.84 um, all three | top-place-11 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | sign-off `ir` passes at both levels | despreader-route-9, top-route-6 |
-| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | despreader-route-7, `make bench-top` at the merge of the bench runs |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; the top's own bench covers 99.7% of lines and 99.1% of branches and catches 26 of 30 mutants and 20 of 20 in control logic | `make bench-top` at 887181d (mutants-top-2); sign-off's bench, coverage and mutant checks pass again on the extended reset runs (top-route-5 and top-route-6, despreader-route-9 at e017dc8) |
-| Top size | size check 42,000 logic cells | 38,645 logic cells, 43,006 synthesized cells | top-place-15's netlist, `signoff run --only size` |
-| Partition size | `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12; the size check passes | despreader-route-7 |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; `--release` passes; the 18 recorded figures equal despreader-route-10's | release-1 |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass (DRC, LVS, antenna, IR drop, crossings, equivalence, gate-level simulation and mutants among them); slack, clocks and electrical open; `--release` fails on those three | release-1 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.758 ns; top -0.009 ns at one endpoint (missed); recovery +0.381 ns and +2.861 ns | release-1 |
+| Hold at slow, typical and fast, both modes, flat | met | partition +0.021 ns, top +0.049 ns, both modes and every corner; flat met in `func`, -0.611 ns in `shift` at slow inside a partition (missed) | release-1 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 7.46% (60,942 of 816,901 um2), top 1.97% (21,131 of 1,074,299 um2), 6.10% in total with four partitions | release-1 |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.109 ns mean, 2.446 ns latest; top 3.414 ns mean, 4.251 ns latest (missed); flat 4.261 ns latest | release-1 |
+| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.606 ns; top 1.310 ns and flat 1.320 ns at slow (missed), flat 0.867 ns at typical | release-1 |
+| Clock slew | 150 ps at typical | partition 118.6 ps; top 471 ps (missed) | release-1 |
+| Idle power | at most 15% of full load | 14.5% in total (34.54 of 238.17 mW, the `idle` run's window against the `workload` run's); partition 5.9%; the top level alone 41.8% (missed per level) | release-1 |
+| Starting utilization | 53% partition, 52% top | 53.2% partition; top 43.7% (missed: the partitions' row sets the outline; (643,123 + 1,294,000) um2 of cells and SRAMs over 10,242,709 - 5,806,457 um2); routed, 69.3% and 53.4% | despreader-place-3, top-place-11; release-1 |
+| Channels between partitions | at most 40 um | 39.84 um, all three | release-1 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.156%, partition 0.045% | release-1 |
+| Power, sign-off workload | none | top 64.43 mW, partition 6.78 mW | release-1 |
+| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`) at both levels | release-1 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; top 99.7% of lines, 99.2% of branches, 86.7% and 100% of mutants; partition 99.8%, 99.5%, 90.0% | release-1 |
+| Top size | size check 42,000 logic cells | 38,645 logic cells, 43,006 synthesized cells | release-1 |
+| Partition size | `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12; the size check passes | release-1 |
+| Hand-off views | checked against one another | the partition's views pass within 1.7 ps; the top's timing view misses at the decoder ports (up to 86.8 ps at slow) and on its clock tree arcs (1.96 ns), which stop at the partitions' pins | handoff-5 (release-1) |
 
 ## Status
 
-Closed: the partition's sign-off (despreader-route-9), the RTL of both
+Closed: the partition's sign-off and its release bars, the RTL of both
 levels at full size, the reference model, the self-checking testbench
-with its reset and control-unit runs (each reset alone in mid-traffic,
-at its minimum length from a random start, and across every cycle of a
-transfer between clocks), the constraints of both modes, the flow from
-synthesis to GDS with the timing ECO as the top's last stage, the
-hand-off views and their checks (`make handoff`, handoff-3), and the
-correlation of the flow's timing with sign-off's: every stage now reads
-parasitics at each corner's capacitance scale, and the flow's final
-reports equal sign-off's figures on the same databases (top-route-4).
-The top's scan chains no longer end a segment on a synchronizer's first
-stage, its func hold is met, and since top-route-6 its setup is met at
-every corner and its antenna rule holds: the tree stage balances the
-write-enable gates' trees against the free registers, and moves the gates
-to their registers first. The partition rebuilt from a clean checkout gives its recorded
-figures and passes `signoff run --release` (rebuild-despreader-1).
+with its reset and control-unit runs, the constraints of both modes, the
+flow from synthesis to GDS with the timing ECO as the last stage of both
+levels, the hand-off views and their checks, and the correlation of the
+flow's timing with sign-off's. A whole `make signoff` from a clean
+checkout now runs in about four hours.
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- shift hold on the decoder inputs, -0.690 ns (top-route-6): in `shift`
-  every clock is `clk_scan`, the ports' budgets count from the top's
-  register mean, and the partitions' decoder-side registers clock later
-  than that by more than the path. A shift-only delay of the core tree
-  was tried and moves the miss into the partitions' synchronizers
-  (specification, Clock plan); the fix lies in the partition. The same
-  nets fail the port-buffer rule, since no row lies under the partitions
-  to hold a buffer;
-- the top's clock tree: register insertion 4.57 ns latest and 1.79 ns
-  spread against 3.0 and 0.8 ns, and 274 ps of clock slew at typical on
-  63 register pins (checks-8, top-route-6);
-- slew at 12 pins, worst 3.98 ns on the test-enable net of clock gates
-  that the tree stage moved, which that stage's repair leaves alone while
-  `test_mode` is held by case analysis (the fix is named in the run
-  record and was not run);
-- flat setup at slow, -0.117 ns at an egress register where the top's
-  sign-off reads +0.016 ns (checks-8; the path was not traced);
-- idle power of the top level alone, 40.1% of its full load, while the
-  total of 14.0% passes (checks-8);
+- top setup, -0.009 ns at `u_canceller/replica_sum[18]`, where the ECO's
+  sizing stopped (from -1.095 ns before it);
+- the top's clock tree: 4.251 ns latest and 1.310 ns spread against 3.0
+  and 0.8 ns, and 471 ps of clock slew on 33 pins. The tree builder
+  clusters its leaf sinks by count, so single registers hang far from
+  their leaf buffers, all `sg13g2_buf_16` already;
+- electrical: 9 slew and 3 capacitance pins on routed nets that no stage
+  repairs, and the 264 decoder ports without a port buffer, since no row
+  lies under the partitions. An ECO step that upsizes the drivers of such
+  pins was tried on a copy of release-1's routed top (top-eco-electrical-1: 12 pins down to 3, setup -0.020 ns); that step is on main since the release);
+- flat shift hold, -0.611 ns inside partition 1 at the endpoint of the
+  partition's own worst shift hold path;
+- idle power of the top level alone, 41.8% of its full load, while the total of 14.5% passes;
 - the top's starting utilization of 43.7% against 52%;
-- the top's hand-off timing view against flat timing (handoff-3: 530
-  misses at slow, decoder ports up to 81.7 ps);
-- release 1.0: the top does not sign off, and a whole `make signoff` from
-  a clean checkout takes about six and a half hours (rebuild-despreader-1).
+- the top's hand-off timing view against flat timing (532 misses at slow; decoder ports up to 86.8 ps, clock tree arcs up to 1.96 ns short);
+- the interface and the RTL differ on generations after `rst_core_n`
+  alone: the RTL starts every entry again at generation 0, so a `CANCEL`
+  or `DROP` from before the reset can act on a new burst that took the
+  same index and generation (design review, DR-07). The specification
+  must settle it; no test covers it.
 
 ## Using the repository
 
@@ -118,13 +100,13 @@ timing views. `make vsr_despreader.<stage>` and `make vsr_top.<stage>` run
 single stages (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`, `views`, `image`); a stage reruns when the
 content of its inputs changes. `eco` is the timing ECO on the routed
-database: parasitics extracted in a session of their own, setup repaired
-by cell size and pin order only (so that every net keeps its routed
+database: parasitics extracted in a session of their own, the drivers of
+clock pins over 0.18 ns and of pins over their slew or capacitance limit
+upsized, setup repaired by cell size and pin order only (so that every net keeps its routed
 parasitics), hold repair with buffers beside the endpoints and delay cells
 where the resizer stops, legalization of the new and resized cells only,
-and a detailed route of the touched nets. The top's final database comes
-from it, the partition's from the route stage (`FINAL_SOURCE` chooses),
-and the final stage fails when any clock's setup or the hold figure came
+and a detailed route of the touched nets. Both levels' final databases come
+from it (`FINAL_SOURCE` chooses), and the final stage fails when any clock's setup or the hold figure came
 out worse than the ECO found it. Every stage reads parasitics at each
 corner's capacitance scale, as sign-off extracts them (1.12 at slow, 0.88
 at fast; `flow/corner_rc.tcl`). `make vsr_top.grt-diagnose` routes the clock-tree
