@@ -95,6 +95,69 @@ proc repair_clock_slew {target} {
 }
 repair_clock_slew 0.18
 
+# Pins over their slew or capacitance limit on the routed wires: the cell that drives each takes the next size of its
+# family. No stage before this one sees the routed wires. On release-1's routed top this took sign-off's slew and
+# capacitance misses at slow from 12 pins to 3 (two drivers have no larger size, and the flow's extraction reads the
+# third just under its limit), and setup from -0.009 to -0.020 ns (top-eco-electrical-1).
+proc repair_electrical {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set expected [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
+    # Collect the drivers of the pins that the report names
+    set found 0
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        incr found
+        # Bus pins are found by their name as printed, pins of cells with brackets in their names with the brackets
+        # escaped
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+        }
+        if {[llength $pin] != 1 || $pin eq "NULL"} {
+            if {[llength [get_ports -quiet $name]] == 0} {
+                error "eco: $name, over its limit, is neither a pin nor a port"
+            }
+            puts "eco: port $name is over its limit, left"
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    if {$found != $expected} {
+        error "eco: the electrical report names $found pins, the violation counts say $expected"
+    }
+
+    # Upsize each driver within its cell family
+    set upsized 0
+    dict for {name cell} $drivers {
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        set larger ""
+        if {[regexp {^(sg13g2_.+)_([0-9]+)$} $master -> family size]} {
+            foreach candidate {2 4 8 16} {
+                if {$candidate > $size && [llength [get_lib_cells -quiet */${family}_$candidate]] > 0} {
+                    set larger ${family}_$candidate
+                    break
+                }
+            }
+        }
+        if {$larger eq ""} {
+            puts "eco: $name ($master) drives a pin over its limit and has no larger size, left"
+            continue
+        }
+        replace_cell $cell $larger
+        puts "eco: $name $master -> $larger"
+        incr upsized
+    }
+    puts "eco: $found pins over their slew or capacitance limit; $upsized of their drivers upsized"
+}
+repair_electrical
+
 # Repair setup by cell size and pin order only
 # New nets carry no parasitics in this session, so buffers looked free: on top-route-3, repair_design's 159 buffers
 # and the setup repair read -0.050 ns here, and -2.644 ns once routed and extracted, with long-wire buffers of one
