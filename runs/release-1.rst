@@ -82,7 +82,16 @@ f2b2787 had no slack row, after top-route-7 had met setup by 0.086 ns.
 The one endpoint that misses, by 9 ps, is
 ``u_canceller/replica_sum[18]``, reached from partition 1's boundary
 register ``rep_valid_q``. The row is now in ``signoff/pending``, with the
-electrical and clock rows at this run's figures. DRC, LVS, antenna, IR
+electrical and clock rows at this run's figures. Traced afterwards on the
+flow's extraction at slow, the path launches 0.98 ns after its capture
+(the boundary register, delayed to the partition's insertion, at
+3.915 ns; the canceller register at 2.935 ns), and an
+``sg13g2_xnor2_1``, which has no larger size, drives 106 fF to a buffer
+at the far end of its wire::
+
+     1    0.106    1.366    1.105   10.169 ^ u_canceller/_5917_/Y (sg13g2_xnor2_1)
+     1    0.005    0.082    0.444   10.613 ^ u_canceller/place26327/X (sg13g2_buf_8)
+                                    -0.009   slack (VIOLATED) DRC, LVS, antenna, IR
 drop (0.156%), crossings, equivalence, gate-level simulation, coverage
 (99.7% of lines, 99.2% of branches), mutants (86.7% and 100%) and the
 other checks passed. Power is 64.43 mW for the sign-off workload.

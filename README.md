@@ -64,7 +64,9 @@ checkout now runs in about four hours.
 Open (every miss that a run has measured stands in `signoff/pending`):
 
 - top setup, -0.009 ns at `u_canceller/replica_sum[18]`, where the ECO's
-  sizing stopped (from -1.095 ns before it);
+  sizing stopped (from -1.095 ns before it): the launching boundary
+  register clocks 0.98 ns after the capture, and an `sg13g2_xnor2_1` with
+  no larger size drives 106 fF to a buffer at the far end of its wire;
 - the top's clock tree: 4.251 ns latest and 1.310 ns spread against 3.0
   and 0.8 ns, and 471 ps of clock slew on 33 pins. The tree builder
   clusters its leaf sinks by count, so single registers hang far from
