@@ -91,8 +91,9 @@ at the far end of its wire::
 
      1    0.106    1.366    1.105   10.169 ^ u_canceller/_5917_/Y (sg13g2_xnor2_1)
      1    0.005    0.082    0.444   10.613 ^ u_canceller/place26327/X (sg13g2_buf_8)
-                                    -0.009   slack (VIOLATED) DRC, LVS, antenna, IR
-drop (0.156%), crossings, equivalence, gate-level simulation, coverage
+                                    -0.009   slack (VIOLATED)
+
+DRC, LVS, antenna, IR drop (0.156%), crossings, equivalence, gate-level simulation, coverage
 (99.7% of lines, 99.2% of branches), mutants (86.7% and 100%) and the
 other checks passed. Power is 64.43 mW for the sign-off workload.
 
