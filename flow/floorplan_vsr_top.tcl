@@ -64,11 +64,15 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set part_area [expr {4 * $part_width * $part_height}]
 set core_area [expr {$part_area + ($cell_area + $sram_area) / $utilization}]
 set min_width [expr {max(4 * $part_width + 3 * $part_gap, 4 * $bank_width + 3 * $bank_gap)}]
-set min_height [expr {$part_height + $bus_band + 2 * $bank_height + $channel + $halo + $table_height + $::env(NORTH_BAND)}]
+# The partitions stand on rows for the decoder port buffers (PORT_BUFFER_ROWS), a gap above them
+set row_height 3.78
+set lift [expr {$::env(PORT_BUFFER_ROWS) * $row_height + $::env(PORT_BUFFER_GAP)}]
+set min_height [expr {$lift + $part_height + $bus_band + 2 * $bank_height + $channel + $halo + $table_height + \
+    $::env(NORTH_BAND)}]
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set height [expr {max($min_height, sqrt($core_area / 2.0), ($min_width + 2 * $margin_x) / 2.0 - 2 * $margin_y)}]
-set height [snap $height 3.78]
+set height [snap $height $row_height]
 set width [snap [expr {2 * ($height + 2 * $margin_y) - 2 * $margin_x}] 0.48]
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
@@ -91,7 +95,7 @@ set x0 [snap [expr {$margin_x + ($width - $row_width) / 2.0}] 0.48]
 set part_x {}
 foreach part $partitions {
     set x [snap [expr {$x0 + [llength $part_x] * ($part_width + $track_gap)}] 0.48]
-    place_macro -macro_name [$part getName] -location [list $x $margin_y] -orientation R0 -exact
+    place_macro -macro_name [$part getName] -location [list $x [expr {$margin_y + $lift}]] -orientation R0 -exact
     $part setPlacementStatus FIRM
     lappend part_x $x
 }
@@ -99,7 +103,7 @@ foreach part $partitions {
 # Place banks 0 to 3 above the partitions with their pins up, and banks 4 to 7 above the channel with their pins down
 set bank_row [expr {4 * $bank_width + 3 * $bank_gap}]
 set bank_x0 [expr {$margin_x + ($width - $bank_row) / 2.0}]
-set lower_y [expr {$margin_y + $part_height + $bus_band}]
+set lower_y [expr {$margin_y + $lift + $part_height + $bus_band}]
 set upper_y [expr {$lower_y + $bank_height + $channel}]
 foreach bank $banks {
     set index [lsearch $banks $bank]
@@ -123,6 +127,28 @@ $table setPlacementStatus FIRM
 
 # Cut rows under the macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Give the port buffer rows back their whole width, which the partitions' halos cut
+set port_rows 0
+for {set index 0} {$index < $::env(PORT_BUFFER_ROWS)} {incr index} {
+    set y [dbu [expr {$margin_y + $index * $row_height}]]
+    set site ""
+    set orient ""
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            set site [$row getSite]
+            set orient [$row getOrient]
+            odb::dbRow_destroy $row
+        }
+    }
+    if {$site eq ""} {
+        error "floorplan: no row at [microns $y] um to give back"
+    }
+    set sites [expr {[dbu $width] / [$site getWidth]}]
+    odb::dbRow_create $block "port_row_$index" $site [dbu $margin_x] $y $orient HORIZONTAL $sites [$site getWidth]
+    incr port_rows
+}
+puts "floorplan: $port_rows port buffer rows below the partitions"
 
 # Place each partition's root clock gate in the first row above the partition's clock pin
 # The gate drives the partition's clock pin and its boundary registers, so the gated branch starts at the pin. Placed
@@ -180,7 +206,7 @@ foreach inst [concat $banks [list $table]] {
 set mouth $::env(MOUTH_BLOCKAGE)
 if {$mouth > 0} {
     set lower [lrange $banks 0 3]
-    set band_y0 [expr {[dbu $margin_y] + [dbu $part_height]}]
+    set band_y0 [expr {[dbu $margin_y] + [dbu $lift] + [dbu $part_height]}]
     for {set index 1} {$index < 4} {incr index} {
         set left [[lindex $lower $index-1] getBBox]
         set right [[lindex $lower $index] getBBox]

@@ -91,11 +91,12 @@ estimate_parasitics -global_routing
 # A level may repair setup here to a margin (GRT_SETUP_MARGIN, in ns) for what detailed routing adds.
 set grt_setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 0.0}]
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_last_gasp
-# A decoder input reaches its partition's pin on a net without a cell, which place.tcl keeps untouched, so no hold
-# buffer can go on it. When such an endpoint is the worst, the resizer makes no repair at all: in top-grt-3 it stopped
-# at u_part3/dec_enc_wr_addr[5] with 343 endpoints failing and no buffer inserted. This session's hold repair therefore
-# leaves the top's decoder inputs out. The exception is not in the constraints: the stages after this one, and sign-off,
-# time those paths in full.
+# A decoder input reaches its partition's pin through its port buffer alone, in the single row below the partition
+# (flow/floorplan_vsr_top.tcl), which leaves little room for hold buffers. When these nets carried no cell at all, an
+# unrepairable decoder endpoint stopped the resizer's whole hold repair: in top-grt-3 it stopped at
+# u_part3/dec_enc_wr_addr[5] with 343 endpoints failing and no buffer inserted. This session's hold repair therefore
+# leaves the top's decoder inputs to the tree stage's repair. The exception is not in the constraints: the stages after
+# this one, and sign-off, time those paths in full.
 if {$::env(LEVEL) eq "vsr_top"} {
     set_false_path -hold -from [get_ports -filter "direction == input" dec*]
 }

@@ -21,39 +21,8 @@ set scan_clock [get_ports -quiet clk_scan]
 if {[llength $scan_clock] > 0} {
     unset_case_analysis $scan_clock
 }
+# The decoder ports' buffers go to the row between the south core edge and the partitions (flow/floorplan_vsr_top.tcl).
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-
-# Take the buffers off the decoder ports, which are wired straight to a partition pin, and keep repair off them
-# The decoder ports lie below their partition, outside the rows, so any cell on such a net is placed in a partition
-# gap and its wires run a few hundred microns over the partition. The partition's own port registers drive them.
-set direct_buffers {}
-set direct_nets {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![string match dec* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach iterm [$net getITerms] {
-        set buffer [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [llength [$net getITerms]] != 1} continue
-        set other [expr {[$iterm isInputSignal] ? [$buffer findITerm X] : [$buffer findITerm A]}]
-        set far_net [$other getNet]
-        set sinks [$far_net getITerms]
-        if {[llength $sinks] == 2 && [llength [$far_net getBTerms]] == 0} {
-            foreach sink $sinks {
-                if {[$sink getInst] eq $buffer} continue
-                if {[[[$sink getInst] getMaster] getName] eq "vsr_despreader"} {
-                    lappend direct_buffers [$buffer getName]
-                    lappend direct_nets [$bterm getName]
-                }
-            }
-        }
-    }
-}
-puts "place: [llength $direct_buffers] decoder port buffers removed"
-if {[llength $direct_buffers] > 0} {
-    remove_buffers {*}$direct_buffers
-    set_dont_touch [get_nets $direct_nets]
-}
 
 # Rebuild the reset synchronizers' distribution as placed trees
 # repair_design alone strung the core reset to 5,000 pins through chains of small buffers, 8.7 ns long, and recovery

@@ -14,6 +14,13 @@ export MACRO_HALO = 10
 export PIN_KEEPOUT = 40
 # Soft placement blockage in the partition band at each bank gap's mouth, reaching this far under the banks, in um
 export MOUTH_BLOCKAGE = 60
+# Rows of cells between the south core edge and the partitions, and the gap above them, in um: the decoder ports lie
+# on the south die edge below their partition's pins, and without a row there their nets met the partitions' pins
+# with no buffer between, which sign-off's port_buffers check rejects (264 ports in release-1). The partitions, the
+# banks and the channel move up by the rows and the gap, which the core's height left spare (9.76 um in release-1).
+# The gap leaves room below the partitions' grid halo for a pair of TopMetal2 straps (flow/pdn_vsr_top.tcl).
+export PORT_BUFFER_ROWS = 1
+export PORT_BUFFER_GAP = 5.88
 
 # Placement
 export MAX_ROUTING_LAYER = TopMetal1
