@@ -86,6 +86,14 @@ set buffers [chain_setting CLOCK_TREE_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers $distance -buf_list $buffers -root_buf [lindex $buffers end] \
     -repair_clock_nets {*}$tree_options
+# Repeaters on clock wires longer than CLOCK_MAX_WIRE (um), while the root gates' trees still carry clocks of their own
+# The builder hangs some registers on upper-level nets that span up to 2.5 mm, and the builder's own repair, at its
+# default length, took six wires: on release-1's routed top 33 clock pins missed sign-off's 150 ps at typical, up to
+# 565 ps at slow on a boundary register 1.25 mm from its level-3 buffer.
+if {[info exists ::env(CLOCK_MAX_WIRE)]} {
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+}
 if {[llength $gates] > 0} {
     delete_clock [get_clocks root_gate_*]
 }

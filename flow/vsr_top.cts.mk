@@ -15,6 +15,10 @@ export HOLD_REPAIR_ARGS =
 # Distance between the tree's buffers in um. The top's register tree spans the die, and at 100 um it was 3 ns deep.
 export CLOCK_BUFFER_DISTANCE = 300
 
+# Longest clock wire between the tree's buffers, in um. On the tree stage's clock wire estimate (CLOCK_WIRE_RC) a buffer
+# of 16 driving 400 um of wire gives about 30 ps of wire slew at its far end, against sign-off's 150 ps at typical.
+export CLOCK_MAX_WIRE = 400
+
 # Build the tree without the double-spacing rule on its root nets
 export CLOCK_NDR = none
 
