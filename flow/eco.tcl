@@ -133,8 +133,9 @@ proc repair_electrical {} {
         error "eco: the electrical report names $found pins, the violation counts say $expected"
     }
 
-    # Upsize each driver within its cell family
+    # Upsize each driver within its cell family, or buffer its net where it has no larger size
     set upsized 0
+    set buffered 0
     dict for {name cell} $drivers {
         set master [get_property [get_lib_cells -of_objects $cell] name]
         set larger ""
@@ -147,14 +148,37 @@ proc repair_electrical {} {
             }
         }
         if {$larger eq ""} {
-            puts "eco: $name ($master) drives a pin over its limit and has no larger size, left"
+            # An SRAM data input at 2.73 ns behind an o21ai_1 and a nor2_2 at 312 fF were left here on a copy of
+            # release-1's routed top (top-eco-electrical-1).
+            buffer_driver $cell sg13g2_buf_8 "has no larger size"
+            incr buffered
             continue
         }
         replace_cell $cell $larger
         puts "eco: $name $master -> $larger"
         incr upsized
     }
-    puts "eco: $found pins over their slew or capacitance limit; $upsized of their drivers upsized"
+    puts "eco: $found pins over their slew or capacitance limit; $upsized of their drivers upsized, $buffered buffered"
+}
+
+# Put a buffer beside a cell's output, driving all that the output drove. The buffer's input net and the shortened
+# output net carry no routed parasitics in this session; both are routed and extracted with the touched nets.
+set eco_buffers 0
+proc buffer_driver {cell buffer_cell reason} {
+    global eco_buffers
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] != 1} {
+        error "eco: [get_full_name $cell] has [llength $outputs] outputs, not one to buffer"
+    }
+    set net [get_nets -of_objects $outputs]
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell $buffer_cell -net $net \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+        -buffer_name eco_buffer_$eco_buffers -net_name eco_buffer_${eco_buffers}_net
+    puts "eco: [get_full_name $cell] ([get_property [get_lib_cells -of_objects $cell] name]) $reason: buffered by\
+        eco_buffer_$eco_buffers ($buffer_cell)"
+    incr eco_buffers
 }
 repair_electrical
 
@@ -164,9 +188,37 @@ repair_electrical
 # drive legalized away from their nets (top-route-4). Resized cells keep their nets and the routed parasitics. The
 # last-gasp pass stays in: without it, sizing stopped at -0.259 ns on the same database, and with it at -0.050 ns.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap"
+
+# Outputs that still switch slower than ECO_BUFFER_SLEW (ns, slow corner) after the sizing, on setup paths within
+# the sizing's margin of 0.05 ns: a buffer beside the driver takes the wire. On release-1's routed top the last failing
+# path (-0.009 ns at sign-off) ran through an sg13g2_xnor2_1, which has one size, driving 106 fF to a buffer at the far
+# end of its wire with 1.37 ns of slew and 1.11 ns of delay; this session read +0.069 ns after the sizing on the same
+# database, so the margin and not a failing slack selects the paths.
+proc buffer_slow_outputs {slew_limit} {
+    set slow [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            if {[get_property $pin slew_max] < $slew_limit} continue
+            # Macros' outputs, and cells with a second output, are left
+            set cell [get_cells -of_objects $pin]
+            if {[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
+            if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output"]] != 1} continue
+            dict set slow [get_full_name $cell] $cell
+        }
+    }
+    dict for {name cell} $slow {
+        buffer_driver $cell sg13g2_buf_4 "switches over $slew_limit ns on a setup path within 0.05 ns"
+    }
+    puts "eco: [dict size $slow] slow outputs on setup paths within 0.05 ns buffered"
+}
+if {[info exists ::env(ECO_BUFFER_SLEW)]} {
+    buffer_slow_outputs $::env(ECO_BUFFER_SLEW)
+}
 # The resizer stops with RSZ-0060 once it reaches its buffer limit: what it leaves goes to the delay cells below.
-# A decoder input's net to its partition pin carries no cell (flow/place.tcl), so hold repair leaves the top's decoder
-# inputs out in this session, as the route stage does, and it may not break setup: in a trial on the routed top that
+# The top's decoder inputs are left out of hold repair in this session, as in the global-route stage (flow/grt.tcl),
+# and the repair may not break setup: in a trial on the routed top that
 # allowed it, setup read -0.668 ns after the setup repair and -1.229 ns once 708 hold buffers were in and legalized
 # (top-route-1).
 if {$::env(LEVEL) eq "vsr_top"} {
