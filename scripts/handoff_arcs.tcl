@@ -96,9 +96,11 @@ foreach clock $clocks {
     set_output_delay 0 -clock $clock -add_delay [all_outputs]
 }
 
-# Write the worst path of each port and clock
+# Write the worst path of each port, clock and data edge
 # An input gives its setup and hold requirement (period less setup slack, and hold slack negated), an output its
-# latest and earliest arrival.
+# latest and earliest arrival. Each data edge is written apart: with the worse edge alone, a setup requirement raised
+# by 100 ps on the rising data edge of dec_enc_wr_en passed unseen, since its falling edge needed more (0.836 against
+# 0.732 ns at slow, handoff-5).
 set out [open $::env(ARCS_OUT) w]
 set count 0
 foreach port $data_inputs {
@@ -106,12 +108,15 @@ foreach port $data_inputs {
     foreach clock $clocks {
         set period [get_property [get_clocks $clock] period]
         foreach {check delay} {setup max hold min} {
-            set paths [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $delay -group_path_count 1]
-            if {![llength $paths]} continue
-            set slack [get_property [lindex $paths 0] slack]
-            set value [expr {$check eq "setup" ? $period - $slack : -$slack}]
-            puts $out [format "input %s %s %s %.4f" $name $clock $check $value]
-            incr count
+            foreach edge {rise fall} {
+                set paths [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $delay \
+                    -group_path_count 1]
+                if {![llength $paths]} continue
+                set slack [get_property [lindex $paths 0] slack]
+                set value [expr {$check eq "setup" ? $period - $slack : -$slack}]
+                puts $out [format "input %s %s %s_%s %.4f" $name $clock $check $edge $value]
+                incr count
+            }
         }
     }
 }
@@ -120,12 +125,15 @@ foreach port [all_outputs] {
     foreach clock $clocks {
         set period [get_property [get_clocks $clock] period]
         foreach delay {max min} {
-            set paths [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $delay -group_path_count 1]
-            if {![llength $paths]} continue
-            set slack [get_property [lindex $paths 0] slack]
-            set value [expr {$delay eq "max" ? $period - $slack : $slack}]
-            puts $out [format "output %s %s %s %.4f" $name $clock $delay $value]
-            incr count
+            foreach edge {rise fall} {
+                set paths [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $delay \
+                    -group_path_count 1]
+                if {![llength $paths]} continue
+                set slack [get_property [lindex $paths 0] slack]
+                set value [expr {$delay eq "max" ? $period - $slack : $slack}]
+                puts $out [format "output %s %s %s_%s %.4f" $name $clock $delay $edge $value]
+                incr count
+            }
         }
     }
 }
