@@ -24,6 +24,12 @@ if {[llength [insts_of vsr_despreader]] > 0} {
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
             set places {}
             if {[$iterm isInputSignal]} {
+                # An input whose top net spans under DIODE_MIN_SPAN (um, half-perimeter) gets none: the decoder
+                # inputs' port buffers stand about 20 um below their pins, and their diodes crowded the rows there.
+                set span [$net getTermBBox]
+                if {[info exists ::env(DIODE_MIN_SPAN)] && [$span dx] + [$span dy] < [dbu $::env(DIODE_MIN_SPAN)]} {
+                    continue
+                }
                 set box [$iterm getBBox]
                 lappend places [list [$box xMin] [$box yMax]]
             } else {
@@ -91,8 +97,8 @@ estimate_parasitics -global_routing
 # A level may repair setup here to a margin (GRT_SETUP_MARGIN, in ns) for what detailed routing adds.
 set grt_setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 0.0}]
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_last_gasp
-# A decoder input reaches its partition's pin through its port buffer alone, in the single row below the partition
-# (flow/floorplan_vsr_top.tcl), which leaves little room for hold buffers. When these nets carried no cell at all, an
+# A decoder input reaches its partition's pin through its port buffer alone, in the rows below the partition
+# (flow/floorplan_vsr_top.tcl), which leave little room for hold buffers. When these nets carried no cell at all, an
 # unrepairable decoder endpoint stopped the resizer's whole hold repair: in top-grt-3 it stopped at
 # u_part3/dec_enc_wr_addr[5] with 343 endpoints failing and no buffer inserted. This session's hold repair therefore
 # leaves the top's decoder inputs to the tree stage's repair. The exception is not in the constraints: the stages after
