@@ -235,20 +235,31 @@ set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in[*] scan_o
 set_io_pin_constraint -pin_names [get_ports {clk_dec rst_dec_n}] \
     -region [format "bottom:%.2f-%.2f" [expr {$center - 20}] [expr {$center + 20}]]
 
-# Decoder pins below their own partition's decoder pins
-set low ""
-set high ""
+# Decoder pins below their own partition, DEC_PORT_PITCH apart in the order of the partition's decoder pins, so that
+# each port buffer stands above its port. Placed under the pins' own 64 um, each partition's 66 port buffers spread up
+# to 130 um to either side, and the wires from the ports to the buffers and on to the pins overflowed the band below
+# the partitions (top-route-8, first try).
+set pins {}
 foreach mterm [[[lindex $partitions 0] getMaster] getMTerms] {
     if {[string match dec_* [$mterm getName]]} {
         set box [$mterm getBBox]
-        set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
-        set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [string range [$mterm getName] 4 end]]
     }
 }
+set pins [lsort -integer -index 0 $pins]
+set pitch $::env(DEC_PORT_PITCH)
+set centre [expr {([microns [lindex $pins 0 0]] + [microns [lindex $pins end 0]]) / 2.0}]
 foreach x $part_x index {0 1 2 3} {
-    set_io_pin_constraint -pin_names [get_ports "dec${index}_*"] \
-        -region [format "bottom:%.2f-%.2f" [expr {$x + [microns $low]}] [expr {$x + [microns $high]}]]
+    set first [expr {$x + $centre - $pitch * ([llength $pins] - 1) / 2.0}]
+    set k 0
+    foreach pin $pins {
+        place_pin -pin_name "dec${index}_[lindex $pin 1]" -layer Metal4 -pin_size {0.2 0.72} -force_to_die_boundary \
+            -location [list [snap [expr {$first + $k * $pitch}] 0.48] 0.36]
+        incr k
+    }
 }
+puts [format "floorplan: %d decoder ports a partition, %.2f um apart around %.2f um from each partition's west edge" \
+    [llength $pins] $pitch $centre]
 place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
 
 write_stage 2_floorplan

@@ -18,11 +18,13 @@ export MOUTH_BLOCKAGE = 60
 # on the south die edge below their partition's pins, and without a row there their nets met the partitions' pins
 # with no buffer between, which sign-off's port_buffers check rejects (264 ports in release-1). The partitions, the
 # banks and the channel move up by the rows and the gap, which the core's height left spare (9.76 um in release-1).
-# Below the partitions' grid halo there must be room for a pair of TopMetal2 straps (flow/pdn_vsr_top.tcl). With one
-# row and a gap of 5.88 um, each partition's 66 port buffers and their diodes spread up to 130 um either side of the
-# 64 um of decoder pins, and the global route overflowed in the band below the partitions (top-route-8, first try).
-export PORT_BUFFER_ROWS = 2
-export PORT_BUFFER_GAP = 2.1
+# Below the partitions' grid halo there must be room for a pair of TopMetal2 straps (flow/pdn_vsr_top.tcl). Two rows
+# and a gap of 2.1 um left too little room between the cells and the partitions' pins: the global route detoured
+# decoder nets over the partitions, to 0.97 pF (top-route-8, second try).
+export PORT_BUFFER_ROWS = 1
+export PORT_BUFFER_GAP = 5.88
+# Pitch of the decoder ports on the south edge, in um: wider than a port buffer, so that each stands above its port
+export DEC_PORT_PITCH = 4.8
 # Partition inputs whose top net spans less than this, in um, get no antenna diode beside their pin (flow/grt.tcl)
 export DIODE_MIN_SPAN = 50
 
