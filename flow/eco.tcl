@@ -125,8 +125,7 @@ proc repair_electrical {} {
             continue
         }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            set cell [get_cells -of_objects $driver]
-            dict set drivers [get_full_name $cell] $cell
+            dict set drivers [get_full_name $driver] $driver
         }
     }
     if {$found != $expected} {
@@ -136,7 +135,8 @@ proc repair_electrical {} {
     # Upsize each driver within its cell family, or buffer its net where it has no larger size
     set upsized 0
     set buffered 0
-    dict for {name cell} $drivers {
+    dict for {name driver} $drivers {
+        set cell [get_cells -of_objects $driver]
         set master [get_property [get_lib_cells -of_objects $cell] name]
         set larger ""
         if {[regexp {^(sg13g2_.+)_([0-9]+)$} $master -> family size]} {
@@ -149,34 +149,36 @@ proc repair_electrical {} {
         }
         if {$larger eq ""} {
             # An SRAM data input at 2.73 ns behind an o21ai_1 and a nor2_2 at 312 fF were left here on a copy of
-            # release-1's routed top (top-eco-electrical-1).
-            buffer_driver $cell sg13g2_buf_8 "has no larger size"
+            # release-1's routed top (top-eco-electrical-1). A partition's output is buffered at its pin.
+            buffer_driver $driver sg13g2_buf_8 "has no larger size"
             incr buffered
             continue
         }
         replace_cell $cell $larger
-        puts "eco: $name $master -> $larger"
+        puts "eco: [get_full_name $cell] $master -> $larger"
         incr upsized
     }
     puts "eco: $found pins over their slew or capacitance limit; $upsized of their drivers upsized, $buffered buffered"
 }
 
-# Put a buffer beside a cell's output, driving all that the output drove. The buffer's input net and the shortened
-# output net carry no routed parasitics in this session; both are routed and extracted with the touched nets.
+# Put a buffer beside an output pin, driving all that the pin drove: beside its cell, or for a macro's pin beside the
+# pin itself. The buffer's input net and the shortened output net carry no routed parasitics in this session; both
+# are routed and extracted with the touched nets. On top-route-8 a partition output over its limit stopped the stage
+# when the buffer was placed by the driving cell.
 set eco_buffers 0
-proc buffer_driver {cell buffer_cell reason} {
+proc buffer_driver {driver buffer_cell reason} {
     global eco_buffers
-    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-    if {[llength $outputs] != 1} {
-        error "eco: [get_full_name $cell] has [llength $outputs] outputs, not one to buffer"
-    }
-    set net [get_nets -of_objects $outputs]
+    set cell [get_cells -of_objects $driver]
     set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-    set box [$inst getBBox]
-    insert_buffer -buffer_cell $buffer_cell -net $net \
+    if {[[$inst getMaster] isBlock]} {
+        set box [[$inst findITerm [get_property $driver lib_pin_name]] getBBox]
+    } else {
+        set box [$inst getBBox]
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $driver] \
         -location [list [microns [$box xMin]] [microns [$box yMin]]] \
         -buffer_name eco_buffer_$eco_buffers -net_name eco_buffer_${eco_buffers}_net
-    puts "eco: [get_full_name $cell] ([get_property [get_lib_cells -of_objects $cell] name]) $reason: buffered by\
+    puts "eco: [get_full_name $driver] ([get_property [get_lib_cells -of_objects $cell] name]) $reason: buffered by\
         eco_buffer_$eco_buffers ($buffer_cell)"
     incr eco_buffers
 }
@@ -201,15 +203,14 @@ proc buffer_slow_outputs {slew_limit} {
             set pin [get_property $point pin]
             if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
             if {[get_property $pin slew_max] < $slew_limit} continue
-            # Macros' outputs, and cells with a second output, are left
+            # Macros' outputs are left
             set cell [get_cells -of_objects $pin]
             if {[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
-            if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output"]] != 1} continue
-            dict set slow [get_full_name $cell] $cell
+            dict set slow [get_full_name $pin] $pin
         }
     }
-    dict for {name cell} $slow {
-        buffer_driver $cell sg13g2_buf_4 "switches over $slew_limit ns on a setup path within 0.05 ns"
+    dict for {name pin} $slow {
+        buffer_driver $pin sg13g2_buf_4 "switches over $slew_limit ns on a setup path within 0.05 ns"
     }
     puts "eco: [dict size $slow] slow outputs on setup paths within 0.05 ns buffered"
 }
