@@ -169,7 +169,7 @@ set eco_buffers 0
 proc buffer_driver {driver buffer_cell reason} {
     global eco_buffers
     set cell [get_cells -of_objects $driver]
-    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] isBlock]} {
         set box [[$inst findITerm [get_property $driver lib_pin_name]] getBBox]
     } else {
@@ -205,7 +205,7 @@ proc buffer_slow_outputs {slew_limit} {
             if {[get_property $pin slew_max] < $slew_limit} continue
             # Macros' outputs are left
             set cell [get_cells -of_objects $pin]
-            if {[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
+            if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
             dict set slow [get_full_name $pin] $pin
         }
     }
