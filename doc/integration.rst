@@ -101,7 +101,10 @@ Each pin's exact shape is in the abstract. The four partitions sit in a row
 along the south edge, unrotated, at x = 12.96, 1,156.32, 2,299.68 and
 3,443.04 um and y = 11.34 um, each 1,103.52 x 1,315.44 um. Each decoder's
 pins lie just below its partition, and its wires run straight to the
-partition's pins with no cell of the top between them.
+partition's pins with no cell of the top between them. This is release
+1.0's layout; after it, top-route-8 puts a row of port buffers below the
+partitions, which then stand at y = 21.00 um, with the decoder pins 4.8 um
+apart, and has written no hand-off views yet.
 
 Supplies
 --------

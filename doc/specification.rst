@@ -742,9 +742,8 @@ slow corner, the port and mux 0.5 ns and the gate with its pin buffer
 delayed to it. That replaces the plan's 1.1 ns, which did not allow for
 the distance. The decoder clock enters at the centre of the south edge,
 where the partitions' decoder pins lie. Its mux stands beside the port and
-its chains run unrepeated along the die's south edge, since no row lies
-under the partitions, to a buffer at the foot of the channel nearest each
-pin.
+its chains run along the die's south edge to a buffer at the foot of the
+channel nearest each pin.
 
 At the top, the write-enable gates are first moved to the middle of
 their registers, since the placer leaves them beside their enable logic.
@@ -846,9 +845,15 @@ south edge, 39.84 um apart (the 40 um of the plan taken down to the
 decoder ports lie just above the top's ``decP_*`` pins. The banks, the
 table and the canceller fill the band above them. Each partition's origin
 is on the 0.48 um track pitch, so that its pins lie on the top's tracks.
-The decoder ports connect straight to the partition's pins, with no top
-cell between them, because any such cell could only be placed in a
-partition gap.
+Between the core's south edge and the partitions runs one row of cells
+and a 5.88 um gap, which the core's height leaves spare, and the
+partitions and everything above them stand 9.66 um higher for it. The
+row holds a buffer for every decoder port, as for every other port, and
+a pair of TopMetal2 straps along it joins its rails to the grid. The
+top's ``decP_*`` pins stand 4.8 um apart in the order of the partition's
+decoder pins, so that each buffer stands above its pin (top-route-8).
+Release 1.0 had no such row, and its decoder ports met the partitions'
+pins with no cell between.
 
 =========================== ===============================================
 Region                      Contents

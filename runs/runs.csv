@@ -66,3 +66,9 @@ top-route-7,2026-12-25,sign-off slack/electrical/clocks only (full run cut by th
 release-1 partition,2026-12-25,sign-off from a clean checkout of f2b2787 (release 1.0),0.758,0.000,0.021,0,0,816901
 release-1 top,2026-12-25,sign-off from a clean checkout of f2b2787 (release 1.0),-0.009,-0.009,0.049,0,0,1074299
 top-eco-electrical-1,2026-12-25,ECO with electrical repair on a copy of release-1 (sign-off slack/electrical/clocks only),-0.020,-0.020,0.049,0,0,1074364
+rebuild-despreader-2,2026-12-26,sign-off after the shared stage scripts changed (figures equal release-1's),0.758,0.000,0.021,0,0,816901
+top-route-8 try 1,2026-12-25,global route (one port buffer row; stopped at the antenna step),-0.652,-6.780,-0.113,4 gcells,not run,1097962
+top-route-8 try 2,2026-12-26,global route (two port buffer rows),-1.098,-30.157,0.009,723 gcells,not run,1102030
+top-route-8,2026-12-26,global route (one row; decoder ports 4.8 um apart),-0.733,-39.716,-0.134,0,not run,1095215
+top-route-8,2026-12-26,detailed route (flow extraction),-0.637,-22.917,-0.028,0,0,1098460
+top-route-8,2026-12-26,ECO (rejected by its guard),-1.017,-84.007,0.099,0,0,1100624

@@ -25,6 +25,16 @@ buffer, and the clock slew is 471 ps against 150 ps. Its release run
 (`signoff run --release`) ends `SIGNOFF FAIL`, with slack, clocks and electrical failing, as the release bars allow no open item. Every miss, with its cause,
 stands in `signoff/pending`.
 
+After the release, top-route-8 (`runs/top-route-8.rst`, commits 4755ed8
+to ac4101d) rebuilt the top with a row of decoder port buffers between the
+south core edge and the partitions, repeaters on clock wires over 400 um
+and two new ECO steps, and fixed a blind spot of the hand-off arc check.
+Its routed database, signed off without the ECO (below), passes
+`port_buffers` and brings the clock slew from 471 to 297 ps; the ECO then
+made setup worse (-0.637 to -1.017 ns) and its guard rejected it, so a
+`make` of this commit stops at the top's final stage. Release-1 remains the
+last top with every stage of the flow.
+
 ## Targets and results
 
 Figures come from release-1 at f2b2787 unless the row says otherwise; run
@@ -57,29 +67,37 @@ Closed: the partition's sign-off and its release bars, the RTL of both
 levels at full size, the reference model, the self-checking testbench
 with its reset and control-unit runs, the constraints of both modes, the
 flow from synthesis to GDS with the timing ECO as the last stage of both
-levels, the hand-off views and their checks, and the correlation of the
-flow's timing with sign-off's. A whole `make signoff` from a clean
-checkout now runs in about four hours.
+levels (the top's ECO is open again on top-route-8, below), the hand-off
+views and their checks, and the correlation of the flow's timing with
+sign-off's. A whole `make signoff` from a clean checkout of release 1.0
+ran in about four hours.
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- top setup, -0.009 ns at `u_canceller/replica_sum[18]`, where the ECO's
-  sizing stopped (from -1.095 ns before it): the launching boundary
-  register clocks 0.98 ns after the capture, and an `sg13g2_xnor2_1` with
-  no larger size drives 106 fF to a buffer at the far end of its wire;
-- the top's clock tree: 4.251 ns latest and 1.310 ns spread against 3.0
-  and 0.8 ns, and 471 ps of clock slew on 33 pins. The tree builder
-  clusters its leaf sinks by count, so single registers hang far from
-  their leaf buffers, all `sg13g2_buf_16` already;
-- electrical: 9 slew and 3 capacitance pins on routed nets that no stage
-  repairs, and the 264 decoder ports without a port buffer, since no row
-  lies under the partitions. An ECO step that upsizes the drivers of such
-  pins was tried on a copy of release-1's routed top (top-eco-electrical-1: 12 pins down to 3, setup -0.020 ns); that step is on main since the release);
-- flat shift hold, -0.611 ns inside partition 1 at the endpoint of the
-  partition's own worst shift hold path;
+- the top's ECO on top-route-8's routed database: it upsized or buffered
+  every electrical violator and reached hold +0.099 ns, but a net that it
+  routed again after a hold delay cell took one of its loads came back at
+  0.552 pF, setup went from -0.637 to -1.017 ns, and its guard rejected
+  the stage; a `make` of this commit therefore writes no final top;
+- top setup: -0.637 ns on top-route-8's routed database (117 endpoints),
+  where boundary registers clock at about 4.2 ns, behind their
+  partition's insertion, and the entry table's registers at about 3.0 ns;
+  release-1 reached -0.009 ns with its ECO;
+- the top's clock tree: on top-route-8, 4.656 ns latest and 1.887 ns
+  spread against 3.0 and 0.8 ns (release-1: 4.251 and 1.310 ns), the
+  latest being partition 3's boundary registers; clock slew 297 ps on 15
+  pins against 150 ps (release-1: 471 ps on 33);
+- electrical on top-route-8 without the ECO: 7 slew and 2 capacitance
+  pins, and 4 nets over the antenna rule that the route stage's three
+  rounds left; `port_buffers` passes. Hold without the ECO: -0.028 ns in
+  `func` at fast and -0.069 ns in `shift` at `desc_in_data[4]`;
+- flat shift hold, -0.611 ns inside partition 1 on release-1: traced
+  (`runs/flat-shift-trace.rst`); in `shift` the scan clock reaches
+  partition 1's `clk_dec` pin 0.594 ns after its `clk_core` pin, since
+  the decoder chains' delay cells balance the two only in `func`;
 - idle power of the top level alone, 41.8% of its full load, while the total of 14.5% passes;
 - the top's starting utilization of 43.7% against 52%;
-- the top's hand-off timing view against flat timing (532 misses at slow; decoder ports up to 86.8 ps, clock tree arcs up to 1.96 ns short);
+- the top's hand-off timing view against flat timing (handoff-5, 1,060 misses at slow with each data edge counted; decoder ports up to 86.8 ps, clock tree arcs up to 1.96 ns short); no views were written for top-route-8;
 - the interface and the RTL differ on generations after `rst_core_n`
   alone: the RTL starts every entry again at generation 0, so a `CANCEL`
   or `DROP` from before the reset can act on a new burst that took the
@@ -104,8 +122,10 @@ single stages (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`,
 content of its inputs changes. `eco` is the timing ECO on the routed
 database: parasitics extracted in a session of their own, the drivers of
 clock pins over 0.18 ns and of pins over their slew or capacitance limit
-upsized, setup repaired by cell size and pin order only (so that every net keeps its routed
-parasitics), hold repair with buffers beside the endpoints and delay cells
+upsized, or buffered beside the driving pin where no larger size exists (a
+partition's output included), setup repaired by cell size and pin order only (so that every net keeps its routed
+parasitics), outputs slower than `ECO_BUFFER_SLEW` on setup paths within
+0.05 ns buffered beside their driver, hold repair with buffers beside the endpoints and delay cells
 where the resizer stops, legalization of the new and resized cells only,
 and a detailed route of the touched nets. Both levels' final databases come
 from it (`FINAL_SOURCE` chooses), and the final stage fails when any clock's setup or the hold figure came
