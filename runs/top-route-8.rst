@@ -136,3 +136,51 @@ The ECO ran three times:
 
 So the ECO stage, as committed, does not complete on this placement: a
 ``make`` stops at the guard and writes no final database for the top.
+
+Sign-off of the routed database, without the ECO
+------------------------------------------------
+
+To see what the row, the repeaters and the routed design give at
+sign-off, the final stage ran on the detailed route's database
+(``make vsr_top.gds vsr_top.image FINAL_SOURCE=8_route``; the committed
+flow takes the ECO's), and ``signoff run signoff/vsr_top.toml -j 12``
+ran on it, after the partition's own run had passed again::
+
+    SIGNOFF FAIL vsr_top (not signed off): 26 passed; failed: antenna, record; open: slack, clocks, electrical; not applicable: frozen, rebuilt, faults
+
+* Passed: DRC, LVS, the grid and IR drop (0.156% on VDD, 0.127% on VSS),
+  routing, placement, crossings, equivalence, gate-level simulation,
+  mutants, power (66.15 mW), ``levels`` and ``goals`` among them.
+  ``port_buffers``, within the electrical check, passes.
+* ``electrical`` (open): 7 pins over the slew limit at slow, worst
+  ``u_control/u_jobs/_1774_/A1`` at 2.951 ns against 2.507, and 2 over
+  the capacitance limit, worst ``u_control/u_jobs/place30997`` at 761.6 fF
+  against 600; these are the pins that the ECO upsized or buffered.
+* ``clocks`` (open): clock slew 296.9 ps on 15 of 7,375 pins at typical,
+  worst ``u_control/u_entries/select_high[13]`` (release-1: 471 ps on 33);
+  register skew 2.146 ns.
+* ``slack`` (open): setup -0.637 ns on 117 endpoints at func slow; hold
+  -0.028 ns at func fast on 2 endpoints and -0.045 to -0.069 ns in shift
+  on ``desc_in_data[4]`` into ``u_control/u_ingress/packet[4]``.
+* ``antenna`` (failed, no pending row when the run started): the 4 nets
+  that the route stage's antenna rounds left, ratios 236.40 to 336.82
+  against 200.
+* ``record`` (failed): cell area, power, setup slack and wire length
+  differ from release-1's recorded figures; the run was not recorded,
+  since the committed flow does not make this database.
+
+The own checks, hand-off views and a ``--record`` run were not made on
+this database. Layout: ``runs/vsr_top_route8.png``.
+
+Next
+----
+
+* The ECO must not destroy the whole wire of a net whose driver and most
+  loads stay: a hold cell on one load of a boundary register's net sent
+  that net 0.552 pF long. Either route only the new branch, or compare
+  each touched net's capacitance before and after and undo the change.
+* The clock plan: partition pins about 1.1 ns after the port, so that
+  boundary registers need not clock behind the partitions' insertion and
+  the top's registers land within 3.0 ns.
+* In ``shift``, the partitions' two clock pins at one time
+  (``runs/flat-shift-trace.rst``).

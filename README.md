@@ -29,11 +29,14 @@ After the release, top-route-8 (`runs/top-route-8.rst`, commits 4755ed8
 to ac4101d) rebuilt the top with a row of decoder port buffers between the
 south core edge and the partitions, repeaters on clock wires over 400 um
 and two new ECO steps, and fixed a blind spot of the hand-off arc check.
-Its routed database, signed off without the ECO (below), passes
-`port_buffers` and brings the clock slew from 471 to 297 ps; the ECO then
-made setup worse (-0.637 to -1.017 ns) and its guard rejected it, so a
-`make` of this commit stops at the top's final stage. Release-1 remains the
-last top with every stage of the flow.
+Its routed database, signed off without the ECO, ends `SIGNOFF FAIL`
+with 26 checks passing (DRC, LVS, grid and IR drop among them), slack,
+clocks and electrical open, the antenna check failed on 4 nets that the
+route stage left, and the record check failed, since its figures are not
+release-1's. It passes `port_buffers` and brings the clock slew from 471
+to 297 ps. The ECO then made setup worse (-0.637 to -1.017 ns) and its
+guard rejected it, so a `make` of this commit stops at the top's final
+stage. Release-1 remains the last top with every stage of the flow.
 
 ## Targets and results
 
