@@ -10,14 +10,15 @@ violators whose driver has no larger size, and for slow outputs on
 near-critical setup paths where a level sets ``ECO_BUFFER_SLEW``). The
 partition sets none of those variables and holds no partition of its own,
 so each change leaves its stages as they were; but a stage reruns when
-its inputs' content changes, so ``make vsr_despreader`` rebuilt it twice
-in ``build/``:
+its inputs' content changes, so ``make vsr_despreader`` rebuilt it four
+times in ``build/``:
 
 * from placement onward on 8 threads, after the changes of 4755ed8,
   fd94209 and a9c5305;
-* from the global route onward on 6 threads, after 86ebb3e.
+* from the global route onward on 6 threads, after 86ebb3e;
+* from the ECO onward on 3 threads, after 338eb30 and again after ac4101d.
 
-Both builds ended with the same final report as release-1's partition::
+Every build ended with the same final report as release-1's partition::
 
     report: final clk_core wns 0.758 tns 0.000 endpoints 9998
     report: final clk_dec wns 0.975 tns 0.000 endpoints 757
@@ -30,12 +31,13 @@ release-1's (SHA-256 of ``vsr_despreader.lef`` and
 them differ. The top's stages, whose stamps count the abstract and the
 timing views, therefore had no new partition inputs.
 
-``signoff run signoff/vsr_despreader.toml`` ran on each build (``-j 6``,
-then ``-j 4``), and both ended::
+``signoff run signoff/vsr_despreader.toml`` ran on the first, second and
+fourth builds (``-j 6``, ``-j 4``, ``-j 3``; the run on the third was
+stopped when the ECO script changed again), and each ended::
 
     SIGNOFF PASS vsr_despreader: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The 18 figures that release-1 recorded for the partition (``runs/signoff.csv``)
-are equal in the second run's ``report.json``, among them
+are equal in the second and fourth runs' ``report.json``, among them
 ``setup_slack_ns`` 0.381, ``hold_slack_ns`` 0.021, ``cell_area_um2``
 816,901 and ``power_mw`` 6.783. The ``--release`` run was not repeated.
