@@ -2,7 +2,7 @@
 
 SIGNOFF_RUN := signoff run
 
-.PHONY: ci model-check cases-check bench-top bench-part
+.PHONY: ci model-check cases-check bench-top bench-part eco-guard-check
 
 # Check the reference model against its own second computations
 model-check:
@@ -12,6 +12,17 @@ model-check:
 cases-check:
 	python3 tests/cases/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
+
+# The ECO guard (flow/eco_guard.py) on written figures: it accepts an ECO that made no figure worse (status 0), rejects
+# one whose setup got worse (status 3, the figures of top-route-8's first ECO), and stops on a report that it cannot
+# read (status 1)
+eco-guard-check:
+	python3 flow/eco_guard.py tests/cases/eco_guard_before.txt tests/cases/eco_guard_better.txt
+	status=0; python3 flow/eco_guard.py tests/cases/eco_guard_before.txt tests/cases/eco_guard_worse.txt || status=$$?; \
+	    test $$status -eq 3
+	status=0; python3 flow/eco_guard.py tests/cases/eco_guard_before.txt tests/cases/eco_guard_unparsed.txt || status=$$?; \
+	    test $$status -eq 1
+	@echo "eco-guard-check: accepted the better ECO, rejected the worse one, stopped on the unparsed report"
 
 # Bench, coverage and mutants of each level, each with its own output folder
 bench-top:
@@ -36,7 +47,7 @@ ci-chain-top:
 
 # Everything that CI runs, in three chains side by side
 ci:
-	$(MAKE) --no-print-directory model-check cases-check
+	$(MAKE) --no-print-directory model-check cases-check eco-guard-check
 	$(MAKE) --no-print-directory -j 3 -k ci-chain-flow ci-chain-top bench-top
 
 .PHONY: ci-chain-flow ci-chain-top ci-early-part

@@ -66,32 +66,49 @@ global_route -start_incremental
 # Clock pins over 0.18 ns of slew at the slow corner, on the routed wires: the buffer that drives them takes the next
 # size. Sign-off holds clock pins to 150 ps at the typical corner, about 200 ps at slow, and on the tree stage's
 # estimates a leaf net 200 um from its five registers came out at 156 ps once routed (despreader-route-10, first
-# sign-off). The tree builder does not see routed wires, so this is the first stage that can. A clock gate, which has
-# one size, is reported and left.
+# sign-off). The tree builder does not see routed wires, so this is the first stage that can. A driver that has no
+# larger size (a buffer of 16, a clock gate) gets a buffer of 8 at the middle of its slow pins, which then drives them
+# alone: on top-route-8 all 24 slow pins hung behind buffers of 16 whose leaf nets reached a few registers far from
+# the rest (the tree builder clusters by count), and sign-off read 297 ps at typical on 15 of them.
 proc repair_clock_slew {target} {
-    set slow_drivers [dict create]
+    set slow_pins [dict create]
     set over 0
     foreach pin [all_registers -clock_pins] {
         if {[get_property $pin slew_max] <= $target} continue
         incr over
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            set cell [get_cells -of_objects $driver]
-            dict set slow_drivers [get_full_name $cell] $cell
+            dict lappend slow_pins [get_full_name $driver] $pin
         }
     }
     set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
     set upsized 0
-    dict for {name cell} $slow_drivers {
+    set buffered 0
+    dict for {name pins} $slow_pins {
+        set driver [get_pins $name]
+        set cell [get_cells -of_objects $driver]
         set master [get_property [get_lib_cells -of_objects $cell] name]
-        if {![dict exists $next_size $master]} {
-            puts "eco: clock pins over $target ns behind $name ($master), left"
+        if {[dict exists $next_size $master]} {
+            # The resized cell keeps its net, and so the routed parasitics read above.
+            replace_cell $cell [dict get $next_size $master]
+            incr upsized
             continue
         }
-        replace_cell $cell [dict get $next_size $master]
-        incr upsized
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set x [microns [expr {round($sum_x / [llength $pins])}]]
+        set y [microns [expr {round($sum_y / [llength $pins])}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+            -location [list $x $y] -buffer_name eco_clock_$buffered -net_name eco_clock_${buffered}_net
+        puts [format "eco: %d clock pins over %.2f ns behind %s (%s): buffered by eco_clock_%d at (%.1f, %.1f)" \
+            [llength $pins] $target $name $master $buffered $x $y]
+        incr buffered
     }
-    # The resized cells keep their nets, and so the routed parasitics read above.
-    puts "eco: $over clock pins over $target ns at slow; $upsized of their drivers upsized"
+    puts "eco: $over clock pins over $target ns at slow; $upsized of their drivers upsized, $buffered buffered"
 }
 repair_clock_slew 0.18
 
@@ -232,6 +249,120 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -max
 # Delay cells in front of the hold endpoints that the resizer left
 insert_hold_delays eco_hold $hold_margin $delay_cell $max_delay_cells 1.5
 
+# Guides of a net as {layer via_layer xmin ymin xmax ymax} lists, and their length in database units: each guide
+# counts its longer side
+proc guide_list {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $guides
+}
+proc guide_length {guides} {
+    set length 0
+    foreach guide $guides {
+        lassign $guide layer via x0 y0 x1 y1
+        incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+    }
+    return $length
+}
+
+# The incremental global route sees the routed level's wires as congestion and may take a touched net far out of its
+# way. On top-route-8 a boundary register's output, whose scan load a hold cell had taken, got 3.2 mm of guides for
+# 0.7 mm before, came back from the detailed router at 0.552 pF, and took setup from -0.637 to -1.017 ns. A net whose
+# new guides are longer than its old ones by more than the factor and by more than the extra length (um) gets its old
+# guides back. A pin that they do not reach (a new cell beside the load that it took over) gets a patch: the box
+# spanning the pin's gcell and the nearest old guide, on Metal2 and Metal3, with that guide's layer stacked down to
+# them at its end. The detailed router then routes the net as before, with its changed pins, on the congestion that it
+# sees itself.
+proc gcell_box {x y} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    set box {}
+    foreach value [list $x $y] origins [list [$grid getGridX] [$grid getGridY]] {
+        set low [lindex $origins 0]
+        set high [lindex $origins end]
+        foreach origin $origins {
+            if {$origin <= $value} {
+                set low $origin
+            } else {
+                set high $origin
+                break
+            }
+        }
+        if {$high <= $low} {
+            set high [expr {$low + ([lindex $origins 1] - [lindex $origins 0])}]
+        }
+        lappend box $low $high
+    }
+    lassign $box x0 x1 y0 y1
+    return [list $x0 $y0 $x1 $y1]
+}
+proc restore_detoured_guides {old_guides factor extra} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set layers {}
+    foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+        lappend layers [$tech findLayer $name]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set restored 0
+    set patched 0
+    dict for {name guides} $old_guides {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set old_length [guide_length $guides]
+        set new_length [guide_length [guide_list $net]]
+        if {$new_length <= $factor * $old_length || $new_length - $old_length <= $extra * $dbu} continue
+        puts [format "eco: %s: guides %.1f um against %.1f um before, old guides put back" $name \
+            [expr {$new_length / double($dbu)}] [expr {$old_length / double($dbu)}]]
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach guide $guides {
+            lassign $guide layer via x0 y0 x1 y1
+            odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        incr restored
+        foreach iterm [$net getITerms] {
+            set pin [$iterm getBBox]
+            set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set nearest {}
+            set distance -1
+            foreach guide $guides {
+                lassign $guide layer via x0 y0 x1 y1
+                set cx [expr {min(max($px, $x0), $x1 - 1)}]
+                set cy [expr {min(max($py, $y0), $y1 - 1)}]
+                set d [expr {abs($px - $cx) + abs($py - $cy)}]
+                if {$distance < 0 || $d < $distance} {
+                    set distance $d
+                    set nearest [list $layer $cx $cy]
+                }
+            }
+            set home [gcell_box $px $py]
+            lassign $nearest layer cx cy
+            set end [gcell_box $cx $cy]
+            if {$distance == 0 && [$layer getRoutingLevel] <= 3} continue
+            # Metal1 at the pin, Metal2 and Metal3 from the pin to the old guide, and the guide's layer stacked down
+            lassign $home hx0 hy0 hx1 hy1
+            lassign $end ex0 ey0 ex1 ey1
+            set span [odb::new_Rect [expr {min($hx0, $ex0)}] [expr {min($hy0, $ey0)}] \
+                [expr {max($hx1, $ex1)}] [expr {max($hy1, $ey1)}]]
+            odb::dbGuide_create $net [lindex $layers 0] [lindex $layers 0] [odb::new_Rect {*}$home] 0
+            foreach level {2 3} {
+                odb::dbGuide_create $net [lindex $layers [expr {$level - 1}]] [lindex $layers [expr {$level - 1}]] $span 0
+            }
+            for {set level 4} {$level <= [$layer getRoutingLevel]} {incr level} {
+                set stacked [lindex $layers [expr {$level - 1}]]
+                odb::dbGuide_create $net $stacked $stacked [odb::new_Rect {*}$end] 0
+            }
+            incr patched
+        }
+    }
+    puts "eco: old guides put back on $restored nets, $patched pins patched to them"
+}
+
 # Legalize the new and resized cells only: the others are locked meanwhile
 set locked 0
 foreach inst [$block getInsts] {
@@ -258,12 +389,17 @@ if {[info exists ::env(ECO_REPORT_ONLY)]} {
     exit
 }
 
-# Route the touched nets again
+# Route the touched nets again. Each net that the route stage had routed keeps its guides, to be put back below where
+# the incremental global route takes it far out of its way.
 set touched 0
+set old_guides [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    if {[dict exists $before $name]} {
+        dict set old_guides $name [guide_list $net]
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
@@ -272,6 +408,10 @@ foreach net [$block getNets] {
 set cells_after [cell_count]
 puts "eco: $touched nets to route again; cells $cells_before -> $cells_after"
 global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/9_eco_congestion.rpt
+# A detour of 250 um of wire is about 50 fF, 0.1 to 0.3 ns behind a small driver. On top-route-8's routed top, 9 of
+# the 369 touched nets came out further out of their way than that, up to 2.5 mm; in the partition's ECO the longest
+# detour was 209 um (rebuild-despreader-3), so its guides stand as the incremental route made them.
+restore_detoured_guides $old_guides 1.5 250
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -1,6 +1,13 @@
 #!/usr/bin/env python3
-"""ECO guard"""
+"""ECO guard: compares the routed ECO's timing figures with those it started from.
+
+Exit status 0: no figure got worse, and the ECO's database is the final one. Exit status 3: a figure got worse, and
+the stage rule (flow/stages.mk) takes the final database from the detailed route instead. Any other status is an
+error (a missing, empty or unparsed report), which stops the flow.
+"""
 import sys
+
+REJECTED = 3
 
 
 def read_figures(path, stage):
@@ -27,6 +34,8 @@ def read_figures(path, stage):
 
 
 # Compare the routed ECO's figures with those it started from
+if len(sys.argv) != 3:
+    sys.exit("usage: eco_guard.py BEFORE_REPORT AFTER_REPORT")
 before_path, after_path = sys.argv[1], sys.argv[2]
 before = read_figures(before_path, "9_eco_before")
 after = read_figures(after_path, "final")
@@ -41,5 +50,6 @@ for key, old in sorted(before.items()):
     if old >= 0 and new < 0 or old < 0 and new < old - tolerance:
         worse.append(f"{key[0]} {key[1]} {old:.3f} -> {new:.3f}")
 if worse:
-    sys.exit("eco_guard: the ECO left timing worse than it found it: " + ", ".join(worse))
+    print("eco_guard: the ECO left timing worse than it found it: " + ", ".join(worse))
+    sys.exit(REJECTED)
 print("eco_guard: no figure got worse")

@@ -131,10 +131,22 @@ $(D)/9_eco.odb: $(D)/eco.stamp $(D)/8_route.odb
 	EXTRACT_STAGE=8_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(D)/logs/9_eco_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(D)/logs/9_eco.log
 
+# The ECO's database is final only where its guard finds no figure worse than the detailed route's (exit status 0).
+# Where the guard rejects it (exit status 3), the final database comes from the detailed route, and final.source
+# names the stage that made it. Any other status of the guard stops the flow.
 $(D)/final.odb: $(D)/final.stamp $(D)/$(FINAL_SOURCE).odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(D)/logs/final.log
-	$(if $(filter 9_eco,$(FINAL_SOURCE)),python3 flow/eco_guard.py $(D)/reports/9_eco_before.timing.txt \
-	    $(D)/reports/final.timing.txt 2>&1 | tee $(D)/logs/eco_guard.log)
+	echo $(FINAL_SOURCE) > $(D)/final.source
+	$(if $(filter 9_eco,$(FINAL_SOURCE)),status=0; python3 flow/eco_guard.py $(D)/reports/9_eco_before.timing.txt \
+	    $(D)/reports/final.timing.txt 2>&1 | tee $(D)/logs/eco_guard.log || status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	    cp $(D)/reports/final.timing.txt $(D)/reports/9_eco_rejected.timing.txt; \
+	    echo "final: the ECO is rejected, the final database comes from 8_route" | tee -a $(D)/logs/eco_guard.log; \
+	    FINAL_SOURCE=8_route $(OPENROAD) flow/final.tcl 2>&1 | tee $(D)/logs/final.log; \
+	    echo 8_route > $(D)/final.source; \
+	elif [ $$status -ne 0 ]; then \
+	    exit $$status; \
+	fi)
 
 $(D)/final.gds: $(D)/gds.stamp $(D)/final.odb
 	flow/gds.sh 2>&1 | tee $(D)/logs/gds.log
