@@ -234,6 +234,97 @@ proc buffer_slow_outputs {slew_limit} {
 if {[info exists ::env(ECO_BUFFER_SLEW)]} {
     buffer_slow_outputs $::env(ECO_BUFFER_SLEW)
 }
+
+# Shift-mode hold endpoints, listed on the routed parasitics by flow/eco_shift.tcl in a session of its own: each
+# gets delay cells for its shortfall to the margin. The first cell's delay is read at the fast corner in this session,
+# from the func hold slack that it adds, and sets how many more the endpoint needs. Each cell costs about 1 ns of
+# setup at the slow corner, so an endpoint needs 1.5 ns of func setup slack per cell; one without it is listed and
+# left.
+proc read_shift_hold_lists {list_files} {
+    # The worst slack of each endpoint over the corners' lists, with the endpoint's func hold slack in this session
+    # before the func hold repairs
+    set worst [dict create]
+    foreach list_file $list_files {
+        set in [open $list_file]
+        set lines [split [read $in] "\n"]
+        close $in
+        if {![string match "# Shift-mode hold endpoints*" [lindex $lines 0]]} {
+            error "eco: $list_file has no header"
+        }
+        foreach line $lines {
+            if {$line eq "" || [string index $line 0] eq "#"} continue
+            if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+                error "eco: $list_file: unparsed line: $line"
+            }
+            lassign $line name slack
+            if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+                dict set worst $name $slack
+            }
+        }
+    }
+    set endpoints [dict create]
+    dict for {name slack} $worst {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+        }
+        if {[llength $pin] != 1 || $pin eq "NULL"} {
+            error "eco: shift hold endpoint $name is not a pin of the design"
+        }
+        dict set endpoints $name [list $pin $slack [get_property $pin slack_min]]
+    }
+    puts "eco: [dict size $endpoints] shift-mode hold endpoints listed"
+    return $endpoints
+}
+proc insert_shift_hold_delays {endpoints margin delay_cell max_cells reserve} {
+    set inserted 0
+    set left {}
+    set count_endpoints 0
+    dict for {name item} $endpoints {
+        lassign $item pin slack listed
+        incr count_endpoints
+        set need [expr {$margin - $slack}]
+        set setup [get_property $pin slack_max]
+        set before [get_property $pin slack_min]
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set location [list [microns [$box xMin]] [microns [$box yMin]]]
+        # What the func hold repairs added in front of the endpoint counts too
+        set count 0
+        set added 0.0
+        if {[string is double -strict $listed] && [string is double -strict $before] && $before > $listed} {
+            set added [expr {$before - $listed}]
+        }
+        while {$added < $need && $count < $max_cells} {
+            if {$setup < $reserve * ($count + 1)} {
+                lappend left [format "%s (setup %.3f ns)" $name $setup]
+                break
+            }
+            insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
+                -buffer_name eco_shift_hold_${inserted} -net_name eco_shift_hold_net_${inserted}
+            incr inserted
+            incr count
+            set after [get_property $pin slack_min]
+            if {[string is double -strict $before] && [string is double -strict $after] && $after > $before} {
+                set added [expr {$added + $after - $before}]
+                set before $after
+            } else {
+                # No func hold path to read the delay from: one cell, whose fast delay exceeds the margin
+                break
+            }
+        }
+        puts [format "eco: shift hold %s: %.3f ns, %d delay cells adding %.3f ns at fast" $name $slack $count $added]
+    }
+    puts "eco: $inserted delay cells in front of $count_endpoints shift-mode hold endpoints; [llength $left] left"
+    foreach item $left {
+        puts "eco: shift hold left $item"
+    }
+}
+set shift_endpoints ""
+if {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)] && $::env(ECO_SHIFT_HOLD_MARGIN) ne ""} {
+    set shift_endpoints [read_shift_hold_lists \
+        [lmap corner {slow typ fast} {file join $reports 9_eco_shift_hold.$corner.txt}]]
+}
+
 # The resizer stops with RSZ-0060 once it reaches its buffer limit: what it leaves goes to the delay cells below.
 # The top's decoder inputs are left out of hold repair in this session, as in the global-route stage (flow/grt.tcl),
 # and the repair may not break setup: in a trial on the routed top that
@@ -248,6 +339,10 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -max
 
 # Delay cells in front of the hold endpoints that the resizer left
 insert_hold_delays eco_hold $hold_margin $delay_cell $max_delay_cells 1.5
+
+if {$shift_endpoints ne ""} {
+    insert_shift_hold_delays $shift_endpoints $::env(ECO_SHIFT_HOLD_MARGIN) $delay_cell $max_delay_cells 1.5
+}
 
 # Guides of a net as {layer via_layer xmin ymin xmax ymax} lists, and their length in database units: each guide
 # counts its longer side

@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include $(PROJECT_ROOT)/flow/$(LEVEL).mk
 include $(PROJECT_ROOT)/flow/$(LEVEL).layout.mk
 include $(PROJECT_ROOT)/flow/$(LEVEL).cts.mk
+include $(PROJECT_ROOT)/flow/$(LEVEL).eco.mk
 ifneq ($(BAD_SETTINGS),)
 include $(BAD_SETTINGS)
 endif
@@ -72,7 +73,8 @@ $(D)/route.stamp: $(D)/grt.stamp FORCE
 	@$(STAMP) $@ $< flow/drt.tcl flow/routing.tcl
 
 $(D)/eco.stamp: $(D)/route.stamp FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/routing.tcl flow/grt_layers.tcl flow/eco_guard.py
+	@$(STAMP) $@ $< flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/routing.tcl flow/grt_layers.tcl flow/eco_guard.py \
+	    flow/eco_shift.tcl flow/$(LEVEL).eco.mk
 
 # The final database comes from the route stage, or with FINAL_SOURCE = 9_eco from the timing ECO on the routed
 # database. A level whose final database comes from the ECO stage counts that stage's inputs too. Both levels take the
@@ -129,6 +131,9 @@ $(D)/8_route.odb: $(D)/route.stamp $(D)/7_grt.odb
 
 $(D)/9_eco.odb: $(D)/eco.stamp $(D)/8_route.odb
 	EXTRACT_STAGE=8_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(D)/logs/9_eco_extract.log
+	$(if $(ECO_SHIFT_HOLD_MARGIN),for corner in slow typ fast; do \
+	    CORNERS=$$corner EXTRACT_STAGE=8_route $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(D)/logs/9_eco_shift_$$corner.log; \
+	done)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(D)/logs/9_eco.log
 
 # The ECO's database is final only where its guard finds no figure worse than the detailed route's (exit status 0).
