@@ -9,7 +9,12 @@ source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/clocks.tcl
 source $::env(PROJECT_ROOT)/flow/hold.tcl
 source $::env(PROJECT_ROOT)/flow/routing.tcl
-read_stage 8_route 1
+# ECO_INPUT names the routed database that the round starts from, ECO_OUTPUT the one it writes, and ECO_PREFIX the
+# names of the cells that it adds
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set ::eco_prefix $::env(ECO_PREFIX)
+read_stage $input 1
 routing_setup
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
@@ -51,8 +56,8 @@ set cells_before [cell_count]
 
 # Timing on the routed wires, extracted by flow/extract.tcl in a session of its own, since extraction here would
 # change the wires that the router goes on from (DRT-1010 on untouched nets)
-read_corner_spefs $::env(LEVEL_DIR)/8_route.spef
-report_stage 9_eco_before
+read_corner_spefs $::env(LEVEL_DIR)/$input.spef
+report_stage ${output}_before
 
 # Repairs
 # The fillers come out first, so that new cells find room.
@@ -66,11 +71,11 @@ global_route -start_incremental
 # Clock pins over 0.18 ns of slew at the slow corner, on the routed wires: the buffer that drives them takes the next
 # size. Sign-off holds clock pins to 150 ps at the typical corner, about 200 ps at slow, and on the tree stage's
 # estimates a leaf net 200 um from its five registers came out at 156 ps once routed (despreader-route-10, first
-# sign-off). The tree builder does not see routed wires, so this is the first stage that can. A driver that has no
-# larger size (a buffer of 16, a clock gate) gets a buffer of 8 at the middle of its slow pins, which then drives them
-# alone: on top-route-8 all 24 slow pins hung behind buffers of 16 whose leaf nets reached a few registers far from
+# sign-off). The tree builder does not see routed wires, so this is the first stage that can. With buffers set, a
+# driver that has no larger size (a buffer of 16, a clock gate) gets a buffer of 8 at the middle of its slow pins,
+# which then drives them alone: on top-route-8 all 24 slow pins hung behind buffers of 16 whose leaf nets reached a few registers far from
 # the rest (the tree builder clusters by count), and sign-off read 297 ps at typical on 15 of them.
-proc repair_clock_slew {target} {
+proc repair_clock_slew {target buffers} {
     set slow_pins [dict create]
     set over 0
     foreach pin [all_registers -clock_pins] {
@@ -93,6 +98,10 @@ proc repair_clock_slew {target} {
             incr upsized
             continue
         }
+        if {!$buffers} {
+            puts "eco: [llength $pins] clock pins over $target ns behind $name ($master), left: no clock buffer in the last round"
+            continue
+        }
         set sum_x 0.0
         set sum_y 0.0
         foreach pin $pins {
@@ -102,15 +111,20 @@ proc repair_clock_slew {target} {
         }
         set x [microns [expr {round($sum_x / [llength $pins])}]]
         set y [microns [expr {round($sum_y / [llength $pins])}]]
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-            -location [list $x $y] -buffer_name eco_clock_$buffered -net_name eco_clock_${buffered}_net
-        puts [format "eco: %d clock pins over %.2f ns behind %s (%s): buffered by eco_clock_%d at (%.1f, %.1f)" \
-            [llength $pins] $target $name $master $buffered $x $y]
+        set buffer ${::eco_prefix}_clock_$buffered
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] -buffer_name $buffer \
+            -net_name ${buffer}_net
+        puts [format "eco: %d clock pins over %.2f ns behind %s (%s): buffered by %s at (%.1f, %.1f)" \
+            [llength $pins] $target $name $master $buffer $x $y]
         incr buffered
     }
     puts "eco: $over clock pins over $target ns at slow; $upsized of their drivers upsized, $buffered buffered"
 }
-repair_clock_slew 0.18
+# A buffer's new nets carry no routed parasitics in this session, so the hold repair below reads its registers' clock
+# without the wire: in a trial second round on top-route-8 a buffer of 8 put 0.5 ns on a clock gate's far register,
+# and that register missed hold by 0.06 ns at fast once routed. Clock buffers therefore go in only where another
+# round follows (ECO_CLOCK_BUFFERS), which then repairs on their routed wires.
+repair_clock_slew 0.18 [expr {[info exists ::env(ECO_CLOCK_BUFFERS)] && $::env(ECO_CLOCK_BUFFERS) eq "1"}]
 
 # Pins over their slew or capacitance limit on the routed wires: the cell that drives each takes the next size of its
 # family. No stage before this one sees the routed wires. On release-1's routed top this took sign-off's slew and
@@ -194,9 +208,9 @@ proc buffer_driver {driver buffer_cell reason} {
     }
     insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $driver] \
         -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-        -buffer_name eco_buffer_$eco_buffers -net_name eco_buffer_${eco_buffers}_net
+        -buffer_name ${::eco_prefix}_buffer_$eco_buffers -net_name ${::eco_prefix}_buffer_${eco_buffers}_net
     puts "eco: [get_full_name $driver] ([get_property [get_lib_cells -of_objects $cell] name]) $reason: buffered by\
-        eco_buffer_$eco_buffers ($buffer_cell)"
+        ${::eco_prefix}_buffer_$eco_buffers ($buffer_cell)"
     incr eco_buffers
 }
 repair_electrical
@@ -300,7 +314,7 @@ proc insert_shift_hold_delays {endpoints margin delay_cell max_cells reserve} {
                 break
             }
             insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
-                -buffer_name eco_shift_hold_${inserted} -net_name eco_shift_hold_net_${inserted}
+                -buffer_name ${::eco_prefix}_shift_hold_${inserted} -net_name ${::eco_prefix}_shift_hold_net_${inserted}
             incr inserted
             incr count
             set after [get_property $pin slack_min]
@@ -322,7 +336,7 @@ proc insert_shift_hold_delays {endpoints margin delay_cell max_cells reserve} {
 set shift_endpoints ""
 if {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)] && $::env(ECO_SHIFT_HOLD_MARGIN) ne ""} {
     set shift_endpoints [read_shift_hold_lists \
-        [lmap corner {slow typ fast} {file join $reports 9_eco_shift_hold.$corner.txt}]]
+        [lmap corner {slow typ fast} {file join $reports ${output}_shift_hold.$corner.txt}]]
 }
 
 # The resizer stops with RSZ-0060 once it reaches its buffer limit: what it leaves goes to the delay cells below.
@@ -338,7 +352,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -max
 }
 
 # Delay cells in front of the hold endpoints that the resizer left
-insert_hold_delays eco_hold $hold_margin $delay_cell $max_delay_cells 1.5
+insert_hold_delays ${::eco_prefix}_hold $hold_margin $delay_cell $max_delay_cells 1.5
 
 if {$shift_endpoints ne ""} {
     insert_shift_hold_delays $shift_endpoints $::env(ECO_SHIFT_HOLD_MARGIN) $delay_cell $max_delay_cells 1.5
@@ -480,7 +494,7 @@ check_placement -verbose
 # With ECO_REPORT_ONLY set, report the repaired design on the routed parasitics and stop before routing: a quick
 # reading of what the ECO can reach, which writes no stage
 if {[info exists ::env(ECO_REPORT_ONLY)]} {
-    report_stage 9_eco_placed
+    report_stage ${output}_placed
     exit
 }
 
@@ -502,14 +516,14 @@ foreach net [$block getNets] {
 }
 set cells_after [cell_count]
 puts "eco: $touched nets to route again; cells $cells_before -> $cells_after"
-global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/9_eco_congestion.rpt
+global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/${output}_congestion.rpt
 # A detour of 250 um of wire is about 50 fF, 0.1 to 0.3 ns behind a small driver. On top-route-8's routed top, 9 of
 # the 369 touched nets came out further out of their way than that, up to 2.5 mm; in the partition's ECO the longest
 # detour was 209 um (rebuild-despreader-3), so its guides stand as the incremental route made them.
 restore_detoured_guides $old_guides 1.5 250
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas the router left, each round repaired and routed again. The incremental global routes here only guide the
 # touched nets and the diodes, since every other net keeps its detailed wires, and on the routed top they end with
@@ -533,5 +547,5 @@ proc accept_guides {} {
     }
     puts "eco: $cleared congested guides taken as they are"
 }
-antenna_rounds $reports/9_eco_drc.rpt $reports/9_eco_antennas.txt accept_guides
-write_stage 9_eco
+antenna_rounds $reports/${output}_drc.rpt $reports/${output}_antennas.txt accept_guides
+write_stage $output

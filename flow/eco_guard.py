@@ -10,13 +10,19 @@ import sys
 REJECTED = 3
 
 
-def read_figures(path, stage):
+def read_figures(path, suffix):
+    """Figures of one stage's timing summary, whose stage name ends with the suffix"""
     figures = {}
+    stage = None
     with open(path) as report:
         for line in report:
             words = line.split()
             if not words:
                 continue
+            if stage is None:
+                stage = words[0]
+                if not stage.endswith(suffix):
+                    sys.exit(f"eco_guard: {path}: stage {stage} is not a {suffix} report")
             if words[0] != stage:
                 sys.exit(f"eco_guard: {path}: unexpected line: {line.strip()}")
             if len(words) == 8 and words[2] == "wns":
@@ -37,7 +43,7 @@ def read_figures(path, stage):
 if len(sys.argv) != 3:
     sys.exit("usage: eco_guard.py BEFORE_REPORT AFTER_REPORT")
 before_path, after_path = sys.argv[1], sys.argv[2]
-before = read_figures(before_path, "9_eco_before")
+before = read_figures(before_path, "_before")
 after = read_figures(after_path, "final")
 worse = []
 for key, old in sorted(before.items()):

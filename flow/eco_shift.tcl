@@ -27,7 +27,7 @@ set margin $::env(ECO_SHIFT_HOLD_MARGIN)
 set corner $::env(CORNERS)
 set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint -slack_max $margin]
-set list_file $::env(LEVEL_DIR)/reports/9_eco_shift_hold.$corner.txt
+set list_file $::env(LEVEL_DIR)/reports/$::env(ECO_OUTPUT)_shift_hold.$corner.txt
 file mkdir [file dirname $list_file]
 set out [open $list_file.tmp w]
 puts $out "# Shift-mode hold endpoints below $margin ns at the $corner corner on $stage's parasitics: pin slack"

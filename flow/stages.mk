@@ -73,18 +73,24 @@ $(D)/route.stamp: $(D)/grt.stamp FORCE
 	@$(STAMP) $@ $< flow/drt.tcl flow/routing.tcl
 
 $(D)/eco.stamp: $(D)/route.stamp FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/routing.tcl flow/grt_layers.tcl flow/eco_guard.py \
+	@$(STAMP) $@ $< flow/eco.sh flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/routing.tcl flow/grt_layers.tcl \
 	    flow/eco_shift.tcl flow/$(LEVEL).eco.mk
 
-# The final database comes from the route stage, or with FINAL_SOURCE = 9_eco from the timing ECO on the routed
-# database. A level whose final database comes from the ECO stage counts that stage's inputs too. Both levels take the
-# ECO: on top-route-3 it took setup from -1.007 to -0.254 ns, routed and extracted (top-route-4), and the partition
-# needs its clock slew repair on the routed wires (despreader-route-10).
-FINAL_SOURCE ?= 9_eco
+$(D)/eco_2.stamp: $(D)/eco.stamp FORCE
+	@$(STAMP) $@ $<
+
+# The final database comes from the route stage, or from the last timing ECO round on the routed database
+# (flow/final.sh). The level sets its rounds in ECO_ROUNDS (flow/<level>.eco.mk): the first starts from the detailed
+# route, the second from the first. A level whose final database comes from an ECO round counts that round's inputs
+# too. Both levels take the ECO: on top-route-3 it took setup from -1.007 to -0.254 ns, routed and extracted
+# (top-route-4), and the partition needs its clock slew repair on the routed wires (despreader-route-10).
+ECO_ROUNDS ?= 1
+ECO_STAGES := 9_eco $(if $(filter 2,$(ECO_ROUNDS)),9_eco_2)
+FINAL_SOURCE ?= $(lastword $(ECO_STAGES))
 export FINAL_SOURCE
-FINAL_STAMP := $(if $(filter 9_eco,$(FINAL_SOURCE)),eco,route)
+FINAL_STAMP := $(if $(filter 8_route,$(FINAL_SOURCE)),route,$(if $(filter 9_eco_2,$(FINAL_SOURCE)),eco_2,eco))
 $(D)/final.stamp: $(D)/$(FINAL_STAMP).stamp FORCE
-	@$(STAMP) $@ $< flow/final.tcl flow/corner_rc.tcl
+	@$(STAMP) $@ $< flow/final.sh flow/final.tcl flow/corner_rc.tcl flow/eco_guard.py
 
 $(D)/gds.stamp: $(D)/final.stamp FORCE
 	@$(STAMP) $@ $< flow/gds.sh $(BLOCK_GDS)
@@ -129,29 +135,16 @@ $(D)/7_grt.odb: $(D)/grt.stamp $(D)/6_cts.odb
 $(D)/8_route.odb: $(D)/route.stamp $(D)/7_grt.odb
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(D)/logs/8_route.log
 
+# Timing ECO rounds (flow/eco.sh)
 $(D)/9_eco.odb: $(D)/eco.stamp $(D)/8_route.odb
-	EXTRACT_STAGE=8_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(D)/logs/9_eco_extract.log
-	$(if $(ECO_SHIFT_HOLD_MARGIN),for corner in slow typ fast; do \
-	    CORNERS=$$corner EXTRACT_STAGE=8_route $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(D)/logs/9_eco_shift_$$corner.log; \
-	done)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(D)/logs/9_eco.log
+	OPENROAD="$(OPENROAD)" flow/eco.sh 8_route 9_eco eco $(if $(filter 9_eco,$(lastword $(ECO_STAGES))),1,0)
 
-# The ECO's database is final only where its guard finds no figure worse than the detailed route's (exit status 0).
-# Where the guard rejects it (exit status 3), the final database comes from the detailed route, and final.source
-# names the stage that made it. Any other status of the guard stops the flow.
+$(D)/9_eco_2.odb: $(D)/eco_2.stamp $(D)/9_eco.odb
+	OPENROAD="$(OPENROAD)" flow/eco.sh 9_eco 9_eco_2 eco2 1
+
+# The final database, from the last ECO round that its guard accepts (flow/final.sh)
 $(D)/final.odb: $(D)/final.stamp $(D)/$(FINAL_SOURCE).odb
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(D)/logs/final.log
-	echo $(FINAL_SOURCE) > $(D)/final.source
-	$(if $(filter 9_eco,$(FINAL_SOURCE)),status=0; python3 flow/eco_guard.py $(D)/reports/9_eco_before.timing.txt \
-	    $(D)/reports/final.timing.txt 2>&1 | tee $(D)/logs/eco_guard.log || status=$$?; \
-	if [ $$status -eq 3 ]; then \
-	    cp $(D)/reports/final.timing.txt $(D)/reports/9_eco_rejected.timing.txt; \
-	    echo "final: the ECO is rejected, the final database comes from 8_route" | tee -a $(D)/logs/eco_guard.log; \
-	    FINAL_SOURCE=8_route $(OPENROAD) flow/final.tcl 2>&1 | tee $(D)/logs/final.log; \
-	    echo 8_route > $(D)/final.source; \
-	elif [ $$status -ne 0 ]; then \
-	    exit $$status; \
-	fi)
+	OPENROAD="$(OPENROAD)" flow/final.sh $(FINAL_SOURCE) $(ECO_STAGES)
 
 $(D)/final.gds: $(D)/gds.stamp $(D)/final.odb
 	flow/gds.sh 2>&1 | tee $(D)/logs/gds.log
