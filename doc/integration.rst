@@ -9,10 +9,11 @@ test the block that the views themselves do not show. The ports, packets
 and registers are described in the interface description, and the function
 in the specification.
 
-The figures on this page were measured on the release build release-1
-(``runs/release-1.rst``), whose views are the hand-off run handoff-5,
-unless a figure names another run in ``runs/``. The top is not signed off:
-see the README for its open items.
+The figures on this page were measured on top-eco-rounds-1
+(``runs/top-eco-rounds-1.rst``), whose views were written by the hand-off
+of that run, unless a figure names another run in ``runs/``. Both levels
+pass sign-off there, but the clock-tree, flat-timing and idle-power targets
+are still missed: see the README for the open items.
 
 Hand-off views
 --------------
@@ -81,15 +82,15 @@ Pins                                   Edge   Layer     Position (um)
                                                         2,280.00
 ``desc_in_*``, ``desc_out_*``          north  Metal4    x 2,340.48 to
                                                         2,466.24
-``dec0_*``                             south  Metal4    x 737.28 to 799.68
-``dec1_*``                             south  Metal4    x 1,880.64 to
-                                                        1,943.04
+``dec0_*``                             south  Metal4    x 612.48 to 924.48
+``dec1_*``                             south  Metal4    x 1,755.84 to
+                                                        2,067.84
 ``clk_dec``, ``rst_dec_n``             south  Metal4    x 2,279.04 to
                                                         2,280.00
-``dec2_*``                             south  Metal4    x 3,024.00 to
-                                                        3,086.40
-``dec3_*``                             south  Metal4    x 4,167.36 to
-                                                        4,229.76
+``dec2_*``                             south  Metal4    x 2,899.20 to
+                                                        3,211.20
+``dec3_*``                             south  Metal4    x 4,042.56 to
+                                                        4,354.56
 ``scan_out``, ``scan_in``              east   Metal3    y 10.50 to 23.10
 ``clk_scan``, ``test_mode``,           east   Metal3    y 1,139.46 to
 ``scan_en``                                             1,326.78
@@ -99,27 +100,29 @@ Pins                                   Edge   Layer     Position (um)
 
 Each pin's exact shape is in the abstract. The four partitions sit in a row
 along the south edge, unrotated, at x = 12.96, 1,156.32, 2,299.68 and
-3,443.04 um and y = 11.34 um, each 1,103.52 x 1,315.44 um. Each decoder's
+3,443.04 um and y = 21.00 um, each 1,103.52 x 1,315.44 um. Each decoder's
 pins lie just below its partition, and its wires run straight to the
-partition's pins with no cell of the top between them. This is release
-1.0's layout; after it, top-route-8 puts a row of port buffers below the
-partitions, which then stand at y = 21.00 um, with the decoder pins 4.8 um
-apart, and has written no hand-off views yet.
+partition's pins through one port buffer each, in a row of cells along the
+south edge. This is the layout from top-route-8 on. In release 1.0's
+layout the partitions stood at y = 11.34 um with no cell between the
+decoder pins and the partitions' pins.
 
 Supplies
 --------
 
 The block has one supply, ``VDD`` at 1.2 V nominal (1.08 to 1.32 V over
-the corners), and ground ``VSS``. It carries its grid on 30 ``VDD`` and 30
-``VSS`` straps on TopMetal2, 4.0 um wide, running east to west across the
-whole die at a pitch of 75.6 um (``VSS`` from y = 22.94 um, ``VDD`` from
-y = 60.74 um). Each strap is a pin at both of its ends, and your grid must
-join every strap at the west or east edge, or both.
+the corners), and ground ``VSS``. It carries its grid on 31 ``VDD`` and 31
+``VSS`` straps on TopMetal2, running east to west across the whole die:
+30 of each 4.0 um wide at a pitch of 75.6 um (``VSS`` from y = 22.94 um,
+``VDD`` from y = 60.74 um), and one of each 2.0 um wide along the row of
+decoder port buffers (``VSS`` at y = 11.17 um, ``VDD`` at y = 15.17 um).
+Each strap is a pin at both of its ends, and your grid must join every
+strap at the west or east edge, or both.
 
-The power of the sign-off workload is 64.43 mW at the typical corner
-(release-1, the ``realtime`` run with every partition busy with
-cancellation at the signed-off clock periods), of which 28.50 mW is in
-the SRAMs and 21.19 mW in the clock network.
+The power of the sign-off workload is 66.16 mW at the typical corner
+(the ``realtime`` run with every partition busy with cancellation at the
+signed-off clock periods), of which 28.50 mW is in the SRAMs and
+23.01 mW in the clock network.
 
 The specification's limit on static drop is 3% per rail. Since the drops
 of the two levels add, it is shared as 2.0% for the top, from the strap
@@ -129,8 +132,8 @@ analyses assume ideal supplies at their pins.
 ===================== ============ =================== ====================
 Level                 Share        Worst drop           Run
 ===================== ============ =================== ====================
-top                   2.0%         0.156%               release-1
-partition             1.0%         0.045%               release-1
+top                   2.0%         0.155%               top-eco-rounds-1
+partition             1.0%         0.045%               top-eco-rounds-1
 ===================== ============ =================== ====================
 
 By share, the two levels take the whole 3%, so no share is left for your
@@ -140,6 +143,34 @@ receiver's 3% from the pads, your grid may take up to 2.80% at the strap
 ends, and the shares of the two levels must then be cut to what they
 measure. That split has to be agreed and written into the specification
 before the release.
+
+Hold buffers and idle power
+---------------------------
+
+The specification holds hold-buffer area under 10% of the standard-cell
+area and idle power at most 15% of full-load power. Both are measured on
+the routed levels (top-eco-rounds-1). Hold buffers are the delay cells and
+buffers that the hold repairs inserted. Idle power is the ``idle`` run's
+window, with no burst pending, against the ``workload`` run's window at
+full load, both at the typical corner on the routed netlists and
+parasitics. The full-load figure counts the standard cells, the idle
+figure the SRAMs as well; without them the ratios are 5.7%, 41.9% and
+14.8%.
+
+================ ========================== ============================= ==========
+Level            Hold buffers               Idle against full load        Verdict
+================ ========================== ============================= ==========
+partition        7.46% (60,942 of 816,901   5.9% (10.74 of 181.21 mW,     met
+                 um2)                       all four partitions)
+top alone        2.48% (27,359 of           42.9% (25.97 of 60.49 mW)     hold met,
+                 1,101,334 um2)                                           idle missed
+total            6.21% (271,128 of          15.2% (36.70 of 241.70 mW)    hold met,
+                 4,368,937 um2)                                           idle missed
+================ ========================== ============================= ==========
+
+The top level idles high because its balanced clock tree runs up to its
+clock gates and its free-running registers keep toggling while no burst is
+pending.
 
 Clocks
 ------
@@ -168,20 +199,20 @@ registers.
 ======== ======== ================ ================ ==============
 Clock    Corner   Earliest sink    Latest sink      Spread
 ======== ======== ================ ================ ==============
-clk_core slow     2.266 ns         4.221 ns         1.955 ns
-clk_core typ      1.438 ns         2.727 ns         1.289 ns
-clk_core fast     0.964 ns         1.870 ns         0.906 ns
-clk_smp  slow     2.793 ns         3.050 ns         0.257 ns
-clk_smp  typ      1.740 ns         1.920 ns         0.180 ns
-clk_smp  fast     1.176 ns         1.318 ns         0.142 ns
-clk_dec  slow     3.553 ns         4.983 ns         1.430 ns
-clk_dec  typ      2.227 ns         3.178 ns         0.951 ns
-clk_dec  fast     1.492 ns         2.198 ns         0.706 ns
+clk_core slow     2.286 ns         4.651 ns         2.365 ns
+clk_core typ      1.458 ns         3.008 ns         1.550 ns
+clk_core fast     0.986 ns         2.073 ns         1.087 ns
+clk_smp  slow     2.739 ns         3.049 ns         0.310 ns
+clk_smp  typ      1.706 ns         1.926 ns         0.220 ns
+clk_smp  fast     1.154 ns         1.319 ns         0.165 ns
+clk_dec  slow     3.403 ns         5.123 ns         1.720 ns
+clk_dec  typ      2.131 ns         3.226 ns         1.095 ns
+clk_dec  fast     1.422 ns         2.201 ns         0.779 ns
 ======== ======== ================ ================ ==============
 
 Over registers alone, with sign-off's parasitics and 5% on-chip variation,
-``clk_core`` reaches its latest register 4.261 ns after the port and its
-registers spread over 1.320 ns at the slow corner (release-1), against the
+``clk_core`` reaches its latest register 4.686 ns after the port and its
+registers spread over 1.865 ns at the slow corner, against the
 specification's 5.1 ns and 0.8 ns. The spread is missed and stands in
 the pending list.
 
@@ -218,8 +249,9 @@ Because the budgets count from the registers, and those registers clock
 2 to 5 ns after the port, your launching and capturing registers must be
 clocked as late as the block's registers, or the hold at the pins fails.
 At the pins themselves, with an ideal clock at the clock port, no derate
-and the 20 fF load, the block needs the following (hand-off
-netlists and parasitics; setup is worst at slow, hold at fast, and a
+and the 20 fF load, the block needed the following on release-1's
+hand-off netlists and parasitics (handoff-5; not measured again on
+top-eco-rounds-1, whose decoder ports gained port buffers; setup is worst at slow, hold at fast, and a
 negative setup means the data may arrive after the clock edge at the pin):
 
 =========================== ============ ============ ============ ============
@@ -341,7 +373,7 @@ Two limits of the partition's timing view matter when you use it:
   its insertion by about 154 ps at the slow corner, which the view's fixed
   checks cannot follow. At the top, the slew at the partitions' ``clk_dec``
   pins makes the decoder ports' arcs of the top's view differ from flat
-  timing by 48 to 103 ps at slow (see below).
+  timing by up to 97.6 ps at slow (see below).
 - The views that the flow wrote for its own use up to despreader-route-4
   (``make vsr_despreader``, under ``build/vsr_despreader/views/``) were timed
   without any wire parasitics: the flow extracted the wires in the same
@@ -360,42 +392,39 @@ Checks of the views
 
 ``make handoff-check`` holds the views against one another, and
 ``make handoff-check-bad`` runs each check on a broken copy of the
-partition's views, which it must reject. Results of handoff-5, the
-views of release-1:
+partition's views, which it must reject. Results on the views of
+top-eco-rounds-1:
 
 ====================== ============================== ==============================
 Check                  Partition                      Top
 ====================== ============================== ==============================
-abstract against       PASS: outline, 367 pins and    PASS: outline, 440 pins and
-database and GDS       452 pin shapes alike, every    618 pin shapes alike, every
-                       pin labelled on its shapes     pin labelled on its shapes
-pins in every view     PASS: 367 pins alike in the    PASS: 440 pins alike in the
-                       abstract, three timing views   abstract, three timing views
-                       and both netlists              and both netlists
-boundary arcs, slow,   PASS: 732 figures at each      FAIL at each corner: 532 of
-typ and fast           corner, largest difference     857 figures miss at slow and
-                       1.7 ps                         typ, 539 at fast; the
+abstract against       PASS: outline, pins and pin    PASS: outline, pins and pin
+database and GDS       shapes alike, every pin        shapes alike, every pin
+                       labelled on its shapes         labelled on its shapes
+pins in every view     PASS: alike in the abstract,   PASS: alike in the abstract,
+                       three timing views and both    three timing views and both
+                       netlists                       netlists
+boundary arcs, slow,   PASS at each corner, largest   FAIL at each corner: 1,007 of
+typ and fast           difference 1.7 ps              1,699 figures miss at slow,
+                                                      996 at typ, 974 at fast; the
                                                       decoder ports differ by up
-                                                      to 86.8 ps at slow (56.1 ps
-                                                      at typ, 34.7 ps at fast),
-                                                      and the clock tree arcs are
-                                                      up to 1.96 ns short
+                                                      to 97.6 ps at slow (65.4 ps
+                                                      at typ, 43.3 ps at fast),
+                                                      and the ``clk_dec`` latency
+                                                      arcs are up to 1.466 ns
+                                                      short
 constraints read back  PASS, both modes               PASS, both modes
-broken views           all six rejected on the views  (run on the partition only)
-                       of handoff-2 (checks-8); not
-                       run on handoff-5
+broken views           all six rejected               (run on the partition only)
 ====================== ============================== ==============================
 
 The two misses of the top's view come from the way a hierarchical view is
 written, not from the top's netlist or parasitics. The top's view holds
 each partition through the partition's view, whose checks assume no clock
 slew at its clock pins, and the ``clk_dec`` pins of the partitions see the
-slew of the top's long clock chains along the south edge; the difference
-grows from partition 0 (21 ps at fast) to partition 3 (33 ps at fast,
-87 ps at slow). The view's clock tree path arcs end at the partitions'
-clock pins, so the latest ``clk_core`` and the earliest ``clk_dec`` sinks,
-which lie inside the partitions, are up to 1.96 ns and 1.47 ns off at
-slow. Until this is repaired,
+slew of the top's long clock chains along the south edge; partition 3's
+decoder ports differ most. The view's clock tree path arcs end at the
+partitions' clock pins, so the earliest ``clk_dec`` sinks, which lie inside
+the partitions, are up to 1.466 ns off at slow. Until this is repaired,
 time the decoder ports and the ``clk_dec`` insertion from the flat figures
 on this page, or flat from the netlists and parasitics.
 

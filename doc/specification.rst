@@ -777,10 +777,12 @@ puts the top's own spread at 1.36 ns at the tree stage. Closing it needs
 the partition's insertion nearer 1.3 ns or the trunk faster, for example
 on TopMetal1, whose resistance is a fiftieth of Metal5's, and the gated
 groups balanced against the free registers inside the level's 3.0 ns. The
-latest figures of each level stand in the record of the release build
-(release-1) and in ``signoff/pending``: with the balanced tree and the
-split entry gates the top's registers spread over 2.94 to 4.25 ns at
-slow, and the flat spread is 1.32 ns.
+latest figures of each level stand in the record of top-eco-rounds-1
+and in ``signoff/pending``: the top's registers spread over 2.82 to
+4.69 ns at slow, and the flat spread is 1.87 ns (release-1: 2.94 to
+4.25 ns and 1.32 ns). The tree stage's repeaters on clock wires over
+400 um, which took the clock slew under its limit, lengthened partition
+3's boundary-register branch to the latest of the level.
 
 In ``shift`` every clock is ``clk_scan``, and the decoder ports' budgets
 count from the mean arrival of all the top's registers, which the core
@@ -1077,8 +1079,8 @@ testbench does not contain.
 =============================== ============ ============ ==================================
 Figure                          Before       After        Made by
 =============================== ============ ============ ==================================
-``clk_core`` WNS after          -4.461 ns    -2.037 ns    ``make -f flow/stages.mk
-placement, slow, ideal clocks                             LEVEL=vsr_top place``
+``clk_core`` WNS after          -4.461 ns    -2.037 ns    ``make vsr_top.place``
+placement, slow, ideal clocks
 ``clk_core`` TNS                -7,582 ns    -160.4 ns    the same
 failing endpoints               2,399        110          the same
 top logic cells (size check)    38,184       39,124       ``make vsr_top.synth``, then

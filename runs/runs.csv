@@ -72,3 +72,8 @@ top-route-8 try 2,2026-12-26,global route (two port buffer rows),-1.098,-30.157,
 top-route-8,2026-12-26,global route (one row; decoder ports 4.8 um apart),-0.733,-39.716,-0.134,0,not run,1095215
 top-route-8,2026-12-26,detailed route (flow extraction),-0.637,-22.917,-0.028,0,0,1098460
 top-route-8,2026-12-26,ECO (rejected by its guard),-1.017,-84.007,0.099,0,0,1100624
+top-eco-rounds-1 trial 1,2026-12-26,ECO on a copy of top-route-8's routed top (one round; scratch build),-0.045,-0.115,0.099,0,0,1100619
+top-eco-rounds-1 trial 2,2026-12-26,second ECO round on trial 1 (rejected by its guard for hold),0.028,0.000,-0.057,0,0,1101121
+top-eco-rounds-1,2026-12-26,ECO round 1 (flow extraction),-0.052,-0.154,-0.065,0,0,1101112
+top-eco-rounds-1,2026-12-26,ECO round 2 (final; flow extraction),0.029,0.000,0.101,0,0,1101334
+top-eco-rounds-1 partition,2026-12-26,sign-off after the ECO scripts changed (figures equal release-1's),0.758,0.000,0.021,0,0,816901

@@ -22,16 +22,16 @@ vsr_top,bench_idle_start_ns,12959
 vsr_top,bench_sf256_symbol_cycles,128
 vsr_top,bench_workload_end_ns,356274
 vsr_top,bench_workload_start_ns,350941
-vsr_top,cell_area_um2,1.0743e+06
+vsr_top,cell_area_um2,1.10133e+06
 vsr_top,core_area_um2,1.02427e+07
 vsr_top,die_area_um2,1.03916e+07
 vsr_top,excepted_endpoints,226
 vsr_top,exceptions,22
-vsr_top,hold_slack_ns,0.049226
+vsr_top,hold_slack_ns,0.007769
 vsr_top,max_delays_ns,50.885
 vsr_top,period_ns,8.333
-vsr_top,power_mw,64.4293
-vsr_top,setup_slack_ns,-0.009015
+vsr_top,power_mw,66.1576
+vsr_top,setup_slack_ns,0.029473
 vsr_top,synth_cells,43006
-vsr_top,timed_endpoints,41168
-vsr_top,wire_length_um,7.25438e+06
+vsr_top,timed_endpoints,41166
+vsr_top,wire_length_um,7.41037e+06
