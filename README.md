@@ -70,28 +70,28 @@ from a clean checkout of release 1.0 ran in about four hours.
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- the top's clock tree: 4.686 ns latest and 1.865 ns spread at slow
-  against 3.0 and 0.8 ns, the latest being partition 3's boundary
-  registers, whose branch the tree stage's clock wire repeaters
-  lengthened; the clock plan (partition pins about 1.1 ns after the port)
-  was not attempted;
-- flat shift hold, -0.417 ns at slow inside partition 1 (-0.611 ns on
-  release-1): the partition's two clock pins stand within 0.02 ns at
-  nominal arrival in `shift`, but the top's two scan clock paths part at
-  the input buffer and the 5% derates on their 3.6 and 4.0 ns part them by
+- The top's clock tree reaches its latest register 4.686 ns after the port
+  and spreads over 1.865 ns at slow, against 3.0 and 0.8 ns. The latest
+  registers are partition 3's boundary registers, whose branch the tree
+  stage's clock wire repeaters lengthened. The clock plan (partition pins
+  about 1.1 ns after the port) was not attempted.
+- Flat shift hold misses by 0.417 ns at slow inside partition 1 (0.611 ns
+  on release-1). The partition's two clock pins stand within 0.02 ns at
+  nominal arrival in `shift`. The top's two scan clock paths part at the
+  input buffer, and the 5% derates on their 3.6 and 4.0 ns part them by
   about 0.4 ns, more than the partition's own shift hold margin on that
-  path (`runs/top-eco-rounds-1.rst`);
-- idle power: 15.2% in total against 15% (14.5% on release-1), and the
-  top level alone at 42.9% of its full load;
-- the top's starting utilization of 43.7% against 52%;
-- the top's hand-off timing view against flat timing (1,007 misses at
-  slow with each data edge counted; decoder ports up to 97.6 ps, `clk_dec`
-  latency arcs up to 1.466 ns short);
-- the interface and the RTL differ on generations after `rst_core_n`
-  alone: the RTL starts every entry again at generation 0, so a `CANCEL`
+  path (`runs/top-eco-rounds-1.rst`).
+- Idle power is 15.2% of full load in total against 15% (14.5% on
+  release-1), and 42.9% for the top level alone.
+- The top's starting utilization is 43.7% against 52%.
+- The top's hand-off timing view misses flat timing at 1,007 figures at
+  slow, by up to 97.6 ps at the decoder ports and 1.466 ns on the
+  `clk_dec` latency arcs.
+- The interface and the RTL differ on generations after `rst_core_n`
+  alone. The RTL starts every entry again at generation 0, so a `CANCEL`
   or `DROP` from before the reset can act on a new burst that took the
   same index and generation (design review, DR-07). The specification
-  must settle it; no test covers it.
+  must settle it, and no test covers it.
 
 ## Using the repository
 
