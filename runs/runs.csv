@@ -77,3 +77,4 @@ top-eco-rounds-1 trial 2,2026-12-26,second ECO round on trial 1 (rejected by its
 top-eco-rounds-1,2026-12-26,ECO round 1 (flow extraction),-0.052,-0.154,-0.065,0,0,1101112
 top-eco-rounds-1,2026-12-26,ECO round 2 (final; flow extraction),0.029,0.000,0.101,0,0,1101334
 top-eco-rounds-1 partition,2026-12-26,sign-off after the ECO scripts changed (figures equal release-1's),0.758,0.000,0.021,0,0,816901
+top-grt-9,2026-12-26,global route without clock wire repeaters (trial; scratch build),-0.389,-1.941,-0.058,0,not run,1084291
