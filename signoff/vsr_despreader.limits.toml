@@ -29,4 +29,5 @@ uncertainty_ns = [0.05, 0.5]
 
 [[goal]]
 figure = "die_area_um2"
+min = 1451614
 max = 1451615

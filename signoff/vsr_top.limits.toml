@@ -67,4 +67,5 @@ max = 128
 
 [[goal]]
 figure = "die_area_um2"
+min = 10391602
 max = 10391603
