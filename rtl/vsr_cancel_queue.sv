@@ -51,8 +51,7 @@ module vsr_cancel_queue (
     output logic [3:0]                    done_generation,
     output logic [7:0]                    done_first,
     output logic                          done_error,
-    input  logic                          done_taken,
-    output logic                          done_other
+    input  logic                          done_taken
 );
 
     import vsr_control_pkg::*;
@@ -110,9 +109,46 @@ module vsr_cancel_queue (
         end
     end
 
+    // Keep the slots in acceptance order. Bit j of older[i] is set while
+    // slot j holds a cancel accepted before slot i's. Issue and report take
+    // the oldest candidate, so a cancel waits behind at most seven older
+    // ones and none starves while younger slots refill.
+    logic [7:0][7:0] older;
+
+    function automatic logic [2:0] oldest8(input logic [7:0] bits, input logic [7:0][7:0] order);
+        logic [2:0] position;
+        position = 3'd0;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            if (bits[bit_index] && (order[bit_index] & bits) == 8'd0) begin
+                position = 3'(bit_index);
+            end
+        end
+        return position;
+    endfunction
+
+    logic order_clk;
+
+    vsr_clock_gate u_order_gate (
+        .clk(clk),
+        .enable(enqueue_valid),
+        .test_enable(test_mode),
+        .gated_clk(order_clk)
+    );
+
+    always_ff @(posedge order_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            older <= '0;
+        end else begin
+            for (int index = 0; index < 8; index++) begin
+                older[index][free_pick] <= 1'b0;
+            end
+            older[free_pick] <= ~free_slots;
+        end
+    end
+
     assign free_pick = lowest8(free_slots);
-    assign issue_pick = lowest8(issuable_slots);
-    assign done_pick = lowest8(done_slots);
+    assign issue_pick = oldest8(issuable_slots, older);
+    assign done_pick = oldest8(done_slots, older);
     assign queue_full = free_slots == 8'd0;
 
     // Answer index queries
@@ -120,7 +156,6 @@ module vsr_cancel_queue (
         ingress_query_hit = 1'b0;
         report_query_hit = 1'b0;
         scan_query_hit = 1'b0;
-        done_other = 1'b0;
         for (int index = 0; index < 8; index++) begin
             if (slot_state[index] != SLOT_FREE) begin
                 if (slot[index].index == ingress_query_index) begin
@@ -132,14 +167,11 @@ module vsr_cancel_queue (
                 if (slot[index].index == scan_query_index) begin
                     scan_query_hit = 1'b1;
                 end
-                if (slot[index].index == done_index && 3'(index) != done_slot) begin
-                    done_other = 1'b1;
-                end
             end
         end
     end
 
-    // Hold the lowest completed slot in a register for the report
+    // Hold the oldest completed slot in a register for the report
     logic done_load;
     logic done_clk;
 

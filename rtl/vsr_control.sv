@@ -168,8 +168,9 @@ module vsr_control (
     logic              report_valid;
     logic [1:0]        report_op;
     logic [7:0]        report_index;
-    logic              report_free;
     logic              report_busy;
+    logic [7:0]        report_query_index;
+    logic              report_query_hit;
     logic              ingress_claim;
     logic              ingress_read;
     logic [7:0]        ingress_read_index;
@@ -215,8 +216,9 @@ module vsr_control (
         .report_valid(report_valid),
         .report_op(report_op),
         .report_index(report_index),
-        .report_free(report_free),
         .report_busy(report_busy),
+        .cancel_query_index(report_query_index),
+        .cancel_query_hit(report_query_hit),
         .free_mask(free_mask),
         .wait_mask(wait_mask),
         .report_mask(report_mask),
@@ -377,8 +379,6 @@ module vsr_control (
     );
 
     // Cancels
-    logic [7:0]  report_query_index;
-    logic        report_query_hit;
     logic        scan_query_hit;
     logic        cancel_issue_active;
     logic        cancel_job_request;
@@ -394,7 +394,6 @@ module vsr_control (
     logic [7:0]  done_first;
     logic        done_error;
     logic        done_taken;
-    logic        done_other;
 
     vsr_cancel_queue u_cancels (
         .clk(clk),
@@ -433,8 +432,7 @@ module vsr_control (
         .done_generation(done_generation),
         .done_first(done_first),
         .done_error(done_error),
-        .done_taken(done_taken),
-        .done_other(done_other)
+        .done_taken(done_taken)
     );
 
     // Dispatch
@@ -524,12 +522,12 @@ module vsr_control (
         .error_pending(error_pending),
         .error_taken(error_taken),
         .ring_write(sts_ring_wr),
+        .ring_settled(flush_pending == 4'd0 && partition_blank == 4'd0),
         .done_valid(done_valid),
         .done_index(done_index),
         .done_generation(done_generation),
         .done_first(done_first),
         .done_error(done_error),
-        .done_other(done_other),
         .done_taken(done_taken),
         .expire_valid(expire_valid),
         .expire_index(expire_index),
@@ -542,7 +540,6 @@ module vsr_control (
         .report_read_grant(report_read_grant),
         .report_accept(report_accept),
         .report_aux(report_aux),
-        .report_query_hit(report_query_hit),
         .hold_valid(hold_valid),
         .hold_index(hold_index),
         .sram_request(report_sram_request),
@@ -552,11 +549,8 @@ module vsr_control (
         .report_valid(report_valid),
         .report_op(report_op),
         .report_index(report_index),
-        .report_free(report_free),
         .report_busy(report_busy)
     );
-
-    assign report_query_index = report_read_index;
 
     // Partition jobs and clock enables
     vsr_job_arbiter u_jobs (

@@ -29,8 +29,11 @@ module vsr_entry_table (
     input  logic                report_valid,
     input  logic [1:0]          report_op,
     input  logic [7:0]          report_index,
-    input  logic                report_free,
     output logic                report_busy,
+
+    // Cancels queued for the entry of the update in its register
+    output logic [7:0]          cancel_query_index,
+    input  logic                cancel_query_hit,
 
     // Search masks
     output logic [255:0]        free_mask,
@@ -91,7 +94,6 @@ module vsr_entry_table (
     logic       report_pending;
     logic [1:0] report_pending_op;
     logic [7:0] report_pending_index;
-    logic       report_pending_free;
     logic [7:0] dispatch_held_index;
     logic       accept_clear;
     logic [7:0] accept_clear_index;
@@ -117,7 +119,6 @@ module vsr_entry_table (
             report_pending <= 1'b0;
             report_pending_op <= REPORT_FREE;
             report_pending_index <= 8'd0;
-            report_pending_free <= 1'b0;
             dispatch_held <= 1'b0;
             dispatch_held_index <= 8'd0;
             accept_clear <= 1'b0;
@@ -131,7 +132,6 @@ module vsr_entry_table (
                 report_pending <= 1'b1;
                 report_pending_op <= report_op;
                 report_pending_index <= report_index;
-                report_pending_free <= report_free;
             end else if (take_report) begin
                 report_pending <= 1'b0;
             end
@@ -150,6 +150,7 @@ module vsr_entry_table (
     // report update is written at the end of the next cycle.
     assign dispatch_pending = dispatch_held && !take_dispatch;
     assign report_busy = report_pending;
+    assign cancel_query_index = report_pending_index;
 
     // Select one update for the port
     logic [7:0] port_index;
@@ -379,16 +380,17 @@ module vsr_entry_table (
         end else if (take_report) begin
             port_index = report_pending_index;
             case (report_pending_op)
-                // Free on FINISH once the entry is closing and no cancel is left
+                // Free on FINISH once the entry is closing and no cancel is left. The queue is asked in the
+                // cycle that takes the update, since a last segment can be queued after the report was staged.
                 REPORT_FINISH_SENT: begin
                     port_write = 1'b1;
                     port_word[BIT_CLOSING] = finish_closing;
                     port_word[BIT_SENT] = 1'b1;
-                    port_release = finish_closing && report_pending_free;
+                    port_release = finish_closing && !cancel_query_hit;
                 end
-                // Free on CANCEL_DONE once the entry is reported and closing
+                // Free on CANCEL_DONE once the entry is reported and closing, and no other cancel is left
                 REPORT_DONE: begin
-                    port_release = port_closing && port_sent;
+                    port_release = port_closing && port_sent && !cancel_query_hit;
                     port_write = port_release;
                 end
                 default: begin

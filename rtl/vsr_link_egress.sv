@@ -29,8 +29,9 @@ module vsr_link_egress (
     input  logic                error_pending,
     output logic                error_taken,
 
-    // Ring write pointers
+    // Ring write pointers, settled once no FLUSH is pending or blanking a partition
     input  logic [3:0][8:0]     ring_write,
+    input  logic                ring_settled,
 
     // Completed cancels
     input  logic                done_valid,
@@ -38,7 +39,6 @@ module vsr_link_egress (
     input  logic [3:0]          done_generation,
     input  logic [7:0]          done_first,
     input  logic                done_error,
-    input  logic                done_other,
     output logic                done_taken,
 
     // Pending EXPIRED report
@@ -55,7 +55,6 @@ module vsr_link_egress (
     input  logic                report_read_grant,
     input  logic                report_accept,
     input  logic [1:0]          report_aux,
-    input  logic                report_query_hit,
     input  logic                hold_valid,
     input  logic [7:0]          hold_index,
 
@@ -69,7 +68,6 @@ module vsr_link_egress (
     output logic                report_valid,
     output logic [1:0]          report_op,
     output logic [7:0]          report_index,
-    output logic                report_free,
     input  logic                report_busy
 );
 
@@ -255,6 +253,7 @@ module vsr_link_egress (
     // Output register and its sources
     logic        read_valid;
     logic [63:0] read_data;
+    logic        restart_frozen;
     logic        restart_pending;
     logic        restart_core;
     logic        restart_sample;
@@ -267,7 +266,7 @@ module vsr_link_egress (
     // Choose the next class in turn
     logic        next_valid;
     logic [63:0] next_data;
-    logic        next_is_entry;
+    logic        next_is_report;
     logic [4:0]  class_ready;
     logic [2:0]  class_last;
     logic [2:0]  class_pick;
@@ -280,7 +279,7 @@ module vsr_link_egress (
     // for the port, because the table holds only one
     assign class_ready[CLASS_DONE] = done_valid && !time_restart && !report_busy
         && !(hold_valid && hold_index == done_index);
-    assign class_ready[CLASS_RING] = ring_moved != 4'd0;
+    assign class_ready[CLASS_RING] = ring_moved != 4'd0 && !(restart_pending && !restart_frozen);
     assign class_ready[CLASS_ENTRY] = report_state == R_HOLD && !time_restart && !report_busy
         && !(hold_valid && hold_index == entry_index);
     assign class_ready[CLASS_EXPIRED] = expire_valid && !time_restart && !report_busy
@@ -316,26 +315,48 @@ module vsr_link_egress (
         report_valid = 1'b0;
         report_op = REPORT_FREE;
         report_index = entry_index;
-        report_free = 1'b0;
         if (entry_staged) begin
             report_valid = 1'b1;
             report_op = entry_is_accept ? REPORT_ACCEPT_SENT : REPORT_FINISH_SENT;
-            report_free = !report_query_hit;
         end
         if (done_taken) begin
-            report_valid = !done_other;
+            report_valid = 1'b1;
             report_op = REPORT_DONE;
             report_index = done_index;
         end
         if (expire_taken) begin
             report_valid = 1'b1;
             report_index = expire_index;
-            report_free = 1'b1;
         end
     end
 
-    // Stage one packet behind the output register. The gate opens in reset,
-    // so that the reported ring pointers clear in simulation too.
+    // Take the rings' write pointers for the RESTART once the first word
+    // after the restart is written and every partition's FLUSH has settled.
+    // Entries before them belong to bursts that the restart ended, so they
+    // count as reported, and a new burst writes no entry before the RESTART
+    // is staged, since its first symbol needs words written after it.
+    logic            freeze_rings;
+    logic [3:0][8:0] restart_ring;
+    logic            ring_clk;
+
+    assign freeze_rings = restart_pending && !restart_frozen && window_started && ring_settled && !time_restart;
+
+    vsr_clock_gate u_ring_gate (
+        .clk(clk),
+        .enable(freeze_rings),
+        .test_enable(test_mode),
+        .gated_clk(ring_clk)
+    );
+
+    always_ff @(posedge ring_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_ring <= '0;
+        end else begin
+            restart_ring <= ring_write;
+        end
+    end
+
+    // Stage one packet behind the output register
     logic next_clk;
 
     vsr_clock_gate u_next_gate (
@@ -349,7 +370,6 @@ module vsr_link_egress (
         if (!rst_n) begin
             next_data <= '0;
             class_last <= 3'd0;
-            ring_reported <= '0;
         end else begin
             class_last <= class_pick;
             case (class_pick)
@@ -360,8 +380,27 @@ module vsr_link_egress (
                 3'(CLASS_ENTRY): next_data <= entry_packet;
                 default: next_data <= {vsr_pkg::OUT_EXPIRED, expire_index, expire_generation, 48'd0};
             endcase
+        end
+    end
+
+    // Note each ring's pointer as reported when its RING packet is staged,
+    // and every ring's when the RESTART takes them. The gate opens in reset,
+    // so that the pointers clear in simulation too.
+    logic reported_clk;
+
+    vsr_clock_gate u_reported_gate (
+        .clk(clk),
+        .enable(freeze_rings || (stage_packet && class_pick == 3'(CLASS_RING)) || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk(reported_clk)
+    );
+
+    always_ff @(posedge reported_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_reported <= '0;
+        end else begin
             for (int part = 0; part < 4; part++) begin
-                if (class_pick == 3'(CLASS_RING) && ring_pick == 2'(part)) begin
+                if (freeze_rings || ring_pick == 2'(part)) begin
                     ring_reported[part] <= ring_write[part];
                 end
             end
@@ -371,17 +410,17 @@ module vsr_link_egress (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_valid <= 1'b0;
-            next_is_entry <= 1'b0;
+            next_is_report <= 1'b0;
         end else begin
             if (stage_packet) begin
                 next_valid <= 1'b1;
-                next_is_entry <= class_pick != 3'(CLASS_ERROR) && class_pick != 3'(CLASS_RING);
+                next_is_report <= class_pick != 3'(CLASS_ERROR);
             end else if (load_next) begin
                 next_valid <= 1'b0;
             end
 
-            // Drop staged reports of entries that a restart emptied
-            if (time_restart && next_is_entry) begin
+            // Drop staged reports of entries and rings that a restart emptied
+            if (time_restart && next_is_report) begin
                 next_valid <= 1'b0;
             end
         end
@@ -389,7 +428,7 @@ module vsr_link_egress (
 
     // Load the output register, RESTART first
     assign out_open = !desc_out_valid || desc_out_ready;
-    assign load_restart = out_open && restart_pending && window_started && !time_restart;
+    assign load_restart = out_open && restart_pending && restart_frozen && !time_restart;
     assign load_read = out_open && !restart_pending && read_valid;
     assign load_next = out_open && !restart_pending && !read_valid && next_valid;
 
@@ -436,7 +475,7 @@ module vsr_link_egress (
             desc_out_data <= '0;
         end else if (load_restart) begin
             desc_out_data <= {vsr_pkg::OUT_RESTART, restart_sample || restart_smp, restart_core,
-                              42'd0, oldest_word[14:0], 1'b0};
+                              6'd0, restart_ring, oldest_word[14:0], 1'b0};
         end else if (load_read) begin
             desc_out_data <= read_data;
         end else begin
@@ -448,13 +487,18 @@ module vsr_link_egress (
         if (!rst_n) begin
             desc_out_valid <= 1'b0;
             out_is_read <= 1'b0;
+            restart_frozen <= 1'b0;
             restart_pending <= 1'b1;
             restart_core <= 1'b1;
             restart_sample <= 1'b0;
         end else begin
+            if (freeze_rings) begin
+                restart_frozen <= 1'b1;
+            end
             if (load_restart) begin
                 desc_out_valid <= 1'b1;
                 out_is_read <= 1'b0;
+                restart_frozen <= 1'b0;
                 restart_pending <= 1'b0;
                 restart_core <= 1'b0;
                 restart_sample <= 1'b0;
@@ -470,6 +514,7 @@ module vsr_link_egress (
             end
 
             if (time_restart) begin
+                restart_frozen <= 1'b0;
                 restart_pending <= 1'b1;
                 restart_sample <= 1'b1;
             end

@@ -151,17 +151,14 @@ module vsr_link_ingress (
         end
     end
 
-    // Generation prefetch for the lowest free entry. Entries at or above
-    // the high-water mark were never written since reset and take
-    // generation 0, because allocation always takes the lowest free index.
-    logic [8:0]  high_water;
+    // Generation prefetch for the lowest free entry. The table SRAM keeps
+    // each entry's generation across rst_core_n, so every allocation reads it.
     logic [1:0]  settle;
     logic        prefetch_loaded;
     logic [7:0]  prefetch_index;
     logic [3:0]  prefetch_generation;
     logic [7:0]  prefetch_issue_index;
     logic [1:0]  prefetch_flight;
-    logic        prefetch_unknown;
     logic        prefetch_match;
     logic        prefetch_ready;
     logic        prefetch_want;
@@ -169,16 +166,13 @@ module vsr_link_ingress (
     logic        fsm_sram_request;
     logic        allocate;
 
-    assign prefetch_unknown = {1'b0, free_index} >= high_water;
     assign prefetch_match = prefetch_loaded && prefetch_index == free_index;
-    assign prefetch_ready = settle == 2'd0 && (!free_found || prefetch_unknown || prefetch_match);
-    assign prefetch_want = settle == 2'd0 && free_found && !prefetch_unknown && !prefetch_match
-        && prefetch_flight == 2'd0;
+    assign prefetch_ready = settle == 2'd0 && (!free_found || prefetch_match);
+    assign prefetch_want = settle == 2'd0 && free_found && !prefetch_match && prefetch_flight == 2'd0;
     assign prefetch_granted = prefetch_want && !fsm_sram_request && sram_grant;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            high_water <= 9'd0;
             settle <= 2'd0;
             prefetch_loaded <= 1'b0;
             prefetch_index <= 8'd0;
@@ -187,9 +181,6 @@ module vsr_link_ingress (
             prefetch_flight <= 2'd0;
         end else if (allocate) begin
             // Drop any read in flight, it may return the old generation
-            if ({1'b0, entry_index} == high_water) begin
-                high_water <= high_water + 9'd1;
-            end
             settle <= 2'd2;
             prefetch_loaded <= 1'b0;
             prefetch_flight <= 2'd0;
@@ -495,7 +486,7 @@ module vsr_link_ingress (
             burst_full <= !free_found;
             burst_upper <= burst_upper_now;
             burst_index <= free_index;
-            burst_generation <= prefetch_unknown ? 4'd0 : prefetch_generation;
+            burst_generation <= prefetch_generation;
         end
     end
 
