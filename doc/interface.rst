@@ -107,6 +107,10 @@ Packet                                          Cycles from one taken packet
 ``DROP`` of a running burst                     6
 =============================================== ==============================
 
+A ``DROP`` of a burst that an earlier ``DROP`` is stopping counts as one of
+a running burst until the partition reports the burst's end, which is
+before its ``FINISH`` leaves, so it takes 4 or 6 cycles.
+
 Decoder ports (``clk_dec``), one set per partition ``P`` = 0 to 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -235,8 +239,7 @@ counted as a cancel rejection when any of these holds:
   cancels can be refused. A staged ``CANCEL_DONE`` can still wait behind
   other packets, so a ``CANCEL`` taken in that interval can be accepted
   or refused.
-* The burst still waits for a correlator, so no partition holds it (see
-  `Where the RTL and the specification differ`_).
+* The burst still waits for a correlator, so no partition holds it.
 
 An accepted ``CANCEL`` waits until the partition that despread the burst
 has no other cancel, and the partition then checks that every re-encoded
@@ -244,6 +247,10 @@ entry of the segment has been written since ``rst_dec_n`` was last
 released. A segment that fails this check ends with a ``CANCEL_DONE``
 packet of status 1 and changes nothing. Accepted cancels are served in
 any order.
+
+Keep at most one cancel outstanding for each burst and first symbol,
+because a ``CANCEL_DONE`` names its cancel only by index, generation and
+first symbol.
 
 ``RELEASE`` frees soft-symbol ring entries.
 
@@ -292,6 +299,11 @@ taken for the entry. Otherwise the outcome depends on the burst's state:
 
 In every case the entry is freed once its ``FINISH`` has been sent and
 every accepted cancel for it has completed.
+
+A ``FINISH`` with status 2 and partition 0 can come from a burst dropped
+while waiting or from one dropped while running in partition 0. That
+partition's ring tells them apart, because a burst that ran there ends
+with an abort entry ahead of every entry of a later use of its index.
 
 Outbound packets
 ----------------
@@ -590,13 +602,6 @@ Resets during a transfer
 Where the RTL and the specification differ
 ------------------------------------------
 
-The RTL refuses a ``CANCEL`` for a burst that still waits for a
-correlator, as a cancel rejection. The specification lists the checks on a
-segment's window and on the queue, not this one. The description above
-follows the RTL. Such a cancel has no re-encoded symbols behind it, since
-the decoder has received no symbol of the burst, so the case is not
-expected in operation, but it must be settled in the specification.
-
 After ``rst_core_n`` the RTL gives every entry generation 0 at its first
 use, while the specification's table word holds one more than the entry's
 last use. A ``CANCEL`` or ``DROP`` sent before the reset is therefore
@@ -649,12 +654,13 @@ Reset alone     Effect
 While a domain is in reset its ports take nothing: ``desc_in_ready`` is
 low, samples are dropped and decoder writes are ignored. A domain leaves
 reset at the second rising edge of its clock after its reset pin rises,
-when its synchronizer releases. ``desc_in_ready`` rises three ``clk_core``
-cycles after ``rst_core_n`` is released. Decoder reads and writes sampled
-at the first two rising edges of ``clk_dec`` after ``rst_dec_n`` rises are
-ignored (a read returns 0), and from the third edge the decoder ports work
-normally. The sample input register is not reset, so the sample offered
-in the first ``clk_smp`` cycle after ``rst_smp_n`` rises is kept as chip 0.
+when its synchronizer releases. ``desc_in_ready`` is first high at the
+fourth rising edge of ``clk_core`` after ``rst_core_n`` rises. Decoder
+reads and writes sampled at the first two rising edges of ``clk_dec`` after
+``rst_dec_n`` rises are ignored (a read returns 0), and from the third edge
+the decoder ports work normally. The sample input register is not reset,
+so the sample offered in the first ``clk_smp`` cycle after ``rst_smp_n``
+rises is kept as chip 0.
 
 Time base
 ---------
@@ -665,8 +671,12 @@ to ``clk_core``. Word ``w`` holds chips ``2w`` and ``2w + 1`` and is
 stored at window address ``w mod 4096``. Inside the receiver chip time is
 18 bits. The 16-bit chip times of packets are its low bits, and a
 ``BURST``'s start is extended to 18 bits from the newest written chip.
-After ``rst_core_n``, samples written before it are not used, and the
-oldest valid word is the first word written after the release.
+After ``rst_core_n``, samples written before it are not used. The oldest
+valid word is the first or the second word whose first sample was taken no
+earlier than two ``clk_smp`` cycles before the release, and the
+``RESTART`` names it. With ``rst_core_n`` alone, every sample of that word
+was taken after the release. When ``rst_smp_n`` is low as well and rises
+no earlier than ``rst_core_n``, it is word 0.
 
 Partition boundary
 ------------------

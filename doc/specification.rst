@@ -91,7 +91,9 @@ The grid of word ``N`` has eight points, one every quarter chip from chip
 time ``2N``: ``g[2j] = x[4N + j]`` and ``g[2j + 1] = mid(4N + j)`` for
 ``j`` = 0 to 3. ``g[1]`` needs the last sample of word ``N - 1`` and
 ``g[7]`` the first two samples of word ``N + 1``, so a sweep reads one
-word before and one word after the words whose grid it uses.
+word before and one word after the words whose grid it uses. Where
+``x[n]`` is the oldest valid sample, ``x[n-1]`` is the bank's old content
+and undefined.
 
 Chip selection
 ~~~~~~~~~~~~~~
@@ -260,6 +262,11 @@ the order is free, as is the choice among partitions with a free
 correlator. Cancels wait in a queue of eight and are served in any order,
 each by the partition that despread its burst. The canceller starts a
 sweep when at least one partition is ready and no sweep runs.
+
+A ``CANCEL`` whose burst still waits for a correlator is refused as a
+cancel rejection, because no partition holds the burst to serve it. The
+other checks of a ``CANCEL`` are listed in the interface description
+(``COMMAND``).
 
 Descriptor table
 ~~~~~~~~~~~~~~~~
@@ -538,10 +545,13 @@ Test              Case                                 Passes when
                   which is released at 8 points one    which the update's entry read
                   cycle apart.                         arrives in a cycle that the
                                                        ingress claims
-``core_release``  ``rst_core_n`` alone, released at    ``RESTART`` names a word whose
-                  40 points 13 ns apart across one     samples were all taken after the
-                  sample word, at the real-time        release, at most three words
-                  sample period                        later, and ``CHIP_TIME`` agrees
+``core_release``  ``rst_core_n`` alone, released at    ``RESTART`` names the oldest
+                  40 points 13 ns apart across one     valid word (interface
+                  sample word, at the real-time        description, Time base), checked
+                  sample period                        as a word whose samples were all
+                                                       taken after the release, at most
+                                                       three words later, and
+                                                       ``CHIP_TIME`` agrees
 ``random_start``  Every register and memory starts     only ``RESTART`` leaves, and the
                   random, with every reset low from    registers read their reset values
                   time 0 (eight seeds),
@@ -613,9 +623,9 @@ minimum, except where the table says otherwise.
 Case                              Test and step
 ================================= ===========================================================
 ``rst_core_n`` alone in traffic,  ``reset_core``: bursts in flight, a register read queued
-then a packet in the first cycle  across the reset is taken in the first cycle that
-it is taken                       ``desc_in_ready`` is high, which must be the third after
-                                  the release
+then a packet in the first cycle  across the reset is taken at the first edge at which
+it is taken                       ``desc_in_ready`` is high, which must be the fourth
+                                  rising edge after the release
 ``rst_smp_n`` alone in traffic,   ``reset_smp``: cancels open and ring entries unread; a
 then a sample in the first cycle  sample is offered in the first ``clk_smp`` cycle after
                                   the release and must be chip 0, which the bursts decoded
@@ -630,9 +640,11 @@ all three together                ``reset_all``: random order and length at the 
                                   period
 minimum length from a random      ``random_start`` with ``+minimum``: one reset, or all
 start                             three, rises at 200 ns from a random start and the others
-                                  at 400 ns. The ``RESTART`` chip is 0, or the first word
-                                  written after ``rst_core_n`` rises when ``rst_smp_n``
-                                  rises no later
+                                  at 400 ns. The ``RESTART`` names the oldest valid word
+                                  (interface description, Time base), checked as chip 0
+                                  when ``rst_smp_n`` rises after ``rst_core_n``, and
+                                  otherwise as a word at most three after the first word
+                                  not complete when ``rst_core_n`` rises
 sample word crossing to           ``rst_core_n`` at each of 12 cycles of a word at the fast
 ``clk_core``                      period and 24 at the real-time period, ``rst_smp_n`` at
                                   each of 10 and 24, all three at each of 24, and the
