@@ -50,13 +50,13 @@ First review
    * - DR-06
      - A late or over-long ``CANCEL``, or a burst never decoded, holds its entry for good. After 256 such bursts every descriptor is dropped.
      - high
-     - Cancels are checked on arrival, entries are freed by cancel completion, ``DROP`` or age, and cancels are served in any order.
+     - Cancels are checked on arrival, entries are freed by cancel completion, ``DROP`` or age, and cancels are served oldest first.
      - ``errors_cancel``, ``errors_table``, ``aging``
    * - DR-07
      - A reset of one domain alone leaves stale symbols or references that a later ``CANCEL`` or ``RELEASE`` acts on.
      - high
      - Generation counts on entries, written flags on re-encoded entries cleared by ``rst_dec_n``, mismatches dropped with an error.
-     - ``reset_core``, ``reset_dec``, ``reset_all``. After ``rst_core_n`` alone the RTL starts every entry again at generation 0, so a reference from before the reset is refused only while its index is unused, which is the case that ``reset_core`` sends. A stale reference to an index that a new burst has taken is not refused, and no test covers it (interface description, Where the RTL and the specification differ).
+     - ``reset_core``, ``reset_dec``, ``reset_all``
    * - DR-08
      - ``rst_smp_n`` held for 8 cycles drops samples without advancing chip time, so every later burst is off by two chips.
      - high

@@ -245,8 +245,11 @@ An accepted ``CANCEL`` waits until the partition that despread the burst
 has no other cancel, and the partition then checks that every re-encoded
 entry of the segment has been written since ``rst_dec_n`` was last
 released. A segment that fails this check ends with a ``CANCEL_DONE``
-packet of status 1 and changes nothing. Accepted cancels are served in
-any order.
+packet of status 1 and changes nothing. Accepted cancels are served
+oldest first. A cancel starts once its partition has no other cancel and
+no older cancel for that partition waits, and completed cancels send
+their ``CANCEL_DONE`` packets in the order in which they were accepted
+(specification, Scheduling).
 
 Keep at most one cancel outstanding for each burst and first symbol,
 because a ``CANCEL_DONE`` names its cancel only by index, generation and
@@ -321,8 +324,9 @@ leaves ahead of it.
 Type   Name             Fields
 ====== ================ ===================================================
 1      ``RESTART``      ``[59:58]`` cause (1 core reset, 2 sample reset,
-                        3 both), ``[15:0]`` chip time of the oldest valid
-                        sample
+                        3 both), ``[51:16]`` ring write pointers, ring
+                        ``P`` in ``[24 + 9P : 16 + 9P]``, ``[15:0]`` chip
+                        time of the oldest valid sample
 2      ``ACCEPT``       ``[59:52]`` index, ``[51:48]`` generation,
                         ``[47:30]`` seed, ``[29:14]`` start, ``[13:12]``
                         factor
@@ -344,7 +348,12 @@ Unused bits are zero. Reports come from flags, never from a queue that
 inbound packets wait on. An ``ACCEPT``, ``FINISH``, ``CANCEL_DONE`` or
 ``EXPIRED`` is sent once for each event. A ``RING`` packet is sent for a
 partition whose write pointer has moved since its last ``RING`` packet,
-and it carries the pointer as it was when the packet was formed.
+and it carries the pointer as it was when the packet was formed. The
+``RESTART`` carries every ring's write pointer as it stands once the
+restart has stopped the partitions. Entries ahead of it belong to bursts
+that the reset or restart ended, and no ``RING`` packet after the
+``RESTART`` reports them, so a later ``RING`` packet reports only entries
+of bursts accepted after the ``RESTART``.
 ``READ_DATA`` has a register of its own and leaves ahead of every waiting
 report, behind only ``RESTART`` and the packet already offered, so a
 register read does not queue behind reports held by a low
@@ -355,8 +364,8 @@ Table entries
 
 An entry is in use from the acceptance of its ``BURST`` until it is
 freed. Each use of an entry takes a 4-bit generation one more than its
-previous use, modulo 16. The first use of an entry after ``rst_core_n``
-takes generation 0 (see `Where the RTL and the specification differ`_).
+previous use, modulo 16, also across ``rst_core_n``. The first use of an
+entry after power-up takes whatever generation the table SRAM holds.
 An entry is freed when all of these hold:
 
 * Its despreading has ended (``FINISH`` sent).
@@ -529,7 +538,7 @@ Cancels and drops of one burst
    * - Case
      - Outcome
    * - two cancels for one burst
-     - served one at a time in any order. Each subtracts its own segment, and overlapping segments are both subtracted.
+     - served one at a time in the order of acceptance. Each subtracts its own segment, and overlapping segments are both subtracted.
    * - ``CANCEL`` before the burst has a correlator
      - dropped, cancel rejection
    * - ``CANCEL`` with ``last`` while the burst is still despread
@@ -599,18 +608,6 @@ Resets during a transfer
    * - ``rst_dec_n`` during a cancel's written check
      - A check that has not passed when the reset has crossed into ``clk_core`` ends with ``CANCEL_DONE`` status 1 and changes nothing. A check that has passed keeps its sweep, which ends with status 0.
 
-Where the RTL and the specification differ
-------------------------------------------
-
-After ``rst_core_n`` the RTL gives every entry generation 0 at its first
-use, while the specification's table word holds one more than the entry's
-last use. A ``CANCEL`` or ``DROP`` sent before the reset is therefore
-refused only while its index is unused. Once a new burst takes that index
-with a matching generation, the packet acts on the new burst. The
-description above follows the RTL, so the far end must discard every index
-and generation that it holds when a ``RESTART`` with cause 1 or 3 arrives.
-This must be settled in the specification.
-
 Resets
 ------
 
@@ -626,9 +623,11 @@ it, so that their pipelines clear. Resets may overlap in any way.
 =============== ===========================================================
 Reset alone     Effect
 =============== ===========================================================
-``rst_core_n``  The table, the link, the registers, the canceller and the
-                partitions' ``clk_core`` logic are cleared, including the
-                ring pointers, and every entry starts again at generation 0.
+``rst_core_n``  The entry states, the link, the registers, the canceller
+                and the partitions' ``clk_core`` logic are cleared,
+                including the ring pointers, so the ``RESTART``'s ring
+                pointers are 0. The table SRAM keeps each entry's
+                generation, so the entry's next use takes one more.
                 The sample time base and the written flags of the re-encoded
                 entries are kept. Samples are dropped while it is low.
                 ``desc_in_ready`` is low from the assertion until the logic
@@ -639,10 +638,11 @@ Reset alone     Effect
                 first sample after the release. Every burst and cancel in
                 flight ends. The table is emptied, and each generation
                 advances at the entry's next use. The correlators and replica
-                generators stop without writing ring entries, and no report
-                of the old entries follows the ``RESTART``, which is sent
-                with cause 2 and chip time 0. The registers and the ring
-                contents and pointers are kept.
+                generators stop when the ``FLUSH`` reaches them. The
+                ``RESTART``, sent with cause 2 and chip time 0, carries each
+                ring's write pointer as the flush left it, and no ``RING``
+                packet reports an entry ahead of it. The registers and the
+                ring contents and pointers are kept.
 ``rst_dec_n``   The decoder-side registers and the written flags of every
                 re-encoded entry are cleared, so a ``CANCEL`` that names
                 entries written before the reset ends with ``CANCEL_DONE``

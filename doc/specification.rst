@@ -259,9 +259,28 @@ Scheduling
 Accepted bursts wait for a correlator. Bursts of factor 16 are started
 before those of factor 64, and those before factor 256; within a factor
 the order is free, as is the choice among partitions with a free
-correlator. Cancels wait in a queue of eight and are served in any order,
-each by the partition that despread its burst. The canceller starts a
-sweep when at least one partition is ready and no sweep runs.
+correlator. Cancels wait in a queue of eight, each for the partition that
+despread its burst. The oldest cancel whose partition is free is issued
+first, and completed cancels are reported oldest first, so a cancel waits
+behind at most the seven cancels accepted before it. The canceller starts
+a sweep when at least one partition is ready and no sweep runs.
+
+The order bounds a cancel's service against the window's margin. A
+``CANCEL`` is accepted only while its first word is at most 3,584 words
+old, so its words stay in the window for 512 more words, which the writer
+takes 32,000 cycles to write at the rated sample rate. From its issue a
+cancel is ready within 400 cycles, since the written check runs beside
+the code advance of at most 255 jumps and 127 steps. Its sweep then starts
+within 10 cycles, its first replica word comes 16 cycles after the
+``GO``, and each word takes one cycle. A segment of the largest span
+(2,050 words with its neighbours) is therefore swept within 2,476 cycles
+of its issue, and eight of them one after another within 19,808 cycles,
+or 317 words. A partition that becomes ready while a sweep runs waits for
+its end, and a sweep covers every ready segment from the oldest word to
+the newest, so each of the eight can also wait for a sweep of ``W``
+words. The margin holds while ``8 (2,502 + W)`` is at most 32,000, that
+is for sweeps of up to 1,498 words. Segments of several partitions that
+lie further apart than that can delay a cancel beyond the margin.
 
 A ``CANCEL`` whose burst still waits for a correlator is refused as a
 cancel rejection, because no partition holds the burst to serve it. The
