@@ -80,7 +80,7 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_smp_n] 32.552
 # Sample reset hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports rst_smp_n]
-# Decoder reset, released through the synchronizers in the partitions.
+# Decoder reset, released through its own synchronizer (u_clock_reset/u_dec_reset).
 set_max_delay -ignore_clock_latency -from [get_ports rst_dec_n] 10.000
 # Decoder reset hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports rst_dec_n]

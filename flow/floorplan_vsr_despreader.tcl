@@ -34,21 +34,31 @@ set ring_height [microns [[$ring getMaster] getHeight]]
 set encoded_width [microns [[$encoded getMaster] getWidth]]
 set encoded_height [microns [[$encoded getMaster] getHeight]]
 
-# Size the core
-# The plan's outline is 880 x 1,050 um. Keep its aspect, and keep a passage east of the symbol ring for the decoder wires.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set aspect [expr {1050.0 / 880.0}]
-set site_width 0.48
-set row_height 3.78
-set width [expr {max(sqrt($core_area / $aspect), $ring_width + $::env(DECODER_PASSAGE))}]
-set width [snap $width $site_width]
-set height [snap [expr {$core_area / $width}] $row_height]
+# Take the frozen outline
+# The outline and the pins are those of the layout handed over: 1,103.52 x 1,315.44 um, the core 10.08 and 11.34 um
+# inside it. They no longer follow the netlist, so a rebuild hands over the same block, and the stage stops when the
+# netlist does not fit: when the SRAMs and the decoder passage are wider than the core, or the cells and SRAMs take
+# more of the core than FLOORPLAN_MAX_UTILIZATION.
+set die_width 1103.52
+set die_height 1315.44
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
-set die_width [expr {$width + 2 * $margin_x}]
-set die_height [expr {$height + 2 * $margin_y}]
-puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $width $height $die_width $die_height]
+set width [expr {$die_width - 2 * $margin_x}]
+set height [expr {$die_height - 2 * $margin_y}]
+set used [expr {100.0 * ($cell_area + $sram_area) / ($width * $height)}]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% of the core used" \
+    $width $height $die_width $die_height $used]
+if {$ring_width + $::env(DECODER_PASSAGE) > $width} {
+    error [format "floorplan: the symbol ring and the decoder passage need %.2f um, the core is %.2f um wide" \
+        [expr {$ring_width + $::env(DECODER_PASSAGE)}] $width]
+}
+if {$ring_height + $::env(BUFFER_CHANNEL) + $encoded_height > $height} {
+    error "floorplan: the SRAMs and the buffer channel are taller than the core"
+}
+if {$used > $::env(FLOORPLAN_MAX_UTILIZATION)} {
+    error [format "floorplan: the netlist takes %.1f%% of the frozen core, more than %s%%" $used \
+        $::env(FLOORPLAN_MAX_UTILIZATION)]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -91,14 +101,9 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     repair_tie_fanout -separation 5 $library/$cell/$port
 }
 
-# Pins on the north edge: core clock, reset, test and the top's buses
-set north [get_ports {clk_core rst_core_n test_mode scan_en scan_in[*] scan_out[*] win_rd_* rep_* job_* sts_*}]
-set_io_pin_constraint -pin_names $north -region top:*
-
-# Pins on the south edge, east of the symbol ring, where the decoder wires reach the buffer channel
-set south [get_ports {clk_dec rst_dec_n dec_*}]
-set south_start [expr {$margin_x + $ring_width + $halo}]
-set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $south_start [expr {$die_width - $margin_x}]]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+# Place the pins from the pin plan: clock, reset, test and the top's buses on the north edge, the decoder ports on
+# the south edge east of the symbol ring (scripts/pin_plan.tcl wrote the plan)
+source $::env(PROJECT_ROOT)/flow/pin_plan.tcl
+place_pin_plan $::env(PROJECT_ROOT)/flow/pins_vsr_despreader.tcl
 
 write_stage 2_floorplan

@@ -51,7 +51,7 @@ $(D)/synth.stamp: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) flow/kit.mk flow/$(LEVEL).mk $(SYNTH_HOOK)
 
 $(D)/floorplan.stamp: $(D)/synth.stamp FORCE
-	@$(STAMP) $@ $< $(FLOW) $(FUNC_SDC) flow/floorplan_$(LEVEL).tcl $(BLOCK_LEFS)
+	@$(STAMP) $@ $< $(FLOW) $(FUNC_SDC) flow/floorplan_$(LEVEL).tcl flow/pin_plan.tcl flow/pins_$(LEVEL).tcl $(BLOCK_LEFS)
 
 $(D)/scan.stamp: $(D)/floorplan.stamp FORCE
 	@$(STAMP) $@ $< flow/scan.tcl
