@@ -485,10 +485,13 @@ module vsr_tb;
     // Workload measurement
     bit measure_on = 1'b0;
     longint measure_base [4];
+    longint measure_ring_packet [4];
     int measure_sets = 0;
     int measure_step = 0;
     longint measure_cycle [64];
     realtime measure_time [64];
+    int measure_finishes [64];
+    bit measure_direct [64];
 
     function automatic void reset_views();
         for (int i = 0; i < 256; i++) begin
@@ -1068,7 +1071,7 @@ module vsr_tb;
         end
         ring_wr[partition] = written;
         if (measure_on) begin
-            measure_check();
+            measure_check(partition);
         end
     endfunction
 
@@ -1597,7 +1600,8 @@ module vsr_tb;
     endtask
 
     // Throughput measurement from RING reports
-    function automatic void measure_check();
+    function automatic void measure_check(int partition);
+        bit direct = measure_ring_packet[partition] == out_packets - 1;
         while (measure_sets < 64 && measure_sets < measure_step) begin
             bit complete = 1'b1;
             for (int p = 0; p < 4; p++) begin
@@ -1610,8 +1614,11 @@ module vsr_tb;
             end
             measure_cycle[measure_sets] = core_cycle;
             measure_time[measure_sets] = $realtime;
+            measure_finishes[measure_sets] = finish_count;
+            measure_direct[measure_sets] = direct;
             measure_sets++;
         end
+        measure_ring_packet[partition] = out_packets;
     endfunction
 
     // Lag order check of the realtime run

@@ -52,7 +52,9 @@
         int next_cancel = 0;
         int overlapped = 0;
         bit canceller_idle = 1'b0;
-        longint longest = 0;
+        int finishes_before;
+        int first_timed = -1;
+        int last_timed = -1;
         longint span;
         longint limit;
         int figure;
@@ -96,7 +98,9 @@
         // Start all correlators together
         for (int p = 0; p < 4; p++) begin
             measure_base[p] = ring_wr[p];
+            measure_ring_packet[p] = -2;
         end
+        finishes_before = finish_count;
         measure_step = burst_field(0, F_LENGTH);
         measure_on = 1'b1;
         write_register(int'(REG_CONTROL), 1);
@@ -164,19 +168,39 @@
         if (measure_sets < sets) begin
             fail($sformatf("only %0d of %0d complete symbol sets seen in RING reports", measure_sets, sets));
         end else begin
-            for (int m = 1; m < sets; m++) begin
-                longint step = measure_cycle[m] - measure_cycle[m - 1];
-                progress($sformatf("symbol set %0d complete %0d cycles after set %0d", m, step, m - 1));
-                if (step > longest) begin
-                    longest = step;
+            // Time only sets completed before the first FINISH, while every correlator holds its burst. A set is
+            // timed by its RING report only when that report directly follows its partition's previous RING report,
+            // because any packet between them may have taken the link first and held the report back.
+            for (int m = 0; m < sets; m++) begin
+                bit active = measure_finishes[m] == finishes_before;
+                string state = active ? "all correlators active" : "after a FINISH";
+                if (!measure_direct[m]) begin
+                    state = {state, ", another packet ahead of its report"};
+                end
+                if (m == 0) begin
+                    progress($sformatf("symbol set 0 complete, %s", state));
+                end else begin
+                    progress($sformatf("symbol set %0d complete %0d cycles after set %0d, %s", m,
+                                       measure_cycle[m] - measure_cycle[m - 1], m - 1, state));
+                end
+                if (active && measure_direct[m]) begin
+                    if (first_timed < 0) begin
+                        first_timed = m;
+                    end
+                    last_timed = m;
                 end
             end
-            span = measure_cycle[sets - 1] - measure_cycle[0];
 
-            // Take the mean over the measured sets, rounded up: a single step also carries the wait of its RING report for the link
-            figure = int'((span + sets - 2) / (sets - 1));
-            progress($sformatf("longest step %0d cycles, mean %0d", longest, (span + sets - 2) / (sets - 1)));
-            $display("FIGURE sf256_symbol_cycles %0d", figure);
+            // Take the mean over the timed sets, rounded up
+            if (last_timed <= first_timed) begin
+                fail("fewer than two symbol sets timed while all correlators are active");
+            end else begin
+                span = measure_cycle[last_timed] - measure_cycle[first_timed];
+                figure = int'((span + last_timed - first_timed - 1) / (last_timed - first_timed));
+                progress($sformatf("sets %0d to %0d timed, %0d cycles apart, mean %0d", first_timed, last_timed,
+                                   span, figure));
+                $display("FIGURE sf256_symbol_cycles %0d", figure);
+            end
             $display("FIGURE workload_start_ns %0d", longint'(measure_time[0]));
             $display("FIGURE workload_end_ns %0d", longint'(measure_time[sets - 1]));
         end
