@@ -52,33 +52,40 @@ set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
 set table_height [microns [[$table getMaster] getHeight]]
 
-# Size the core
-# The die is a 2:1 rectangle. Its core must hold the partition row and the bank rows, and the rest of it, less the
-# partitions' footprints, is sized for the starting utilization.
+# Take the frozen outline
+# The outline and the pins are those of the layout handed over: a 4,559.04 x 2,279.34 um die, a 2:1 rectangle, with
+# the core 10.08 and 11.34 um inside it. The stage stops when the netlist does not fit: when the partition row or the
+# bank rows are wider than the core, the partitions, bands, banks and table taller than it, or the top's own cells and
+# SRAMs take more of the core outside the partitions than FLOORPLAN_MAX_UTILIZATION.
 set part_gap $::env(PARTITION_GAP)
 set bank_gap $::env(BANK_GAP)
 set bus_band $::env(BUS_BAND)
 set channel $::env(BANK_CHANNEL)
 set halo $::env(MACRO_HALO)
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set part_area [expr {4 * $part_width * $part_height}]
-set core_area [expr {$part_area + ($cell_area + $sram_area) / $utilization}]
 set min_width [expr {max(4 * $part_width + 3 * $part_gap, 4 * $bank_width + 3 * $bank_gap)}]
 # The partitions stand on rows for the decoder port buffers (PORT_BUFFER_ROWS), a gap above them
 set row_height 3.78
 set lift [expr {$::env(PORT_BUFFER_ROWS) * $row_height + $::env(PORT_BUFFER_GAP)}]
 set min_height [expr {$lift + $part_height + $bus_band + 2 * $bank_height + $channel + $halo + $table_height + \
     $::env(NORTH_BAND)}]
+set die_width 4559.04
+set die_height 2279.34
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
-set height [expr {max($min_height, sqrt($core_area / 2.0), ($min_width + 2 * $margin_x) / 2.0 - 2 * $margin_y)}]
-set height [snap $height $row_height]
-set width [snap [expr {2 * ($height + 2 * $margin_y) - 2 * $margin_x}] 0.48]
-set die_width [expr {$width + 2 * $margin_x}]
-set die_height [expr {$height + 2 * $margin_y}]
+set width [expr {$die_width - 2 * $margin_x}]
+set height [expr {$die_height - 2 * $margin_y}]
+set used [expr {100.0 * ($cell_area + $sram_area) / ($width * $height - $part_area)}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $width $height $die_width $die_height]
-puts [format "floorplan: %.1f%% of the core outside the partitions is used" \
-    [expr {100.0 * ($cell_area + $sram_area) / ($width * $height - $part_area)}]]
+puts [format "floorplan: %.1f%% of the core outside the partitions is used" $used]
+if {$min_width > $width || $min_height > $height} {
+    error [format "floorplan: the rows need %.2f x %.2f um, the core is %.2f x %.2f um" $min_width $min_height \
+        $width $height]
+}
+if {$used > $::env(FLOORPLAN_MAX_UTILIZATION)} {
+    error [format "floorplan: the netlist takes %.1f%% of the frozen core outside the partitions, more than %s%%" \
+        $used $::env(FLOORPLAN_MAX_UTILIZATION)]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -224,42 +231,11 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     repair_tie_fanout -separation 5 $library/$cell/$port
 }
 
-# Pins by interface edge
-set center [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [get_ports {smp_* clk_smp rst_smp_n}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {desc_*}] \
-    -region [format "top:%.2f-%.2f" [expr {$center + 60}] [expr {$center + $::env(TABLE_OFFSET) + $table_width}]]
-set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] \
-    -region [format "top:%.2f-%.2f" [expr {$center - 50}] [expr {$center + 50}]]
-set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*] clk_scan}] -region right:*
-set_io_pin_constraint -pin_names [get_ports {clk_dec rst_dec_n}] \
-    -region [format "bottom:%.2f-%.2f" [expr {$center - 20}] [expr {$center + 20}]]
-
-# Decoder pins below their own partition, DEC_PORT_PITCH apart in the order of the partition's decoder pins, so that
-# each port buffer stands above its port. Placed under the pins' own 64 um, each partition's 66 port buffers spread up
-# to 130 um to either side, and the wires from the ports to the buffers and on to the pins overflowed the band below
-# the partitions (top-route-8, first try).
-set pins {}
-foreach mterm [[[lindex $partitions 0] getMaster] getMTerms] {
-    if {[string match dec_* [$mterm getName]]} {
-        set box [$mterm getBBox]
-        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [string range [$mterm getName] 4 end]]
-    }
-}
-set pins [lsort -integer -index 0 $pins]
-set pitch $::env(DEC_PORT_PITCH)
-set centre [expr {([microns [lindex $pins 0 0]] + [microns [lindex $pins end 0]]) / 2.0}]
-foreach x $part_x index {0 1 2 3} {
-    set first [expr {$x + $centre - $pitch * ([llength $pins] - 1) / 2.0}]
-    set k 0
-    foreach pin $pins {
-        place_pin -pin_name "dec${index}_[lindex $pin 1]" -layer Metal4 -pin_size {0.2 0.72} -force_to_die_boundary \
-            -location [list [snap [expr {$first + $k * $pitch}] 0.48] 0.36]
-        incr k
-    }
-}
-puts [format "floorplan: %d decoder ports a partition, %.2f um apart around %.2f um from each partition's west edge" \
-    [llength $pins] $pitch $centre]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+# Place the pins from the pin plan (scripts/pin_plan.tcl wrote it): the sample port on the west edge, the descriptor
+# link and the core clock and reset at the north centre, the test ports on the east edge, and the decoder ports on
+# the south edge, each partition's below its own pins in the order of the partition's decoder pins, 4.8 um apart so
+# that each port buffer stands above its port
+source $::env(PROJECT_ROOT)/flow/pin_plan.tcl
+place_pin_plan $::env(PROJECT_ROOT)/flow/pins_vsr_top.tcl
 
 write_stage 2_floorplan

@@ -15,9 +15,10 @@ export HOLD_REPAIR_ARGS =
 # Distance between the tree's buffers in um. The top's register tree spans the die, and at 100 um it was 3 ns deep.
 export CLOCK_BUFFER_DISTANCE = 300
 
-# Longest clock wire between the tree's buffers, in um. On the tree stage's clock wire estimate (CLOCK_WIRE_RC) a buffer
-# of 16 driving 400 um of wire gives about 30 ps of wire slew at its far end, against sign-off's 150 ps at typical.
-export CLOCK_MAX_WIRE = 400
+# No clock wire repeaters (CLOCK_MAX_WIRE) after the tree builder. At 400 um they put 202 buffers on 128 clock wires and
+# lengthened partition 3's boundary-register branch to the latest of the level; without them the global route read
+# 4.413 ns latest and 1.481 ns spread against 4.999 and 2.102 ns, and -0.389 ns setup against -0.733 ns (top-grt-9).
+# The far clock pins' slew falls to the ECO's clock buffers.
 
 # Build the tree without the double-spacing rule on its root nets
 export CLOCK_NDR = none

@@ -1,7 +1,13 @@
 # Top layout settings
 
 # Floorplan
+# The outline is frozen (flow/floorplan_vsr_top.tcl); CORE_UTILIZATION is the specification's starting utilization,
+# which the floorplan check holds the level to. The floorplan stops when the top's synthesized cells and SRAMs take
+# more of the core outside the partitions than FLOORPLAN_MAX_UTILIZATION: scan, the tree and the repairs add about 10
+# points before routing ends (43.7% at the floorplan, 53.4% routed, release-1), and 55% leaves the bands and the bank
+# channel no fuller than the partition's routed core.
 export CORE_UTILIZATION = 52
+export FLOORPLAN_MAX_UTILIZATION = 55
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 export PARTITION_GAP = 40
@@ -23,8 +29,6 @@ export MOUTH_BLOCKAGE = 60
 # decoder nets over the partitions, to 0.97 pF (top-route-8, second try).
 export PORT_BUFFER_ROWS = 1
 export PORT_BUFFER_GAP = 5.88
-# Pitch of the decoder ports on the south edge, in um: wider than a port buffer, so that each stands above its port
-export DEC_PORT_PITCH = 4.8
 # Partition inputs whose top net spans less than this, in um, get no antenna diode beside their pin (flow/grt.tcl)
 export DIODE_MIN_SPAN = 50
 
