@@ -14,10 +14,23 @@ proc physical_only {type} {
         [string match ENDCAP* $type] || $type in {CORE_SPACER CORE_WELLTAP}}]
 }
 
-# Hold repair names each buffer it inserts hold<N>, under the module path of the pin that it drives
-# (g_corr\[0\].u_correlator/hold11566), so the name alone finds them.
-proc is_hold_buffer {inst} {
-    return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
+# Tell hold cells by name
+# The resizer's hold repair names each buffer hold<N> under the module path of the pin that it drives
+# (g_corr\[0\].u_correlator/hold11566). The flow's own delay cells carry the stage's prefix: grt_hold_<pass>_<N>
+# from the global-route stage, eco_hold_<pass>_<N> and eco_shift_hold_<N> from the first ECO round, and the same
+# with eco2 from the second.
+proc hold_kind {inst} {
+    set name [$inst getName]
+    if {[regexp {(^|/)hold[0-9]+$} $name]} {
+        return hold
+    }
+    if {[regexp {(^|/)((grt|eco[0-9]*)_hold)_[0-9]+_[0-9]+$} $name -> lead kind]} {
+        return $kind
+    }
+    if {[regexp {(^|/)(eco[0-9]*_shift_hold)_[0-9]+$} $name -> lead kind]} {
+        return $kind
+    }
+    return ""
 }
 
 # Measure one level's database: {cells area hold_cells hold_area partitions}
@@ -44,6 +57,8 @@ proc measure {level path} {
     set hold_area 0.0
     set skipped {}
     set masters {}
+    set kinds {}
+    set other_delay_cells 0
     set partitions 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -57,13 +72,17 @@ proc measure {level path} {
         }
         incr cells
         set area [expr {$area + $size}]
-        if {[is_hold_buffer $inst]} {
+        set kind [hold_kind $inst]
+        if {$kind ne ""} {
             if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
                 error "hold: [$inst getName] is named as a hold buffer but is a [$master getName]"
             }
             incr hold_cells
             set hold_area [expr {$hold_area + $size}]
             dict incr masters [$master getName]
+            dict incr kinds $kind
+        } elseif {[string match sg13g2_dlygate* [$master getName]]} {
+            incr other_delay_cells
         }
     }
     set routed 0
@@ -81,6 +100,10 @@ proc measure {level path} {
     dict for {name count} $masters {
         puts "hold: $level: $count x $name"
     }
+    dict for {kind count} $kinds {
+        puts "hold: $level: $count cells named $kind*"
+    }
+    puts "hold: $level: $other_delay_cells delay cells under other names, counted as ordinary cells"
     if {$cells == 0} {
         error "hold: $level has no standard cells"
     }

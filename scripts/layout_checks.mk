@@ -91,17 +91,22 @@ hold-area:
 	    $(LAYOUT_OPENROAD) scripts/hold_area.tcl 2>&1 | tee $(HOLD_DIR)/hold_area.log
 	@grep -qx 'hold: PASS' $(HOLD_DIR)/hold_area.log || { echo "hold: no PASS verdict in the log"; exit 1; }
 
-# A partition with hold buffers over the budget must fail
+# A partition with hold buffers over the budget must fail, once with the resizer's names and once with the flow's
+# delay cell names alone
 hold-area-bad:
 	mkdir -p $(HOLD_DIR)
-	set -o pipefail; HOLD_PART_DB=$(HOLD_PART_DB) HOLD_BAD_DB=$(HOLD_DIR)/bad_case.odb \
-	    $(LAYOUT_OPENROAD) tests/cases/hold_bad_layout.tcl 2>&1 | tee $(HOLD_DIR)/bad_case_write.log
-	if env $(HOLD_ENV) HOLD_PART_DB=$(HOLD_DIR)/bad_case.odb HOLD_TOP_DB=$(HOLD_TOP_DB) \
-	    $(LAYOUT_OPENROAD) scripts/hold_area.tcl > $(HOLD_DIR)/bad_case.log 2>&1; then \
-	    echo "hold: the bad case passed"; exit 1; \
-	fi
-	grep 'MISS vsr_despreader hold buffers' $(HOLD_DIR)/bad_case.log
-	echo "hold: the bad case failed, as it must"
+	set -o pipefail; for names in resizer flow; do \
+	    echo "hold: bad case with $$names names"; \
+	    HOLD_BAD_NAMES=$$names HOLD_PART_DB=$(HOLD_PART_DB) HOLD_BAD_DB=$(HOLD_DIR)/bad_case_$$names.odb \
+	        $(LAYOUT_OPENROAD) tests/cases/hold_bad_layout.tcl 2>&1 | tee $(HOLD_DIR)/bad_case_$$names.write.log; \
+	    if env $(HOLD_ENV) HOLD_PART_DB=$(HOLD_DIR)/bad_case_$$names.odb HOLD_TOP_DB=$(HOLD_TOP_DB) \
+	        $(LAYOUT_OPENROAD) scripts/hold_area.tcl > $(HOLD_DIR)/bad_case_$$names.log 2>&1; then \
+	        echo "hold: the bad case with $$names names passed"; exit 1; \
+	    fi; \
+	    grep '^hold: vsr_despreader: .* hold buffers' $(HOLD_DIR)/bad_case_$$names.log; \
+	    grep 'MISS vsr_despreader hold buffers' $(HOLD_DIR)/bad_case_$$names.log; \
+	    echo "hold: the bad case with $$names names failed, as it must"; \
+	done
 
 # Clock insertion delay and skew by level
 # A level is held to the limits within a level. The top has no limit of its own for skew, so it is held to the
