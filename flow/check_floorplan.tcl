@@ -4,6 +4,7 @@ source $::env(PROJECT_ROOT)/flow/setup.tcl
 set level $::env(LEVEL)
 set part $::env(CHECK_PART)
 set failures {}
+set listed {}
 set checked 0
 
 proc expect {condition message} {
@@ -28,32 +29,50 @@ set layers [ord::get_db_tech]
 if {$part eq "floorplan"} {
 
     # Check the flow's settings
-    expect {$::env(CORE_UTILIZATION) == [dict get $target utilization]} \
-        "starting utilization is set to $::env(CORE_UTILIZATION)%, not [dict get $target utilization]%"
     expect {$::env(MAX_ROUTING_LAYER) eq [dict get $target top_layer]} \
         "signals route up to $::env(MAX_ROUTING_LAYER), not [dict get $target top_layer]"
-    puts "check: settings held to the plan"
+    puts "check: signals route up to $::env(MAX_ROUTING_LAYER)"
 
-    # Measure the starting utilization, outside the partitions at the top
-    read_db $::env(CHECK_FLOORPLAN)
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-    set used 0.0
-    set partitions 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-        if {[$master getName] eq "vsr_despreader"} {
-            set partitions [expr {$partitions + $area}]
-        } else {
-            set used [expr {$used + $area}]
+    # Measure the starting utilization on the database that placement reads, outside the partitions at the top
+    source $::env(PROJECT_ROOT)/flow/utilization.tcl
+    read_db $::env(CHECK_START)
+    set start [start_utilization [ord::get_db_block] vsr_despreader]
+    report_start_utilization "check: [file tail $::env(CHECK_START)]:" $start
+    set utilization [dict get $start percent]
+
+    # Hold it to the frozen outline
+    # The outlines are frozen, so the starting utilization follows the netlist. It may rise by at most one point over
+    # the figure of the frozen outline: the partition's is measured on rebuild-3's 4_pdn.odb, the top's is computed
+    # from its synthesized netlist with every flop swapped for its scan twin, over its frozen core.
+    set frozen [dict get {vsr_despreader 58.6 vsr_top 46.3} $level]
+    puts [format "check: starting utilization %.1f%%, at most %.1f%% (frozen outline %.1f%% and one point)" \
+        $utilization [expr {$frozen + 1.0}] $frozen]
+    expect {$utilization <= $frozen + 1.0} \
+        [format "starting utilization is %.1f%%, over the frozen outline's %.1f%% by more than one point" \
+            $utilization $frozen]
+
+    # Judge it against the specification, whose miss must be listed in signoff/pending
+    set specified [dict get $target utilization]
+    set key [dict get {vsr_despreader partition_utilization vsr_top top_utilization} $level]
+    if {abs($utilization - $specified) <= 1.0} {
+        puts "check: starting utilization meets the specification's $specified% within one point"
+    } else {
+        set row ""
+        set in [open $::env(CHECK_PENDING)]
+        foreach line [split [read $in] "\n"] {
+            if {[lindex [split [string trim $line]] 0] eq $key} {
+                set row $line
+            }
         }
+        close $in
+        if {$row ne ""} {
+            puts [format "check: MISS starting utilization %.1f%%, not the specification's %d%%, listed in %s as %s" \
+                $utilization $specified $::env(CHECK_PENDING) $key]
+            lappend listed "starting utilization ($key)"
+        }
+        expect {$row ne ""} [format "starting utilization %.1f%% misses the specification's %d%%, and %s lists no %s" \
+            $utilization $specified $::env(CHECK_PENDING) $key]
     }
-    set utilization [expr {100.0 * $used / ($core_area - $partitions)}]
-    puts [format "check: starting utilization %.1f%%" $utilization]
-    expect {abs($utilization - [dict get $target utilization]) <= 1.0} \
-        [format "starting utilization is %.1f%%, not %d%%" $utilization [dict get $target utilization]]
 
 } else {
 
@@ -268,4 +287,8 @@ puts "check: $checked checks, [llength $failures] failures"
 if {[llength $failures] > 0} {
     error "check: floorplan and scan targets missed"
 }
-puts "check: PASS"
+if {[llength $listed] > 0} {
+    puts "check: PASS, with the specification missed and listed in pending: [join $listed {, }]"
+} else {
+    puts "check: PASS"
+}

@@ -171,26 +171,38 @@ gate: $(D)/5_place.odb
 	    GATE_MODE=$$mode $(OPENROAD) flow/gate.tcl 2>&1 | tee $(D)/logs/gate_$$mode.log; \
 	done
 
-# Floorplan and scan targets, on the floorplan and placed databases
-CHECK_FLOORPLAN ?= $(LEVEL_DIR)/2_floorplan.odb
+# Floorplan and scan targets, on the database that placement reads and on the placed one
+CHECK_START ?= $(LEVEL_DIR)/4_pdn.odb
 CHECK_PLACED ?= $(LEVEL_DIR)/5_place.odb
-export CHECK_FLOORPLAN CHECK_PLACED
+CHECK_PENDING ?= $(PROJECT_ROOT)/signoff/pending
+export CHECK_START CHECK_PLACED CHECK_PENDING
 floorplan-check: $(D)/5_place.odb
 	for part in floorplan placed; do \
 	    CHECK_PART=$$part $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(D)/logs/check_$$part.log; \
 	done
 
-# The same check on the bad settings and layout of tests/cases, which it must reject
+# The same check on the bad settings, starting netlists and layout of tests/cases, which it must reject: a start
+# moved to 65% with an empty pending list, the netlist from before the scan flops, and a broken placed layout
+define check_rejects
+	if $(MAKE) -f flow/stages.mk --no-print-directory CHECK_PART=$(2) CHECK_START=$(3) CHECK_PENDING=$(4) \
+	    CHECK_PLACED=$(LEVEL_DIR)/bad_case.odb BAD_SETTINGS=tests/cases/floorplan_bad_settings.mk check-part 2>&1 | \
+	    tee $(D)/logs/check_bad_$(1).log; then \
+	    echo "check: the bad $(1) case passed"; exit 1; \
+	fi
+	echo "check: the bad $(1) case was rejected, as it must be"
+endef
 floorplan-check-bad: $(D)/5_place.odb
 	$(OPENROAD) tests/cases/floorplan_bad_layout.tcl 2>&1 | tee $(D)/logs/check_bad_case.log
-	for part in floorplan placed; do \
-	    if $(MAKE) -f flow/stages.mk --no-print-directory CHECK_PART=$$part \
-	        CHECK_PLACED=$(LEVEL_DIR)/bad_case.odb BAD_SETTINGS=tests/cases/floorplan_bad_settings.mk \
-	        check-part 2>&1 | tee $(D)/logs/check_bad_$$part.log; then \
-	        echo "check: the bad $$part case passed"; exit 1; \
-	    fi; \
-	    echo "check: the bad $$part case was rejected, as it must be"; \
-	done
+	BAD_START_FROM=$(LEVEL_DIR)/4_pdn.odb BAD_START_TO=$(LEVEL_DIR)/bad_start.odb BAD_START_PERCENT=65 \
+	    $(OPENROAD) tests/cases/floorplan_bad_start.tcl 2>&1 | tee $(D)/logs/check_bad_start.log
+	$(call check_rejects,floorplan,floorplan,$(LEVEL_DIR)/bad_start.odb,/dev/null)
+	grep 'FAIL signals route up to TopMetal1' $(D)/logs/check_bad_floorplan.log
+	grep 'FAIL starting utilization .* over the frozen outline' $(D)/logs/check_bad_floorplan.log
+	grep 'FAIL starting utilization .* lists no' $(D)/logs/check_bad_floorplan.log
+	$(call check_rejects,before_scan,floorplan,$(LEVEL_DIR)/2_floorplan.odb,$(CHECK_PENDING))
+	grep 'holds no scan flop' $(D)/logs/check_bad_before_scan.log
+	$(call check_rejects,placed,placed,$(CHECK_START),$(CHECK_PENDING))
+	grep 'FAIL' $(D)/logs/check_bad_placed.log
 
 check-part:
 	$(OPENROAD) flow/check_floorplan.tcl

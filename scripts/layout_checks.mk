@@ -155,10 +155,13 @@ level-clocks-bad:
 	echo "clocks: the bad case failed, as it must"
 
 # Utilization and channels by level
-# Utilization may lie up to one point below the start, the tolerance of the floorplan check.
+# The starting utilization is measured on the netlist that placement reads, and must lie within one point of the
+# specification's figure. The routed databases give the channels and the routed utilization.
 FLOORPLAN_DIR = $(LAYOUT_CHECKS_DIR)/floorplan
 FLOORPLAN_PART_DB ?= $(BUILD_ROOT)/vsr_despreader/final.odb
 FLOORPLAN_TOP_DB ?= $(BUILD_ROOT)/vsr_top/final.odb
+FLOORPLAN_PART_START_DB ?= $(BUILD_ROOT)/vsr_despreader/4_pdn.odb
+FLOORPLAN_TOP_START_DB ?= $(BUILD_ROOT)/vsr_top/4_pdn.odb
 FLOORPLAN_ENV = FLOORPLAN_PARTITION=vsr_despreader FLOORPLAN_BANK=RM_IHPSG13_1P_512x64_c2_bm_bist \
 	FLOORPLAN_START_TOLERANCE=1.0 FLOORPLAN_CHANNEL_LIMIT=40 FLOORPLAN_BANK_CHANNEL=200
 FLOORPLAN_PART_ENV = $(FLOORPLAN_ENV) FLOORPLAN_LEVEL=vsr_despreader FLOORPLAN_START_PCT=53
@@ -167,22 +170,36 @@ FLOORPLAN_TOP_ENV = $(FLOORPLAN_ENV) FLOORPLAN_LEVEL=vsr_top FLOORPLAN_START_PCT
 level-floorplan:
 	mkdir -p $(FLOORPLAN_DIR)
 	set -o pipefail; failed=0; \
-	env $(FLOORPLAN_PART_ENV) FLOORPLAN_DB=$(FLOORPLAN_PART_DB) $(LAYOUT_OPENROAD) scripts/level_floorplan.tcl 2>&1 | \
-	    tee $(FLOORPLAN_DIR)/vsr_despreader.log || failed=1; \
-	env $(FLOORPLAN_TOP_ENV) FLOORPLAN_DB=$(FLOORPLAN_TOP_DB) $(LAYOUT_OPENROAD) scripts/level_floorplan.tcl 2>&1 | \
-	    tee $(FLOORPLAN_DIR)/vsr_top.log || failed=1; \
+	env $(FLOORPLAN_PART_ENV) FLOORPLAN_DB=$(FLOORPLAN_PART_DB) FLOORPLAN_START_DB=$(FLOORPLAN_PART_START_DB) \
+	    $(LAYOUT_OPENROAD) scripts/level_floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/vsr_despreader.log || failed=1; \
+	env $(FLOORPLAN_TOP_ENV) FLOORPLAN_DB=$(FLOORPLAN_TOP_DB) FLOORPLAN_START_DB=$(FLOORPLAN_TOP_START_DB) \
+	    $(LAYOUT_OPENROAD) scripts/level_floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/vsr_top.log || failed=1; \
 	for level in vsr_despreader vsr_top; do \
 	    grep -qx "floorplan: $$level: PASS" $(FLOORPLAN_DIR)/$$level.log || \
 	        { echo "floorplan: $$level has no PASS verdict"; failed=1; }; \
 	done; \
 	exit $$failed
 
-# A partition channel wider than the limit must fail
+# Partition starting netlists moved to 60% and 46%, and a partition channel wider than the limit, must fail
 level-floorplan-bad:
 	mkdir -p $(FLOORPLAN_DIR)
+	set -o pipefail; for percent in 60 46; do \
+	    echo "floorplan: starting netlist moved to $$percent%"; \
+	    BAD_START_FROM=$(FLOORPLAN_PART_START_DB) BAD_START_TO=$(FLOORPLAN_DIR)/bad_start_$$percent.odb \
+	        BAD_START_PERCENT=$$percent $(LAYOUT_OPENROAD) tests/cases/floorplan_bad_start.tcl 2>&1 | \
+	        tee $(FLOORPLAN_DIR)/bad_start_$$percent.write.log; \
+	    if env $(FLOORPLAN_PART_ENV) FLOORPLAN_DB=$(FLOORPLAN_PART_DB) \
+	        FLOORPLAN_START_DB=$(FLOORPLAN_DIR)/bad_start_$$percent.odb $(LAYOUT_OPENROAD) scripts/level_floorplan.tcl \
+	        > $(FLOORPLAN_DIR)/bad_start_$$percent.log 2>&1; then \
+	        echo "floorplan: the start at $$percent% passed"; exit 1; \
+	    fi; \
+	    grep 'MISS starting utilization' $(FLOORPLAN_DIR)/bad_start_$$percent.log; \
+	    echo "floorplan: the start at $$percent% failed, as it must"; \
+	done
 	set -o pipefail; FLOORPLAN_TOP_DB=$(FLOORPLAN_TOP_DB) FLOORPLAN_BAD_DB=$(FLOORPLAN_DIR)/bad_case.odb \
 	    $(LAYOUT_OPENROAD) tests/cases/floorplan_wide_channel.tcl 2>&1 | tee $(FLOORPLAN_DIR)/bad_case_write.log
 	if env $(FLOORPLAN_TOP_ENV) FLOORPLAN_DB=$(FLOORPLAN_DIR)/bad_case.odb \
+	    FLOORPLAN_START_DB=$(FLOORPLAN_TOP_START_DB) \
 	    $(LAYOUT_OPENROAD) scripts/level_floorplan.tcl > $(FLOORPLAN_DIR)/bad_case.log 2>&1; then \
 	    echo "floorplan: the bad case passed"; exit 1; \
 	fi

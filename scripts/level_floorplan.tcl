@@ -9,7 +9,40 @@ proc miss {text} {
     puts "floorplan: $::level: MISS $text"
 }
 
-# Read the database
+# Measure the starting utilization on the netlist that placement reads
+# A netlist that can't be measured is a miss, and the routed database is still read, so that its figures are reported.
+source [file join [file dirname [info script]] .. flow utilization.tcl]
+set start_path $::env(FLOORPLAN_START_DB)
+set measured [catch {
+    if {![file readable $start_path]} {
+        error "$start_path can't be read"
+    }
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $start_path
+    if {[$start_db getChip] eq "NULL" || [[$start_db getChip] getBlock] eq "NULL"} {
+        error "$start_path holds no design"
+    }
+    set start_block [[$start_db getChip] getBlock]
+    if {[$start_block getName] ne $level} {
+        error "$start_path holds [$start_block getName], not $level"
+    }
+    set start [start_utilization $start_block $::env(FLOORPLAN_PARTITION)]
+    odb::dbDatabase_destroy $start_db
+} message]
+if {$measured != 0} {
+    miss "starting utilization not measured: $message"
+} else {
+    report_start_utilization "floorplan: $level: [file tail $start_path]:" $start
+    set start_percent [dict get $start percent]
+    puts [format "floorplan: %s: starting utilization %.1f%%, specification %s%% with a tolerance of %s point" \
+        $level $start_percent $::env(FLOORPLAN_START_PCT) $::env(FLOORPLAN_START_TOLERANCE)]
+    if {abs($start_percent - $::env(FLOORPLAN_START_PCT)) > $::env(FLOORPLAN_START_TOLERANCE)} {
+        miss [format "starting utilization %.1f%%, not the specification's %s%%" $start_percent \
+            $::env(FLOORPLAN_START_PCT)]
+    }
+}
+
+# Read the routed database
 if {![file readable $path]} {
     error "floorplan: $level: $path can't be read"
 }
@@ -87,22 +120,18 @@ puts [format "floorplan: %s: core %.1f x %.1f um, %.0f um2" $level [microns [exp
 puts [format "floorplan: %s: %d standard cells %.0f um2, %d SRAMs %.0f um2, %d partitions %.0f um2, rows %.0f um2" \
     $level $cells $cell_area [llength $srams] $sram_area [llength $partitions] $partition_area $row_area]
 
-# Report the utilization three ways
-# The plan sizes the starting utilization as cells and SRAMs over the core less the partitions, so that figure
-# is judged. It is held as a floor, because repair adds cells after the floorplan.
+# Report the utilization of the routed database three ways
+set source [file tail $path]
 set outside [expr {$core_area - $partition_area}]
-set planned [expr {100.0 * ($cell_area + $sram_area) / $outside}]
+set routed [expr {100.0 * ($cell_area + $sram_area) / $outside}]
 set without_macros [expr {100.0 * $cell_area / ($outside - $sram_area)}]
 set without_halos [expr {100.0 * $cell_area / $row_area}]
-puts [format "floorplan: %s: standard cells over the core less partitions and SRAMs: %.1f%%" $level $without_macros]
-puts [format "floorplan: %s: standard cells over the rows, which leave out SRAMs, partitions and their halos: %.1f%%" \
-    $level $without_halos]
+puts [format "floorplan: %s: %s: standard cells over the core less partitions and SRAMs: %.1f%%" $level $source \
+    $without_macros]
+puts [format "floorplan: %s: %s: standard cells over the rows, which leave out SRAMs, partitions and halos: %.1f%%" \
+    $level $source $without_halos]
 puts [format "floorplan: %s: placement blockages %.0f um2, not subtracted" $level $keepout_area]
-puts [format "floorplan: %s: cells and SRAMs over the core less partitions: %.1f%% (start %s%%)" \
-    $level $planned $::env(FLOORPLAN_START_PCT)]
-if {$planned < $::env(FLOORPLAN_START_PCT) - $::env(FLOORPLAN_START_TOLERANCE)} {
-    miss [format "utilization %.1f%% below the starting %s%%" $planned $::env(FLOORPLAN_START_PCT)]
-}
+puts [format "floorplan: %s: %s: cells and SRAMs over the core less partitions: %.1f%%" $level $source $routed]
 
 # Measure the channels between the partitions, west to east
 proc by_x {first second} {
