@@ -42,9 +42,8 @@ if {$part eq "floorplan"} {
 
     # Hold it to the frozen outline
     # The outlines are frozen, so the starting utilization follows the netlist. It may rise by at most one point over
-    # the figure of the frozen outline: the partition's is measured on rebuild-3's 4_pdn.odb, the top's is computed
-    # from its synthesized netlist with every flop swapped for its scan twin, over its frozen core.
-    set frozen [dict get {vsr_despreader 58.6 vsr_top 46.3} $level]
+    # the figure of the frozen outline, measured on rebuild-3's 4_pdn.odb at each level.
+    set frozen [dict get {vsr_despreader 58.6 vsr_top 46.5} $level]
     puts [format "check: starting utilization %.1f%%, at most %.1f%% (frozen outline %.1f%% and one point)" \
         $utilization [expr {$frozen + 1.0}] $frozen]
     expect {$utilization <= $frozen + 1.0} \
