@@ -104,20 +104,24 @@
       "tests/cases/dispatch_once.hex",
       "tests/cases/drop_stream.hex",
       "tests/cases/drop_race.hex",
-      "tests/cases/core_release.hex"
+      "tests/cases/core_release.hex",
+      "tests/cases/cancel_order.hex",
+      "tests/cases/cancel_free.hex",
+      "tests/cases/ring_restart.hex",
+      "tests/cases/core_generation.hex"
     ],
     "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=realtime",
       "+test=idle",
-      "+test=random_start+reset_core+core_release +minimum=core +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=random_start+reset_smp +minimum=smp +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=random_start+reset_core+core_release+core_generation +minimum=core +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random_start+reset_smp+ring_restart +minimum=smp +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random_start+reset_dec +minimum=dec +verilator+rand+reset+2 +verilator+seed+14",
       "+test=random_start+reset_all +minimum=all +verilator+rand+reset+2 +verilator+seed+17",
       "+test=random_start+errors_table +verilator+rand+reset+2 +verilator+seed+19",
-      "+test=random_start+errors_cancel+cancel_reread +verilator+rand+reset+2 +verilator+seed+20",
-      "+test=random_start+errors_link+drop_stream +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=random_start+errors_cancel+cancel_reread+cancel_order +verilator+rand+reset+2 +verilator+seed+20",
+      "+test=random_start+errors_link+drop_stream+cancel_free +verilator+rand+reset+2 +verilator+seed+21",
       "+test=random_start+cancels+dispatch_once +verilator+rand+reset+2 +verilator+seed+39",
       "+test=aging+drop_race"
     ],

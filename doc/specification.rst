@@ -507,49 +507,79 @@ at most every other cycle, and the read port in at most two cycles of the
 four that a ``DROP`` takes, so a report must run at no less than half its
 quiet speed.
 
-================= ==================================== ====================================
-Test              Case                                 Passes when
-================= ==================================== ====================================
-``dispatch_once`` With ``CONTROL`` at 0, two           entry 0's symbol enters the ring
-                  one-symbol bursts take entries 0     once, and each burst has one
-                  and 1. ``CONTROL`` is set to 1 and   ``FINISH``
-                  a ``DROP`` of entry 1 is sent 0 to
-                  7 cycles after the write is taken.
-``drop_stream``   Entry 0 is dropped and taken again   the ``ACCEPT`` of entry 0 leaves
-                  while entry 1 waits, and 32          within the bound, and no gap
-                  ``DROP`` packets of entry 1 follow   between ``FINISH`` packets during
-                  back to back from 0 to 11 cycles     the stream exceeds twice the
-                  after the ``BURST``. Then 48 bursts  largest gap before it plus two
-                  end while ``desc_out_ready`` is      cycles
-                  low, and 40 ``DROP`` packets of
-                  them follow once eight ``FINISH``
-                  packets have left.
-``drop_race``     A one-symbol burst ends while an     the entry is freed (``TABLE_USED``
-                  ``ERROR`` and a ``RING`` packet      reads 0, and the next burst takes
-                  hold the link, and the link is       entry 0), and at least one
-                  released from 6 cycles before its    ``FINISH`` leaves after its ``DROP``
-                  ``DROP`` is taken to 1 cycle after.  and later after the release than
-                                                       in the first trial
-``cancel_reread`` A despread one-symbol burst has a    the entry is freed after each
-                  zero-gain ``CANCEL`` running and     ``CANCEL_DONE`` (``TABLE_USED``
-                  its ``DROP`` taken. A stream of 32   reads 0), the stale ``DROP``
-                  stale ``DROP`` packets covers the    packets are counted, and the port
-                  cancel's end behind a held link,     rules give at least one trial in
-                  which is released at 8 points one    which the update's entry read
-                  cycle apart.                         arrives in a cycle that the
-                                                       ingress claims
-``core_release``  ``rst_core_n`` alone, released at    ``RESTART`` names a word whose
-                  40 points 13 ns apart across one     samples were all taken after the
-                  sample word, at the real-time        release, at most three words
-                  sample period                        later, and ``CHIP_TIME`` agrees
-``random_start``  Every register and memory starts     only ``RESTART`` leaves, and the
-                  random, with every reset low from    registers read their reset values
-                  time 0 (eight seeds),
-                  and 400 sample words arrive with
-                  no command. With ``+minimum``, one
-                  reset or all three rise at exactly
-                  200 ns and the others at 400 ns.
-================= ==================================== ====================================
+=================== ==================================== ====================================
+Test                Case                                 Passes when
+=================== ==================================== ====================================
+``dispatch_once``   With ``CONTROL`` at 0, two           entry 0's symbol enters the ring
+                    one-symbol bursts take entries 0     once, and each burst has one
+                    and 1. ``CONTROL`` is set to 1 and   ``FINISH``
+                    a ``DROP`` of entry 1 is sent 0 to
+                    7 cycles after the write is taken.
+``drop_stream``     Entry 0 is dropped and taken again   the ``ACCEPT`` of entry 0 leaves
+                    while entry 1 waits, and 32          within the bound, and no gap
+                    ``DROP`` packets of entry 1 follow   between ``FINISH`` packets during
+                    back to back from 0 to 11 cycles     the stream exceeds twice the
+                    after the ``BURST``. Then 48 bursts  largest gap before it plus two
+                    end while ``desc_out_ready`` is      cycles
+                    low, and 40 ``DROP`` packets of
+                    them follow once eight ``FINISH``
+                    packets have left.
+``drop_race``       A one-symbol burst ends while an     the entry is freed (``TABLE_USED``
+                    ``ERROR`` and a ``RING`` packet      reads 0, and the next burst takes
+                    hold the link, and the link is       entry 0), and at least one
+                    released from 6 cycles before its    ``FINISH`` leaves after its ``DROP``
+                    ``DROP`` is taken to 1 cycle after.  and later after the release than
+                                                         in the first trial
+``cancel_reread``   A despread one-symbol burst has a    the entry is freed after each
+                    zero-gain ``CANCEL`` running and     ``CANCEL_DONE`` (``TABLE_USED``
+                    its ``DROP`` taken. A stream of 32   reads 0), the stale ``DROP``
+                    stale ``DROP`` packets covers the    packets are counted, and the port
+                    cancel's end behind a held link,     rules give at least one trial in
+                    which is released at 8 points one    which the update's entry read
+                    cycle apart.                         arrives in a cycle that the
+                                                         ingress claims
+``core_release``    ``rst_core_n`` alone, released at    ``RESTART`` names a word whose
+                    40 points 13 ns apart across one     samples were all taken after the
+                    sample word, at the real-time        release, at most three words
+                    sample period                        later, and ``CHIP_TIME`` agrees
+``random_start``    Every register and memory starts     only ``RESTART`` leaves, and the
+                    random, with every reset low from    registers read their reset values
+                    time 0 (eight seeds),
+                    and 400 sample words arrive with
+                    no command. With ``+minimum``, one
+                    reset or all three rise at exactly
+                    200 ns and the others at 400 ns.
+``cancel_order``    Ten factor-16 bursts of 30 to 44     each partition's ``CANCEL_DONE``
+                    symbols are despread in one          packets leave in the order of their
+                    partition. Eight zero-gain           ``CANCEL`` packets, and no cancel
+                    whole-burst ``CANCEL`` packets are   waits more than eight times the
+                    kept outstanding on it, a new one    longest service of the run
+                    sent as each ``CANCEL_DONE``
+                    arrives, 24 in all.
+``cancel_free``     A four-symbol burst is cancelled in  the ``BURST`` takes another index
+                    two segments. The first              while the last segment waits, the
+                    ``CANCEL_DONE`` waits behind two     last ``CANCEL_DONE`` names the old
+                    ``ERROR`` packets on a held link,    index and generation, and the entry
+                    and the last segment's ``CANCEL`` is is freed after it
+                    taken 0 to 6 cycles after the
+                    link's release, a ``BURST`` 16
+                    cycles after it.
+``ring_restart``    ``rst_smp_n`` at 16 steps 10 ns      each ``RESTART`` pointer lies
+                    apart before the ``RING`` packet     between the last ``RING`` pointer
+                    that reports a three-symbol burst's  and the ring's free entries, the
+                    last entry, then with 48 bursts      entries before it belong to the
+                    despreading in four partitions       ended bursts and those after it to
+                    while ``desc_out_ready`` is low.     new ones, and some step and every
+                                                         ring of the held link have entries
+                                                         that only the ``RESTART`` reports
+``core_generation`` A burst takes index 0,               the new burst takes index 0 with one
+                    ``rst_core_n`` is held low for       more generation than the old, the
+                    250 ns (200 ns in three more         ``DROP`` is counted as a stale
+                    trials), and while                   reference, and the new burst ends
+                    ``desc_out_ready`` is low a new      with ``FINISH`` status 0
+                    ``BURST`` and a ``DROP`` with the
+                    old generation are sent.
+=================== ==================================== ====================================
 
 ``drop_race`` releases the link before the ``DROP`` is taken as well as
 after it, unlike the ``aging`` run, so the ``FINISH`` is staged in the
@@ -557,6 +587,22 @@ first cycles of the ``DROP``, and it catches a lost hold comparison in
 the egress.
 ``core_release`` catches a sample writer that keeps a word whose first
 sample was taken in a core reset.
+``cancel_order``'s bound holds for every order that serves a partition's
+cancels oldest first. A cancel then waits behind at most seven older ones,
+so at most eight ``CANCEL_DONE`` packets of its partition leave from its
+``CANCEL`` to its own, and each interval between them is one cancel's
+service. In ``cancel_free`` a ``CANCEL`` taken before the first
+``CANCEL_DONE`` is staged holds it back until the ``CANCEL``'s check
+ends, so the steps start at the link's release.
+
+Every run also checks three rules wherever its traffic reaches them. On
+each ``CANCEL_DONE``, no cancel of the same partition whose ``CANCEL`` was
+taken earlier may still be open, and a cancel with status 0 must end
+before the writer has passed its first word. Across every reset, power-up
+aside, each entry's next use must take one more generation than its last.
+After a restart of the time base alone, the ring entries up to the
+``RESTART``'s pointers are read as entries of the bursts that the restart
+ended.
 
 The aimed cycles of these tests are held at the ports, since the bench
 does not look inside the design. ``drop_race`` measures, in its first
@@ -573,27 +619,27 @@ so its window is not asserted.
 
 Sign-off allows twelve runs, so these tests share runs of the design's
 bench with the tests of the units that they exercise. A run of several
-tests (``+test=random_start+reset_core+core_release``) takes them in
-order. Each test after the first starts with all three resets asserted
-and with its own vectors, so only the first test of a run sees the
-simulator's initial values.
+tests (``+test=random_start+reset_core+core_release+core_generation``)
+takes them in order. Each test after the first starts with all three
+resets asserted and with its own vectors, so only the first test of a run
+sees the simulator's initial values.
 
-============================================ =========================
-Run (``+test=``)                             Random start
-============================================ =========================
-``workload``                                 no
-``realtime``                                 no
-``idle``                                     no
-``random_start+reset_core+core_release``     seed 5, ``+minimum=core``
-``random_start+reset_smp``                   seed 9, ``+minimum=smp``
-``random_start+reset_dec``                   seed 14, ``+minimum=dec``
-``random_start+reset_all``                   seed 17, ``+minimum=all``
-``random_start+errors_table``                seed 19
-``random_start+errors_cancel+cancel_reread`` seed 20
-``random_start+errors_link+drop_stream``     seed 21
-``random_start+cancels+dispatch_once``       seed 39
-``aging+drop_race``                          no
-============================================ =========================
+========================================================= =========================
+Run (``+test=``)                                          Random start
+========================================================= =========================
+``workload``                                              no
+``realtime``                                              no
+``idle``                                                  no
+``random_start+reset_core+core_release+core_generation``  seed 5, ``+minimum=core``
+``random_start+reset_smp+ring_restart``                   seed 9, ``+minimum=smp``
+``random_start+reset_dec``                                seed 14, ``+minimum=dec``
+``random_start+reset_all``                                seed 17, ``+minimum=all``
+``random_start+errors_table``                             seed 19
+``random_start+errors_cancel+cancel_reread+cancel_order`` seed 20
+``random_start+errors_link+drop_stream+cancel_free``      seed 21
+``random_start+cancels+dispatch_once``                    seed 39
+``aging+drop_race``                                       no
+========================================================= =========================
 
 A random start (``+verilator+rand+reset+2 +verilator+seed+N``) fills every
 register, memory and testbench variable with values drawn from the seed,

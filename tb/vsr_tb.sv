@@ -217,6 +217,7 @@ module vsr_tb;
     int smp_wait = 0;
     int smp_dropped = 0;
     realtime smp_release_time = -1.0;
+    realtime smp_released_at = 0.0;
 
     // A sample offered in the half cycle before a planned release of rst_smp_n is taken in after it, as chip 0. No
     // sample is dropped in the four cycles before the release, so that the first one after it keeps its spacing.
@@ -411,10 +412,12 @@ module vsr_tb;
     longint b_finish_cycle [MAX_BURSTS];
     int epoch = 0;
 
-    // Table view
+    // Table view. A BURST taken whose ACCEPT has not arrived when a reset ends it may have used the generation of
+    // a free entry.
     int table_inst [256];
     int table_gen_next [256];
     realtime table_free_time [256];
+    bit allocation_unknown = 1'b0;
 
     // Cancel instances
     int cancel_count = 0;
@@ -425,6 +428,7 @@ module vsr_tb;
     bit k_open [MAX_CANCELS];
     realtime k_done_time [MAX_CANCELS];
     longint k_done_cycle [MAX_CANCELS];
+    longint k_taken_cycle [MAX_CANCELS];
     bit k_abandoned [MAX_CANCELS];
 
     // Error counts
@@ -448,6 +452,7 @@ module vsr_tb;
     int restart_count = 0;
     int restart_chip_seen = 0;
     int restart_epoch = 0;
+    int restart_unreported [4];
 
     // Packet counters
     int accept_count = 0;
@@ -491,11 +496,7 @@ module vsr_tb;
     realtime measure_time [64];
 
     function automatic void reset_views();
-        for (int i = 0; i < 256; i++) begin
-            table_inst[i] = -1;
-            table_gen_next[i] = -1;
-            table_free_time[i] = 0.0;
-        end
+        clear_table();
         for (int p = 0; p < 4; p++) begin
             ring_wr[p] = 0;
             ring_rd[p] = 0;
@@ -614,7 +615,9 @@ module vsr_tb;
     endfunction
 
     function automatic void on_inbound_sent(int tag);
-        if (tag >= 0) begin
+        if (tag <= -2) begin
+            k_taken_cycle[-2 - tag] = core_cycle;
+        end else if (tag >= 0) begin
             b_sent_time[tag] = $realtime;
             if (b_state[tag] == B_SENT) begin
                 burst_sent_order.push_back(tag);
@@ -666,8 +669,14 @@ module vsr_tb;
         k_status[k] = -1;
         k_open[k] = 1'b1;
         k_abandoned[k] = 1'b0;
+        k_taken_cycle[k] = -1;
         b_cancels[b]++;
         return k;
+    endfunction
+
+    // Queue a cancel's packet, tagged so that the edge that takes it is recorded
+    function automatic void send_cancel(int k, logic [63:0] packet);
+        send_packet(packet, -2 - k);
     endfunction
 
     // Send a recorded cancel after writing its re-encoded entries
@@ -685,9 +694,9 @@ module vsr_tb;
         if (cancel_field(c, C_LAST) != 0) begin
             b_last[b] = 1'b1;
         end
-        send_packet(cancel_packet(b_index[b], b_gen[b], cancel_field(c, C_LAST) != 0, cancel_field(c, C_FIRST),
-                                  cancel_field(c, C_COUNT), entry, sign_extend10(cancel_field(c, C_GAIN_I)),
-                                  sign_extend10(cancel_field(c, C_GAIN_Q))), -1);
+        send_cancel(k, cancel_packet(b_index[b], b_gen[b], cancel_field(c, C_LAST) != 0, cancel_field(c, C_FIRST),
+                                     cancel_field(c, C_COUNT), entry, sign_extend10(cancel_field(c, C_GAIN_I)),
+                                     sign_extend10(cancel_field(c, C_GAIN_Q))));
     endtask
 
     function automatic int sign_extend10(int value);
@@ -835,7 +844,7 @@ module vsr_tb;
         int chip = int'(packet[15:0]);
         restart_count++;
         restart_chip_seen = chip;
-        if (packet[57:16] != 0) begin
+        if (packet[57:52] != 0) begin
             fail($sformatf("RESTART has unused bits set: %h", packet));
         end
         if (!restart_pending) begin
@@ -849,6 +858,35 @@ module vsr_tb;
         end
         if (!chip_in_range(chip, restart_chip_low, restart_chip_high)) begin
             fail($sformatf("RESTART chip %0d outside %0d to %0d", chip, restart_chip_low, restart_chip_high));
+        end
+        restart_rings(packet, cause);
+    endfunction
+
+    // Take each ring's write pointer from a RESTART. After rst_core_n the rings restart empty and the pointers are
+    // 0. After a restart of the time base alone the entries from the last RING pointer up to the RESTART's belong
+    // to the bursts that the restart ended, no RING packet reports them, and the entries of new bursts follow them.
+    function automatic void restart_rings(logic [63:0] packet, int cause);
+        for (int p = 0; p < 4; p++) begin
+            int pointer = int'(packet[16 + 9 * p +: 9]);
+            int reported = int'((ring_wr[p] - ring_base[p]) % 512);
+            longint step = longint'((pointer - reported + 512) % 512);
+            restart_unreported[p] = 0;
+            if ((cause & 1) != 0) begin
+                if (pointer != 0) begin
+                    fail($sformatf("RESTART cause %0d gives ring %0d pointer %0d, expected 0 after rst_core_n", cause,
+                                   p, pointer));
+                end
+                continue;
+            end
+            if (ring_wr[p] + step - ring_rel[p] > RING_ENTRIES) begin
+                fail($sformatf("RESTART gives ring %0d pointer %0d, outside the entries from its last RING pointer %0d to its released pointer %0d plus %0d",
+                               p, pointer, reported, int'((ring_rel[p] - ring_base[p]) % 512), RING_ENTRIES));
+                step = 0;
+            end
+            ring_wr[p] += step;
+            ring_boundary[p] = ring_wr[p];
+            ring_boundary_epoch[p] = epoch;
+            restart_unreported[p] = int'(step);
         end
     endfunction
 
@@ -992,7 +1030,38 @@ module vsr_tb;
         end
         b_cancels[k_inst[found]]--;
         try_free(k_inst[found]);
+        check_cancel_order(found);
+        check_cancel_age(found, status);
         cancel_done_hook(found);
+    endfunction
+
+    // The cancels of one partition complete in the order in which their CANCEL packets were taken
+    int order_faults = 0;
+
+    function automatic void check_cancel_order(int k);
+        int partition = b_part[k_inst[k]];
+        if (k_taken_cycle[k] < 0 || partition < 0) begin
+            return;
+        end
+        for (int j = 0; j < cancel_count; j++) begin
+            if (k_open[j] && k_taken_cycle[j] >= 0 && k_taken_cycle[j] < k_taken_cycle[k] &&
+                b_part[k_inst[j]] == partition) begin
+                order_faults++;
+                fail($sformatf("CANCEL_DONE of index %0d first %0d (CANCEL taken at edge %0d) while the cancel of index %0d first %0d in partition %0d, taken at edge %0d, is still open",
+                               b_index[k_inst[k]], k_first[k], k_taken_cycle[k], b_index[k_inst[j]], k_first[j],
+                               partition, k_taken_cycle[j]));
+                return;
+            end
+        end
+    endfunction
+
+    // A cancel that ends with status 0 was swept before the writer reached its first word
+    function automatic void check_cancel_age(int k, int status);
+        int word = cancel_word_low(k_inst[k], k_first[k], 0);
+        if (status == 0 && words_sent() > word + WINDOW_WORDS + 8) begin
+            fail($sformatf("cancel of index %0d first %0d ended with status 0 after its first word %0d was overwritten (%0d words sent)",
+                           b_index[k_inst[k]], k_first[k], word, words_sent()));
+        end
     endfunction
 
     function automatic void on_expired(logic [63:0] packet);
@@ -1129,16 +1198,23 @@ module vsr_tb;
         end
     end
 
+    // Before a ring's restart boundary an entry belongs to the latest epoch that the restart ended
     function automatic int attribute(int partition, int index, longint position);
         bit after = position >= ring_boundary[partition];
+        int found = -1;
         for (int b = 0; b < inst_total; b++) begin
             if (b_index[b] == index && b_state[b] == B_ACCEPTED && !b_closed[b] &&
                 (b_part[b] < 0 || b_part[b] == partition) &&
                 ((b_epoch[b] >= ring_boundary_epoch[partition]) == after)) begin
-                return b;
+                if (after) begin
+                    return b;
+                end
+                if (found < 0 || b_epoch[b] > b_epoch[found]) begin
+                    found = b;
+                end
             end
         end
-        return -1;
+        return found;
     endfunction
 
     // Hold an entry back until its ACCEPT arrives, keeping the ring order
@@ -1239,6 +1315,9 @@ module vsr_tb;
 
     // Abandon what a reset ends
     function automatic void abandon_all(bit lenient);
+        if (burst_sent_order.size() > 0) begin
+            allocation_unknown = 1'b1;
+        end
         for (int b = 0; b < inst_total; b++) begin
             if (b_state[b] == B_ACCEPTED && !b_abandoned[b] && (b_in_use[b] || !b_closed[b])) begin
                 b_abandoned[b] = 1'b1;
@@ -1263,17 +1342,19 @@ module vsr_tb;
         end
     endfunction
 
-    function automatic void clear_table(bit keep_generations);
+    // Empty the table view. Every reset keeps each entry's generation, so its next use takes one more than its last.
+    function automatic void clear_table();
         for (int i = 0; i < 256; i++) begin
             int b = table_inst[i];
-            if (keep_generations && b >= 0) begin
+            if (b >= 0) begin
                 table_gen_next[i] = (b_gen[b] + 1) % 16;
-            end else begin
+            end else if (allocation_unknown) begin
                 table_gen_next[i] = -1;
             end
             table_inst[i] = -1;
             table_free_time[i] = $realtime;
         end
+        allocation_unknown = 1'b0;
     endfunction
 
     function automatic void clear_rings();
@@ -1380,6 +1461,7 @@ module vsr_tb;
         @(posedge clk_smp);
         #(offset);
         rst_smp_n = 1'b1;
+        smp_released_at = $realtime;
         smp_wait = 0;
     endtask
 
@@ -1390,6 +1472,7 @@ module vsr_tb;
         smp_release_time = $realtime + length;
         #(length);
         rst_smp_n = 1'b1;
+        smp_released_at = $realtime;
         smp_release_time = -1.0;
         if (clk_smp) begin
             smp_wait = 0;
@@ -1437,7 +1520,7 @@ module vsr_tb;
         end
         dec_hold = 1'b1;
         abandon_all(1'b0);
-        clear_table(1'b0);
+        clear_table();
         epoch++;
         in_queue.delete();
         in_tag.delete();
@@ -1566,6 +1649,9 @@ module vsr_tb;
         smp_release_time = -1.0;
         in_queue.delete();
         in_tag.delete();
+        if (burst_sent_order.size() > 0) begin
+            allocation_unknown = 1'b1;
+        end
         burst_sent_order.delete();
         clear_rings();
         for (int p = 0; p < 4; p++) begin
@@ -1588,6 +1674,7 @@ module vsr_tb;
         lag_words = 0;
         out_packets = 0;
         restart_count = 0;
+        order_faults = 0;
         accept_count = 0;
         finish_count = 0;
         expired_count = 0;
@@ -1672,6 +1759,10 @@ module vsr_tb;
             "drop_race": run_drop_race();
             "core_release": run_core_release();
             "cancel_reread": run_cancel_reread();
+            "cancel_order": run_cancel_order();
+            "cancel_free": run_cancel_free();
+            "ring_restart": run_ring_restart();
+            "core_generation": run_core_generation();
             default: abort_run($sformatf("unknown test '%s' in %s", name, run_name));
         endcase
     endtask
@@ -1713,6 +1804,12 @@ module vsr_tb;
         end
         for (int k = 0; k < MAX_CANCELS; k++) begin
             lag_word_high[k] = 0;
+        end
+
+        // The first generation of an entry after power-up is whatever the table SRAM holds
+        for (int i = 0; i < 256; i++) begin
+            table_inst[i] = -1;
+            table_gen_next[i] = -1;
         end
 
         split_tests(run_name, tests);

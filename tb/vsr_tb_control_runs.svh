@@ -348,7 +348,7 @@
 
             assert_core();
             abandon_all(1'b0);
-            clear_table(1'b0);
+            clear_table();
             epoch++;
             #(RESET_MIN);
 
@@ -480,7 +480,7 @@
             write_encoded(b_part[b], REREAD_ENTRY, 16'h0000);
             wait_writes();
             k = new_cancel(b, 0, 0);
-            send_packet(cancel_packet(b_index[b], b_gen[b], 1'b0, 0, 1, REREAD_ENTRY, 0, 0), -1);
+            send_cancel(k, cancel_packet(b_index[b], b_gen[b], 1'b0, 0, 1, REREAD_ENTRY, 0, 0));
             send_drop(b);
             wait_sent();
             if (!k_open[k]) begin
@@ -519,4 +519,328 @@
             fail("no trial made the CANCEL_DONE update read its entry again");
         end
         check_errors("cancel_reread");
+    endtask
+
+    // Cancels kept outstanding in one partition, and the CANCEL_DONE of a first segment met by the last segment
+    localparam int ORDER_OUTSTANDING = 8;
+    localparam int ORDER_CANCELS = 24;
+    localparam int FREE_OFFSETS = 7;
+    localparam int FREE_FOLLOW = 16;
+
+    // Write the re-encoded entries of a cancel record in a partition
+    task automatic write_cancel_entries(int c, int partition);
+        for (int e = 0; e < cancel_field(c, C_ENCODED_COUNT); e++) begin
+            write_encoded(partition, (cancel_field(c, C_ENTRY) + e) % 256,
+                          16'(vector[encoded_base + cancel_field(c, C_ENCODED) + e]));
+        end
+    endtask
+
+    // Eight whole-burst cancels outstanding in one partition, a new one sent as each CANCEL_DONE arrives, never two
+    // for one burst. Cancels of a partition are served in the order they were accepted, so a cancel waits behind at
+    // most seven older ones and completes within eight of the partition's cancel services.
+    task automatic run_cancel_order();
+        int bursts [$];
+        int pool [$];
+        longint last_sent [$];
+        int done_order [$];
+        int partition;
+        int first_cancel;
+        int sent = 0;
+        longint limit;
+        longint longest_service = 0;
+        longint longest_wait = 0;
+        int over_bound = 0;
+
+        check_record_count(10, 10);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+
+        // Despread every burst as its samples arrive. Together they fill one partition's correlators.
+        wait_words(4);
+        for (int d = 0; d < burst_total; d++) begin
+            bursts.push_back(send_burst(d, 1'b1));
+        end
+        foreach (bursts[k]) begin
+            wait_done(bursts[k], 40000);
+        end
+        partition = b_part[bursts[0]];
+        foreach (bursts[k]) begin
+            if (b_part[bursts[k]] == partition) begin
+                pool.push_back(bursts[k]);
+                last_sent.push_back(-1);
+                write_cancel_entries(b_def[bursts[k]], partition);
+            end
+        end
+        if (pool.size() <= ORDER_OUTSTANDING) begin
+            abort_run($sformatf("only %0d of %0d bursts were despread in partition %0d", pool.size(), bursts.size(),
+                                partition));
+        end
+        wait_writes();
+        wait_quiet(50);
+        progress($sformatf("%0d bursts despread in partition %0d, keeping %0d cancels outstanding", pool.size(),
+                           partition, ORDER_OUTSTANDING));
+
+        // Send a whole-burst cancel of the burst cancelled least recently whenever fewer than eight are open
+        first_cancel = cancel_count;
+        limit = core_cycle + 100000;
+        while (sent < ORDER_CANCELS) begin
+            int outstanding = 0;
+            for (int k = first_cancel; k < cancel_count; k++) begin
+                outstanding += int'(k_open[k]);
+            end
+            while (outstanding < ORDER_OUTSTANDING && sent < ORDER_CANCELS) begin
+                int pick = -1;
+                foreach (pool[i]) begin
+                    if (b_cancels[pool[i]] == 0 && (pick < 0 || last_sent[i] < last_sent[pick])) begin
+                        pick = i;
+                    end
+                end
+                last_sent[pick] = core_cycle;
+                send_cancel_record(b_def[pool[pick]], pool[pick], 0, 1'b0);
+                outstanding++;
+                sent++;
+            end
+            if (core_cycle > limit) begin
+                abort_run($sformatf("%0d of %0d cancels sent after 100,000 cycles", sent, ORDER_CANCELS));
+            end
+            @(negedge clk_core);
+        end
+        for (int k = first_cancel; k < cancel_count; k++) begin
+            wait_cancel(k, 60000);
+        end
+
+        // List the cancels in the order of their CANCEL_DONE packets
+        for (int n = first_cancel; n < cancel_count; n++) begin
+            int next = -1;
+            for (int k = first_cancel; k < cancel_count; k++) begin
+                bit listed = 1'b0;
+                foreach (done_order[i]) begin
+                    if (done_order[i] == k) begin
+                        listed = 1'b1;
+                    end
+                end
+                if (!listed && !k_abandoned[k] && (next < 0 || k_done_cycle[k] < k_done_cycle[next])) begin
+                    next = k;
+                end
+            end
+            if (next >= 0) begin
+                done_order.push_back(next);
+            end
+        end
+
+        // A cancel's service runs from its CANCEL, or from the CANCEL_DONE before it when that came later, to its
+        // own CANCEL_DONE. A cancel that waits behind at most seven older ones waits at most eight such services.
+        foreach (done_order[i]) begin
+            int k = done_order[i];
+            longint start = k_taken_cycle[k];
+            if (i > 0 && k_done_cycle[done_order[i - 1]] > start) begin
+                start = k_done_cycle[done_order[i - 1]];
+            end
+            if (k_done_cycle[k] - start > longest_service) begin
+                longest_service = k_done_cycle[k] - start;
+            end
+            if (k_done_cycle[k] - k_taken_cycle[k] > longest_wait) begin
+                longest_wait = k_done_cycle[k] - k_taken_cycle[k];
+            end
+        end
+        foreach (done_order[i]) begin
+            int k = done_order[i];
+            longint waited = k_done_cycle[k] - k_taken_cycle[k];
+            if (waited > ORDER_OUTSTANDING * longest_service) begin
+                over_bound++;
+                fail($sformatf("cancel of index %0d taken at edge %0d waited %0d cycles for its CANCEL_DONE, more than %0d times the longest service of %0d cycles",
+                               b_index[k_inst[k]], k_taken_cycle[k], waited, ORDER_OUTSTANDING, longest_service));
+            end
+        end
+        progress($sformatf("%0d cancels: longest service %0d cycles, longest wait %0d cycles (bound %0d), %0d out of order, %0d over the bound",
+                           done_order.size(), longest_service, longest_wait, ORDER_OUTSTANDING * longest_service,
+                           order_faults, over_bound));
+
+        // Free the entries
+        foreach (bursts[k]) begin
+            send_drop(bursts[k]);
+        end
+        foreach (bursts[k]) begin
+            wait_until_free(bursts[k], 4000);
+        end
+        check_errors("cancel_order");
+        check_table_used("end");
+    endtask
+
+    // The last segment's CANCEL is taken a few cycles before or after the first segment's CANCEL_DONE leaves, and a
+    // BURST follows while the last segment waits. The entry stays in use until the last segment's CANCEL_DONE, so
+    // the BURST takes another index. The first CANCEL_DONE waits behind two ERROR packets on a held link, so the
+    // link's release sets the cycle in which it leaves. A CANCEL taken before the CANCEL_DONE is staged holds it
+    // back until the CANCEL's check ends, so the steps start at the release.
+    task automatic run_cancel_free();
+        int service = 0;
+        bit before_done = 1'b0;
+        bit after_done = 1'b0;
+
+        check_record_count(2 * (FREE_OFFSETS + 1), 2 * (FREE_OFFSETS + 1));
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+        still_window();
+        for (int trial = 0; trial <= FREE_OFFSETS; trial++) begin
+            int target;
+            int follower;
+            int first;
+            int last;
+            int push = trial - 1;
+            int achieved;
+            longint released;
+
+            // A despread burst with both segments' entries written
+            target = send_burst(2 * trial, 1'b1);
+            wait_done(target, 20000);
+            write_cancel_entries(2 * trial, b_part[target]);
+            write_cancel_entries(2 * trial + 1, b_part[target]);
+            wait_writes();
+            wait_quiet(40);
+            for (int p = 0; p < 4; p++) begin
+                dec_release_enable[p] = 1'b0;
+            end
+
+            // Time the first segment on a quiet link, then hold its CANCEL_DONE behind two ERROR packets
+            if (trial > 0) begin
+                out_ready_mode = 1;
+                send_bad_burst({2'd3, 62'd0}, ERR_BAD);
+                wait_inbound_empty();
+                wait_core(20);
+                send_bad_burst({2'd3, 62'd0}, ERR_BAD);
+                wait_inbound_empty();
+            end
+            send_cancel_record(2 * trial, target, 0, 1'b0);
+            first = cancel_count - 1;
+            if (trial == 0) begin
+                wait_cancel(first, 4000);
+                service = int'(k_done_cycle[first] - k_taken_cycle[first]);
+                progress($sformatf("first segment alone: CANCEL_DONE %0d edges after its CANCEL", service));
+                push = 0;
+            end else begin
+                wait_core(service + 80);
+                if (!k_open[first]) begin
+                    abort_run("the first segment's CANCEL_DONE left on a held link");
+                end
+            end
+
+            // Release the link at step 0 and queue the last segment's CANCEL at step push
+            released = -1;
+            for (int step = 0; step <= 6; step++) begin
+                if (step == push) begin
+                    send_cancel_record(2 * trial + 1, target, 0, 1'b0);
+                    last = cancel_count - 1;
+                end
+                if (step == 0 && trial > 0) begin
+                    out_ready_mode = 0;
+                    released = core_cycle;
+                end
+                @(negedge clk_core);
+            end
+
+            // A BURST while the last segment waits
+            while (k_taken_cycle[last] < 0) begin
+                @(negedge clk_core);
+            end
+            wait_core(FREE_FOLLOW);
+            follower = send_burst(2 * trial + 1, 1'b1);
+            wait_accepted(follower);
+            if (b_index[follower] == b_index[target]) begin
+                fail($sformatf("last segment taken %0d edges from the first CANCEL_DONE: the BURST behind it took index %0d generation %0d while the last segment of generation %0d was queued",
+                               int'(k_taken_cycle[last] - k_done_cycle[first]), b_index[follower], b_gen[follower],
+                               b_gen[target]));
+            end
+            wait_cancel(first, 4000);
+            wait_cancel(last, 4000);
+            if (b_in_use[target]) begin
+                fail($sformatf("index %0d still in use after its last segment's CANCEL_DONE", b_index[target]));
+            end
+            if (trial > 0 && k_done_cycle[first] > released + 8) begin
+                fail($sformatf("the first segment's CANCEL_DONE left %0d edges after the link was released",
+                               k_done_cycle[first] - released));
+            end
+            achieved = int'(k_taken_cycle[last] - k_done_cycle[first]);
+            if (trial > 0 && achieved >= -3 && achieved < 0) begin
+                before_done = 1'b1;
+            end
+            if (trial > 0 && achieved > 0) begin
+                after_done = 1'b1;
+            end
+            progress($sformatf("last segment of index %0d generation %0d taken %0d edges from the first CANCEL_DONE, the BURST behind it at index %0d",
+                               b_index[target], b_gen[target], achieved, b_index[follower]));
+
+            // Free the follower and release the ring
+            wait_done(follower, 20000);
+            send_drop(follower);
+            wait_until_free(follower, 4000);
+            for (int p = 0; p < 4; p++) begin
+                dec_release_enable[p] = 1'b1;
+            end
+        end
+        if (!before_done || !after_done) begin
+            fail($sformatf("no last segment was taken %s the first CANCEL_DONE", before_done ? "after" :
+                           "in the three edges before"));
+        end
+        check_errors("cancel_free");
+        check_table_used("end");
+    endtask
+
+    // A BURST at index 0, rst_core_n, then a new BURST and a DROP naming the old generation while desc_out_ready is
+    // low. The entry's next use takes one more than its last generation, so the DROP is a stale reference and the
+    // new burst is despread.
+    localparam int GENERATION_TRIALS = 4;
+
+    task automatic run_core_generation();
+        check_record_count(2 * GENERATION_TRIALS, 0);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+        for (int trial = 0; trial < GENERATION_TRIALS; trial++) begin
+            int base = 40 + 100 * trial;
+            int old;
+            int fresh;
+            int first_word;
+            realtime hold = (trial == 0) ? 250.0 : RESET_MIN;
+
+            wait_words(base);
+            old = send_burst(2 * trial, 1'b1);
+            wait_accepted(old);
+            wait_words(base + 40);
+
+            // Hold the link, so that the far end has not seen the RESTART when it sends the DROP
+            out_ready_mode = 1;
+            wait_core(2);
+            assert_core();
+            dec_hold = 1'b1;
+            abandon_all(1'b0);
+            clear_table();
+            epoch++;
+            in_queue.delete();
+            in_tag.delete();
+            #(hold);
+            first_word = (smp_taken + 3) / 4;
+            expect_restart(1, 2 * first_word, 2 * first_word + 2, 0);
+            clear_rings();
+            dec_hold = 1'b0;
+            release_core_checked();
+            wait_words(words_sent() + 4);
+            fresh = send_burst(2 * trial + 1, 1'b1);
+            expected_errors[ERR_STALE]++;
+            send_packet(drop_packet(b_index[old], b_gen[old]), -1);
+            wait_inbound_empty();
+            wait_core(20);
+            out_ready_mode = 0;
+            wait_restart(3000);
+            wait_accepted(fresh);
+            if (b_index[fresh] != b_index[old] || b_gen[fresh] != (b_gen[old] + 1) % 16) begin
+                fail($sformatf("after rst_core_n the BURST took index %0d generation %0d, expected index %0d generation %0d",
+                               b_index[fresh], b_gen[fresh], b_index[old], (b_gen[old] + 1) % 16));
+            end
+            wait_done(fresh, 20000);
+            progress($sformatf("rst_core_n for %0.0f ns: index %0d generation %0d, then generation %0d, FINISH status %0d",
+                               hold, b_index[old], b_gen[old], b_gen[fresh], b_status[fresh]));
+            send_drop(fresh);
+            wait_until_free(fresh, 4000);
+        end
+        check_errors("core_generation");
+        check_table_used("end");
     endtask

@@ -407,7 +407,7 @@
             send_after_restart(STEP_FIRST + 2 * k, held);
             wait_done(held, 20000);
             checked = new_cancel(held, 0, 1);
-            send_packet(cancel_packet(b_index[held], b_gen[held], 1'b0, 0, 1, STEP_ENTRY + 1, 0, 0), -1);
+            send_cancel(checked, cancel_packet(b_index[held], b_gen[held], 1'b0, 0, 1, STEP_ENTRY + 1, 0, 0));
             wait_cancel(checked, 3000);
 
             // Random settings and a held link or ring
@@ -420,7 +420,7 @@
 
             moving = send_burst(STEP_FIRST + 2 * k + 1, 1'b1);
             met = new_cancel(held, 0, 0);
-            send_packet(cancel_packet(b_index[held], b_gen[held], 1'b0, 0, 1, STEP_ENTRY, 0, 0), -1);
+            send_cancel(met, cancel_packet(b_index[held], b_gen[held], 1'b0, 0, 1, STEP_ENTRY, 0, 0));
             wait_inbound_empty();
             wait_core(offset);
             progress($sformatf("rst_core_n asserted %0d cycles after a CANCEL, %0s", offset,
@@ -438,7 +438,7 @@
         send_after_restart(STEP_FIRST + 2 * CORE_RESET_STEPS, last);
         wait_done(last, 20000);
         checked = new_cancel(last, 0, 0);
-        send_packet(cancel_packet(b_index[last], b_gen[last], 1'b0, 0, 1, STEP_ENTRY, 0, 0), -1);
+        send_cancel(checked, cancel_packet(b_index[last], b_gen[last], 1'b0, 0, 1, STEP_ENTRY, 0, 0));
         wait_cancel(checked, 3000);
         check_chip_time("after the core reset steps", restart_chip_seen);
         check_errors("after the core reset steps");
@@ -487,7 +487,7 @@
             wait_writes();
             for (int j = 0; j < 4; j++) begin
                 cancels[j] = new_cancel(bursts[0], j, -1);
-                send_packet(cancel_packet(b_index[bursts[0]], b_gen[bursts[0]], 1'b0, j, 1, 200, 0, 0), -1);
+                send_cancel(cancels[j], cancel_packet(b_index[bursts[0]], b_gen[bursts[0]], 1'b0, j, 1, 200, 0, 0));
             end
 
             // Stop reading the rings, so that their contents and pointers must outlast the reset
@@ -525,7 +525,7 @@
             end
             epoch++;
             abandon_all(1'b1);
-            clear_table(1'b1);
+            clear_table();
             expect_restart(2, 0, 0, 16);
             pulse_smp(RESET_MIN);
             wait_restart(3000);
@@ -533,10 +533,6 @@
                 dec_read_enable[p] = 1'b1;
             end
             check_settings(1'b0, $sformatf("after sample reset %0d", k));
-
-            // Let the last entries of the old bursts reach the rings
-            wait_core(200);
-            mark_ring_epoch();
             send_refused_cancel(old_index, old_generation, 1'b0, 0, 1, 0, ERR_STALE);
             expected_errors[ERR_STALE]++;
             send_packet(drop_packet(old_index, old_generation), -1);
@@ -557,9 +553,134 @@
         write_encoded(b_part[bursts[0]], 200, 16'h0000);
         wait_writes();
         cancels[0] = new_cancel(bursts[0], 0, 0);
-        send_packet(cancel_packet(b_index[bursts[0]], b_gen[bursts[0]], 1'b0, 0, 1, 200, 0, 0), -1);
+        send_cancel(cancels[0], cancel_packet(b_index[bursts[0]], b_gen[bursts[0]], 1'b0, 0, 1, 200, 0, 0));
         wait_cancel(cancels[0], 6000);
         check_errors("after the sample resets");
+    endtask
+
+    // Ring entries across a restart of the time base
+    localparam int RING_RESTART_STEPS = 16;
+    localparam realtime RING_RESTART_STEP = 10.0;
+
+    function automatic longint ring_total();
+        longint total = 0;
+        for (int p = 0; p < 4; p++) begin
+            total += ring_wr[p];
+        end
+        return total;
+    endfunction
+
+    function automatic int unreported_total();
+        int total = 0;
+        for (int p = 0; p < 4; p++) begin
+            total += restart_unreported[p];
+        end
+        return total;
+    endfunction
+
+    // Restart the time base with rst_smp_n alone for the minimum length
+    task automatic restart_time_base(int grace);
+        epoch++;
+        abandon_all(1'b1);
+        clear_table();
+        expect_restart(2, 0, 0, grace);
+        pulse_smp(RESET_MIN);
+    endtask
+
+    // The RESTART gives each ring's write pointer after the flush. A burst's last entry written between the fall of
+    // rst_smp_n and the FLUSH is covered by it and never reported by a RING packet, and neither are the entries
+    // written while a held link keeps the RING packets back. The entries up to the RESTART's pointer are read and
+    // must belong to the bursts that the restart ended, and the entries after it to the bursts sent after it.
+    task automatic run_ring_restart();
+        int probe;
+        int held [$];
+        int fresh [$];
+        longint start_total;
+        longint limit;
+        realtime reference;
+        int covered = 0;
+
+        check_record_count(1 + 4 * NUM_CORR, 0);
+        power_up(SMP_FAST_PERIOD);
+        check_defaults();
+
+        // Time the RING packet that reports the probe's last entry, from the release of rst_smp_n
+        start_total = ring_total();
+        probe = send_burst(0, 1'b1);
+        limit = core_cycle + 20000;
+        while (ring_total() < start_total + burst_field(0, F_LENGTH)) begin
+            if (core_cycle > limit) begin
+                abort_run("the probe's last entry was never reported");
+            end
+            @(negedge clk_core);
+        end
+        reference = $realtime - smp_released_at;
+        wait_done(probe, 20000);
+        progress($sformatf("probe's last entry reported %0.0f ns after the release of rst_smp_n", reference));
+        restart_time_base(16);
+        wait_restart(3000);
+
+        // Assert rst_smp_n a step earlier in each trial
+        for (int k = 0; k < RING_RESTART_STEPS; k++) begin
+            realtime aim;
+            probe = send_burst(0, 1'b1);
+            wait_accepted(probe);
+            aim = smp_released_at + reference - RING_RESTART_STEP * k;
+            if (aim < $realtime) begin
+                abort_run("the probe was accepted after the aimed reset");
+            end
+            #(aim - $realtime);
+            restart_time_base(16);
+            wait_restart(3000);
+            if (unreported_total() > 0) begin
+                covered++;
+            end
+            progress($sformatf("rst_smp_n %0.0f ns before the reference: the RESTART covers %0d entries that no RING packet reported",
+                               RING_RESTART_STEP * k, unreported_total()));
+        end
+        progress($sformatf("%0d of %0d restarts covered entries that no RING packet had reported", covered,
+                           RING_RESTART_STEPS));
+        if (covered == 0) begin
+            fail("no restart met an entry that no RING packet had reported");
+        end
+
+        // Bursts in every partition while desc_out_ready is low, then rst_smp_n. They are entered ahead of their
+        // samples, right after the last restart.
+        write_register(int'(REG_CONTROL), 0);
+        for (int d = 1; d <= 4 * NUM_CORR; d++) begin
+            held.push_back(send_burst(d, 1'b1));
+        end
+        foreach (held[k]) begin
+            wait_accepted(held[k]);
+        end
+        out_ready_mode = 1;
+        write_register(int'(REG_CONTROL), 1);
+        wait_words((burst_field(4 * NUM_CORR, F_START) + 32) / 2);
+        progress("rst_smp_n asserted with the link held and every partition despreading");
+        restart_time_base(0);
+
+        // Release the link after the reset. The packet that it held leaves ahead of the RESTART.
+        restart_grace_cycle = core_cycle + 2;
+        out_ready_mode = 0;
+        wait_restart(3000);
+        progress($sformatf("RESTART covers %0d, %0d, %0d and %0d unreported entries", restart_unreported[0],
+                           restart_unreported[1], restart_unreported[2], restart_unreported[3]));
+        for (int p = 0; p < 4; p++) begin
+            if (restart_unreported[p] == 0) begin
+                fail($sformatf("ring %0d: the RESTART covers no entry beyond the RING packets that the link held", p));
+            end
+        end
+
+        // New bursts after the restart
+        for (int d = 1; d <= 4; d++) begin
+            fresh.push_back(send_burst(d, 1'b1));
+        end
+        foreach (fresh[k]) begin
+            wait_done(fresh[k], 20000);
+        end
+        wait_quiet(100);
+        check_errors("ring_restart");
+        check_table_used("end");
     endtask
 
     // Decoder reset alone
@@ -659,7 +780,7 @@
 
         // The writes during the reset and in the first cycle after it were ignored
         cancel = new_cancel(keeper, 0, 1);
-        send_packet(cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 0, 1, 200, 0, 0), -1);
+        send_cancel(cancel, cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 0, 1, 200, 0, 0));
         wait_cancel(cancel, 6000);
         send_cancel_record(0, target_first, 1, 1'b0);
         wait_cancel(cancel_count - 1, 6000);
@@ -695,9 +816,9 @@
             @(negedge clk_dec);
             dec_hold = 1'b0;
             earlier = new_cancel(keeper, 1, 1);
-            send_packet(cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 1, 1, 220 + j, 0, 0), -1);
+            send_cancel(earlier, cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 1, 1, 220 + j, 0, 0));
             later = new_cancel(keeper, 2, (j < 2) ? 1 : 0);
-            send_packet(cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 2, 1, 210 + j, 0, 0), -1);
+            send_cancel(later, cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 2, 1, 210 + j, 0, 0));
             wait_cancel(earlier, 6000);
             wait_cancel(later, 6000);
         end
@@ -736,7 +857,7 @@
             dec_hold = 1'b1;
             wait_dec(4);
             trial = new_cancel(keeper, 3, -1);
-            send_packet(cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 3, 1, 240, 0, 0), -1);
+            send_cancel(trial, cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 3, 1, 240, 0, 0));
             wait_inbound_empty();
             wait_core(offsets[j]);
             rst_dec_n = 1'b0;
@@ -751,7 +872,7 @@
             write_encoded(keeper_partition, 241, 16'hF0F0);
             wait_writes();
             after = new_cancel(keeper, 4, 0);
-            send_packet(cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 4, 1, 241, 0, 0), -1);
+            send_cancel(after, cancel_packet(b_index[keeper], b_gen[keeper], 1'b0, 4, 1, 241, 0, 0));
             wait_cancel(after, 6000);
         end
 
@@ -852,7 +973,7 @@
             in_queue.delete();
             in_tag.delete();
             abandon_all(1'b0);
-            clear_table(1'b0);
+            clear_table();
             epoch++;
             expect_restart(3, 0, 0, 0);
             if (k > 0) #($urandom % 60);
@@ -937,7 +1058,7 @@
             // The written flags went with rst_dec_n
             read_probe(probe);
             cancel = new_cancel(probe, 0, 1);
-            send_packet(cancel_packet(b_index[probe], b_gen[probe], 1'b0, 0, 1, STEP_ENTRY, 0, 0), -1);
+            send_cancel(cancel, cancel_packet(b_index[probe], b_gen[probe], 1'b0, 0, 1, STEP_ENTRY, 0, 0));
             wait_cancel(cancel, 3000);
         end
 
@@ -965,7 +1086,7 @@
             post_read(int'(REG_LAG256));
             epoch++;
             abandon_all(1'b1);
-            clear_table(1'b1);
+            clear_table();
             expect_restart(2, 0, 0, 16);
             pulse_smp(RESET_MIN);
             wait_restart(3000);
@@ -976,7 +1097,6 @@
             calm_state();
             check_settings(1'b0, $sformatf("slow sample reset %0d", k));
             write_register(int'(REG_CONTROL), 1);
-            mark_ring_epoch();
             read_probe(probe);
         end
         check_errors("after the slow resets");
@@ -1119,7 +1239,7 @@
         wait_writes();
         for (int k = 0; k < 7; k++) begin
             cancel = new_cancel(chosen[k], 0, 0);
-            send_packet(cancel_packet(b_index[chosen[k]], b_gen[chosen[k]], 1'b0, 0, 1, 4 + k, 0, 0), -1);
+            send_cancel(cancel, cancel_packet(b_index[chosen[k]], b_gen[chosen[k]], 1'b0, 0, 1, 4 + k, 0, 0));
         end
         send_refused_cancel(b_index[chosen[7]], b_gen[chosen[7]], 1'b0, 0, 1, 11, ERR_CANCEL);
 
@@ -1360,7 +1480,7 @@
         wait_writes();
         cancel = new_cancel(plain_second, 0, 0);
         b_last[plain_second] = 1'b1;
-        send_packet(cancel_packet(b_index[plain_second], b_gen[plain_second], 1'b1, 0, 2, 130, 0, 0), -1);
+        send_cancel(cancel, cancel_packet(b_index[plain_second], b_gen[plain_second], 1'b1, 0, 2, 130, 0, 0));
         wait_cancel(cancel, 20000);
         wait_quiet(50);
         send_refused_cancel(b_index[plain_second], b_gen[plain_second], 1'b0, 0, 1, 130, ERR_STALE);
@@ -1670,9 +1790,8 @@
             int count = 8 * entries + 1;
             if (refused[b_part[b]] < 0 && first + count <= burst_field(b_def[b], F_LENGTH)) begin
                 refused[b_part[b]] = c;
-                void'(new_cancel(b, first, 1));
-                send_packet(cancel_packet(b_index[b], b_gen[b], 1'b0, first, count, cancel_field(c, C_ENTRY), 0, 0),
-                            -1);
+                send_cancel(new_cancel(b, first, 1),
+                            cancel_packet(b_index[b], b_gen[b], 1'b0, first, count, cancel_field(c, C_ENTRY), 0, 0));
             end
         end
         for (int p = 0; p < 4; p++) begin
@@ -1696,7 +1815,7 @@
             int b = targets[cancel_field(c, C_BURST) - total];
             int first = cancel_field(c, C_FIRST) + 1;
             reset_cancels[p] = new_cancel(b, first, 1);
-            send_packet(cancel_packet(b_index[b], b_gen[b], 1'b0, first, 1, cancel_field(c, C_ENTRY), 0, 0), -1);
+            send_cancel(reset_cancels[p], cancel_packet(b_index[b], b_gen[b], 1'b0, first, 1, cancel_field(c, C_ENTRY), 0, 0));
         end
         for (int p = 0; p < 4; p++) begin
             wait_cancel(reset_cancels[p], 3000);

@@ -702,6 +702,78 @@ def gen_core_release():
     return samples_only("core_release", 400, 1005)
 
 
+ORDER_BURSTS = 10
+
+
+def gen_cancel_order():
+    # Factor-16 bursts of 30 to 44 symbols, few enough for one partition's correlators, each with a whole-burst
+    # cancel at zero gain, so that the run can repeat the cancels while the window stays as written
+    case = Case("cancel_order", 0, 4.0, 1101)
+    for k in range(ORDER_BURSTS):
+        length = 44 - (3 * k) % 15
+        case.add_burst(f"B{k}", 16, 24 + 16 * k, (5 * k + 3) % 16, 16, length, polar(6.0, 31.0 * k), tag=1)
+    case.words = max(burst.last_word() for burst in case.bursts) + 8
+    case.build_samples()
+    finish_plain(case)
+    for k, burst in enumerate(case.bursts):
+        case.add_cancel(burst, 0, burst.length, 8 * k, 0, False)
+        case.replica(case.cancels[-1])
+        if len(case.cancels[-1].entries) > 8:
+            raise RuntimeError(f"{burst.name}: the cancel needs more than eight re-encoded entries")
+    return case
+
+
+FREE_TRIALS = 8
+
+
+def gen_cancel_free():
+    # A four-symbol burst for each trial, cancelled in two segments of two symbols, and a one-symbol burst sent
+    # while its last segment waits
+    # The cancels have zero gain, so the bursts may overlap.
+    case = Case("cancel_free", 0, 3.0, 1102)
+    for k in range(FREE_TRIALS):
+        case.add_burst(f"A{k}", 16, 40 + 24 * k, (3 * k + 1) % 16, 12, 4, polar(8.0, 29.0 * k), tag=1)
+        case.add_burst(f"F{k}", 16, 52 + 24 * k, (7 * k + 5) % 16, 12, 1, polar(8.0, 47.0 * k + 20.0), tag=2)
+    case.words = max(burst.last_word() for burst in case.bursts) + 8
+    case.build_samples()
+    finish_plain(case)
+    for k in range(FREE_TRIALS):
+        burst = case.bursts[2 * k]
+        case.add_cancel(burst, 0, 2, 2 * k, 0, False)
+        case.add_cancel(burst, 2, 2, 2 * k + 1, 0, True)
+    for cancel in case.cancels:
+        case.replica(cancel)
+    return case
+
+
+def gen_ring_restart():
+    # A three-symbol burst whose last entry meets a sample reset, then one four-symbol burst per correlator
+    case = Case("ring_restart", 0, 3.0, 1103)
+    case.add_burst("L", 16, 24, 5, 16, 3, polar(12.0, 40.0), tag=1)
+    for k in range(4 * NUM_CORR):
+        case.add_burst(f"M{k}", 16, 200 + 2 * k, (3 * k) % 16, 12, 4, polar(4.0, 17.0 * k), tag=2)
+    case.words = max(burst.last_word() for burst in case.bursts) + 8
+    case.build_samples()
+    finish_plain(case)
+    return case
+
+
+GENERATION_TRIALS = 4
+
+
+def gen_core_generation():
+    # For each trial a 16-symbol burst that a core reset stops, and a four-symbol burst entered after the reset
+    case = Case("core_generation", 0, 3.0, 1104)
+    for k in range(GENERATION_TRIALS):
+        base = 40 + 100 * k
+        case.add_burst(f"A{k}", 16, 2 * (base + 10), (5 * k + 2) % 16, 12, 16, polar(8.0, 33.0 * k), tag=1)
+        case.add_burst(f"B{k}", 16, 2 * (base + 56), (7 * k + 9) % 16, 12, 4, polar(10.0, 51.0 * k + 15.0), tag=2)
+    case.words = 40 + 100 * GENERATION_TRIALS + 20
+    case.build_samples()
+    finish_plain(case)
+    return case
+
+
 CASES = {
     "workload": gen_workload,
     "realtime": gen_realtime,
@@ -717,6 +789,10 @@ CASES = {
     "random_start": gen_random_start,
     "drop_race": gen_drop_race,
     "core_release": gen_core_release,
+    "cancel_order": gen_cancel_order,
+    "cancel_free": gen_cancel_free,
+    "ring_restart": gen_ring_restart,
+    "core_generation": gen_core_generation,
 }
 
 
