@@ -791,6 +791,8 @@
     localparam int GENERATION_TRIALS = 4;
 
     task automatic run_core_generation();
+        longint limit;
+
         check_record_count(2 * GENERATION_TRIALS, 0);
         power_up(SMP_FAST_PERIOD);
         check_defaults();
@@ -835,10 +837,29 @@
                 fail($sformatf("after rst_core_n the BURST took index %0d generation %0d, expected index %0d generation %0d",
                                b_index[fresh], b_gen[fresh], b_index[old], (b_gen[old] + 1) % 16));
             end
-            wait_done(fresh, 20000);
+
+            // A DROP that reached the waiting burst leaves no ring entry to wait for
+            limit = core_cycle + 20000;
+            while (!b_finished[fresh]) begin
+                if (core_cycle > limit) begin
+                    abort_run($sformatf("no FINISH for index %0d after rst_core_n", b_index[fresh]));
+                end
+                @(negedge clk_core);
+            end
+            if (b_status[fresh] == 0) begin
+                wait_done(fresh, 20000);
+            end
+            close_unstarted(fresh);
             progress($sformatf("rst_core_n for %0.0f ns: index %0d generation %0d, then generation %0d, FINISH status %0d",
                                hold, b_index[old], b_gen[old], b_gen[fresh], b_status[fresh]));
-            send_drop(fresh);
+
+            // A FINISH with status 2 shows that the old generation's DROP acted on the new burst and freed it
+            if (b_status[fresh] == 2) begin
+                b_drop[fresh] = 1'b1;
+                try_free(fresh);
+            end else begin
+                send_drop(fresh);
+            end
             wait_until_free(fresh, 4000);
         end
         check_errors("core_generation");
