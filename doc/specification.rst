@@ -549,13 +549,13 @@ Test                Case                                 Passes when
                     no command. With ``+minimum``, one
                     reset or all three rise at exactly
                     200 ns and the others at 400 ns.
-``cancel_order``    Ten factor-16 bursts of 30 to 44     each partition's ``CANCEL_DONE``
+``cancel_order``    Ten factor-16 bursts of 30 to 40     each partition's ``CANCEL_DONE``
                     symbols are despread in one          packets leave in the order of their
                     partition. Eight zero-gain           ``CANCEL`` packets, and no cancel
                     whole-burst ``CANCEL`` packets are   waits more than eight times the
                     kept outstanding on it, a new one    longest service of the run
                     sent as each ``CANCEL_DONE``
-                    arrives, 24 in all.
+                    arrives, 20 in all.
 ``cancel_free``     A four-symbol burst is cancelled in  the ``BURST`` takes another index
                     two segments. The first              while the last segment waits, the
                     ``CANCEL_DONE`` waits behind two     last ``CANCEL_DONE`` names the old

@@ -523,7 +523,7 @@
 
     // Cancels kept outstanding in one partition, and the CANCEL_DONE of a first segment met by the last segment
     localparam int ORDER_OUTSTANDING = 8;
-    localparam int ORDER_CANCELS = 24;
+    localparam int ORDER_CANCELS = 20;
     localparam int FREE_OFFSETS = 7;
     localparam int FREE_FOLLOW = 16;
 

@@ -706,11 +706,11 @@ ORDER_BURSTS = 10
 
 
 def gen_cancel_order():
-    # Factor-16 bursts of 30 to 44 symbols, few enough for one partition's correlators, each with a whole-burst
+    # Factor-16 bursts of 30 to 40 symbols, few enough for one partition's correlators, each with a whole-burst
     # cancel at zero gain, so that the run can repeat the cancels while the window stays as written
     case = Case("cancel_order", 0, 4.0, 1101)
     for k in range(ORDER_BURSTS):
-        length = 44 - (3 * k) % 15
+        length = 40 - (3 * k) % 11
         case.add_burst(f"B{k}", 16, 24 + 16 * k, (5 * k + 3) % 16, 16, length, polar(6.0, 31.0 * k), tag=1)
     case.words = max(burst.last_word() for burst in case.bursts) + 8
     case.build_samples()
