@@ -507,48 +507,76 @@ at most every other cycle, and the read port in at most two cycles of the
 four that a ``DROP`` takes, so a report must run at no less than half its
 quiet speed.
 
+================= ==================================== ====================================
+Test              Case                                 Passes when
+================= ==================================== ====================================
+``dispatch_once`` With ``CONTROL`` at 0, two           entry 0's symbol enters the ring
+                  one-symbol bursts take entries 0     once, and each burst has one
+                  and 1. ``CONTROL`` is set to 1 and   ``FINISH``
+                  a ``DROP`` of entry 1 is sent 0 to
+                  7 cycles after the write is taken.
+``drop_stream``   Entry 0 is dropped and taken again   the ``ACCEPT`` of entry 0 leaves
+                  while entry 1 waits, and 32          within the bound, and no gap
+                  ``DROP`` packets of entry 1 follow   between ``FINISH`` packets during
+                  back to back from 0 to 11 cycles     the stream exceeds twice the
+                  after the ``BURST``. Then 48 bursts  largest gap before it plus two
+                  end while ``desc_out_ready`` is      cycles
+                  low, and 40 ``DROP`` packets of
+                  them follow once eight ``FINISH``
+                  packets have left.
+``drop_race``     A one-symbol burst ends while an     the entry is freed (``TABLE_USED``
+                  ``ERROR`` and a ``RING`` packet      reads 0, and the next burst takes
+                  hold the link, and the link is       entry 0), and at least one
+                  released from 6 cycles before its    ``FINISH`` leaves after its ``DROP``
+                  ``DROP`` is taken to 1 cycle after.  and later after the release than
+                                                       in the first trial
+``cancel_reread`` A despread one-symbol burst has a    the entry is freed after each
+                  zero-gain ``CANCEL`` running and     ``CANCEL_DONE`` (``TABLE_USED``
+                  its ``DROP`` taken. A stream of 32   reads 0), the stale ``DROP``
+                  stale ``DROP`` packets covers the    packets are counted, and the port
+                  cancel's end behind a held link,     rules give at least one trial in
+                  which is released at 8 points one    which the update's entry read
+                  cycle apart.                         arrives in a cycle that the
+                                                       ingress claims
+``core_release``  ``rst_core_n`` alone, released at    ``RESTART`` names a word whose
+                  40 points 13 ns apart across one     samples were all taken after the
+                  sample word, at the real-time        release, at most three words
+                  sample period                        later, and ``CHIP_TIME`` agrees
+``random_start``  Every register and memory starts     only ``RESTART`` leaves, and the
+                  random, with every reset low from    registers read their reset values
+                  time 0 (eight seeds),
+                  and 400 sample words arrive with
+                  no command. With ``+minimum``, one
+                  reset or all three rise at exactly
+                  200 ns and the others at 400 ns.
+================= ==================================== ====================================
+
+``drop_race`` releases the link before the ``DROP`` is taken as well as
+after it, unlike the ``aging`` run, so the ``FINISH`` is staged in the
+first cycles of the ``DROP``, and it catches a lost hold comparison in
+the egress.
+``core_release`` catches a sample writer that keeps a word whose first
+sample was taken in a core reset.
+
+The aimed cycles of these tests are held at the ports, since the bench
+does not look inside the design. ``drop_race`` measures, in its first
+trial, the edges from the link's release to the ``FINISH``, and fails
+unless a later ``FINISH`` leaves after its ``DROP`` and later than that,
+so that it waited for the ``DROP``'s check. ``cancel_reread`` replays
+the read port's rules of this section on the edges that took each
+``DROP`` and the ``CANCEL_DONE``, and fails when no trial needs a second
+read. In ``errors_table`` every ``EXPIRED`` behind a held link must leave
+as the third packet after the release, at most two edges after the second
+``ERROR``, which a decision taken after the release cannot meet.
+``dispatch_once`` has no port that shows the dispatcher's settle time,
+so its window is not asserted.
+
+The tests below check rules of the cancel queue, the entry table and the
+restarts that every order of events must keep.
+
 =================== ==================================== ====================================
 Test                Case                                 Passes when
 =================== ==================================== ====================================
-``dispatch_once``   With ``CONTROL`` at 0, two           entry 0's symbol enters the ring
-                    one-symbol bursts take entries 0     once, and each burst has one
-                    and 1. ``CONTROL`` is set to 1 and   ``FINISH``
-                    a ``DROP`` of entry 1 is sent 0 to
-                    7 cycles after the write is taken.
-``drop_stream``     Entry 0 is dropped and taken again   the ``ACCEPT`` of entry 0 leaves
-                    while entry 1 waits, and 32          within the bound, and no gap
-                    ``DROP`` packets of entry 1 follow   between ``FINISH`` packets during
-                    back to back from 0 to 11 cycles     the stream exceeds twice the
-                    after the ``BURST``. Then 48 bursts  largest gap before it plus two
-                    end while ``desc_out_ready`` is      cycles
-                    low, and 40 ``DROP`` packets of
-                    them follow once eight ``FINISH``
-                    packets have left.
-``drop_race``       A one-symbol burst ends while an     the entry is freed (``TABLE_USED``
-                    ``ERROR`` and a ``RING`` packet      reads 0, and the next burst takes
-                    hold the link, and the link is       entry 0), and at least one
-                    released from 6 cycles before its    ``FINISH`` leaves after its ``DROP``
-                    ``DROP`` is taken to 1 cycle after.  and later after the release than
-                                                         in the first trial
-``cancel_reread``   A despread one-symbol burst has a    the entry is freed after each
-                    zero-gain ``CANCEL`` running and     ``CANCEL_DONE`` (``TABLE_USED``
-                    its ``DROP`` taken. A stream of 32   reads 0), the stale ``DROP``
-                    stale ``DROP`` packets covers the    packets are counted, and the port
-                    cancel's end behind a held link,     rules give at least one trial in
-                    which is released at 8 points one    which the update's entry read
-                    cycle apart.                         arrives in a cycle that the
-                                                         ingress claims
-``core_release``    ``rst_core_n`` alone, released at    ``RESTART`` names a word whose
-                    40 points 13 ns apart across one     samples were all taken after the
-                    sample word, at the real-time        release, at most three words
-                    sample period                        later, and ``CHIP_TIME`` agrees
-``random_start``    Every register and memory starts     only ``RESTART`` leaves, and the
-                    random, with every reset low from    registers read their reset values
-                    time 0 (eight seeds),
-                    and 400 sample words arrive with
-                    no command. With ``+minimum``, one
-                    reset or all three rise at exactly
-                    200 ns and the others at 400 ns.
 ``cancel_order``    Ten factor-16 bursts of 30 to 40     each partition's ``CANCEL_DONE``
                     symbols are despread in one          packets leave in the order of their
                     partition. Eight zero-gain           ``CANCEL`` packets, and no cancel
@@ -581,12 +609,6 @@ Test                Case                                 Passes when
                     old generation are sent.
 =================== ==================================== ====================================
 
-``drop_race`` releases the link before the ``DROP`` is taken as well as
-after it, unlike the ``aging`` run, so the ``FINISH`` is staged in the
-first cycles of the ``DROP``, and it catches a lost hold comparison in
-the egress.
-``core_release`` catches a sample writer that keeps a word whose first
-sample was taken in a core reset.
 ``cancel_order``'s bound holds for every order that serves a partition's
 cancels oldest first. A cancel then waits behind at most seven older ones,
 so at most eight ``CANCEL_DONE`` packets of its partition leave from its
@@ -603,19 +625,6 @@ aside, each entry's next use must take one more generation than its last.
 After a restart of the time base alone, the ring entries up to the
 ``RESTART``'s pointers are read as entries of the bursts that the restart
 ended.
-
-The aimed cycles of these tests are held at the ports, since the bench
-does not look inside the design. ``drop_race`` measures, in its first
-trial, the edges from the link's release to the ``FINISH``, and fails
-unless a later ``FINISH`` leaves after its ``DROP`` and later than that,
-so that it waited for the ``DROP``'s check. ``cancel_reread`` replays
-the read port's rules of this section on the edges that took each
-``DROP`` and the ``CANCEL_DONE``, and fails when no trial needs a second
-read. In ``errors_table`` every ``EXPIRED`` behind a held link must leave
-as the third packet after the release, at most two edges after the second
-``ERROR``, which a decision taken after the release cannot meet.
-``dispatch_once`` has no port that shows the dispatcher's settle time,
-so its window is not asserted.
 
 Sign-off allows twelve runs, so these tests share runs of the design's
 bench with the tests of the units that they exercise. A run of several
