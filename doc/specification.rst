@@ -600,29 +600,84 @@ as the third packet after the release, at most two edges after the second
 ``dispatch_once`` has no port that shows the dispatcher's settle time,
 so its window is not asserted.
 
+The tests below check rules of the cancel queue, the entry table and the
+restarts that every order of events must keep.
+
+=================== ==================================== ====================================
+Test                Case                                 Passes when
+=================== ==================================== ====================================
+``cancel_order``    Ten factor-16 bursts of 30 to 40     each partition's ``CANCEL_DONE``
+                    symbols are despread in one          packets leave in the order of their
+                    partition. Eight zero-gain           ``CANCEL`` packets, and no cancel
+                    whole-burst ``CANCEL`` packets are   waits more than eight times the
+                    kept outstanding on it, a new one    longest service of the run
+                    sent as each ``CANCEL_DONE``
+                    arrives, 20 in all.
+``cancel_free``     A four-symbol burst is cancelled in  the ``BURST`` takes another index
+                    two segments. The first              while the last segment waits, the
+                    ``CANCEL_DONE`` waits behind two     last ``CANCEL_DONE`` names the old
+                    ``ERROR`` packets on a held link,    index and generation, and the entry
+                    and the last segment's ``CANCEL`` is is freed after it
+                    taken 0 to 6 cycles after the
+                    link's release, a ``BURST`` 16
+                    cycles after it.
+``ring_restart``    ``rst_smp_n`` at 16 steps 10 ns      each ``RESTART`` pointer lies
+                    apart before the ``RING`` packet     between the last ``RING`` pointer
+                    that reports a three-symbol burst's  and the ring's free entries, the
+                    last entry, then with 48 bursts      entries before it belong to the
+                    despreading in four partitions       ended bursts and those after it to
+                    while ``desc_out_ready`` is low.     new ones, and some step and every
+                                                         ring of the held link have entries
+                                                         that only the ``RESTART`` reports
+``core_generation`` A burst takes index 0,               the new burst takes index 0 with one
+                    ``rst_core_n`` is held low for       more generation than the old, the
+                    250 ns (200 ns in three more         ``DROP`` is counted as a stale
+                    trials), and while                   reference, and the new burst ends
+                    ``desc_out_ready`` is low a new      with ``FINISH`` status 0
+                    ``BURST`` and a ``DROP`` with the
+                    old generation are sent.
+=================== ==================================== ====================================
+
+``cancel_order``'s bound holds for every order that serves a partition's
+cancels oldest first. A cancel then waits behind at most seven older ones,
+so at most eight ``CANCEL_DONE`` packets of its partition leave from its
+``CANCEL`` to its own, and each interval between them is one cancel's
+service. In ``cancel_free`` a ``CANCEL`` taken before the first
+``CANCEL_DONE`` is staged holds it back until the ``CANCEL``'s check
+ends, so the steps start at the link's release.
+
+Every run also checks three rules wherever its traffic reaches them. On
+each ``CANCEL_DONE``, no cancel of the same partition whose ``CANCEL`` was
+taken earlier may still be open, and a cancel with status 0 must end
+before the writer has passed its first word. Across every reset, power-up
+aside, each entry's next use must take one more generation than its last.
+After a restart of the time base alone, the ring entries up to the
+``RESTART``'s pointers are read as entries of the bursts that the restart
+ended.
+
 Sign-off allows twelve runs, so these tests share runs of the design's
 bench with the tests of the units that they exercise. A run of several
-tests (``+test=random_start+reset_core+core_release``) takes them in
-order. Each test after the first starts with all three resets asserted
-and with its own vectors, so only the first test of a run sees the
-simulator's initial values.
+tests (``+test=random_start+reset_core+core_release+core_generation``)
+takes them in order. Each test after the first starts with all three
+resets asserted and with its own vectors, so only the first test of a run
+sees the simulator's initial values.
 
-============================================ =========================
-Run (``+test=``)                             Random start
-============================================ =========================
-``workload``                                 no
-``realtime``                                 no
-``idle``                                     no
-``random_start+reset_core+core_release``     seed 5, ``+minimum=core``
-``random_start+reset_smp``                   seed 9, ``+minimum=smp``
-``random_start+reset_dec``                   seed 14, ``+minimum=dec``
-``random_start+reset_all``                   seed 17, ``+minimum=all``
-``random_start+errors_table``                seed 19
-``random_start+errors_cancel+cancel_reread`` seed 20
-``random_start+errors_link+drop_stream``     seed 21
-``random_start+cancels+dispatch_once``       seed 39
-``aging+drop_race``                          no
-============================================ =========================
+========================================================= =========================
+Run (``+test=``)                                          Random start
+========================================================= =========================
+``workload``                                              no
+``realtime``                                              no
+``idle``                                                  no
+``random_start+reset_core+core_release+core_generation``  seed 5, ``+minimum=core``
+``random_start+reset_smp+ring_restart``                   seed 9, ``+minimum=smp``
+``random_start+reset_dec``                                seed 14, ``+minimum=dec``
+``random_start+reset_all``                                seed 17, ``+minimum=all``
+``random_start+errors_table``                             seed 19
+``random_start+errors_cancel+cancel_reread+cancel_order`` seed 20
+``random_start+errors_link+drop_stream+cancel_free``      seed 21
+``random_start+cancels+dispatch_once``                    seed 39
+``aging+drop_race``                                       no
+========================================================= =========================
 
 A random start (``+verilator+rand+reset+2 +verilator+seed+N``) fills every
 register, memory and testbench variable with values drawn from the seed,
