@@ -84,7 +84,9 @@
       "tests/cases/resets.hex",
       "tests/cases/workload.hex",
       "tests/cases/cancels.hex",
-      "tests/cases/aging.hex"
+      "tests/cases/aging.hex",
+      "tests/cases/cancel_free.hex",
+      "tests/cases/interpolator_limits.hex"
     ],
     "seconds": 20,
     "instance": "dut.u_part0",
@@ -94,7 +96,7 @@
       "+test=idle",
       "+test=reset_core",
       "+test=reset_smp",
-      "+test=reset_dec",
+      "+test=reset_dec+interpolator_limits+cancel_dec_reset",
       "+test=reset_all",
       "+test=errors_table",
       "+test=errors_cancel",

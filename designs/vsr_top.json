@@ -108,7 +108,8 @@
       "tests/cases/cancel_order.hex",
       "tests/cases/cancel_free.hex",
       "tests/cases/ring_restart.hex",
-      "tests/cases/core_generation.hex"
+      "tests/cases/core_generation.hex",
+      "tests/cases/interpolator_limits.hex"
     ],
     "seconds": 25,
     "plusargs": [
@@ -117,7 +118,7 @@
       "+test=idle",
       "+test=random_start+reset_core+core_release+core_generation +minimum=core +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random_start+reset_smp+ring_restart +minimum=smp +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=random_start+reset_dec +minimum=dec +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=random_start+reset_dec+interpolator_limits+cancel_dec_reset +minimum=dec +verilator+rand+reset+2 +verilator+seed+14",
       "+test=random_start+reset_all +minimum=all +verilator+rand+reset+2 +verilator+seed+17",
       "+test=random_start+errors_table +verilator+rand+reset+2 +verilator+seed+19",
       "+test=random_start+errors_cancel+cancel_reread+cancel_order +verilator+rand+reset+2 +verilator+seed+20",

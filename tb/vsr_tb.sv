@@ -1723,6 +1723,7 @@ module vsr_tb;
 
     `include "vsr_tb_runs.svh"
     `include "vsr_tb_control_runs.svh"
+    `include "vsr_tb_limit_runs.svh"
 
     // Load a test's vectors
     task automatic load_vectors(string name);
@@ -1770,6 +1771,8 @@ module vsr_tb;
             "cancel_free": run_cancel_free();
             "ring_restart": run_ring_restart();
             "core_generation": run_core_generation();
+            "interpolator_limits": run_interpolator_limits();
+            "cancel_dec_reset": run_cancel_dec_reset();
             default: abort_run($sformatf("unknown test '%s' in %s", name, run_name));
         endcase
     endtask
@@ -1838,6 +1841,9 @@ module vsr_tb;
         end
         if (name == "cancel_reread") begin
             return "drop_race";
+        end
+        if (name == "cancel_dec_reset") begin
+            return "cancel_free";
         end
         return name;
     endfunction

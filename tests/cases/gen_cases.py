@@ -774,6 +774,45 @@ def gen_core_generation():
     return case
 
 
+LIMIT_PHASES = (4, 7, 12, 15)
+
+
+def midpoint_reach(samples, burst):
+    # Count the half-sample points that a burst takes just inside and beyond each clamp
+    near = 0
+    beyond = 0
+    quarter = burst.phase >> 2
+    for chip in range(burst.length * burst.sf):
+        chip_time = burst.start + chip
+        n = 4 * (chip_time >> 1) + 2 * (chip_time & 1) + (quarter >> 1)
+        for part in range(2):
+            value = (9 * (samples[n][part] + samples[n + 1][part]) - samples[n - 1][part] - samples[n + 2][part]
+                     + 8) >> 4
+            if 120 <= value <= 127 or -128 <= value <= -121:
+                near += 1
+            elif value > 127 or value < -128:
+                beyond += 1
+    return near, beyond
+
+
+def gen_interpolator_limits():
+    # A loud factor-16 burst whose half-sample points reach both clamps, and probes of zero gain and amplitude 1 on
+    # the two mid grid points, whose soft symbols are the exact sums of the points they take
+    case = Case("interpolator_limits", 0, 2.0, 1201)
+    case.add_burst("S", 16, 40, 6, 16, 24, polar(150.0, 20.0), tag=1)
+    for k, phase in enumerate(LIMIT_PHASES):
+        case.add_burst(f"P{k}", 16, 44 + 3 * k, phase, 1, 20, 0, tag=2)
+    case.words = max(burst.last_word() for burst in case.bursts) + 8
+    case.build_samples()
+    finish_plain(case)
+    for burst in case.bursts[1:]:
+        near, beyond = midpoint_reach(case.samples, burst)
+        print(f"  {burst.name}: {near} half-sample points within 8 of a clamp, {beyond} beyond it")
+        if near < 16 or beyond < 16:
+            raise RuntimeError(f"{burst.name}: the loud burst barely reaches the clamps")
+    return case
+
+
 CASES = {
     "workload": gen_workload,
     "realtime": gen_realtime,
@@ -793,6 +832,7 @@ CASES = {
     "cancel_free": gen_cancel_free,
     "ring_restart": gen_ring_restart,
     "core_generation": gen_core_generation,
+    "interpolator_limits": gen_interpolator_limits,
 }
 
 
