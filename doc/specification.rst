@@ -646,6 +646,33 @@ service. In ``cancel_free`` a ``CANCEL`` taken before the first
 ``CANCEL_DONE`` is staged holds it back until the ``CANCEL``'s check
 ends, so the steps start at the link's release.
 
+Two more tests reach limits of the partition's datapath and of its
+written check.
+
+======================= ==================================== ====================================
+Test                    Case                                 Passes when
+======================= ==================================== ====================================
+``interpolator_limits`` A factor-16 burst of gain 150 drives every probe's soft symbols match
+                        the half-sample points up to and     the reference model
+                        beyond both clamps, and four
+                        zero-gain probes of amplitude 1
+                        take the mid grid points (phases 4,
+                        7, 12 and 15).
+``cancel_dec_reset``    ``rst_dec_n`` is pulsed 100, 130,    each cancel ends with
+                        160 and 190 cycles after a           ``CANCEL_DONE`` status 0
+                        one-entry zero-gain ``CANCEL`` is
+                        taken.
+======================= ==================================== ====================================
+
+With amplitude 1 a probe's soft symbol is the exact sum of the grid
+points that it takes, so a clamp that acts a few steps early changes it.
+The generator refuses vectors in which a probe takes fewer than 16
+half-sample points within 8 of a clamp, or fewer than 16 beyond one. In
+``cancel_dec_reset`` the written check of one entry has passed 100 cycles
+after the ``CANCEL`` is taken, and the 32 tap products of 8 cycles each
+keep the cancel from ready until after the last pulse, so every pulse
+meets a passed check whose cancel still prepares.
+
 Every run also checks three rules wherever its traffic reaches them. On
 each ``CANCEL_DONE``, no cancel of the same partition whose ``CANCEL`` was
 taken earlier may still be open, and a cancel with status 0 must end
@@ -662,22 +689,22 @@ takes them in order. Each test after the first starts with all three
 resets asserted and with its own vectors, so only the first test of a run
 sees the simulator's initial values.
 
-========================================================= =========================
-Run (``+test=``)                                          Random start
-========================================================= =========================
-``workload``                                              no
-``realtime``                                              no
-``idle``                                                  no
-``random_start+reset_core+core_release+core_generation``  seed 5, ``+minimum=core``
-``random_start+reset_smp+ring_restart``                   seed 9, ``+minimum=smp``
-``random_start+reset_dec``                                seed 14, ``+minimum=dec``
-``random_start+reset_all``                                seed 17, ``+minimum=all``
-``random_start+errors_table``                             seed 19
-``random_start+errors_cancel+cancel_reread+cancel_order`` seed 20
-``random_start+errors_link+drop_stream+cancel_free``      seed 21
-``random_start+cancels+dispatch_once``                    seed 39
-``aging+drop_race``                                       no
-========================================================= =========================
+====================================================================== =========================
+Run (``+test=``)                                                       Random start
+====================================================================== =========================
+``workload``                                                           no
+``realtime``                                                           no
+``idle``                                                               no
+``random_start+reset_core+core_release+core_generation``               seed 5, ``+minimum=core``
+``random_start+reset_smp+ring_restart``                                seed 9, ``+minimum=smp``
+``random_start+reset_dec+interpolator_limits+cancel_dec_reset``        seed 14, ``+minimum=dec``
+``random_start+reset_all``                                             seed 17, ``+minimum=all``
+``random_start+errors_table``                                          seed 19
+``random_start+errors_cancel+cancel_reread+cancel_order``              seed 20
+``random_start+errors_link+drop_stream+cancel_free``                   seed 21
+``random_start+cancels+dispatch_once``                                 seed 39
+``aging+drop_race``                                                    no
+====================================================================== =========================
 
 A random start (``+verilator+rand+reset+2 +verilator+seed+N``) fills every
 register, memory and testbench variable with values drawn from the seed,
@@ -762,6 +789,40 @@ during writes                        the edge after a read, before a write at th
 clock gate test enable               It differs only with ``test_mode`` high, for which the
                                      interface defines scan shift alone, and the chains
                                      exist only in the netlists (``make scan-sim``).
+==================================== ========================================================
+
+The partition's own draw (``signoff run signoff/vsr_despreader.toml``)
+left five survivors on the runs of its list before
+``interpolator_limits`` and ``cancel_dec_reset`` joined the
+``reset_dec`` run of both lists. ``interpolator_limits`` catches the upper
+clamp of the interpolator's half-sample point set at 123 instead of 127,
+and ``cancel_dec_reset`` catches the written check's owned-request term
+inverted in its fail condition, which ends a passed check with status 1
+when ``rst_dec_n`` falls before the cancel is ready. Each was tried on a
+copy of the RTL with the mutant applied by hand. The other three change
+nothing at the partition's ports in functional operation.
+
+==================================== ========================================================
+Survivor                             Reason
+==================================== ========================================================
+re-encoded buffer port B clock       The macro writes each registered decoder write half a
+inverted                             ``clk_dec`` cycle before the written flag is set, never
+                                     after it, so every read that the flag allows returns
+                                     the same data. A write whose register ``rst_dec_n``
+                                     clears in that half cycle is kept, but its flag is
+                                     cleared, so no cancel reads it.
+replica filter ``stage_valid``       The register loads ``window_valid``, which its reset
+without reset                        holds at 0, at every edge, and the root gate keeps the
+                                     partition clock running through the 200 ns minimum
+                                     reset. The ``rep_valid`` output register is reset too,
+                                     so the lost reset never reaches a port.
+replica taps ``done`` inverted while ``ready`` then shows only every other cycle once the
+no product runs                      products end. That delays the cancel only when its check
+                                     or code advance ends after the 256 cycles of tap
+                                     products. The code advance starts with them and takes
+                                     at most 255 cycles (255 jumps at factor 256, 159 jumps
+                                     and steps at factor 64, 135 at factor 16), and the check
+                                     of at most 32 entries takes far less.
 ==================================== ========================================================
 
 Reset, restart and clocking

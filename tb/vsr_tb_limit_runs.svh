@@ -30,8 +30,8 @@
     localparam int CHECKED_DELAYS [CHECKED_TRIALS] = '{100, 130, 160, 190};
 
     // rst_dec_n after a cancel's written check has passed and before the cancel is ready. The check of one
-    // entry ends within about 60 cycles of the CANCEL's take, while the tap products hold the cancel back for
-    // more than 256 cycles, so each delay falls between them. The cancel keeps its sweep and ends with status 0.
+    // entry has passed 100 cycles after the CANCEL's take, and the 32 tap products of 8 cycles each hold the
+    // cancel back past the last delay. The cancel keeps its sweep and ends with status 0.
     task automatic run_cancel_dec_reset();
         check_record_count(2 * (FREE_OFFSETS + 1), 2 * (FREE_OFFSETS + 1));
         power_up(SMP_FAST_PERIOD);
