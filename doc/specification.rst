@@ -799,8 +799,9 @@ clamp of the interpolator's half-sample point set at 123 instead of 127,
 and ``cancel_dec_reset`` catches the written check's owned-request term
 inverted in its fail condition, which ends a passed check with status 1
 when ``rst_dec_n`` falls before the cancel is ready. Each was tried on a
-copy of the RTL with the mutant applied by hand. The other three change
-nothing at the partition's ports in functional operation.
+copy of the RTL with the mutant applied by hand. The other three pass
+every run of the draw, and for the reasons below no port of the partition
+shows them in functional operation.
 
 ==================================== ========================================================
 Survivor                             Reason
