@@ -799,9 +799,13 @@ clamp of the interpolator's half-sample point set at 123 instead of 127,
 and ``cancel_dec_reset`` catches the written check's owned-request term
 inverted in its fail condition, which ends a passed check with status 1
 when ``rst_dec_n`` falls before the cancel is ready. Each was tried on a
-copy of the RTL with the mutant applied by hand. The other three pass
-every run of the draw, and for the reasons below no port of the partition
-shows them in functional operation.
+copy of the RTL with the mutant applied by hand. With them the
+partition's draw catches 28 of 30 mutants and 19 of 20 in control logic
+(``signoff run signoff/vsr_despreader.toml --only
+lock,design,bench,mutants`` at commit ae01710), and both are caught by
+the ``reset_dec`` run. The other three pass every run of the draw, and
+for the reasons below no port of the partition shows them in functional
+operation.
 
 ==================================== ========================================================
 Survivor                             Reason
