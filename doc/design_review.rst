@@ -8,7 +8,7 @@ restructuring after the RTL freeze was reviewed in the same way, on its
 RTL. Each row is a case that broke the design, with the fix now in the
 specification or the RTL and the run that covers it. The testbench's tests
 are named as in their ``+test`` argument, and flow runs are recorded in
-``runs/``. The tests cover DR-07 only in part, and DR-22 has no test.
+``runs/``. DR-22 has no test.
 
 First review
 ------------
@@ -55,8 +55,8 @@ First review
    * - DR-07
      - A reset of one domain alone leaves stale symbols or references that a later ``CANCEL`` or ``RELEASE`` acts on.
      - high
-     - Generation counts on entries, written flags on re-encoded entries cleared by ``rst_dec_n``, mismatches dropped with an error.
-     - ``reset_core``, ``reset_dec``, ``reset_all``
+     - Generation counts on entries, kept across ``rst_core_n``, written flags on re-encoded entries cleared by ``rst_dec_n``, mismatches dropped with an error.
+     - ``reset_core``, ``reset_dec``, ``reset_all``, ``core_generation``
    * - DR-08
      - ``rst_smp_n`` held for 8 cycles drops samples without advancing chip time, so every later burst is off by two chips.
      - high
@@ -164,3 +164,40 @@ all run them. Each failed on the RTL before its fix (commit c3363ec).
      - low
      - The record names the frozen commit and lists every later RTL change with its reason.
      - No test covers it, because the fix changes only the specification.
+
+Review of the rebuilt control unit
+----------------------------------
+
+These cases were worked through the RTL of the restructured control unit
+at its ports. Each test failed on the RTL before its fix and passes after
+it (commit 1cbaf33).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - Eight whole-burst ``CANCEL`` packets are kept outstanding on partition 0 while factor-16 bursts are despread there. The queue issued its lowest issuable slot and filled its lowest free one, so a cancel in a higher slot waited until the load stopped, and one accepted near the 3,584-word limit was swept after the writer had replaced its words.
+     - high
+     - Cancels are issued and reported oldest first, which bounds a cancel's wait by the seven cancels ahead of it (specification, Scheduling).
+     - ``cancel_order``
+   * - DR-24
+     - A ``CANCEL_DONE`` is staged in the cycle in which the burst's last segment is taken. The free decision was made at staging, but the update was taken cycles later, after the last segment had set the entry closing and joined the queue, so the entry was freed with a cancel still queued and a new burst took its index.
+     - high
+     - The ``FINISH`` and ``CANCEL_DONE`` updates ask the queue for the entry's index in the cycle that takes them.
+     - ``cancel_free``
+   * - DR-25
+     - A burst's last entry is written after ``rst_smp_n`` falls and before the ``FLUSH`` reaches its partition, or ``RING`` packets wait behind a low ``desc_out_ready``. The next ``RING`` packet after the ``RESTART`` reported those entries, which a far end reads as entries of the new bursts at the same indices.
+     - high
+     - The ``RESTART`` carries each ring's write pointer as the flush left it, the entries ahead of it count as reported, and a staged ``RING`` packet is dropped at a restart.
+     - ``ring_restart``
+   * - DR-26
+     - After ``rst_core_n`` every entry started again at generation 0, so a ``DROP`` sent before the far end saw the ``RESTART`` stopped a new burst at the same index.
+     - high
+     - Every allocation reads the entry's generation from the table SRAM, which ``rst_core_n`` does not clear.
+     - ``core_generation``

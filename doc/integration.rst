@@ -69,7 +69,8 @@ Outline and pins
 ----------------
 
 The outline is 4,559.04 x 2,279.34 um (10.39 mm2) with its origin at
-(0, 0), fixed at RTL freeze. The abstract obstructs Metal1 to TopMetal2
+(0, 0), fixed at RTL freeze. The floorplan scripts hold it and every pin
+(``flow/pins_vsr_top.tcl``), so a rebuild keeps them. The abstract obstructs Metal1 to TopMetal2
 over the whole outline, so you cannot route across the block. Every pin
 lies on the die edge.
 
@@ -93,7 +94,7 @@ Pins                                   Edge   Layer     Position (um)
                                                         4,354.56
 ``scan_out``, ``scan_in``              east   Metal3    y 10.50 to 23.10
 ``clk_scan``, ``test_mode``,           east   Metal3    y 1,139.46 to
-``scan_en``                                             1,326.78
+``scan_en``                                             1,336.02
 ``VDD``, ``VSS``                       west,  TopMetal2 see `Supplies`_
                                        east
 ====================================== ====== ========= ===================

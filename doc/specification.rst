@@ -1114,13 +1114,14 @@ RTL freeze
 The RTL was frozen at commit 748173e. The outline is 4,559.04 x
 2,279.34 um (10.39 mm2): the row of four partitions of 1,103.52 x
 1,315.44 um with 40 um channels sets the width, and the 2:1 aspect the
-height. At this outline the top's
-starting utilization outside the partitions was 45.5% at the freeze
-(top-place-7) and is 43.7% after the control unit's restructuring
-(cells and SRAMs of 643,123 and 1,294,000 um2 over the core's
-10,242,709 um2 less the partitions' 5,806,457 um2, top-place-11),
-against the 52% target, since the partitions' row sets the outline and
-not the top's cells. A smaller top would leave the outline as it is.
+height. The floorplan scripts hold both outlines and every pin, and stop
+when a netlist does not fit. On the netlist that placement starts from,
+after the scan flops replace the plain ones, the partition's starting
+utilization is 58.6% against 53% and the top's 46.5% outside the
+partitions against 52% (cells and SRAMs of 766,874 and 1,294,000 um2
+over the core's 10,242,709 um2 less the partitions' 5,806,457 um2,
+rebuild-3), since the partitions' row sets the outline and not the top's
+cells.
 
 From the freeze on, an RTL change needs a reason from a report, a review
 or a failing test, and names it. The RTL has changed since the freeze in
@@ -1142,6 +1143,12 @@ c9e983a              the report builder retries only  design review DR-20
                      claim and error increments
 9439379, 3beb361     read port stage: registered      setup after placement,
                      select and read register         top-place-12 and top-place-13
+1cbaf33              cancels issued and reported      failing tests ``cancel_order``,
+                     oldest first, entry freed on the ``cancel_free``,
+                     queue's state at the update,     ``ring_restart`` and
+                     ring pointers in ``RESTART``,    ``core_generation``
+                     generations kept across
+                     ``rst_core_n``
 ==================== ================================ ==============================
 
 Control unit restructuring

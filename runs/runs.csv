@@ -78,3 +78,9 @@ top-eco-rounds-1,2026-12-26,ECO round 1 (flow extraction),-0.052,-0.154,-0.065,0
 top-eco-rounds-1,2026-12-26,ECO round 2 (final; flow extraction),0.029,0.000,0.101,0,0,1101334
 top-eco-rounds-1 partition,2026-12-26,sign-off after the ECO scripts changed (figures equal release-1's),0.758,0.000,0.021,0,0,816901
 top-grt-9,2026-12-26,global route without clock wire repeaters (trial; scratch build),-0.389,-1.941,-0.058,0,not run,1084291
+rebuild-3 partition,2026-12-27,final stage (frozen outline; RTL unchanged),0.758,0.000,0.168,0,0,816901
+rebuild-3 top,2026-12-27,placement,-0.778,-2.729,-2.562,not run,not run,905074
+rebuild-3 top,2026-12-27,tree stage (no clock wire repeaters),0.008,0.000,0.067,not run,not run,1049418
+rebuild-3 top,2026-12-27,global route,-0.657,-24.398,-0.434,0,not run,1075426
+rebuild-3 top,2026-12-27,detailed route (flow extraction),-0.300,-2.418,-0.175,0,0,1078686
+rebuild-3 top,2026-12-27,ECO round 1 (flow extraction),-0.013,-0.013,0.020,0,0,1080493
