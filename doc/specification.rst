@@ -765,8 +765,8 @@ for a decoder read while ``rst_core_n`` alone is low, so no test steps
 ``rst_core_n`` across a ring read.
 
 With these runs the design's bench alone catches 26 of 30 mutants and 20
-of 20 in control logic, and covers 99.7% of the lines and 99.1% of the
-branches (``make bench-top`` at commit 887181d, run mutants-top-2). Four
+of 20 in control logic, and covers 99.7% of the lines and 99.2% of the
+branches (the top's sign-off of rebuild-3). Four
 mutants of the top survive every run, and none of them can be seen at the
 ports in functional operation.
 

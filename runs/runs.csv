@@ -84,3 +84,6 @@ rebuild-3 top,2026-12-27,tree stage (no clock wire repeaters),0.008,0.000,0.067,
 rebuild-3 top,2026-12-27,global route,-0.657,-24.398,-0.434,0,not run,1075426
 rebuild-3 top,2026-12-27,detailed route (flow extraction),-0.300,-2.418,-0.175,0,0,1078686
 rebuild-3 top,2026-12-27,ECO round 1 (flow extraction),-0.013,-0.013,0.020,0,0,1080493
+rebuild-3 top,2026-12-27,ECO round 2 (final; flow extraction),0.027,0.000,0.100,0,0,1080651
+rebuild-3 partition,2026-12-27,sign-off (PASS),0.758,0.000,0.021,0,0,816901
+rebuild-3 top,2026-12-27,sign-off (clock slew 155.3 ps on one pin),0.027,0.000,0.097,0,0,1080651

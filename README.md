@@ -13,19 +13,27 @@ and the review of the plan in `doc/design_review.rst`.
 
 ![Top level, routed (rebuild-3): the four partitions (grey) along the south edge above a row of decoder port buffers, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_rebuild3.png)
 
-Both levels were rebuilt from synthesis at commit @COMMIT@ (rebuild-3,
+Both levels were rebuilt from synthesis (rebuild-3,
 `runs/rebuild-3.rst`), with the control unit's cancel order, entry
 freeing, ring pointers in `RESTART` and generations across `rst_core_n`
 mended, and with the outlines and pins frozen in the floorplan scripts.
-@SIGNOFF_SENTENCE@ @CHECKS_SENTENCE@ Each miss, with its cause, stands in
-`signoff/pending`, so the design as a whole is not yet signed off.
+The partition ends `SIGNOFF PASS` with 30 checks. The top passes 29 of
+its checks and misses `clocks` on one lockup latch's clock slew (155.3 ps
+against 150 ps), so it ends `SIGNOFF OPEN`. Of the project's own checks,
+the scan shift and reset simulations, hold-buffer area and idle power
+(14.2% in total against 15%) pass. The top's clock tree (4.598 ns latest
+against 3.0 ns, 1.743 ns spread against 0.8 ns), flat timing (that
+spread, setup -0.136 ns at the egress and shift hold -0.394 ns inside
+partition 1) and the starting utilization of both levels miss. Each miss,
+with its cause, stands in `signoff/pending`, so the design as a whole is
+not yet signed off.
 
 Release 1.0 is commit f2b2787 (release-1, `runs/release-1.rst`). From a
 clean checkout of it, with an empty build folder, both levels were
 rebuilt, signed off, checked and handed off in 4 h 12 min. rebuild-3 is
 not such a run: it was built in a working checkout whose tests and
 documents changed while the layout ran. Every stage's inputs, as its stamp
-hashes them, equal the files at @COMMIT@, so `make` there rebuilds nothing.
+hashes them, equal the files at 7902333, so `make` there rebuilds nothing.
 
 ## Targets and results
 
@@ -37,12 +45,12 @@ otherwise; run records are in `runs/`.
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; its 20 recorded figures equal release-1's | rebuild-3 |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 29 checks pass (DRC, LVS, antenna, IR drop, crossings, equivalence, gate-level simulation and mutants among them), and `clocks` misses on one pin's slew (below) | rebuild-3 |
 | `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.758 ns; top +0.027 ns; flat -0.136 ns at `u_control/u_egress/desc_out_data[35]` (missed); top recovery +3.217 ns | rebuild-3 |
-| Hold at slow, typical and fast, both modes, flat | met | partition +0.021 ns, top +0.097 ns (shift, fast), both modes and every corner; flat @FLAT_HOLD@ | rebuild-3 |
-| Hold buffers under 10% of standard-cell area | per level and total | @HOLD_AREA@ | rebuild-3 |
+| Hold at slow, typical and fast, both modes, flat | met | partition +0.021 ns, top +0.097 ns (shift, fast), both modes and every corner; flat met in `func`, -0.394 ns in `shift` at slow inside partition 1 (missed) | rebuild-3 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 7.46% (60,942 of 816,901 um2), top 2.21% (23,890 of 1,080,651 um2), 6.16% in total with four partitions, counting every delay cell that the flow inserts for hold | rebuild-3 |
 | Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.446 ns latest; top 3.284 ns mean, 4.598 ns latest (missed); flat 4.598 ns latest | rebuild-3 |
 | Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.606 ns; top and flat 1.743 ns at slow, 1.307 ns at typical and 1.029 ns at fast (missed) | rebuild-3 |
 | Clock slew | 150 ps at typical | partition 118.6 ps; top 155.3 ps at the lockup latch `scan_lockup_13`, 1 of 7,458 pins (missed) | rebuild-3 |
-| Idle power | at most 15% of full load | @IDLE@ | rebuild-3 |
+| Idle power | at most 15% of full load | 14.2% in total (33.73 of 237.63 mW, the `idle` run's window against the `workload` run's); partition 5.9%; the top level alone 40.4% | rebuild-3 |
 | Starting utilization | 53% partition, 52% top | on the netlist that placement reads: partition 58.6%, top 46.5% outside the partitions (both missed: the outlines are frozen, and the scan flops replace the plain ones after the floorplan) | rebuild-3 |
 | Channels between partitions | at most 40 um | 39.84 um, all three | rebuild-3 |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.155%, partition 0.045% | rebuild-3 |
@@ -82,7 +90,6 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   top's two scan clock paths to each partition part at the input buffer,
   and the 5% derates part them by about 0.4 ns, more than the partition's
   own shift hold margin on that path.
-- @IDLE_ITEM@
 - Starting utilization, on the netlist that placement reads, is 58.6% in
   the partition against 53% and 46.5% at the top against 52%. The
   outlines are frozen, and the scan flops replace the plain ones after
