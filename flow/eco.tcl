@@ -72,9 +72,12 @@ global_route -start_incremental
 # size. Sign-off holds clock pins to 150 ps at the typical corner, about 200 ps at slow, and on the tree stage's
 # estimates a leaf net 200 um from its five registers came out at 156 ps once routed (despreader-route-10, first
 # sign-off). The tree builder does not see routed wires, so this is the first stage that can. With buffers set, a
-# driver that has no larger size (a buffer of 16, a clock gate) gets a buffer of 8 at the middle of its slow pins,
-# which then drives them alone: on top-route-8 all 24 slow pins hung behind buffers of 16 whose leaf nets reached a few registers far from
-# the rest (the tree builder clusters by count), and sign-off read 297 ps at typical on 15 of them.
+# driver that has no larger size (a buffer of 16, a clock gate) gets a buffer of 8 for each group of its slow pins
+# within 100 um of each other, placed at the group's middle, which then drives that group alone: on
+# top-route-8 all 24 slow pins hung behind buffers of 16 whose leaf nets reached a few registers far from the rest
+# (the tree builder clusters by count), and sign-off read 297 ps at typical on 15 of them. A single buffer for two
+# lockup latches 1,143 um apart, at their middle, left one at 155 ps (rebuild-3).
+set clock_group_um 100.0
 proc repair_clock_slew {target buffers} {
     set slow_pins [dict create]
     set over 0
@@ -102,21 +105,47 @@ proc repair_clock_slew {target buffers} {
             puts "eco: [llength $pins] clock pins over $target ns behind $name ($master), left: no clock buffer in the last round"
             continue
         }
-        set sum_x 0.0
-        set sum_y 0.0
+
+        # Group the slow pins by place, each group around the first pin that no earlier group takes
+        set groups {}
         foreach pin $pins {
             set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index] seed_x seed_y members
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $::clock_group_um} {
+                    lset groups $index 2 [concat $members [list [list $pin $x $y]]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y [list [list $pin $x $y]]]
+            }
         }
-        set x [microns [expr {round($sum_x / [llength $pins])}]]
-        set y [microns [expr {round($sum_y / [llength $pins])}]]
-        set buffer ${::eco_prefix}_clock_$buffered
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] -buffer_name $buffer \
-            -net_name ${buffer}_net
-        puts [format "eco: %d clock pins over %.2f ns behind %s (%s): buffered by %s at (%.1f, %.1f)" \
-            [llength $pins] $target $name $master $buffer $x $y]
-        incr buffered
+
+        foreach group $groups {
+            set members [lindex $group 2]
+            set group_pins {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $members {
+                lassign $member pin x y
+                lappend group_pins $pin
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set x [expr {$sum_x / [llength $members]}]
+            set y [expr {$sum_y / [llength $members]}]
+            set buffer ${::eco_prefix}_clock_$buffered
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group_pins -location [list $x $y] \
+                -buffer_name $buffer -net_name ${buffer}_net
+            puts [format "eco: %d clock pins over %.2f ns behind %s (%s): buffered by %s at (%.1f, %.1f)" \
+                [llength $group_pins] $target $name $master $buffer $x $y]
+            incr buffered
+        }
     }
     puts "eco: $over clock pins over $target ns at slow; $upsized of their drivers upsized, $buffered buffered"
 }
