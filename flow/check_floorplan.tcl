@@ -144,12 +144,37 @@ if {$part eq "floorplan"} {
         expect {[[$encoded getBBox] yMin] > [[$ring getBBox] yMax]} "the re-encoded buffer is not above the symbol ring"
         expect {[[$encoded getBBox] xMin] == [$core xMin]} "the re-encoded buffer is not at the west edge"
     } else {
+
+        # Derive the partition row from the frozen core
+        # The partitions stand above PORT_BUFFER_ROWS rows of decoder port buffers and a PORT_BUFFER_GAP gap, in a row
+        # centred in the core. Their origins are on the site pitch and PARTITION_GAP apart, taken down to that pitch.
+        set site [[lindex [$block getRows] 0] getSite]
+        set pitch [$site getWidth]
+        set port_row_top [expr {[$core yMin] + $::env(PORT_BUFFER_ROWS) * [$site getHeight]}]
+        set part_y [expr {$port_row_top + [dbu $::env(PORT_BUFFER_GAP)]}]
+        set partitions [lsort -dictionary [dict keys [dict get $macros vsr_despreader]]]
+        set part_width [[[dict get $macros vsr_despreader [lindex $partitions 0]] getMaster] getWidth]
+        set part_gap [expr {[dbu $::env(PARTITION_GAP)] / $pitch * $pitch}]
+        set row_width [expr {4 * $part_width + 3 * $part_gap}]
+        set first_x [expr {[$core xMin] + ([$core xMax] - [$core xMin] - $row_width) / 2.0}]
+        set first_x [expr {int(ceil($first_x / $pitch - 1e-9)) * $pitch}]
+        expect {[llength $partitions] == 4} "[llength $partitions] partitions, not 4"
+
+        # Hold each partition to its place in the row
         set row {}
-        dict for {name inst} [dict get $macros vsr_despreader] {
+        foreach name $partitions {
+            set inst [dict get $macros vsr_despreader $name]
+            set box [$inst getBBox]
+            set x [expr {$first_x + [llength $row] * ($part_width + $part_gap)}]
             expect {[$inst getOrient] eq "R0"} "partition $name is [$inst getOrient], not R0"
-            expect {[[$inst getBBox] yMin] == [$core yMin]} "partition $name is not on the south edge"
-            lappend row [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+            expect {[$box yMin] == $part_y} [format "partition %s stands at y = %.2f um, not on its row at %.2f um" \
+                $name [microns [$box yMin]] [microns $part_y]]
+            expect {[$box xMin] == $x} [format "partition %s stands at x = %.2f um, not at %.2f um" \
+                $name [microns [$box xMin]] [microns $x]]
+            lappend row [list [$box xMin] [$box xMax]]
         }
+        puts [format "check: partitions expected at y = %.2f um, x from %.2f um every %.2f um" \
+            [microns $part_y] [microns $first_x] [microns [expr {$part_width + $part_gap}]]]
         set row [lsort -integer -index 0 $row]
         for {set index 1} {$index < [llength $row]} {incr index} {
             set gap [microns [expr {[lindex $row $index 0] - [lindex $row [expr {$index - 1}] 1]}]]
@@ -188,22 +213,65 @@ if {$part eq "floorplan"} {
         }
         lappend zones [list $x0 $y0 $x1 $y1 [$inst getName]]
     }
+
+    # Name the partition whose pin dec_x a buffer joins to the top's port decP_x, or none
+    proc decoder_buffer_partition {inst} {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set ports {}
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach bterm [$net getBTerms] {
+                lappend ports [$bterm getName] $net
+            }
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] isBlock]} {
+                    lappend pins [[$other getInst] getName] [[$other getMTerm] getName] $net
+                }
+            }
+        }
+        if {[llength $ports] != 2 || [llength $pins] != 3} {
+            return ""
+        }
+        lassign $ports port port_net
+        lassign $pins partition pin pin_net
+        if {$port_net eq $pin_net || ![regexp {^dec[0-9]+_(.+)$} $port -> signal] || $pin ne "dec_$signal"} {
+            return ""
+        }
+        return $partition
+    }
+
+    # Find the cells in the keep-outs
+    # The port buffer row lies inside the partitions' halos by plan. A cell in it passes only as the buffer of one
+    # decoder port to the partition above it, and every other cell there fails like any cell in a keep-out.
     set intruders 0
+    set port_buffers 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
         foreach zone $zones {
             lassign $zone x0 y0 x1 y1 name
             if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                if {$level eq "vsr_top" && [$box yMin] >= [$core yMin] && [$box yMax] <= $port_row_top &&
+                    [decoder_buffer_partition $inst] eq $name} {
+                    incr port_buffers
+                    continue
+                }
                 incr intruders
-                if {$intruders <= 5} {
+                if {$intruders <= 20} {
                     lappend failures "cell [$inst getName] lies in the keep-out of $name"
                 }
             }
         }
     }
     expect {$intruders == 0} "$intruders cells lie in macro keep-outs"
-    puts "check: keep-outs clear of cells"
+    if {$level eq "vsr_top"} {
+        puts "check: $port_buffers decoder port buffers in the port buffer row below their partitions"
+    }
+    puts "check: $intruders cells in keep-outs"
 
     # Follow every scan chain from its input port to its output port, through repair buffers
     set scan_flops {}

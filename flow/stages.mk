@@ -196,13 +196,18 @@ floorplan-check-bad: $(D)/5_place.odb
 	BAD_START_FROM=$(LEVEL_DIR)/4_pdn.odb BAD_START_TO=$(LEVEL_DIR)/bad_start.odb BAD_START_PERCENT=65 \
 	    $(OPENROAD) tests/cases/floorplan_bad_start.tcl 2>&1 | tee $(D)/logs/check_bad_start.log
 	$(call check_rejects,floorplan,floorplan,$(LEVEL_DIR)/bad_start.odb,/dev/null)
-	grep 'FAIL signals route up to TopMetal1' $(D)/logs/check_bad_floorplan.log
+	grep 'FAIL signals route up to .*, not' $(D)/logs/check_bad_floorplan.log
 	grep 'FAIL starting utilization .* over the frozen outline' $(D)/logs/check_bad_floorplan.log
 	grep 'FAIL starting utilization .* lists no' $(D)/logs/check_bad_floorplan.log
 	$(call check_rejects,before_scan,floorplan,$(LEVEL_DIR)/2_floorplan.odb,$(CHECK_PENDING))
 	grep 'holds no scan flop' $(D)/logs/check_bad_before_scan.log
 	$(call check_rejects,placed,placed,$(CHECK_START),$(CHECK_PENDING))
 	grep 'FAIL' $(D)/logs/check_bad_placed.log
+ifeq ($(LEVEL),vsr_top)
+	grep 'FAIL partition u_part1 stands at y = .*, not on its row' $(D)/logs/check_bad_placed.log
+	grep 'FAIL cell scan_gate_4 lies in the keep-out of u_part2' $(D)/logs/check_bad_placed.log
+	grep "FAIL port dec0_sym_rd_en is on the 'top' edge" $(D)/logs/check_bad_placed.log
+endif
 
 check-part:
 	$(OPENROAD) flow/check_floorplan.tcl
