@@ -273,12 +273,45 @@ if {$part eq "floorplan"} {
     }
     puts "check: $intruders cells in keep-outs"
 
+    # Collect the scan enable nets, from the port through its buffers
+    set scan_enable_nets {}
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $scan_enable_nets $net]} continue
+        dict set scan_enable_nets $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+
     # Follow every scan chain from its input port to its output port, through repair buffers
+    # At the top a chain enters a partition's scan input through an AND with the scan enable, and the partition's own
+    # check traces the chain inside it, so the walk goes on from the same partition's scan output.
     set scan_flops {}
     foreach inst [$block getInsts] {
         if {[$inst findITerm SCD] ne "NULL"} {
             dict set scan_flops [$inst getName] 0
         }
+    }
+    proc scan_gate {iterm} {
+        if {![string match sg13g2_and2_* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+        foreach other [[$iterm getInst] getITerms] {
+            if {$other ne $iterm && [$other isInputSignal] &&
+                ([$other getNet] eq "NULL" || ![dict exists $::scan_enable_nets [$other getNet]])} {
+                return 0
+            }
+        }
+        return 1
     }
     proc buffered_loads {net depth} {
         set found {}
@@ -287,7 +320,10 @@ if {$part eq "floorplan"} {
             set master [[$iterm getInst] getMaster]
             if {$pin eq "SCD"} {
                 lappend found [list flop [$iterm getInst]]
-            } elseif {$depth < 20 && [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|dllrq)} [$master getName]]} {
+            } elseif {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> chain]} {
+                lappend found [list partition [$iterm getInst] $chain]
+            } elseif {$depth < 20 && [$iterm isInputSignal] &&
+                ([regexp {^sg13g2_(buf|dlygate|dllrq)} [$master getName]] || [scan_gate $iterm])} {
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         set found [concat $found [buffered_loads [$output getNet] [expr {$depth + 1}]]]
@@ -308,29 +344,51 @@ if {$part eq "floorplan"} {
         set last ""
         set end ""
         set clocks {}
-        while {$length <= 100000} {
+        set crossings {}
+        while {$length <= 100000 && [llength $crossings] <= 8} {
             set next ""
             set end ""
+            set entry ""
             foreach load [buffered_loads $net 0] {
-                lassign $load kind object
+                lassign $load kind object chain
                 if {$kind eq "flop"} {
                     set next $object
+                } elseif {$kind eq "partition"} {
+                    set entry [list $object $chain]
                 } elseif {$kind eq "port" && [$object getName] eq "scan_out\[$index\]"} {
                     set end $object
                 }
             }
-            if {$next eq ""} break
-            incr length
-            set last $next
-            dict incr scan_flops [$next getName]
-            dict set clocks [[[$next findITerm CLK] getNet] getName] 1
-            set net [[$next findITerm Q] getNet]
+            if {$next ne ""} {
+                incr length
+                set last $next
+                dict incr scan_flops [$next getName]
+                dict set clocks [[[$next findITerm CLK] getNet] getName] 1
+                set net [[$next findITerm Q] getNet]
+            } elseif {$entry ne ""} {
+                lassign $entry partition chain
+                lappend crossings "[$partition getName] chain $chain"
+                set net [[$partition findITerm "scan_out\[$chain\]"] getNet]
+                if {$net eq "NULL"} break
+            } else {
+                break
+            }
         }
-        if {$length == 0} continue
+        if {$length == 0 && [llength $crossings] == 0} continue
         incr chains
         expect {$end ne ""} "chain $index does not end at scan_out\[$index\]"
-        expect {![string match *stage1* [$last getName]]} "chain $index ends on synchronizer stage [$last getName]"
-        puts "check: chain $index has $length flops on [dict size $clocks] clock nets"
+        set last_name [expr {$last eq "" ? "" : [$last getName]}]
+        expect {![string match *stage1* $last_name]} "chain $index ends on synchronizer stage $last_name"
+
+        # Hold it to its partition chain, k mod 2 of partition k / 2
+        if {[dict exists $macros vsr_despreader]} {
+            set planned "u_part[expr {$index / 2}] chain [expr {$index % 2}]"
+            set through [expr {[llength $crossings] > 0 ? [join $crossings {, }] : "no partition"}]
+            expect {$crossings eq [list $planned]} "chain $index passes through $through, not $planned"
+            puts "check: chain $index has $length flops on [dict size $clocks] clock nets, through $through"
+        } else {
+            puts "check: chain $index has $length flops on [dict size $clocks] clock nets"
+        }
     }
     if {$chains > 0} {
         expect {$chains == [dict get $target chains]} "$chains scan chains, not [dict get $target chains]"

@@ -207,6 +207,7 @@ ifeq ($(LEVEL),vsr_top)
 	grep 'FAIL partition u_part1 stands at y = .*, not on its row' $(D)/logs/check_bad_placed.log
 	grep 'FAIL cell scan_gate_4 lies in the keep-out of u_part2' $(D)/logs/check_bad_placed.log
 	grep "FAIL port dec0_sym_rd_en is on the 'top' edge" $(D)/logs/check_bad_placed.log
+	grep 'FAIL .* scan flops are on no chain or on several' $(D)/logs/check_bad_placed.log
 endif
 
 check-part:
