@@ -104,7 +104,8 @@ along the south edge, unrotated, at x = 12.96, 1,156.32, 2,299.68 and
 3,443.04 um and y = 21.00 um, each 1,103.52 x 1,315.44 um. Each decoder's
 pins lie just below its partition, and its wires run straight to the
 partition's pins through one port buffer each, in a row of cells along the
-south edge. This is the layout from top-route-8 on. In release 1.0's
+south edge. The row's east end also holds the buffers of the scan ports,
+beside their pins. This is the layout from top-route-8 on. In release 1.0's
 layout the partitions stood at y = 11.34 um with no cell between the
 decoder pins and the partitions' pins.
 

@@ -1002,12 +1002,21 @@ is on the 0.48 um track pitch, so that its pins lie on the top's tracks.
 Between the core's south edge and the partitions runs one row of cells
 and a 5.88 um gap, which the core's height leaves spare, and the
 partitions and everything above them stand 9.66 um higher for it. The
-row holds a buffer for every decoder port, as for every other port, and
-a pair of TopMetal2 straps along it joins its rails to the grid. The
-top's ``decP_*`` pins stand 4.8 um apart in the order of the partition's
+row holds exactly one buffer for each of the 264 decoder ports
+(``decP_*``), below the partition that the port serves, and a pair of
+TopMetal2 straps along it joins its rails to the grid. The top's
+``decP_*`` pins stand 4.8 um apart in the order of the partition's
 decoder pins, so that each buffer stands above its pin (top-route-8).
-Release 1.0 had no such row, and its decoder ports met the partitions'
-pins with no cell between.
+The decoder clock and reset (``clk_dec``, ``rst_dec_n``) serve all four
+partitions, so they get no buffer below any one of them. The scan pins
+stand on the east edge at y 10.50 to 23.10 um, level with the row, which
+is the only place beside them. The row's east end, under the halo of
+partition 3, therefore also holds the buffers of the scan ports: those
+of ``scan_out`` from placement on, and those of ``scan_in`` from the
+tree stage on. A port buffer joins its port on one net to the logic that
+it serves on another. No other cell may stand in the partitions' 10 um
+halos. Release 1.0 had no such row, and its decoder ports met the
+partitions' pins with no cell between.
 
 =========================== ===============================================
 Region                      Contents

@@ -162,6 +162,7 @@ if {$part eq "floorplan"} {
 
         # Hold each partition to its place in the row
         set row {}
+        set east_partition ""
         foreach name $partitions {
             set inst [dict get $macros vsr_despreader $name]
             set box [$inst getBBox]
@@ -171,6 +172,10 @@ if {$part eq "floorplan"} {
                 $name [microns [$box yMin]] [microns $part_y]]
             expect {[$box xMin] == $x} [format "partition %s stands at x = %.2f um, not at %.2f um" \
                 $name [microns [$box xMin]] [microns $x]]
+            if {$east_partition eq "" || [$box xMax] > $east_x} {
+                set east_partition $name
+                set east_x [$box xMax]
+            }
             lappend row [list [$box xMin] [$box xMax]]
         }
         puts [format "check: partitions expected at y = %.2f um, x from %.2f um every %.2f um" \
@@ -214,64 +219,179 @@ if {$part eq "floorplan"} {
         lappend zones [list $x0 $y0 $x1 $y1 [$inst getName]]
     }
 
-    # Name the partition whose pin dec_x a buffer joins to the top's port decP_x, or none
-    proc decoder_buffer_partition {inst} {
+    # Name the port that a buffer joins to other logic, and the net on its other side
+    # The port's net must hold the port and this buffer alone, in the port's direction, and the other net no port.
+    proc port_buffer {inst} {
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             return ""
         }
-        set ports {}
-        set pins {}
+        set input ""
+        set output ""
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach bterm [$net getBTerms] {
-                lappend ports [$bterm getName] $net
-            }
-            foreach other [$net getITerms] {
-                if {[[[$other getInst] getMaster] isBlock]} {
-                    lappend pins [[$other getInst] getName] [[$other getMTerm] getName] $net
-                }
+            if {[$iterm isInputSignal]} {
+                set input $net
+            } elseif {[$iterm isOutputSignal]} {
+                set output $net
             }
         }
-        if {[llength $ports] != 2 || [llength $pins] != 3} {
+        if {$input eq "" || $output eq "" || $input eq $output} {
             return ""
         }
-        lassign $ports port port_net
-        lassign $pins partition pin pin_net
-        if {$port_net eq $pin_net || ![regexp {^dec[0-9]+_(.+)$} $port -> signal] || $pin ne "dec_$signal"} {
+        foreach {port_net far_net direction} [list $input $output INPUT $output $input OUTPUT] {
+            set bterms [$port_net getBTerms]
+            if {[llength $bterms] == 1 && [[lindex $bterms 0] getIoType] eq $direction &&
+                [llength [$port_net getITerms]] == 1 && [llength [$far_net getBTerms]] == 0} {
+                return [list [[lindex $bterms 0] getName] $far_net]
+            }
+        }
+        return ""
+    }
+
+    # Name the partition whose pin dec_x a buffer joins to the top's port decP_x, or none
+    proc decoder_buffer_partition {inst} {
+        lassign [port_buffer $inst] port far_net
+        if {![regexp {^dec([0-9]+)_(.+)$} $port -> index signal]} {
             return ""
         }
-        return $partition
+        set pins {}
+        foreach iterm [$far_net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {$pins ne [list "u_part$index/dec_$signal"]} {
+            return ""
+        }
+        return u_part$index
+    }
+
+    # Name the scan port that a buffer joins to the top's own logic, or none
+    proc scan_buffer_port {inst} {
+        lassign [port_buffer $inst] port far_net
+        if {![regexp {^scan_(in|out)\[[0-9]+\]$} $port]} {
+            return ""
+        }
+        set loads 0
+        foreach iterm [$far_net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                return ""
+            }
+            if {[$iterm getInst] ne $inst} {
+                incr loads
+            }
+        }
+        return [expr {$loads > 0 ? $port : ""}]
     }
 
     # Find the cells in the keep-outs
     # The port buffer row lies inside the partitions' halos by plan. A cell in it passes only as the buffer of one
-    # decoder port to the partition above it, and every other cell there fails like any cell in a keep-out.
+    # decoder port below the partition that the port serves, or as the buffer of a scan port in the halo of the
+    # partition at the row's east end, beside the scan pins. Every other cell there fails like any cell in a keep-out.
     set intruders 0
     set port_buffers 0
+    set scan_buffers 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
         foreach zone $zones {
             lassign $zone x0 y0 x1 y1 name
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                if {$level eq "vsr_top" && [$box yMin] >= [$core yMin] && [$box yMax] <= $port_row_top &&
-                    [decoder_buffer_partition $inst] eq $name} {
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+            set message "cell [$inst getName] lies in the keep-out of $name"
+            if {$level eq "vsr_top"} {
+                set in_row [expr {[$box yMin] >= [$core yMin] && [$box yMax] <= $port_row_top}]
+                set served [decoder_buffer_partition $inst]
+                set scan_port [scan_buffer_port $inst]
+                if {$in_row && $served eq $name} {
                     incr port_buffers
                     continue
                 }
-                incr intruders
-                if {$intruders <= 20} {
-                    lappend failures "cell [$inst getName] lies in the keep-out of $name"
+                if {$in_row && $scan_port ne "" && $name eq $east_partition} {
+                    incr scan_buffers
+                    continue
                 }
+                set port [lindex [port_buffer $inst] 0]
+                if {($served ne "" || $scan_port ne "") && !$in_row} {
+                    set message "port buffer [$inst getName] of $port lies in the keep-out of $name outside the port\
+                        buffer row"
+                } elseif {$served ne ""} {
+                    set message "port buffer [$inst getName] of $port lies in the keep-out of $name, not below $served"
+                } elseif {$scan_port ne ""} {
+                    set message "port buffer [$inst getName] of $port lies in the keep-out of $name, not of\
+                        $east_partition at the row's east end"
+                }
+            }
+            incr intruders
+            if {$intruders <= 20} {
+                lappend failures $message
             }
         }
     }
     expect {$intruders == 0} "$intruders cells lie in macro keep-outs"
     if {$level eq "vsr_top"} {
         puts "check: $port_buffers decoder port buffers in the port buffer row below their partitions"
+        puts "check: $scan_buffers scan port buffers in the port buffer row under the halo of $east_partition"
     }
     puts "check: $intruders cells in keep-outs"
+
+    # Hold every decoder port to one port buffer in the row below its own partition
+    # clk_dec and rst_dec_n serve all four partitions through the top's clock mux and reset synchronizer, so they are
+    # no partition's decoder port and have no buffer of this kind.
+    if {$level eq "vsr_top"} {
+        set signals {}
+        foreach mterm [[[dict get $macros vsr_despreader [lindex $partitions 0]] getMaster] getMTerms] {
+            if {[regexp {^dec_(.+)$} [$mterm getName] -> signal]} {
+                lappend signals $signal
+            }
+        }
+        set wanted {}
+        foreach name $partitions {
+            if {![regexp {^u_part([0-9]+)$} $name -> index]} {
+                lappend failures "partition $name has no index for its decoder ports"
+                continue
+            }
+            foreach signal $signals {
+                dict set wanted dec${index}_$signal $name
+            }
+        }
+        foreach bterm [$block getBTerms] {
+            if {[regexp {^dec[0-9]+_} [$bterm getName]] && ![dict exists $wanted [$bterm getName]]} {
+                lappend failures "port [$bterm getName] serves no partition's decoder pin"
+            }
+        }
+        set unbuffered 0
+        dict for {port name} $wanted {
+            set part_box [[dict get $macros vsr_despreader $name] getBBox]
+            set bterm [$block findBTerm $port]
+            set problem ""
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                set problem "port $port of $name is missing"
+            } elseif {[llength [[$bterm getNet] getITerms]] != 1} {
+                set problem "port $port meets [llength [[$bterm getNet] getITerms]] cell pins, not one port buffer"
+            } else {
+                set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+                set box [$buffer getBBox]
+                if {[decoder_buffer_partition $buffer] ne $name} {
+                    set problem "port $port meets [$buffer getName], which is no port buffer to $name"
+                } elseif {[$box yMin] < [$core yMin] || [$box yMax] > $port_row_top ||
+                    [$box xMin] < [$part_box xMin] || [$box xMax] > [$part_box xMax]} {
+                    set problem [format "port buffer %s of %s stands at (%.2f, %.2f) um, not in the row below %s" \
+                        [$buffer getName] $port [microns [$box xMin]] [microns [$box yMin]] $name]
+                }
+            }
+            if {$problem ne ""} {
+                incr unbuffered
+                if {$unbuffered <= 20} {
+                    lappend failures $problem
+                }
+            }
+        }
+        expect {[llength $signals] > 0} "the partition has no decoder pins"
+        expect {$unbuffered == 0} "$unbuffered decoder ports lack one port buffer in the row below their partition"
+        puts "check: [expr {[dict size $wanted] - $unbuffered}] of [dict size $wanted] decoder ports have one port\
+            buffer in the row below their own partition"
+    }
 
     # Collect the scan enable nets, from the port through its buffers
     set scan_enable_nets {}

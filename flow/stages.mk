@@ -182,7 +182,8 @@ floorplan-check: $(D)/5_place.odb
 	done
 
 # The same check on the bad settings, starting netlists and layout of tests/cases, which it must reject: a start
-# moved to 65% with an empty pending list, the netlist from before the scan flops, and a broken placed layout
+# moved to 65% with an empty pending list, the netlist from before the scan flops, and a broken placed layout. The
+# good settings and layout must pass first, or a failure that they share would count as a rejection.
 define check_rejects
 	if $(MAKE) -f flow/stages.mk --no-print-directory CHECK_PART=$(2) CHECK_START=$(3) CHECK_PENDING=$(4) \
 	    CHECK_PLACED=$(LEVEL_DIR)/bad_case.odb BAD_SETTINGS=tests/cases/floorplan_bad_settings.mk check-part 2>&1 | \
@@ -191,7 +192,8 @@ define check_rejects
 	fi
 	echo "check: the bad $(1) case was rejected, as it must be"
 endef
-floorplan-check-bad: $(D)/5_place.odb
+floorplan-check-bad: floorplan-check
+	@echo "check: the good settings and layout pass, judging the bad cases"
 	$(OPENROAD) tests/cases/floorplan_bad_layout.tcl 2>&1 | tee $(D)/logs/check_bad_case.log
 	BAD_START_FROM=$(LEVEL_DIR)/4_pdn.odb BAD_START_TO=$(LEVEL_DIR)/bad_start.odb BAD_START_PERCENT=65 \
 	    $(OPENROAD) tests/cases/floorplan_bad_start.tcl 2>&1 | tee $(D)/logs/check_bad_start.log
@@ -202,12 +204,24 @@ floorplan-check-bad: $(D)/5_place.odb
 	$(call check_rejects,before_scan,floorplan,$(LEVEL_DIR)/2_floorplan.odb,$(CHECK_PENDING))
 	grep 'holds no scan flop' $(D)/logs/check_bad_before_scan.log
 	$(call check_rejects,placed,placed,$(CHECK_START),$(CHECK_PENDING))
-	grep 'FAIL' $(D)/logs/check_bad_placed.log
-ifeq ($(LEVEL),vsr_top)
-	grep 'FAIL partition u_part1 stands at y = .*, not on its row' $(D)/logs/check_bad_placed.log
-	grep 'FAIL cell scan_gate_4 lies in the keep-out of u_part2' $(D)/logs/check_bad_placed.log
-	grep "FAIL port dec0_sym_rd_en is on the 'top' edge" $(D)/logs/check_bad_placed.log
+	grep 'FAIL chain [0-9]* does not end at scan_out' $(D)/logs/check_bad_placed.log
 	grep 'FAIL .* scan flops are on no chain or on several' $(D)/logs/check_bad_placed.log
+ifeq ($(LEVEL),vsr_top)
+	grep "FAIL port dec0_sym_rd_en is on the 'top' edge" $(D)/logs/check_bad_placed.log
+	grep 'FAIL partition u_part1 stands at y = .*, not on its row' $(D)/logs/check_bad_placed.log
+	grep 'FAIL cell scan_gate_4 lies in the keep-out of u_part2$$' $(D)/logs/check_bad_placed.log
+	grep 'FAIL port buffer .* of scan_out\[0\] lies in the keep-out of u_part3 outside the port buffer row' \
+	    $(D)/logs/check_bad_placed.log
+	grep 'FAIL port buffer .* of scan_out\[1\] lies in the keep-out of u_part2, not of u_part3' \
+	    $(D)/logs/check_bad_placed.log
+	grep 'FAIL port buffer .* of dec1_sym_rd_en lies in the keep-out of u_part0, not below u_part1' \
+	    $(D)/logs/check_bad_placed.log
+	grep 'FAIL port buffer .* of dec1_sym_rd_en stands at .*, not in the row below u_part1' $(D)/logs/check_bad_placed.log
+	grep 'FAIL port buffer .* of dec2_enc_wr_en stands at .*, not in the row below u_part2' $(D)/logs/check_bad_placed.log
+	grep 'FAIL 2 decoder ports lack one port buffer' $(D)/logs/check_bad_placed.log
+else
+	grep "FAIL port dec_sym_rd_en is on the 'top' edge" $(D)/logs/check_bad_placed.log
+	grep 'FAIL the symbol ring is R0, not MX' $(D)/logs/check_bad_placed.log
 endif
 
 check-part:

@@ -36,6 +36,41 @@ if {$::env(LEVEL) eq "vsr_despreader"} {
     $gate setPlacementStatus PLACED
     $gate setLocation $x [[$block getCoreArea] yMin]
     puts "case: moved scan_gate_4 into the port buffer row below u_part2"
+
+    proc port_buffer_of {block port} {
+        return [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    }
+    proc move {inst x y} {
+        set micron [expr {double([[$inst getBlock] getDbUnitsPerMicron])}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x $y
+        puts [format "case: moved %s to (%.2f, %.2f) um" [$inst getName] [expr {$x / $micron}] [expr {$y / $micron}]]
+    }
+    set row_height [$site getHeight]
+
+    # Lift the buffer of scan_out[0] out of the row, still under partition 3's halo
+    set buffer [port_buffer_of $block {scan_out[0]}]
+    lassign [$buffer getLocation] x y
+    move $buffer $x [expr {$y + $row_height}]
+
+    # Slide the buffer of scan_out[1] along the row under partition 2
+    set buffer [port_buffer_of $block {scan_out[1]}]
+    set x [expr {[$below xMax] - 100 * [$site getWidth]}]
+    move $buffer $x [lindex [$buffer getLocation] 1]
+
+    # Slide a decoder 1 buffer along the row under partition 0
+    set buffer [port_buffer_of $block dec1_sym_rd_en]
+    lassign [$buffer getLocation] x y
+    set shift [expr {[[[$block findInst u_part1] getBBox] xMin] - [[[$block findInst u_part0] getBBox] xMin]}]
+    move $buffer [expr {$x - $shift}] $y
+
+    # Lift a decoder 2 buffer to the first row above partition 2's halo, clear of every keep-out
+    set buffer [port_buffer_of $block dec2_enc_wr_en]
+    set core_y [[$block getCoreArea] yMin]
+    set above [expr {[$below yMax] + $::env(MACRO_HALO) * [$block getDbUnitsPerMicron]}]
+    set y [expr {$core_y + int(ceil(double($above - $core_y) / $row_height)) * $row_height}]
+    move $buffer [lindex [$buffer getLocation] 0] $y
+
     set decoder_pin dec0_sym_rd_en
 }
 
