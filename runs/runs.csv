@@ -87,3 +87,7 @@ rebuild-3 top,2026-12-27,ECO round 1 (flow extraction),-0.013,-0.013,0.020,0,0,1
 rebuild-3 top,2026-12-27,ECO round 2 (final; flow extraction),0.027,0.000,0.100,0,0,1080651
 rebuild-3 partition,2026-12-27,sign-off (PASS),0.758,0.000,0.021,0,0,816901
 rebuild-3 top,2026-12-27,sign-off (clock slew 155.3 ps on one pin),0.027,0.000,0.097,0,0,1080651
+top-eco-groups-1 top,2026-12-27,ECO round 1 (flow extraction),-0.006,-0.006,0.059,0,0,1080615
+top-eco-groups-1 top,2026-12-27,ECO round 2 (final; flow extraction),0.038,0.000,0.099,0,0,1080689
+top-eco-groups-1 partition,2026-12-27,sign-off (PASS),0.758,0.000,0.021,0,0,816901
+top-eco-groups-1 top,2026-12-27,sign-off (PASS),0.039,0.000,0.097,0,0,1080689

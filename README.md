@@ -11,50 +11,51 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `doc/interface.rst`, what chip integration needs in `doc/integration.rst`,
 and the review of the plan in `doc/design_review.rst`.
 
-![Top level, routed (rebuild-3): the four partitions (grey) along the south edge above a row of decoder port buffers, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_rebuild3.png)
+![Top level, routed (top-eco-groups-1): the four partitions (grey) along the south edge above a row of decoder port buffers, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_eco_groups1.png)
 
 Both levels were rebuilt from synthesis (rebuild-3,
 `runs/rebuild-3.rst`), with the control unit's cancel order, entry
 freeing, ring pointers in `RESTART` and generations across `rst_core_n`
 mended, and with the outlines and pins frozen in the floorplan scripts.
-The partition ends `SIGNOFF PASS` with 30 checks. The top passes 29 of
-its checks and misses `clocks` on one lockup latch's clock slew (155.3 ps
-against 150 ps), so it ends `SIGNOFF OPEN`. Of the project's own checks,
-the scan shift and reset simulations, hold-buffer area and idle power
-(14.2% in total against 15%) pass. The top's clock tree (4.598 ns latest
-against 3.0 ns, 1.743 ns spread against 0.8 ns), flat timing (that
-spread, setup -0.136 ns at the egress and shift hold -0.394 ns inside
-partition 1) and the starting utilization of both levels miss. Each miss,
-with its cause, stands in `signoff/pending`, so the design as a whole is
-not yet signed off.
+The top's ECO rounds then ran again with a clock buffer for each group of
+slow clock pins (top-eco-groups-1, `runs/top-eco-groups-1.rst`). Both
+levels end `SIGNOFF PASS`, the partition with 30 checks and the top with
+30. Of the project's own checks, the scan shift and reset
+simulations, hold-buffer area and idle power (14.2% in total against
+15%) pass. The top's clock tree (4.623 ns latest against 3.0 ns, 1.765 ns
+spread against 0.8 ns), flat timing (that spread, setup -0.138 ns at the
+egress and shift hold -0.393 ns inside partition 1) and the starting
+utilization of both levels miss. Each miss, with its cause, stands in
+`signoff/pending`, so the design as a whole is not yet signed off.
 
 Release 1.0 is commit f2b2787 (release-1, `runs/release-1.rst`). From a
 clean checkout of it, with an empty build folder, both levels were
-rebuilt, signed off, checked and handed off in 4 h 12 min. rebuild-3 is
-not such a run: it was built in a working checkout whose tests and
-documents changed while the layout ran. Every stage's inputs, as its stamp
-hashes them, equal the files at 7902333, so `make` there rebuilds nothing.
+rebuilt, signed off, checked and handed off in 4 h 12 min. rebuild-3 and
+top-eco-groups-1 are not such runs: they were built in working checkouts
+whose tests and documents changed while the layout ran. Every stage's
+inputs, as its stamp hashes them, equal the committed files, so `make`
+rebuilds nothing.
 
 ## Targets and results
 
-Figures come from rebuild-3 (`runs/rebuild-3.rst`) unless the row says
-otherwise; run records are in `runs/`.
+Figures come from the run that each row names (rebuild-3,
+`runs/rebuild-3.rst`, and top-eco-groups-1, `runs/top-eco-groups-1.rst`); run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; its 20 recorded figures equal release-1's | rebuild-3 |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 29 checks pass (DRC, LVS, antenna, IR drop, crossings, equivalence, gate-level simulation and mutants among them), and `clocks` misses on one pin's slew (below) | rebuild-3 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.758 ns; top +0.027 ns; flat -0.136 ns at `u_control/u_egress/desc_out_data[35]` (missed); top recovery +3.217 ns | rebuild-3 |
-| Hold at slow, typical and fast, both modes, flat | met | partition +0.021 ns, top +0.097 ns (shift, fast), both modes and every corner; flat met in `func`, -0.394 ns in `shift` at slow inside partition 1 (missed) | rebuild-3 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition 7.46% (60,942 of 816,901 um2), top 2.21% (23,890 of 1,080,651 um2), 6.16% in total with four partitions, counting every delay cell that the flow inserts for hold | rebuild-3 |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.446 ns latest; top 3.284 ns mean, 4.598 ns latest (missed); flat 4.598 ns latest | rebuild-3 |
-| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.606 ns; top and flat 1.743 ns at slow, 1.307 ns at typical and 1.029 ns at fast (missed) | rebuild-3 |
-| Clock slew | 150 ps at typical | partition 118.6 ps; top 155.3 ps at the lockup latch `scan_lockup_13`, 1 of 7,458 pins (missed) | rebuild-3 |
-| Idle power | at most 15% of full load | 14.2% in total (33.73 of 237.63 mW, the `idle` run's window against the `workload` run's); partition 5.9%; the top level alone 40.4% | rebuild-3 |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, antenna, IR drop, crossings, equivalence, gate-level simulation and mutants among them) | top-eco-groups-1 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.758 ns; top +0.039 ns; flat -0.138 ns at `u_control/u_egress/desc_out_data[35]` (missed, below) | top-eco-groups-1 |
+| Hold at slow, typical and fast, both modes, flat | met | partition +0.021 ns, top +0.097 ns (shift, fast), both modes and every corner; flat met in `func`, -0.393 ns in `shift` at slow inside partition 1 (missed) | top-eco-groups-1 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 7.46% (60,942 of 816,901 um2), top 2.21% (23,890 of 1,080,689 um2), 6.16% in total with four partitions, counting every delay cell that the flow inserts for hold | top-eco-groups-1 |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.446 ns latest; top 3.286 ns mean, 4.623 ns latest (missed); flat 4.623 ns latest | top-eco-groups-1 |
+| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.606 ns; top and flat 1.765 ns at slow, 1.324 ns at typical and 1.043 ns at fast (missed) | top-eco-groups-1 |
+| Clock slew | 150 ps at typical | partition 118.6 ps; top 136.0 ps | top-eco-groups-1 |
+| Idle power | at most 15% of full load | 14.2% in total (33.73 of 237.66 mW, the `idle` run's window against the `workload` run's); partition 5.9%; the top level alone 40.4% | top-eco-groups-1 |
 | Starting utilization | 53% partition, 52% top | on the netlist that placement reads: partition 58.6%, top 46.5% outside the partitions (both missed: the outlines are frozen, and the scan flops replace the plain ones after the floorplan) | rebuild-3 |
 | Channels between partitions | at most 40 um | 39.84 um, all three | rebuild-3 |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.155%, partition 0.045% | rebuild-3 |
-| Power, sign-off workload | none | top 63.61 mW, partition 6.78 mW | rebuild-3 |
+| Power, sign-off workload | none | top 63.61 mW, partition 6.78 mW | top-eco-groups-1 |
 | Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`), timed over the symbol sets that complete while every correlator is active | rebuild-3 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; top 99.7% of lines, 99.2% of branches, 86.7% and 100% of mutants; partition 99.8%, 99.5%, 93.3% and 95.0% | rebuild-3 |
 | Top size | size check 42,000 logic cells | 38,868 logic cells, 43,192 synthesized cells | rebuild-3 |
@@ -69,24 +70,26 @@ across `rst_core_n` mended and tested; the reference model; the
 self-checking testbench with its reset, control-unit and fault runs; the
 constraints of both modes; the flow from synthesis to GDS with frozen
 outlines and pin plans and the timing ECO in rounds as the last stage of
-both levels; the partition's sign-off; the hand-off views and their
-checks (on the layout before rebuild-3); and the correlation of the
+both levels; the sign-off of both levels; the hand-off views and their
+checks; and the correlation of the
 flow's timing with sign-off's. A whole `make signoff` from a clean
 checkout of release 1.0 ran in about four hours.
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- One clock pin of the top, the lockup latch `scan_lockup_13`, reaches
-  155.3 ps of slew at typical against 150 ps. The first ECO round put
-  its clock buffer at the middle of two slow pins far apart, and the last
-  round adds no clock buffer, so the top's sign-off is `SIGNOFF OPEN`.
-- The top's clock tree reaches its latest register 4.598 ns after the port
-  and spreads over 1.743 ns at slow, against 3.0 and 0.8 ns. The clock
+- The top's clock tree reaches its latest register 4.623 ns after the port
+  and spreads over 1.765 ns at slow, against 3.0 and 0.8 ns. The clock
   plan (partition pins about 1.1 ns after the port) was not attempted.
-- Flat setup misses by 0.136 ns at slow at the egress's
-  `desc_out_data[35]`, where the top's sign-off on the partitions' views
-  reads +0.027 ns. The difference was not traced.
-- Flat shift hold misses by 0.394 ns at slow inside partition 1. The
+- Flat setup misses by 0.138 ns at slow from `desc_out_ready` into the
+  egress's `desc_out_data[35]`, where the top's sign-off reads +0.039 ns
+  at its worst path. The link ports are timed from the clock's mean
+  arrival, which the flat session takes over every register (3.719 ns at
+  slow, the partitions' 19,576 included) and the top's sign-off over the
+  top's own registers (3.286 ns). The egress register's clock comes
+  early against the flat mean, so the port's 3.7 ns budget leaves its
+  path less time flat than at the top. The cause is the tree's spread
+  (above).
+- Flat shift hold misses by 0.393 ns at slow inside partition 1. The
   top's two scan clock paths to each partition part at the input buffer,
   and the 5% derates part them by about 0.4 ns, more than the partition's
   own shift hold margin on that path.
