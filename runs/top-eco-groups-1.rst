@@ -113,6 +113,22 @@ has less time flat, and the two hold delay cells on the input (0.58 and
 The path meets the top's own sign-off; the flat miss follows from the
 tree's spread.
 
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-check`` ran with
+``HANDOFF_RUN=top-eco-groups-1``. Layout, ports and constraints pass at
+both levels, and the partition's timing views pass at every corner
+within 1.7 ps. The top's timing view misses as on top-eco-rounds-1::
+
+    arcs: vsr_top slow vsr_top_slow.lib: FAIL, 1023 misses
+    arcs: vsr_top typ vsr_top_typ.lib: FAIL, 1004 misses
+    arcs: vsr_top fast vsr_top_fast.lib: FAIL, 980 misses
+    arcs: vsr_top slow vsr_top_slow.lib: latency clk_dec rise min: 1 over the tolerance, largest -1466.0 ps
+
+The largest data-arc differences at slow are 93.7 ps at the decoder
+outputs and 65.2 ps at the decoder inputs.
+
 Not run
 -------
 

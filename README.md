@@ -60,7 +60,7 @@ Figures come from the run that each row names (rebuild-3,
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; top 99.7% of lines, 99.2% of branches, 86.7% and 100% of mutants; partition 99.8%, 99.5%, 93.3% and 95.0% | rebuild-3 |
 | Top size | size check 42,000 logic cells | 38,868 logic cells, 43,192 synthesized cells | rebuild-3 |
 | Partition size | `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12; the size check passes | rebuild-3 |
-| Hand-off views | checked against one another | not written for rebuild-3; on top-eco-rounds-1 the partition's views passed within 1.7 ps and the top's timing view missed at the decoder ports (up to 97.6 ps at slow) and on its `clk_dec` latency arcs (1.466 ns) | top-eco-rounds-1 |
+| Hand-off views | checked against one another | the partition's views pass at every corner within 1.7 ps; the top's timing view misses at the decoder ports (up to 93.7 ps at slow) and on its `clk_dec` latency arcs (1.466 ns); layout, ports and constraints pass at both levels | top-eco-groups-1 |
 
 ## Status
 
@@ -102,9 +102,9 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   (specification, Scheduling). Segments of several partitions that lie
   further apart can still delay a cancel until the writer has replaced
   its words.
-- The hand-off views were not written for rebuild-3. On top-eco-rounds-1
-  the top's timing view missed the arc check at the decoder ports, by up
-  to 97.6 ps at slow, and on the `clk_dec` latency arcs, by 1.466 ns.
+- The top's timing view misses the hand-off arc check at the decoder
+  ports, by up to 93.7 ps at slow, and on the `clk_dec` latency arcs, by
+  1.466 ns (top-eco-groups-1).
 
 ## Using the repository
 
