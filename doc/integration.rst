@@ -9,11 +9,11 @@ test the block that the views themselves do not show. The ports, packets
 and registers are described in the interface description, and the function
 in the specification.
 
-The figures on this page were measured on top-eco-rounds-1
-(``runs/top-eco-rounds-1.rst``), whose views were written by the hand-off
+The figures on this page were measured on top-eco-groups-1
+(``runs/top-eco-groups-1.rst``), whose views were written by the hand-off
 of that run, unless a figure names another run in ``runs/``. Both levels
-pass sign-off there, but the clock-tree, flat-timing and idle-power targets
-are still missed: see the README for the open items.
+pass sign-off there, but the clock-tree, flat-timing and starting
+utilization targets are still missed: see the README for the open items.
 
 Hand-off views
 --------------
@@ -121,10 +121,10 @@ decoder port buffers (``VSS`` at y = 11.17 um, ``VDD`` at y = 15.17 um).
 Each strap is a pin at both of its ends, and your grid must join every
 strap at the west or east edge, or both.
 
-The power of the sign-off workload is 66.16 mW at the typical corner
+The power of the sign-off workload is 63.61 mW at the typical corner
 (the ``realtime`` run with every partition busy with cancellation at the
 signed-off clock periods), of which 28.50 mW is in the SRAMs and
-23.01 mW in the clock network.
+20.43 mW in the clock network.
 
 The specification's limit on static drop is 3% per rail. Since the drops
 of the two levels add, it is shared as 2.0% for the top, from the strap
@@ -134,8 +134,8 @@ analyses assume ideal supplies at their pins.
 ===================== ============ =================== ====================
 Level                 Share        Worst drop           Run
 ===================== ============ =================== ====================
-top                   2.0%         0.155%               top-eco-rounds-1
-partition             1.0%         0.045%               top-eco-rounds-1
+top                   2.0%         0.155%               top-eco-groups-1
+partition             1.0%         0.045%               top-eco-groups-1
 ===================== ============ =================== ====================
 
 By share, the two levels take the whole 3%, so no share is left for your
@@ -151,23 +151,24 @@ Hold buffers and idle power
 
 The specification holds hold-buffer area under 10% of the standard-cell
 area and idle power at most 15% of full-load power. Both are measured on
-the routed levels (top-eco-rounds-1). Hold buffers are the delay cells and
-buffers that the hold repairs inserted. Idle power is the ``idle`` run's
+the routed levels (top-eco-groups-1). Hold buffers are every delay cell
+that the flow inserts for hold. Idle power is the ``idle`` run's
 window, with no burst pending, against the ``workload`` run's window at
 full load, both at the typical corner on the routed netlists and
 parasitics. The full-load figure counts the standard cells, the idle
-figure the SRAMs as well; without them the ratios are 5.7%, 41.9% and
-14.8%.
+figure the SRAMs as well; without them the ratios are 5.8%, 39.4% and
+13.8%.
 
 ================ ========================== ============================= ==========
 Level            Hold buffers               Idle against full load        Verdict
 ================ ========================== ============================= ==========
-partition        7.46% (60,942 of 816,901   5.9% (10.74 of 181.21 mW,     met
+partition        7.46% (60,942 of 816,901   5.9% (10.74 of 180.75 mW,     met
                  um2)                       all four partitions)
-top alone        2.48% (27,359 of           42.9% (25.97 of 60.49 mW)     hold met,
-                 1,101,334 um2)                                           idle missed
-total            6.21% (271,128 of          15.2% (36.70 of 241.70 mW)    hold met,
-                 4,368,937 um2)                                           idle missed
+top alone        2.21% (23,890 of           40.4% (23.00 of 56.91 mW)     hold met,
+                 1,080,689 um2)                                           idle above
+                                                                          15% alone
+total            6.16% (267,659 of          14.2% (33.73 of 237.66 mW)    met
+                 4,348,293 um2)
 ================ ========================== ============================= ==========
 
 The top level idles high because its balanced clock tree runs up to its
@@ -201,20 +202,20 @@ registers.
 ======== ======== ================ ================ ==============
 Clock    Corner   Earliest sink    Latest sink      Spread
 ======== ======== ================ ================ ==============
-clk_core slow     2.286 ns         4.651 ns         2.365 ns
-clk_core typ      1.458 ns         3.008 ns         1.550 ns
-clk_core fast     0.986 ns         2.073 ns         1.087 ns
-clk_smp  slow     2.739 ns         3.049 ns         0.310 ns
-clk_smp  typ      1.706 ns         1.926 ns         0.220 ns
-clk_smp  fast     1.154 ns         1.319 ns         0.165 ns
-clk_dec  slow     3.403 ns         5.123 ns         1.720 ns
-clk_dec  typ      2.131 ns         3.226 ns         1.095 ns
-clk_dec  fast     1.422 ns         2.201 ns         0.779 ns
+clk_core slow     2.215 ns         4.588 ns         2.373 ns
+clk_core typ      1.416 ns         3.123 ns         1.707 ns
+clk_core fast     0.953 ns         2.242 ns         1.289 ns
+clk_smp  slow     2.813 ns         2.986 ns         0.173 ns
+clk_smp  typ      1.755 ns         1.868 ns         0.113 ns
+clk_smp  fast     1.181 ns         1.251 ns         0.070 ns
+clk_dec  slow     3.502 ns         4.896 ns         1.394 ns
+clk_dec  typ      2.200 ns         3.135 ns         0.935 ns
+clk_dec  fast     1.479 ns         2.168 ns         0.689 ns
 ======== ======== ================ ================ ==============
 
 Over registers alone, with sign-off's parasitics and 5% on-chip variation,
-``clk_core`` reaches its latest register 4.686 ns after the port and its
-registers spread over 1.865 ns at the slow corner, against the
+``clk_core`` reaches its latest register 4.623 ns after the port and its
+registers spread over 1.765 ns at the slow corner, against the
 specification's 5.1 ns and 0.8 ns. The spread is missed and stands in
 the pending list.
 
@@ -253,7 +254,7 @@ clocked as late as the block's registers, or the hold at the pins fails.
 At the pins themselves, with an ideal clock at the clock port, no derate
 and the 20 fF load, the block needed the following on release-1's
 hand-off netlists and parasitics (handoff-5; not measured again on
-top-eco-rounds-1, whose decoder ports gained port buffers; setup is worst at slow, hold at fast, and a
+top-eco-rounds-1 or later, whose decoder ports gained port buffers; setup is worst at slow, hold at fast, and a
 negative setup means the data may arrive after the clock edge at the pin):
 
 =========================== ============ ============ ============ ============
@@ -395,7 +396,7 @@ Checks of the views
 ``make handoff-check`` holds the views against one another, and
 ``make handoff-check-bad`` runs each check on a broken copy of the
 partition's views, which it must reject. Results on the views of
-top-eco-rounds-1:
+top-eco-groups-1:
 
 ====================== ============================== ==============================
 Check                  Partition                      Top
@@ -406,17 +407,19 @@ database and GDS       shapes alike, every pin        shapes alike, every pin
 pins in every view     PASS: alike in the abstract,   PASS: alike in the abstract,
                        three timing views and both    three timing views and both
                        netlists                       netlists
-boundary arcs, slow,   PASS at each corner, largest   FAIL at each corner: 1,007 of
+boundary arcs, slow,   PASS at each corner, largest   FAIL at each corner: 1,023 of
 typ and fast           difference 1.7 ps              1,699 figures miss at slow,
-                                                      996 at typ, 974 at fast; the
+                                                      1,004 at typ, 980 at fast; the
                                                       decoder ports differ by up
-                                                      to 97.6 ps at slow (65.4 ps
-                                                      at typ, 43.3 ps at fast),
+                                                      to 93.7 ps at slow (68.3 ps
+                                                      at typ, 47.4 ps at fast),
                                                       and the ``clk_dec`` latency
                                                       arcs are up to 1.466 ns
                                                       short
 constraints read back  PASS, both modes               PASS, both modes
-broken views           all six rejected               (run on the partition only)
+broken views           all six rejected on            (run on the partition only)
+                       top-eco-rounds-1; not run on
+                       top-eco-groups-1
 ====================== ============================== ==============================
 
 The two misses of the top's view come from the way a hierarchical view is
