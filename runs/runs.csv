@@ -91,3 +91,10 @@ top-eco-groups-1 top,2026-12-27,ECO round 1 (flow extraction),-0.006,-0.006,0.05
 top-eco-groups-1 top,2026-12-27,ECO round 2 (final; flow extraction),0.038,0.000,0.099,0,0,1080689
 top-eco-groups-1 partition,2026-12-27,sign-off (PASS),0.758,0.000,0.021,0,0,816901
 top-eco-groups-1 top,2026-12-27,sign-off (PASS),0.039,0.000,0.097,0,0,1080689
+rebuild-4 top,2026-12-27,placement (cancel sweep change; not in this tree),-0.507,-2.021,-2.562,not run,not run,923003
+rebuild-4 top,2026-12-27,tree stage,-0.133,-0.148,0.080,not run,not run,1079537
+rebuild-4 top,2026-12-27,global route,-0.381,-11.979,-0.170,0,not run,1114484
+rebuild-4 top,2026-12-27,detailed route (stopped after 9 passes),not run,not run,not run,0,2571,1114484
+rebuild-5 top,2026-12-27,placement (cancel sweep and egress changes; not in this tree),-0.600,-2.138,-2.562,not run,not run,918774
+rebuild-5 top,2026-12-27,tree stage,-0.131,-0.149,0.082,not run,not run,1064100
+rebuild-5 top,2026-12-27,global route,-1.170,-52.686,-0.302,5,not run,1100744

@@ -101,7 +101,10 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   while the sweeps of other partitions' segments stay under 1,498 words
   (specification, Scheduling). Segments of several partitions that lie
   further apart can still delay a cancel until the writer has replaced
-  its words.
+  its words. A sweep that starts with the oldest open cancel's partition
+  bounds it; its two layouts stopped in the detailed route, at a spot of
+  the bank channel that the placement fills to 94%
+  (`runs/rebuild-5.rst`).
 - The top's timing view misses the hand-off arc check at the decoder
   ports, by up to 93.7 ps at slow, and on the `clk_dec` latency arcs, by
   1.466 ns (top-eco-groups-1).
