@@ -30,8 +30,8 @@ route with no overflow, setup at -0.381 ns (TNS -12.0) and hold at
 
     62,041, 27,602, 26,210, 4,493, 3,177, 2,914, 2,867, 2,748, 2,571
 
-These are mostly Metal2 shorts and spacing, at about 33 minutes a pass. rebuild-3
-had 42 after its eighth pass. The run was stopped at the end of that
+These are mostly Metal2 shorts and spacing, at about 33 minutes a pass.
+rebuild-3 had 42 after its eighth pass. The run was stopped at the end of that
 session.
 
 rebuild-5
@@ -107,16 +107,24 @@ banks 2 and 3 meets the channel above bank 3. The nets are the entry
 table's state, the free search's mask and the dispatcher's. The eleventh
 pass kept one thread busy for most of its 25 minutes. The violations are
 Metal2 shorts (403) and spacing (203), and shorts on Metal3 (227),
-Metal5 (198) and Metal4 (157). The placement fills that part of the
-channel to 92% to 94% of its area in 100 um bins, with up to 2,307 pins
-in one bin. The placement's target density is 65%. rebuild-3 filled the
-same bins to 83% to 94% with at most 2,196 pins and routed, so the margin
-there was already thin.
+Metal5 (198) and Metal4 (157).
 
-The next layout should cap the placement density in the bank channel, for
-example with a partial placement blockage over it, and rebuild the top
-from the floorplan. Neither a wider channel nor another density target
-was tried.
+Cells fill that part of the channel to 92% to 94% of its area in 100 um
+bins after the global route, with up to 2,307 pins in one bin. The
+placement left it at 55% to 62%, and the tree stage fills it. In the 300
+by 100 um at x 3,500 to 3,800 um and y 1,700 to 1,800 um the tree stage
+places 185 clock buffers of 16 (8,392 um2), and the spot then holds 57
+clock gates where the placement left one, beside 761 logic cells of
+15,731 um2. The level holds 3,015 buffers of 16 after the tree stage,
+against 275 after placement. rebuild-3's tree put 171 buffers of 16 in
+the same spot, filled it to 83% to 94% and routed, so the margin there
+was already thin.
+
+The next layout should keep the tree's large buffers out of that spot,
+for example with smaller leaf buffers in the channel or room reserved for
+the tree. The tree stage's settings (``flow/vsr_top.cts.mk``) are the
+top's own, so the top would be rebuilt from the tree stage. Neither was
+tried.
 
 Flat timing on top-eco-groups-1
 -------------------------------

@@ -102,9 +102,9 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   (specification, Scheduling). Segments of several partitions that lie
   further apart can still delay a cancel until the writer has replaced
   its words. A sweep that starts with the oldest open cancel's partition
-  bounds it; its two layouts stopped in the detailed route, at a spot of
-  the bank channel that the placement fills to 94%
-  (`runs/rebuild-5.rst`).
+  bounds it. Its two layouts stopped in slow detailed routes, the second
+  with its violations at a spot of the bank channel that the clock tree's
+  buffers fill to 94% (`runs/rebuild-5.rst`).
 - The top's timing view misses the hand-off arc check at the decoder
   ports, by up to 93.7 ps at slow, and on the `clk_dec` latency arcs, by
   1.466 ns (top-eco-groups-1).
