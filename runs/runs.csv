@@ -98,3 +98,8 @@ rebuild-4 top,2026-12-27,detailed route (stopped after 9 passes),not run,not run
 rebuild-5 top,2026-12-27,placement (cancel sweep and egress changes; not in this tree),-0.600,-2.138,-2.562,not run,not run,918774
 rebuild-5 top,2026-12-27,tree stage,-0.131,-0.149,0.082,not run,not run,1064100
 rebuild-5 top,2026-12-27,global route,-1.170,-52.686,-0.302,5,not run,1100744
+rebuild-6 top,2026-12-27,tree stage (small gated trees of buffers of 4; rebuild-5's placement),-0.132,-0.132,0.082,not run,not run,1041654
+rebuild-6 top,2026-12-27,global route,-0.059,-0.194,-0.418,5,not run,1077362
+rebuild-6 top,2026-12-27,detailed route (flow extraction),-0.245,-0.637,-0.251,0,0,1080649
+rebuild-6 top,2026-12-27,ECO round 1 (flow extraction),0.009,0.000,0.063,0,0,1084977
+rebuild-6 top,2026-12-27,ECO round 2 (final; flow extraction),0.041,0.000,0.097,0,0,1085247

@@ -102,9 +102,13 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   (specification, Scheduling). Segments of several partitions that lie
   further apart can still delay a cancel until the writer has replaced
   its words. A sweep that starts with the oldest open cancel's partition
-  bounds it. Its two layouts stopped in slow detailed routes, the second
-  with its violations at a spot of the bank channel that the clock tree's
-  buffers fill to 94% (`runs/rebuild-5.rst`).
+  bounds it. Its first two layouts stopped in slow detailed routes
+  (`runs/rebuild-5.rst`). The third, rebuild-6 (`runs/rebuild-6.rst`),
+  with the small gated clock trees on buffers of 4, routed clean and meets
+  flat setup, but its flat shift hold is worse (-0.551 ns at slow, at
+  partition 2) and it adds a flat recovery miss (-0.142 ns at slow, behind
+  a hold delay cell on the top's core reset trunk), so it is not taken
+  into this tree.
 - The top's timing view misses the hand-off arc check at the decoder
   ports, by up to 93.7 ps at slow, and on the `clk_dec` latency arcs, by
   1.466 ns (top-eco-groups-1).
