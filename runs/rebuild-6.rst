@@ -58,8 +58,7 @@ Stage                            rebuild-3    rebuild-5    rebuild-6
 ================================ ============ ============ ============
 tree stage, setup / hold         +0.008 /     -0.131 /     -0.132 /
                                  +0.067       +0.082       +0.082
-tree stage, cells and SRAMs,     1,049,418    1,064,100    1,041,654
-area without partitions
+tree stage, standard-cell area   1,049,418    1,064,100    1,041,654
 tree stage, insertion max /      4.015 /      4.506 /      4.508 /
 spread at slow                   1.026        1.468        1.470
 global route, setup (TNS)        -0.657       -1.170       -0.059
@@ -75,9 +74,9 @@ global route, spread at fast     1.336        0.917        0.968
 The level holds 2,274 buffers of 16 after the tree stage, against 3,015
 on rebuild-5. In the channel spot (300 by 100 um at x 3,496 to 3,778 um and
 y 1,719 to 1,816 um) the tree stage left 45 buffers of 16 and 118 of 4
-(3,754 um2 of buffers against rebuild-5's 7,575 um2), and the cells there
-fill 85% of the area with 6,460 pins. rebuild-3, which routed, filled it
-to 89% with 6,157 pins.
+(3,754 um2), where rebuild-5's tree stage left 167 buffers of 16 (7,575
+um2). The cells there fill 85% of the box with 6,460 pins after the tree
+stage; rebuild-3's, which routed, filled it to 89% with 6,157 pins.
 
 The global route's final pass left five gcells one track over
 (``7_grt_congestion_timing.rpt`` names two, at x 2,441 and 3,197 um, y
@@ -115,10 +114,10 @@ limit were upsized or buffered. It put 32 delay cells in front of 86
 shift-mode hold endpoints, most of them at partition 2's boundary
 registers (down to -0.252 ns at fast before the round), and routed 546
 nets again (rebuild-3: 230). 74 of them came out over 1.5 times and over
-250 um longer than their old guides, mostly partition 2's ``job_lag``
-inputs at 3 to 5 times, and got their old guides back. Its detailed route
-took 13 passes to no violation from 6,251 (rebuild-3: 5 passes from 1,874)
-and its antenna rounds three more routes. Round 2 upsized six clock
+250 um longer than their old guides, most of them boundary registers'
+``job_lag`` nets at 3 to 5 times, and got their old guides back. Its detailed route
+took 13 passes to no violation from 6,251 (rebuild-3: 5 passes from 1,874),
+and two antenna rounds routed again after it. Round 2 upsized six clock
 drivers and routed 40 nets again. The guard accepted both rounds::
 
     eco_guard: wns clk_core: -0.245 -> 0.009 ns
@@ -135,9 +134,9 @@ hold                             -0.175 ns           -0.251 ns
 ECO round 1, setup / hold        -0.006 / +0.059 ns  +0.009 / +0.063 ns
 ECO round 2 (final), setup /     +0.038 / +0.099 ns  +0.041 / +0.097 ns
 hold
-final insertion mean / max /     3.286 / 4.623 /     3.495 / 4.513 /
+level clocks, mean / max /     3.286 / 4.623 /     3.495 / 4.513 /
 spread at slow                   1.765 ns            1.702 ns
-final spread at fast             1.043 ns            0.920 ns
+level clocks, spread at fast            1.043 ns            0.920 ns
 cells, area                      59,747,             61,520,
                                  1,080,689 um2       1,085,247 um2
 ================================ =================== ===================
@@ -154,13 +153,40 @@ The partition's stages from the tree stage on ran again in a copy of its
 build folder with the changed tree scripts, on 4 threads. The resize
 applies only where ``CLOCK_SMALL_TREE_BUFFER`` is set, which the partition
 does not set, and the copy wrote the same tree, route, ECO and final DEF,
-the same netlist, abstract and Liberty views, and SPEF and GDS files that
-differ from rebuild-3's in their time stamps only. The copy's files then
+the same netlist, abstract and Liberty views as the build held (whose
+final DEF is rebuild-3's), and SPEF and GDS files that differ from the
+build's in their time stamps only. The copy's files then
 replaced the build's, and the partition's sign-off ran again::
 
     SIGNOFF PASS vsr_despreader: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The top's sign-off ran with ``--record`` on its final database.
+The top's sign-off ran with ``--record`` on its final database, on 8
+threads beside the own checks and the hand-off, and passed every check::
+
+    SIGNOFF PASS vsr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``--record`` wrote its figures to the working checkout's
+``runs/signoff.csv``; this tree's file keeps top-eco-groups-1's.
+
+================================ =================== ===================
+Figure (sign-off)                top-eco-groups-1    rebuild-6
+================================ =================== ===================
+setup, func slow                 +0.039 ns           +0.041 ns
+hold, worst (shift fast)         +0.097 ns           +0.097 ns
+clock slew at typical            136.0 ps            146.4 ps
+IR drop                          0.155%              0.142%
+power, ``realtime`` run          63.61 mW            64.28 mW
+clock network power              20.43 mW            21.19 mW
+logic cells (size check)         38,868              39,616
+synthesized cells                43,192              44,033
+top mutants                      26 of 30, 20 of 20  26 of 30, 20 of 20
+lines, branches                  99.7%, 99.2%        99.7%, 99.2%
+cells, area                      59,747,             61,520,
+                                 1,080,689 um2       1,085,247 um2
+================================ =================== ===================
+
+The four surviving mutants are those that the specification lists
+(numbers 14, 16, 22 and 28 of the draw).
 
 Own checks
 ----------
@@ -195,15 +221,40 @@ top-eco-groups-1 read 14.2% (33.73 of 237.66 mW) and 6.16% of hold
 buffers; the top alone now idles at 41.2% (24.00 of 58.29 mW) and holds
 3.04% of hold buffers (32,953 of 1,085,247 um2).
 
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-check`` ran with
+``HANDOFF_RUN=rebuild-6``. Layout and ports pass at both levels, and the
+partition's timing views pass at every corner. The top's timing view
+misses as on top-eco-groups-1, at slow by up to 120.6 ps at the decoder
+outputs (top-eco-groups-1: 93.7 ps), 91.5 ps at the decoder inputs (65.2
+ps) and 1.467 ns on the ``clk_dec`` latency arcs (1.466 ns)::
+
+    arcs: vsr_top slow vsr_top_slow.lib: FAIL, 1019 misses
+    arcs: vsr_top typ vsr_top_typ.lib: FAIL, 1004 misses
+
+The top's arc check at fast and the constraint read-back of both levels
+had not ended at this record.
+
+The flow's SPEF of the final top and the hand-off's SPEF of the top name
+two nets of a clock gate cloned before the tree stage, ``clonenet_1_u_control/u_scan/word_clk``
+and ``clone_1_u_control/u_scan/u_word_gate/u_cell``, with their slashes
+unescaped, and OpenSTA reads them as hierarchical names and finds no such
+net (``STA-1650``, 20 times in the final stage's log, 90 times in the
+hand-off's). Those two nets go without parasitics in the flow's timing and
+in the hand-off views' checks. top-eco-groups-1's final stage logged
+none. Sign-off's own extraction annotates every loaded net (the flat
+check's sessions say so).
+
 Flat figures against top-eco-groups-1
 -------------------------------------
 
 ================================ =================== ===================
 Flat figure                      top-eco-groups-1    rebuild-6
 ================================ =================== ===================
-``func`` setup at slow           -0.138 ns           +0.041 ns, at
-                                                     ``u_canceller/
-                                                     replica_sum[54]``
+``func`` setup at slow           -0.138 ns           +0.041 ns, in the
+                                                     canceller
 ``func`` setup at typical, fast  met                 +1.795, +2.719 ns
 ``clk_core`` spread at slow      1.765 ns            1.702 ns
 ``clk_core`` spread at typical   1.324 ns            1.219 ns
@@ -236,10 +287,10 @@ and reaching partition 0's correlator register at 11.217 ns. The top's
 reset tree carries one hold delay cell on its trunk,
 ``hold40322`` (``sg13g2_dlygate4sd3_1``, 0.982 ns at slow), ahead of the
 branch to the partitions, and the partition's own reset fanout of buffers
-of 1 adds 4.1 ns with slews up to 1.05 ns. The delay cell is a hold
-repair name, and removal at the top's late registers is what it serves;
-placed on the trunk, it delays every branch, those that need no removal
-margin included.
+of 1 adds 4.6 ns with slews up to 1.05 ns. The delay cell carries the
+resizer's hold repair name; which removal endpoint it was inserted for was
+not traced. On the trunk it delays every branch, those that need no
+removal margin included.
 
 What this layout leaves
 -----------------------
@@ -267,6 +318,3 @@ layout; they are rebuild-5's, from the same RTL. A ``--release`` run of
 either level, ``make checks-bad`` and ``make handoff-check-bad`` were not
 run. The flat path of the shift hold miss was not traced beyond the
 partition pins' arrivals.
-
-
-

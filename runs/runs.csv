@@ -103,3 +103,4 @@ rebuild-6 top,2026-12-27,global route,-0.059,-0.194,-0.418,5,not run,1077362
 rebuild-6 top,2026-12-27,detailed route (flow extraction),-0.245,-0.637,-0.251,0,0,1080649
 rebuild-6 top,2026-12-27,ECO round 1 (flow extraction),0.009,0.000,0.063,0,0,1084977
 rebuild-6 top,2026-12-27,ECO round 2 (final; flow extraction),0.041,0.000,0.097,0,0,1085247
+rebuild-6 top,2026-12-27,sign-off (PASS; layout not taken into this tree),0.041,0.000,0.097,0,0,1085247
