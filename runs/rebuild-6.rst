@@ -233,9 +233,9 @@ ps) and 1.467 ns on the ``clk_dec`` latency arcs (1.466 ns)::
 
     arcs: vsr_top slow vsr_top_slow.lib: FAIL, 1019 misses
     arcs: vsr_top typ vsr_top_typ.lib: FAIL, 1004 misses
+    arcs: vsr_top fast vsr_top_fast.lib: FAIL, 976 misses
 
-The top's arc check at fast and the constraint read-back of both levels
-had not ended at this record.
+The constraints read back in both modes at both levels pass.
 
 The flow's SPEF of the final top and the hand-off's SPEF of the top name
 two nets of a clock gate cloned before the tree stage, ``clonenet_1_u_control/u_scan/word_clk``
