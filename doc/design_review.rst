@@ -201,3 +201,21 @@ it (commit 1cbaf33).
      - high
      - Every allocation reads the entry's generation from the table SRAM, which ``rst_core_n`` does not clear.
      - ``core_generation``
+
+The next case was worked through the canceller's sweep plan at the top's
+ports. Its tests fail on the RTL before the fix and pass after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - Eight cancels are outstanding over the four partitions, with segments near both ends of the window, while the writer runs at the rated sample rate. Each sweep covered every ready segment from the oldest word to the newest, about 3,600 words, so sweeps of other partitions kept a cancel accepted near the 3,584-word limit waiting until the writer had replaced its first word, and its replica was subtracted from the new samples.
+     - high
+     - A sweep starts only with the partition of the oldest running cancel, and other ready segments join it only within 512 words of that cancel's segment, which bounds every cancel's service within the window's margin (specification, Scheduling).
+     - ``cancel_pairs``, ``cancel_spread``

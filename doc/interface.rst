@@ -492,7 +492,7 @@ reach one bank in the same cycle.
    * - partition read after the write-back
      - returns the new word
    * - writer against canceller on one word
-     - cannot happen within a read-modify-write, since the writer's slot never reaches a bank between a canceller read and its write-back. A cancel's words are checked on acceptance to stay clear of the writer for 512 words, which holds while its service stays within the bound of the specification's Scheduling section. A cancel delayed beyond it subtracts its replica from the words that replaced its own.
+     - cannot happen within a read-modify-write, since the writer's slot never reaches a bank between a canceller read and its write-back. A cancel's words are checked on acceptance to stay clear of the writer for 512 words, and every accepted cancel is swept within that margin (specification, Scheduling).
    * - writer against a partition read on the word being overwritten
      - cannot happen while the burst runs. A correlator whose next word is 4,032 or more words old stops with ``FINISH`` status 1.
    * - cancel sweep against despreading

@@ -192,8 +192,8 @@ Cancellation
 A segment of symbols ``first`` to ``first + count - 1`` covers chips
 ``c0 = C + first * SF`` up to ``c1 = c0 + count * SF`` (exclusive), and
 words ``(c0 - 4) >> 1`` to ``(c1 + 3) >> 1``. The canceller runs one sweep
-over the words of every partition that shows a ready segment, and for each
-window sample ``x`` it writes
+over the words of the ready segments that it takes together (Scheduling),
+and for each window sample ``x`` it writes
 
 .. code-block:: text
 
@@ -263,24 +263,41 @@ correlator. Cancels wait in a queue of eight, each for the partition that
 despread its burst. The oldest cancel whose partition is free is issued
 first, and completed cancels are reported oldest first, so a cancel waits
 behind at most the seven cancels accepted before it. The canceller starts
-a sweep when at least one partition is ready and no sweep runs.
+a sweep only with the partition of the oldest running cancel, once that
+partition is ready and no sweep runs. Another ready partition joins the
+sweep when its segment lies within 512 words of the lead segment on either
+side. A segment spans at most 2,050 words with the neighbours that the
+interpolator reads, so a sweep covers at most 2,050 + 2 x 512 = 3,074
+words.
 
 The order bounds a cancel's service against the window's margin. A
 ``CANCEL`` is accepted only while its first word is at most 3,584 words
 old, so its words stay in the window for 512 more words, which the writer
-takes 32,000 cycles to write at the rated sample rate. From its issue a
-cancel is ready within 400 cycles, since the written check runs beside
-the code advance of at most 255 jumps and 127 steps. Its sweep then starts
-within 10 cycles, its first replica word comes 16 cycles after the
-``GO``, and each word takes one cycle. A segment of the largest span
-(2,050 words with its neighbours) is therefore swept within 2,476 cycles
-of its issue, and eight of them one after another within 19,808 cycles,
-or 317 words. A partition that becomes ready while a sweep runs waits for
-its end, and a sweep covers every ready segment from the oldest word to
-the newest, so each of the eight can also wait for a sweep of ``W``
-words. The margin holds while ``8 (2,502 + W)`` is at most 32,000, that
-is for sweeps of up to 1,498 words. Segments of several partitions that
-lie further apart than that can delay a cancel beyond the margin.
+takes 32,000 cycles to write at the rated sample rate.
+
+Every sweep completes its lead, the oldest running cancel. Until a cancel
+is swept, each lead is that cancel or one accepted before it, because a
+waiting cancel's partition holds a running cancel that is older still:
+the queue issues the oldest cancel whose partition is free. With at most
+seven cancels ahead of it, a cancel is swept in the eighth sweep after its
+acceptance at the latest. A sweep ends at most 3,510 cycles after its
+lead's issue, and a lead is issued at the latest once the sweep before it
+has ended and the table SRAM and the job register have served it:
+
+====================================================== ======
+Step                                                   Cycles
+====================================================== ======
+Written check and code advance (255 jumps, 127 steps)     400
+Ready status through two registers                          2
+Planning, and the ``GO`` in the slot of the first word     14
+``GO`` to the first window read                            15
+Window reads, one a cycle                               3,074
+Last read to its write-back                                 5
+====================================================== ======
+
+Eight sweeps take at most 28,080 cycles. That leaves 3,920 cycles of the
+margin, 490 for each sweep, for the status of the sweep before and for
+the issue's waits.
 
 A ``CANCEL`` whose burst still waits for a correlator is refused as a
 cancel rejection, because no partition holds the burst to serve it. The

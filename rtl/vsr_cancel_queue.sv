@@ -44,6 +44,8 @@ module vsr_cancel_queue (
     output logic [3:0]                    seg_valid,
     output logic [3:0][16:0]              seg_lo,
     output logic [3:0][16:0]              seg_hi,
+    output logic                          lead_valid,
+    output logic [1:0]                    lead_partition,
 
     // Completed cancels
     output logic                          done_valid,
@@ -393,6 +395,38 @@ module vsr_cancel_queue (
                 seg_lo[part] <= issue_low[17:1];
                 seg_hi[part] <= issue_high[17:1];
             end
+        end
+    end
+
+    // Name the partition of the oldest running cancel for the next cycle.
+    // The canceller starts every sweep with it, so each sweep completes the
+    // oldest open cancel.
+    logic [7:0] running_next;
+
+    always_comb begin
+        for (int index = 0; index < 8; index++) begin
+            running_next[index] = slot_state[index] == SLOT_RUN;
+            for (int part = 0; part < 4; part++) begin
+                if (partition_done[part] && running_slot[part] == 3'(index)) begin
+                    running_next[index] = 1'b0;
+                end
+            end
+            if (issue_start && issue_slot == 3'(index)) begin
+                running_next[index] = 1'b1;
+            end
+        end
+        if (flush) begin
+            running_next = '0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lead_valid <= 1'b0;
+            lead_partition <= 2'd0;
+        end else begin
+            lead_valid <= running_next != 8'd0;
+            lead_partition <= slot[oldest8(running_next, older)].partition;
         end
     end
 

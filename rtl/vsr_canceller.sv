@@ -10,6 +10,8 @@ module vsr_canceller (
     input  logic [3:0]       seg_valid,
     input  logic [3:0][16:0] seg_lo,
     input  logic [3:0][16:0] seg_hi,
+    input  logic             lead_valid,
+    input  logic [1:0]       lead_partition,
 
     // Sweep start
     output logic             busy,
@@ -32,6 +34,7 @@ module vsr_canceller (
 
     typedef enum logic [2:0] {
         IDLE,
+        SPAN_JOIN,
         SPAN_PAIRS,
         SPAN_ENDS,
         SPAN_COUNT,
@@ -54,6 +57,10 @@ module vsr_canceller (
     logic [3:0]       members;
     logic [3:0]       served;
     logic [3:0]       candidates;
+    logic [1:0]       lead;
+    logic [16:0]      join_first;
+    logic [16:0]      join_last;
+    logic [3:0]       joining;
     logic [1:0]       pair_valid;
     logic [1:0][16:0] pair_lo;
     logic [1:0][16:0] pair_hi;
@@ -85,11 +92,22 @@ module vsr_canceller (
 
     assign span_offset = 12'(span_last - span_first);
 
-    // Plan the sweep over the union of the ready segments
+    // Admit other ready segments that lie within 512 words of the lead's,
+    // so a sweep never covers more than the lead segment and 1,024 words
+    for (genvar part = 0; part < 4; part++) begin : g_join
+        assign joining[part] = candidates[part]
+            && (seg_lo[part] - join_first) < 17'h10000
+            && (join_last - seg_hi[part]) < 17'h10000;
+    end
+
+    // Plan the sweep, led by the partition of the oldest open cancel
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             members <= '0;
+            lead <= 2'd0;
+            join_first <= '0;
+            join_last <= '0;
             pair_valid <= '0;
             pair_lo <= '0;
             pair_hi <= '0;
@@ -102,10 +120,17 @@ module vsr_canceller (
         end else begin
             case (state)
                 IDLE: begin
-                    if (candidates != 4'd0) begin
-                        members <= candidates;
-                        state <= SPAN_PAIRS;
+                    if (lead_valid && candidates[lead_partition]) begin
+                        lead <= lead_partition;
+                        join_first <= seg_lo[lead_partition] - 17'd512;
+                        join_last <= seg_hi[lead_partition] + 17'd512;
+                        state <= SPAN_JOIN;
                     end
+                end
+
+                SPAN_JOIN: begin
+                    members <= joining | (4'd1 << lead);
+                    state <= SPAN_PAIRS;
                 end
 
                 SPAN_PAIRS: begin

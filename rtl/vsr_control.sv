@@ -32,6 +32,8 @@ module vsr_control (
     output logic [3:0]        seg_valid,
     output logic [3:0][16:0]  seg_lo,
     output logic [3:0][16:0]  seg_hi,
+    output logic              lead_valid,
+    output logic [1:0]        lead_partition,
     output logic [3:0]        part_clk_en,
     output logic              cancel_clk_en
 );
@@ -427,6 +429,8 @@ module vsr_control (
         .seg_valid(seg_valid),
         .seg_lo(seg_lo),
         .seg_hi(seg_hi),
+        .lead_valid(lead_valid),
+        .lead_partition(lead_partition),
         .done_valid(done_valid),
         .done_index(done_index),
         .done_generation(done_generation),

@@ -259,6 +259,8 @@ module vsr_link_egress (
     logic        restart_sample;
     logic        out_is_read;
     logic        out_open;
+    logic        choose_restart;
+    logic        choose_read;
     logic        load_restart;
     logic        load_read;
     logic        load_next;
@@ -428,8 +430,10 @@ module vsr_link_egress (
 
     // Load the output register, RESTART first
     assign out_open = !desc_out_valid || desc_out_ready;
-    assign load_restart = out_open && restart_pending && restart_frozen && !time_restart;
-    assign load_read = out_open && !restart_pending && read_valid;
+    assign choose_restart = restart_pending && restart_frozen && !time_restart;
+    assign choose_read = !restart_pending && read_valid;
+    assign load_restart = out_open && choose_restart;
+    assign load_read = out_open && choose_read;
     assign load_next = out_open && !restart_pending && !read_valid && next_valid;
 
     // Hold the answer to the one outstanding register read
@@ -460,7 +464,8 @@ module vsr_link_egress (
         end
     end
 
-    // Load the output data only with a packet
+    // Load the output data only with a packet. The word is chosen without
+    // out_open, so desc_out_ready reaches only the gate's enable.
     logic out_clk;
 
     vsr_clock_gate u_out_gate (
@@ -473,10 +478,10 @@ module vsr_link_egress (
     always_ff @(posedge out_clk or negedge rst_n) begin
         if (!rst_n) begin
             desc_out_data <= '0;
-        end else if (load_restart) begin
+        end else if (choose_restart) begin
             desc_out_data <= {vsr_pkg::OUT_RESTART, restart_sample || restart_smp, restart_core,
                               6'd0, restart_ring, oldest_word[14:0], 1'b0};
-        end else if (load_read) begin
+        end else if (choose_read) begin
             desc_out_data <= read_data;
         end else begin
             desc_out_data <= next_data;

@@ -120,6 +120,8 @@ module vsr_top (
     logic [3:0]        seg_valid;
     logic [3:0][16:0]  seg_lo;
     logic [3:0][16:0]  seg_hi;
+    logic              lead_valid;
+    logic [1:0]        lead_partition;
     logic [3:0]        part_clk_en;
     logic              cancel_clk_en;
 
@@ -227,6 +229,8 @@ module vsr_top (
         .seg_valid(seg_valid),
         .seg_lo(seg_lo),
         .seg_hi(seg_hi),
+        .lead_valid(lead_valid),
+        .lead_partition(lead_partition),
         .busy(cancel_busy),
         .job_hold(job_hold),
         .go_valid(go_valid),
@@ -274,6 +278,8 @@ module vsr_top (
         .seg_valid(seg_valid),
         .seg_lo(seg_lo),
         .seg_hi(seg_hi),
+        .lead_valid(lead_valid),
+        .lead_partition(lead_partition),
         .part_clk_en(part_clk_en),
         .cancel_clk_en(cancel_clk_en)
     );
