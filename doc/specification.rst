@@ -1175,6 +1175,11 @@ c9e983a              the report builder retries only  design review DR-20
                      ring pointers in ``RESTART``,    ``core_generation``
                      generations kept across
                      ``rst_core_n``
+a84f8d6              sweeps led by the oldest running design review DR-27, failing
+                     cancel's partition; egress word  tests ``cancel_pairs`` and
+                     chosen without the open output   ``cancel_spread``; flat setup
+                                                      at ``desc_out_data``,
+                                                      top-eco-groups-1
 ==================== ================================ ==============================
 
 Control unit restructuring

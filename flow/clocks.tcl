@@ -838,6 +838,55 @@ proc split_clock_fanout {limit} {
     puts "clocks: $split twin buffers added for the fanout limit of $limit"
 }
 
+# Resize the buffers of every small gated tree, a clock gate with at most limit registers behind buffers alone, to
+# master. The builder makes each level of its characterization buffer, so a gate of six registers got three buffers
+# of 16. Returns the number of buffers resized.
+proc shrink_small_trees {limit master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "clocks: no master $master_name"
+    }
+    set trees 0
+    set resized 0
+    foreach gate [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        set buffers {}
+        set registers 0
+        set small 1
+        while {$small && [llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set load_master [$inst getMaster]
+                if {[string match sg13g2_buf_* [$load_master getName]]} {
+                    lappend buffers $inst
+                    lappend nets [[$inst findITerm X] getNet]
+                } elseif {[$load_master isBlock] || [string match sg13g2_slgcp_* [$load_master getName]] \
+                        || [string match sg13g2_dlygate* [$load_master getName]]} {
+                    set small 0
+                } else {
+                    incr registers
+                }
+            }
+        }
+        if {!$small || [llength $buffers] == 0 || $registers > $limit} continue
+        incr trees
+        foreach buffer $buffers {
+            if {[[$buffer getMaster] getName] ne $master_name} {
+                $buffer swapMaster $master
+                incr resized
+            }
+        }
+    }
+    puts "clocks: $resized buffers of $trees gated trees of at most $limit registers resized to $master_name"
+    return $resized
+}
+
 # Register clock pins below a gate, through the buffers of its tree
 proc gated_sinks {gate_name} {
     set block [ord::get_db_block]

@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/clocks.tcl
+source $::env(PROJECT_ROOT)/flow/hold.tcl
 read_stage 5_place
 set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER)
 
@@ -103,6 +104,12 @@ foreach mux $port_muxes {
     $mux setPlacementStatus PLACED
 }
 split_clock_fanout 8
+
+# Small gated trees on smaller buffers: in rebuild-5 the entry table's 230 gates of six registers each got three
+# buffers of 16, and 185 of them filled one spot of the bank channel where the detailed route stalled
+if {[info exists ::env(CLOCK_SMALL_TREE_BUFFER)]} {
+    shrink_small_trees $::env(CLOCK_SMALL_TREE_LOADS) $::env(CLOCK_SMALL_TREE_BUFFER)
+}
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -191,7 +198,9 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+keep_reset_trunks 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 30 {*}$::env(HOLD_REPAIR_ARGS)
+keep_reset_trunks 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

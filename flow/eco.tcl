@@ -376,6 +376,7 @@ if {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)] && $::env(ECO_SHIFT_HOLD_MARGIN) 
 if {$::env(LEVEL) eq "vsr_top"} {
     set_false_path -hold -from [get_ports -filter "direction == input" dec*]
 }
+keep_reset_trunks 1
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -max_buffer_percent 10} message]} {
     puts "eco: hold repair stopped: $message"
 }
@@ -386,6 +387,7 @@ insert_hold_delays ${::eco_prefix}_hold $hold_margin $delay_cell $max_delay_cell
 if {$shift_endpoints ne ""} {
     insert_shift_hold_delays $shift_endpoints $::env(ECO_SHIFT_HOLD_MARGIN) $delay_cell $max_delay_cells 1.5
 }
+keep_reset_trunks 0
 
 # Guides of a net as {layer via_layer xmin ymin xmax ymax} lists, and their length in database units: each guide
 # counts its longer side

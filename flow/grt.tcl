@@ -106,6 +106,7 @@ repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_last_
 if {$::env(LEVEL) eq "vsr_top"} {
     set_false_path -hold -from [get_ports -filter "direction == input" dec*]
 }
+keep_reset_trunks 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 30 {*}$::env(HOLD_REPAIR_ARGS)
 if {$::env(LEVEL) eq "vsr_top"} {
     # The resizer made no hold repair here in top-grt-3, so what it leaves gets delay cells by script
@@ -120,6 +121,7 @@ if {$::env(LEVEL) eq "vsr_top"} {
     detailed_placement
     global_route -end_incremental {*}$::grt_allow_congestion -congestion_report_file $reports/7_grt_congestion_timing.rpt
 }
+keep_reset_trunks 0
 
 # Report on the global route's parasitics before the antenna repair
 # Once repair_antennas has put jumpers on the routes, the router's routes can no longer be read for parasitics

@@ -20,7 +20,24 @@ report_stage 6_cts_shift_before
 if {$::env(LEVEL) eq "vsr_top"} {
     set_false_path -hold -from [get_ports -filter "direction == input" dec*]
 }
+keep_reset_trunks 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 10
+keep_reset_trunks 0
+
+# Hold margin on the paths between the two clock domains with SHIFT_CROSSING_HOLD_MARGIN. At the top, clk_scan reaches
+# the partition's clk_core and clk_dec pins through two trees that part at the top's clk_scan input, so the flat
+# check adds those trees' 5% derates and the pins' offset, which the partition's constraints cannot see: flat shift
+# hold missed by 0.393 ns at slow on top-eco-groups-1 and by 0.551 ns on rebuild-6, from clk_core registers into
+# clk_dec registers inside the partitions.
+if {[info exists ::env(SHIFT_CROSSING_HOLD_MARGIN)]} {
+    set core_registers [domain_registers clk_core]
+    set dec_registers [domain_registers clk_dec]
+    puts "hold: [llength $core_registers] clk_core and [llength $dec_registers] clk_dec registers"
+    foreach {from to} [list $core_registers $dec_registers $dec_registers $core_registers] {
+        insert_hold_delays shift_cross $::env(SHIFT_CROSSING_HOLD_MARGIN) sg13g2_dlygate4sd3_1 2 1.5 $from $to
+    }
+    detailed_placement
+}
 detailed_placement
 check_placement -verbose
 

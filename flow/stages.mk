@@ -63,7 +63,7 @@ $(D)/place.stamp: $(D)/pdn.stamp FORCE
 	@$(STAMP) $@ $< flow/place.tcl flow/stitch.tcl flow/reset_tree.tcl flow/chains_$(LEVEL).tcl flow/report.tcl
 
 $(D)/cts.stamp: $(D)/place.stamp FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/clocks.tcl flow/hold_shift.tcl flow/$(LEVEL).cts.mk $(SHIFT_SDC) \
+	@$(STAMP) $@ $< flow/cts.tcl flow/clocks.tcl flow/hold.tcl flow/hold_shift.tcl flow/$(LEVEL).cts.mk $(SHIFT_SDC) \
 	    $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 
 $(D)/grt.stamp: $(D)/cts.stamp FORCE

@@ -77,3 +77,14 @@ export CLOCK_CHAIN_REBALANCE = 1
 
 # Inputs that buffer_ports leaves unbuffered, buffered at the tree stage (flow/cts.tcl)
 export BUFFER_INPUTS = scan_in[*]
+
+# Small gated trees, a gate of at most 16 registers behind buffers alone, on buffers of 4 (flow/clocks.tcl,
+# shrink_small_trees): in rebuild-5 the entry table's gates of six registers each got a root and two branches of 16,
+# and 185 of those filled the bank channel spot where the detailed route stalled
+export CLOCK_SMALL_TREE_BUFFER = sg13g2_buf_4
+export CLOCK_SMALL_TREE_LOADS = 16
+
+# Hold delays for the reset trees' removal paths on their leaf nets, never on a trunk (flow/hold.tcl,
+# keep_reset_trunks): in rebuild-6 one delay cell on the core reset's trunk delayed every branch, and recovery into the
+# partitions' registers missed flat by 0.142 ns
+export RESET_TRUNK_KEEP = 1
