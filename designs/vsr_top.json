@@ -109,7 +109,9 @@
       "tests/cases/cancel_free.hex",
       "tests/cases/ring_restart.hex",
       "tests/cases/core_generation.hex",
-      "tests/cases/interpolator_limits.hex"
+      "tests/cases/interpolator_limits.hex",
+      "tests/cases/cancel_pairs.hex",
+      "tests/cases/cancel_spread.hex"
     ],
     "seconds": 25,
     "plusargs": [
@@ -121,9 +123,9 @@
       "+test=random_start+reset_dec+interpolator_limits+cancel_dec_reset +minimum=dec +verilator+rand+reset+2 +verilator+seed+14",
       "+test=random_start+reset_all +minimum=all +verilator+rand+reset+2 +verilator+seed+17",
       "+test=random_start+errors_table +verilator+rand+reset+2 +verilator+seed+19",
-      "+test=random_start+errors_cancel+cancel_reread+cancel_order +verilator+rand+reset+2 +verilator+seed+20",
+      "+test=random_start+errors_cancel+cancel_reread+cancel_order+cancel_spread +verilator+rand+reset+2 +verilator+seed+20",
       "+test=random_start+errors_link+drop_stream+cancel_free +verilator+rand+reset+2 +verilator+seed+21",
-      "+test=random_start+cancels+dispatch_once +verilator+rand+reset+2 +verilator+seed+39",
+      "+test=random_start+cancels+dispatch_once+cancel_pairs +verilator+rand+reset+2 +verilator+seed+39",
       "+test=aging+drop_race"
     ],
     "timescale": "1ns/1ps"

@@ -40,7 +40,8 @@ python3 scripts/free_running.py "$RUN/netlist.json" --top vsr_despreader
 python3 scripts/free_running.py "$RUN/netlist.json" --top vsr_top
 
 # Build the testbench around both netlists, unless the build is newer than every source
-sources="scripts/power_dump.sv tb/vsr_tb.sv tb/vsr_tb_runs.svh tb/vsr_tb_control_runs.svh rtl/vsr_pkg.sv
+sources="scripts/power_dump.sv tb/vsr_tb.sv tb/vsr_tb_runs.svh tb/vsr_tb_control_runs.svh tb/vsr_tb_limit_runs.svh
+tb/vsr_tb_service_runs.svh rtl/vsr_pkg.sv
 rtl/vsr_control_pkg.sv $CELLS scripts/clock_gate_model.v $TOP_NETLIST $PART_NETLIST"
 stale=1
 if [ -x "$RUN/obj/bench" ]; then

@@ -1059,9 +1059,12 @@ module vsr_tb;
     endfunction
 
     // A cancel that ends with status 0 was swept before the writer reached its first word
+    int age_faults = 0;
+
     function automatic void check_cancel_age(int k, int status);
         int word = cancel_word_low(k_inst[k], k_first[k], 0);
         if (status == 0 && words_sent() > word + WINDOW_WORDS + 8) begin
+            age_faults++;
             fail($sformatf("cancel of index %0d first %0d ended with status 0 after its first word %0d was overwritten (%0d words sent)",
                            b_index[k_inst[k]], k_first[k], word, words_sent()));
         end
@@ -1240,6 +1243,8 @@ module vsr_tb;
         end
     endfunction
 
+    int soft_faults = 0;
+
     function automatic void check_entry(int partition, longint position, logic [31:0] data);
         int index = int'(data[31:24]);
         bit last = data[23];
@@ -1283,6 +1288,7 @@ module vsr_tb;
         offset = b_variant[b] ? burst_field(d, F_VARIANT) : burst_field(d, F_SOFT);
         expected = vector[soft_base + offset + k];
         if (data[21:0] !== expected[21:0]) begin
+            soft_faults++;
             fail($sformatf("ring %0d record %0d symbol %0d: soft (%0d, %0d), expected (%0d, %0d)", partition, d, k,
                            soft_i, soft_q, $signed(expected[21:11]), $signed(expected[10:0])));
         end
@@ -1678,6 +1684,8 @@ module vsr_tb;
         out_packets = 0;
         restart_count = 0;
         order_faults = 0;
+        age_faults = 0;
+        soft_faults = 0;
         accept_count = 0;
         finish_count = 0;
         expired_count = 0;
@@ -1724,6 +1732,7 @@ module vsr_tb;
     `include "vsr_tb_runs.svh"
     `include "vsr_tb_control_runs.svh"
     `include "vsr_tb_limit_runs.svh"
+    `include "vsr_tb_service_runs.svh"
 
     // Load a test's vectors
     task automatic load_vectors(string name);
@@ -1773,6 +1782,8 @@ module vsr_tb;
             "core_generation": run_core_generation();
             "interpolator_limits": run_interpolator_limits();
             "cancel_dec_reset": run_cancel_dec_reset();
+            "cancel_pairs": run_cancel_pairs();
+            "cancel_spread": run_cancel_spread();
             default: abort_run($sformatf("unknown test '%s' in %s", name, run_name));
         endcase
     endtask

@@ -223,6 +223,8 @@ PARAM_SLOTS = {
     "first": 4,
     "count": 5,
     "spacing": 6,
+    "entry_words": 7,
+    "start_words": 8,
 }
 
 
@@ -813,6 +815,86 @@ def gen_interpolator_limits():
     return case
 
 
+SERVICE_AGE = 3580
+SERVICE_OLD_WORD = 460
+SERVICE_TAIL_WORDS = 760
+
+
+def service_bursts(case, plan, old_length, young_length, young_word):
+    # Enter factor-16 bursts by groups in the bench's sending order. Old bursts start at SERVICE_OLD_WORD and the
+    # young ones at young_word, two chips apart within each kind.
+    old = []
+    young = []
+    for kind, count in plan:
+        for k in range(count):
+            if kind == "old":
+                n = len(old)
+                old.append(case.add_burst(f"O{n}", 16, 2 * SERVICE_OLD_WORD + 2 * n, (5 * n + 3) % 16, 12, old_length,
+                                          polar(4.0, 47.0 * n), tag=1))
+            else:
+                n = len(young)
+                young.append(case.add_burst(f"Y{n}", 16, 2 * young_word + 2 * n, (7 * n + 1) % 16, 12,
+                                            young_length, polar(4.0, 31.0 * n + 11.0), tag=2))
+    return old, young
+
+
+def service_case(name, seed, first):
+    # Start the cancels when the first old burst's symbol first is SERVICE_AGE words old. The writer has then
+    # passed the end of the window, and the newest segments lie around word 4,096, where the addresses wrap.
+    case = Case(name, 0, 3.0, seed)
+    start = ((2 * SERVICE_OLD_WORD + 16 * first - 4) >> 1) + SERVICE_AGE + 1
+    case.params["lag16"] = 0
+    case.params["lag64"] = 0
+    case.params["lag256"] = 0
+    case.params["fill_words"] = start - 24
+    case.params["entry_words"] = start - 700
+    case.params["start_words"] = start
+    case.params["first"] = first
+    case.words = start + SERVICE_TAIL_WORDS
+    return case, start
+
+
+def gen_cancel_pairs():
+    # Bursts still despread at the newest words in two partitions and old despread bursts in the other two. X takes
+    # symbols 11 to 30 of the first old burst with gain (40, 40), and a probe over its words is despread once it
+    # ends. Every other cancel of the test has zero gain.
+    first = 11
+    count = 20
+    case, start = service_case("cancel_pairs", 1301, first)
+    case.params["count"] = count
+    plan = [("young", NUM_CORR), ("old", NUM_CORR)] * 2
+    old, _ = service_bursts(case, plan, 160, 255, start - 120)
+    probe = case.add_burst("P", 16, 2 * SERVICE_OLD_WORD + 16 * first - 8, 6, 16, count + 1, 0, tag=3)
+    case.build_samples()
+    finish_plain(case)
+
+    # Window after X
+    x = case.add_cancel(old[0], first, count, 200, complex(40, 40), False)
+    cancelled = dict(case.samples)
+    model.cancel(cancelled, [case.replica(x)])
+    plain = probe.soft
+    probe.soft = case.despread(probe, cancelled)
+    changed = sum(1 for a, b in zip(probe.soft, plain) if a != b)
+    print(f"  X: words {x.words[0]} to {x.words[1]}, {changed} of {len(plain)} probe symbols changed by it")
+    if changed < len(plain) // 2:
+        raise RuntimeError("X barely reaches the probe")
+    return case
+
+
+def gen_cancel_spread():
+    # Each partition takes six old bursts and six young ones that end about 60 words before the cancels start.
+    # Every cancel covers 60 symbols.
+    case, start = service_case("cancel_spread", 1302, 10)
+    case.params["count"] = 60
+    plan = [("old", NUM_CORR // 2), ("young", NUM_CORR // 2)] * 4
+    _, young = service_bursts(case, plan, 200, 100, start - 880)
+    case.build_samples()
+    finish_plain(case)
+    last = max(burst.last_word() for burst in young)
+    print(f"  cancels start at word {start}, the young bursts end by word {last}")
+    return case
+
+
 CASES = {
     "workload": gen_workload,
     "realtime": gen_realtime,
@@ -833,6 +915,8 @@ CASES = {
     "ring_restart": gen_ring_restart,
     "core_generation": gen_core_generation,
     "interpolator_limits": gen_interpolator_limits,
+    "cancel_pairs": gen_cancel_pairs,
+    "cancel_spread": gen_cancel_spread,
 }
 
 
