@@ -653,6 +653,19 @@ Test                Case                                 Passes when
                     ``desc_out_ready`` is low a new      with ``FINISH`` status 0
                     ``BURST`` and a ``DROP`` with the
                     old generation are sent.
+``cancel_pairs``    A full window of 24 running and 24   every cancel ends within 32,000
+                    old factor-16 bursts, eight cancels  cycles with status 0, and every
+                    outstanding so that the sweeps of    soft symbol matches the model on
+                    partitions 1 and 2 and of 0 and 3    the samples as written
+                    would alternate, and a cancel of
+                    gain (40, 40) whose first word is
+                    3,579 words old, at the rated
+                    sample rate.
+``cancel_spread``   Eight cancels over the four          every cancel ends within 32,000
+                    partitions at both ends of the       cycles with status 0, before the
+                    window, sent so that pairs of ready  writer reaches its first word
+                    segments span it, at the rated
+                    sample rate.
 =================== ==================================== ====================================
 
 ``cancel_order``'s bound holds for every order that serves a partition's
@@ -706,22 +719,22 @@ takes them in order. Each test after the first starts with all three
 resets asserted and with its own vectors, so only the first test of a run
 sees the simulator's initial values.
 
-====================================================================== =========================
-Run (``+test=``)                                                       Random start
-====================================================================== =========================
-``workload``                                                           no
-``realtime``                                                           no
-``idle``                                                               no
-``random_start+reset_core+core_release+core_generation``               seed 5, ``+minimum=core``
-``random_start+reset_smp+ring_restart``                                seed 9, ``+minimum=smp``
-``random_start+reset_dec+interpolator_limits+cancel_dec_reset``        seed 14, ``+minimum=dec``
-``random_start+reset_all``                                             seed 17, ``+minimum=all``
-``random_start+errors_table``                                          seed 19
-``random_start+errors_cancel+cancel_reread+cancel_order``              seed 20
-``random_start+errors_link+drop_stream+cancel_free``                   seed 21
-``random_start+cancels+dispatch_once``                                 seed 39
-``aging+drop_race``                                                    no
-====================================================================== =========================
+======================================================================== =========================
+Run (``+test=``)                                                         Random start
+======================================================================== =========================
+``workload``                                                             no
+``realtime``                                                             no
+``idle``                                                                 no
+``random_start+reset_core+core_release+core_generation``                 seed 5, ``+minimum=core``
+``random_start+reset_smp+ring_restart``                                  seed 9, ``+minimum=smp``
+``random_start+reset_dec+interpolator_limits+cancel_dec_reset``          seed 14, ``+minimum=dec``
+``random_start+reset_all``                                               seed 17, ``+minimum=all``
+``random_start+errors_table``                                            seed 19
+``random_start+errors_cancel+cancel_reread+cancel_order+cancel_spread``  seed 20
+``random_start+errors_link+drop_stream+cancel_free``                     seed 21
+``random_start+cancels+dispatch_once+cancel_pairs``                      seed 39
+``aging+drop_race``                                                      no
+======================================================================== =========================
 
 A random start (``+verilator+rand+reset+2 +verilator+seed+N``) fills every
 register, memory and testbench variable with values drawn from the seed,
