@@ -2,21 +2,21 @@ name,figure,value
 vsr_despreader,bench_idle_end_ns,62956
 vsr_despreader,bench_idle_start_ns,12959
 vsr_despreader,bench_sf256_symbol_cycles,128
-vsr_despreader,bench_workload_end_ns,356274
-vsr_despreader,bench_workload_start_ns,350941
-vsr_despreader,cell_area_um2,816901
+vsr_despreader,bench_workload_end_ns,356358
+vsr_despreader,bench_workload_start_ns,351007
+vsr_despreader,cell_area_um2,817574
 vsr_despreader,core_area_um2,1.40052e+06
 vsr_despreader,die_area_um2,1.45161e+06
 vsr_despreader,excepted_endpoints,42
 vsr_despreader,exceptions,14
-vsr_despreader,hold_slack_ns,0.021251
+vsr_despreader,hold_slack_ns,0.151056
 vsr_despreader,max_delays_ns,8.333
 vsr_despreader,period_ns,8.333
-vsr_despreader,power_mw,6.7829
-vsr_despreader,setup_slack_ns,0.380604
+vsr_despreader,power_mw,6.78207
+vsr_despreader,setup_slack_ns,0.613931
 vsr_despreader,synth_cells,44156
 vsr_despreader,timed_endpoints,26758
-vsr_despreader,wire_length_um,2.42723e+06
+vsr_despreader,wire_length_um,2.42795e+06
 vsr_top,bench_idle_end_ns,62956
 vsr_top,bench_idle_start_ns,12959
 vsr_top,bench_sf256_symbol_cycles,128
