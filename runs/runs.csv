@@ -104,3 +104,7 @@ rebuild-6 top,2026-12-27,detailed route (flow extraction),-0.245,-0.637,-0.251,0
 rebuild-6 top,2026-12-27,ECO round 1 (flow extraction),0.009,0.000,0.063,0,0,1084977
 rebuild-6 top,2026-12-27,ECO round 2 (final; flow extraction),0.041,0.000,0.097,0,0,1085247
 rebuild-6 top,2026-12-27,sign-off (PASS; layout not taken into this tree),0.041,0.000,0.097,0,0,1085247
+rebuild-7 partition,2026-12-28,sign-off (PASS),0.614,0.000,0.151,0,0,817574
+rebuild-7 top,2026-12-28,global route,-0.595,-5.390,-0.188,0,not run,1067558
+rebuild-7 top,2026-12-28,ECO round 2 (final; flow extraction),-0.056,-0.056,0.100,0,0,1072906
+rebuild-7 top,2026-12-28,sign-off (FAIL: setup -0.056 ns),-0.056,-0.056,0.100,0,0,1072906

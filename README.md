@@ -97,18 +97,14 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   the partition against 53% and 46.5% at the top against 52%. The
   outlines are frozen, and the scan flops replace the plain ones after
   the floorplan.
-- A cancel's service is bounded against the window's 512-word margin only
-  while the sweeps of other partitions' segments stay under 1,498 words
-  (specification, Scheduling). Segments of several partitions that lie
-  further apart can still delay a cancel until the writer has replaced
-  its words. A sweep that starts with the oldest open cancel's partition
-  bounds it. Its first two layouts stopped in slow detailed routes
-  (`runs/rebuild-5.rst`). The third, rebuild-6 (`runs/rebuild-6.rst`),
-  with the small gated clock trees on buffers of 4, routed clean and meets
-  flat setup, but its flat shift hold is worse (-0.551 ns at slow, at
-  partition 2) and it adds a flat recovery miss (-0.142 ns at slow, behind
-  a hold delay cell on the top's core reset trunk), so it is not taken
-  into this tree.
+- The RTL in this tree (from a84f8d6) serves every cancel within the
+  window's margin, with sweeps led by the oldest running cancel
+  (specification, Scheduling; `cancel_pairs` and `cancel_spread`). The
+  signed-off top layout above, top-eco-groups-1, is of the RTL before that
+  change (commit 673a165). Its new layout, rebuild-7 (`runs/rebuild-7.rst`),
+  passes the partition's sign-off but not yet the top's: setup at slow
+  misses by 0.056 ns on one endpoint, from the core reset synchronizer into
+  the clock gate of entry group 11.
 - The top's timing view misses the hand-off arc check at the decoder
   ports, by up to 93.7 ps at slow, and on the `clk_dec` latency arcs, by
   1.466 ns (top-eco-groups-1).
