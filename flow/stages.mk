@@ -79,16 +79,22 @@ $(D)/eco.stamp: $(D)/route.stamp FORCE
 $(D)/eco_2.stamp: $(D)/eco.stamp FORCE
 	@$(STAMP) $@ $<
 
+$(D)/eco_3.stamp: $(D)/eco_2.stamp FORCE
+	@$(STAMP) $@ $<
+
 # The final database comes from the route stage, or from the last timing ECO round on the routed database
-# (flow/final.sh). The level sets its rounds in ECO_ROUNDS (flow/<level>.eco.mk): the first starts from the detailed
-# route, the second from the first. A level whose final database comes from an ECO round counts that round's inputs
-# too. Both levels take the ECO: on top-route-3 it took setup from -1.007 to -0.254 ns, routed and extracted
-# (top-route-4), and the partition needs its clock slew repair on the routed wires (despreader-route-10).
+# (flow/final.sh). The level sets its rounds in ECO_ROUNDS (flow/<level>.eco.mk), 1 to 3: the first starts from the
+# detailed route, each later one from the round before. A level whose final database comes from an ECO round counts
+# that round's inputs too. Both levels take the ECO: on top-route-3 it took setup from -1.007 to -0.254 ns, routed and
+# extracted (top-route-4), and the partition needs its clock slew repair on the routed wires (despreader-route-10).
 ECO_ROUNDS ?= 1
-ECO_STAGES := 9_eco $(if $(filter 2,$(ECO_ROUNDS)),9_eco_2)
+ifeq ($(filter 1 2 3,$(ECO_ROUNDS)),)
+$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1, 2 or 3)
+endif
+ECO_STAGES := 9_eco $(if $(filter 2 3,$(ECO_ROUNDS)),9_eco_2) $(if $(filter 3,$(ECO_ROUNDS)),9_eco_3)
 FINAL_SOURCE ?= $(lastword $(ECO_STAGES))
 export FINAL_SOURCE
-FINAL_STAMP := $(if $(filter 8_route,$(FINAL_SOURCE)),route,$(if $(filter 9_eco_2,$(FINAL_SOURCE)),eco_2,eco))
+FINAL_STAMP := $(if $(filter 8_route,$(FINAL_SOURCE)),route,$(patsubst 9_%,%,$(FINAL_SOURCE)))
 $(D)/final.stamp: $(D)/$(FINAL_STAMP).stamp FORCE
 	@$(STAMP) $@ $< flow/final.sh flow/final.tcl flow/corner_rc.tcl flow/eco_guard.py
 
@@ -140,7 +146,10 @@ $(D)/9_eco.odb: $(D)/eco.stamp $(D)/8_route.odb
 	OPENROAD="$(OPENROAD)" flow/eco.sh 8_route 9_eco eco $(if $(filter 9_eco,$(lastword $(ECO_STAGES))),1,0)
 
 $(D)/9_eco_2.odb: $(D)/eco_2.stamp $(D)/9_eco.odb
-	OPENROAD="$(OPENROAD)" flow/eco.sh 9_eco 9_eco_2 eco2 1
+	OPENROAD="$(OPENROAD)" flow/eco.sh 9_eco 9_eco_2 eco2 $(if $(filter 9_eco_2,$(lastword $(ECO_STAGES))),1,0)
+
+$(D)/9_eco_3.odb: $(D)/eco_3.stamp $(D)/9_eco_2.odb
+	OPENROAD="$(OPENROAD)" flow/eco.sh 9_eco_2 9_eco_3 eco3 1
 
 # The final database, from the last ECO round that its guard accepts (flow/final.sh)
 $(D)/final.odb: $(D)/final.stamp $(D)/$(FINAL_SOURCE).odb

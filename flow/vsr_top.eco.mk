@@ -6,7 +6,14 @@
 # session read -0.032 ns on the same path, and the margin covers the gap of 37 ps.
 export ECO_SHIFT_HOLD_MARGIN = 0.05
 
-# Two ECO rounds: the second repairs on the parasitics of the first's routed wires. On top-route-8's routed top one
+# Three ECO rounds: each repairs on the parasitics of the round before's routed wires. On top-route-8's routed top one
 # round took setup from -0.637 to -0.045 ns; its sizing had read -0.034 ns on the parasitics that it started from,
-# and the nets that it routed again changed the rest.
-export ECO_ROUNDS = 2
+# and the nets that it routed again changed the rest. In rebuild-7 two rounds took setup from -0.488 to -0.083 and
+# then -0.056 ns, with one endpoint left.
+export ECO_ROUNDS = 3
+
+# Outputs on setup paths within 0.05 ns that switch slower than this at the slow corner, in ns, get a buffer beside
+# them (flow/eco.tcl). At 1.0 ns both rounds of rebuild-7 left its last failing path, -0.056 ns at sign-off into an
+# entry group's clock gate enable, whose sg13g2_and4_2 drove 211 fF at 0.99 ns of slew and whose sg13g2_nand4_1 the
+# gate's enable at 0.86 ns; neither cell has a larger size, so the sizing could not speed them up.
+export ECO_BUFFER_SLEW = 0.8

@@ -57,7 +57,3 @@ export GRT_SETUP_MARGIN = 0.1
 # Antenna rounds after detailed routing repair with margin: three rounds that repaired to the rule exactly left two
 # nets over it on top-route-3, a clock net at a ratio of 578 and an input at 397.
 export ANTENNA_ROUND_ARGS = -iterations 3 -ratio_margin 20
-
-# Outputs on setup paths within 0.05 ns that switch slower than this at the slow corner, in ns, get a buffer beside
-# them in the ECO on the routed database (flow/eco.tcl)
-export ECO_BUFFER_SLEW = 1.0

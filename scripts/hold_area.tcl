@@ -18,7 +18,7 @@ proc physical_only {type} {
 # The resizer's hold repair names each buffer hold<N> under the module path of the pin that it drives
 # (g_corr\[0\].u_correlator/hold11566). The flow's own delay cells carry the stage's prefix: grt_hold_<pass>_<N>
 # from the global-route stage, eco_hold_<pass>_<N> and eco_shift_hold_<N> from the first ECO round, and the same
-# with eco2 from the second.
+# with eco2 and eco3 from the second and third.
 proc hold_kind {inst} {
     set name [$inst getName]
     if {[regexp {(^|/)hold[0-9]+$} $name]} {

@@ -125,7 +125,7 @@ timing views. `make vsr_despreader.<stage>` and `make vsr_top.<stage>` run
 single stages (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`, `views`, `image`); a stage reruns when the
 content of its inputs changes. `eco` is the timing ECO on the routed
-database, in rounds (`flow/eco.sh`; the top takes two, `ECO_ROUNDS` in
+database, in rounds (`flow/eco.sh`; the top takes three, `ECO_ROUNDS` in
 `flow/<level>.eco.mk`). A round extracts its starting database in a
 session of its own and, where the level sets `ECO_SHIFT_HOLD_MARGIN`, lists
 the shift-mode hold endpoints one corner a session. The ECO then upsizes
