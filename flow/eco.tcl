@@ -244,20 +244,16 @@ proc buffer_driver {driver buffer_cell reason} {
 }
 repair_electrical
 
-# Repair setup by cell size and pin order only
-# New nets carry no parasitics in this session, so buffers looked free: on top-route-3, repair_design's 159 buffers
-# and the setup repair read -0.050 ns here, and -2.644 ns once routed and extracted, with long-wire buffers of one
-# drive legalized away from their nets (top-route-4). Resized cells keep their nets and the routed parasitics. The
-# last-gasp pass stays in: without it, sizing stopped at -0.259 ns on the same database, and with it at -0.050 ns.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap"
-
-# Outputs that still switch slower than ECO_BUFFER_SLEW (ns, slow corner) after the sizing, on setup paths within
-# the sizing's margin of 0.05 ns: a buffer beside the driver takes the wire. On release-1's routed top the last failing
-# path (-0.009 ns at sign-off) ran through an sg13g2_xnor2_1, which has one size, driving 106 fF to a buffer at the far
-# end of its wire with 1.37 ns of slew and 1.11 ns of delay; this session read +0.069 ns after the sizing on the same
-# database, so the margin and not a failing slack selects the paths.
-proc buffer_slow_outputs {slew_limit} {
-    set slow [dict create]
+# Outputs that switch slower than ECO_BUFFER_SLEW (ns, slow corner) on setup paths within the sizing's margin of
+# 0.05 ns, read on the routed parasitics before the sizing: each that is still that slow after the sizing gets a buffer
+# beside it, which takes the wire. On release-1's routed top the last failing path (-0.009 ns at sign-off) ran
+# through an sg13g2_xnor2_1, which has one size, driving 106 fF to a buffer at the far end of its wire with 1.37 ns of
+# slew and 1.11 ns of delay. The paths are chosen before the sizing, since the sizing reads the nets whose pins it
+# swaps without their wires: in rebuild-8's second round it read +0.091 ns on a path into an entry group's clock gate
+# enable that started at -0.083 ns and came back from the router at -0.056 ns, so chosen after it, no path was left
+# to buffer on.
+proc slow_outputs {slew_limit} {
+    set slow {}
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -266,16 +262,48 @@ proc buffer_slow_outputs {slew_limit} {
             # Macros' outputs are left
             set cell [get_cells -of_objects $pin]
             if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-            dict set slow [get_full_name $pin] $pin
+            set name [get_full_name $pin]
+            if {$name ni $slow} {
+                lappend slow $name
+            }
         }
     }
-    dict for {name pin} $slow {
-        buffer_driver $pin sg13g2_buf_4 "switches over $slew_limit ns on a setup path within 0.05 ns"
-    }
-    puts "eco: [dict size $slow] slow outputs on setup paths within 0.05 ns buffered"
+    return $slow
 }
+proc buffer_slow_outputs {names slew_limit} {
+    set buffered 0
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+        }
+        if {[llength $pin] != 1 || $pin eq "NULL"} {
+            error "eco: slow output $name is no longer a single pin of the design"
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew < $slew_limit} {
+            puts [format "eco: %s switches in %.3f ns after the sizing, left" $name $slew]
+            continue
+        }
+        buffer_driver $pin sg13g2_buf_4 [format "switches in %.3f ns on a setup path within 0.05 ns" $slew]
+        incr buffered
+    }
+    puts "eco: [llength $names] slow outputs on setup paths within 0.05 ns before the sizing; $buffered buffered"
+}
+set slow_names {}
 if {[info exists ::env(ECO_BUFFER_SLEW)]} {
-    buffer_slow_outputs $::env(ECO_BUFFER_SLEW)
+    set slow_names [slow_outputs $::env(ECO_BUFFER_SLEW)]
+}
+
+# Repair setup by cell size and pin order only
+# New nets carry no parasitics in this session, so buffers looked free: on top-route-3, repair_design's 159 buffers
+# and the setup repair read -0.050 ns here, and -2.644 ns once routed and extracted, with long-wire buffers of one
+# drive legalized away from their nets (top-route-4). Resized cells keep their nets and the routed parasitics. The
+# last-gasp pass stays in: without it, sizing stopped at -0.259 ns on the same database, and with it at -0.050 ns.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap"
+
+if {[info exists ::env(ECO_BUFFER_SLEW)]} {
+    buffer_slow_outputs $slow_names $::env(ECO_BUFFER_SLEW)
 }
 
 # Shift-mode hold endpoints, listed on the routed parasitics by flow/eco_shift.tcl in a session of its own: each

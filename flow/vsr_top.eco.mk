@@ -12,8 +12,10 @@ export ECO_SHIFT_HOLD_MARGIN = 0.05
 # then -0.056 ns, with one endpoint left.
 export ECO_ROUNDS = 3
 
-# Outputs on setup paths within 0.05 ns that switch slower than this at the slow corner, in ns, get a buffer beside
-# them (flow/eco.tcl). At 1.0 ns both rounds of rebuild-7 left its last failing path, -0.056 ns at sign-off into an
-# entry group's clock gate enable, whose sg13g2_and4_2 drove 211 fF at 0.99 ns of slew and whose sg13g2_nand4_1 the
-# gate's enable at 0.86 ns; neither cell has a larger size, so the sizing could not speed them up.
-export ECO_BUFFER_SLEW = 0.8
+# Outputs on setup paths within 0.05 ns that switch slower than this at the slow corner, in ns, and that the sizing
+# leaves that slow, get a buffer beside them (flow/eco.tcl). At 1.0 ns the ECO rounds of rebuild-7 left its last
+# failing path, -0.056 ns at sign-off into an entry group's clock gate enable, through an sg13g2_nor3_2, an
+# sg13g2_and4_2 on 211 fF and an sg13g2_nand4_1, none of which has a larger size. Sign-off read the and4_2 at 0.99 ns
+# of slew, the flow's extraction at 0.70 ns (rebuild-8, first round's routed database), and the three at 0.59 to
+# 0.72 ns.
+export ECO_BUFFER_SLEW = 0.6

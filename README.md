@@ -132,9 +132,9 @@ the shift-mode hold endpoints one corner a session. The ECO then upsizes
 the drivers of clock pins over 0.18 ns and of pins over their slew or
 capacitance limit, or buffers them where no larger size exists (a clock
 driver only in a round that another round follows, a partition's output
-beside its pin), repairs setup by cell size and pin order only, buffers
-outputs slower than `ECO_BUFFER_SLEW` on setup paths within 0.05 ns,
-repairs hold with buffers and delay cells, puts delay cells in front of the
+beside its pin), lists the outputs slower than `ECO_BUFFER_SLEW` on setup
+paths within 0.05 ns, repairs setup by cell size and pin order only,
+buffers each listed output that the sizing leaves that slow, repairs hold with buffers and delay cells, puts delay cells in front of the
 listed shift endpoints, legalizes only the new and resized cells, and routes
 the touched nets again. A touched net whose incremental global route comes
 out over 1.5 times and over 250 um longer than its old guides gets the old
