@@ -9,11 +9,14 @@ test the block that the views themselves do not show. The ports, packets
 and registers are described in the interface description, and the function
 in the specification.
 
-The figures on this page were measured on top-eco-groups-1
-(``runs/top-eco-groups-1.rst``), whose views were written by the hand-off
-of that run, unless a figure names another run in ``runs/``. Both levels
-pass sign-off there, but the clock-tree, flat-timing and starting
-utilization targets are still missed: see the README for the open items.
+Each figure on this page names the run that it comes from. The block's
+current layout is rebuild-8 (``runs/rebuild-8.rst``), where both levels
+pass sign-off; figures not yet measured on it, the clock latencies and the
+checks of the views among them, come from top-eco-groups-1
+(``runs/top-eco-groups-1.rst``), a layout of the RTL before the
+canceller's lead-first sweep, whose views were written by the hand-off of
+that run. The clock-tree, flat-timing and starting utilization targets are
+still missed: see the README for the open items.
 
 Hand-off views
 --------------
@@ -121,10 +124,10 @@ decoder port buffers (``VSS`` at y = 11.17 um, ``VDD`` at y = 15.17 um).
 Each strap is a pin at both of its ends, and your grid must join every
 strap at the west or east edge, or both.
 
-The power of the sign-off workload is 63.61 mW at the typical corner
+The power of the sign-off workload is 64.26 mW at the typical corner
 (the ``realtime`` run with every partition busy with cancellation at the
 signed-off clock periods), of which 28.50 mW is in the SRAMs and
-20.43 mW in the clock network.
+20.64 mW in the clock network (rebuild-8).
 
 The specification's limit on static drop is 3% per rail. Since the drops
 of the two levels add, it is shared as 2.0% for the top, from the strap
@@ -134,8 +137,8 @@ analyses assume ideal supplies at their pins.
 ===================== ============ =================== ====================
 Level                 Share        Worst drop           Run
 ===================== ============ =================== ====================
-top                   2.0%         0.155%               top-eco-groups-1
-partition             1.0%         0.045%               top-eco-groups-1
+top                   2.0%         0.154%               rebuild-8
+partition             1.0%         0.046%               rebuild-8
 ===================== ============ =================== ====================
 
 By share, the two levels take the whole 3%, so no share is left for your

@@ -108,3 +108,9 @@ rebuild-7 partition,2026-12-28,sign-off (PASS),0.614,0.000,0.151,0,0,817574
 rebuild-7 top,2026-12-28,global route,-0.595,-5.390,-0.188,0,not run,1067558
 rebuild-7 top,2026-12-28,ECO round 2 (final; flow extraction),-0.056,-0.056,0.100,0,0,1072906
 rebuild-7 top,2026-12-28,sign-off (FAIL: setup -0.056 ns),-0.056,-0.056,0.100,0,0,1072906
+rebuild-8 partition,2026-12-29,sign-off (PASS),0.614,0.000,0.151,0,0,817574
+rebuild-8 top,2026-12-29,global route,-0.595,-5.390,-0.188,0,not run,1067558
+rebuild-8 top,2026-12-29,ECO round 2 of the first pass (final of that pass; flow extraction),-0.056,-0.056,0.100,0,0,1072906
+rebuild-8 top,2026-12-29,ECO round 1 of the second pass (flow extraction),0.041,0.000,0.092,0,0,1073114
+rebuild-8 top,2026-12-29,ECO round 3 of the second pass (final; flow extraction),0.044,0.000,0.100,0,0,1073336
+rebuild-8 top,2026-12-29,sign-off (PASS),0.044,0.000,0.095,0,0,1073336

@@ -11,55 +11,54 @@ from the window. It is built in IHP SG13G2 at 120 MHz as the top level
 `doc/interface.rst`, what chip integration needs in `doc/integration.rst`,
 and the review of the plan in `doc/design_review.rst`.
 
-![Top level, routed (top-eco-groups-1): the four partitions (grey) along the south edge above a row of decoder port buffers, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_eco_groups1.png)
+![Top level, routed (rebuild-8): the four partitions (grey) along the south edge above a row of decoder port buffers, the partition band above them with the boundary registers (green), the two bank rows with the window crossbar (orange) and canceller (red) between them, the control unit (blue) in the north band and down the bank gaps, the sample writer (teal) on the west edge, clock cells in black](runs/vsr_top_rebuild8.png)
 
-Both levels were rebuilt from synthesis (rebuild-3,
-`runs/rebuild-3.rst`), with the control unit's cancel order, entry
-freeing, ring pointers in `RESTART` and generations across `rst_core_n`
-mended, and with the outlines and pins frozen in the floorplan scripts.
-The top's ECO rounds then ran again with a clock buffer for each group of
-slow clock pins (top-eco-groups-1, `runs/top-eco-groups-1.rst`). Both
-levels end `SIGNOFF PASS`, the partition with 30 checks and the top with
-30. Of the project's own checks, the scan shift and reset
-simulations, hold-buffer area and idle power (14.2% in total against
-15%) pass. The top's clock tree (4.623 ns latest against 3.0 ns, 1.765 ns
-spread against 0.8 ns), flat timing (that spread, setup -0.138 ns at the
-egress and shift hold -0.393 ns inside partition 1) and the starting
-utilization of both levels miss. Each miss, with its cause, stands in
-`signoff/pending`, so the design as a whole is not yet signed off.
+Both levels were rebuilt from synthesis from an empty build folder
+(rebuild-8, `runs/rebuild-8.rst`), with the canceller's sweeps led by the
+oldest running cancel, and with the top's ECO choosing its slow outputs on
+the routed parasitics before its sizing. Both levels end `SIGNOFF PASS`,
+the partition with 30 checks and the top with 30. Of the project's own
+checks, the scan shift and reset simulations and the hold-buffer area
+(6.20% in total) pass. The top's clock tree (4.133 ns latest against
+3.0 ns, 1.102 ns spread at slow against 0.8 ns) and the starting
+utilization of both levels miss; the flat timing, idle power and hand-off
+figures below name the run that they come from. Each miss, with its cause,
+stands in `signoff/pending`, so the design as a whole is not yet signed
+off.
 
 Release 1.0 is commit f2b2787 (release-1, `runs/release-1.rst`). From a
 clean checkout of it, with an empty build folder, both levels were
-rebuilt, signed off, checked and handed off in 4 h 12 min. rebuild-3 and
-top-eco-groups-1 are not such runs: they were built in working checkouts
-whose tests and documents changed while the layout ran. Every stage's
-inputs, as its stamp hashes them, equal the committed files, so `make`
-rebuilds nothing.
+rebuilt, signed off, checked and handed off in 4 h 12 min. rebuild-8 is
+not such a run: its top's ECO rounds ran a second time, in a second
+checkout, from the same detailed route after the ECO's change, and the
+documents changed while the layout ran. Every stage's inputs, as its stamp
+hashes them, equal the committed files, so `make` rebuilds nothing.
 
 ## Targets and results
 
-Figures come from the run that each row names (rebuild-3,
-`runs/rebuild-3.rst`, and top-eco-groups-1, `runs/top-eco-groups-1.rst`); run records are in `runs/`.
+Figures come from the run that each row names (rebuild-8,
+`runs/rebuild-8.rst`, and for rows not yet measured on it, rebuild-3 and
+top-eco-groups-1, layouts of earlier RTL); run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; its 20 recorded figures equal release-1's | rebuild-3 |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, antenna, IR drop, crossings, equivalence, gate-level simulation and mutants among them) | top-eco-groups-1 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.758 ns; top +0.039 ns; flat -0.138 ns at `u_control/u_egress/desc_out_data[35]` (missed, below) | top-eco-groups-1 |
-| Hold at slow, typical and fast, both modes, flat | met | partition +0.021 ns, top +0.097 ns (shift, fast), both modes and every corner; flat met in `func`, -0.393 ns in `shift` at slow inside partition 1 (missed) | top-eco-groups-1 |
-| Hold buffers under 10% of standard-cell area | per level and total | partition 7.46% (60,942 of 816,901 um2), top 2.21% (23,890 of 1,080,689 um2), 6.16% in total with four partitions, counting every delay cell that the flow inserts for hold | top-eco-groups-1 |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.446 ns latest; top 3.286 ns mean, 4.623 ns latest (missed); flat 4.623 ns latest | top-eco-groups-1 |
-| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.606 ns; top and flat 1.765 ns at slow, 1.324 ns at typical and 1.043 ns at fast (missed) | top-eco-groups-1 |
-| Clock slew | 150 ps at typical | partition 118.6 ps; top 136.0 ps | top-eco-groups-1 |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks | rebuild-8 |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, antenna, IR drop, crossings, equivalence, gate-level simulation and mutants among them) | rebuild-8 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.614 ns, top +0.044 ns (rebuild-8); flat -0.138 ns at `u_control/u_egress/desc_out_data[35]` (missed, below; top-eco-groups-1) | rebuild-8, top-eco-groups-1 |
+| Hold at slow, typical and fast, both modes, flat | met | partition +0.151 ns, top +0.095 ns (shift, typical), both modes and every corner (rebuild-8); flat met in `func`, -0.393 ns in `shift` at slow inside partition 1 (missed; top-eco-groups-1) | rebuild-8, top-eco-groups-1 |
+| Hold buffers under 10% of standard-cell area | per level and total | partition 7.47% (61,089 of 817,574 um2), top 2.30% (24,739 of 1,073,336 um2), 6.20% in total with four partitions, counting every delay cell that the flow inserts for hold | rebuild-8 |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.424 ns latest; top 3.422 ns mean, 4.133 ns latest (missed); flat 4.623 ns latest (top-eco-groups-1) | rebuild-8, top-eco-groups-1 |
+| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.595 ns at slow; top 1.102 ns at slow and 0.505 ns at fast (missed at slow); flat 1.765 ns at slow, 1.324 ns at typical and 1.043 ns at fast (missed; top-eco-groups-1) | rebuild-8, top-eco-groups-1 |
+| Clock slew | 150 ps at typical | partition 116.1 ps; top 137.1 ps | rebuild-8 |
 | Idle power | at most 15% of full load | 14.2% in total (33.73 of 237.66 mW, the `idle` run's window against the `workload` run's); partition 5.9%; the top level alone 40.4% | top-eco-groups-1 |
-| Starting utilization | 53% partition, 52% top | on the netlist that placement reads: partition 58.6%, top 46.5% outside the partitions (both missed: the outlines are frozen, and the scan flops replace the plain ones after the floorplan) | rebuild-3 |
-| Channels between partitions | at most 40 um | 39.84 um, all three | rebuild-3 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.155%, partition 0.045% | rebuild-3 |
-| Power, sign-off workload | none | top 63.61 mW, partition 6.78 mW | top-eco-groups-1 |
-| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`), timed over the symbol sets that complete while every correlator is active | rebuild-3 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; top 99.7% of lines, 99.2% of branches, 86.7% and 100% of mutants; partition 99.8%, 99.5%, 93.3% and 95.0% | rebuild-3 |
-| Top size | size check 42,000 logic cells | 38,868 logic cells, 43,192 synthesized cells | rebuild-3 |
-| Partition size | `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12; the size check passes | rebuild-3 |
+| Starting utilization | 53% partition, 52% top | on the netlist that placement reads: partition 58.6%, top 46.7% outside the partitions (both missed: the outlines are frozen, and the scan flops replace the plain ones after the floorplan) | rebuild-8 |
+| Channels between partitions | at most 40 um | 39.84 um, all three | rebuild-8 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.154%, partition 0.046% | rebuild-8 |
+| Power, sign-off workload | none | top 64.26 mW, partition 6.78 mW | rebuild-8 |
+| Factor-256 symbol rate | at most 128 cycles per symbol set | 128 (`bench_sf256_symbol_cycles`), timed over the symbol sets that complete while every correlator is active | rebuild-8 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; top 99.7% of lines, 99.2% of branches, 86.7% and 100% of mutants; partition 99.8%, 99.5%, 93.3% and 95.0% | rebuild-8 |
+| Top size | size check 42,000 logic cells | 39,632 logic cells, 44,114 synthesized cells | rebuild-8 |
+| Partition size | `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12; the size check passes | rebuild-8 |
 | Hand-off views | checked against one another | the partition's views pass at every corner within 1.7 ps; the top's timing view misses at the decoder ports (up to 93.7 ps at slow) and on its `clk_dec` latency arcs (1.466 ns); layout, ports and constraints pass at both levels | top-eco-groups-1 |
 
 ## Status
@@ -77,9 +76,10 @@ checkout of release 1.0 ran in about four hours.
 
 Open (every miss that a run has measured stands in `signoff/pending`):
 
-- The top's clock tree reaches its latest register 4.623 ns after the port
-  and spreads over 1.765 ns at slow, against 3.0 and 0.8 ns. The clock
-  plan (partition pins about 1.1 ns after the port) was not attempted.
+- The top's clock tree reaches its latest register 4.133 ns after the port
+  and spreads over 1.102 ns at slow, against 3.0 and 0.8 ns (rebuild-8).
+  The clock plan (partition pins about 1.1 ns after the port) was not
+  attempted.
 - Flat setup misses by 0.138 ns at slow from `desc_out_ready` into the
   egress's `desc_out_data[35]`, where the top's sign-off reads +0.039 ns
   at its worst path. The link ports are timed from the clock's mean
@@ -94,17 +94,9 @@ Open (every miss that a run has measured stands in `signoff/pending`):
   and the 5% derates part them by about 0.4 ns, more than the partition's
   own shift hold margin on that path.
 - Starting utilization, on the netlist that placement reads, is 58.6% in
-  the partition against 53% and 46.5% at the top against 52%. The
+  the partition against 53% and 46.7% at the top against 52% (rebuild-8). The
   outlines are frozen, and the scan flops replace the plain ones after
   the floorplan.
-- The RTL in this tree (from a84f8d6) serves every cancel within the
-  window's margin, with sweeps led by the oldest running cancel
-  (specification, Scheduling; `cancel_pairs` and `cancel_spread`). The
-  signed-off top layout above, top-eco-groups-1, is of the RTL before that
-  change (commit 673a165). Its new layout, rebuild-7 (`runs/rebuild-7.rst`),
-  passes the partition's sign-off but not yet the top's: setup at slow
-  misses by 0.056 ns on one endpoint, from the core reset synchronizer into
-  the clock gate of entry group 11.
 - The top's timing view misses the hand-off arc check at the decoder
   ports, by up to 93.7 ps at slow, and on the `clk_dec` latency arcs, by
   1.466 ns (top-eco-groups-1).
