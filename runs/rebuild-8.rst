@@ -109,8 +109,20 @@ the routed levels:
 - Floorplan: the channels (39.84 um) pass; starting utilization misses at
   both levels, 58.6% in the partition and 46.7% at the top.
 
-Flat timing, idle power and the hand-off views' check ran after sign-off;
-their results are not in this record.
+``make -k idle-power flat-timing`` and ``make handoff-check`` (views
+written with ``HANDOFF_RUN=rebuild-8``):
+
+- Idle power: 14.3% in total (33.95 of 238.14 mW), partition 5.9%, the
+  top alone 40.5%: pass.
+- Flat timing: func setup -0.145 ns at slow at
+  ``u_control/u_ingress/u_packet_gate/u_cell/GATE`` (not traced); flat
+  ``clk_core`` spread 1.339 ns at slow and 0.885 ns at typical (0.627 ns
+  at fast), latest 4.369 ns; hold met in both modes at every corner
+  (worst +0.084 ns func, +0.074 ns shift, at fast): fail, listed.
+- Hand-off views: layout, ports and constraints pass at both levels, the
+  partition's arcs pass; the top's arcs miss (1,010 at slow), up to
+  98.7 ps at the decoder ports and 1.953 ns on the ``clk_core`` latency
+  arcs at slow: fail, listed.
 
 The layout picture, ``vsr_top_rebuild8.png``, was drawn by the image stage
 from the final database.

@@ -19,10 +19,11 @@ oldest running cancel, and with the top's ECO choosing its slow outputs on
 the routed parasitics before its sizing. Both levels end `SIGNOFF PASS`,
 the partition with 30 checks and the top with 30. Of the project's own
 checks, the scan shift and reset simulations and the hold-buffer area
-(6.20% in total) pass. The top's clock tree (4.133 ns latest against
+(6.20% in total) and idle power pass. The top's clock tree (4.133 ns latest against
 3.0 ns, 1.102 ns spread at slow against 0.8 ns) and the starting
-utilization of both levels miss; the flat timing, idle power and hand-off
-figures below name the run that they come from. Each miss, with its cause,
+utilization of both levels miss, and so do flat setup (-0.145 ns at slow)
+and the flat spread; flat hold is met in both modes, and idle power is 14.3%
+in total against 15%. Each miss, with its cause,
 stands in `signoff/pending`, so the design as a whole is not yet signed
 off.
 
@@ -44,13 +45,13 @@ top-eco-groups-1, layouts of earlier RTL); run records are in `runs/`.
 |---|---|---|---|
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks | rebuild-8 |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, antenna, IR drop, crossings, equivalence, gate-level simulation and mutants among them) | rebuild-8 |
-| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.614 ns, top +0.044 ns (rebuild-8); flat -0.138 ns at `u_control/u_egress/desc_out_data[35]` (missed, below; top-eco-groups-1) | rebuild-8, top-eco-groups-1 |
-| Hold at slow, typical and fast, both modes, flat | met | partition +0.151 ns, top +0.095 ns (shift, typical), both modes and every corner (rebuild-8); flat met in `func`, -0.393 ns in `shift` at slow inside partition 1 (missed; top-eco-groups-1) | rebuild-8, top-eco-groups-1 |
+| `clk_core` setup, slow corner, 5% OCV, 0.25 ns uncertainty | met after routing | partition +0.614 ns; top +0.044 ns; flat -0.145 ns at the enable of `u_control/u_ingress/u_packet_gate` (missed, below) | rebuild-8 |
+| Hold at slow, typical and fast, both modes, flat | met | partition +0.151 ns, top +0.095 ns (shift, typical), both modes and every corner; flat met in both modes at every corner, worst +0.084 ns in `func` and +0.074 ns in `shift`, both at fast at `desc_out_data[15]` | rebuild-8 |
 | Hold buffers under 10% of standard-cell area | per level and total | partition 7.47% (61,089 of 817,574 um2), top 2.30% (24,739 of 1,073,336 um2), 6.20% in total with four partitions, counting every delay cell that the flow inserts for hold | rebuild-8 |
-| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.424 ns latest; top 3.422 ns mean, 4.133 ns latest (missed); flat 4.623 ns latest (top-eco-groups-1) | rebuild-8, top-eco-groups-1 |
-| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.595 ns at slow; top 1.102 ns at slow and 0.505 ns at fast (missed at slow); flat 1.765 ns at slow, 1.324 ns at typical and 1.043 ns at fast (missed; top-eco-groups-1) | rebuild-8, top-eco-groups-1 |
+| Core insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.424 ns latest; top 3.422 ns mean, 4.133 ns latest (missed); flat 4.369 ns latest, inside partition 0 | rebuild-8 |
+| Skew (spread of a clock's registers) | 0.7 ns in a partition, 0.8 ns flat | partition 0.595 ns at slow; top 1.102 ns at slow and 0.505 ns at fast; flat 1.339 ns at slow, 0.885 ns at typical and 0.627 ns at fast (missed at slow and typical) | rebuild-8 |
 | Clock slew | 150 ps at typical | partition 116.1 ps; top 137.1 ps | rebuild-8 |
-| Idle power | at most 15% of full load | 14.2% in total (33.73 of 237.66 mW, the `idle` run's window against the `workload` run's); partition 5.9%; the top level alone 40.4% | top-eco-groups-1 |
+| Idle power | at most 15% of full load | 14.3% in total (33.95 of 238.14 mW, the `idle` run's window against the `workload` run's); partition 5.9%; the top level alone 40.5% | rebuild-8 |
 | Starting utilization | 53% partition, 52% top | on the netlist that placement reads: partition 58.6%, top 46.7% outside the partitions (both missed: the outlines are frozen, and the scan flops replace the plain ones after the floorplan) | rebuild-8 |
 | Channels between partitions | at most 40 um | 39.84 um, all three | rebuild-8 |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.154%, partition 0.046% | rebuild-8 |
@@ -59,7 +60,7 @@ top-eco-groups-1, layouts of earlier RTL); run records are in `runs/`.
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% / 70% of mutants | every run passes at both levels; top 99.7% of lines, 99.2% of branches, 86.7% and 100% of mutants; partition 99.8%, 99.5%, 93.3% and 95.0% | rebuild-8 |
 | Top size | size check 42,000 logic cells | 39,632 logic cells, 44,114 synthesized cells | rebuild-8 |
 | Partition size | `NUM_CORR` 12 to 24 | 44,156 synthesized cells at `NUM_CORR` = 12; the size check passes | rebuild-8 |
-| Hand-off views | checked against one another | the partition's views pass at every corner within 1.7 ps; the top's timing view misses at the decoder ports (up to 93.7 ps at slow) and on its `clk_dec` latency arcs (1.466 ns); layout, ports and constraints pass at both levels | top-eco-groups-1 |
+| Hand-off views | checked against one another | the partition's views pass at every corner; the top's timing view misses at the decoder ports (up to 98.7 ps at slow) and on its clock latency arcs (up to 1.953 ns at slow, `clk_core`); layout, ports and constraints pass at both levels | rebuild-8 |
 
 ## Status
 
@@ -77,29 +78,24 @@ checkout of release 1.0 ran in about four hours.
 Open (every miss that a run has measured stands in `signoff/pending`):
 
 - The top's clock tree reaches its latest register 4.133 ns after the port
-  and spreads over 1.102 ns at slow, against 3.0 and 0.8 ns (rebuild-8).
+  and spreads over 1.102 ns at slow, against 3.0 and 0.8 ns; flat, the
+  spread is 1.339 ns at slow and 0.885 ns at typical (rebuild-8).
   The clock plan (partition pins about 1.1 ns after the port) was not
   attempted.
-- Flat setup misses by 0.138 ns at slow from `desc_out_ready` into the
-  egress's `desc_out_data[35]`, where the top's sign-off reads +0.039 ns
-  at its worst path. The link ports are timed from the clock's mean
-  arrival, which the flat session takes over every register (3.719 ns at
-  slow, the partitions' 19,576 included) and the top's sign-off over the
-  top's own registers (3.286 ns). The egress register's clock comes
-  early against the flat mean, so the port's 3.7 ns budget leaves its
-  path less time flat than at the top. The cause is the tree's spread
-  (above).
-- Flat shift hold misses by 0.393 ns at slow inside partition 1. The
-  top's two scan clock paths to each partition part at the input buffer,
-  and the 5% derates part them by about 0.4 ns, more than the partition's
-  own shift hold margin on that path.
+- Flat setup misses by 0.145 ns at slow at the enable of the link
+  ingress's packet clock gate, `u_control/u_ingress/u_packet_gate`, where
+  the top's sign-off reads +0.044 ns at its worst path (rebuild-8). The
+  path was not traced. In top-eco-groups-1 the flat miss, at the egress,
+  came from the link ports being timed from the clock's mean arrival,
+  which the flat session takes over every register and the top's sign-off
+  over the top's own, a result of the tree's spread (above).
 - Starting utilization, on the netlist that placement reads, is 58.6% in
   the partition against 53% and 46.7% at the top against 52% (rebuild-8). The
   outlines are frozen, and the scan flops replace the plain ones after
   the floorplan.
 - The top's timing view misses the hand-off arc check at the decoder
-  ports, by up to 93.7 ps at slow, and on the `clk_dec` latency arcs, by
-  1.466 ns (top-eco-groups-1).
+  ports, by up to 98.7 ps at slow, and on its clock latency arcs, by up
+  to 1.953 ns at slow on `clk_core` (rebuild-8).
 
 ## Using the repository
 
