@@ -16,7 +16,7 @@ all: vsr_despreader vsr_top
 
 # Levels to GDS, the partition with its abstract and timing views first
 vsr_despreader:
-	$(STAGES) LEVEL=vsr_despreader gds views image
+	$(STAGES) LEVEL=vsr_despreader gds views clocks image
 
 vsr_top: vsr_despreader
 	$(STAGES) LEVEL=vsr_top gds image

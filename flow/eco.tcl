@@ -59,6 +59,16 @@ set cells_before [cell_count]
 read_corner_spefs $::env(LEVEL_DIR)/$input.spef
 report_stage ${output}_before
 
+# A level with partitions repairs its core-clock port budgets as the chip's mean register arrival counts them
+# (flow/link_budget.tcl). The report above, which the ECO guard compares with the final one, keeps the constraints as
+# written, as the final report does.
+if {[info exists ::env(ECO_BLOCK_CLOCKS)]} {
+    source $::env(PROJECT_ROOT)/flow/link_budget.tcl
+    set chip [chip_means $::env(ECO_LINK_CLOCK) $::env(ECO_BLOCK_CLOCKS) $::env(ECO_LINK_INSTANCES)]
+    tighten_port_budgets $::env(ECO_LINK_CLOCK) $chip slow fast
+    report_stage ${output}_link
+}
+
 # Repairs
 # The fillers come out first, so that new cells find room.
 remove_fillers

@@ -31,7 +31,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAMP := flow/stamp.sh
 FLOW := flow/setup.tcl flow/rc.tcl flow/corner_rc.tcl flow/tracks.tcl flow/$(LEVEL).layout.mk
 
-.PHONY: synth floorplan scan pdn place cts grt grt-diagnose route eco final gds views image gate floorplan-check floorplan-check-bad check-part FORCE
+.PHONY: synth floorplan scan pdn place cts grt grt-diagnose route eco final gds views clocks image gate floorplan-check floorplan-check-bad check-part FORCE
 synth: $(D)/1_synth.v
 floorplan: $(D)/2_floorplan.odb
 scan: $(D)/3_scan.odb
@@ -44,6 +44,7 @@ eco: $(D)/9_eco.odb
 final: $(D)/final.odb
 gds: $(D)/final.gds
 views: $(D)/views/$(LEVEL).lef
+clocks: $(D)/views/$(LEVEL).clocks.txt
 image: $(D)/final.png
 
 # Each stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content, not new dates.
@@ -74,7 +75,7 @@ $(D)/route.stamp: $(D)/grt.stamp FORCE
 
 $(D)/eco.stamp: $(D)/route.stamp FORCE
 	@$(STAMP) $@ $< flow/eco.sh flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/routing.tcl flow/grt_layers.tcl \
-	    flow/eco_shift.tcl flow/$(LEVEL).eco.mk
+	    flow/eco_shift.tcl flow/$(LEVEL).eco.mk $(ECO_LEVEL_INPUTS)
 
 $(D)/eco_2.stamp: $(D)/eco.stamp FORCE
 	@$(STAMP) $@ $<
@@ -103,6 +104,9 @@ $(D)/gds.stamp: $(D)/final.stamp FORCE
 
 $(D)/views.stamp: $(D)/final.stamp FORCE
 	@$(STAMP) $@ $< flow/views.tcl flow/corner_rc.tcl
+
+$(D)/clocks.stamp: $(D)/views.stamp FORCE
+	@$(STAMP) $@ $< flow/block_clocks.tcl flow/corner_rc.tcl
 
 # Synthesis
 $(D)/1_synth.v: $(D)/synth.stamp
@@ -170,6 +174,10 @@ $(D)/views/$(LEVEL).lef: $(D)/views.stamp $(D)/final.odb
 	for corner in slow typ fast; do \
 	    CORNERS=$$corner VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(D)/logs/views_$$corner.log; \
 	done
+
+# Register clock arrival behind the level's clock pins, for the level above it (flow/block_clocks.tcl)
+$(D)/views/$(LEVEL).clocks.txt: $(D)/clocks.stamp $(D)/views/$(LEVEL).lef
+	$(OPENROAD) flow/block_clocks.tcl 2>&1 | tee $(D)/logs/block_clocks.log
 
 $(D)/final.png: $(D)/final.odb flow/image.py
 	klayout -zz -r flow/image.py 2>&1 | tee $(D)/logs/image.log

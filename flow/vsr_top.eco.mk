@@ -19,3 +19,12 @@ export ECO_ROUNDS = 3
 # of slew, the flow's extraction at 0.70 ns (rebuild-8, first round's routed database), and the three at 0.59 to
 # 0.72 ns.
 export ECO_BUFFER_SLEW = 0.6
+
+# Core-clock port budgets counted from the chip's mean register arrival, the partitions' registers included
+# (flow/link_budget.tcl): the partition's register count and mean insertion behind its clock pin come from its
+# flow/block_clocks.tcl. On rebuild-8 the flat timing check missed by 0.145 ns at the ingress packet gate's enable, on
+# an input budget that the top's repairs had counted from its own registers' mean, 0.418 ns earlier at slow.
+export ECO_BLOCK_CLOCKS = $(PARTITION_VIEWS)/vsr_despreader.clocks.txt
+export ECO_LINK_CLOCK = clk_core
+export ECO_LINK_INSTANCES = u_part*
+ECO_LEVEL_INPUTS = flow/link_budget.tcl $(ECO_BLOCK_CLOCKS)
