@@ -10,13 +10,12 @@ and registers are described in the interface description, and the function
 in the specification.
 
 Each figure on this page names the run that it comes from. The block's
-current layout is rebuild-8 (``runs/rebuild-8.rst``), where both levels
-pass sign-off; figures not yet measured on it, the clock latencies and the
-checks of the views among them, come from top-eco-groups-1
-(``runs/top-eco-groups-1.rst``), a layout of the RTL before the
-canceller's lead-first sweep, whose views were written by the hand-off of
-that run. The clock-tree, flat-timing and starting utilization targets are
-still missed: see the README for the open items.
+current layout is top-eco-link-1 (``runs/top-eco-link-1.rst``), where both
+levels pass sign-off; its partition and its top up to the detailed route
+are rebuild-8's (``runs/rebuild-8.rst``), and its views were written by the
+hand-off of that run. The clock-tree and starting utilization targets are
+still missed, and the flat timing check fails on the clock spread: see the
+README for the open items.
 
 Hand-off views
 --------------
@@ -124,10 +123,10 @@ decoder port buffers (``VSS`` at y = 11.17 um, ``VDD`` at y = 15.17 um).
 Each strap is a pin at both of its ends, and your grid must join every
 strap at the west or east edge, or both.
 
-The power of the sign-off workload is 64.26 mW at the typical corner
+The power of the sign-off workload is 64.27 mW at the typical corner
 (the ``realtime`` run with every partition busy with cancellation at the
 signed-off clock periods), of which 28.50 mW is in the SRAMs and
-20.64 mW in the clock network (rebuild-8).
+20.64 mW in the clock network (top-eco-link-1).
 
 The specification's limit on static drop is 3% per rail. Since the drops
 of the two levels add, it is shared as 2.0% for the top, from the strap
@@ -137,8 +136,8 @@ analyses assume ideal supplies at their pins.
 ===================== ============ =================== ====================
 Level                 Share        Worst drop           Run
 ===================== ============ =================== ====================
-top                   2.0%         0.154%               rebuild-8
-partition             1.0%         0.046%               rebuild-8
+top                   2.0%         0.154%               top-eco-link-1
+partition             1.0%         0.046%               top-eco-link-1
 ===================== ============ =================== ====================
 
 By share, the two levels take the whole 3%, so no share is left for your
@@ -154,24 +153,24 @@ Hold buffers and idle power
 
 The specification holds hold-buffer area under 10% of the standard-cell
 area and idle power at most 15% of full-load power. Both are measured on
-the routed levels (top-eco-groups-1). Hold buffers are every delay cell
+the routed levels (top-eco-link-1). Hold buffers are every delay cell
 that the flow inserts for hold. Idle power is the ``idle`` run's
 window, with no burst pending, against the ``workload`` run's window at
 full load, both at the typical corner on the routed netlists and
 parasitics. The full-load figure counts the standard cells, the idle
 figure the SRAMs as well; without them the ratios are 5.8%, 39.4% and
-13.8%.
+13.9%.
 
 ================ ========================== ============================= ==========
 Level            Hold buffers               Idle against full load        Verdict
 ================ ========================== ============================= ==========
-partition        7.46% (60,942 of 816,901   5.9% (10.74 of 180.75 mW,     met
+partition        7.47% (61,089 of 817,574   5.9% (10.73 of 180.79 mW,     met
                  um2)                       all four partitions)
-top alone        2.21% (23,890 of           40.4% (23.00 of 56.91 mW)     hold met,
-                 1,080,689 um2)                                           idle above
+top alone        2.31% (24,805 of           40.5% (23.22 of 57.36 mW)     hold met,
+                 1,073,403 um2)                                           idle above
                                                                           15% alone
-total            6.16% (267,659 of          14.2% (33.73 of 237.66 mW)    met
-                 4,348,293 um2)
+total            6.20% (269,161 of          14.3% (33.95 of 238.15 mW)    met
+                 4,343,699 um2)
 ================ ========================== ============================= ==========
 
 The top level idles high because its balanced clock tree runs up to its
@@ -198,34 +197,38 @@ clock selects ``clk_scan``, so the functional clocks may stop.
 
 The insertion delay from each clock port to the sinks of the whole
 hierarchy, measured flat on the hand-off netlists and parasitics with an
-ideal clock at the port and no derate, is below for the rising edge. The earliest sinks are
+ideal clock at the port and no derate, is below for the rising edge
+(top-eco-link-1). The earliest sinks are
 SRAM clock pins, which are clocked early on purpose, and the latest are
 registers.
 
 ======== ======== ================ ================ ==============
 Clock    Corner   Earliest sink    Latest sink      Spread
 ======== ======== ================ ================ ==============
-clk_core slow     2.215 ns         4.588 ns         2.373 ns
-clk_core typ      1.416 ns         3.123 ns         1.707 ns
-clk_core fast     0.953 ns         2.242 ns         1.289 ns
-clk_smp  slow     2.813 ns         2.986 ns         0.173 ns
-clk_smp  typ      1.755 ns         1.868 ns         0.113 ns
-clk_smp  fast     1.181 ns         1.251 ns         0.070 ns
-clk_dec  slow     3.502 ns         4.896 ns         1.394 ns
-clk_dec  typ      2.200 ns         3.135 ns         0.935 ns
-clk_dec  fast     1.479 ns         2.168 ns         0.689 ns
+clk_core slow     2.397 ns         4.327 ns         1.930 ns
+clk_core typ      1.524 ns         2.762 ns         1.238 ns
+clk_core fast     1.015 ns         1.865 ns         0.850 ns
+clk_smp  slow     2.678 ns         3.001 ns         0.323 ns
+clk_smp  typ      1.669 ns         1.867 ns         0.198 ns
+clk_smp  fast     1.129 ns         1.258 ns         0.129 ns
+clk_dec  slow     3.615 ns         5.007 ns         1.391 ns
+clk_dec  typ      2.257 ns         3.193 ns         0.936 ns
+clk_dec  fast     1.506 ns         2.202 ns         0.697 ns
 ======== ======== ================ ================ ==============
 
 Over registers alone, with sign-off's parasitics and 5% on-chip variation,
-``clk_core`` reaches its latest register 4.623 ns after the port and its
-registers spread over 1.765 ns at the slow corner, against the
-specification's 5.1 ns and 0.8 ns. The spread is missed and stands in
-the pending list.
+``clk_core`` reaches its latest register 4.369 ns after the port and its
+registers spread over 1.339 ns at the slow corner (0.885 ns at typical,
+0.627 ns at fast), against the specification's 5.1 ns and 0.8 ns
+(top-eco-link-1, the project's flat timing check). The spread is missed
+and stands in the pending list.
 
 The top's timing view carries these delays as its clock tree path arcs,
-but for ``clk_dec`` they end at the partitions' clock pins and leave out
-the partitions' own trees (see `Checks of the views`_). Take the
-``clk_dec`` insertion delay from the table above, not from the view.
+but they end at the partitions' clock pins and leave out the partitions'
+own trees (see `Checks of the views`_): at slow the view's latest
+``clk_core`` sink is 1.953 ns early and its earliest ``clk_dec`` sink
+1.452 ns off. Take the insertion delays from the table above, not from the
+view.
 
 Port timing
 -----------
@@ -250,6 +253,17 @@ Minimum delays are 0 ns throughout. In ``func`` the scan inputs are held
 low by case analysis, and ``scan_out`` toggles with the chains' last
 registers. Each reset is timed only to its synchronizer, within one period
 of its clock.
+
+The budgets count from the register nearest the mean clock arrival over
+the registers. In the top's own constraints that mean is over the top's
+registers, since the partitions are timing views there; on the chip it is
+over every core register, and the partitions' registers are clocked later:
+the ``clk_core`` mean is 3.840 ns over all 26,616 against 3.422 ns over the
+top's 7,040 at slow, and 1.645 against 1.490 ns at fast (top-eco-link-1,
+the project's flat timing check). The layout meets the budgets counted
+both ways: its last timing repairs count them from the chip's mean, and
+flat timing is met at every corner. Count your side of each budget from the
+chip's mean.
 
 Because the budgets count from the registers, and those registers clock
 2 to 5 ns after the port, your launching and capturing registers must be
@@ -399,7 +413,7 @@ Checks of the views
 ``make handoff-check`` holds the views against one another, and
 ``make handoff-check-bad`` runs each check on a broken copy of the
 partition's views, which it must reject. Results on the views of
-top-eco-groups-1:
+top-eco-link-1:
 
 ====================== ============================== ==============================
 Check                  Partition                      Top
@@ -410,19 +424,17 @@ database and GDS       shapes alike, every pin        shapes alike, every pin
 pins in every view     PASS: alike in the abstract,   PASS: alike in the abstract,
                        three timing views and both    three timing views and both
                        netlists                       netlists
-boundary arcs, slow,   PASS at each corner, largest   FAIL at each corner: 1,023 of
-typ and fast           difference 1.7 ps              1,699 figures miss at slow,
-                                                      1,004 at typ, 980 at fast; the
+boundary arcs, slow,   PASS at each corner, largest   FAIL at each corner: 1,010 of
+typ and fast           difference 1.6 ps              1,699 figures miss at slow,
+                                                      1,005 at typ, 992 at fast; the
                                                       decoder ports differ by up
-                                                      to 93.7 ps at slow (68.3 ps
-                                                      at typ, 47.4 ps at fast),
-                                                      and the ``clk_dec`` latency
-                                                      arcs are up to 1.466 ns
-                                                      short
+                                                      to 98.7 ps at slow (66.3 ps
+                                                      at typ, 43.0 ps at fast),
+                                                      and the latency arcs by up
+                                                      to 1.953 ns (``clk_core``)
+                                                      and 1.452 ns (``clk_dec``)
 constraints read back  PASS, both modes               PASS, both modes
-broken views           all six rejected on            (run on the partition only)
-                       top-eco-rounds-1; not run on
-                       top-eco-groups-1
+broken views           all six rejected               (run on the partition only)
 ====================== ============================== ==============================
 
 The two misses of the top's view come from the way a hierarchical view is
@@ -431,10 +443,11 @@ each partition through the partition's view, whose checks assume no clock
 slew at its clock pins, and the ``clk_dec`` pins of the partitions see the
 slew of the top's long clock chains along the south edge; partition 3's
 decoder ports differ most. The view's clock tree path arcs end at the
-partitions' clock pins, so the earliest ``clk_dec`` sinks, which lie inside
-the partitions, are up to 1.466 ns off at slow. Until this is repaired,
-time the decoder ports and the ``clk_dec`` insertion from the flat figures
-on this page, or flat from the netlists and parasitics.
+partitions' clock pins, so the sinks inside the partitions are left out:
+the latest ``clk_core`` sinks by up to 1.953 ns at slow, the earliest
+``clk_dec`` sinks by up to 1.452 ns. Until this is repaired, time the
+decoder ports and the insertion delays from the flat figures on this page,
+or flat from the netlists and parasitics.
 
 The boundary-arc check times each level twice at each corner under the
 same conditions: flat, from its netlists and that corner's parasitics (the

@@ -796,7 +796,7 @@ for a decoder read while ``rst_core_n`` alone is low, so no test steps
 
 With these runs the design's bench alone catches 26 of 30 mutants and 20
 of 20 in control logic, and covers 99.7% of the lines and 99.2% of the
-branches (the top's sign-off of rebuild-3). Four
+branches (the top's sign-off of top-eco-link-1). Four
 mutants of the top survive every run, and none of them can be seen at the
 ports in functional operation.
 
@@ -1156,10 +1156,10 @@ The RTL was frozen at commit 748173e. The outline is 4,559.04 x
 height. The floorplan scripts hold both outlines and every pin, and stop
 when a netlist does not fit. On the netlist that placement starts from,
 after the scan flops replace the plain ones, the partition's starting
-utilization is 58.6% against 53% and the top's 46.5% outside the
-partitions against 52% (cells and SRAMs of 766,874 and 1,294,000 um2
+utilization is 58.6% against 53% and the top's 46.7% outside the
+partitions against 52% (cells and SRAMs of 775,549 and 1,294,000 um2
 over the core's 10,242,709 um2 less the partitions' 5,806,457 um2,
-rebuild-3), since the partitions' row sets the outline and not the top's
+rebuild-8), since the partitions' row sets the outline and not the top's
 cells.
 
 From the freeze on, an RTL change needs a reason from a report, a review

@@ -114,3 +114,8 @@ rebuild-8 top,2026-12-29,ECO round 2 of the first pass (final of that pass; flow
 rebuild-8 top,2026-12-29,ECO round 1 of the second pass (flow extraction),0.041,0.000,0.092,0,0,1073114
 rebuild-8 top,2026-12-29,ECO round 3 of the second pass (final; flow extraction),0.044,0.000,0.100,0,0,1073336
 rebuild-8 top,2026-12-29,sign-off (PASS),0.044,0.000,0.095,0,0,1073336
+top-eco-link-1 top,2026-12-30,ECO round 1 (flow extraction),0.041,0.000,0.079,0,0,1073132
+top-eco-link-1 top,2026-12-30,ECO round 2 (flow extraction),0.028,0.000,0.100,0,0,1073403
+top-eco-link-1 top,2026-12-30,ECO round 3 (final; flow extraction),0.044,0.000,0.100,0,0,1073403
+top-eco-link-1 top,2026-12-30,sign-off (PASS),0.044,0.000,0.095,0,0,1073403
+top-eco-link-1 flat,2026-12-30,flat timing check (setup and hold met; spread missed),0.044,0.000,0.088,not run,not run,not run
